@@ -92,3 +92,7 @@ max = 3000
 [[goal]]
 figure = "bench_accumulate_latency_max"
 max = 24
+
+[[goal]]
+figure = "die_area_um2"
+max = 10400625
