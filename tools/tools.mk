@@ -75,6 +75,12 @@ LAYOUT_CMD     = $(LAYPNR) -no_init -no_splash -exit -threads $(NUM_CORES) -log 
 # pictures need the GUI build of OpenROAD, which laypnr does not have
 PICTURE_CMD    = QT_QPA_PLATFORM=offscreen $(OPENROAD_GUI) -no_init -no_splash -exit -gui $(1)
 
+# Parasitics of the hand-off come from OpenROAD's extractor on the final DEF,
+# the one that sign-off runs. laypnr's own extractor read 6% more wire
+# capacitance on run r09: SCRIPT LOG
+OPENROAD      ?= openroad
+EXTRACT_CMD    = $(OPENROAD) -no_init -no_splash -exit -threads 1 -log $(2) $(1)
+
 # -----------------------------------------------------------------------------
 # Equivalence (eqcheck)
 # -----------------------------------------------------------------------------
