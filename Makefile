@@ -136,6 +136,7 @@ layout: $(RESULTS)/$(TOP).gds
 # The project's own sign-off checks, as make targets, each run after the
 # sign-off command whether or not an earlier one failed.
 include scripts/checks.mk
+include scripts/handoff.mk
 SIGNOFF_CHECKS := $(OWN_CHECKS)
 
 .PHONY: signoff
