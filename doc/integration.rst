@@ -16,118 +16,160 @@ takes a 14-bit ADC stream at 64 Msps on a forwarded clock, runs its core at
 parallel link. The function, ports and registers are given in the
 specification (Badlands-CSP coherent chirp integrator) and the Badlands-CSP
 interface specification. The floorplan, clocks and power grid are described
-in the Badlands-CSP physical design description.
+in the Badlands-CSP physical design description, and the pads and leads in
+Badlands-CSP pads and bonding.
 
-The design is not signed off. The chip has been routed and taken to GDS, and
-one whole sign-off run was made on the layout of commit b4954f7 (run r07). Its
-timing checks passed in both modes at the slow and fast corners, with
-extracted parasitics and 5% OCV, as did the electrical, grid, IR drop and LVS
-checks. The run failed on the DRC decks (fill and density rules) and on items
-of the RTL and its tests. Figures at the pins below name the run that gave
-them. The rest are limits that the constraints impose, or estimates, and are
-marked as such.
+The design is not signed off. The views and figures below come from the
+routed and filled layout of run r09, the whole sign-off of the frozen RTL at
+commit d2b3139, before the closure. Sign-off's timing checks passed there in
+both modes at the slow, typical and fast corners, with extracted parasitics
+and 5% OCV, as did its electrical, clock, grid, IR drop, routing, antenna and
+LVS checks. The run failed on three density rules of the DRC deck (M1Fil.h,
+M2Fil.h and M2.j), on the mutant score (25 of 30 caught), on two pending rows
+of the gate simulation that no longer failed, and on two of the project's own
+checks (host clock insertion and utilization). Each figure
+names the run that gave it, and figures that rest on a typical-only
+analysis or on the SRAMs' abstract views are marked as estimates.
 
 2. Hand-off views
 =================
 
-Chip integration receives the views below. The make targets are those of the
-project's Makefile at this revision. Each layout stage removes its own results
-first and leaves a database and a DEF in ``build/flow/results``, and a view
-without a target is open.
+2.1 Views
+---------
 
-================  ==========================================  ======================  ===================================
-View              File                                        Target                  Status
-================  ==========================================  ======================  ===================================
-gate netlist      ``build/synth/badlands.synth.v``            ``make synth``          built, before scan and layout
-floorplan         ``2_floorplan.def``                         ``make floorplan``      built, pad ring, macros, grid,
-                                                                                      scan flip-flops
-placed layout     ``3_place.def``                             ``make place``          built, with scan chains
-clock trees       ``4_cts.def``                               ``make cts``            built, with timing repair in both
-                                                                                      modes (run r07)
-global route      ``5_1_grt.def``                             ``make grt``            built, with antenna diodes
-                                                                                      (run r07)
-routed layout     ``5_route.def``                             ``make route``          built, no router violation
-                                                                                      (run r07)
-final layout      ``6_final.def`` and ``6_final.odb``, with   ``make finish``         built, with metal fill (run r07)
-and netlist       the routed netlist ``6_final.v``
-GDS               ``badlands.gds``                            ``make gds``            built with seal ring and fill,
-                                                                                      fails DRC on fill rules (run r07)
-sign-off          ``build/signoff/badlands``                  ``make signoff``        run r07 failed, not signed off
-placed netlist    written from the placed database for the    ``make equivalence``    built, checked equal to the RTL
-                  equivalence check                                                   (run r03)
-own checks        one line a check, in the make output        ``make own-checks``     first run on routed databases
-                                                                                      before r07, utilization fails
-constraints       ``constraints/badlands_func.sdc``,          none (source files)     timed on the routed layout in
-                  ``constraints/badlands_shift.sdc``                                  run r07
-LEF               none                                        none                    open
-Liberty           none                                        none                    open
-SPEF              none                                        none                    open, sign-off extracts its own
-pad list and      Badlands-CSP pads and bonding               ``make doc/pads.rst``   built from the pad order
-bonding map
-board timing      section 6 of this document                  none                    routed figures of r07 where
-                                                                                      given, otherwise targets
-================  ==========================================  ======================  ===================================
+``make handoff`` builds every view into ``build/handoff`` from the routed
+and filled layout in ``build/flow/results``, which ``make signoff`` leaves.
+It does not remake the layout, and it fails if an input is missing. The table
+below lists the views. None of them is committed.
 
-``make signoff`` builds the layout to GDS, runs the sign-off command and then
-the project's own checks (Badlands-CSP project sign-off checks). Sign-off's
-equivalence check passed in run r07. The SDC files are the two mode files of
-sign-off. The layout's own file, ``constraints/badlands_flow.sdc``, frees
-``scan_en`` for hold repair and is not a hand-off view.
+================  =================================  ==================================================  ================  ============================
+View              File in ``build/handoff``          How it is built                                     Corners, modes    State
+================  =================================  ==================================================  ================  ============================
+GDS               ``gds/badlands.gds``               the merged GDS of ``make gds``, with the kit's      all               built from r09, which fails
+                                                     seal ring, metal fill and front-end fill                              three density rules
+LEF abstract      ``lef/badlands.lef``               ``scripts/handoff/abstract.tcl``: the die           none              built from r09, read back
+                                                     outline, every port as its bond pads on
+                                                     TopMetal2, obstructions on Metal1 to TopMetal2
+Liberty           ``liberty/badlands_*.lib``         ``scripts/handoff/timing_model.tcl``, one session   slow, typical,    built from r09, read back
+                                                     a corner on the routed layout with that corner's    fast; ``func``
+                                                     SPEF and libraries, from the functional
+                                                     constraints without their board drivers
+netlist           ``netlist/badlands.v``             ``scripts/handoff/netlist.tcl``, without fill,      none              built from r09, linked
+                                                     decap, tap, antenna, I/O filler and corner cells
+netlist with      ``netlist/badlands_physical.v``    the same script, every placed cell                  none              built from r09, linked
+physical cells
+SPEF              ``spef/badlands_*.spef``           ``scripts/handoff/extract.tcl`` on the final DEF,   slow, typical,    built from r09, equal to
+                                                     the extraction that sign-off runs                   fast              sign-off's own, read back
+SDC               ``sdc/badlands_func.sdc``,         the mode constraints, copied                        ``func``,         read on the netlist
+                  ``sdc/badlands_shift.sdc``                                                             ``shift``
+board timing      ``board_timing.txt``               ``make board-timing``, section 6                    slow, fast;       r09 figures in section 6
+                                                                                                         both modes
+manifest          ``MANIFEST.txt``                   ``make handoff``                                    none              lists the views of the run
+================  =================================  ==================================================  ================  ============================
+
+The netlist without physical cells keeps every signal and supply pad and its
+bond pad. The models and the board timing read the kit's SRAM views of each
+corner, the fast one at -55 C standing in for -40 C. The models are written
+with the functional constraints, so ``test_mode`` and ``scan_en`` are held at
+0 and carry no arcs. The session holds the 5% OCV derates of the
+constraints. It was not established how the model writer applies them. On
+the slow model of r09 the input checks changed when the derates were set to
+1, while the clock-to-output tables of ``host_tx_data[0]`` stayed the same.
+
+2.2 Parasitics
+--------------
+
+The kit's extraction rules hold one nominal model. As in sign-off, the slow
+corner's file is the nominal extraction with its capacitance times 1.12, the
+fast corner's times 0.88, and the typical one is the nominal extraction. The
+cut resistances are those of sign-off's extraction. The files of r09 equal
+sign-off's own of that run but for their date line. The short nets between
+each port, its bond pad and its pad cell are not annotated, as in sign-off.
+Read back into the netlist with physical cells, which has 51,434 nets, each
+file left 217 drivers without parasitics.
+
+2.3 Checks
+----------
+
+``make handoff`` ends with ``make handoff-check``, which reads every view
+back with the tool that would use it. The LEF is read with the kit's
+technology LEF, each model by the timer, both netlists are linked against
+the kit's views, the SPEF files are read into the netlist with physical
+cells, each mode's constraints are read alone on the netlist, and the GDS is
+opened by KLayout. Every signal port must appear in the netlists, the LEF
+and each model, every LEF pin must lie on TopMetal2, and the first delay of
+the models must fall from the slow corner to the fast one, which a model
+written with several corners loaded would not do. The check then writes the
+manifest, which gives each view's size and SHA-256 digest, the commit, and
+the digest of the final DEF that sign-off's report records among its inputs.
+``make test-handoff-check`` plants a missing LEF, an empty SPEF and a slow
+model renamed as the fast one, and requires the check to fail on each.
 
 3. Package
 ==========
 
-The die is square, 3,225 um a side in run r07, and carries the kit's seal
+The die is square, 3,225 um a side in run r09, and carries the kit's seal
 ring and fill. It holds 75 pads in one ring, each with a 70 x 70 um bond pad
-outside its pad cell, and each port is one pin on its pad. Sign-off's
-density deck read 31.31% of Metal2 on the die of r07, below the kit's 35%,
-which is open. The pads are bonded to 75 of the 80 leads of a QFN-80 with 20
-leads a side. The lead of each pad and the five unconnected leads (21, 22,
-39, 40 and 41) are listed in Badlands-CSP pads and bonding.
+outside its pad cell, and each signal port is one bond pad. The pads are
+bonded to 75 of the 80 leads of a QFN-80 with 20 leads a side, and five leads
+are not connected. The pad order and the lead of each pad are given in
+Badlands-CSP pads and bonding, which is generated from the pad placement.
 
-The pad pitch is given below, because it sets the bond wire fan-in.
+4. Supplies and power-up
+========================
 
-======  ==========================  ===========================
-Side    Pads                        Pitch in run r07
-======  ==========================  ===========================
-west    20, ADC                     129.25 um
-south   16, clock, reset, test      129.25 um, leads 21, 22, 39
-                                    and 40 unconnected
-east    19, host outputs            100 um from the north end,
-                                    lead 41 unconnected
-north   20, host                    129.25 um
-======  ==========================  ===========================
+4.1 Supplies
+------------
 
-4. Supplies
-===========
+The chip has one core supply and one I/O supply. The timed range of each is
+that of the kit's slow and fast corners, as listed below.
 
-The chip has one core supply and one I/O supply. The corner voltages are those
-at which the kit characterizes its cells and pads, and the chip is timed at
-the slow and fast corners.
+=========  ========  ===================  ====  =========================================
+Net        Nominal   Timed range          Pads  Feeds
+=========  ========  ===================  ====  =========================================
+VDD        1.2 V     1.08 V to 1.32 V     6     core cells, SRAMs, core side of the pads
+VSS        0 V                            6     as VDD
+IOVDD      3.3 V     3.0 V to 3.6 V       4     pad drivers and receivers
+IOVSS      0 V                            4     as IOVDD
+=========  ========  ===================  ====  =========================================
 
-=========  ===========  =========================  ====  ====================================
-Net        Nominal      Timed range                Pads  Current
-=========  ===========  =========================  ====  ====================================
-VDD        1.2 V        1.08 V to 1.32 V           6     34.5 mW in run r07, 83 mA design
-VSS        0 V                                     6     as VDD
-IOVDD      3.3 V        3.0 V to 3.6 V             4     up to 25 mW estimated on the outputs
-IOVSS      0 V                                     4     as IOVDD
-=========  ===========  =========================  ====  ====================================
-
-The core figure is that of sign-off's power check in run r07. The estimate
-of the physical design description (section 6.3) gives 56 to 68 mW for the
-transform and accumulation windows, and the grid is sized for 100 mW. The
-I/O figure assumes that all 18 host outputs switch every ``host_clk`` cycle
-into 10 pF at 3.3 V (10 pF x 3.3 V x 3.3 V x 12.5 MHz is 1.4 mW a pin),
-which is the worst data pattern. The static drop inside the chip is held to
-3% of 1.2 V per rail, which leaves the board's own supply tolerance outside
-that budget. Sign-off found a worst drop of 2.8 mV (0.23%) in run r07, with
-the grid fed only at its west and east sides (physical design description,
-section 6.4). The core ring is strapped to the pad ring on the west and east
-sides only, so the north and south core supply pads reach it through the pad
-ring's rails. The specification sets no order for the two supplies to come
-up. ``rst_n`` is held low until both are stable and all three clocks run
+The specification sets no order in which VDD and IOVDD come up. ``rst_n`` is
+held low until both supplies are stable and all three clocks run
 (section 7).
+
+4.2 Power and static drop at the workload
+-----------------------------------------
+
+Sign-off's power check in run r09 ran the testbench's workload test in the
+functional mode at the typical corner, with the activity of a simulation
+without cell delays, so glitch power is left out. These figures are
+estimates, because they rest on the typical corner alone. The table below
+gives its result.
+
+========================  ===========
+Part                      r09
+========================  ===========
+internal                  26.17 mW
+switching                 8.71 mW
+leakage                   0.02 mW
+total                     34.90 mW
+of which the clock tree   6.86 mW
+of which the SRAMs        5.35 mW
+of which the pads         2.70 mW
+========================  ===========
+
+The total is 29 mA on VDD at 1.2 V. The grid is sized for 100 mW (physical
+design description, section 6.3). The board load of the outputs is not in
+these figures. If all 18 host outputs switched every ``host_clk`` cycle into
+10 pF at 3.3 V, they would draw 10 pF x 3.3 V x 3.3 V x 12.5 MHz, 1.4 mW a
+pin or 24.5 mW in all, from IOVDD (estimate, worst data pattern).
+
+Sign-off found a worst static drop of 2.78 mV (0.23% of 1.2 V) on VDD and
+2.56 mV (0.21%) on VSS in run r09, against 3% on each rail, with the grid fed
+at the strap ends nearest to the six supply pads of each net. The SRAMs enter
+this analysis by their abstract views, their own current at their pins, so
+the drop inside them is not included and the figures are estimates. The
+pads' own current and the I/O supplies were not analysed.
 
 5. Clocks
 =========
@@ -135,164 +177,144 @@ up. ``rst_n`` is held low until both are stable and all three clocks run
 The three clocks are mutually asynchronous and enter on their own pads. The
 table below gives what the board must supply.
 
-============  ===============  ======================  ===========================================
-Clock         Pad              Frequency               Notes
-============  ===============  ======================  ===========================================
-``core_clk``  south, lead 31   103 MHz (9.7 ns)        25 MHz (40 ns) in shift mode
-``adc_clk``   west, lead 10    64 MHz (15.625 ns)      forwarded by the ADC with its data
-``host_clk``  north, lead 63   25 MHz (40 ns)          from the host FPGA
-============  ===============  ======================  ===========================================
+============  ==========  ======================  ===========================================
+Clock         Pad side    Frequency               Notes
+============  ==========  ======================  ===========================================
+``core_clk``  south       103 MHz (9.7 ns)        25 MHz (40 ns) in shift mode
+``adc_clk``   west        64 MHz (15.625 ns)      forwarded by the ADC with its data
+``host_clk``  north       25 MHz (40 ns)          from the host FPGA
+============  ==========  ======================  ===========================================
 
 The constraints reserve 3% of each period as setup uncertainty (0.291,
 0.469 and 1.2 ns) and 50 ps for hold, and the clocks' jitter must fit inside
-that. They are timed with a 50% duty cycle. Each input pad accepts an edge of
-up to 3.5 ns (the pad Liberty's limit) and loads the board with 0.22 pF.
-
-The insertion from each clock pin to its registers is given below.
-
-============  ==========================================  =============================================
-Clock         Insertion                                   Source
-============  ==========================================  =============================================
-``core_clk``  2.12 to 2.78 ns from the pad                run r07, routed layout
-``host_clk``  1.38 ns arrival at the registers            run r07, sign-off
-``host_clk``  3.410 ns at slow, 1.431 ns at fast, from    own check, routed database before r07
-              the pin, limit 3.5 ns
-``adc_clk``   not recorded
-============  ==========================================  =============================================
-
-The two ``host_clk`` figures have not been reconciled (physical design
-description, section 5.3).
+that. They are timed with a 50% duty cycle. Each input pad loads the board
+with 0.22 pF. The insertion of each clock from its pin is given with the
+board timing in section 6.
 
 6. Board timing sheet
 =====================
 
-The windows below are seen at the chip's pins and are counted from the
-rising edge of the named clock at its own pin. All come from the mode
-constraints of the chip, and the load is 10 pF on every output. Sign-off
-timed every window in run r07 on the routed layout, with extracted
-parasitics, 5% OCV and the pads' Liberty, in both modes at the slow and fast
-corners, and found no violation. The worst setup slack of the functional
-mode at the slow corner was +1.097 ns and the worst hold slack in either
-mode at the fast corner +0.098 ns, both on paths of the chip as a whole, so
-each port path kept at least that margin. The skew between the port
-registers was 0.14 ns. A window that r07 does not give in this way is marked
-as a target or an estimate.
+6.1 Method
+----------
 
-6.1 ADC
--------
+``make board-timing`` times the routed layout with the hand-off SPEF and the
+mode constraints, in a session for each mode at the slow and the fast
+corner, and writes ``build/handoff/board_timing.txt``. Every window counts
+from the rising edge of its clock at the clock pin. The figures include the
+clock uncertainty of the constraints, the 5% OCV derates and the board
+driver that the constraints put on every input, and every output drives
+10 pF. The margin of a row is the worst slack of its pins over both corners,
+so it is also the margin against the budget of the specification that the
+constraints carry. The figures are defined as follows:
 
-The ADC inputs are captured on the rising edge of ``adc_clk``. The board
-must keep them inside the window below.
+- setup before the next edge: the clock period less the latest input delay
+  that the chip accepts, so the limit is the period less the budget,
+- hold after the edge: the least input delay that the chip accepts, so the
+  limit is the minimum input delay of the budget,
+- output valid after the edge: the time from the edge to the last change at
+  the output pin, which must not pass the period less the output budget,
+- output held after the edge: the time from the edge to the first change at
+  the output pin, which must not be negative,
+- insertion: the earliest and latest arrival of the rising edge at the
+  register, latch and SRAM clock pins of the clock, from the clock pin.
 
-=========================  ===============  ======================================================
-Pins                       Window           Meaning
-=========================  ===============  ======================================================
-``adc_data[13:0]``,        1.0 to 6.2 ns    data may change only in this interval after each
-``adc_ovr``                                 rising edge of ``adc_clk``
-                           9.425 ns         setup at the pins before the next edge
-                           (15.625 - 6.2)
-                           1.0 ns           hold at the pins after the edge
-=========================  ===============  ======================================================
+6.2 Figures of run r09
+----------------------
 
-The window was met in run r07.
+The table below gives the figures measured on the routed layout of run r09,
+before the closure. All times are in ns. The interfaces of the functional
+mode come first, then those of the shift mode at 25 MHz, then the
+asynchronous inputs with their bound, and last the clock insertion.
 
-6.2 Host link inputs
---------------------
+======================== ============================== =========== =========== ========== ========  ==================
+Interface                Figure                                Slow        Fast      Limit   Margin  Worst pin
+======================== ============================== =========== =========== ========== ========  ==================
+ADC                      setup before the next edge            1.44        0.86    <= 9.43     7.99  adc_data[11]
+ADC                      hold after the edge                   0.75        0.34    <= 1.00     0.25  adc_data[1]
+Host link in             setup before the next edge            3.76        2.16   <= 14.00    10.24  host_tx_ready
+Host link in             hold after the edge                   1.03        0.47    <= 2.00     0.97  host_rx_data[5]
+Host link out            output valid after the edge           8.95        4.41   <= 14.00     5.05  host_tx_valid
+Host link out            output held after the edge            5.88        2.25    >= 0.00     2.25  host_tx_data[1]
+Interrupt                output valid after the edge           8.27        3.66    <= 9.70     1.43  irq
+Interrupt                output held after the edge            6.91        2.66    >= 0.00     2.66  irq
+Scan in (shift)          setup before the next edge            2.73        1.75   <= 20.00    17.27  scan_in[1]
+Scan in (shift)          hold after the edge                   0.75        0.46    <= 2.00     1.25  scan_in[0]
+Scan out (shift)         output valid after the edge           9.41        4.69   <= 20.00    10.59  scan_out[0]
+Scan out (shift)         output held after the edge            6.79        2.62    >= 0.00     2.62  scan_out[1]
+Other in (shift)         setup before the next edge            3.15        1.88   <= 20.00    16.85  host_tx_ready
+Other in (shift)         hold after the edge                   1.71        0.78    <= 2.00     0.29  host_rx_data[5]
+Other out (shift)        output valid after the edge           9.63        4.72   <= 20.00    10.37  host_tx_valid
+Other out (shift)        output held after the edge            6.50        2.53    >= 0.00     2.53  host_tx_data[1]
+Reset                    delay from the pin, bounded           4.88        1.97    <= 9.70     4.82  rst_n
+Trigger                  delay from the pin, bounded           1.67        0.66   <= 15.18    13.52  sweep_trig
+Reset (shift)            delay from the pin, bounded          10.18        4.01   <= 39.73    29.55  rst_n
+Clock core_clk           insertion from the pin           2.07-2.65   0.89-1.12                      6624 clock pins, driver 0.30 and 0.12
+Clock adc_clk            insertion from the pin           1.22-1.53   0.49-0.62                      168 clock pins, driver 0.30 and 0.12
+Clock host_clk           insertion from the pin           1.43-1.79   0.59-0.73    <= 3.50     1.71  238 clock pins, driver 0.30 and 0.12
+Clock core_clk (shift)   insertion from the pin           2.04-2.65   0.87-1.12                      7030 clock pins, driver 0.30 and 0.12
+======================== ============================== =========== =========== ========== ========  ==================
 
-The host's outputs are captured on the rising edge of ``host_clk``. The
-board must keep them inside the window below.
+Against the budgets of the specification, the host link inputs keep 10.24 ns
+of setup margin against their 26.0 ns input delay and 0.97 ns of hold margin
+against the 2 ns minimum, the host outputs 5.05 ns against their 26.0 ns
+output delay, and the ADC inputs 7.99 ns against 6.2 ns and 0.25 ns against
+1.0 ns. The host clock insertion is at most 1.79 ns from its pin, 1.71 ns
+below the 3.5 ns limit. Every limit of the table is met at both corners.
 
-=========================  ===============  ======================================================
-Pins                       Window           Meaning
-=========================  ===============  ======================================================
-``host_rx_data[7:0]``,     2.0 to 26.0 ns   data may change only in this interval after each
-``host_rx_valid``,                          rising edge of ``host_clk``
-``host_tx_ready``
-                           14.0 ns          setup at the pins before the next edge
-                           2.0 ns           hold at the pins after the edge
-=========================  ===============  ======================================================
+6.3 Notes
+---------
 
-The window was met in run r07.
+The insertion counts the board driver of the constraints (``sg13g2_buf_4``),
+whose delay into the pad is given in the last column at the slow and the fast
+corner. The host clock insertion disagrees with the project's own check,
+which reported 3.690 ns in run r09 (Badlands-CSP project sign-off checks).
+That check extracts the layout with the layout tool's own extractor, which
+puts 1.88 pF on the net from the ``host_clk`` port to its pad, so the board
+driver takes 2.16 ns into the pin at the slow corner. With sign-off's
+parasitics, which leave that net unannotated, the driver takes 0.30 ns and
+the tree below the pad is the same within 0.05 ns. The two have not been
+reconciled, and the pending miss of the host clock insertion rests on the
+own check's figure.
 
-6.3 Host link outputs
----------------------
-
-The chip's outputs change after the rising edge of ``host_clk``. The table
-gives the window in which they can change and the load they are timed with.
-
-=========================  ===============  ======================================================
-Pins                       Window           Meaning
-=========================  ===============  ======================================================
-``host_tx_data[15:0]``,    0 to 14.0 ns     outputs may change only in this interval after each
-``host_tx_valid``,                          rising edge of ``host_clk``, into 10 pF
-``host_rx_ready``
-                           26.0 ns          valid before the next edge (setup for the host)
-                           0 ns             held after the next edge (hold for the host)
-                           3.75, 3.55 ns    rise and fall time at 10 pF, slow corner (pad
-                                            Liberty, not a routed figure)
-=========================  ===============  ======================================================
-
-In run r07 every output met the 14.0 ns limit at the slow corner with at
-least 1.097 ns of slack, and the hold requirement of 0 ns after the edge at
-the fast corner with at least 0.098 ns. The exact clock-to-output time of
-each pin is not in the run record. The sizing estimate for the slow corner
-is 11.5 ns from the clock edge to valid data (physical design description,
-section 8.1). The output pad alone takes 1.5 to 2.7 ns at the fast corner,
-so the data change no earlier than about 1.5 ns after the edge (estimate).
-
-6.4 Core clock interface
-------------------------
-
-In the functional mode ``irq`` and ``scan_out`` are driven from ``core_clk``
-registers and held to one core cycle from the clock to the pad, and
-``scan_in`` carries no data. In shift mode every data pin is timed against
-``core_clk`` at 25 MHz, with half of the period on each side, as below.
-
-=========================  ============  ===============  =========================================
-Pins                       Mode          Window           Meaning
-=========================  ============  ===============  =========================================
-``irq``                    ``func``      9.7 ns           valid within one core cycle of the edge,
-                                                          the host reads it as a level
-``scan_in[1:0]``           ``shift``     2.0 to 20.0 ns   tester data may change only in this
-and all other data inputs                                 interval after each rising edge
-``scan_out[1:0]``          ``shift``     0 to 20.0 ns     outputs change only in this interval
-and all other outputs                                     after each rising edge, into 10 pF
-=========================  ============  ===============  =========================================
-
-These windows were met in run r07 in both modes.
-
-6.5 Asynchronous and static inputs
-----------------------------------
-
-The remaining inputs have no clock relation at the board. Their rules are
-listed below.
-
-==================  =================================================================================
-Pin                 Rule
-==================  =================================================================================
-``rst_n``           low for at least 200 ns with all three clocks running, released at any time
-``sweep_trig``      high and low for at least two ``adc_clk`` periods (31.25 ns) each, rising edge
-                    starts a sweep
-``test_mode``       static, 0 in functional operation
-``scan_en``         static, 0 in functional operation
-==================  =================================================================================
+The capture cycle (``test_mode`` 1, ``scan_en`` 0) runs on ``core_clk`` like
+``shift``, and its timing is not checked, since sign-off and this sheet time
+only the ``func`` and ``shift`` modes. In the functional mode ``scan_in``
+carries no data and ``scan_out`` is held to one core cycle, like ``irq``.
 
 7. Reset and start-up
 =====================
 
+7.1 Resets
+----------
+
 ``rst_n`` resets all three domains. It asserts at once and is released in
 each domain through a two-stage reset synchronizer, so each domain leaves
-reset two to three cycles of its own clock after ``rst_n`` rises. The 200 ns
-minimum covers three ``host_clk`` cycles (120 ns) and the synchronizers. The
-plane contents are not cleared by any reset, and the configuration registers
-only by ``rst_n``.
+reset within three cycles of its own clock after ``rst_n`` rises. The host
+can also reset one domain alone through the register ``SOFT_RESET`` (bits
+ADC, DATAPATH and LINK). Each reset and its minimum length are listed below.
 
-The host can also reset one domain alone through the register
-``SOFT_RESET`` (bits ADC, DATAPATH and LINK), which is given in the
-interface specification. A soft reset holds its domains for exactly 32 core
-cycles (310 ns) and needs no outside timing. After a packet that sets the
-LINK bit, the host waits 1 us before it sends again, because bytes that follow
-can be lost. ``rst_n`` overrides any soft reset in progress.
+==============  =================================  =================================================
+Reset           Length                             Domains cleared
+==============  =================================  =================================================
+``rst_n``       low for at least 200 ns with all   every domain, the configuration registers too,
+                three clocks running               not the plane contents
+ADC             self-timed, 32 core cycles         ADC input registers, trigger synchronizer, both
+                (310 ns)                           sides of the ADC FIFO, ``ADC_OVERFLOW``
+DATAPATH        self-timed, 32 core cycles         core datapath from the FIFO read side to the
+                                                   crossbar, sweep state
+LINK            self-timed, 32 core cycles         host-domain logic, both sides of both link FIFOs,
+                                                   the packet parser and the plane dump
+==============  =================================  =================================================
+
+The 200 ns of ``rst_n`` cover three ``host_clk`` cycles (120 ns) and the
+synchronizers. A soft reset is released in each domain within three cycles of
+that domain's clock after its 32 core cycles. After a packet that sets the
+LINK bit, the host waits 1 us before it sends again, because bytes that
+follow can be lost. ``rst_n`` overrides any soft reset in progress. No port
+accepts a transfer while the logic behind it is in reset.
+
+7.2 Start-up
+------------
 
 A board brings the chip up in the order below.
 
@@ -308,10 +330,13 @@ A board brings the chip up in the order below.
 5. Drive ``sweep_trig``. Each rising edge starts a sweep. ``irq`` rises when
    the integration is done, and the plane is read with dump packets.
 
-8. Modes
-========
+``sweep_trig`` must stay high and low for at least two ``adc_clk`` periods
+(31.25 ns) each.
 
-The chip has two timed modes, set by two static pins. They are listed below.
+8. Modes and scan
+=================
+
+The chip has two timed modes, set by two static pins, as listed below.
 
 =========  =============  ===========  =================================================================
 Mode       ``test_mode``  ``scan_en``  Clocking
@@ -324,15 +349,11 @@ Mode       ``test_mode``  ``scan_en``  Clocking
 =========  =============  ===========  =================================================================
 
 In ``shift`` the two scan chains run from ``scan_in[0]`` to ``scan_out[0]``
-and from ``scan_in[1]`` to ``scan_out[1]``, 3,503 flip-flops each, with six
-lockup latches where the chains pass between domains. Both chains start and
-end at the south edge beside their scan pads. The lengths are those of the
-project's scan shift check, which shifted a pattern through both chains of a
-routed netlist written before run r07 (Badlands-CSP project sign-off checks,
-section 4). ``rst_n`` acts directly on every flip-flop in ``test_mode`` and
-is held high while shifting. A load of one chain takes about 140 us at
-25 MHz. ``adc_clk`` and ``host_clk`` are not used while ``test_mode`` is 1.
-
-The capture cycle (``test_mode`` 1, ``scan_en`` 0) has no constraint file of
-its own. It runs on ``core_clk`` like ``shift``, and its timing at 25 MHz is
-not checked, since sign-off times only the ``func`` and ``shift`` modes.
+and from ``scan_in[1]`` to ``scan_out[1]``, with 3,504 flip-flops each in
+run r09 and six lockup latches where the chains pass between domains. The
+project's scan shift check shifted a pattern through both chains of the r09
+netlist. ``rst_n`` acts directly on every flip-flop in ``test_mode`` and is
+held high while shifting. One load of the chains takes 3,504 cycles, or
+140.16 us at 25 MHz, and both chains shift together. The shift timing at the
+pins is given in section 6.2. ``adc_clk`` and ``host_clk`` are not used while
+``test_mode`` is 1.

@@ -250,7 +250,6 @@ foreach {interface mode side pattern exclude figures} {
         if {[lindex $worst 2] < 0} {
             incr missed
         }
-        set interface ""
     }
 }
 
