@@ -75,6 +75,11 @@ with the functional constraints, so ``test_mode`` and ``scan_en`` are held at
 constraints. It was not established how the model writer applies them. On
 the slow model of r09 the input checks changed when the derates were set to
 1, while the clock-to-output tables of ``host_tx_data[0]`` stayed the same.
+The writer leaves out path exceptions that name an end point (``-to``), which
+in the functional constraints are the bounds between clock domains, so the
+models may be tighter than the constraints there. Each model gives the early
+times of an arc in a second timing group with the condition ``1'b1``, as the
+comment at the head of the file states.
 
 2.2 Parasitics
 --------------
