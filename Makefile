@@ -184,10 +184,15 @@ ci-flow: $(RESULTS)/3_place.def
 	ODB=$(RESULTS)/3_place.odb SDC=constraints/badlands_flow.sdc LIBS="$(KIT_SLOW_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) \
 	    OUT=$(FLOW_OUT)/gate $(call LAYOUT_CMD,scripts/flow_gate.tcl,$(FLOW_OUT)/gate/flow_gate.log)
 
+# The pictures are cut to 48 colours without dithering, which keeps each
+# near 50 kB: PICTURE
+SMALL_PICTURE = convert $(1) -dither None -colors 48 $(1)
+
 # The routed chip for the README, drawn from the final DEF.
 doc/layout.png: $(RESULTS)/6_final.def scripts/pictures.tcl
-	DEF=$< OUT=$(FLOW_OUT)/pictures PIXELS=600 LEFS="$(CHECK_LEFS)" CONGESTION=0 ROUTED=1 \
+	DEF=$< IMAGE=$(FLOW_OUT)/pictures/layout.png PIXELS=600 LEFS="$(CHECK_LEFS)" \
 	    $(call PICTURE_CMD,scripts/pictures.tcl)
+	$(call SMALL_PICTURE,$(FLOW_OUT)/pictures/layout.png)
 	cp $(FLOW_OUT)/pictures/layout.png $@
 
 doc/pads.rst: flow/pads.tcl scripts/pads_doc.tcl
@@ -199,9 +204,13 @@ reports: $(RESULTS)/3_place.def
 	    $(call LAYOUT_CMD,scripts/report_placed.tcl,$(FLOW_OUT)/logs/placed_report.log) > /dev/null
 	cat $(FLOW_OUT)/reports/placed_summary.txt
 
-pictures: $(RESULTS)/3_place.def
-	DEF=$< OUT=$(FLOW_OUT)/pictures PIXELS=$(PICTURE_PIXELS) LEFS="$(CHECK_LEFS)" CONGESTION=1 ROUTING_LAYERS=Metal1-Metal5 \
+# Placement and congestion of the placed design, for the run records.
+pictures: $(RESULTS)/3_place.def scripts/pictures.tcl
+	DEF=$< IMAGE=$(FLOW_OUT)/pictures/placement.png CONGESTION_IMAGE=$(FLOW_OUT)/pictures/congestion.png \
+	    PIXELS=$(PICTURE_PIXELS) LEFS="$(CHECK_LEFS)" ROUTING_LAYERS=Metal1-Metal5 \
 	    $(call PICTURE_CMD,scripts/pictures.tcl)
+	$(call SMALL_PICTURE,$(FLOW_OUT)/pictures/placement.png)
+	$(call SMALL_PICTURE,$(FLOW_OUT)/pictures/congestion.png)
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_OUT) $(BUILD)/equivalence $(BUILD)/signoff-early
