@@ -10,8 +10,8 @@
 # that it passes, of the Manhattan distance from each net's driver pin to
 # the pin where the connection goes on, in the final layout. The routed wire
 # of the same nets is summed beside it. A bank's distance is its longest
-# connection. A bank's slack is the worst slack through its registers and
-# its macro's signal pins.
+# connection. A bank's slack is the worst slack through its macro's signal
+# pins, into its registers, and from its registers to another register.
 #
 # In the layout tool, with CORNER and RESULT set, the script measures one
 # corner of the routed database. In plain tclsh it reads the result of every
@@ -382,14 +382,14 @@ foreach bank $banks {
             lappend timed $iterm
         }
     }
+    set launches {}
     foreach inst [$block getInsts] {
         if {[string match $bank_pattern [$inst getName]] && [is_register $inst]} {
-            foreach name {D Q} {
-                set iterm [$inst findITerm $name]
-                if {$iterm ne "NULL"} {
-                    lappend timed $iterm
-                }
+            set iterm [$inst findITerm D]
+            if {$iterm ne "NULL"} {
+                lappend timed $iterm
             }
+            lappend launches [sta::db_to_sta_pin [$inst findITerm CLK]]
         }
     }
     foreach iterm $timed {
@@ -400,6 +400,26 @@ foreach bank $banks {
         set value [slack_of $iterm slack_min]
         if {$value ne ""} {
             set hold [expr {min($hold, $value)}]
+        }
+    }
+
+    # Paths from the bank's registers are taken only where they end at a
+    # register. The last flip-flop of a scan chain also drives a scan_out
+    # pad, and that port path is judged by its own budget, not as the bank's.
+    set captures [all_registers -data_pins]
+    foreach {delay name} {max setup min hold} {
+        set found 0
+        foreach path_end [find_timing_paths -from $launches -to $captures -path_delay $delay \
+                              -group_path_count 1 -endpoint_path_count 1] {
+            set value [sta::time_sta_ui [$path_end slack]]
+            if {[string is double -strict $value] && abs($value) < 1e6} {
+                set $name [expr {min([set $name], $value)}]
+                incr found
+            }
+        }
+        if {$found == 0} {
+            puts "FAIL: no timed $delay path leaves the registers of u_bank$bank"
+            exit 2
         }
     }
 
