@@ -8,3 +8,4 @@ r06_ram_gap,352cb5f,detailed placement,0.000,0.000,-0.638,1952,,926639,53397
 r07_first_route,b4954f7,sign-off,0.000,0.000,0.098,1206,58942,865679,50892
 r08_one_lane,c3ef1e2,synthesis,,,,,,,39115
 r09_signoff_at_freeze,d2b3139,sign-off,0.000,0.000,0.097,,9,860706,50616
+r10_bank_distance,e18f5d0,routing,0.000,0.000,0.064,720,,865801,50884
