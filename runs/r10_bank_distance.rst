@@ -151,8 +151,11 @@ The routed spread of the farthest connection narrows from 407 um to 264 um,
 and u_bank0's mean falls from 1,122 um to 720 um. For six banks the farthest
 connection is a read data pin at the far end of the bank. For u_bank5 it is an
 address pin, and for u_bank6 a read data pin in the middle of the bank
-(``A_DOUT[42]``), which grew by 141 um in routing for a reason not traced. The
-other figures are compared below.
+(``A_DOUT[42]``), which grew from 1,394 um after placement to 1,738 um. Its
+read register and crossbar registers stayed in place, but the buffer that the
+read register drives (``load_slew10741``) moved after placement from beside
+it, at (2658, 900) um, to (2833, 1145) um in the east cell strip. The other
+figures are compared below.
 
 =============================================  ===========  ===========
 Figure                                         r09          r10
