@@ -587,8 +587,11 @@ ring to the pad ring on the north and south sides is open.
 =======
 
 Every flip-flop is swapped for its scan twin after the floorplan
-(``flow/scan_swap.tcl``) and stitched into one of two chains after the first
-global placement (``flow/scan_stitch.tcl``). The chains are listed below.
+(``flow/scan_swap.tcl``) and stitched into one of two chains after global
+placement (``flow/scan_stitch.tcl``), ordered by the placed positions in
+bands across the core. The stitching ran on unplaced flip-flops in name
+order up to run r09, which drew bank 0's write registers across the quad
+(run record r10). The chains are listed below.
 
 =====  ==============  ===============  ============================================  =================
 Chain  Input pad       Output pad       Order                                         Length

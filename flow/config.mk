@@ -64,7 +64,7 @@ export DONT_BUFFER_PORTS       = 1
 # Placement
 # -----------------------------------------------------------------------------
 
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/scan_stitch.tcl
 export SCAN_BAND                     = 60
 
 export PLACE_DENSITY           = 0.62

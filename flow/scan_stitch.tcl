@@ -6,18 +6,6 @@ set block [ord::get_db_block]
 set db    [ord::get_db]
 set dbu   [$block getDbUnitsPerMicron]
 
-# The flow skips its own placement without pads' pins to free, so the chains
-# get a plain wire-length placement to be ordered by.
-set placed 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isCore] && [$inst getPlacementStatus] eq "PLACED"} {
-        incr placed
-    }
-}
-if {$placed == 0} {
-    global_placement -skip_io -density [place_density_with_lb_addon]
-}
-
 # -----------------------------------------------------------------------------
 # Flip-flops by clock domain
 # -----------------------------------------------------------------------------
@@ -118,7 +106,7 @@ foreach domain {adc_clk host_clk} {
         set along [expr {$row % 2 ? -[group_x $group] : [group_x $group]}]
         lappend keyed [list $row $along $group]
     }
-    set ordered [lmap item [lsort -integer -index 1 [lsort -integer -index 0 $keyed]] {lindex $item 2}]
+    set ordered [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
     set total [flop_count $ordered]
     set taken 0
     set split($domain,0) {}
@@ -168,7 +156,7 @@ foreach chain {0 1} {
         lappend keyed [list $column $along $group]
     }
     set split(core_clk,$chain) {}
-    foreach item [lsort -integer -index 1 [lsort -integer -index 0 $keyed]] {
+    foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
         lappend split(core_clk,$chain) {*}[lindex $item 2]
     }
 }
