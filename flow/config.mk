@@ -64,6 +64,8 @@ export DONT_BUFFER_PORTS       = 1
 # Placement
 # -----------------------------------------------------------------------------
 
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = $(FLOW_DIR)/host_group.tcl
+export HOST_GROUP_DENSITY            = 0.5
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export SCAN_BAND                     = 60
 
