@@ -151,8 +151,8 @@ host-insertion:
 	@$(call REQUIRE,host-insertion,$(FINAL_ODB))
 	@$(call HOST_INSERTION,$(FINAL_ODB),$(CHECKS_DIR)/host-insertion)
 
-# In a copy of the routed database the inverters of the first two levels
-# below the host clock multiplexer become the smallest inverter.
+# In a copy of the routed database every buffer and inverter of the host
+# tree above its leaves, from the pad on, becomes the smallest of its kind.
 test-host-insertion:
 	@$(call REQUIRE,test-host-insertion,$(FINAL_ODB))
 	@mkdir -p $(CHECK_TESTS)/host-insertion

@@ -13,7 +13,6 @@ set limit_ns 3.5
 # -----------------------------------------------------------------------------
 
 if {[info commands read_db] eq ""} {
-    set failed 0
     set lines {}
     set worst_ns -1.0
     set worst_corner ""
@@ -21,6 +20,7 @@ if {[info commands read_db] eq ""} {
         puts "host-insertion: FAIL, no corner was measured"
         exit 1
     }
+    set over {}
     foreach result $argv {
         if {![file readable $result]} {
             puts "host-insertion: FAIL, $result is missing, so its corner was not measured"
@@ -34,23 +34,28 @@ if {[info commands read_db] eq ""} {
             exit 1
         }
         lassign $fields corner pins latest_ns latest_pin earliest_ns port_ns
-        lappend lines [format "  %-18s %4d clock pins  latest %6.3f ns  earliest %6.3f ns  at %s" \
-                           $corner $pins $latest_ns $earliest_ns $latest_pin]
+        if {$pins == 0} {
+            puts "host-insertion: FAIL, the host clock reaches no register clock pin at $corner"
+            exit 1
+        }
+        set state [expr {$latest_ns > $limit_ns ? "over" : "within"}]
+        lappend lines [format "  %-18s %4d clock pins  latest %6.3f ns  earliest %6.3f ns  %-6s at %s" \
+                           $corner $pins $latest_ns $earliest_ns $state $latest_pin]
         if {$latest_ns > $worst_ns} {
             set worst_ns $latest_ns
             set worst_corner $corner
         }
-        if {$pins == 0 || $latest_ns > $limit_ns} {
-            incr failed
+        if {$latest_ns > $limit_ns} {
+            lappend over $corner
         }
     }
     puts [join $lines "\n"]
     set margin [format %.3f [expr {$limit_ns - $worst_ns}]]
-    if {$failed} {
-        puts "host-insertion: FAIL, [format %.3f $worst_ns] ns at $worst_corner against $limit_ns ns, [format %.3f [expr {-$margin}]] ns over"
+    if {[llength $over]} {
+        puts "host-insertion: FAIL, [format %.3f $worst_ns] ns at $worst_corner against $limit_ns ns, [format %.3f [expr {-$margin}]] ns over, [llength $over] of [llength $argv] corners over"
         exit 1
     }
-    puts "host-insertion: PASS, [format %.3f $worst_ns] ns at $worst_corner against $limit_ns ns, $margin ns to spare"
+    puts "host-insertion: PASS, [format %.3f $worst_ns] ns at $worst_corner against $limit_ns ns, $margin ns to spare at every corner"
     exit 0
 }
 
