@@ -44,6 +44,9 @@ export MACRO_PLACEMENT_TCL     = $(FLOW_DIR)/macros.tcl
 export TAPCELL_TCL             = $(FLOW_DIR)/rows.tcl
 export PDN_TCL                 = $(FLOW_DIR)/pdn.tcl
 
+# The die is the outline at RTL freeze, a 3,225 um square, and no longer
+# follows the netlist. The core is still sized for the target utilization.
+export DIE_SIDE                = 3225
 export CORE_TARGET_UTILIZATION = 0.52
 export RING_CHANNEL            = 60
 export CELL_STRIP              = 60

@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# floorplan.tcl : die and core size from the synthesized area
+# floorplan.tcl : fixed die, core sized from the synthesized area
 # -----------------------------------------------------------------------------
 
 set block [ord::get_db_block]
@@ -62,14 +62,19 @@ set core_h [expr {ceil($core_side / $row_h) * $row_h}]
 # Die
 # -----------------------------------------------------------------------------
 
-# The pad ring takes the seal ring offset, the bond pads, the pad cells and a
-# channel for the core ring on each side.
+# The die is held at the outline of RTL freeze. The pad ring takes the seal
+# ring offset, the bond pads, the pad cells and a channel for the core ring on
+# each side, and the core must fit inside it.
+set die     $::env(DIE_SIDE)
 set pad_len [expr {[[$db findMaster sg13g2_IOPadIn] getHeight] / double($dbu)}]
 set bond    [expr {[[$db findMaster $::env(IO_BONDPAD_NAME)] getHeight] / double($dbu)}]
 set ring    [expr {$::env(IO_SEALRING_OFFSET) + $bond + $pad_len + $::env(RING_CHANNEL)}]
 set margin_x [expr {ceil($ring / $site_w) * $site_w}]
 set margin_y [expr {ceil($ring / $row_h) * $row_h}]
-set die      [expr {ceil(max($core_w + 2 * $margin_x, $core_h + 2 * $margin_y))}]
+if {$core_w + 2 * $margin_x > $die || $core_h + 2 * $margin_y > $die} {
+    utl::error FLW 11 [format "core of %.2f x %.2f um and its pad ring need more than the %s um die" \
+        $core_w $core_h $die]
+}
 
 set ::env(DIE_AREA)  [format "0 0 %.2f %.2f" $die $die]
 set ::env(CORE_AREA) [format "%.2f %.2f %.2f %.2f" $margin_x $margin_y \

@@ -28,13 +28,11 @@ make_io_sites -horizontal_site IOLibSite -vertical_site IOLibSite -corner_site I
 # Signal and supply pads
 # -----------------------------------------------------------------------------
 
-# Leads sit at an even pitch along the west, south and north sides, and the
-# pads follow them. The east side holds only host pads, which are packed
-# towards its north end at the smallest pitch that the bond wires allow.
+# Leads sit at an even pitch along every side, and each pad is centred on
+# its lead's slot so that no bond wire runs at a steep angle.
 set edge_start [expr {$offset + $pad_len}]
 set edge_len   [expr {$die_size - 2 * $edge_start}]
-set even_pitch [expr {$edge_len / 20.0}]
-set east_pitch 100.0
+set pitch      [expr {$edge_len / 20.0}]
 
 set row_of(west)  IO_WEST
 set row_of(south) IO_SOUTH
@@ -51,10 +49,10 @@ foreach side $pad_sides {
             }
             set width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
             switch $side {
-                west  { set center [expr {$edge_start + $edge_len - ($slot + 0.5) * $even_pitch}] }
-                south { set center [expr {$edge_start + ($slot + 0.5) * $even_pitch}] }
-                east  { set center [expr {$edge_start + $edge_len - (19.5 - $slot) * $east_pitch}] }
-                north { set center [expr {$edge_start + $edge_len - ($slot + 0.5) * $even_pitch}] }
+                west  -
+                north { set center [expr {$edge_start + $edge_len - ($slot + 0.5) * $pitch}] }
+                south -
+                east  { set center [expr {$edge_start + ($slot + 0.5) * $pitch}] }
             }
             set start [expr {round($center - $width / 2.0)}]
             place_pad -row $row_of($side) -location $start $name

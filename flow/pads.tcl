@@ -56,46 +56,46 @@ set pad_order(south) {
 
 set pad_order(east) {
     nc
+    u_pad_vss_3
+    u_pad_vdd_3
+    u_pad_vss_2
+    u_pad_vdd_2
     u_pad_iovss_2
+    u_pad_iovdd_2
     u_pad_host_tx_data_0
     u_pad_host_tx_data_1
     u_pad_host_tx_data_2
     u_pad_host_tx_data_3
-    u_pad_vss_2
     u_pad_host_tx_data_4
     u_pad_host_tx_data_5
     u_pad_host_tx_data_6
     u_pad_host_tx_data_7
-    u_pad_vdd_3
     u_pad_host_tx_data_8
     u_pad_host_tx_data_9
     u_pad_host_tx_data_10
-    u_pad_vss_3
     u_pad_host_tx_data_11
     u_pad_host_tx_data_12
-    u_pad_host_tx_data_13
-    u_pad_iovdd_2
 }
 
 set pad_order(north) {
-    u_pad_iovss_1
-    u_pad_vdd_2
     u_pad_host_clk
+    u_pad_host_tx_data_13
     u_pad_host_tx_data_14
     u_pad_host_tx_data_15
     u_pad_host_tx_valid
     u_pad_host_tx_ready
-    u_pad_vss_1
+    u_pad_iovdd_1
+    u_pad_iovss_1
     u_pad_host_rx_ready
     u_pad_host_rx_valid
+    u_pad_vdd_1
+    u_pad_vss_1
     u_pad_host_rx_data_7
     u_pad_host_rx_data_6
     u_pad_host_rx_data_5
     u_pad_host_rx_data_4
-    u_pad_vdd_1
     u_pad_host_rx_data_3
     u_pad_host_rx_data_2
     u_pad_host_rx_data_1
     u_pad_host_rx_data_0
-    u_pad_iovdd_1
 }
