@@ -23,7 +23,8 @@ FLOW_VARS    = DESIGN_CONFIG=$(CURDIR)/flow/config.mk BUILD_DIR=$(BUILD) NUM_COR
                REPORTS_DIR=$(FLOW_OUT)/reports OBJECTS_DIR=$(FLOW_OUT)/objects
 FLOW_KEEP    = -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth floorplan place equivalence early check-floorplan test-check-floorplan ci-flow reports pictures clean
+.PHONY: synth floorplan place equivalence early check-floorplan test-check-floorplan test-check-floorplan-pads ci-flow reports \
+        pictures clean
 
 # -----------------------------------------------------------------------------
 # Synthesis
@@ -169,6 +170,23 @@ test-check-floorplan: $(RESULTS)/3_place.def
 	    > $(BUILD)/check-floorplan/rotated.log || status=$$?; \
 	test $$status -eq 1
 	grep 'u_bank0.u_macro is turned by 90 degrees' $(BUILD)/check-floorplan/rotated.log
+
+# The check must also refuse a copy with two east pads at each other's lead,
+# and name the pad that left its lead.
+SWAPPED_DEF = $(BUILD)/check-floorplan/swapped.def
+PAD_PLACE   = sed -nE 's/.*- $(1) .*FIXED \( ([0-9]+ [0-9]+) \).*/\1/p' $(2)
+
+test-check-floorplan-pads: $(RESULTS)/3_place.def
+	mkdir -p $(BUILD)/check-floorplan
+	first=$$($(call PAD_PLACE,u_pad_host_tx_data_0,$<)); second=$$($(call PAD_PLACE,u_pad_host_tx_data_1,$<)); \
+	test -n "$$first" -a -n "$$second"; \
+	sed -E -e "/- u_pad_host_tx_data_0 /s/\( $$first \)/( $$second )/" \
+	       -e "/- u_pad_host_tx_data_1 /s/\( $$second \)/( $$first )/" $< > $(SWAPPED_DEF); \
+	test "$$($(call PAD_PLACE,u_pad_host_tx_data_0,$(SWAPPED_DEF)))" = "$$second"
+	status=0; tclsh scripts/check_floorplan.tcl $(SWAPPED_DEF) flow/config.mk $(CHECK_LEFS) \
+	    > $(BUILD)/check-floorplan/swapped.log || status=$$?; \
+	test $$status -eq 1
+	grep 'pad u_pad_host_tx_data_0 is at lead 49 on the east side, the pad list has lead 48' $(BUILD)/check-floorplan/swapped.log
 
 equivalence: $(RESULTS)/3_place.def
 	rm -rf $(BUILD)/equivalence

@@ -353,14 +353,17 @@ proc side_of {x y} {
     return $best
 }
 
-# Ports by the plan: the ADC bus on the west, the low host output word on the
-# east, the rest of the host link on the north, all else on the south.
+# Ports by the plan: the ADC bus on the west, the low 13 bits of the host
+# output word at the north end of the east side, the rest of the host link on
+# the north, all else on the south.
+set port_side [dict create]
 dict for {name place} $pins {
     lassign $place x y
     set side [side_of [um $x] [um $y]]
+    dict set port_side $name $side
     if {[string match adc_* $name]} {
         set want west
-    } elseif {[regexp {^host_tx_data\[(\d+)\]$} $name -> bit] && $bit < 14} {
+    } elseif {[regexp {^host_tx_data\[(\d+)\]$} $name -> bit] && $bit < 13} {
         set want east
     } elseif {[string match host_* $name]} {
         set want north
@@ -397,8 +400,8 @@ dict for {name record} $comps {
 }
 set plan_counts {
     west  {signal 16 Vdd 1 Vss 1 IOVdd 1 IOVss 1}
-    north {signal 15 Vdd 2 Vss 1 IOVdd 1 IOVss 1}
-    east  {signal 14 Vdd 1 Vss 2 IOVdd 1 IOVss 1}
+    north {signal 16 Vdd 1 Vss 1 IOVdd 1 IOVss 1}
+    east  {signal 13 Vdd 2 Vss 2 IOVdd 1 IOVss 1}
     south {signal 10 Vdd 2 Vss 2 IOVdd 1 IOVss 1}
 }
 dict for {side kinds} $plan_counts {
@@ -407,6 +410,95 @@ dict for {side kinds} $plan_counts {
             fail "the $side side holds $pads($side,$kind) $kind pads, not $want"
         }
     }
+}
+
+# -----------------------------------------------------------------------------
+# Pad list and lead slots
+# -----------------------------------------------------------------------------
+
+# The pad list lies beside the flow settings. Leads run counterclockwise from
+# lead 1 at the north end of the west side, 20 to a side, and each pad must be
+# centred on its own lead's slot, within 1 um.
+set pad_list [file join [file dirname $config_file] pads.tcl]
+if {[catch {source $pad_list} message]} {
+    stop "can't read the pad list $pad_list: $message"
+}
+set listed_lead [dict create]
+set listed_side [dict create]
+set lead 0
+foreach side {west south east north} {
+    if {![info exists pad_order($side)] || [llength $pad_order($side)] != 20} {
+        stop "the pad list gives no order of 20 leads for the $side side"
+    }
+    foreach name $pad_order($side) {
+        incr lead
+        if {$name ne "nc"} {
+            dict set listed_lead $name $lead
+            dict set listed_side $name $side
+        }
+    }
+}
+
+set corners [dict keys [dict filter $comps script {name record} {expr {[lindex $record 0] eq "sg13g2_Corner"}}]]
+if {[llength $corners] != 4} {
+    fail "[llength $corners] pad ring corners are placed, not 4"
+} else {
+    set edge_start 1e12
+    foreach name $corners {
+        lassign [outline $name] x0 y0 x1 y1
+        set edge_start [expr {min($edge_start, $x1 < 0.5 * $die_x ? $x1 : $die_x - $x0)}]
+    }
+    set edge_len [expr {$die_x - 2 * $edge_start}]
+    set pitch [expr {$edge_len / 20.0}]
+    set first_lead {west 1 south 21 east 41 north 61}
+
+    set placed_pads {}
+    dict for {name record} $comps {
+        if {![string match sg13g2_IOPad* [lindex $record 0]]} {
+            continue
+        }
+        lappend placed_pads $name
+        lassign [outline $name] x0 y0 x1 y1
+        set x [expr {($x0 + $x1) / 2}]
+        set y [expr {($y0 + $y1) / 2}]
+        set side [side_of $x $y]
+        switch $side {
+            west  { set slot [expr {($edge_start + $edge_len - $y) / $pitch - 0.5}] }
+            north { set slot [expr {($edge_start + $edge_len - $x) / $pitch - 0.5}] }
+            south { set slot [expr {($x - $edge_start) / $pitch - 0.5}] }
+            east  { set slot [expr {($y - $edge_start) / $pitch - 0.5}] }
+        }
+        set index [expr {round($slot)}]
+        set lead [expr {[dict get $first_lead $side] + $index}]
+        if {![dict exists $listed_lead $name]} {
+            fail "pad $name is placed but not in the pad list"
+            continue
+        }
+        set want_lead [dict get $listed_lead $name]
+        set want_side [dict get $listed_side $name]
+        if {$side ne $want_side || $lead != $want_lead} {
+            fail "pad $name is at lead $lead on the $side side, the pad list has lead $want_lead on the $want_side side"
+        } elseif {abs($slot - $index) * $pitch > 1.0} {
+            fail [format "pad %s lies %.1f um off the centre of lead %d" $name [expr {($slot - $index) * $pitch}] $lead]
+        }
+    }
+    foreach name [dict keys $listed_lead] {
+        if {$name ni $placed_pads} {
+            fail "pad $name of the pad list is not placed"
+        }
+    }
+
+    # A port's pin lies on the side of its pad in the list.
+    dict for {name side} $port_side {
+        set pad u_pad_[string map {[ _ ] {}} $name]
+        if {![dict exists $listed_side $pad]} {
+            fail "port $name has no pad in the pad list"
+        } elseif {$side ne [dict get $listed_side $pad]} {
+            fail "port $name is on the $side side, its pad is listed on the [dict get $listed_side $pad] side"
+        }
+    }
+    puts [format "pads: %d placed at a lead pitch of %.2f um, %d in the pad list" \
+        [llength $placed_pads] $pitch [dict size $listed_lead]]
 }
 
 # -----------------------------------------------------------------------------

@@ -39,6 +39,7 @@ step signoff-function signoff run signoff/badlands.toml --only lock,design,bench
 step flow make ci-flow
 step check-floorplan make check-floorplan
 step check-floorplan-fails make test-check-floorplan
+step check-floorplan-pads-fail make test-check-floorplan-pads
 step equivalence make equivalence
 step early make early
 
