@@ -57,7 +57,9 @@ if {$registers == 0} {
 }
 
 # The cells between the pad and the registers' clock pins (the clock
-# multiplexer), so that the tree starts beside the pad.
+# multiplexer), so that the tree starts beside the pad. They keep their
+# synthesized size, because the clock tree stage made the multiplexer a
+# mux2_1, which took up to 0.37 ns to drive the tree root.
 set front [list [$pad getITerms]]
 set clock_cells 0
 while {[llength $front]} {
@@ -73,6 +75,7 @@ while {[llength $front]} {
             }
             set member($inst) clock
             lappend members $inst
+            $inst setDoNotTouch 1
             lappend front [$inst getITerms]
             incr clock_cells
         }
