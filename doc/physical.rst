@@ -373,20 +373,64 @@ later than the read register's, before derates, and that path keeps
 The ``adc_clk`` and ``host_clk`` trees stay local to their pads and their
 registers. The ADC input registers are placed beside their pads on the west
 edge, around the ``adc_clk`` pad in the middle of the ADC group. The host
-clock's insertion delay from its pad to every host register must stay within
-3.5 ns at the slow corner (specification limit), because it adds directly to
-the output path of section 8.1. The farthest host output registers sit in the
-east strip beside ``host_tx_data[0]``, about 1,900 um of Manhattan distance
-from the ``host_clk`` pad.
+clock's insertion from its pad to every host register must stay within
+3.5 ns at every corner (specification limit), because it adds directly to
+the output path of section 8.1. The host domain is therefore placed as one
+group beside the ``host_clk`` pad, at lead 61 by the north-east corner.
+Before the first global placement, ``flow/host_group.tcl``
+(``PRE_GLOBAL_PLACE_SKIP_IO_TCL``) finds the members by query and holds them
+in an inclusive placement region, in which other cells may also be placed.
+The group holds the cells below.
 
-The project's host insertion check counts from the ``host_clk`` port through
-the input pad, the clock multiplexer and the tree, with the 5% late derate
-(Badlands-CSP project sign-off checks, section 2.4). On the second routed
-database of its first run it gave 3.410 ns at the slow corner, 2.190 ns at
-the typical corner and 1.431 ns at the fast corner, which passes with
-0.090 ns to spare at the slow corner. Sign-off reported 1.38 ns of host
-clock arrival at the registers in run r07. The two figures have not been
-reconciled, and the check has not been run on the layout of r07.
+==============  ==============================================================  =====
+Members         Found by                                                        Count
+==============  ==============================================================  =====
+registers       clock pin reached by ``host_clk`` under the layout constraints   236
+clock path      cells between the pad and those clock pins (the multiplexer)        1
+logic           data cone of the registers, back to other registers and pads      824
+==============  ==============================================================  =====
+
+The region is a square on the core edge that faces the pad, centred on the
+pad along that edge and held inside the core. Its side follows from the
+members' area at a density of 0.5 (``HOST_GROUP_DENSITY``), so 22,232 um2 give
+a square of 210.9 um in the north-east corner of the core. The script stops
+if the square overlaps a macro. Logic shared with the core domain joins the
+group, and the core-side read logic of each link FIFO stays out. The host
+output registers lie in the group, so the east output pads are driven over
+wires of up to 1,678 um (``host_tx_data[0]``), which timing repair buffers.
+The clock multiplexer keeps its synthesized ``sg13g2_mux2_2``, because the
+clock tree stage otherwise made it a ``sg13g2_mux2_1``, whose drive into the
+tree root took up to 0.37 ns.
+
+The project's host insertion check counts from the rising edge at the
+``host_clk`` port through the input pad, the clock multiplexer and the tree
+to every clock pin of the domain, with the 5% late derate, at the slow,
+typical and fast corners, and fails if any corner is over 3.5 ns. Its
+figures before and after the group are given below.
+
+==========================================  =========  =========  =========  ===================================
+Layout                                      Slow (ns)  Typ (ns)   Fast (ns)  Source
+==========================================  =========  =========  =========  ===================================
+registers 1,489 to 2,181 um from the pad    3.690      2.354      1.528      run r09
+group, pads of run r09                      3.335      2.122      1.367      layout of commit ff814e4
+pads re-planned, no group                   3.664      2.338      1.518      layout of commit e3a483d, hook off
+group, multiplexer resized by the tree      3.319      2.115      1.362      layout of commit e3a483d
+group, multiplexer kept                     3.259      2.077      1.346      layout of commit fef81c5
+==========================================  =========  =========  =========  ===================================
+
+At densities of 0.4 and 0.6 the last layout gave 3.289 ns and 3.267 ns at
+the slow corner, so the figure does not hang on the size of the square.
+Of the 3.259 ns, 2.156 ns lie before the pad cell. The constraints' board
+driver (``sg13g2_buf_4``) drives the 1.88 pF that the router's extraction
+puts on the ``host_clk`` pad net with its bond pad. The pad cell takes
+0.152 ns, two inverters that the tree stage puts on the pad's net 0.179 ns,
+the multiplexer 0.237 ns and the three tree levels 0.535 ns. Sign-off's
+extraction gives the pad nets no parasitics, and on the same layout it
+reports a mean host clock arrival of 1.214 ns at the slow corner (1.644 ns in
+run r09). The worst host output setup slack in sign-off at the slow corner
+rose from 5.045 ns (``host_tx_valid``, run r09) to 5.428 ns
+(``host_tx_data[7]``). The group alone meets the limit, so no separate trunk
+was designed for the host tree.
 
 5.4 Clock gates and multiplexers
 --------------------------------
