@@ -23,8 +23,8 @@ FLOW_VARS    = DESIGN_CONFIG=$(CURDIR)/flow/config.mk BUILD_DIR=$(BUILD) NUM_COR
                REPORTS_DIR=$(FLOW_OUT)/reports OBJECTS_DIR=$(FLOW_OUT)/objects
 FLOW_KEEP    = -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth floorplan place equivalence early check-floorplan test-check-floorplan test-check-floorplan-pads ci-flow reports \
-        pictures clean
+.PHONY: synth floorplan place equivalence early check-floorplan test-check-floorplan test-check-floorplan-pads power-sources \
+        test-power-sources ci-flow reports pictures clean
 
 # -----------------------------------------------------------------------------
 # Synthesis
@@ -51,7 +51,7 @@ STAGE_DEFS = for odb in $(RESULTS)/$(1)_*.odb; do \
              done
 
 FLOORPLAN_HOOKS = $(addprefix flow/,floorplan.tcl pad_ring.tcl pads.tcl tracks.tcl route_layers.tcl \
-                    scan_swap.tcl macros.tcl rows.tcl pdn.tcl)
+                    scan_swap.tcl macros.tcl rows.tcl pdn.tcl pad_straps.tcl)
 
 .PHONY: cts grt route finish gds layout
 
@@ -187,6 +187,30 @@ test-check-floorplan-pads: $(RESULTS)/3_place.def
 	    > $(BUILD)/check-floorplan/swapped.log || status=$$?; \
 	test $$status -eq 1
 	grep 'pad u_pad_host_tx_data_0 is at lead 49 on the east side, the pad list has lead 48' $(BUILD)/check-floorplan/swapped.log
+
+# Feed points of the twelve core supply pads for the [power] sources of the
+# sign-off configuration, from the final database.
+POWER_SOURCES_DIR = $(BUILD)/power-sources
+
+power-sources: $(RESULTS)/6_final.def
+	mkdir -p $(POWER_SOURCES_DIR)
+	ODB=$(RESULTS)/6_final.odb $(call LAYOUT_CMD,scripts/power_sources.tcl,$(POWER_SOURCES_DIR)/final.log) \
+	    | grep '^sources\.'
+
+# The script must list twelve points on the floorplan, and refuse a copy of
+# it with the strap of one north VSS pad removed, naming the pad.
+test-power-sources: $(RESULTS)/2_floorplan.def
+	mkdir -p $(POWER_SOURCES_DIR)
+	ODB=$(RESULTS)/2_floorplan.odb $(call LAYOUT_CMD,scripts/power_sources.tcl,$(POWER_SOURCES_DIR)/floorplan.log) \
+	    | grep '^sources\.' > $(POWER_SOURCES_DIR)/floorplan.txt
+	test $$(grep -o '\["TopMetal' $(POWER_SOURCES_DIR)/floorplan.txt | wc -l) -eq 12
+	ODB=$(RESULTS)/2_floorplan.odb PAD=u_pad_vss_1 OUT=$(POWER_SOURCES_DIR)/unstrapped.odb \
+	    $(call LAYOUT_CMD,scripts/unstrap_pad.tcl,$(POWER_SOURCES_DIR)/unstrap.log) > /dev/null
+	status=0; ODB=$(POWER_SOURCES_DIR)/unstrapped.odb \
+	    $(call LAYOUT_CMD,scripts/power_sources.tcl,$(POWER_SOURCES_DIR)/unstrapped.log) \
+	    > $(POWER_SOURCES_DIR)/unstrapped.out 2>&1 || status=$$?; \
+	test $$status -eq 1
+	grep 'pad u_pad_vss_1 of VSS has no strap to the core ring' $(POWER_SOURCES_DIR)/unstrapped.out
 
 equivalence: $(RESULTS)/3_place.def
 	rm -rf $(BUILD)/equivalence

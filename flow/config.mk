@@ -43,6 +43,7 @@ export POST_FLOORPLAN_TCL      = $(FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL     = $(FLOW_DIR)/macros.tcl
 export TAPCELL_TCL             = $(FLOW_DIR)/rows.tcl
 export PDN_TCL                 = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL            = $(FLOW_DIR)/pad_straps.tcl
 
 # The die is the outline at RTL freeze, a 3,225 um square, and no longer
 # follows the netlist. The core is still sized for the target utilization.

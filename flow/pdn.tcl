@@ -23,17 +23,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # -----------------------------------------------------------------------------
 
-# The ring lies in the channel between the pads and the core. Every pad
-# carries the core supply rails of the pad ring, which the six VDD and six VSS
-# pads feed, and each pad gets a strap from the ring to its rail. The rails
-# lie inside the pads, and without the list of pad layers no strap was drawn.
-# TopMetal2 lines wider than 5 um keep 5 um from their neighbours along the
-# whole ring and between the straps of a pair.
+# The ring lies in the channel between the pads and the core. Its only
+# joins to the pad ring are the straps of flow/pad_straps.tcl, one at each
+# core supply pad, drawn once this grid is built, so the grid step's warning
+# that the ring and grid are cut off from the pads is expected. TopMetal2
+# lines wider than 5 um keep 5 um from their neighbours along the whole ring
+# and between the straps of a pair.
 define_pdn_grid -name core_grid -voltage_domains CORE -pins {TopMetal1 TopMetal2}
 
 add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} \
-    -widths {10.0 10.0} -spacings {5.0 5.0} -core_offsets {6.0 6.0} -connect_to_pads \
-    -connect_to_pad_layers {Metal3 Metal4 Metal5 TopMetal1 TopMetal2}
+    -widths {10.0 10.0} -spacings {5.0 5.0} -core_offsets {6.0 6.0}
 
 add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 

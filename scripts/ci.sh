@@ -40,6 +40,7 @@ step flow make ci-flow
 step check-floorplan make check-floorplan
 step check-floorplan-fails make test-check-floorplan
 step check-floorplan-pads-fail make test-check-floorplan-pads
+step power-sources-fails make test-power-sources
 step equivalence make equivalence
 step early make early
 

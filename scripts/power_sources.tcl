@@ -1,67 +1,88 @@
 # -----------------------------------------------------------------------------
-# power_sources.tcl : supply feed points at the core supply pads
+# power_sources.tcl : one supply feed point at each core supply pad
 # -----------------------------------------------------------------------------
 
-# Prints the [power] sources of the sign-off configuration. Every pad of the
-# ring carries the core supply rails, and the grid's straps join them at many
-# pads. The feed point of a supply pad is the strap of its net nearest to it,
-# at the strap's end inside the pad ring (a pad or an I/O filler).
+# Prints the [power] sources of the sign-off configuration from the database
+# in ODB. A pad's feed point is the middle of its strap where the strap lies
+# over the pad, on the strap's layer. A strap is a special wire of the pad's
+# net that overlaps the pad and leaves it towards the core. Exits 1 on a pad
+# without a strap, on two pads with one feed point, or on a count other than
+# six pads of each net.
 
 read_db $::env(ODB)
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
 
-set ring_cells {}
-foreach inst [$block getInsts] {
-    if {[regexp {^sg13g2_(IOPad|Filler)} [[$inst getMaster] getName]]} {
-        lappend ring_cells [$inst getBBox]
-    }
+proc stop {text} {
+    puts stderr "power_sources: $text"
+    exit 1
 }
 
+set seen [dict create]
 foreach {net_name master} {VDD sg13g2_IOPadVdd VSS sg13g2_IOPadVss} {
     set net [$block findNet $net_name]
-
-    # Strap ends that lie inside a pad cell.
-    set ends {}
-    foreach swire [$net getSWires] {
-        foreach box [$swire getWires] {
-            if {[$box isVia]} {
-                continue
-            }
-            foreach cell $ring_cells {
-                set x0 [expr {max([$box xMin], [$cell xMin])}]
-                set y0 [expr {max([$box yMin], [$cell yMin])}]
-                set x1 [expr {min([$box xMax], [$cell xMax])}]
-                set y1 [expr {min([$box yMax], [$cell yMax])}]
-                if {$x0 < $x1 && $y0 < $y1} {
-                    lappend ends [list [[$box getTechLayer] getName] [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
-                }
-            }
-        }
+    if {$net eq "NULL"} {
+        stop "no net $net_name"
     }
-    if {![llength $ends]} {
-        puts stderr "power_sources: no strap of $net_name reaches a pad"
-        exit 1
-    }
-
     set points {}
-    foreach inst [$block getInsts] {
+    set pads 0
+    foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
         if {[[$inst getMaster] getName] ne $master} {
             continue
         }
+        incr pads
         set pad [$inst getBBox]
-        set cx [expr {([$pad xMin] + [$pad xMax]) / 2}]
-        set cy [expr {([$pad yMin] + [$pad yMax]) / 2}]
+        set px0 [$pad xMin]
+        set py0 [$pad yMin]
+        set px1 [$pad xMax]
+        set py1 [$pad yMax]
+
+        # Strap ends over the pad, the widest one first.
         set best ""
-        foreach end $ends {
-            lassign $end layer x y
-            set distance [expr {abs($x - $cx) + abs($y - $cy)}]
-            if {$best eq "" || $distance < [lindex $best 0]} {
-                set best [list $distance $layer $x $y]
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia]} {
+                    continue
+                }
+                set x0 [expr {max([$box xMin], $px0)}]
+                set y0 [expr {max([$box yMin], $py0)}]
+                set x1 [expr {min([$box xMax], $px1)}]
+                set y1 [expr {min([$box yMax], $py1)}]
+                if {$x0 >= $x1 || $y0 >= $y1} {
+                    continue
+                }
+                if {$px1 < [$core xMin]} {
+                    set leaves [expr {[$box xMax] > $px1}]
+                    set width  [$box getDY]
+                } elseif {$px0 > [$core xMax]} {
+                    set leaves [expr {[$box xMin] < $px0}]
+                    set width  [$box getDY]
+                } elseif {$py1 < [$core yMin]} {
+                    set leaves [expr {[$box yMax] > $py1}]
+                    set width  [$box getDX]
+                } else {
+                    set leaves [expr {[$box yMin] < $py0}]
+                    set width  [$box getDX]
+                }
+                if {$leaves && ($best eq "" || $width > [lindex $best 0])} {
+                    set best [list $width [[$box getTechLayer] getName] [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+                }
             }
         }
-        lassign $best distance layer x y
-        lappend points [format {["%s", %.2f, %.2f]} $layer [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+        if {$best eq ""} {
+            stop "pad [$inst getName] of $net_name has no strap to the core ring"
+        }
+        lassign $best width layer x y
+        set point [format {["%s", %.2f, %.2f]} $layer [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+        if {[dict exists $seen $point]} {
+            stop "pads [dict get $seen $point] and [$inst getName] share the feed point $point"
+        }
+        dict set seen $point [$inst getName]
+        lappend points $point
+    }
+    if {$pads != 6} {
+        stop "$pads pads of $net_name were found, not 6"
     }
     puts "sources.$net_name = \[[join $points {, }]\]"
 }
