@@ -232,8 +232,9 @@ doc/layout.png: $(RESULTS)/6_final.def scripts/pictures.tcl
 	    $(call PICTURE_CMD,scripts/pictures.tcl)
 	cp $(FLOW_OUT)/pictures/layout.png $@
 
-doc/pads.rst: flow/pads.tcl scripts/pads_doc.tcl
-	tclsh scripts/pads_doc.tcl flow/pads.tcl $@
+# The pad list and bonding map, with the bond pads of the floorplan.
+doc/pads.rst: flow/pads.tcl scripts/pads_doc.tcl $(RESULTS)/2_floorplan.def
+	tclsh scripts/pads_doc.tcl flow/pads.tcl $(RESULTS)/2_floorplan.def $@ $(CHECK_LEFS)
 
 reports: $(RESULTS)/3_place.def
 	ODB=$(RESULTS)/3_place.odb SDC=constraints/badlands_flow.sdc OUT=$(FLOW_OUT)/reports FLOW_DIR=$(CURDIR)/flow \
