@@ -72,18 +72,23 @@ set via_size $ring_width
 # Clear space for a strap
 # -----------------------------------------------------------------------------
 
-# Special wires of other nets on a layer.
-proc other_shapes {block net layer} {
+# Special wires on a layer that a strap must keep clear of: those of other
+# nets, and those of its own net but its ring. A strap that only nearly met a
+# grid stripe of its own net left a spacing fault, and its vias beside the
+# stripe's own vias at the ring left cut faults.
+proc blocking_shapes {block net layer} {
     set boxes {}
     foreach other [$block getNets] {
-        if {$other eq $net || ![$other isSpecial]} {
+        if {![$other isSpecial]} {
             continue
         }
         foreach swire [$other getSWires] {
             foreach box [$swire getWires] {
-                if {![$box isVia] && [$box getTechLayer] eq $layer} {
-                    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                if {[$box isVia] || [$box getTechLayer] ne $layer
+                    || ($other eq $net && [$box getWireShapeType] eq "RING")} {
+                    continue
                 }
+                lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
             }
         }
     }
@@ -189,9 +194,9 @@ foreach inst [$block getInsts] {
         lassign [list [$rail yMin] [$rail yMax]] low high
     }
 
-    # Width along the side, clear of other nets' wires on the strap layer.
+    # Width along the side, clear of other wires on the strap layer.
     set spans {}
-    foreach box [other_shapes $block $net $layer] {
+    foreach box [blocking_shapes $block $net $layer] {
         lassign $box bx0 by0 bx1 by1
         if {$vertical && $by1 + $clearance > $a0 && $by0 - $clearance < $a1} {
             lappend spans [list $bx0 $bx1]
