@@ -100,9 +100,17 @@ ring channel                         ``RING_CHANNEL``              60 um
 total, snapped to sites and rows     x: 792 sites, y: 101 rows     380.16 um, 381.78 um
 ===================================  ============================  ==========
 
-The die is the larger of 2,460.48 + 2 x 380.16 = 3,220.80 um and
-2,460.78 + 2 x 381.78 = 3,224.34 um, rounded up to 3,225 um square, which is
-the die of run r07. The GDS adds the kit's seal ring for that die.
+The die was first derived as the larger of core plus ring on both axes,
+rounded up to a whole micron, and came to 3,225 um square in runs r07 and
+r09. Since RTL freeze that outline is a limit of the specification, so the
+die is now fixed at ``DIE_SIDE`` (3,225 um) and no longer follows the
+netlist. The core is still sized from the synthesized area, and the
+floorplan step stops with an error if the core and its ring margins need
+more than the die. For the frozen netlist the floorplan step at commit
+37f90af gave a core of 2,460.96 x 2,460.78 um at 52.0%, which leaves
+3,225 - (2,460.96 + 2 x 380.16) = 3.72 um across and
+3,225 - (2,460.78 + 2 x 381.78) = 0.66 um up. The GDS adds the kit's seal
+ring for that die.
 
 3. Floorplan
 ============
@@ -287,20 +295,31 @@ The ring holds 75 pads in the order of ``flow/pads.tcl``, which also
 generates the pad list and bonding map (Badlands-CSP pads and bonding). The
 counts by side are listed below.
 
-======  ==========  ========  ============  ==========  ============================
-Side    Signal      VDD, VSS  IOVDD, IOVSS  Total       Placement
-======  ==========  ========  ============  ==========  ============================
-west    16          1, 1      1, 1          20          even pitch, 129.25 um
-south   10          2, 2      1, 1          16 (4 NC)   even pitch, 129.25 um
-east    14          1, 2      1, 1          19 (1 NC)   100 um from the north end
-north   15          2, 1      1, 1          20          even pitch, 129.25 um
-======  ==========  ========  ============  ==========  ============================
+======  ==========  ========  ============  ==========
+Side    Signal      VDD, VSS  IOVDD, IOVSS  Total
+======  ==========  ========  ============  ==========
+west    16          1, 1      1, 1          20
+south   10          2, 2      1, 1          16 (4 NC)
+north   16          1, 1      1, 1          20
+east    13          2, 2      1, 1          19 (1 NC)
+======  ==========  ========  ============  ==========
 
-The even pitch is the side length between the corner cells divided by 20
-lead slots, (3,225 - 2 x 320) / 20 = 129.25 um in run r07. Inputs use
-``sg13g2_IOPadIn`` and outputs ``sg13g2_IOPadOut16mA`` (section 8.3). The
-pads are the chip's ports, so no buffer is inserted between a pad and the
-core (``DONT_BUFFER_PORTS``).
+Each side is divided into 20 lead slots between the corner cells, and every
+pad is centred on the slot of its own lead, with its start rounded to 1 um.
+The slot pitch is (3,225 - 2 x 320) / 20 = 129.25 um on every side, so no
+bond wire runs at a steep angle. The host link has 16 pads on the north
+side, with ``host_clk`` at lead 61 beside the north-east corner, and
+``host_tx_data[12:0]`` on the 13 east leads at the north end (48 to 60).
+South of them the east side holds its I/O supply pair next to the outputs
+(leads 46 and 47), its four core supply pads (42 to 45) and its no-connect
+(41). The outputs beside each I/O supply pair are 13 on the east side, 5 on
+the north, 3 on the south and none on the west. The floorplan check holds
+every pad to its lead and side in ``flow/pads.tcl``, and fails on a copy of
+the placed design with two east pads swapped.
+
+Inputs use ``sg13g2_IOPadIn`` and outputs ``sg13g2_IOPadOut16mA``
+(section 8.3). The pads are the chip's ports, so no buffer is inserted
+between a pad and the core (``DONT_BUFFER_PORTS``).
 
 ``flow/pad_ring.tcl`` joins the pads' supply pins to VDD, VSS, IOVDD and
 IOVSS before the ring is joined by abutment, and stops with an error if a
@@ -461,25 +480,40 @@ next through the read of ``u_bank5``.
 ``flow/pdn.tcl`` builds one core grid and one grid over each SRAM. Its layers
 are listed below.
 
-=====================  ===========  =======  ============  ==========  ========================================
-Element                Layer        Width    Spacing       Pitch       Connection
-=====================  ===========  =======  ============  ==========  ========================================
-core ring, E and W     TopMetal1    10 um    5 um          one pair    6 um outside the core, built to
-core ring, N and S     TopMetal2    10 um    5 um          one pair    join the core supply pads
-vertical straps        TopMetal1    6 um     5 um in pair  100 um      ring at both ends
-horizontal straps      TopMetal2    6 um     5 um in pair  100 um      ring at both ends, TopMetal1
-rails                  Metal1       0.44 um  none          3.78 um     TopMetal1 through via stacks
-SRAM stripes           Metal5       2 um     2 um in pair  20 um       every Metal4 supply pin, TopMetal1
-=====================  ===========  =======  ============  ==========  ========================================
+=====================  ===========  ==========  ============  ==========  ========================================
+Element                Layer        Width       Spacing       Pitch       Connection
+=====================  ===========  ==========  ============  ==========  ========================================
+core ring, E and W     TopMetal1    10 um       5 um          one pair    6 um outside the core
+core ring, N and S     TopMetal2    10 um       5 um          one pair    6 um outside the core
+pad straps, VDD        TopMetal2    20 to 40    5 um clear    one a pad   pad's TopMetal2 rail to the VDD ring
+pad straps, VSS N, S   TopMetal1    20 to 40    5 um clear    one a pad   pad's rail to the VSS ring, ring vias
+pad straps, VSS E, W   TopMetal2    30 to 40    5 um clear    one a pad   vias to the pad's rail and to the ring
+vertical straps        TopMetal1    6 um        5 um in pair  100 um      ring at both ends
+horizontal straps      TopMetal2    6 um        5 um in pair  100 um      ring at both ends, TopMetal1
+rails                  Metal1       0.44 um     none          3.78 um     TopMetal1 through via stacks
+SRAM stripes           Metal5       2 um        2 um in pair  20 um       every Metal4 supply pin, TopMetal1
+=====================  ===========  ==========  ============  ==========  ========================================
 
 The SRAMs' supply pins are upright Metal4 shapes, which the core grid does not
 reach, so Metal5 stripes cross each macro and meet the TopMetal1 straps
 above. The floorplan at 066796f holds 25 straps per net on each top layer.
 
-The ring is built with straps to the core supply rails of the pad ring,
-which every pad carries and the six VDD and six VSS pads feed. Those straps
-are drawn on the west and east sides only in run r07. The north and south
-supply pads therefore reach the core ring through the pad ring's own rails.
+Every pad carries the core supply rails of the pad ring, VDD outside and VSS
+inside, and the six VDD and six VSS pads feed them. The core ring is joined
+to the pad ring only by one strap at each of these twelve pads, drawn by
+``flow/pad_straps.tcl`` after the grid. Up to run r09 the ring command's own
+pad connection made the straps. It drew them on the west and east sides
+only, to every pad and filler there but the VDD pads, the only cells with a
+VDD rail on TopMetal2, and to no pad on the north and south sides. A strap
+there runs vertically, and the VSS rail on TopMetal1 lies between the VDD
+rail and the core, so a VDD strap can only run on TopMetal2 from the VDD
+pad's own TopMetal2 rail. The script takes each strap as wide as 40 um where it stays
+5 um clear of every other special wire on its layer but its own ring side.
+Its first version left 46 router faults where strap vias at the ring fell
+beside those of a grid stripe of the same net, and the 5 um clearance to
+stripes of both nets removed them (0 faults in the routed layout at commit
+324665a). The strap widths there are 40 um at seven pads, 30 um at three and
+20 um at ``u_pad_vdd_3`` and ``u_pad_vss_1``.
 
 6.2 TopMetal2 spacing
 ---------------------
@@ -496,7 +530,10 @@ GDS, pads and bond pads included (Badlands-CSP project sign-off checks,
 section 2.6). On the second routed database of its first run it found a
 smallest gap of 5.000 um, with and without the metal fill. The lines meet
 the rule with no margin, so a later change to their widths or the grid snap
-must keep the gap at 5 um. The check has not been run on the GDS of r07.
+must keep the gap at 5 um. The check has not been run on the GDS of r07. On
+the GDS of the layout at commit 324665a, with the twelve pad straps, it
+passed with a smallest gap of 5.000 um over 336 pairs. No pad strap runs
+beside another TopMetal2 line for more than 50 um.
 
 6.3 Power estimate
 ------------------
@@ -564,11 +601,22 @@ the straps' via stacks. It is kept. The pad cells' own resistance is not in
 the estimate.
 
 Sign-off's static IR analysis gave a worst drop of 2.8 mV (0.23% of 1.2 V)
-in run r07, against the budget of 36 mV. It feeds the grid at the ends of
-the straps nearest to the supply pads, all on the west and east sides (the
-supply sources of the sign-off configuration). The current of the north and
-south supply pads, which passes through the pad ring's rails, is not
-modelled by the analysis. The estimate above is kept as the sizing argument.
+in run r07, fed at grid straps near the west and east supply pads only. Since
+the pads were strapped on all four sides it is fed at twelve points, one on
+the strap of each supply pad (the sources of the sign-off configuration,
+printed by ``scripts/power_sources.tcl`` from the final database). Sign-off's
+``ir`` check alone, on the layout at commit 324665a, gave the drops below.
+
+====  ===============  ===========================================  ==============
+Rail  Worst drop       Worst place                                  Budget
+====  ===============  ===========================================  ==============
+VDD   2.22 mV, 0.19%   clock buffer at (1,571, 2,200 um)            36 mV, 3%
+VSS   2.76 mV, 0.23%   logic cell at (2,166, 2,529 um)              36 mV, 3%
+====  ===============  ===========================================  ==============
+
+The analysis leaves out the pads' own current and the pad ring's rails, and
+takes each feed point as an ideal supply. The estimate above is kept as the
+sizing argument.
 
 6.5 Open points
 ---------------
@@ -580,8 +628,8 @@ own by abutment, and they are now joined to the chip's supplies first
 step at 066796f reported 64 places on one VDD stripe across ``u_fft_ram0``
 and ``u_fft_ram2`` (y = 2,719.46 um) where no Metal4 to Metal5 via could be
 inserted. These places have not been looked at again on the layout of r07,
-whose transform RAMs stand at the same height. The strapping of the core
-ring to the pad ring on the north and south sides is open.
+whose transform RAMs stand at the same height. The floorplan step at commit
+324665a still reports the same 64 places.
 
 7. Scan
 =======

@@ -156,12 +156,13 @@ reason = "FIFO words are read only once the synchronized write pointer shows the
 # Supplies
 # ----------------------------------------------------------------------------
 
-# The core supply enters only at the six VDD and six VSS pads. Each point is
-# the end of the grid strap nearest to a supply pad, inside the pad ring, as
-# scripts/power_sources.tcl prints it from the final database.
+# The core supply enters only at the six VDD and six VSS pads, each over the
+# strap that joins it to the core ring, one point per pad. The lines are
+# printed by scripts/power_sources.tcl (make power-sources) from the final
+# database of the layout at this commit.
 [power]
-sources.VDD = [["TopMetal2", 300.00, 1858.49], ["TopMetal2", 300.00, 2819.99], ["TopMetal2", 2925.00, 2799.99],
-               ["TopMetal2", 2925.00, 2099.99], ["TopMetal2", 300.00, 371.70], ["TopMetal2", 2925.00, 382.50]]
-sources.VSS = [["TopMetal2", 310.00, 1554.65], ["TopMetal2", 2915.00, 2836.70], ["TopMetal2", 2915.00, 1561.65],
-               ["TopMetal2", 2915.00, 2461.66], ["TopMetal2", 2915.00, 399.15], ["TopMetal2", 2915.00, 399.15]]
+sources.VDD = [["TopMetal2", 300.75, 1796.14], ["TopMetal2", 1548.00, 2924.25], ["TopMetal2", 2924.25, 894.14],
+               ["TopMetal2", 2924.25, 655.64], ["TopMetal2", 1548.00, 300.75], ["TopMetal2", 2323.00, 300.75]]
+sources.VSS = [["TopMetal2", 310.00, 1561.89], ["TopMetal1", 1398.08, 2915.00], ["TopMetal2", 2915.00, 773.89],
+               ["TopMetal2", 2915.00, 496.39], ["TopMetal1", 1791.58, 310.00], ["TopMetal1", 2463.58, 310.00]]
 
