@@ -434,7 +434,7 @@ registers 1,489 to 2,181 um from the pad    3.690      2.354      1.528      run
 group, pads of run r09                      3.335      2.122      1.367      layout of commit ff814e4
 pads re-planned, no group                   3.664      2.338      1.518      layout of commit e3a483d, hook off
 group, multiplexer resized by the tree      3.319      2.115      1.362      layout of commit e3a483d
-group, multiplexer kept                     3.259      2.077      1.346      layout of commit fef81c5
+group, multiplexer kept                     3.259      2.077      1.346      layouts of commits fef81c5, ca9bf15
 ==========================================  =========  =========  =========  ===================================
 
 At densities of 0.4 and 0.6 the last layout gave 3.289 ns and 3.267 ns at
