@@ -23,7 +23,8 @@ FLOW_VARS    = DESIGN_CONFIG=$(CURDIR)/flow/config.mk BUILD_DIR=$(BUILD) NUM_COR
                REPORTS_DIR=$(FLOW_OUT)/reports OBJECTS_DIR=$(FLOW_OUT)/objects
 FLOW_KEEP    = -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth floorplan place equivalence early check-floorplan test-check-floorplan ci-flow reports pictures clean
+.PHONY: synth floorplan place equivalence early check-floorplan test-check-floorplan test-check-floorplan-pads power-sources \
+        test-power-sources ci-flow reports pictures clean
 
 # -----------------------------------------------------------------------------
 # Synthesis
@@ -50,7 +51,7 @@ STAGE_DEFS = for odb in $(RESULTS)/$(1)_*.odb; do \
              done
 
 FLOORPLAN_HOOKS = $(addprefix flow/,floorplan.tcl pad_ring.tcl pads.tcl tracks.tcl route_layers.tcl \
-                    scan_swap.tcl macros.tcl rows.tcl pdn.tcl)
+                    scan_swap.tcl macros.tcl rows.tcl pdn.tcl pad_straps.tcl)
 
 .PHONY: cts grt route finish gds layout
 
@@ -66,7 +67,7 @@ $(RESULTS)/2_floorplan.def: $(NETLIST) $(FLOORPLAN_HOOKS) flow/config.mk constra
 
 place: $(RESULTS)/3_place.def
 
-$(RESULTS)/3_place.def: $(RESULTS)/2_floorplan.def flow/scan_stitch.tcl
+$(RESULTS)/3_place.def: $(RESULTS)/2_floorplan.def flow/scan_stitch.tcl flow/host_group.tcl
 	rm -f $(RESULTS)/3_*
 	$(FLOW_MAKE) $(FLOW_VARS) $(FLOW_KEEP) place
 	$(call STAGE_DEFS,3)
@@ -171,6 +172,47 @@ test-check-floorplan: $(RESULTS)/3_place.def
 	test $$status -eq 1
 	grep 'u_bank0.u_macro is turned by 90 degrees' $(BUILD)/check-floorplan/rotated.log
 
+# The check must also refuse a copy with two east pads at each other's lead,
+# and name the pad that left its lead.
+SWAPPED_DEF = $(BUILD)/check-floorplan/swapped.def
+PAD_PLACE   = sed -nE 's/.*- $(1) .*FIXED \( ([0-9]+ [0-9]+) \).*/\1/p' $(2)
+
+test-check-floorplan-pads: $(RESULTS)/3_place.def
+	mkdir -p $(BUILD)/check-floorplan
+	first=$$($(call PAD_PLACE,u_pad_host_tx_data_0,$<)); second=$$($(call PAD_PLACE,u_pad_host_tx_data_1,$<)); \
+	test -n "$$first" -a -n "$$second"; \
+	sed -E -e "/- u_pad_host_tx_data_0 /s/\( $$first \)/( $$second )/" \
+	       -e "/- u_pad_host_tx_data_1 /s/\( $$second \)/( $$first )/" $< > $(SWAPPED_DEF); \
+	test "$$($(call PAD_PLACE,u_pad_host_tx_data_0,$(SWAPPED_DEF)))" = "$$second"
+	status=0; tclsh scripts/check_floorplan.tcl $(SWAPPED_DEF) flow/config.mk $(CHECK_LEFS) \
+	    > $(BUILD)/check-floorplan/swapped.log || status=$$?; \
+	test $$status -eq 1
+	grep 'pad u_pad_host_tx_data_0 is at lead 49 on the east side, the pad list has lead 48' $(BUILD)/check-floorplan/swapped.log
+
+# Feed points of the twelve core supply pads for the [power] sources of the
+# sign-off configuration, from the final database.
+POWER_SOURCES_DIR = $(BUILD)/power-sources
+
+power-sources: $(RESULTS)/6_final.def
+	mkdir -p $(POWER_SOURCES_DIR)
+	ODB=$(RESULTS)/6_final.odb $(call LAYOUT_CMD,scripts/power_sources.tcl,$(POWER_SOURCES_DIR)/final.log) \
+	    | grep '^sources\.'
+
+# The script must list twelve points on the floorplan, and refuse a copy of
+# it with the strap of one north VSS pad removed, naming the pad.
+test-power-sources: $(RESULTS)/2_floorplan.def
+	mkdir -p $(POWER_SOURCES_DIR)
+	ODB=$(RESULTS)/2_floorplan.odb $(call LAYOUT_CMD,scripts/power_sources.tcl,$(POWER_SOURCES_DIR)/floorplan.log) \
+	    | grep '^sources\.' > $(POWER_SOURCES_DIR)/floorplan.txt
+	test $$(grep -o '\["TopMetal' $(POWER_SOURCES_DIR)/floorplan.txt | wc -l) -eq 12
+	ODB=$(RESULTS)/2_floorplan.odb PAD=u_pad_vss_1 OUT=$(POWER_SOURCES_DIR)/unstrapped.odb \
+	    $(call LAYOUT_CMD,scripts/unstrap_pad.tcl,$(POWER_SOURCES_DIR)/unstrap.log) > /dev/null
+	status=0; ODB=$(POWER_SOURCES_DIR)/unstrapped.odb \
+	    $(call LAYOUT_CMD,scripts/power_sources.tcl,$(POWER_SOURCES_DIR)/unstrapped.log) \
+	    > $(POWER_SOURCES_DIR)/unstrapped.out 2>&1 || status=$$?; \
+	test $$status -eq 1
+	grep 'pad u_pad_vss_1 of VSS has no strap to the core ring' $(POWER_SOURCES_DIR)/unstrapped.out
+
 equivalence: $(RESULTS)/3_place.def
 	rm -rf $(BUILD)/equivalence
 	mkdir -p $(BUILD)/equivalence/in
@@ -196,8 +238,9 @@ doc/layout.png: $(RESULTS)/6_final.def scripts/pictures.tcl
 	$(call SMALL_PICTURE,$(FLOW_OUT)/pictures/layout.png)
 	cp $(FLOW_OUT)/pictures/layout.png $@
 
-doc/pads.rst: flow/pads.tcl scripts/pads_doc.tcl
-	tclsh scripts/pads_doc.tcl flow/pads.tcl $@
+# The pad list and bonding map, with the bond pads of the floorplan.
+doc/pads.rst: flow/pads.tcl scripts/pads_doc.tcl $(RESULTS)/2_floorplan.def
+	tclsh scripts/pads_doc.tcl flow/pads.tcl $(RESULTS)/2_floorplan.def $@ $(CHECK_LEFS)
 
 reports: $(RESULTS)/3_place.def
 	ODB=$(RESULTS)/3_place.odb SDC=constraints/badlands_flow.sdc OUT=$(FLOW_OUT)/reports FLOW_DIR=$(CURDIR)/flow \

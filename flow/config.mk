@@ -43,7 +43,11 @@ export POST_FLOORPLAN_TCL      = $(FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL     = $(FLOW_DIR)/macros.tcl
 export TAPCELL_TCL             = $(FLOW_DIR)/rows.tcl
 export PDN_TCL                 = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL            = $(FLOW_DIR)/pad_straps.tcl
 
+# The die is the outline at RTL freeze, a 3,225 um square, and no longer
+# follows the netlist. The core is still sized for the target utilization.
+export DIE_SIDE                = 3225
 export CORE_TARGET_UTILIZATION = 0.52
 export RING_CHANNEL            = 60
 export CELL_STRIP              = 60
@@ -64,6 +68,8 @@ export DONT_BUFFER_PORTS       = 1
 # Placement
 # -----------------------------------------------------------------------------
 
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = $(FLOW_DIR)/host_group.tcl
+export HOST_GROUP_DENSITY            = 0.5
 export POST_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/scan_stitch.tcl
 export SCAN_BAND                     = 60
 
