@@ -555,10 +555,20 @@ module accum_crossbar #(
     // Assertions
     // -------------------------------------------------------------------------
 
+    // The assertions are armed by the first reset, because a random start
+    // state can show rst_n high with garbage in the registers at the first
+    // edge, before the reset has fallen.
+    reg reset_seen = 1'b0;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            reset_seen <= 1'b1;
+    end
+
     // No bank sees two requests in one cycle, and lane traffic never overlaps
     // a dump access in the pipeline.
     always @(posedge clk) begin
-        if (rst_n) begin
+        if (rst_n && reset_seen) begin
             for (bank = 0; bank < 8; bank = bank + 1)
                 assert ($onehot0(requests[REQUESTS*bank +: REQUESTS]));
             if ((|lane_read) | (|lane_write))

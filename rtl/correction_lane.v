@@ -425,8 +425,18 @@ module correction_lane #(
     wire first_slot = active[1] & ~active[2];
     wire slots_done = active[2] & ~active[1];
 
+    // The assertions are armed by the first reset, because a random start
+    // state can show rst_n high with garbage in the registers at the first
+    // edge, before the reset has fallen.
+    reg reset_seen = 1'b0;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            reset_seen <= 1'b1;
+    end
+
     always @(posedge clk) begin
-        if (rst_n) begin
+        if (rst_n && reset_seen) begin
             if (active[9] & ~active[10])
                 assert (phi_valid);
             if (active[9] & ~active[10])

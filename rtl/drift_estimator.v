@@ -349,9 +349,19 @@ module drift_estimator (
     // Assertions
     // -------------------------------------------------------------------------
 
+    // The assertions are armed by the first reset, because a random start
+    // state can show rst_n high with garbage in the registers at the first
+    // edge, before the reset has fallen.
+    reg reset_seen = 1'b0;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            reset_seen <= 1'b1;
+    end
+
     // The engine emits kept bins only, and only during the last pass
     always @(posedge clk) begin
-        if (rst_n) begin
+        if (rst_n && reset_seen) begin
             if (bin_valid)
                 assert (kept_offset[8:7] == 2'b00);
             if (stage6_valid)

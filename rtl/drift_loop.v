@@ -142,9 +142,19 @@ module drift_loop (
     // Assertions
     // -------------------------------------------------------------------------
 
+    // The assertions are armed by the first reset, because a random start
+    // state can show rst_n high with garbage in the registers at the first
+    // edge, before the reset has fallen.
+    reg reset_seen = 1'b0;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            reset_seen <= 1'b1;
+    end
+
     // tau moves only towards targets of at most 127 bins, so s fits in 8 bits
     always @(posedge clk) begin
-        if (rst_n)
+        if (rst_n && reset_seen)
             assert (whole_bins[8] == whole_bins[7]);
     end
 

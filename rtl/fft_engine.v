@@ -691,8 +691,18 @@ module fft_engine (
     // Checks
     // =========================================================================
 
+    // The assertions are armed by the first reset, because a random start
+    // state can show rst_n high with garbage in the registers at the first
+    // edge, before the reset has fallen.
+    reg reset_seen = 1'b0;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            reset_seen <= 1'b1;
+    end
+
     always @(posedge clk) begin
-        if (rst_n) begin
+        if (rst_n && reset_seen) begin
             // One access per transform RAM port and cycle
             port_a_single : assert (((a_fill & a_butterfly) | (a_fill & a_lane) | (a_butterfly & a_lane)) == 4'd0);
             port_b_single : assert ((b_butterfly & b_lane) == 4'd0);
