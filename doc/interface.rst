@@ -110,7 +110,8 @@ Address  Name                Access  Reset        Fields
 0x00     ``ID``              R       0xBADC5001   identification
 0x01     ``CONTROL``         RW      0            [0] ARM (write 1 to arm, reads 0), [1] IRQ_ENABLE,
                                                   [2] CONTINUE (no first writes)
-0x02     ``SOFT_RESET``      W       0            [0] ADC, [1] DATAPATH, [2] LINK (write 1 to start; reads 0)
+0x02     ``SOFT_RESET``      W       0            [0] ADC, [1] DATAPATH, [2] LINK (write 1 to start; reads 0;
+                                                  no effect in test mode)
 0x03     ``STATUS``          R/W1C   0            [0] ARMED, [1] RUNNING, [2] DONE, [3] SATURATED,
                                                   [4] OVERRANGE, [5] ADC_OVERFLOW (cleared by the ADC reset),
                                                   [6] PACKET_ERROR
@@ -123,7 +124,8 @@ Address  Name                Access  Reset        Fields
 0x0A     ``RAMP_GAIN``       RW      0            [15:0] signed ramp gain
 0x0B     ``LOOP_PHASE``      R       0            [15:0] phi, [31:16] omega
 0x0C     ``LOOP_DELAY``      R       0            [15:0] tau, [31:16] rho of the current sweep
-0x0D     ``POSITION``        R       0            [15:0] sweep number, [31:16] block number of the last swap
+0x0D     ``POSITION``        R       0            [15:0] sweep number (advances at the trigger), [31:16] block
+                                                  number of the last swap
 0x0E     ``PEAK``            R       0            [6:0] peak index m, [31:16] peak phase p' of the last block
 0x0F     ``BLOCK_CYCLES``    R       0            [15:0] last, [31:16] maximum since arm
 0x10     ``ACC_LATENCY``     R       0            [7:0] last, [15:8] maximum since arm
@@ -131,7 +133,7 @@ Address  Name                Access  Reset        Fields
 =======  ==================  ======  ===========  ==============================================================
 
 ``STATUS`` bits [3], [4] and [6] and ``DONE`` are sticky and cleared by
-writing 1. ``irq`` is ``DONE`` and ``IRQ_ENABLE``, registered. The measurement
+writing 1. The link reset keeps every ``STATUS`` bit. ``irq`` is ``DONE`` and ``IRQ_ENABLE``, registered. The measurement
 registers (0x0B to 0x11) are cleared by arming and by the datapath reset.
 
 4. Requests that meet

@@ -108,7 +108,8 @@ The table below gives the effect of each reset.
    * - Link
      - host-domain logic, both sides of both link FIFOs, the packet parser,
        pending responses and the plane dump (bank reads in flight are dropped)
-     - configuration registers, plane
+     - configuration registers, every ``STATUS`` bit, ``irq``, the integration
+       in progress, plane
    * - Datapath
      - sample reader state, dechirp, decimator, transform engine, estimator,
        loop state, lanes, crossbar pipelines, sweep and block counters, armed
@@ -127,6 +128,19 @@ the FIFO while the ADC reset is active.
 
 Bytes that the host sends after the last byte of a packet that sets
 ``SOFT_RESET.LINK`` can be lost. The host waits 1 us after such a packet.
+
+The sticky ``STATUS`` bits (``DONE``, ``SATURATED``, ``OVERRANGE`` and
+``PACKET_ERROR``) and ``irq`` are held in the core clock domain and are cleared
+only by ``rst_n`` and by writing 1. ``ADC_OVERFLOW`` is also cleared by the ADC
+reset, and ``ARMED`` and ``RUNNING`` by the datapath reset. A link reset
+therefore leaves ``STATUS`` as it was.
+
+In test mode (``test_mode`` at 1) the soft resets are blocked before the reset
+synchronizers, because the synchronizers are bypassed and a shifting soft
+reset register would otherwise reset its domain. A write to ``SOFT_RESET``
+then resets no domain and changes no register, ``STATUS`` bit or plane cell.
+The parser still waits the 36 cycles of the soft reset count before it takes
+the next packet, as in function.
 
 3. Data path
 ============
@@ -356,6 +370,16 @@ and resets the block number b to 0. The working configuration (chirp, kept
 start, row shift, loop settings, ramp gain) is copied again at every sweep
 start, so register writes take effect at the next sweep. ``SWEEP_COUNT`` is
 taken at the arm alone, and ``CONTINUE`` is read at each block's swap.
+
+``POSITION`` gives the sweep number in its low half and the block number of
+the last block swapped in the integration in its high half. Arming clears
+both. The sweep field advances at the marked sample that starts the next
+sweep, while the block field changes only at the next swap, so from a trigger
+until the new sweep's block 0 swaps ``POSITION`` shows the new sweep with the
+last block of the previous one (for example 0x0041_0001 after the trigger of
+sweep 1 when sweep 0 swapped blocks 0 to 65). A block owed by the previous
+sweep that swaps after the trigger sets the block field to its own number. A
+marked sample that ends the integration does not advance the sweep field.
 
 Block b of a sweep belongs to row b >> n, where n is ``ROW_SHIFT`` (0 to 4).
 At its buffer swap each block gets a descriptor, which it keeps until it

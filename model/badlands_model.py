@@ -536,3 +536,51 @@ def run(adc, triggers, writes, preloads=(), ovr=None):
 
     done = ended
     return Result(blocks, plane, written, done, done and registers.irq_enable, saturated, overrange, sweep + 1)
+
+
+# -----------------------------------------------------------------------------
+# POSITION and the resets
+# -----------------------------------------------------------------------------
+
+STATUS_ARMED = 1 << 0
+STATUS_RUNNING = 1 << 1
+STATUS_DONE = 1 << 2
+STATUS_SATURATED = 1 << 3
+STATUS_OVERRANGE = 1 << 4
+STATUS_ADC_OVERFLOW = 1 << 5
+STATUS_PACKET_ERROR = 1 << 6
+
+# STATUS bits that each soft reset clears, in function
+RESET_CLEARS = {
+    "adc": STATUS_ADC_OVERFLOW,
+    "datapath": STATUS_ARMED | STATUS_RUNNING,
+    "link": 0,
+}
+
+
+def status_after_reset(status, resets, test_mode=False):
+    """STATUS after the soft resets named in resets, or after rst_n.
+
+    The soft resets are blocked in test mode."""
+    if "rst_n" in resets:
+        return 0
+    if test_mode:
+        return status
+    for reset in resets:
+        status &= ~RESET_CLEARS[reset]
+    return status
+
+
+def position(sweep, block):
+    return (block & 0xFFFF) << 16 | (sweep & 0xFFFF)
+
+
+def position_after_trigger(result, sweep):
+    """POSITION once the trigger of sweep (1 or later) has started it and
+    every block of the previous sweep has swapped, before block 0 of the new
+    sweep swaps: the new sweep with the last block swapped so far."""
+    if not 0 < sweep < result.sweeps_started:
+        raise ValueError(f"sweep {sweep} was not started by a trigger")
+    earlier = [block for block in result.blocks if block.sweep < sweep]
+    return position(sweep, earlier[-1].block if earlier else 0)
+

@@ -517,3 +517,26 @@ def test_array_units_equal_their_scalar_forms():
     real, imag = random_block(10, 30000)
     x_real, x_imag = model.fft512(real, imag)
     assert scalar_fft(real, imag) == list(zip(x_real.tolist(), x_imag.tolist()))
+
+
+def test_status_after_resets():
+    sticky = (model.STATUS_DONE | model.STATUS_SATURATED | model.STATUS_OVERRANGE
+              | model.STATUS_PACKET_ERROR)
+    everything = sticky | model.STATUS_ARMED | model.STATUS_RUNNING | model.STATUS_ADC_OVERFLOW
+    assert model.status_after_reset(everything, ["link"]) == everything
+    assert model.status_after_reset(everything, ["adc"]) == everything & ~model.STATUS_ADC_OVERFLOW
+    assert model.status_after_reset(everything, ["datapath"]) == (
+        everything & ~(model.STATUS_ARMED | model.STATUS_RUNNING))
+    assert model.status_after_reset(everything, ["adc", "datapath", "link"]) == sticky
+    assert model.status_after_reset(everything, ["adc", "datapath", "link"], test_mode=True) == everything
+    assert model.status_after_reset(everything, ["rst_n"], test_mode=True) == 0
+
+
+def test_position_after_trigger(drift_result):
+    later = [block for block in drift_result.blocks if block.sweep == 1]
+    assert later, "the drift case has a second sweep"
+    last_of_sweep0 = [block.block for block in drift_result.blocks if block.sweep == 0][-1]
+    assert model.position_after_trigger(drift_result, 1) == (last_of_sweep0 << 16) | 1
+    with pytest.raises(ValueError):
+        model.position_after_trigger(drift_result, 0)
+
