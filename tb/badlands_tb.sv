@@ -3,6 +3,58 @@
 // badlands_tb.sv : self-checking chip testbench, one run per +test
 // -----------------------------------------------------------------------------
 
+// =============================================================================
+// Clock gate monitor
+// =============================================================================
+
+// Gated clock pulses, counted by a monitor bound into every clock gate cell.
+// The gate is found by the name of its wrapper instance, which the RTL, the
+// flattened mutants and both netlists keep.
+package gate_log;
+  localparam int FRONTEND  = 0;
+  localparam int BUTTERFLY = 1;
+  localparam int ACCUM     = 2;
+  localparam int GATES     = 3;
+  int unsigned pulses [GATES] = '{default: 0};
+  int          cells  [GATES] = '{default: 0};
+endpackage
+
+module gate_watch (
+  input wire gated
+);
+  int gate = -1;
+
+  function automatic bit has(input string path, input string part);
+    for (int i = 0; i + part.len() <= path.len(); i++)
+      if (path.substr(i, i + part.len() - 1) == part)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  initial begin
+    string path;
+    path = $sformatf("%m");
+    if (has(path, "u_frontend_gate"))
+      gate = gate_log::FRONTEND;
+    else if (has(path, "u_butterfly_gate"))
+      gate = gate_log::BUTTERFLY;
+    else if (has(path, "u_accum_gate"))
+      gate = gate_log::ACCUM;
+    if (gate >= 0)
+      gate_log::cells[gate]++;
+  end
+
+  always @(posedge gated)
+    if (gate >= 0)
+      gate_log::pulses[gate]++;
+endmodule
+
+bind sg13g2_slgcp_1 gate_watch u_gate_watch (.gated(GCLK));
+
+// =============================================================================
+// Testbench
+// =============================================================================
+
 module badlands_tb;
 
   // ===========================================================================
@@ -177,6 +229,83 @@ module badlands_tb;
     #(watchdog_us * 1000.0);
     $fatal(1, "BENCH FAIL watchdog: the run did not end within %0.0f us", watchdog_us);
   end
+
+  // ===========================================================================
+  // Clock gate windows
+  // ===========================================================================
+
+  // A gate counts as open in a core cycle when its monitor saw a gated pulse
+  // since the previous falling edge of core_clk.
+  int unsigned gate_seen    [gate_log::GATES] = '{default: 0};
+  int          window_open  [gate_log::GATES] = '{default: 0};
+  int          window_quiet [gate_log::GATES] = '{default: 0};
+  int          window_burst [gate_log::GATES] = '{default: 0};
+  int          quiet_run    [gate_log::GATES] = '{default: 0};
+  int          open_run     [gate_log::GATES] = '{default: 0};
+  int          window_cycles = 0;
+  bit          window_on     = 1'b0;
+
+  always @(negedge core_clk) begin : gate_sampler
+    for (int g = 0; g < gate_log::GATES; g++) begin
+      if (window_on) begin
+        if (gate_log::pulses[g] != gate_seen[g]) begin
+          window_open[g] = window_open[g] + 1;
+          quiet_run[g] = 0;
+          open_run[g] = open_run[g] + 1;
+          if (open_run[g] > window_burst[g])
+            window_burst[g] = open_run[g];
+        end else begin
+          open_run[g] = 0;
+          quiet_run[g] = quiet_run[g] + 1;
+          if (quiet_run[g] > window_quiet[g])
+            window_quiet[g] = quiet_run[g];
+        end
+      end
+      gate_seen[g] = gate_log::pulses[g];
+    end
+    if (window_on)
+      window_cycles = window_cycles + 1;
+  end
+
+  function automatic string gate_name(input int gate);
+    case (gate)
+      gate_log::FRONTEND:  return "front-end";
+      gate_log::BUTTERFLY: return "butterfly";
+      default:             return "crossbar";
+    endcase
+  endfunction
+
+  task automatic check_gate_cells();
+    for (int g = 0; g < gate_log::GATES; g++)
+      if (gate_log::cells[g] != 1)
+        fail($sformatf("%s clock gate: %0d cells found by the monitor, expected 1", gate_name(g),
+                       gate_log::cells[g]));
+  endtask
+
+  // Open and closed cycles of every gate over the next core cycles.
+  task automatic gate_window(input int cycles);
+    @(posedge core_clk);
+    #(1.0);
+    for (int g = 0; g < gate_log::GATES; g++) begin
+      window_open[g]  = 0;
+      window_quiet[g] = 0;
+      window_burst[g] = 0;
+      quiet_run[g]    = 0;
+      open_run[g]     = 0;
+    end
+    window_cycles = 0;
+    window_on = 1'b1;
+    wait (window_cycles == cycles);
+    window_on = 1'b0;
+  endtask
+
+  task automatic expect_gates_closed(input int cycles, input string when);
+    gate_window(cycles);
+    for (int g = 0; g < gate_log::GATES; g++)
+      if (window_open[g] != 0)
+        fail($sformatf("%s: %s clock gate open in %0d of %0d idle cycles", when, gate_name(g),
+                       window_open[g], cycles));
+  endtask
 
   // ===========================================================================
   // Host link driver and monitor
@@ -970,7 +1099,27 @@ module badlands_tb;
   // ===========================================================================
 
   task automatic test_workload();
+    logic [31:0] status_before;
+    logic [31:0] status_after;
+    logic        irq_before;
+
     run_case("workload");
+    expect_gates_closed(1000, "after the integration ended");
+
+    // the link reset keeps every STATUS bit and irq
+    queue_byte(8'hF0);
+    read_reg(REG_STATUS, status_before);
+    irq_before = irq;
+    if (status_before[ST_DONE] !== 1'b1 || status_before[ST_PACKET_ERROR] !== 1'b1)
+      fail($sformatf("STATUS %08h before the link reset, expected DONE and PACKET_ERROR", status_before));
+    soft_reset(SOFT_LINK);
+    read_reg(REG_STATUS, status_after);
+    if (status_after !== status_before)
+      fail($sformatf("STATUS %08h after the link reset, %08h before it", status_after, status_before));
+    if (irq !== irq_before)
+      fail("irq changed by the link reset");
+    write_reg(REG_STATUS, 32'h1 << ST_PACKET_ERROR);
+
     // DONE clears by writing 1, and irq follows it
     write_reg(REG_STATUS, 32'h1 << ST_DONE);
     expect_reg(REG_STATUS, 32'h0, 32'h1 << ST_DONE, "DONE after its clear");
@@ -1006,8 +1155,26 @@ module badlands_tb;
     finish_case_stream();
     case_background = 1'b0;
     adc_stop_at_end = 1'b0;
+    check_running_gates();
     check_case_results();
     check_config("registers written during the sweep");
+  endtask
+
+  // With no end trigger the sweep still runs after the last block has
+  // retired, so the front-end gate stays open with no samples arriving, and
+  // the butterfly and crossbar gates are closed.
+  task automatic check_running_gates();
+    logic [31:0] status;
+    read_reg(REG_STATUS, status);
+    if (status[ST_RUNNING] !== 1'b1)
+      fail($sformatf("STATUS %08h with the ADC clock stopped, expected RUNNING", status));
+    gate_window(500);
+    if (window_open[gate_log::FRONTEND] != 500)
+      fail($sformatf("front-end clock gate open in %0d of 500 cycles of a running sweep",
+                     window_open[gate_log::FRONTEND]));
+    if (window_open[gate_log::BUTTERFLY] != 0 || window_open[gate_log::ACCUM] != 0)
+      fail($sformatf("butterfly and crossbar clock gates open in %0d and %0d of 500 cycles between blocks",
+                     window_open[gate_log::BUTTERFLY], window_open[gate_log::ACCUM]));
   endtask
 
   // ===========================================================================
@@ -1470,6 +1637,8 @@ module badlands_tb;
     adc_play  = 1'b1;
     wait (adc_index >= start1 - 600);
     expect_reg(REG_POSITION, 32'h0041_0000, 32'hFFFFFFFF, "POSITION at the end of sweep 0");
+    wait (adc_index >= start1 + 200);
+    expect_reg(REG_POSITION, 32'h0041_0001, 32'hFFFFFFFF, "POSITION after the trigger of sweep 1");
     wait (adc_index >= adc_count);
     core_wait(settle_cycles);
     adc_play = 1'b0;
@@ -1884,8 +2053,9 @@ module badlands_tb;
 
   // With test_mode high and scan_en low every domain runs from core_clk and
   // rst_n bypasses the reset synchronizers. Registers, the plane port, the
-  // ADC FIFO, the parser and rst_n must work as in function. The soft resets
-  // are left out, because their effect in test mode is not specified.
+  // ADC FIFO, the parser and rst_n must work as in function. A write of all
+  // three soft resets must leave the link, the configuration, STATUS and an
+  // armed integration as they were.
   task automatic test_testmode();
     logic [31:0] value_i [0:15];
     logic [31:0] value_q [0:15];
@@ -1919,6 +2089,18 @@ module badlands_tb;
     core_wait(20);
     expect_reg(REG_STATUS, (32'h1 << ST_OVERRANGE) | (32'h1 << ST_PACKET_ERROR), 32'hFFFFFFFF,
                "STATUS in test mode");
+
+    write_reg(REG_CONTROL, 32'h00000001);
+    ready_low_longest = 0;
+    send_write(REG_SOFT_RESET, SOFT_ADC | SOFT_DATAPATH | SOFT_LINK);
+    expect_reg(REG_STATUS, (32'h1 << ST_OVERRANGE) | (32'h1 << ST_PACKET_ERROR) | (32'h1 << ST_ARMED),
+               32'hFFFFFFFF, "STATUS after the soft resets in test mode");
+    if (ready_low_longest > 2)
+      fail($sformatf("test mode: host_rx_ready low for %0d host cycles after the soft resets", ready_low_longest));
+    check_config("configuration after the soft resets in test mode");
+    dump_cells(cells[5], 1);
+    if (seen_i[cells[5]] !== value_i[5] || seen_q[cells[5]] !== value_q[5])
+      fail("test mode: plane cell changed by the soft resets");
 
     chip_reset();
     check_reset_values("register after rst_n in test mode");
@@ -1968,11 +2150,14 @@ module badlands_tb;
     end
 
     arm_case();
-    play_delay_us   = 60.0;
+    core_wait(20);
+    expect_gates_closed(2000, "armed before the trigger");
+    play_delay_us   = 40.0;
     case_background = 1'b1;
     play_case();
     play_delay_us   = 0.0;
     case_background = 1'b0;
+    check_block_gates();
 
     row0_final = int'(trig_mem[0]) + BLOCK_SAMPLES + 2200;
     wait (adc_index >= row0_final);
@@ -2012,6 +2197,32 @@ module badlands_tb;
     check_bank_latency(1'b1);
   endtask
 
+  // One block period from just after the swap of block 0, before any dump:
+  // the front end runs in every cycle, the butterfly logic for one transform
+  // and the crossbar once, from pass 9 to the block's retirement. The window
+  // can end just after the next swap, so the butterfly's open cycles may come
+  // in two stretches.
+  task automatic check_block_gates();
+    int period;
+    period = int'(BLOCK_SAMPLES * adc_period / core_period);
+    wait (adc_index >= int'(trig_mem[0]) + BLOCK_SAMPLES + 100);
+    gate_window(period);
+    note($sformatf("gating: in %0d cycles the gates were open %0d, %0d and %0d cycles, at most %0d, %0d and %0d in a row",
+                   period, window_open[0], window_open[1], window_open[2],
+                   window_burst[0], window_burst[1], window_burst[2]));
+    if (window_open[gate_log::FRONTEND] != period)
+      fail($sformatf("front-end clock gate open in %0d of %0d cycles of a sweep", window_open[gate_log::FRONTEND],
+                     period));
+    if (window_open[gate_log::BUTTERFLY] < 2000 || window_open[gate_log::BUTTERFLY] > 2800 ||
+        window_quiet[gate_log::BUTTERFLY] < 400)
+      fail($sformatf("butterfly clock gate open %0d cycles and closed at most %0d in one block period",
+                     window_open[gate_log::BUTTERFLY], window_quiet[gate_log::BUTTERFLY]));
+    if (window_open[gate_log::ACCUM] < 128 || window_open[gate_log::ACCUM] > 1000 ||
+        window_burst[gate_log::ACCUM] != window_open[gate_log::ACCUM])
+      fail($sformatf("crossbar clock gate open %0d cycles, at most %0d in a row, in one block period",
+                     window_open[gate_log::ACCUM], window_burst[gate_log::ACCUM]));
+  endtask
+
   // ===========================================================================
   // Sequence
   // ===========================================================================
@@ -2047,6 +2258,7 @@ module badlands_tb;
     #(1.0);
     chip_reset();
     link_checked = 1'b1;
+    check_gate_cells();
     note({"test ", test});
 
     case (test)
