@@ -563,6 +563,8 @@ module accum_crossbar #(
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
             reset_seen <= 1'b1;
+        else
+            reset_seen <= reset_seen;
     end
 
     // No bank sees two requests in one cycle, and lane traffic never overlaps

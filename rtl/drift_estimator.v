@@ -357,6 +357,8 @@ module drift_estimator (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
             reset_seen <= 1'b1;
+        else
+            reset_seen <= reset_seen;
     end
 
     // The engine emits kept bins only, and only during the last pass

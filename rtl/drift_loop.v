@@ -150,6 +150,8 @@ module drift_loop (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
             reset_seen <= 1'b1;
+        else
+            reset_seen <= reset_seen;
     end
 
     // tau moves only towards targets of at most 127 bins, so s fits in 8 bits

@@ -699,6 +699,8 @@ module fft_engine (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
             reset_seen <= 1'b1;
+        else
+            reset_seen <= reset_seen;
     end
 
     always @(posedge clk) begin
