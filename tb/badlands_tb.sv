@@ -1103,7 +1103,14 @@ module badlands_tb;
     logic [31:0] status_after;
     logic        irq_before;
 
-    run_case("workload");
+    load_case("workload");
+    arm_case();
+    case_background = 1'b1;
+    play_case();
+    case_background = 1'b0;
+    held_reads();
+    finish_case_stream();
+    check_case_results();
     expect_gates_closed(1000, "after the integration ended");
 
     // the link reset keeps every STATUS bit and irq
@@ -1158,6 +1165,49 @@ module badlands_tb;
     check_running_gates();
     check_case_results();
     check_config("registers written during the sweep");
+  endtask
+
+  // A register read returns its value at execution. For blocks 1 to 9 a read
+  // of LOOP_PHASE waits behind 12 to 20 response words while host_tx_ready is
+  // held low across the block's loop update, so that for some prefix only
+  // part of its response fits in the outbound path before the update. It must
+  // read the loop state after block b - 1 or after block b, never a mix.
+  task automatic held_reads();
+    int swap_sample;
+    int prefix;
+    logic [15:0] word;
+    logic [31:0] value;
+    logic [31:0] earlier;
+    logic [31:0] later;
+    for (int b = 1; b <= 9; b++) begin
+      swap_sample = int'(trig_mem[0]) + (b + 1) * BLOCK_SAMPLES;
+      prefix = 11 + b;
+      wait (adc_index >= swap_sample + 300);
+      tx_hold = 1'b1;
+      for (int n = 0; n < prefix / 3; n++)
+        send_read(REG_ID);
+      for (int n = 0; n < prefix % 3; n++)
+        send_dump(0, 0, 3'b000);
+      send_read(REG_LOOP_PHASE);
+      wait (adc_index >= swap_sample + 1800);
+      tx_hold = 1'b0;
+      for (int n = 0; n < prefix / 3; n++) begin
+        expect_header(16'h5200);
+        next_word(word);
+        next_word(word);
+      end
+      for (int n = 0; n < prefix % 3; n++)
+        expect_header(16'h4400);
+      expect_header(16'h5200 | 16'(REG_LOOP_PHASE));
+      next_word(word);
+      value[15:0] = word;
+      next_word(word);
+      value[31:16] = word;
+      earlier = {block_mem[b - 1][31:16], block_mem[b - 1][47:32]};
+      later   = {block_mem[b][31:16], block_mem[b][47:32]};
+      if (value !== earlier && value !== later)
+        fail($sformatf("LOOP_PHASE read across block %0d: %08h, expected %08h or %08h", b, value, earlier, later));
+    end
   endtask
 
   // With no end trigger the sweep still runs after the last block has
