@@ -22,8 +22,10 @@ when a response word is awaited for more than 5,000 host cycles (20,000 in the
 backpressure run), or at its watchdog.
 
 The bench runs in Verilator (``--binary --timing``) and in the team's
-four-state simulator. It uses no DPI, writes no file, makes no reference into
-the design's hierarchy and overrides no parameter.
+four-state simulator. It uses no DPI, writes no file and overrides no
+parameter. Its one reach into the design is the clock gate monitor of section
+1.5, which is bound into the kit's clock gate cell rather than named by a
+hierarchical path.
 
 1.1 Clocks
 ----------
@@ -118,6 +120,56 @@ plane                  every cell that the model wrote or loaded, dumped in runs
                        consecutive cells and compared in I and Q
 =====================  ====================================================================
 
+1.5 Clock gate monitor
+----------------------
+
+A monitor is bound into every instance of the kit's clock gate cell
+(``sg13g2_slgcp_1``) and counts the pulses of its gated clock. It finds the
+three gates by the names of their ``clock_gate`` instances
+(``u_frontend_gate``, ``u_butterfly_gate`` and ``u_accum_gate``), which the
+RTL, the flattened mutant netlists and the synthesized and routed netlists all
+keep. Every run fails unless each name is found in exactly one cell. At each
+falling edge of ``core_clk`` a gate counts as open when it pulsed in that core
+cycle.
+
+The windows in the table below are judged against specification section 6.
+The transform takes about 2,400 of the 3,299 core cycles of a block period
+(2,048 samples at 64 Msps), and the crossbar gate is open from pass 9 until
+the block retires at 2,516 cycles after its swap.
+
+================================  ============  =============  ======================  ======================
+Window                            Run           Front end      Butterfly               Crossbar
+================================  ============  =============  ======================  ======================
+2,000 cycles, armed, before the   gating        closed         closed                  closed
+first trigger
+one block period from 100         gating        open in every  open 2,000 to 2,800     open 128 to 1,000
+samples after block 0's last                    cycle          cycles, closed at       cycles, in one stretch
+sample                                                         least 400 in a row
+500 cycles of a running sweep     backpressure  open in every  closed                  closed
+after the last block, with                      cycle
+``adc_clk`` stopped
+1,000 cycles after the            workload      closed         closed                  closed
+integration ended and the plane
+was dumped
+================================  ============  =============  ======================  ======================
+
+In the gating run of section 4 the block period window found the front-end
+gate open in all 3,299 cycles, the butterfly gate in 2,369 with 930 closed
+cycles in a row, and the crossbar gate in 411 cycles in one stretch.
+
+1.6 Assertions
+--------------
+
+The RTL's assertions are armed by the first reset of their unit, through a
+flag that is set while the unit's reset is low and read by the assertions
+alone. ``tb/reset_start_tb.sv`` lets the chip run for about 30 core cycles
+from its start state before ``rst_n`` falls. From a two-state start of all
+ones and of random seeds 2 and 4, the RTL before the guard failed 9, 3 and 7
+assertions at the first edge. With the guard no assertion failed from all
+zeros, all ones or random seeds 1 to 4, and ``+plant``, which forces the drift
+loop's shift out of its 8-bit range for one cycle after reset, made its range
+assertion fail once from all ones and from seed 2.
+
 2. Runs
 =======
 
@@ -127,7 +179,9 @@ covers. Review findings are named by their identifiers in the design review.
 ===================  ========================  ==================================================
 Run                  Plusargs                  Covers
 ===================  ========================  ==================================================
-workload             ``+test=workload``        throughput, latency, bank latency, section 5
+workload             ``+test=workload``        throughput, latency, bank latency, section 5,
+                                               section 6 after the end, ``STATUS`` through
+                                               the link reset
 drift                ``+test=drift``           DR-2, sections 3.6 to 3.8, short trigger gap
 rows                 ``+test=rows``            DR-3, section 4 (first writes)
 starts               ``+test=starts``          DR-4, DR-6, DR-11, writes between sweeps
@@ -136,21 +190,34 @@ errors               ``+test=errors``          interface section 4, specificatio
 resets               ``+test=resets``          specification section 2.3, both link FIFOs, ADC FIFO
 resets, second seed  ``+test=resets +seed=2``  the same at other clock phases
 gating               ``+test=gating``          DR-1, DR-10, section 6, interface section 2.3
-limits               ``+test=limits``          section 4 (end, rows past 63), section 3.6
+limits               ``+test=limits``          section 4 (end, rows past 63, ``POSITION`` at a
+                                               trigger), section 3.6
 backpressure         ``+test=backpressure``    the workload under host back-pressure and gaps,
-                     ``+seed=2``               writes during a sweep, a stream cut by adc_clk
-testmode             ``+test=testmode``        section 2.2 (domains on ``core_clk``, reset bypass)
+                     ``+seed=2``               writes during a sweep, a stream cut by adc_clk,
+                                               the front-end gate of a running sweep
+testmode             ``+test=testmode``        section 2.2 (domains on ``core_clk``, reset bypass),
+                                               the soft resets in test mode
 ===================  ========================  ==================================================
 
 2.1 workload
 ------------
 
 The ``workload`` case transforms twelve blocks of one sweep with two echoes,
-ends with a trigger and raises ``irq``. All 1,536 written cells are compared
+ends with a trigger and raises ``irq``. While blocks 1 to 9 are in transform,
+``host_tx_ready`` is held low from 300 to 1,800 samples after each block's
+last sample, and a read of ``LOOP_PHASE`` is sent behind 12 to 20 response
+words (reads of ``ID`` and dumps of 0 cells), one more word for each block.
+The loop update of the block falls inside the hold, so for some length of the
+prefix the read executes before the update while part of its response waits.
+Each ``LOOP_PHASE`` response must equal the model's loop state after block
+b - 1 or after block b, never a mix of the two. All 1,536 written cells are compared
 with the model after ``irq``. ``BLOCK_CYCLES`` and ``ACC_LATENCY`` give the
 figures of section 3, and ``BANK_LATENCY`` after the dump shows that each of
 the eight banks answers a read 4 cycles after the crossbar output register.
-Writing 1 to ``DONE`` then clears it and ``irq`` falls.
+All three clock gates must then stay closed for 1,000 cycles. An unlisted
+command byte sets ``PACKET_ERROR``, and a link reset must leave ``STATUS``
+(with ``DONE`` and ``PACKET_ERROR`` set) and ``irq`` as they were. Writing 1
+to ``DONE`` then clears it and ``irq`` falls.
 
 2.2 drift
 ---------
@@ -290,9 +357,10 @@ that the reset table of the specification gives:
 ----------
 
 The run covers DR-1 and DR-10 with the ``workload`` case. After the arm the
-ADC stream stays idle for 60 us before the first trigger (a long gap), while
-the FIFO reader discards samples and the front-end clock gate has no reason
-to be open. During the integration
+ADC stream stays idle for about 60 us before the first trigger (a long gap),
+while the FIFO reader discards samples. In 2,000 cycles of that gap every
+clock gate must be closed, and one block period after block 0 is judged as
+section 1.5 gives. During the integration
 row 0, final once block 0 has retired, is dumped again and again, and eight
 cells of row 6, one per bank, preloaded with random values, are dumped each
 time. Every dump must complete, row 0 must always equal the model, and each
@@ -307,7 +375,8 @@ samples write rows 0 to 63, and blocks 64 and 65 carry a square wave but lie
 past row 63. Sweep 1 adds 64 blocks of zeros, and the retirement of its block
 63 ends the integration without a trigger. A square wave then follows, and a
 trigger after the end. The run checks ``POSITION`` at the end of sweep 0
-(block 65), ``DONE`` alone and ``irq`` at the end, ``POSITION`` at block 63 of
+(block 65), 200 samples after the trigger of sweep 1, where it must read
+0x0041_0001 (sweep 1 with block 65 of sweep 0), ``DONE`` alone and ``irq`` at the end, ``POSITION`` at block 63 of
 sweep 1 after the trigger, the measurements over 130 blocks, and that rows 0,
 1, 62 and 63 hold zero, including cells loaded with other values before.
 
@@ -328,9 +397,11 @@ Once the sweep has started, the chirp, kept start, row shift, loop and ramp
 registers are written with other values, which must wait for a sweep start
 that never comes (interface section 3). The end trigger is left out, and
 ``adc_clk`` stops 8 samples after block 11, so the last block must drain
-through the front end without further samples. The plane, ``PEAK`` and the
-loop registers must match the model, the integration must still be armed, and
-the registers must read back the values written during the sweep.
+through the front end without further samples. ``RUNNING`` must then still
+be set, and for 500 cycles the front-end clock gate must be open in every
+cycle while the butterfly and crossbar gates stay closed. The plane, ``PEAK``
+and the loop registers must match the model, the integration must still be
+armed, and the registers must read back the values written during the sweep.
 
 2.11 testmode
 -------------
@@ -340,7 +411,11 @@ With ``test_mode`` high and ``scan_en`` low, every domain runs from
 checks the reset values, writes with clamps, 16 plane loads read back by
 dumps, ``OVERRANGE`` from one sample through the ADC FIFO, ``PACKET_ERROR``
 from an unlisted command byte, and ``rst_n`` with a first access, after which
-the registers read their reset values and the plane is kept. ``scan_en`` stays
+the registers read their reset values and the plane is kept. Before the
+``rst_n``, an arming write is followed by a write of all three soft resets.
+``STATUS`` must still show ``ARMED``, ``OVERRANGE`` and ``PACKET_ERROR``, the
+next read must be taken without a link reset, and the configuration and a
+loaded plane cell must be kept. ``scan_en`` stays
 low, so the run applies equally to a netlist with scan flip-flops.
 
 3. Figures
@@ -360,11 +435,11 @@ Line                                 Meaning
 4. Results
 ==========
 
-The table below gives the result of each run in Verilator 5.046
-(``--binary --timing``) and in the four-state simulator (timing checks off),
-on the RTL with ``LANES`` = 1 as committed with "Swap and retire a block
-complete in samples when the end trigger follows it". The twelve runs took
-14 s one after another in Verilator, of which the limits run took 5.8 s.
+The table below gives the result of each run on the RTL with the assertion
+guard of section 1.6, in Verilator 5.046 through the sign-off bench check
+(``signoff run signoff/badlands.toml --only bench,coverage,mutants``) and in
+the four-state simulator (timing checks off). The twelve runs took 16.6 s of
+simulation together in the sign-off bench check.
 
 ===================  ==========  ==========  =====================================================
 Run                  Verilator   Four-state  Note
@@ -377,25 +452,104 @@ host                 pass        pass
 errors               pass        pass
 resets               pass        pass
 resets, second seed  pass        pass
-gating               pass        pass        10 dumps during the integration
+gating               pass        pass        10 dumps during the integration, gates 3,299, 2,369
+                                             and 411 cycles open in the block period
 limits               pass        pass        130 blocks, block cycles 2,516 at most
 backpressure         pass        pass
 testmode             pass        pass
 ===================  ==========  ==========  =====================================================
 
-The second pass of the drift run first failed on the RTL before that commit:
-the chip ended the integration without the block whose last sample directly
-preceded the end trigger, while the model transforms it.
+The four-state results of the workload run are from the bench with the held
+reads of section 2.1, and those of the other runs from the bench just before
+them, which differs in the workload run alone.
 
-With these twelve runs on the same RTL, the sign-off command's coverage check
-measured 99.25 % of lines and 98.68 % of branches, and its mutant check
-caught 16 of 20 control mutants (at least 14 needed) but 25 of 30 in the
-whole draw (at least 26 needed). The five survivors of the whole draw are a
-clock gate's test enable, two resets of registers that are reloaded in every
-cycle, a term of the front-end clock enable, and a start of the bank read
-timer by a write that the fixed schedule never brings within a read's four
-cycles. None of them made a run fail, and from their logic none of them can
-change what the ports show.
+4.1 Coverage and mutants
+------------------------
+
+The same sign-off run measured 99.26 % of lines (1,745 of 1,758) and 98.69 %
+of branches (755 of 765). Its mutant check drew the mutants of the whole run
+r09, as the RTL reader sees the guarded RTL as it saw the frozen one. The
+table below gives the mutant results of this bench.
+
+=====================================  ===================  ==================  ==========
+RTL and bench                          All modules          Control logic       Bars
+=====================================  ===================  ==================  ==========
+frozen RTL, bench before held reads    27 of 30 (90.0 %)    16 of 20 (80 %)     26 and 14
+guarded RTL, this bench                27 of 30 (90.0 %)    16 of 20 (80 %)     26 and 14
+=====================================  ===================  ==================  ==========
+
+The first row is a sign-off run with ``--only mutants`` on a copy of the
+project with the frozen RTL files. The crossbar gate's test enable inverted
+(mutant 19) is caught by the closed-gate windows, in the gating run on the
+frozen RTL and in the workload run on the guarded one, and the front-end
+enable without its ``running`` term (mutant 23) by the running-sweep window
+of the backpressure run. In run r09 mutant 98 of the control draw was proved
+equivalent and redrawn, while here its proof did not finish in time, so it
+counts as a survivor.
+
+4.2 Survivors
+-------------
+
+The survivors are listed in the table below with the reason why no run
+catches them.
+
+======  ========  ===================================================  =======================================
+Number  Draw      Change                                               Finding
+======  ========  ===================================================  =======================================
+8       all       ``u_loop.phase_update`` never reset                  no input sequence exposes it
+20      all       ``u_adc.u_overflow_sync.chain`` never reset          no sequence that keeps the reset rules
+                                                                       of specification section 2.3 exposes it
+24      all       bank read timer also restarted by a write            no input sequence exposes it with
+                                                                       ``LANES`` = 1
+91      control   ``u_fft.bin_valid`` never reset                      not analysed
+98      control   ``u_dechirp.g_stage[5].first_q`` never reset         equivalent by proof in run r09
+103     control   ``bin_valid`` set for every valid pass 9 result      not analysed
+108     control   ``u_lane0.plane_write`` never reset                  not analysed
+======  ========  ===================================================  =======================================
+
+A mutant that loses its reset keeps clocking its input while the reset is
+low. Mutant 8 (``rtl/drift_loop.v`` lines 45 to 70) therefore takes
+``clear ? 0 : peak_valid`` at each core edge in reset, and both come from
+registers of the same datapath reset, so it holds 0 after the first edge.
+Its value is read only at lines 95 to 100, by ``phi_valid`` and by the
+updates of ``phi`` and ``omega``, whose registers are held in reset. Even with
+no edge inside the reset, a stale 1 at the first edge after release loads
+``phi`` with ``phase_predicted + (phase_error >>> kp)`` and ``omega`` with
+``omega + (phase_error >>> ki)``, all of which are 0 after the reset, so both
+keep their reset values. ``phi_valid`` goes only to the lanes, where line 443
+of ``rtl/correction_lane.v`` reads it in an assertion alone.
+
+Mutant 20 (``rtl/sync_cell.v`` lines 18 to 27, instance at lines 114 to 122
+of ``rtl/adc_capture.v``) shifts ``overflow_adc`` at each ``core_clk`` edge
+while the ADC reset holds the FIFO's read side. ``overflow_adc`` (lines 71 to
+76) is cleared at once by the asynchronous assertion of the ADC domain's
+reset, and set again only by a word that meets a full FIFO, which takes at
+least eight ADC cycles after that reset ends. In function ``reset_sync``
+holds the core-domain reset for two ``core_clk`` edges after its source
+rises, and in test mode ``rst_n`` lasts at least 200 ns with the clocks
+running, while the soft resets are blocked. Both stages therefore hold 0 when
+the reset ends, as they do with the reset. Only an ``rst_n`` pulse in test
+mode too short to contain a core edge could leave a stale 1 for two cycles,
+and the first register read after such a pulse executes later than that.
+
+Mutant 24 restarts a bank's read timer (``rtl/accum_crossbar.v`` lines 544
+to 547) also when a write enters the crossbar output register. It changes
+``BANK_LATENCY`` only if a write reaches the same bank between a read's
+output register edge and the edge that takes its latency four cycles later.
+With ``LANES`` = 1 a lane addresses bank ``target[2:0]`` (line 402 of
+``rtl/correction_lane.v``) and its target advances by one per slot, so a
+bank's reads come 8 cycles apart, and the write of a target reaches the
+output register 6 cycles after its read (specification section 5.1), that
+is 2 cycles after the read's latency was taken and 2 cycles before the
+bank's next read. The dump port has at most one access in flight, because
+``plane_dump`` waits for the read data before its next request and issues a
+load only from its idle state (``rtl/plane_dump.v`` lines 59 to 89), and it
+is granted only outside the accumulation window (line 76 of
+``rtl/accum_crossbar.v``), in which all lane accesses lie. A write inside a
+bank read therefore never occurs. With ``LANES`` = 2 the same bank is read
+again 4 cycles later, the write of the earlier target falls 2 cycles into
+that read, and the mutant would show, but the bench does not override
+``LANES``.
 
 5. Limits of the bench
 ======================
@@ -404,8 +558,6 @@ The following are not checked by the bench:
 
 * that the ADC soft reset alone drops samples during its 32 cycles (its end
   is not visible at the ports, so only ``rst_n`` is swept against the FIFO);
-* whether the link reset keeps or clears the ``STATUS`` bits, which the reset
-  table leaves open;
 * that the outbound FIFO holds exactly 16 words;
 * plane cells that no case writes or loads, whose contents are unknown;
 * the transform RAM and bank port assertions and the 512 consecutive samples
@@ -413,5 +565,8 @@ The following are not checked by the bench:
   reflect;
 * ``LANES`` = 2 (the RTL sets 1) and the shift mode, which need a parameter
   override or the scan simulation;
-* the soft resets in test mode, whose effect the specification does not
-  state.
+* the clock gates outside the four windows of section 1.5, whose places are
+  set from the bench's own sample counts for the fixed block schedule;
+* a mixed ``LOOP_PHASE`` response from a read that waits with all or none of
+  its data words in the outbound path, which the held reads of the workload
+  run cannot tell from a read executed before or after the loop update.
