@@ -191,6 +191,16 @@ def starts():
                 setup(CHIRP_UP, 0x0A00, 1, 0, 3, 1, 2, 1, 1, -512), ARM, sweeps)
 
 
+def last_bin():
+    # With kept start 383 pass 9 emits 127 bins outside the window before its
+    # first kept bin. Block 0's last kept bin (510) is strong and block 1's
+    # peak is weaker, so a candidate left over from block 0 would win.
+    transient_end = model.BLOCK_SAMPLES - 24
+    return Case("last_bin", "kept start 383, strong last bin in block 0 only", 20,
+                setup(CHIRP_UP, 0x0A00, 383, 0, 1, 1, 2, 1, 0, 0), ARM,
+                [Sweep(2, [Echo(510, 3000, 0.3, stop=transient_end), Echo(437, 1200, 0.6)])])
+
+
 def saturate():
     return Case("saturate", "preloaded limits, continue mode, one block", 19,
                 setup(CHIRP_DOWN, -0x0600, 65, 0, 1, 1, 1, 1, 0, 0),
@@ -229,7 +239,7 @@ def saturate_preloads(case, result_dry):
 
 
 def all_cases():
-    return [workload(), drift(), rows_n1(2), rows_n1(1), rows_n4(), starts(), saturate()]
+    return [workload(), drift(), rows_n1(2), rows_n1(1), rows_n4(), starts(), last_bin(), saturate()]
 
 
 # -----------------------------------------------------------------------------
