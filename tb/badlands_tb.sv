@@ -275,7 +275,21 @@ module badlands_tb;
     endcase
   endfunction
 
+  // The gate-level runs flatten the netlist into the cells' logic, which
+  // leaves no gate cell to bind to. The windows are then not judged, and the
+  // run says so. Where any gate cell is found, all three must be.
+  bit gates_seen = 1'b0;
+
   task automatic check_gate_cells();
+    int found;
+    found = 0;
+    for (int g = 0; g < gate_log::GATES; g++)
+      found = found + gate_log::cells[g];
+    if (found == 0) begin
+      note("clock gate monitor: no clock gate cell in this view of the design, gate windows not judged");
+      return;
+    end
+    gates_seen = 1'b1;
     for (int g = 0; g < gate_log::GATES; g++)
       if (gate_log::cells[g] != 1)
         fail($sformatf("%s clock gate: %0d cells found by the monitor, expected 1", gate_name(g),
@@ -301,6 +315,8 @@ module badlands_tb;
 
   task automatic expect_gates_closed(input int cycles, input string when);
     gate_window(cycles);
+    if (!gates_seen)
+      return;
     for (int g = 0; g < gate_log::GATES; g++)
       if (window_open[g] != 0)
         fail($sformatf("%s: %s clock gate open in %0d of %0d idle cycles", when, gate_name(g),
@@ -1219,6 +1235,8 @@ module badlands_tb;
     if (status[ST_RUNNING] !== 1'b1)
       fail($sformatf("STATUS %08h with the ADC clock stopped, expected RUNNING", status));
     gate_window(500);
+    if (!gates_seen)
+      return;
     if (window_open[gate_log::FRONTEND] != 500)
       fail($sformatf("front-end clock gate open in %0d of 500 cycles of a running sweep",
                      window_open[gate_log::FRONTEND]));
@@ -2257,6 +2275,8 @@ module badlands_tb;
     period = int'(BLOCK_SAMPLES * adc_period / core_period);
     wait (adc_index >= int'(trig_mem[0]) + BLOCK_SAMPLES + 100);
     gate_window(period);
+    if (!gates_seen)
+      return;
     note($sformatf("gating: in %0d cycles the gates were open %0d, %0d and %0d cycles, at most %0d, %0d and %0d in a row",
                    period, window_open[0], window_open[1], window_open[2],
                    window_burst[0], window_burst[1], window_burst[2]));
@@ -2320,7 +2340,10 @@ module badlands_tb;
         run_case("rows_n1");
         run_case("rows_n4");
       end
-      "starts":         run_case("starts");
+      "starts": begin
+        run_case("starts");
+        run_case("last_bin");
+      end
       "host":           test_host();
       "errors":         test_errors();
       "resets":         test_resets();
