@@ -132,6 +132,12 @@ keep. Every run fails unless each name is found in exactly one cell. At each
 falling edge of ``core_clk`` a gate counts as open when it pulsed in that core
 cycle.
 
+The gate-level runs of the sign-off command flatten the netlist into the
+logic of its cells, which leaves no gate cell to bind to. Where the monitor
+finds no gate cell at all, the run prints that the gate windows are not
+judged and goes on with its other checks. The RTL runs and the mutant runs
+find all three gates.
+
 The windows in the table below are judged against specification section 6.
 The transform takes about 2,400 of the 3,299 core cycles of a block period
 (2,048 samples at 64 Msps), and the crossbar gate is open from pass 9 until
@@ -184,7 +190,8 @@ workload             ``+test=workload``        throughput, latency, bank latency
                                                the link reset
 drift                ``+test=drift``           DR-2, sections 3.6 to 3.8, short trigger gap
 rows                 ``+test=rows``            DR-3, section 4 (first writes)
-starts               ``+test=starts``          DR-4, DR-6, DR-11, writes between sweeps
+starts               ``+test=starts``          DR-4, DR-6, DR-11, writes between sweeps,
+                                               the first kept bin at start 383
 host                 ``+test=host``            interface sections 2 and 3
 errors               ``+test=errors``          interface section 4, specification section 4
 resets               ``+test=resets``          specification section 2.3, both link FIFOs, ADC FIFO
@@ -253,6 +260,13 @@ changed between sweeps, with shifts of both signs at both ends of the window,
 an echo just outside the window and a first source of bin 255 or 511 (DR-4,
 DR-6, DR-11). With two lanes, the odd starts put both lanes' reads on RAMs of
 one parity.
+
+The run then takes the ``last_bin`` case, one sweep of two blocks with
+``KEPT_START`` 383. At that start pass 9 emits 127 bins outside the window
+before its first kept bin. Block 0 carries a strong echo at bin 510, the last
+kept bin in the order of emission, and block 1 only a weaker one at bin 437,
+so ``PEAK`` of block 1 (m = 54), the loop registers and the plane show any
+candidate that block 0 left behind.
 
 2.5 host
 --------
@@ -438,7 +452,7 @@ Line                                 Meaning
 The table below gives the result of each run on the RTL with the assertion
 guard of section 1.6, in Verilator 5.046 through the sign-off bench check
 (``signoff run signoff/badlands.toml --only bench,coverage,mutants``) and in
-the four-state simulator (timing checks off). The twelve runs took 16.6 s of
+the four-state simulator (timing checks off). The twelve runs took 17.1 s of
 simulation together in the sign-off bench check.
 
 ===================  ==========  ==========  =====================================================
@@ -459,9 +473,10 @@ backpressure         pass        pass
 testmode             pass        pass
 ===================  ==========  ==========  =====================================================
 
-The four-state results of the workload run are from the bench with the held
-reads of section 2.1, and those of the other runs from the bench just before
-them, which differs in the workload run alone.
+The four-state results of the workload and starts runs are from this bench.
+Those of the other runs are from the bench before the held reads of section
+2.1 and the ``last_bin`` case of section 2.4, which differs from it in those
+two runs alone.
 
 4.1 Coverage and mutants
 ------------------------
@@ -475,11 +490,14 @@ table below gives the mutant results of this bench.
 RTL and bench                          All modules          Control logic       Bars
 =====================================  ===================  ==================  ==========
 frozen RTL, bench before held reads    27 of 30 (90.0 %)    16 of 20 (80 %)     26 and 14
-guarded RTL, this bench                27 of 30 (90.0 %)    16 of 20 (80 %)     26 and 14
+and ``last_bin``
+guarded RTL, this bench                27 of 30 (90.0 %)    17 of 20 (85 %)     26 and 14
 =====================================  ===================  ==================  ==========
 
 The first row is a sign-off run with ``--only mutants`` on a copy of the
-project with the frozen RTL files. The crossbar gate's test enable inverted
+project with the frozen RTL files. In the second, the ``last_bin`` case of
+the starts run catches mutant 103 of the control draw, which takes every
+valid result of pass 9 as a kept candidate. The crossbar gate's test enable inverted
 (mutant 19) is caught by the closed-gate windows, in the gating run on the
 frozen RTL and in the workload run on the guarded one, and the front-end
 enable without its ``running`` term (mutant 23) by the running-sweep window
@@ -501,10 +519,11 @@ Number  Draw      Change                                               Finding
                                                                        of specification section 2.3 exposes it
 24      all       bank read timer also restarted by a write            no input sequence exposes it with
                                                                        ``LANES`` = 1
-91      control   ``u_fft.bin_valid`` never reset                      not analysed
+91      control   ``u_fft.bin_valid`` never reset                      no sequence that keeps the reset rules
+                                                                       of specification section 2.3 exposes it
 98      control   ``u_dechirp.g_stage[5].first_q`` never reset         equivalent by proof in run r09
-103     control   ``bin_valid`` set for every valid pass 9 result      not analysed
-108     control   ``u_lane0.plane_write`` never reset                  not analysed
+108     control   ``u_lane0.plane_write`` never reset                  no sequence that keeps the reset rules
+                                                                       of specification section 2.3 exposes it
 ======  ========  ===================================================  =======================================
 
 A mutant that loses its reset keeps clocking its input while the reset is
@@ -531,6 +550,13 @@ running, while the soft resets are blocked. Both stages therefore hold 0 when
 the reset ends, as they do with the reset. Only an ``rst_n`` pulse in test
 mode too short to contain a core edge could leave a stale 1 for two cycles,
 and the first register read after such a pulse executes later than that.
+
+Mutants 91 and 108 follow the same pattern. ``bin_valid`` (line 348 of
+``rtl/fft_engine.v``) takes ``tag7`` and ``plane_write`` (line 404 of
+``rtl/correction_lane.v``) takes ``active[16]``, both from registers of the
+same datapath reset, and their gated clocks run while that reset is low
+because the reset opens every clock gate. Both hold 0 after the first edge
+in reset, which ``reset_sync`` and the 200 ns of ``rst_n`` provide.
 
 Mutant 24 restarts a bank's read timer (``rtl/accum_crossbar.v`` lines 544
 to 547) also when a write enters the crossbar output register. It changes
@@ -566,7 +592,8 @@ The following are not checked by the bench:
 * ``LANES`` = 2 (the RTL sets 1) and the shift mode, which need a parameter
   override or the scan simulation;
 * the clock gates outside the four windows of section 1.5, whose places are
-  set from the bench's own sample counts for the fixed block schedule;
+  set from the bench's own sample counts for the fixed block schedule, and
+  the clock gates in the gate-level runs, where no gate cell is left;
 * a mixed ``LOOP_PHASE`` response from a read that waits with all or none of
   its data words in the outbound path, which the held reads of the workload
   run cannot tell from a read executed before or after the loop update.
