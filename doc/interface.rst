@@ -133,8 +133,9 @@ Address  Name                Access  Reset        Fields
 =======  ==================  ======  ===========  ==============================================================
 
 ``STATUS`` bits [3], [4] and [6] and ``DONE`` are sticky and cleared by
-writing 1. The link reset keeps every ``STATUS`` bit. ``irq`` is ``DONE`` and ``IRQ_ENABLE``, registered. The measurement
-registers (0x0B to 0x11) are cleared by arming and by the datapath reset.
+writing 1. The link reset keeps every ``STATUS`` bit. ``irq`` is ``DONE`` and
+``IRQ_ENABLE``, registered. The measurement registers (0x0B to 0x11) are
+cleared by arming and by the datapath reset.
 
 4. Requests that meet
 =====================

@@ -130,17 +130,18 @@ Bytes that the host sends after the last byte of a packet that sets
 ``SOFT_RESET.LINK`` can be lost. The host waits 1 us after such a packet.
 
 The sticky ``STATUS`` bits (``DONE``, ``SATURATED``, ``OVERRANGE`` and
-``PACKET_ERROR``) and ``irq`` are held in the core clock domain and are cleared
-only by ``rst_n`` and by writing 1. ``ADC_OVERFLOW`` is also cleared by the ADC
-reset, and ``ARMED`` and ``RUNNING`` by the datapath reset. A link reset
-therefore leaves ``STATUS`` as it was.
+``PACKET_ERROR``) are held in the core clock domain and are cleared only by
+``rst_n`` and by writing 1, and ``irq`` follows ``DONE``. ``ADC_OVERFLOW`` is
+cleared only by ``rst_n`` and the ADC reset, and ``ARMED`` and ``RUNNING``
+follow the integration, which the datapath reset ends. A link reset therefore
+leaves ``STATUS`` and ``irq`` as they were.
 
 In test mode (``test_mode`` at 1) the soft resets are blocked before the reset
 synchronizers, because the synchronizers are bypassed and a shifting soft
 reset register would otherwise reset its domain. A write to ``SOFT_RESET``
 then resets no domain and changes no register, ``STATUS`` bit or plane cell.
-The parser still waits the 36 cycles of the soft reset count before it takes
-the next packet, as in function.
+The parser still waits for the soft reset count to end before it takes the
+next packet, as in function.
 
 3. Data path
 ============
