@@ -127,8 +127,7 @@ A monitor is bound into every instance of the kit's clock gate cell
 (``sg13g2_slgcp_1``) and counts the pulses of its gated clock. It finds the
 three gates by the names of their ``clock_gate`` instances
 (``u_frontend_gate``, ``u_butterfly_gate`` and ``u_accum_gate``), which the
-RTL, the flattened mutant netlists and the synthesized and routed netlists all
-keep. Every run fails unless each name is found in exactly one cell. At each
+RTL and the flattened mutant netlists keep on the cell. Every run fails unless each name is found in exactly one cell. At each
 falling edge of ``core_clk`` a gate counts as open when it pulsed in that core
 cycle.
 

@@ -8,8 +8,8 @@
 // =============================================================================
 
 // Gated clock pulses, counted by a monitor bound into every clock gate cell.
-// The gate is found by the name of its wrapper instance, which the RTL, the
-// flattened mutants and both netlists keep.
+// The gate is found by the name of its wrapper instance, which the RTL and
+// the flattened mutants keep on the cell.
 package gate_log;
   localparam int FRONTEND  = 0;
   localparam int BUTTERFLY = 1;
