@@ -472,10 +472,10 @@ backpressure         pass        pass
 testmode             pass        pass
 ===================  ==========  ==========  =====================================================
 
-The four-state results of the workload and starts runs are from this bench.
-Those of the other runs are from the bench before the held reads of section
-2.1 and the ``last_bin`` case of section 2.4, which differs from it in those
-two runs alone.
+The sign-off gate-level check (``--only gatesim``) passed all twelve runs on
+the synthesized and the final netlist of run r09, each from three random
+starts and from all ones. Those runs flatten the gate cells away, so they
+print that the gate windows were not judged (section 1.5).
 
 4.1 Coverage and mutants
 ------------------------
