@@ -20,6 +20,11 @@ create_clock -name core_clk -period 40.0 [get_ports core_clk]
 set_clock_uncertainty -setup 1.2  [get_clocks core_clk]
 set_clock_uncertainty -hold  0.05 [get_clocks core_clk]
 
+# Clock edges are held to 0.25 ns at every tree pin and corner, inside the
+# first characterised step of the register and clock gate tables, as the
+# Badlands-CSP physical design description derives in section 5.7.
+set_max_transition 0.25 -clock_path [all_clocks]
+
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
