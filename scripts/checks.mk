@@ -3,10 +3,10 @@
 # -----------------------------------------------------------------------------
 
 # Included by the Makefile once tools/tools.mk and the Makefile's own paths
-# (BUILD, RESULTS, TOP, RTL_FILES) are set. Each check prints one line with
-# PASS or FAIL and its figure, and fails when it cannot run. Each test-NAME
-# target plants a bad input in a copy under build/checks/tests and requires
-# the check to fail on it with its message.
+# (BUILD, RESULTS, TOP, RTL_FILES, NETLIST) are set. Each check prints one
+# line with PASS or FAIL and its figure, and fails when it cannot run. Each
+# test-NAME target plants a bad input in a copy under build/checks/tests and
+# requires the check to fail on it with its message.
 
 OWN_CHECKS    := scan-shift x-reset bank-distance host-insertion utilization tm2-spacing clock-slew
 CHECKS_DIR    := $(BUILD)/checks
@@ -166,27 +166,40 @@ test-host-insertion:
 # -----------------------------------------------------------------------------
 
 UTILIZATION_LEFS = $(KIT_LEFS) $(PLATFORM_DIR)/lef/bondpad_70x70.lef
+FLOORPLAN_DEF    := $(RESULTS)/2_floorplan.def
 
-# DEF and work folder: DEF DIR
-UTILIZATION = mkdir -p $(2); \
-              $(call VERDICT,utilization,DEF=$(1) LEFS="$(UTILIZATION_LEFS)" $(CHECK_TIMEOUT) \
-                  $(call LAYOUT_CMD,scripts/checks/utilization.tcl,$(2)/layout.log),$(2)/utilization.log)
+# one DEF measured, with the netlist whose instances count where one is
+# given: DEF NETLIST RESULT LOG
+UTILIZATION_RUN = DEF=$(1) NETLIST=$(2) LEFS="$(UTILIZATION_LEFS)" RESULT=$(3) \
+                  $(CHECK_TIMEOUT) $(call LAYOUT_CMD,scripts/checks/utilization.tcl,$(4)) > /dev/null 2>&1 \
+                  || echo "$(notdir $(1)): the measurement ended with an error, see $(4)"
+
+# floorplan DEF, synthesized netlist, final DEF and work folder:
+# FLOORPLAN NETLIST FINAL DIR
+UTILIZATION = mkdir -p $(4); rm -f $(4)/*.tsv; \
+              $(call UTILIZATION_RUN,$(1),$(2),$(4)/floorplan.tsv,$(4)/floorplan.log); \
+              $(call UTILIZATION_RUN,$(3),,$(4)/routed.tsv,$(4)/routed.log); \
+              $(call VERDICT,utilization,tclsh scripts/checks/utilization.tcl judge $(4)/floorplan.tsv $(4)/routed.tsv,$(4)/utilization.log)
 
 utilization:
+	@$(call REQUIRE,utilization,$(NETLIST))
+	@$(call REQUIRE,utilization,$(FLOORPLAN_DEF))
 	@$(call REQUIRE,utilization,$(FINAL_DEF))
-	@$(call UTILIZATION,$(FINAL_DEF),$(CHECKS_DIR)/utilization)
+	@$(call UTILIZATION,$(FLOORPLAN_DEF),$(NETLIST),$(FINAL_DEF),$(CHECKS_DIR)/utilization)
 
-# The copy of the final DEF keeps only the rows in the lower half of the
+# The copy of the floorplan DEF keeps only the rows in the lower half of the
 # core, so the core is about half its size and the figure must rise past 90%.
 test-utilization:
+	@$(call REQUIRE,test-utilization,$(NETLIST))
+	@$(call REQUIRE,test-utilization,$(FLOORPLAN_DEF))
 	@$(call REQUIRE,test-utilization,$(FINAL_DEF))
 	@mkdir -p $(CHECK_TESTS)/utilization
 	@awk '/^ROW / {rows[NR] = $$5} {lines[NR] = $$0} END { \
 	        low = 1e18; high = -1e18; \
 	        for (n in rows) { if (rows[n] < low) low = rows[n]; if (rows[n] > high) high = rows[n] } \
 	        for (n = 1; n <= NR; n++) if (!(n in rows) || rows[n] <= (low + high) / 2) print lines[n] }' \
-	    $(FINAL_DEF) > $(CHECK_TESTS)/utilization/half_core.def
-	@$(call MUST_FAIL,utilization,$(call UTILIZATION,$(CHECK_TESTS)/utilization/half_core.def,$(CHECK_TESTS)/utilization/run),$(CHECK_TESTS)/utilization/check.log,^utilization: FAIL, ([9][0-9]|[1-9][0-9]{2,})\.[0-9]%)
+	    $(FLOORPLAN_DEF) > $(CHECK_TESTS)/utilization/half_core.def
+	@$(call MUST_FAIL,utilization,$(call UTILIZATION,$(CHECK_TESTS)/utilization/half_core.def,$(NETLIST),$(FINAL_DEF),$(CHECK_TESTS)/utilization/run),$(CHECK_TESTS)/utilization/check.log,^utilization: FAIL, floorplan ([9][0-9]|[1-9][0-9]{2,})\.[0-9]%)
 
 # -----------------------------------------------------------------------------
 # TopMetal2 spacing
