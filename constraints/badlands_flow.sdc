@@ -13,3 +13,8 @@ unset_case_analysis [get_ports scan_en]
 # within one core cycle, and hold does not apply.
 set_max_delay 9.7 -ignore_clock_latency -from [get_ports scan_en]
 set_false_path -hold -from [get_ports scan_en]
+
+# The trees are built and repaired to 0.2 ns on clock paths, inside the
+# modes' 0.25 ns, because the placement estimate of the clock wires ran about
+# 15% under their extracted slew.
+set_max_transition 0.2 -clock_path [all_clocks]
