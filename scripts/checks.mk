@@ -229,7 +229,6 @@ CLOCK_SLEW_MODES := func=$(FUNC_SDC) shift=$(SHIFT_SDC)
 # routed database, modes and work folder: ODB MODES DIR
 CLOCK_SLEW = mkdir -p $(3); rm -f $(3)/*.tsv; \
              tclsh scripts/checks/clock_slew.tcl limits $(2) > $(3)/limits.txt || { cat $(3)/limits.txt; exit 1; }; \
-             if grep -q '^clock-slew: ' $(3)/limits.txt; then cat $(3)/limits.txt; exit 0; fi; \
              $(call REQUIRE,clock-slew,$(1)); \
              $(foreach mode,$(2),$(foreach corner,$(CHECK_CORNERS),MODE=$(word 1,$(subst =, ,$(mode))) \
                  $(call ROUTED_RUN,scripts/checks/clock_slew.tcl,$(1),$(word 2,$(subst =, ,$(mode))),$(corner),$(3)/$(word 1,$(subst =, ,$(mode)))_$(corner).tsv,$(3)/$(word 1,$(subst =, ,$(mode)))_$(corner).log);)) \

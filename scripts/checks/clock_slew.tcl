@@ -5,10 +5,10 @@
 # A clock-path limit is a set_max_transition with -clock_path, or one given
 # to clocks without -data_path. The constraints are read in a child
 # interpreter in which every other command does nothing, so the limits are
-# found as the SDC states them, variables and sourced files included.
+# found as the SDC states them, variables and sourced files included. Every
+# mode must set one, since the trees are built to it.
 #
-# tclsh clock_slew.tcl limits MODE=SDC...   prints each mode's limits, or
-#                                           the line that nothing is judged
+# tclsh clock_slew.tcl limits MODE=SDC...   prints each mode's limits
 # tclsh clock_slew.tcl judge RESULT...      judges the measured corners
 # In the layout tool, with MODE, CORNER and RESULT set, the script measures
 # one mode and corner of the routed database.
@@ -67,27 +67,27 @@ proc clock_limits {sdc} {
 # -----------------------------------------------------------------------------
 
 if {[info commands read_db] eq "" && [lindex $argv 0] eq "limits"} {
-    set found 0
-    set files {}
+    if {[llength $argv] < 2} {
+        puts "clock-slew: FAIL, no mode was given"
+        exit 1
+    }
     foreach item [lrange $argv 1 end] {
         lassign [split $item =] mode sdc
         if {![file readable $sdc]} {
             puts "clock-slew: FAIL, $sdc does not exist, so the check cannot run"
             exit 1
         }
-        lappend files $sdc
         if {[catch {clock_limits $sdc} limits]} {
             puts "clock-slew: FAIL, $limits"
             exit 1
         }
+        if {[llength $limits] == 0} {
+            puts "clock-slew: FAIL, no set_max_transition on a clock path in $sdc, so mode $mode has no limit to judge"
+            exit 1
+        }
         foreach limit $limits {
             puts "$mode: [lindex $limit 0] ns on clocks [lindex $limit 1]"
-            incr found
         }
-    }
-    if {$found == 0} {
-        puts "clock-slew: NOTHING TO JUDGE, no set_max_transition on a clock path in [join $files { or }],\
-              so the constraints set no clock slew limit to measure the layout against"
     }
     exit 0
 }
@@ -114,17 +114,18 @@ if {[info commands read_db] eq ""} {
         set handle [open $result]
         set fields [split [string trim [read $handle]] "\t"]
         close $handle
-        lassign $fields mode corner pins count worst_ns limit_ns pin
+        lassign $fields mode corner pins count worst_ns limit_ns pin unclocked
         if {$pins eq "none"} {
-            puts [format "  %-6s %-18s no clock-path limit in this mode" $mode $corner]
-            continue
+            puts "clock-slew: FAIL, no clock-path limit was found in $mode at $corner"
+            exit 1
         }
-        if {[llength $fields] != 7 || ![string is double -strict $worst_ns] || ![string is integer -strict $count]} {
+        if {[llength $fields] != 8 || ![string is double -strict $worst_ns] || ![string is integer -strict $count]
+            || ![string is integer -strict $unclocked]} {
             puts "clock-slew: FAIL, $result holds no figures: $fields"
             exit 1
         }
-        puts [format "  %-6s %-18s %5d clock pins  worst %.3f ns against %.3f ns at %s  %d over" \
-                  $mode $corner $pins $worst_ns $limit_ns $pin $count]
+        puts [format "  %-6s %-18s %5d clock pins  worst %.3f ns against %.3f ns at %s  %d over  %d without a clock" \
+                  $mode $corner $pins $worst_ns $limit_ns $pin $count $unclocked]
         if {$pins == 0} {
             puts "clock-slew: FAIL, no clock tree pin was found in $mode at $corner"
             exit 1
@@ -170,7 +171,9 @@ source [file join [file dirname [info script]] routed_session.tcl]
 # buffers, gates and multiplexers of the trees, and the clock pins of
 # registers and macros. The nets from the ports to the pads carry the
 # board's edge, not the tree's, and are left out. Where several limits apply
-# to a pin the tightest holds.
+# to a pin the tightest holds. A pin that carries no clock in this mode (the
+# unselected input of a clock multiplexer) is counted, not judged, and a
+# clocked pin that no limit names fails the measurement.
 set tree_pins {}
 foreach net [sta::find_all_clk_nets] {
     if {[llength [get_ports -quiet -of_objects $net]] == 0} {
@@ -179,12 +182,17 @@ foreach net [sta::find_all_clk_nets] {
 }
 set pins 0
 set count 0
+set unclocked 0
 set worst_margin 1e9
 set worst_ns 0.0
 set worst_limit 0.0
 set worst_pin ""
 foreach pin $tree_pins {
     set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
+    if {[llength $clocks] == 0} {
+        incr unclocked
+        continue
+    }
     set limit ""
     foreach item $limits {
         lassign $item value patterns
@@ -197,7 +205,8 @@ foreach pin $tree_pins {
         }
     }
     if {$limit eq ""} {
-        continue
+        puts "FAIL: no clock-path limit names the clocks $clocks of [get_full_name $pin]"
+        exit 2
     }
     incr pins
     set slew [get_property $pin slew_max]
@@ -217,5 +226,5 @@ foreach pin $tree_pins {
 }
 
 puts $handle [join [list $::env(MODE) $::env(CORNER) $pins $count [format %.4f $worst_ns] \
-                        [format %.4f $worst_limit] $worst_pin] "\t"]
+                        [format %.4f $worst_limit] $worst_pin $unclocked] "\t"]
 close $handle
