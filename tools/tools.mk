@@ -100,3 +100,21 @@ SIM_RTL_CMD    = $(SIM_CMD) $(SIM_FLAGS) --top $(1) --seed $(SIM_SEED) --threads
                  --timescale 1ns/1ps $(SIM_KIT_MODELS) $(2)
 SIM_GATES_CMD  = $(SIM_CMD) $(SIM_FLAGS) --top $(1) --seed $(SIM_SEED) --threads $(NUM_CORES) \
                  --timescale 1ns/1ps -nospecify $(SIM_KIT_MODELS) $(2)
+
+# The same with the cells' timing on and one corner's routed delays from an
+# SDF annotated on the instance dut of the testbench, as minimum or maximum
+# values. Port wires take their delays too, and a violated timing check makes
+# the register unknown: TOP FILES SDF min|max
+SIM_GATES_SDF_CMD = $(SIM_CMD) $(SIM_FLAGS) --top $(1) --seed $(SIM_SEED) --threads $(NUM_CORES) \
+                    --timescale 1ns/1ps $(SIM_KIT_MODELS) -sdf_port_wires -tchk_xgen -sdf $(4):$(1).dut=$(3) $(2)
+
+# The annotation and timing check lines of a timed run, rewritten as plain
+# counts for the project's checks, one line each, and nothing where poppy did
+# not report them: LOG
+SIM_SDF_SUMMARY = sed -nE -e '/^\[sdf\] /{h; \
+    s/.*: cells ([0-9]+)\/([0-9]+) matched \(([0-9]+) not found, ([0-9]+) CELLTYPE mismatch\).*/cells \1 of \2, missing \3, wrong type \4/p; g; \
+    s/.*; IOPATH ([0-9]+) \(([0-9]+) applied\).*/cell delays \2 of \1/p; g; \
+    s/.*; INTERCONNECT\/PORT ([0-9]+) \(([0-9]+) applied, ([0-9]+) unresolved\).*/wire delays \2 of \1, unresolved \3/p; g; \
+    s/.*; TIMINGCHECK ([0-9]+) \(([0-9]+) applied\).*/checks \2 of \1/p; g; \
+    s/.*; skipped constructs ([0-9]+); parse errors ([0-9]+);.*/skipped \1, unparsed \2/p}' \
+    -e 's/^\[tchk\] timing checks .*: ([0-9]+) violation\(s\) on ([0-9]+) instance\(s\).*/violated checks \1 on \2 instances/p' $(1)
