@@ -73,26 +73,53 @@ test-own-checks:
 # Scan shift
 # -----------------------------------------------------------------------------
 
-# netlist, stitching report and work folder: NETLIST REPORT DIR
-SCAN_SHIFT = mkdir -p $(3); \
+# Each corner's routed delays are read as the simulator's maximum or minimum
+# values, the later and the earlier of the two.
+SCAN_CORNERS := slow_1p08V_125C=max fast_1p32V_m40C=min
+SCAN_CORNER   = $(word 1,$(subst =, ,$(1)))
+SCAN_MINMAX   = $(word 2,$(subst =, ,$(1)))
+
+# routed delays of the shift mode at each corner: ODB DIR
+SCAN_SDF = mkdir -p $(2); rm -f $(2)/*.sdf; \
+           $(foreach item,$(SCAN_CORNERS),$(call ROUTED_RUN,scripts/checks/scan_sdf.tcl,$(1),$(SHIFT_SDC),$(call SCAN_CORNER,$(item)),$(2)/$(call SCAN_CORNER,$(item)).sdf,$(2)/$(call SCAN_CORNER,$(item)).log);)
+
+# The netlist is run first without cell delays, and only if the pattern
+# passes there, with each corner's delays: NETLIST REPORT SDF_DIR DIR
+SCAN_SHIFT = mkdir -p $(4); rm -f $(4)/*.log $(4)/*.summary; \
              plusargs=$$(tclsh scripts/checks/scan_chains.tcl $(2) $(1)) || { echo "$$plusargs"; exit 1; }; \
-             cd $(3) && $(call VERDICT,scan-shift,$(CHECK_TIMEOUT) \
-                 $(call SIM_GATES_CMD,scan_shift_tb,$(CURDIR)/scripts/checks/scan_shift_tb.sv $(1)) $$plusargs,$(3)/scan_shift.log)
+             ( cd $(4) && $(CHECK_TIMEOUT) $(call SIM_GATES_CMD,scan_shift_tb,$(CURDIR)/scripts/checks/scan_shift_tb.sv $(1)) $$plusargs ) \
+                 > $(4)/zero_delay.log 2>&1; \
+             if grep -q '^scan-shift: PASS' $(4)/zero_delay.log; then \
+                 $(foreach item,$(SCAN_CORNERS),( cd $(4) && $(CHECK_TIMEOUT) $(call SIM_GATES_SDF_CMD,scan_shift_tb,$(CURDIR)/scripts/checks/scan_shift_tb.sv $(1),$(3)/$(call SCAN_CORNER,$(item)).sdf,$(call SCAN_MINMAX,$(item))) $$plusargs ) \
+                     > $(4)/$(call SCAN_CORNER,$(item)).log 2>&1; \
+                     $(call SIM_SDF_SUMMARY,$(4)/$(call SCAN_CORNER,$(item)).log) > $(4)/$(call SCAN_CORNER,$(item)).summary;) \
+             fi; \
+             $(call VERDICT,scan-shift,tclsh scripts/checks/scan_sdf.tcl judge $(1) zero_delay==$(4)/zero_delay.log= \
+                 $(foreach item,$(SCAN_CORNERS),$(call SCAN_CORNER,$(item))=$(3)/$(call SCAN_CORNER,$(item)).sdf=$(4)/$(call SCAN_CORNER,$(item)).log=$(4)/$(call SCAN_CORNER,$(item)).summary),$(4)/scan_shift.log)
 
 scan-shift:
 	@$(call REQUIRE,scan-shift,$(FINAL_NETLIST))
 	@$(call REQUIRE,scan-shift,$(SCAN_REPORT))
-	@$(call SCAN_SHIFT,$(FINAL_NETLIST),$(SCAN_REPORT),$(CHECKS_DIR)/scan-shift)
+	@$(call REQUIRE,scan-shift,$(FINAL_ODB))
+	@$(call SCAN_SDF,$(FINAL_ODB),$(CHECKS_DIR)/scan-shift/sdf)
+	@$(call SCAN_SHIFT,$(FINAL_NETLIST),$(SCAN_REPORT),$(CHECKS_DIR)/scan-shift/sdf,$(CHECKS_DIR)/scan-shift)
 
 # One flip-flop in the middle of chain 0 is bypassed in a copy of the netlist,
-# so the chain is one shorter than the report says.
+# so the chain is one shorter than the report says. Then the first scan data
+# wire of a copy of the slow corner's delays takes 45 ns, longer than the
+# shift period.
 test-scan-shift:
 	@$(call REQUIRE,test-scan-shift,$(FINAL_NETLIST))
 	@$(call REQUIRE,test-scan-shift,$(SCAN_REPORT))
+	@$(call REQUIRE,test-scan-shift,$(FINAL_ODB))
 	@mkdir -p $(CHECK_TESTS)/scan-shift
 	@python3 scripts/checks/plant_scan_bypass.py $(SCAN_REPORT) $(FINAL_NETLIST) $(CHECK_TESTS)/scan-shift/bypassed.v \
 	    || { echo "test-scan-shift: FAIL, the fault was not planted"; exit 1; }
-	@$(call MUST_FAIL,scan-shift,$(call SCAN_SHIFT,$(CHECK_TESTS)/scan-shift/bypassed.v,$(SCAN_REPORT),$(CHECK_TESTS)/scan-shift/run),$(CHECK_TESTS)/scan-shift/check.log,^scan-shift: FAIL, the pattern did not leave after exactly the chain length)
+	@$(call MUST_FAIL,scan-shift,$(call SCAN_SHIFT,$(CHECK_TESTS)/scan-shift/bypassed.v,$(SCAN_REPORT),$(CHECK_TESTS)/scan-shift/sdf,$(CHECK_TESTS)/scan-shift/run),$(CHECK_TESTS)/scan-shift/check.log,^scan-shift: FAIL, the pattern did not leave after exactly the chain length)
+	@$(call SCAN_SDF,$(FINAL_ODB),$(CHECK_TESTS)/scan-shift/sdf)
+	@sed -i -E '0,/^(\s*\(INTERCONNECT \S+ \S+\/SCD) .*$$/s//\1 (45.0::45.0) (45.0::45.0))/' $(CHECK_TESTS)/scan-shift/sdf/slow_1p08V_125C.sdf
+	@grep -q 'SCD (45.0::45.0)' $(CHECK_TESTS)/scan-shift/sdf/slow_1p08V_125C.sdf || { echo "test-scan-shift: FAIL, the slow scan wire was not planted"; exit 1; }
+	@$(call MUST_FAIL,scan-shift,$(call SCAN_SHIFT,$(FINAL_NETLIST),$(SCAN_REPORT),$(CHECK_TESTS)/scan-shift/sdf,$(CHECK_TESTS)/scan-shift/slow_wire),$(CHECK_TESTS)/scan-shift/slow_check.log,^scan-shift: FAIL, .*in the run slow_1p08V_125C)
 
 # -----------------------------------------------------------------------------
 # Unknown outputs after reset
