@@ -15,9 +15,9 @@ set_max_delay 9.7 -ignore_clock_latency -from [get_ports scan_en]
 set_false_path -hold -from [get_ports scan_en]
 
 # The trees are built to 0.15 ns on clock paths, inside the modes' 0.25 ns.
-# The tree builder aims its trunk at this limit and its leaves at about three
-# quarters of it. Built to 0.2 ns, the extracted trunk reached 0.203 ns at
-# slow and the host_clk branch got five delay buffers. The clock pads' own
-# output edge (0.19 ns at slow) stays over this build limit, which only
-# matters to the modes' limit.
+# The tree builder takes its trunk up to this limit and aims its leaves at
+# about three quarters of it. Built to 0.2 ns, the extracted trunk reached
+# 0.203 ns at slow and the host_clk branch got five delay buffers. The clock
+# pads' own output edge (0.19 ns at slow) cannot meet this build limit, and
+# the flow reports those three nets.
 set_max_transition 0.15 -clock_path [all_clocks]
