@@ -596,6 +596,9 @@ utilization                     52.0% (cells and macros over the core)
 die                             3,225 x 3,225 um
 ==============================  ===========================================
 
-Scan, the clock trees and repair raise the routed utilization to about
-55.5%. Later RTL changes need a reason from a sign-off report, a review
+The utilization of 52% at RTL freeze is a limit on this floorplan figure,
+the synthesized standard cells and the macros over the core that the
+floorplan stage sizes. Scan, the clock trees and repair raise the
+routed figure to 55.4% (run r09), which is reported beside it and is not a
+limit. Later RTL changes need a reason from a sign-off report, a review
 finding or a failing test, named in their commit.
