@@ -76,12 +76,14 @@ utilization                                 3,147,313 / 6,054,700               
 ==========================================  ===================================  ================
 
 The utilization target sets the core, with 181 um to spare over the macro
-plan's width. Scan swap, the clock trees, hold repair and antenna diodes add
-cells after the core is sized. The routed layout of run r07 holds 50,892
-cells of 865,679 um2 and fills 55.5% of the core, 3.5 points over the
-specification's 52%. The project's utilization check gave 55.4% on the
-second routed database of its first run and fails there (Badlands-CSP
-project sign-off checks, section 4).
+plan's width. The specification's 52% binds this floorplan figure, the
+synthesized standard cells and the macros over the core. Scan swap, the clock
+trees, hold repair and antenna diodes add cells after the core is sized, so
+the routed figure is higher. It is reported beside the floorplan figure and
+is not a limit. The routed layout of run r07 holds 50,892 cells of
+865,679 um2 and fills 55.5% of the core. On the layout of run r09 the
+project's utilization check gave 51.99% at the floorplan and 55.44% routed
+(Badlands-CSP project sign-off checks, section 4.2).
 
 2.2 Pad ring and die
 --------------------
@@ -341,9 +343,8 @@ skew at port registers         0.14 ns                                       r07
 clock slew, typical            58 ps                                         r07, sign-off
 =============================  ============================================  ==============================
 
-The ``adc_clk`` tree has no recorded figure. No clock-path slew limit is set
-in either mode's constraints, so the project's slew check has nothing to
-judge.
+The ``adc_clk`` tree has no recorded figure. Both modes limit the slew on
+clock paths to 0.25 ns (section 5.7).
 
 5.2 Core clock
 --------------
@@ -451,6 +452,102 @@ hold WNS, fast, both modes        +0.098 ns
 
 The worst setup path runs through the estimator's vectoring CORDIC, and the
 next through the read of ``u_bank5``.
+
+5.7 Clock transition limit
+--------------------------
+
+Every pin of the clock trees is held to a transition of at most 0.25 ns, at
+every corner and in both modes: the core side of the clock pads, the
+buffers, inverters, clock gates and multiplexers, and the clock pins of the
+registers, latches and SRAMs. The constraints of both modes set it with
+``set_max_transition -clock_path``. The bounds below come from the kit's
+Liberty at the slow corner (1.08 V, 125 C), where edges are slowest, and are
+listed from the lowest to the highest.
+
+==============================  ============================================  ================
+Bound                           Source at the slow corner                     Clock slew
+==============================  ============================================  ================
+clock pads                      ``sg13g2_IOPadIn`` core output falls in       at least 0.21 ns
+                                0.208 ns into 24 fF, 0.248 ns into 48 fF
+sign-off's register clock pins  150 ps at the typical corner, about 1.55      about 0.23 ns
+                                times that at slow on these trees
+clock-to-output spread          ``sg13g2_sdfrbpq_1`` into 23 fF: 0.392 ns     at most 0.30 ns
+                                at 0.019 ns of clock slew, 0.495 ns at
+                                0.25 ns, 0.522 ns at 0.329 ns
+setup, hold, pulse width        flip-flop, latch and clock gate tables        below 0.516 ns
+                                characterised at 0.0186 and 0.516 ns only
+duty cycle                      minimum pulse width at most 0.59 ns at        not binding
+                                0.25 ns, against a low phase of about 3 ns
+==============================  ============================================  ================
+
+The pads set the floor. Their core output falls in at least 0.21 ns at the
+slow corner whatever the tree does, so a limit of 0.25 ns also requires the
+root buffer of each tree beside its pad, with under about 45 fF on the pad's
+net.
+
+Clock-to-output delay grows with the clock's own edge, and the tree builder
+balances arrivals at the clock pins only. Two registers whose clock edges
+differ in slew therefore differ in launch time by more than their skew
+shows. The spread is kept under half of the tree's skew bound of 0.25 ns
+(section 5.2), which allows clock slews up to about 0.30 ns (0.103 ns of
+spread at 0.25 ns, 0.130 ns at 0.329 ns).
+
+The kit characterises setup, hold, recovery, removal and minimum pulse width
+of ``sg13g2_sdfrbpq_1``, ``sg13g2_dllrq_1`` and ``sg13g2_slgcp_1`` at clock
+transitions of 0.0186 and 0.516 ns only, and the timer interpolates between
+the two. A limit well inside that interval keeps every clock pin in it. The
+hold of ``sg13g2_sdfrbpq_1`` rises by 0.03 to 0.07 ns between the sharpest
+edge and 0.25 ns, which the timer includes.
+
+Duty cycle does not bind. The falling edge of ``core_clk`` reaches its
+registers up to 1.85 ns after the rising edge at the slow corner, measured on
+the layout built at commit 0cb5a05, which leaves a low phase of about 3.0 ns
+of the 9.7 ns period. The minimum pulse width of the flip-flops and the clock
+gate is at most 0.59 ns at a clock slew of 0.25 ns.
+
+The limit of 0.25 ns lies above the pad floor with 0.04 ns to spare and
+below the spread bound. Sign-off's own check of 150 ps at the typical corner
+applies to register clock pins alone and is judged separately.
+
+The trees are built to a tighter 0.15 ns, which the layout constraints set
+in place of the modes' limit. The tree builder takes its trunk up to the
+clock-path limit and aims its leaves at about three quarters of it. Built to
+the modes' 0.25 ns, the extracted trunk reached 0.252 ns at the slow corner.
+Built to 0.2 ns, it reached 0.203 ns, and the builder put five delay buffers
+on the ``host_clk`` branch, which raised host clock insertion to 4.560 ns.
+Built to 0.15 ns, only the three clock pads stay above 0.15 ns. The pads
+cannot meet the build limit, and the flow reports their nets.
+
+The project's clock slew check reads the slew at every clock tree pin on the
+routed database, with extracted parasitics, at the three corners in both
+modes (Badlands-CSP project sign-off checks, section 2.7). The table below
+compares the layout of run r09, which had no clock-path limit, with the
+layout built at commit 0cb5a05. The slews of r09 were measured with the same
+method on its final database, and the sign-off figures come from
+``signoff run --only slack,electrical,clocks`` on each layout.
+
+==========================================  ======================  ======================
+Figure                                      r09                     commit 0cb5a05
+==========================================  ======================  ======================
+worst clock tree slew, slow                 0.190 ns (pad)          0.192 ns (pad)
+worst clock tree slew, typical              0.122 ns                0.122 ns
+worst clock tree slew, fast                 0.089 ns                0.080 ns
+worst register or SRAM clock pin, slow      0.100 ns                0.119 ns
+clock tree pins over 0.15 ns, slow          102                     3 (the pads)
+``core_clk`` tree cells from the builder    1,974                   1,633
+``core_clk`` latency from the builder       2.37 to 3.02 ns         2.20 to 2.88 ns
+``core_clk`` mean arrival, slow             2.374 ns                2.123 ns
+clock skew (sign-off)                       0.741 ns                0.695 ns
+skew at port registers (sign-off)           0.153 ns                0.108 ns
+register clock pin slew, typical            59.2 ps                 79.6 ps
+``host_clk`` insertion, slow (own check)    3.690 ns                3.547 ns
+setup WNS, ``func``, slow                   +0.924 ns               +1.098 ns
+hold WNS, fast, both modes                  +0.097 ns               +0.096 ns
+==========================================  ======================  ======================
+
+Both modes give the same slews, since shift mode runs every domain through
+the same trees. The host clock insertion is still over the specification's
+3.5 ns, as in run r09.
 
 6. Power grid
 =============
