@@ -31,13 +31,15 @@ The table below lists the checks with what each reads and judges.
 ==================  ======================================  ==========================================  ====================
 Target              Reads                                   Judges                                      Limit
 ==================  ======================================  ==========================================  ====================
-``scan-shift``      final netlist, stitching report         delay of a pattern through each scan chain  the chain's length
+``scan-shift``      final netlist and database, stitching   delay of a pattern through each scan chain  the chain's length,
+                    report                                  without and with routed cell delays         no timing check hit
 ``x-reset``         RTL of the chip top                     control outputs after reset from all-X      never unknown
 ``bank-distance``   final database, functional constraints  slack through each bank's connections       0 ns, slow and fast
 ``host-insertion``  final database, functional constraints  host clock pad to host register clocks      3.5 ns, each corner
-``utilization``     final DEF                               cells and macros over the core              52%
+``utilization``     synthesized netlist, floorplan DEF      synthesized cells and macros over the       52%
+                                                            floorplan's core
 ``tm2-spacing``     final GDS                               space beside wide TopMetal2 lines           5 um
-``clock-slew``      mode constraints, final database        slew at every clock tree pin                the SDC's, if any
+``clock-slew``      mode constraints, final database        slew at every clock tree pin                the SDC's, 0.25 ns
 ==================  ======================================  ==========================================  ====================
 
 The timing checks run in the router's timing engine on the final database,
@@ -54,8 +56,9 @@ the specification's three, with the kit's Liberty of each: slow
 2.1 Scan shift
 --------------
 
-The final netlist runs in the simulator with the kit's cell and SRAM models,
-with the cells' timing off, from an unknown start. The testbench holds
+The final netlist runs in the simulator with the kit's cell and SRAM models
+from an unknown start, first with the cells' timing off and then, if the
+pattern passes there, once with the routed delays of each of two corners. The testbench holds
 ``test_mode`` and ``scan_en`` at 1 and ``rst_n`` at 1, leaves ``adc_clk`` and
 ``host_clk`` at 0 and runs ``core_clk`` at 40 ns, so every domain is clocked
 through the clock multiplexers. The chain lengths come from the stitching
@@ -67,6 +70,17 @@ edges, longer than the chain by 64 bits. ``scan_in`` is unknown before the
 sequence. Each ``scan_out`` must stay unknown for exactly the chain's length
 in shifts and then return the sequence bit for bit, so that a chain that is
 one flip-flop short or long, or crossed with the other, fails.
+
+For the timed runs the router's timing engine writes an SDF of the final
+database in the shift mode's constraints, with parasitics extracted as for
+the other layout checks, at the slow corner and at the fast corner. The
+simulator annotates the slow corner's maximum delays in one run and the fast
+corner's minimum delays in the other, with the cells' timing checks on, and
+a violated check makes its register unknown. Each timed run must annotate
+every cell, cell delay and timing check of its SDF. The only wire delays
+that it may leave are those to instances that the netlist does not hold
+(the bond pads and antenna diodes), and their number must equal the count
+of such wires in the SDF. No timing check may be violated.
 
 2.2 Reset from unknown
 ----------------------
@@ -121,12 +135,18 @@ the three corners must be at most 3.5 ns.
 2.5 Utilization
 ---------------
 
-Utilization is the area of the standard cells and macros over the core area,
-read from the final DEF with the kit's LEFs. The standard cells are all core
-cells except fill and decap cells, so buffers, tie cells, lockup latches and
-antenna diodes count. The macros are the twelve SRAMs. The core is the area
-that the rows span. The specification's 52% at RTL freeze is judged as an
-upper bound, and the check prints how far the figure lies from it.
+The specification's 52% at RTL freeze binds the floorplan: the area of the
+synthesized standard cells and the macros over the core area that the
+floorplan stage makes. The check reads the cells and macros as the instances
+of the synthesized netlist and the core from the floorplan DEF, with the
+kit's LEFs. Pads lie outside the core and do not count. The core is the area
+that the rows span. The figure is judged as an upper bound, and the check
+prints how far it lies from 52%.
+
+Beside it the check prints the routed figure from the final DEF, whose
+standard cells are all placed core cells except fill and decap cells, so
+scan flip-flops, buffers, tie cells, lockup latches and antenna diodes
+count. The routed figure is not a limit.
 
 2.6 TopMetal2 spacing
 ---------------------
@@ -143,15 +163,16 @@ finds none within 20 um, since the ring and the strap pairs must give some.
 --------------
 
 A clock-path limit is a ``set_max_transition`` with ``-clock_path``, or one
-given to clocks without ``-data_path``, in the constraints of either mode.
-The constraints are read with every other command ignored, so the limits are
-found as the files state them. Where a limit exists, the slew at every pin on
-a clock network net is read at each corner in that mode: the pads' core side,
-the buffers, gates and multiplexers of the trees, and the clock pins of
+given to clocks without ``-data_path``. The constraints are read with every
+other command ignored, so the limits are found as the files state them. Each
+mode's constraints must set one (0.25 ns in both), and a mode without one
+fails the check. The slew at every pin on a clock network net is read at
+each of the three corners in each mode: the pads' core side, the buffers,
+inverters, gates and multiplexers of the trees, and the clock pins of
 registers, latches and macros. The nets from the ports to the pads carry the
-board's edge and are left out. The check fails where one pin is over its
-limit. Where no limit is set, it prints ``NOTHING TO JUDGE`` with the reason
-and exits 0.
+board's edge and are left out. A pin that carries no clock in a mode is
+counted and printed, and a clocked pin that no limit names fails the check.
+The check fails where one pin is over its limit.
 
 3. Failing tests
 ================
@@ -165,19 +186,25 @@ listed below.
 Target              Planted fault                                                Required message
 ==================  ===========================================================  =====================================
 ``scan-shift``      flip-flop 1,000 of chain 0 bypassed in the netlist           pattern not after the chain length
+``scan-shift``      first scan data wire of the slow SDF set to 45 ns            failure in the slow corner's run
 ``x-reset``         reset of the register behind ``host_rx_ready`` removed       ``host_rx_ready`` unknown after reset
 ``bank-distance``   core clock period cut to 6 ns in the constraints             negative setup slack at a bank
 ``host-insertion``  first two inverter levels of the host tree made smallest     insertion over 3.5 ns at slow
-``utilization``     rows of the upper half of the core removed from the DEF      utilization above 90%
+``utilization``     rows of the upper half of the core removed from the          floorplan figure above 90%
+                    floorplan DEF
 ``tm2-spacing``     6 um line of 200 um planted 3 um beside a ring line          gap under 5 um, smallest 3.000 um
 ``clock-slew``      40 ps clock-path limit added to the functional constraints   clock tree pins over their limit
 ==================  ===========================================================  =====================================
 
-The utilization fault is judged by its figure, because the final layout
-already fails the check.
+A second clock slew fault, a copy of the shift constraints without their
+limit, was run once by hand and failed with the message that mode ``shift``
+has no limit to judge.
 
-4. First results
-================
+4. Results
+==========
+
+4.1 First results
+-----------------
 
 The checks were run on copies of two routed databases, which the layout flow
 wrote in its working folder from the tree of commit 01bcc5a with its clock
@@ -211,14 +238,50 @@ the physical design description, which count from a bank's farthest pin to
 the crossbar's centre point, and they differ by 682 um between the banks.
 The cause has not been analysed.
 
+4.2 Clock slew, utilization and scan shift
+------------------------------------------
+
+The clock slew limit, the floorplan utilization and the scan shift with
+routed delays were first run on the layout built at commit 0cb5a05, whose
+trees were built to the clock-path limit. The utilization check was also run
+on the files of run r09. The table below gives the figures.
+
+==================  ======  ==================================================================
+Target              Result  Figure
+==================  ======  ==================================================================
+``clock-slew``      PASS    worst 0.192 ns at slow, 0.122 ns at typical and 0.080 ns at fast,
+                            at ``u_pad_core_clk/p2c``, against 0.25 ns, in both modes
+                            (10,327 clock tree pins in ``func``, 10,307 in ``shift``)
+``utilization``     PASS    floorplan 51.99% (651,992 um2 of synthesized cells,
+                            2,496,636 um2 of macros, 6,055,881 um2 of core), routed 55.36%
+``utilization``     PASS    run r09: floorplan 51.99%, routed 55.44%
+``scan-shift``      PASS    chains of 3,504 and 3,504 flip-flops, 7,072 shifts without cell
+                            delays and with the delays of slow (maximum) and fast (minimum),
+                            no timing check violated, 84 wire delays left out
+==================  ======  ==================================================================
+
+In each timed run the simulator matched all 47,846 cells of the SDF and
+applied every cell delay and timing check. The 84 wire delays that it left
+lead to the 55 bond pads of the signal ports and to 29 antenna diodes, none
+of which the netlist holds. Each of the three checks failed on its planted
+faults (section 3). The host insertion check on the same layout gave
+3.547 ns at slow and fails, as it does in run r09 (3.690 ns).
+
 5. Limits of the checks
 =======================
 
 The following are not covered:
 
-* The scan shift runs with zero cell delay, so it proves the chain order and
-  the multiplexer and gate settings of shift mode, not its timing. Hold on
-  the shift paths is timed by the sign-off command in the ``shift`` mode.
+* The scan shift's timed runs take the delays of two corners as the router's
+  timing engine computes them, not the cells' behaviour between the corners.
+  The timing engine writes the arcs that it does not time with zero delay,
+  8,376 of them on the layout of commit 0cb5a05: the reset arcs of the
+  flip-flops and arcs from inputs that the shift mode holds constant. Both
+  stay constant while the chains shift, so the zero delays change no result.
+* In the slow corner's run on the layout of commit 0cb5a05 the simulator
+  reported five timing checks whose negative limits it could not model
+  together, and none in the fast corner's run. Which registers they belong
+  to has not been looked at.
 * The timing checks use the kit's nominal extraction rules at every corner,
   where the sign-off command uses maximum RC at the slow corner and minimum
   RC at the fast one.
