@@ -171,9 +171,9 @@ source [file join [file dirname [info script]] routed_session.tcl]
 # buffers, gates and multiplexers of the trees, and the clock pins of
 # registers and macros. The nets from the ports to the pads carry the
 # board's edge, not the tree's, and are left out. Where several limits apply
-# to a pin the tightest holds. A pin that carries no clock in this mode (the
-# unselected input of a clock multiplexer) is counted, not judged, and a
-# clocked pin that no limit names fails the measurement.
+# to a pin the tightest holds. A pin on a clock net that carries no clock in
+# this mode is counted, not judged, and a clocked pin that no limit names
+# fails the measurement.
 set tree_pins {}
 foreach net [sta::find_all_clk_nets] {
     if {[llength [get_ports -quiet -of_objects $net]] == 0} {
