@@ -3,10 +3,10 @@
 # -----------------------------------------------------------------------------
 
 # Included by the Makefile once tools/tools.mk and the Makefile's own paths
-# (BUILD, RESULTS, TOP, RTL_FILES) are set. Each check prints one line with
-# PASS or FAIL and its figure, and fails when it cannot run. Each test-NAME
-# target plants a bad input in a copy under build/checks/tests and requires
-# the check to fail on it with its message.
+# (BUILD, RESULTS, TOP, RTL_FILES, NETLIST) are set. Each check prints one
+# line with PASS or FAIL and its figure, and fails when it cannot run. Each
+# test-NAME target plants a bad input in a copy under build/checks/tests and
+# requires the check to fail on it with its message.
 
 OWN_CHECKS    := scan-shift x-reset bank-distance host-insertion utilization tm2-spacing clock-slew
 CHECKS_DIR    := $(BUILD)/checks
@@ -73,26 +73,53 @@ test-own-checks:
 # Scan shift
 # -----------------------------------------------------------------------------
 
-# netlist, stitching report and work folder: NETLIST REPORT DIR
-SCAN_SHIFT = mkdir -p $(3); \
+# Each corner's routed delays are read as the simulator's maximum or minimum
+# values, the later and the earlier of the two.
+SCAN_CORNERS := slow_1p08V_125C=max fast_1p32V_m40C=min
+SCAN_CORNER   = $(word 1,$(subst =, ,$(1)))
+SCAN_MINMAX   = $(word 2,$(subst =, ,$(1)))
+
+# routed delays of the shift mode at each corner: ODB DIR
+SCAN_SDF = mkdir -p $(2); rm -f $(2)/*.sdf; \
+           $(foreach item,$(SCAN_CORNERS),$(call ROUTED_RUN,scripts/checks/scan_sdf.tcl,$(1),$(SHIFT_SDC),$(call SCAN_CORNER,$(item)),$(2)/$(call SCAN_CORNER,$(item)).sdf,$(2)/$(call SCAN_CORNER,$(item)).log);)
+
+# The netlist is run first without cell delays, and only if the pattern
+# passes there, with each corner's delays: NETLIST REPORT SDF_DIR DIR
+SCAN_SHIFT = mkdir -p $(4); rm -f $(4)/*.log $(4)/*.summary; \
              plusargs=$$(tclsh scripts/checks/scan_chains.tcl $(2) $(1)) || { echo "$$plusargs"; exit 1; }; \
-             cd $(3) && $(call VERDICT,scan-shift,$(CHECK_TIMEOUT) \
-                 $(call SIM_GATES_CMD,scan_shift_tb,$(CURDIR)/scripts/checks/scan_shift_tb.sv $(1)) $$plusargs,$(3)/scan_shift.log)
+             ( cd $(4) && $(CHECK_TIMEOUT) $(call SIM_GATES_CMD,scan_shift_tb,$(CURDIR)/scripts/checks/scan_shift_tb.sv $(1)) $$plusargs ) \
+                 > $(4)/zero_delay.log 2>&1; \
+             if grep -q '^scan-shift: PASS' $(4)/zero_delay.log; then \
+                 $(foreach item,$(SCAN_CORNERS),( cd $(4) && $(CHECK_TIMEOUT) $(call SIM_GATES_SDF_CMD,scan_shift_tb,$(CURDIR)/scripts/checks/scan_shift_tb.sv $(1),$(3)/$(call SCAN_CORNER,$(item)).sdf,$(call SCAN_MINMAX,$(item))) $$plusargs ) \
+                     > $(4)/$(call SCAN_CORNER,$(item)).log 2>&1; \
+                     $(call SIM_SDF_SUMMARY,$(4)/$(call SCAN_CORNER,$(item)).log) > $(4)/$(call SCAN_CORNER,$(item)).summary;) \
+             fi; \
+             $(call VERDICT,scan-shift,tclsh scripts/checks/scan_sdf.tcl judge $(1) zero_delay==$(4)/zero_delay.log= \
+                 $(foreach item,$(SCAN_CORNERS),$(call SCAN_CORNER,$(item))=$(3)/$(call SCAN_CORNER,$(item)).sdf=$(4)/$(call SCAN_CORNER,$(item)).log=$(4)/$(call SCAN_CORNER,$(item)).summary),$(4)/scan_shift.log)
 
 scan-shift:
 	@$(call REQUIRE,scan-shift,$(FINAL_NETLIST))
 	@$(call REQUIRE,scan-shift,$(SCAN_REPORT))
-	@$(call SCAN_SHIFT,$(FINAL_NETLIST),$(SCAN_REPORT),$(CHECKS_DIR)/scan-shift)
+	@$(call REQUIRE,scan-shift,$(FINAL_ODB))
+	@$(call SCAN_SDF,$(FINAL_ODB),$(CHECKS_DIR)/scan-shift/sdf)
+	@$(call SCAN_SHIFT,$(FINAL_NETLIST),$(SCAN_REPORT),$(CHECKS_DIR)/scan-shift/sdf,$(CHECKS_DIR)/scan-shift)
 
 # One flip-flop in the middle of chain 0 is bypassed in a copy of the netlist,
-# so the chain is one shorter than the report says.
+# so the chain is one shorter than the report says. Then the first scan data
+# wire of a copy of the slow corner's delays takes 45 ns, longer than the
+# shift period.
 test-scan-shift:
 	@$(call REQUIRE,test-scan-shift,$(FINAL_NETLIST))
 	@$(call REQUIRE,test-scan-shift,$(SCAN_REPORT))
+	@$(call REQUIRE,test-scan-shift,$(FINAL_ODB))
 	@mkdir -p $(CHECK_TESTS)/scan-shift
 	@python3 scripts/checks/plant_scan_bypass.py $(SCAN_REPORT) $(FINAL_NETLIST) $(CHECK_TESTS)/scan-shift/bypassed.v \
 	    || { echo "test-scan-shift: FAIL, the fault was not planted"; exit 1; }
-	@$(call MUST_FAIL,scan-shift,$(call SCAN_SHIFT,$(CHECK_TESTS)/scan-shift/bypassed.v,$(SCAN_REPORT),$(CHECK_TESTS)/scan-shift/run),$(CHECK_TESTS)/scan-shift/check.log,^scan-shift: FAIL, the pattern did not leave after exactly the chain length)
+	@$(call MUST_FAIL,scan-shift,$(call SCAN_SHIFT,$(CHECK_TESTS)/scan-shift/bypassed.v,$(SCAN_REPORT),$(CHECK_TESTS)/scan-shift/sdf,$(CHECK_TESTS)/scan-shift/run),$(CHECK_TESTS)/scan-shift/check.log,^scan-shift: FAIL, the pattern did not leave after exactly the chain length)
+	@$(call SCAN_SDF,$(FINAL_ODB),$(CHECK_TESTS)/scan-shift/sdf)
+	@sed -i -E '0,/^(\s*\(INTERCONNECT \S+ \S+\/SCD) .*$$/s//\1 (45.0::45.0) (45.0::45.0))/' $(CHECK_TESTS)/scan-shift/sdf/slow_1p08V_125C.sdf
+	@grep -q 'SCD (45.0::45.0)' $(CHECK_TESTS)/scan-shift/sdf/slow_1p08V_125C.sdf || { echo "test-scan-shift: FAIL, the slow scan wire was not planted"; exit 1; }
+	@$(call MUST_FAIL,scan-shift,$(call SCAN_SHIFT,$(FINAL_NETLIST),$(SCAN_REPORT),$(CHECK_TESTS)/scan-shift/sdf,$(CHECK_TESTS)/scan-shift/slow_wire),$(CHECK_TESTS)/scan-shift/slow_check.log,^scan-shift: FAIL, .*in the run slow_1p08V_125C)
 
 # -----------------------------------------------------------------------------
 # Unknown outputs after reset
@@ -166,27 +193,40 @@ test-host-insertion:
 # -----------------------------------------------------------------------------
 
 UTILIZATION_LEFS = $(KIT_LEFS) $(PLATFORM_DIR)/lef/bondpad_70x70.lef
+FLOORPLAN_DEF    := $(RESULTS)/2_floorplan.def
 
-# DEF and work folder: DEF DIR
-UTILIZATION = mkdir -p $(2); \
-              $(call VERDICT,utilization,DEF=$(1) LEFS="$(UTILIZATION_LEFS)" $(CHECK_TIMEOUT) \
-                  $(call LAYOUT_CMD,scripts/checks/utilization.tcl,$(2)/layout.log),$(2)/utilization.log)
+# one DEF measured, with the netlist whose instances count where one is
+# given: DEF NETLIST RESULT LOG
+UTILIZATION_RUN = DEF=$(1) NETLIST=$(2) LEFS="$(UTILIZATION_LEFS)" RESULT=$(3) \
+                  $(CHECK_TIMEOUT) $(call LAYOUT_CMD,scripts/checks/utilization.tcl,$(4)) > /dev/null 2>&1 \
+                  || echo "$(notdir $(1)): the measurement ended with an error, see $(4)"
+
+# floorplan DEF, synthesized netlist, final DEF and work folder:
+# FLOORPLAN NETLIST FINAL DIR
+UTILIZATION = mkdir -p $(4); rm -f $(4)/*.tsv; \
+              $(call UTILIZATION_RUN,$(1),$(2),$(4)/floorplan.tsv,$(4)/floorplan.log); \
+              $(call UTILIZATION_RUN,$(3),,$(4)/routed.tsv,$(4)/routed.log); \
+              $(call VERDICT,utilization,tclsh scripts/checks/utilization.tcl judge $(4)/floorplan.tsv $(4)/routed.tsv,$(4)/utilization.log)
 
 utilization:
+	@$(call REQUIRE,utilization,$(NETLIST))
+	@$(call REQUIRE,utilization,$(FLOORPLAN_DEF))
 	@$(call REQUIRE,utilization,$(FINAL_DEF))
-	@$(call UTILIZATION,$(FINAL_DEF),$(CHECKS_DIR)/utilization)
+	@$(call UTILIZATION,$(FLOORPLAN_DEF),$(NETLIST),$(FINAL_DEF),$(CHECKS_DIR)/utilization)
 
-# The copy of the final DEF keeps only the rows in the lower half of the
+# The copy of the floorplan DEF keeps only the rows in the lower half of the
 # core, so the core is about half its size and the figure must rise past 90%.
 test-utilization:
+	@$(call REQUIRE,test-utilization,$(NETLIST))
+	@$(call REQUIRE,test-utilization,$(FLOORPLAN_DEF))
 	@$(call REQUIRE,test-utilization,$(FINAL_DEF))
 	@mkdir -p $(CHECK_TESTS)/utilization
 	@awk '/^ROW / {rows[NR] = $$5} {lines[NR] = $$0} END { \
 	        low = 1e18; high = -1e18; \
 	        for (n in rows) { if (rows[n] < low) low = rows[n]; if (rows[n] > high) high = rows[n] } \
 	        for (n = 1; n <= NR; n++) if (!(n in rows) || rows[n] <= (low + high) / 2) print lines[n] }' \
-	    $(FINAL_DEF) > $(CHECK_TESTS)/utilization/half_core.def
-	@$(call MUST_FAIL,utilization,$(call UTILIZATION,$(CHECK_TESTS)/utilization/half_core.def,$(CHECK_TESTS)/utilization/run),$(CHECK_TESTS)/utilization/check.log,^utilization: FAIL, ([9][0-9]|[1-9][0-9]{2,})\.[0-9]%)
+	    $(FLOORPLAN_DEF) > $(CHECK_TESTS)/utilization/half_core.def
+	@$(call MUST_FAIL,utilization,$(call UTILIZATION,$(CHECK_TESTS)/utilization/half_core.def,$(NETLIST),$(FINAL_DEF),$(CHECK_TESTS)/utilization/run),$(CHECK_TESTS)/utilization/check.log,^utilization: FAIL, floorplan ([9][0-9]|[1-9][0-9]{2,})\.[0-9]%)
 
 # -----------------------------------------------------------------------------
 # TopMetal2 spacing
@@ -216,7 +256,6 @@ CLOCK_SLEW_MODES := func=$(FUNC_SDC) shift=$(SHIFT_SDC)
 # routed database, modes and work folder: ODB MODES DIR
 CLOCK_SLEW = mkdir -p $(3); rm -f $(3)/*.tsv; \
              tclsh scripts/checks/clock_slew.tcl limits $(2) > $(3)/limits.txt || { cat $(3)/limits.txt; exit 1; }; \
-             if grep -q '^clock-slew: ' $(3)/limits.txt; then cat $(3)/limits.txt; exit 0; fi; \
              $(call REQUIRE,clock-slew,$(1)); \
              $(foreach mode,$(2),$(foreach corner,$(CHECK_CORNERS),MODE=$(word 1,$(subst =, ,$(mode))) \
                  $(call ROUTED_RUN,scripts/checks/clock_slew.tcl,$(1),$(word 2,$(subst =, ,$(mode))),$(corner),$(3)/$(word 1,$(subst =, ,$(mode)))_$(corner).tsv,$(3)/$(word 1,$(subst =, ,$(mode)))_$(corner).log);)) \
