@@ -47,9 +47,16 @@ MUST_FAIL     = status=0; ( $(2) ) > $(3) 2>&1 || status=$$?; \
                 grep -Eq '$(4)' $(3) || { echo "test-$(1): FAIL, the check failed without the expected message, see $(3)"; exit 1; }; \
                 echo "test-$(1): PASS, the planted input gave: $$(grep -h '^$(1): ' $(3))"
 
+# The timing checks read the parasitics of the hand-off, which come from the
+# same extraction as sign-off's, with its max and min RC at the slow and fast
+# corners: CHECK
+ROUTED_SPEF   = $(BUILD)/handoff/spef/$(TOP)_$(1).spef
+PARASITICS    = mkdir -p $(CHECKS_DIR); \
+                $(MAKE) --no-print-directory handoff-spef > $(CHECKS_DIR)/parasitics.log 2>&1 \
+                || { echo "$(1): FAIL, the parasitics of the final layout were not extracted, see $(CHECKS_DIR)/parasitics.log"; exit 1; }
+
 # one corner of a routed database in the layout tool: SCRIPT ODB SDC CORNER RESULT LOG
-ROUTED_RUN    = ODB=$(2) SDC="$(3)" CORNER=$(4) LIBS="$(CORNER_LIBS_$(4))" RESULT=$(5) \
-                EXTRACT_HOOK=$(EXTRACT_HOOK) RCX_RULES=$(RCX_RULES_FILE) \
+ROUTED_RUN    = ODB=$(2) SDC="$(3)" CORNER=$(4) LIBS="$(CORNER_LIBS_$(4))" RESULT=$(5) SPEF=$(call ROUTED_SPEF,$(4)) \
                 $(CHECK_TIMEOUT) $(call LAYOUT_CMD,$(1),$(6)) > /dev/null 2>&1 \
                 || echo "$(4): the measurement ended with an error, see $(6)"
 
@@ -98,6 +105,7 @@ SCAN_SHIFT = mkdir -p $(4); rm -f $(4)/*.log $(4)/*.summary; \
                  $(foreach item,$(SCAN_CORNERS),$(call SCAN_CORNER,$(item))=$(3)/$(call SCAN_CORNER,$(item)).sdf=$(4)/$(call SCAN_CORNER,$(item)).log=$(4)/$(call SCAN_CORNER,$(item)).summary),$(4)/scan_shift.log)
 
 scan-shift:
+	@$(call PARASITICS,scan-shift)
 	@$(call REQUIRE,scan-shift,$(FINAL_NETLIST))
 	@$(call REQUIRE,scan-shift,$(SCAN_REPORT))
 	@$(call REQUIRE,scan-shift,$(FINAL_ODB))
@@ -109,6 +117,7 @@ scan-shift:
 # wire of a copy of the slow corner's delays takes 45 ns, longer than the
 # shift period.
 test-scan-shift:
+	@$(call PARASITICS,scan-shift)
 	@$(call REQUIRE,test-scan-shift,$(FINAL_NETLIST))
 	@$(call REQUIRE,test-scan-shift,$(SCAN_REPORT))
 	@$(call REQUIRE,test-scan-shift,$(FINAL_ODB))
@@ -153,12 +162,14 @@ BANK_DISTANCE = mkdir -p $(4); rm -f $(4)/*.tsv; \
                 $(call JUDGE,bank-distance,tclsh scripts/checks/bank_distance.tcl $(3) $(foreach corner,$(BANK_CORNERS),$(4)/$(corner).tsv),$(4)/judge.log)
 
 bank-distance:
+	@$(call PARASITICS,bank-distance)
 	@$(call REQUIRE,bank-distance,$(FINAL_ODB))
 	@$(call BANK_DISTANCE,$(FINAL_ODB),$(FUNC_SDC),runs/bank_distance.rst,$(CHECKS_DIR)/bank-distance)
 
 # A copy of the functional constraints cuts the core clock period to 6 ns,
 # which the bank read paths cannot meet.
 test-bank-distance:
+	@$(call PARASITICS,bank-distance)
 	@$(call REQUIRE,test-bank-distance,$(FINAL_ODB))
 	@mkdir -p $(CHECK_TESTS)/bank-distance
 	@sed -E 's/-name core_clk -period 9\.7 /-name core_clk -period 6.0 /' $(FUNC_SDC) > $(CHECK_TESTS)/bank-distance/func.sdc
@@ -175,12 +186,14 @@ HOST_INSERTION = mkdir -p $(2); rm -f $(2)/*.tsv; \
                  $(call JUDGE,host-insertion,tclsh scripts/checks/host_insertion.tcl $(foreach corner,$(CHECK_CORNERS),$(2)/$(corner).tsv),$(2)/judge.log)
 
 host-insertion:
+	@$(call PARASITICS,host-insertion)
 	@$(call REQUIRE,host-insertion,$(FINAL_ODB))
 	@$(call HOST_INSERTION,$(FINAL_ODB),$(CHECKS_DIR)/host-insertion)
 
 # In a copy of the routed database every buffer and inverter of the host
 # tree above its leaves, from the pad on, becomes the smallest of its kind.
 test-host-insertion:
+	@$(call PARASITICS,host-insertion)
 	@$(call REQUIRE,test-host-insertion,$(FINAL_ODB))
 	@mkdir -p $(CHECK_TESTS)/host-insertion
 	@ODB=$(FINAL_ODB) OUT=$(CHECK_TESTS)/host-insertion/slow_tree.odb \
@@ -263,11 +276,13 @@ CLOCK_SLEW = mkdir -p $(3); rm -f $(3)/*.tsv; \
              $(call JUDGE,clock-slew,tclsh scripts/checks/clock_slew.tcl judge $(foreach mode,$(2),$(foreach corner,$(CHECK_CORNERS),$(3)/$(word 1,$(subst =, ,$(mode)))_$(corner).tsv)),$(3)/judge.log)
 
 clock-slew:
+	@$(call PARASITICS,clock-slew)
 	@$(call CLOCK_SLEW,$(FINAL_ODB),$(CLOCK_SLEW_MODES),$(CHECKS_DIR)/clock-slew)
 
 # A copy of the functional constraints limits the clock paths to 40 ps, less
 # than any tree in the kit's cells reaches.
 test-clock-slew:
+	@$(call PARASITICS,clock-slew)
 	@$(call REQUIRE,test-clock-slew,$(FINAL_ODB))
 	@mkdir -p $(CHECK_TESTS)/clock-slew
 	@{ cat $(FUNC_SDC); echo 'set_max_transition 0.04 -clock_path [all_clocks]'; } > $(CHECK_TESTS)/clock-slew/func.sdc

@@ -61,13 +61,21 @@ handoff-netlist:
 	ODB=$(FINAL_ODB) FULL=$(HANDOFF)/netlist/$(TOP)_physical.v LOGIC=$(HANDOFF)/netlist/$(TOP).v \
 	    $(call HANDOFF_RUN,scripts/handoff/netlist.tcl,$(HANDOFF_WORK)/netlist.log)
 
-# Parasitics come from the final DEF, as sign-off extracts them.
+# Parasitics come from the final DEF, as sign-off extracts them. The own
+# timing checks read the same files. They are extracted again only when the
+# DEF's content differs from the one last extracted.
 handoff-spef:
 	@$(call REQUIRE,handoff,$(FINAL_DEF))
-	mkdir -p $(HANDOFF)/spef $(HANDOFF_WORK)
-	DEF=$(FINAL_DEF) LEFS="$(HANDOFF_LEFS)" RCX_RULES=$(RCX_RULES_FILE) CORNER_SCALES="$(SPEF_SCALES)" \
-	    TOP=$(TOP) OUT=$(HANDOFF)/spef $(call EXTRACT_CMD,scripts/handoff/extract.tcl,$(HANDOFF_WORK)/extract.log) > /dev/null \
-	    || { echo "handoff: extract.tcl failed, see $(HANDOFF_WORK)/extract.log"; tail -n 5 $(HANDOFF_WORK)/extract.log; exit 1; }
+	@mkdir -p $(HANDOFF)/spef $(HANDOFF_WORK)
+	@sum=$$(sha256sum < $(FINAL_DEF) | cut -c1-64); \
+	if [ "$$sum" != "$$(cat $(HANDOFF)/spef/source.sha256 2>/dev/null)" ]; then \
+	    rm -f $(HANDOFF)/spef/source.sha256; \
+	    echo "extracting the parasitics of $(patsubst $(CURDIR)/%,%,$(FINAL_DEF))"; \
+	    DEF=$(FINAL_DEF) LEFS="$(HANDOFF_LEFS)" RCX_RULES=$(RCX_RULES_FILE) CORNER_SCALES="$(SPEF_SCALES)" \
+	        TOP=$(TOP) OUT=$(HANDOFF)/spef $(call EXTRACT_CMD,scripts/handoff/extract.tcl,$(HANDOFF_WORK)/extract.log) > /dev/null \
+	        || { echo "handoff: extract.tcl failed, see $(HANDOFF_WORK)/extract.log"; tail -n 5 $(HANDOFF_WORK)/extract.log; exit 1; }; \
+	    echo "$$sum" > $(HANDOFF)/spef/source.sha256; \
+	fi
 
 # The models are written in the functional mode, one session a corner, from
 # its constraints without the board's driving cells. Those name a cell that
