@@ -65,8 +65,7 @@ LAYPNR_CTS    ?= -max_skew 0.25
 FLOW_MAKE      = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile OPENROAD_EXE=$(LAYPNR) \
                  CTS_TOOL_ARGS="$(LAYPNR_CTS)"
 
-# routed parasitics into a timing session: sourced by a script on the database
-EXTRACT_HOOK   = $(CURDIR)/tools/extract_routed.tcl
+# the kit's extraction rules
 RCX_RULES_FILE = $(PLATFORM_DIR)/IHP_rcx_patterns.rules
 
 # a script on a saved database: SCRIPT LOG
