@@ -513,7 +513,9 @@ Its first version left 46 router faults where strap vias at the ring fell
 beside those of a grid stripe of the same net, and the 5 um clearance to
 stripes of both nets removed them (0 faults in the routed layout at commit
 324665a). The strap widths there are 40 um at seven pads, 30 um at three and
-20 um at ``u_pad_vdd_3`` and ``u_pad_vss_1``.
+20 um at ``u_pad_vdd_3`` and ``u_pad_vss_1``. Sign-off's grid, placement,
+structure, routing and LVS checks, run alone on that layout, passed. Its DRC
+decks were not run on it.
 
 6.2 TopMetal2 spacing
 ---------------------
