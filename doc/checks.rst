@@ -43,10 +43,13 @@ Target              Reads                                   Judges              
 ==================  ======================================  ==========================================  ====================
 
 The timing checks run in the router's timing engine on the final database,
-with clocks propagated and parasitics extracted from the routed wires by the
-kit's nominal extraction rules. The nets between the ports and the pads join
-by overlapping shapes with no routed wire, and the extractor's complaint that
-they are open is let through, since they lie outside the pads. The corners are
+with clocks propagated and the parasitics of the hand-off. Those come from
+the same extraction of the final DEF as sign-off's, with maximum RC at the
+slow corner, nominal at the typical one and minimum RC at the fast one, and
+like sign-off's they leave the nets between the ports and the pads without
+parasitics. Up to run r09 the checks used the router's own extraction, which
+put 1.88 pF on the ``host_clk`` pad net and read the host insertion of r09
+as 3.690 ns where the sign-off parasitics give 1.789 ns. The corners are
 the specification's three, with the kit's Liberty of each: slow
 (1.08 V, 125 C), typical (1.2 V, 25 C) and fast (1.32 V, -40 C).
 
@@ -72,8 +75,8 @@ in shifts and then return the sequence bit for bit, so that a chain that is
 one flip-flop short or long, or crossed with the other, fails.
 
 For the timed runs the router's timing engine writes an SDF of the final
-database in the shift mode's constraints, with parasitics extracted as for
-the other layout checks, at the slow corner and at the fast corner. The
+database in the shift mode's constraints, with the parasitics of the other
+layout checks, at the slow corner and at the fast corner. The
 simulator annotates the slow corner's maximum delays in one run and the fast
 corner's minimum delays in the other, with the cells' timing checks on, and
 a violated check makes its register unknown. Each timed run must annotate
@@ -189,7 +192,8 @@ Target              Planted fault                                               
 ``scan-shift``      first scan data wire of the slow SDF set to 45 ns            failure in the slow corner's run
 ``x-reset``         reset of the register behind ``host_rx_ready`` removed       ``host_rx_ready`` unknown after reset
 ``bank-distance``   core clock period cut to 6 ns in the constraints             negative setup slack at a bank
-``host-insertion``  first two inverter levels of the host tree made smallest     insertion over 3.5 ns at slow
+``host-insertion``  eight delay cells put between the ``host_clk`` pad and its   insertion over 3.5 ns at slow
+                    tree
 ``utilization``     rows of the upper half of the core removed from the          floorplan figure above 90%
                     floorplan DEF
 ``tm2-spacing``     6 um line of 200 um planted 3 um beside a ring line          gap under 5 um, smallest 3.000 um
@@ -282,9 +286,6 @@ The following are not covered:
   reported five timing checks whose negative limits it could not model
   together, and none in the fast corner's run. Which registers they belong
   to has not been looked at.
-* The timing checks use the kit's nominal extraction rules at every corner,
-  where the sign-off command uses maximum RC at the slow corner and minimum
-  RC at the fast one.
 * The reset check runs on the RTL, not on the netlist.
 * The TopMetal2 check reads drawn shapes only (134/0), as the kit's rule
   does, and leaves out the metal fill layer (134/22). One run on the same

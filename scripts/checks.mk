@@ -190,8 +190,8 @@ host-insertion:
 	@$(call REQUIRE,host-insertion,$(FINAL_ODB))
 	@$(call HOST_INSERTION,$(FINAL_ODB),$(CHECKS_DIR)/host-insertion)
 
-# In a copy of the routed database every buffer and inverter of the host
-# tree above its leaves, from the pad on, becomes the smallest of its kind.
+# In a copy of the routed database a chain of eight delay cells goes between
+# the host_clk pad and its tree.
 test-host-insertion:
 	@$(call PARASITICS,host-insertion)
 	@$(call REQUIRE,test-host-insertion,$(FINAL_ODB))

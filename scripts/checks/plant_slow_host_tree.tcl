@@ -1,18 +1,19 @@
 # -----------------------------------------------------------------------------
-# plant_slow_host_tree.tcl : a copy of a database with a slow host tree
+# plant_slow_host_tree.tcl : a copy of a database with a late host tree
 # -----------------------------------------------------------------------------
 
-# Every buffer and inverter of the host clock tree above its leaf level, from
-# the pad on, becomes the kit's smallest of its kind, so the whole tree is
-# late. The leaf buffers keep their size.
+# A chain of delay cells goes between the host_clk pad and the tree that it
+# drives, so every host register is clocked later by the chain's delay. The
+# chain's own nets carry no parasitics, which only makes it faster.
 
 read_db $::env(ODB)
 set block [ord::get_db_block]
 set db    [ord::get_db]
-set smallest [dict create buf [$db findMaster sg13g2_buf_1] inv [$db findMaster sg13g2_inv_1]]
+set delay [$db findMaster sg13g2_dlygate4sd3_1]
+set chain_length 8
 
 # -----------------------------------------------------------------------------
-# Host clock pad
+# Host clock pad and its output
 # -----------------------------------------------------------------------------
 
 set port [$block findBTerm host_clk]
@@ -20,51 +21,41 @@ if {$port eq "NULL"} {
     puts "the design has no host_clk port"
     exit 1
 }
-set outputs {}
+set pad_output ""
 foreach iterm [[$port getNet] getITerms] {
     foreach output [[$iterm getInst] getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend outputs $output
+        if {[[$output getMTerm] getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+            set pad_output $output
         }
     }
 }
-
-# -----------------------------------------------------------------------------
-# Tree cells above the leaves
-# -----------------------------------------------------------------------------
-
-# A cell is a leaf where one of its sinks is a sequential cell.
-set swapped 0
-while {[llength $outputs]} {
-    set outputs [lassign $outputs output]
-    set next {}
-    set leaf 0
-    foreach sink [[$output getNet] getITerms] {
-        set inst [$sink getInst]
-        if {![$sink isInputSignal] || ![[$inst getMaster] isCore]} {
-            continue
-        }
-        if {[[$inst getMaster] isSequential]} {
-            set leaf 1
-            continue
-        }
-        foreach iterm [$inst getITerms] {
-            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-                lappend next $iterm
-            }
-        }
-    }
-    set driver [$output getInst]
-    if {!$leaf && [regexp {^sg13g2_(buf|inv)_\d+$} [[$driver getMaster] getName] -> kind]} {
-        $driver swapMaster [dict get $smallest $kind]
-        incr swapped
-    }
-    lappend outputs {*}$next
-}
-
-if {$swapped == 0} {
-    puts "the host clock tree has no buffer or inverter above its leaves"
+if {$pad_output eq ""} {
+    puts "no pad output drives the host clock tree"
     exit 1
 }
+set tree_net [$pad_output getNet]
+set location [[$pad_output getInst] getLocation]
+
+# -----------------------------------------------------------------------------
+# Delay chain
+# -----------------------------------------------------------------------------
+
+$pad_output disconnect
+set previous [odb::dbNet_create $block planted_host_clk_0]
+$pad_output connect $previous
+for {set index 1} {$index <= $chain_length} {incr index} {
+    set inst [odb::dbInst_create $block $delay planted_host_delay_$index]
+    $inst setLocation {*}$location
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $previous
+    if {$index == $chain_length} {
+        set next $tree_net
+    } else {
+        set next [odb::dbNet_create $block planted_host_clk_$index]
+    }
+    [$inst findITerm X] connect $next
+    set previous $next
+}
+
 write_db $::env(OUT)
-puts "$swapped host clock tree cells above the leaves made the smallest buffer or inverter"
+puts "$chain_length delay cells put between the host_clk pad and its tree"
