@@ -103,6 +103,9 @@ SIM_SEED      ?= 1
 SIM_KIT_MODELS = -DFUNCTIONAL $(addprefix -v ,$(KIT_CELL_MODELS))
 SIM_RTL_CMD    = $(SIM_CMD) $(SIM_FLAGS) --top $(1) --seed $(SIM_SEED) --threads $(NUM_CORES) \
                  --timescale 1ns/1ps $(SIM_KIT_MODELS) $(2)
+# an RTL testbench with one module started in two states, all ones (1) or
+# random (random:SEED): TOP FILES START MODULE
+SIM_START_CMD  = $(call SIM_RTL_CMD,$(1),$(2)) --two-state=$(3) --two-state-module $(4)
 SIM_GATES_CMD  = $(SIM_CMD) $(SIM_FLAGS) --top $(1) --seed $(SIM_SEED) --threads $(NUM_CORES) \
                  --timescale 1ns/1ps -nospecify $(SIM_KIT_MODELS) $(2)
 
