@@ -266,3 +266,33 @@ clean:
 .PHONY: ci
 ci:
 	bash scripts/ci.sh
+
+# -----------------------------------------------------------------------------
+# Assertions from a random start
+# -----------------------------------------------------------------------------
+
+# The chip runs from a start state of all ones and of two random seeds for
+# about 30 core cycles before rst_n falls, and no assertion may fire.
+RESET_STARTS := 1 random:2 random:4
+RESET_START   = mkdir -p $(2); \
+                ( cd $(2) && $(call SIM_START_CMD,reset_start_tb,$(CURDIR)/tb/reset_start_tb.sv \
+                      $(addprefix $(CURDIR)/,$(RTL_FILES)),$(1),badlands) $(3) ) > $(2)/run.log 2>&1 \
+                && grep -q '^RESET START END' $(2)/run.log
+
+.PHONY: reset-start test-reset-start
+reset-start:
+	@status=0; \
+	for start in $(RESET_STARTS); do \
+	    dir=$(BUILD)/reset-start/$${start/:/_}; \
+	    if $(call RESET_START,$$start,$$dir,); then echo "reset-start: PASS from $$start"; \
+	    else echo "reset-start: FAIL from $$start, see $$dir/run.log"; status=1; fi; \
+	done; \
+	exit $$status
+
+# With +plant the drift loop's shift leaves its range for one cycle after
+# reset, and the run must fail on its assertion.
+test-reset-start:
+	@dir=$(BUILD)/reset-start/planted; \
+	if $(call RESET_START,1,$$dir,+plant); then echo "test-reset-start: FAIL, the planted shift passed, see $$dir/run.log"; exit 1; fi; \
+	grep -qi 'assert' $$dir/run.log || { echo "test-reset-start: FAIL, the run failed without an assertion, see $$dir/run.log"; exit 1; }; \
+	echo "test-reset-start: PASS, the planted shift failed its assertion"

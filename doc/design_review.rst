@@ -164,3 +164,128 @@ and each is answered in this specification.
      - Each lane starts from ``rho`` times its first target and reloads
        ``rho * t`` at the wrap.
      - model case ``starts``, ``starts``
+
+3. Routed design review
+=======================
+
+A review of the routed design of run r09, its run records, constraints, flow
+scripts and the pad and check documents raised the cases below. Each row
+gives the fix adopted, or the reason for none, and the check or run that
+covers it. The figures of the cover come from the closing run named in the
+run table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - LR-1
+     - The core supply entered the core grid only on the west and east
+       sides. The IR sources were six VDD and five distinct VSS points (one
+       listed twice), so the 0.23% drop assumed feeds that the north and
+       south supply pads did not have.
+     - serious
+     - The grid tool's pad connection drew straps on the west and east sides
+       only. The ring is now drawn without it, and a hook draws one strap
+       from the core ring to each of the twelve core supply pads. The source
+       script lists one feed point per pad and fails on a pad without a
+       strap, a shared point or a count other than six per net.
+     - sign-off ``ir`` per rail with the twelve sources,
+       ``test-power-sources`` (one pad's strap removed)
+   * - LR-2
+     - Host clock insertion read 3.690 ns at the slow corner against 3.5 ns,
+       with the host registers spread over the east half of the core.
+     - serious
+     - The host clock domain is held in one placement region beside the
+       ``host_clk`` pad, and the far output pads are driven through
+       buffered wires. The 3.690 ns also rested on the router's extraction,
+       which put 1.88 pF on the pad net of ``host_clk``. With sign-off's
+       parasitics r09 gives 1.789 ns, and the own timing checks now read
+       those parasitics.
+     - own check ``host-insertion`` at three corners, host output budgets in
+       sign-off ``slack``
+   * - LR-3
+     - Host pads covered the whole east side among supply pads, packed at
+       100 um from the north end, and the pad document contradicted its own
+       table.
+     - moderate
+     - North carries 16 host signals with one core and one I/O supply pair.
+       ``host_tx_data[12:0]`` lie on the 13 east leads at the north end,
+       with the east I/O pair next to them and the core pairs and the
+       no-connect to the south. Every pad sits at its lead slot (129.25 um
+       pitch). The pad list and bonding map are generated from the
+       floorplan.
+     - floorplan check of every pad's side and lead,
+       ``test-check-floorplan-pads`` (two east pads swapped)
+   * - LR-4
+     - DRC failed on fill density (M1Fil.h and M2Fil.h in 8 windows of
+       800 um, global Metal2 M2.j at 31.31%).
+     - serious
+     - The router's fill saw only cell abstracts and drew nothing over
+       filler cells or between the rails. Metal1 to Metal5 are now filled
+       in the GDS from the drawn shapes, over filler cells and between
+       routes.
+     - sign-off ``drc`` with density
+   * - LR-5
+     - Mutants: 25 of 30 caught against a bar of 26. No run observed
+       whether a clock gate was closed.
+     - serious
+     - A bench monitor on each clock gate requires it closed in the idle
+       windows of the specification and open where activity is required.
+       The two registers without reset (survivors 8 and 20) and the bank
+       read timer (survivor 24, which one lane cannot reach) are argued as
+       unobservable in the verification plan. The design and the draw are
+       unchanged.
+     - sign-off ``mutants``
+   * - LR-6
+     - The specification did not say whether 52% binds the floorplan or
+       the routed layout.
+     - decision
+     - 52% binds the floorplan: synthesized cells and macros over the core
+       that the floorplan stage makes. The routed figure is printed beside
+       it and is not a limit.
+     - own check ``utilization``
+   * - LR-7
+     - No mode limited the slew on clock paths, so the own ``clock-slew``
+       check had nothing to judge.
+     - moderate
+     - 0.25 ns on every clock path in both modes, derived in the physical
+       design description. The trees are built to 0.15 ns, which leaves room
+       for extraction.
+     - own check ``clock-slew`` at three corners in both modes
+   * - LR-8
+     - The farthest bank connection spread from 1,375 um (``u_bank6``) to
+       1,782 um (``u_bank0``), and ``u_bank0``'s mean was 1,122 um.
+     - minor
+     - The scan chains were stitched on unplaced flip-flops in name order,
+       which tied bank 0's write registers to other banks' registers. They
+       are now stitched after global placement, band by band (run r10).
+     - own check ``bank-distance``, run record r10
+   * - LR-9
+     - The README picture showed mainly the TopMetal grid.
+     - minor
+     - The picture shows cell density with the macros outlined and named,
+       without wires or grid. The pictures target also draws a placement
+       picture and a congestion map.
+     - README picture and the pictures of the closing run in ``runs/``
+   * - LR-10
+     - Open points of the specification: STATUS bits at a link reset, soft
+       resets in test mode, the sweep field of POSITION at a trigger.
+     - minor
+     - Settled as the frozen RTL behaves: the link reset keeps STATUS and
+       ``irq``, soft resets do nothing in test mode, and the sweep field
+       advances at the marked sample.
+     - ``workload``, ``testmode`` and ``limits`` runs, model tests
+   * - LR-11
+     - The scan shift check ran without cell delays, and every
+       reset-guarded assertion could fire at the first edge from an all-ones
+       start.
+     - minor
+     - The scan shift also runs with the routed delays of the slow and fast
+       corners from an SDF. The assertions are armed at the first reset.
+     - own check ``scan-shift``, four-state runs of the reset start bench
+       from all ones and random starts

@@ -173,7 +173,9 @@ ones and of random seeds 2 and 4, the RTL before the guard failed 9, 3 and 7
 assertions at the first edge. With the guard no assertion failed from all
 zeros, all ones or random seeds 1 to 4, and ``+plant``, which forces the drift
 loop's shift out of its 8-bit range for one cycle after reset, made its range
-assertion fail once from all ones and from seed 2.
+assertion fail once from all ones and from seed 2. ``make reset-start`` runs the bench
+from all ones and from random seeds 2 and 4, ``make test-reset-start`` runs
+it with ``+plant`` and requires the failure, and CI runs both.
 
 2. Runs
 =======

@@ -34,6 +34,8 @@ step cases-rebuilt bash -c 'python3 model/make_cases.py && git diff --exit-code 
 
 # ---- sign-off: lock, design, bench, mutants -----------------------------------
 step signoff-function signoff run signoff/badlands.toml --only lock,design,bench,coverage,mutants --out "$OUT/signoff"
+step reset-start make reset-start
+step reset-start-fails make test-reset-start
 
 # ---- layout through placement, with its gates ------------------------------
 step flow make ci-flow
