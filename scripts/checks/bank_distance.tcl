@@ -171,8 +171,9 @@ if {[info commands read_db] eq ""} {
     puts $handle "register to a crossbar return register. Its length is the sum of the"
     puts $handle "Manhattan distances from each net's driver pin to the next pin on the"
     puts $handle "connection, and the routed column is the routed wire of the same nets on the"
-    puts $handle "farthest connection. Slacks are in the functional mode, with parasitics"
-    puts $handle "extracted with the kit's nominal rules. The database read was"
+    puts $handle "farthest connection. Slacks are in the functional mode, with the parasitics"
+    puts $handle "of sign-off's extraction at maximum RC (slow) and minimum RC (fast). The"
+    puts $handle "database read was"
     puts $handle "``$source``."
     puts $handle ""
     puts $handle $rule
