@@ -140,11 +140,14 @@ include scripts/checks.mk
 include scripts/handoff.mk
 SIGNOFF_CHECKS := $(OWN_CHECKS)
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.
+SIGNOFF_FLAGS ?=
+
 .PHONY: signoff
 signoff: $(RESULTS)/$(TOP).gds
 	mkdir -p $(BUILD)/signoff
 	status=0; \
-	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff/$(TOP) > $(BUILD)/signoff/$(TOP).log 2>&1 || status=1; \
+	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP) > $(BUILD)/signoff/$(TOP).log 2>&1 || status=1; \
 	tail -n 60 $(BUILD)/signoff/$(TOP).log; \
 	for check in $(SIGNOFF_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
