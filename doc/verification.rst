@@ -23,9 +23,12 @@ backpressure run), or at its watchdog.
 
 The bench runs in Verilator (``--binary --timing``) and in the team's
 four-state simulator. It uses no DPI, writes no file and overrides no
-parameter. Its one reach into the design is the clock gate monitor of section
-1.5, which is bound into the kit's clock gate cell rather than named by a
-hierarchical path.
+parameter, and it reaches into the design only through its ports. The clock
+gate monitor of section 1.5, which is bound into the kit's clock gate cell,
+stands in a second bench of the same chip (``tb/gate_watch.sv`` beside the
+chip bench), which the sign-off configuration lists as an extra bench. The
+sign-off command runs the extra bench for coverage and mutants only, and
+does not count it at a release.
 
 1.1 Clocks
 ----------
@@ -123,19 +126,22 @@ plane                  every cell that the model wrote or loaded, dumped in runs
 1.5 Clock gate monitor
 ----------------------
 
-A monitor is bound into every instance of the kit's clock gate cell
-(``sg13g2_slgcp_1``) and counts the pulses of its gated clock. It finds the
+In the gate monitor bench, a monitor is bound into every instance of the
+kit's clock gate cell (``sg13g2_slgcp_1``) and counts the pulses of its gated
+clock. That bench runs ``workload``, ``gating`` and ``backpressure`` (seed 2).
+The chip bench has no monitor, so its runs print that the gate windows are
+not judged. It finds the
 three gates by the names of their ``clock_gate`` instances
 (``u_frontend_gate``, ``u_butterfly_gate`` and ``u_accum_gate``), which the
-RTL and the flattened mutant netlists keep on the cell. Every run fails unless each name is found in exactly one cell. At each
+RTL and the flattened mutant netlists keep on the cell. A run of that bench
+fails unless each name is found in exactly one cell. At each
 falling edge of ``core_clk`` a gate counts as open when it pulsed in that core
 cycle.
 
-The gate-level runs of the sign-off command flatten the netlist into the
-logic of its cells, which leaves no gate cell to bind to. Where the monitor
-finds no gate cell at all, the run prints that the gate windows are not
-judged and goes on with its other checks. The RTL runs and the mutant runs
-find all three gates.
+Where no gate cell is found at all, in the chip bench and in the gate-level
+runs, which flatten the netlist into the logic of its cells, the run prints
+that the gate windows are not judged and goes on with its other checks. The
+monitor bench's RTL runs and mutant runs find all three gates.
 
 The windows in the table below are judged against specification section 6.
 The transform takes about 2,400 of the 3,299 core cycles of a block period
@@ -493,6 +499,9 @@ RTL and bench                          All modules          Control logic       
 frozen RTL, bench before held reads    27 of 30 (90.0 %)    16 of 20 (80 %)     26 and 14
 and ``last_bin``
 guarded RTL, this bench                27 of 30 (90.0 %)    17 of 20 (85 %)     26 and 14
+guarded RTL, chip bench and gate       27 of 30 (90.0 %),   18 of 20 (90 %)     26 and 14
+monitor bench                          25 (83.3 %) by the
+                                       chip bench alone
 =====================================  ===================  ==================  ==========
 
 The first row is a sign-off run with ``--only mutants`` on a copy of the
@@ -504,7 +513,11 @@ frozen RTL and in the workload run on the guarded one, and the front-end
 enable without its ``running`` term (mutant 23) by the running-sweep window
 of the backpressure run. In run r09 mutant 98 of the control draw was proved
 equivalent and redrawn, while here its proof did not finish in time, so it
-counts as a survivor.
+counts as a survivor. The third row is ``signoff run --only
+mutants,coverage`` on the layout build of run r11, after the monitor moved
+into its own bench. Mutants 19 and 23 are then caught only by the monitor
+bench, so the chip bench alone catches 25 of 30 in the draw over all
+modules, which is what binds at a release.
 
 4.2 Survivors
 -------------

@@ -99,6 +99,18 @@ name   = ["u_pad_host_tx_data_*/pad", "u_pad_host_tx_valid/pad", "u_pad_host_rx_
 reason = "the output pads drive the 10 pF board load, above their Liberty limit of 2.1 pF but inside their delay tables, which reach 15 pF"
 
 # ----------------------------------------------------------------------------
+# Clock gate monitor bench
+# ----------------------------------------------------------------------------
+
+# The chip bench stays at the ports. This bench is the same with a monitor
+# bound into the kit's clock gate cell, which judges each gate closed in the
+# idle windows of the specification and open where activity is required.
+[[extra_bench]]
+top      = "badlands_tb"
+files    = ["tb/badlands_tb.sv", "tb/gate_watch.sv"]
+plusargs = ["+test=workload", "+test=gating", "+test=backpressure +seed=2"]
+
+# ----------------------------------------------------------------------------
 # Scan inserted by the layout flow
 # ----------------------------------------------------------------------------
 

@@ -7,9 +7,8 @@
 // Clock gate monitor
 // =============================================================================
 
-// Gated clock pulses, counted by a monitor bound into every clock gate cell.
-// The gate is found by the name of its wrapper instance, which the RTL and
-// the flattened mutants keep on the cell.
+// Gated clock pulses, counted by the monitor of tb/gate_watch.sv where the
+// gate monitor bench binds it into every clock gate cell.
 package gate_log;
   localparam int FRONTEND  = 0;
   localparam int BUTTERFLY = 1;
@@ -19,37 +18,6 @@ package gate_log;
   int          cells  [GATES] = '{default: 0};
 endpackage
 
-module gate_watch (
-  input wire gated
-);
-  int gate = -1;
-
-  function automatic bit has(input string path, input string part);
-    for (int i = 0; i + part.len() <= path.len(); i++)
-      if (path.substr(i, i + part.len() - 1) == part)
-        return 1'b1;
-    return 1'b0;
-  endfunction
-
-  initial begin
-    string path;
-    path = $sformatf("%m");
-    if (has(path, "u_frontend_gate"))
-      gate = gate_log::FRONTEND;
-    else if (has(path, "u_butterfly_gate"))
-      gate = gate_log::BUTTERFLY;
-    else if (has(path, "u_accum_gate"))
-      gate = gate_log::ACCUM;
-    if (gate >= 0)
-      gate_log::cells[gate]++;
-  end
-
-  always @(posedge gated)
-    if (gate >= 0)
-      gate_log::pulses[gate]++;
-endmodule
-
-bind sg13g2_slgcp_1 gate_watch u_gate_watch (.gated(GCLK));
 
 // =============================================================================
 // Testbench
@@ -275,9 +243,11 @@ module badlands_tb;
     endcase
   endfunction
 
-  // The gate-level runs flatten the netlist into the cells' logic, which
-  // leaves no gate cell to bind to. The windows are then not judged, and the
-  // run says so. Where any gate cell is found, all three must be.
+  // Only the gate monitor bench binds the monitor, since the chip bench
+  // stays at the ports, and the gate-level runs flatten the netlist into the
+  // cells' logic, which leaves no gate cell to bind to. Without a monitor
+  // the windows are not judged, and the run says so. Where any gate cell is
+  // found, all three must be.
   bit gates_seen = 1'b0;
 
   task automatic check_gate_cells();
