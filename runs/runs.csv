@@ -9,3 +9,4 @@ r07_first_route,b4954f7,sign-off,0.000,0.000,0.098,1206,58942,865679,50892
 r08_one_lane,c3ef1e2,synthesis,,,,,,,39115
 r09_signoff_at_freeze,d2b3139,sign-off,0.000,0.000,0.097,,9,860706,50616
 r10_bank_distance,e18f5d0,routing,0.000,0.000,0.064,720,,865801,50884
+r11_closure_layout,ab67ee2,sign-off without drc lvs routing,0.000,0.000,0.087,772,,860842,50854
