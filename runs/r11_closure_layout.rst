@@ -95,7 +95,7 @@ hand-off SPEF, which equals sign-off's. On the r09 database they give:
 Check on r09's database        Router's extraction         Sign-off parasitics
 =============================  ==========================  ===========================
 Host insertion, slow           3.690 ns                    1.789 ns
-Worst clock-path slew, slow    0.192 ns                    0.190 ns
+Worst clock-path slew, slow    0.190 ns                    0.190 ns
 =============================  ==========================  ===========================
 
 The planted fault of the host insertion check, the host tree cut down to
