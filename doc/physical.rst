@@ -425,8 +425,9 @@ tree root took up to 0.37 ns.
 The project's host insertion check counts from the rising edge at the
 ``host_clk`` port through the input pad, the clock multiplexer and the tree
 to every clock pin of the domain, with the 5% late derate, at the slow,
-typical and fast corners, and fails if any corner is over 3.5 ns. Its
-figures before and after the group are given below.
+typical and fast corners, and fails if any corner is over 3.5 ns. The table
+below gives its figures before and after the group, read with the router's
+own extraction, which the check used up to run r11.
 
 ==========================================  =========  =========  =========  ===================================
 Layout                                      Slow (ns)  Typ (ns)   Fast (ns)  Source
@@ -451,6 +452,12 @@ run r09). The worst host output setup slack in sign-off at the slow corner
 rose from 5.045 ns (``host_tx_valid``, run r09) to 5.428 ns
 (``host_tx_data[7]``). The group alone meets the limit, so no separate trunk
 was designed for the host tree.
+
+The router's extraction puts 1.88 pF on the ``host_clk`` pad net, which
+sign-off's leaves without parasitics, and most of the 2.156 ns before the pad
+cell comes from it. From run r11 on, the check reads the sign-off
+parasitics. On those, run r09 gives 1.789 ns at the slow corner and run r11,
+with the group and the re-planned pads, 1.512 ns.
 
 5.4 Clock gates and multiplexers
 --------------------------------
