@@ -23,8 +23,8 @@ The layout is built by the hooks in ``flow/`` with the settings of
 includes one file for each later stage (``clock_tree.mk``, ``routing.mk``,
 ``finishing.mk``). The floorplan hooks are ``floorplan.tcl``,
 ``pad_ring.tcl``, ``pads.tcl``, ``tracks.tcl``, ``route_layers.tcl``,
-``macros.tcl``, ``rows.tcl``, ``pdn.tcl`` and ``scan_swap.tcl``. Placement
-adds ``scan_stitch.tcl``, the clock tree stage ``cts_repair.tcl``,
+``macros.tcl``, ``rows.tcl``, ``pdn.tcl``, ``pad_straps.tcl`` and
+``scan_swap.tcl``. Placement adds ``host_group.tcl`` and ``scan_stitch.tcl``, the clock tree stage ``cts_repair.tcl``,
 ``sram_hold.tcl`` and ``shift_hold.tcl``, and global routing
 ``global_route.tcl``. The GDS gets its front-end and metal fill from
 ``gds_fill.py``. Every size below is derived by these scripts from the
@@ -134,7 +134,7 @@ north band               above the quad (y from 2,147),        engine, drift est
                          beside and below the RAM pairs        and command processor towards the north-east
 bank quad                x 811 to 2,780, y 438 to 2,147        eight banks, channels, corridor, spine
 spine                    x 1,596 to 1,996 (400.16 um)          crossbar, lane, dump tap at corridor level
-east cell strip          x 2,780 to 2,841 (60.32 um)           host output registers of the east pads
+east cell strip          x 2,780 to 2,841 (60.32 um)           repair buffers on the east host output wires
 south cell strip         y 382 to 438 (56.70 um)               south pads' registers and wiring
 =======================  ====================================  ==================================================
 
@@ -284,10 +284,11 @@ column of the quad.
 ---------------
 
 The quad stops ``CELL_STRIP`` short of the east and south core edges (review
-finding DR-9). The east strip (60.32 um) holds the output registers of the
-``host_tx_data`` pads on the east side, 8 of which face the east column of
-the quad (east pads from y = 1,155 to 2,755 um, quad up to
-y = 2,147 um). The south strip (56.70 um) holds the registers of the south
+finding DR-9). The east strip (60.32 um) first held the output registers of
+the east ``host_tx_data`` pads. Since the host clock domain is held beside
+the ``host_clk`` pad (section 5.3), it holds repair buffers on the wires to
+the east pads, which lie from y = 1,289 to 2,840 um (leads 48 to 60), and
+cells of the quad's east channels. The south strip (56.70 um) holds the registers of the south
 pads and lets the ``core_clk``, reset and scan wiring reach the spine.
 
 4. Pad ring
@@ -344,7 +345,7 @@ Clock         Pad                   Pad centre (um)   Tree
 ============  ====================  ================  ====================================================
 ``core_clk``  lead 31, south        x = 1,677         crossbar, banks, lane, then outwards to every core unit
 ``adc_clk``   lead 10, west         y = 1,677         ADC input registers, trigger synchronizer, FIFO write
-``host_clk``  lead 63, north        x = 2,582         host link registers, host side of the link FIFOs
+``host_clk``  lead 61, north        x = 2,840         host link registers, host side of the link FIFOs
 ============  ====================  ================  ====================================================
 
 The trees are built by the clock tree stage, with leaf clusters of at most 8
@@ -845,7 +846,8 @@ total                                                  11.5 ns           against
 The 6.8 ns follow from the 6.00 ns of slack that run r03 measured on
 ``host_tx_data[15]`` at placement with ideal clocks (14.0 - 1.2 - 6.00), so
 the full 3.5 ns of insertion would leave about 2.5 ns. The output registers
-drive their pads directly, and those of the east pads sit in the east strip.
+sit in the host group beside the ``host_clk`` pad, and drive the east pads
+over buffered wires of up to 1,678 um (section 5.3).
 The table is the sizing estimate. In run r07 sign-off timed every host port
 against its budget with the routed trees and extracted parasitics, and no
 path of the functional mode had less than 1.097 ns of setup slack at the
