@@ -114,15 +114,16 @@ SEAL_RING_CMD = die=$$(awk '/^UNITS DISTANCE MICRONS/ {unit = $$4} /^DIEAREA/ {p
                 $(KIT_KLAYOUT) klayout -n sg13g2 -zz -r $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts/sealring.py \
                     -rd width=$$die -rd height=$$die -rd output=$(1)
 
-# Activ and GatPoly fill of a GDS, 45 um inside the die edge and so inside
+# Front-end and metal fill of a GDS, 45 um inside the die edge and so inside
 # the seal ring: SCRIPT IN OUT LOG
-GDS_FILL_CMD  = klayout -zz -r $(1) -rd input=$(2) -rd output=$(3) -rd seal=45 > $(4) 2>&1
+GDS_FILL_CMD  = klayout -zz -r $(1) -rd input=$(2) -rd output=$(3) -rd seal=45 -rd threads=$(NUM_CORES) > $(4) 2>&1
 
-# GDS merged from the final DEF with the seal ring, then front-end fill.
+# GDS merged from the final DEF with the seal ring, then front-end and metal
+# fill.
 gds: $(RESULTS)/$(TOP).gds
 
 $(RESULTS)/$(TOP).gds: $(RESULTS)/6_final.def flow/finishing.mk flow/gds_fill.py
-	rm -f $(RESULTS)/6_1_merged.gds $(RESULTS)/6_final.gds $(FLOW_OUT)/objects/sealring.gds
+	rm -f $@ $(RESULTS)/6_1_merged.gds $(RESULTS)/6_final.gds $(FLOW_OUT)/objects/sealring.gds
 	$(call SEAL_RING_CMD,$(FLOW_OUT)/objects/sealring.gds,$(RESULTS)/6_final.def)
 	$(FLOW_MAKE) $(FLOW_VARS) $(FLOW_KEEP) $(RESULTS)/6_final.gds
 	$(call GDS_FILL_CMD,flow/gds_fill.py,$(RESULTS)/6_final.gds,$@,$(FLOW_OUT)/logs/6_2_gds_fill.log)

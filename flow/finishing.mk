@@ -2,8 +2,11 @@
 # finishing.mk : metal fill, final database and GDS settings
 # -----------------------------------------------------------------------------
 
-# Metal fill of Metal1 to TopMetal2 goes into the final database by the kit's
-# fill rules, so that the DEF and the GDS hold the same shapes.
+# The router's density fill of Metal1 to TopMetal2, on the platform's fill
+# rules, goes into the final database. It knows the cells only by their
+# abstracts and leaves the rows of filler cells and the gaps between routes
+# empty, so the GDS step fills Metal1 to Metal5 once more from the drawn
+# shapes (flow/gds_fill.py). That fill is in the GDS only, not in the DEF.
 export USE_FILL            = 1
 
 # The seal ring is drawn for the die of the final DEF and merged into the

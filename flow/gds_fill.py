@@ -1,8 +1,8 @@
 # -----------------------------------------------------------------------------
-# gds_fill.py : Activ and GatPoly fill of the merged GDS
+# gds_fill.py : front-end and metal fill of the merged GDS
 # -----------------------------------------------------------------------------
 
-# klayout -zz -r flow/gds_fill.py -rd input=IN.gds -rd output=OUT.gds -rd seal=70
+# klayout -zz -r flow/gds_fill.py -rd input=IN.gds -rd output=OUT.gds -rd seal=45 -rd threads=4
 
 import pya
 
@@ -81,22 +81,107 @@ fill("badlands_fill_active",
       ((5, 22), pya.Box(um(0.4), um(5.3), um(4.6), um(6.7)))],
      free, pya.Box(0, 0, um(5.0), um(7.0)))
 
-# Metal1 and Metal2 stay below their density limit with the database's own
-# fill, since filler cells hold only the rails. Each gets a square of 5.0 um,
-# the largest fill shape that the kit allows, in a tile of 6.2 um (65%),
-# where the free area is also 1.2 um clear of the layer's wires, pins, vias
-# and fill in the top cell.
-for layer in (8, 10):
-    obstacles = pya.Region()
-    for index in layout.layer_indexes():
-        if layout.get_info(index).layer == layer:
-            obstacles.insert(top.shapes(index))
-    for instance in top.each_inst():
-        if instance.cell.name.upper().startswith("VIA"):
-            obstacles.insert(instance.bbox())
-    clear = free - obstacles.merged().sized(um(1.2))
-    fill(f"badlands_fill_metal{1 if layer == 8 else 2}",
-         [((layer, 22), pya.Box(um(0.6), um(0.6), um(5.6), um(5.6)))],
-         clear, pya.Box(0, 0, um(6.2), um(6.2)))
+# -----------------------------------------------------------------------------
+# Metal fill
+# -----------------------------------------------------------------------------
+
+# The router's fill knows the cells only by their abstracts, and its Metal1
+# bars of 2 x 5 um never fit between the rails of a row (3.34 um apart). Each
+# layer is filled here again from the drawn shapes, the router's fill among
+# them, over filler cells and between routes.
+
+# Keep-out areas. Metal5 runs over the macros, as the router's fill does.
+pads = pya.Region()
+macros = pya.Region()
+for instance in top.each_inst():
+    name = instance.cell.name
+    if name.startswith(("sg13g2_IOPad", "sg13g2_Corner", "sg13g2_Filler", "bondpad")):
+        pads.insert(instance.bbox())
+    elif name.startswith("RM_"):
+        macros.insert(instance.bbox())
+pads.merge()
+macros.merge()
+
+# Spacing to drawn shapes and between fill shapes. Metal1 and Metal2 keep
+# only the kit's 0.42 um to drawn shapes, because their density depends on
+# the narrow gaps between rails, cell wiring and the spine's upright routes.
+# Metal3 to Metal5 keep the router's 1.0 um, which limits coupling to signal
+# wires and keeps them under the global maximum of 60%.
+metal_layers = [
+    ("metal1", 8,  0.42, 1.2, True),
+    ("metal2", 10, 0.42, 0.6, True),
+    ("metal3", 30, 1.0,  1.2, True),
+    ("metal4", 50, 1.0,  1.2, True),
+    ("metal5", 67, 1.0,  1.2, False),
+]
+
+# Largest first, from the 5 um limit of MFil.a2 to the 1 um width of MFil.a1
+shapes = [(5.0, 5.0), (5.0, 2.0), (2.0, 5.0), (5.0, 1.0), (1.0, 5.0), (2.0, 2.0), (1.0, 1.0)]
+
+threads = int(globals().get("threads", 4))
+
+
+class Collect(pya.TileOutputReceiver):
+    def __init__(self, region):
+        self.region = region
+
+    def put(self, ix, iy, tile, obj, dbu, clip):
+        self.region.insert(obj)
+
+
+for name, layer, space, spacing, under_macros in metal_layers:
+    indexes = [index for index in layout.layer_indexes() if layout.get_info(index).layer == layer]
+    allowed = inner - pads - macros if under_macros else inner - pads
+
+    # Open area, in tiles on several threads
+    open_area = pya.Region()
+    tiles = pya.TilingProcessor()
+    tiles.dbu = dbu
+    tiles.threads = threads
+    tiles.tile_size(200.0, 200.0)
+    tiles.tile_border(2 * space, 2 * space)
+    tiles.frame = die.to_dtype(dbu)
+    tiles.input("drawn", pya.RecursiveShapeIterator(layout, top, indexes))
+    tiles.input("allowed", allowed)
+    tiles.var("space", um(space))
+    tiles.output("open_area", Collect(open_area))
+    tiles.queue("_output(open_area, (_tile & allowed) - drawn.sized(space), true)")
+    tiles.execute(f"free {name}")
+    open_area.merge()
+
+    # Fill shapes
+    filler = layout.layer(layer, 22)
+    gap = um(spacing)
+    before = top.shapes(filler).size()
+    for width, height in shapes:
+        box = pya.Box(0, 0, um(width), um(height))
+
+        # A second round fills what the first one left at another origin.
+        # The origin is chosen for each polygon, or part of one, so shapes
+        # of one round can come closer than the raster (1 um squares came
+        # 0.26 um apart, under the 0.42 um of MFil.b). Each shape within
+        # 0.6 um of another of its round is dropped.
+        for attempt in range(2):
+            tile = layout.create_cell(f"badlands_fill_{name}")
+            tile.shapes(filler).insert(box)
+            top.fill_region(open_area, tile.cell_index(), box, pya.Vector(box.width() + gap, 0),
+                            pya.Vector(0, box.height() + gap), None)
+            placed = pya.Region()
+            placed.merged_semantics = False
+            for parent in tile.each_parent_inst():
+                array = parent.child_inst().cell_inst
+                for i in range(max(array.na, 1)):
+                    for j in range(max(array.nb, 1)):
+                        placed.insert(box.transformed(pya.Trans(array.a * i + array.b * j) * array.trans))
+            layout.delete_cell(tile.cell_index())
+            halo = um(0.3)
+            crowded = placed.sized(halo).merged(False, 2)
+            placed = placed.not_interacting(crowded.sized(halo + 1))
+            if placed.is_empty():
+                break
+            top.shapes(filler).insert(placed)
+            open_area -= placed.sized(gap)
+    added = top.shapes(filler).size() - before
+    print(f"gds_fill: {added} {name} shapes")
 
 layout.write(output)
