@@ -696,3 +696,70 @@ only 0.16 ns over the 16 mA pad for nearly twice the switching current on the
 shared I/O supply, so every output uses ``sg13g2_IOPadOut16mA``. Its Liberty
 capacitance limit is 2.1 pF, below the 10 pF load but inside its delay
 tables, which reach 15 pF. Sign-off lists its outside pins with that reason.
+
+9. Fill
+=======
+
+9.1 Density and sparse rows
+---------------------------
+
+The kit requires Metal1 to Metal5 to cover 35 to 60% of the die and 25 to
+75% of every window of 800 x 800 um, placed at a step of 400 um. Sparse rows
+make the lower limits the hard ones on this chip. The core is sized to the
+specification's utilization with the macros counted, so the rows hold far
+more filler cells than logic. The final database of run r09 holds 2.42 mm2
+of filler cells (``sg13g2_fill_1`` to ``sg13g2_fill_8``) and 0.86 mm2 of
+other cells, and the filler cells cover 40% of the core and 68% of the row
+area. A filler cell carries Metal1 only in its two rails and no Metal2 at
+all. The windows that failed in r09 are listed below with the share of each
+window that filler cells and other cells cover, from the final DEF of r09.
+
+=========================  ======  ============  ============  ===========
+Window origin (x, y, um)   Layer   Layer in r09  Filler cells  Other cells
+=========================  ======  ============  ============  ===========
+400, 400                   Metal1  22.89%        57.1%         1.8%
+400, 800                   Metal1  22.65%        57.4%         2.7%
+400, 1,200                 Metal1  23.77%        54.1%         6.9%
+2,000, 2,000               Metal1  23.93%        56.1%         17.8%
+1,200, 1,200               Metal2  23.48%        24.9%         34.3%
+1,200, 1,600               Metal2  22.14%        35.2%         35.7%
+1,600, 1,200               Metal2  23.67%        25.6%         33.6%
+1,600, 1,600               Metal2  23.38%        37.6%         33.2%
+=========================  ======  ============  ============  ===========
+
+The router's density fill could not make up for the rows. It knows the cells
+only by their abstracts and draws its shapes 1.0 um from any other shape.
+Its Metal1 shape is an upright bar of 2 x 5 um, which needs 7 um between the
+rails where a row leaves 3.34 um, so it placed 8,370 Metal1 shapes on the
+whole die and none in a row. In the spine the upright Metal2 routes leave
+gaps too narrow for its Metal2 bars of 5 x 2 um. The Metal1 and Metal2
+squares of the GDS step then went only outside the cell outlines.
+
+9.2 Fill steps
+--------------
+
+The router's density fill places the platform's fill shapes on Metal1 to
+TopMetal2 in the final database, so the DEF holds them. ``flow/gds_fill.py``
+then adds fill to the top cell of the merged GDS, from 45 um inside the die
+edge. Activ and GatPoly tiles of 5.0 x 7.0 um go outside every cell outline.
+Metal1 to Metal5 are filled from the drawn shapes of the merged layout, the
+router's fill among them, over filler cells and other cells and between
+routes. The shapes are 5 um squares first, then bars of 5 x 2 and 5 x 1 um
+in both directions and squares of 2 and 1 um in what is left. The spacings
+and keep-out areas of each layer are given below.
+
+==================  ====================  =====================  ==========================
+Layer               To drawn shapes       Between fill shapes    Kept off
+==================  ====================  =====================  ==========================
+Metal1              0.42 um               1.2 um                 macros, pads, bond pads
+Metal2              0.42 um               0.6 um                 macros, pads, bond pads
+Metal3, Metal4      1.0 um                1.2 um                 macros, pads, bond pads
+Metal5              1.0 um                1.2 um                 pads, bond pads
+==================  ====================  =====================  ==========================
+
+Metal1 and Metal2 keep only the kit's minimum spacing to drawn shapes,
+because the rails and the spine's routes leave narrow gaps. Metal3 to Metal5
+are already well above the lower limits and keep the router's 1.0 um, which
+holds down the coupling to signal wires and keeps them under 60% of the die.
+The metal fill of the GDS step is not in the DEF. On the final database of
+r09 the GDS step took 6 min 23 s on 4 threads.
