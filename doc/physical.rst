@@ -763,3 +763,28 @@ are already well above the lower limits and keep the router's 1.0 um, which
 holds down the coupling to signal wires and keeps them under 60% of the die.
 The metal fill of the GDS step is not in the DEF. On the final database of
 r09 the GDS step took 6 min 23 s on 4 threads.
+
+9.3 Density after fill
+----------------------
+
+The sign-off DRC was run on the final database of r09 with the GDS fill of
+section 9.2 (DRC alone). The kit's density deck found no window of 800 um
+under 25% or over 75% on any layer, against four Metal1 and four Metal2
+windows under 25% in r09. The density over the die is compared below.
+
+==========  ==========  ===================  ===========
+Layer       Run r09     r09 with GDS fill    Limits
+==========  ==========  ===================  ===========
+Metal1      35.14%      46.25%               35 to 60%
+Metal2      31.27%      40.33%               35 to 60%
+Metal3      40.65%      49.60%               35 to 60%
+Metal4      42.48%      53.12%               35 to 60%
+Metal5      44.75%      53.80%               35 to 60%
+TopMetal1   47.85%      47.85%               25 to 70%
+TopMetal2   43.87%      43.87%               25 to 70%
+Activ       35.01%      35.01%               35 to 55%
+==========  ==========  ===================  ===========
+
+Activ is only 0.01 points over its lower limit in both runs, and the metal
+fill does not change it. The density deck took 2,195 s against 1,674 s in
+r09.
