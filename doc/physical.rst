@@ -730,8 +730,8 @@ Window origin (x, y, um)   Layer   Layer in r09  Filler cells  Other cells
 The router's density fill could not make up for the rows. It knows the cells
 only by their abstracts and draws its shapes 1.0 um from any other shape.
 Its Metal1 shape is an upright bar of 2 x 5 um, which needs 7 um between the
-rails where a row leaves 3.34 um, so it placed 8,370 Metal1 shapes on the
-whole die and none in a row. In the spine the upright Metal2 routes leave
+rails where a row leaves 3.34 um, so it placed only 8,370 Metal1 shapes
+(0.08 mm2) on the whole die. In the spine the upright Metal2 routes leave
 gaps too narrow for its Metal2 bars of 5 x 2 um. The Metal1 and Metal2
 squares of the GDS step then went only outside the cell outlines.
 
