@@ -786,5 +786,7 @@ Activ       35.01%      35.01%               35 to 55%
 ==========  ==========  ===================  ===========
 
 Activ is only 0.01 points over its lower limit in both runs, and the metal
-fill does not change it. The density deck took 2,195 s against 1,674 s in
-r09.
+fill does not change it. The run found no marker of any rule beyond the
+bond pad markers that sign-off notes and does not count, so the fill keeps
+the spacing rules of every layer. The whole DRC took 4,066 s against
+3,278 s in r09, and its density deck 2,195 s against 1,674 s.
