@@ -988,8 +988,12 @@ TopMetal2   43.87%      43.87%               25 to 70%
 Activ       35.01%      35.01%               35 to 55%
 ==========  ==========  ===================  ===========
 
-Activ is only 0.01 points over its lower limit in both runs, and the metal
-fill does not change it. The run found no marker of any rule beyond the
+Activ was only 0.01 points over its lower limit in both runs, and the metal
+fill does not change it. On the layout of run r11 the same Activ tiles gave
+34.99%, measured by a tiled area sum of Activ and its fill that gives the
+deck's 35.01% on r09. The Activ box of the tile was therefore widened from
+3.4 to 3.8 um, with 1.2 um left between boxes against the kit's 0.42 um,
+which gave 35.43% on r11 by the same sum. The run found no marker of any rule beyond the
 bond pad markers that sign-off notes and does not count, so the fill keeps
 the spacing rules of every layer. The whole DRC took 4,066 s against
 3,278 s in r09, and its density deck 2,195 s against 1,674 s.

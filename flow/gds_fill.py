@@ -51,9 +51,11 @@ free = inner - outlines.sized(um(1.5))
 
 # Tiles stand on a grid from the die origin, and their shapes are copied into
 # the top cell, which the decks expect. The front-end tile of 5.0 x 7.0 um
-# holds an Activ square of 3.4 um and a GatPoly bar of 4.2 x 1.4 um, 1.1 um
-# apart, with 1.6 um between Activ squares and 0.8 um between GatPoly bars of
-# neighbouring tiles: 33% Activ and 17% GatPoly.
+# holds an Activ box of 3.8 x 3.4 um and a GatPoly bar of 4.2 x 1.4 um, 1.1 um
+# apart, with 1.2 um and 3.6 um between Activ boxes and 0.8 um between GatPoly
+# bars of neighbouring tiles: 37% Activ and 17% GatPoly. A square of 3.4 um
+# left the global Activ density at 34.99% against the kit's 35% on the layout
+# of run r11.
 
 
 def fill(name, shapes, region, footprint):
@@ -77,7 +79,7 @@ def fill(name, shapes, region, footprint):
 
 
 fill("badlands_fill_active",
-     [((1, 22), pya.Box(um(0.8), um(0.8), um(4.2), um(4.2))),
+     [((1, 22), pya.Box(um(0.6), um(0.8), um(4.4), um(4.2))),
       ((5, 22), pya.Box(um(0.4), um(5.3), um(4.6), um(6.7)))],
      free, pya.Box(0, 0, um(5.0), um(7.0)))
 
