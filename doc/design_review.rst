@@ -228,19 +228,23 @@ run table.
      - The router's fill saw only cell abstracts and drew nothing over
        filler cells or between the rails. Metal1 to Metal5 are now filled
        in the GDS from the drawn shapes, over filler cells and between
-       routes.
+       routes. The Activ fill box is widened, since run r11 left the global
+       Activ density at 34.99%.
      - sign-off ``drc`` with density
    * - LR-5
      - Mutants: 25 of 30 caught against a bar of 26. No run observed
        whether a clock gate was closed.
      - serious
-     - A bench monitor on each clock gate requires it closed in the idle
-       windows of the specification and open where activity is required.
-       The two registers without reset (survivors 8 and 20) and the bank
-       read timer (survivor 24, which one lane cannot reach) are argued as
-       unobservable in the verification plan. The design and the draw are
-       unchanged.
-     - sign-off ``mutants``
+     - A monitor on each clock gate requires it closed in the idle windows
+       of the specification and open where activity is required. It is
+       bound into the kit's gate cell, which the chip bench may not do, so
+       it stands in a second bench that sign-off counts for mutants but not
+       at a release. The two registers without reset (survivors 8 and 20)
+       and the bank read timer (survivor 24, which one lane cannot reach)
+       are argued as unobservable in the verification plan. The design and
+       the draw are unchanged.
+     - sign-off ``mutants``. The chip bench alone catches 25 of 30, which
+       binds at a release.
    * - LR-6
      - The specification did not say whether 52% binds the floorplan or
        the routed layout.
