@@ -10,3 +10,7 @@ r08_one_lane,c3ef1e2,synthesis,,,,,,,39115
 r09_signoff_at_freeze,d2b3139,sign-off,0.000,0.000,0.097,,9,860706,50616
 r10_bank_distance,e18f5d0,routing,0.000,0.000,0.064,720,,865801,50884
 r11_closure_layout,ab67ee2,sign-off without drc lvs routing,0.000,0.000,0.087,772,,860842,50854
+r12_pad_straps,324665a,sign-off ir grid placement structure routing lvs,,,,,,,
+r13_host_group,fef81c5,sign-off slack electrical clocks,0.000,0.000,0.116,,,,
+r14_clock_limit,0cb5a05,sign-off slack electrical clocks sdc constrained exceptions,0.000,0.000,0.096,,,,
+r15_fill_drc,9cdafe2,sign-off drc on r09 database,,,,,0,,
