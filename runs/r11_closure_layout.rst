@@ -107,4 +107,7 @@ tree, and the check fails at 6.279 ns.
 ==========
 
 DRC, LVS and routing were not run on this layout, and the fill of this tree
-was the one of run r09.
+was the one of run r09. A tiled area sum of Activ and its fill, which gives
+the deck's 35.01% on r09, gave 34.99% on this layout against the kit's 35%
+global minimum. The Activ box of the fill tile was widened from 3.4 to
+3.8 um, which gave 35.43% on this layout by the same sum.
