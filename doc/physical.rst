@@ -634,9 +634,9 @@ Element                Layer        Width       Spacing       Pitch       Connec
 =====================  ===========  ==========  ============  ==========  ========================================
 core ring, E and W     TopMetal1    10 um       5 um          one pair    6 um outside the core
 core ring, N and S     TopMetal2    10 um       5 um          one pair    6 um outside the core
-pad straps, VDD        TopMetal2    20 to 40    5 um clear    one a pad   pad's TopMetal2 rail to the VDD ring
-pad straps, VSS N, S   TopMetal1    20 to 40    5 um clear    one a pad   pad's rail to the VSS ring, ring vias
-pad straps, VSS E, W   TopMetal2    30 to 40    5 um clear    one a pad   vias to the pad's rail and to the ring
+pad straps, VDD        TopMetal2    20 to 30    5 um clear    one a pad   pad's TopMetal2 rail to the VDD ring
+pad straps, VSS N, S   TopMetal1    20 to 30    5 um clear    one a pad   pad's rail to the VSS ring, ring vias
+pad straps, VSS E, W   TopMetal2    30          5 um clear    one a pad   vias to the pad's rail and to the ring
 vertical straps        TopMetal1    6 um        5 um in pair  100 um      ring at both ends
 horizontal straps      TopMetal2    6 um        5 um in pair  100 um      ring at both ends, TopMetal1
 rails                  Metal1       0.44 um     none          3.78 um     TopMetal1 through via stacks
@@ -656,7 +656,7 @@ only, to every pad and filler there but the VDD pads, the only cells with a
 VDD rail on TopMetal2, and to no pad on the north and south sides. A strap
 there runs vertically, and the VSS rail on TopMetal1 lies between the VDD
 rail and the core, so a VDD strap can only run on TopMetal2 from the VDD
-pad's own TopMetal2 rail. The script takes each strap as wide as 40 um where it stays
+pad's own TopMetal2 rail. The script takes each strap as wide as 30 um where it stays
 5 um clear of every other special wire on its layer but its own ring side.
 Its first version left 46 router faults where strap vias at the ring fell
 beside those of a grid stripe of the same net, and the 5 um clearance to
@@ -664,7 +664,9 @@ stripes of both nets removed them (0 faults in the routed layout at commit
 324665a). The strap widths there are 40 um at seven pads, 30 um at three and
 20 um at ``u_pad_vdd_3`` and ``u_pad_vss_1``. Sign-off's grid, placement,
 structure, routing and LVS checks, run alone on that layout, passed. Its DRC
-decks were not run on it.
+decks were not run on it. The whole run r16 found the seven 40 um straps
+over the kit's 30 um limit for a TopMetal line without slits (Slt.c.TM1 and
+Slt.c.TM2), so the straps are at most 30 um wide from run r17 on.
 
 6.2 TopMetal2 spacing
 ---------------------

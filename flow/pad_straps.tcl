@@ -24,7 +24,9 @@ set core  [$block getCoreArea]
 
 set top_layer   [$tech findLayer TopMetal2]
 set lower_layer [$tech findLayer TopMetal1]
-set strap_width [expr {round(40.0 * $dbu)}]
+# The kit wants slits in TopMetal lines wider than 30 um (Slt.c), and 40 um
+# straps broke it at seven pads (run r16).
+set strap_width [expr {round(30.0 * $dbu)}]
 set clearance   [expr {round(5.0 * $dbu)}]
 
 # -----------------------------------------------------------------------------
