@@ -82,8 +82,11 @@ corner's minimum delays in the other, with the cells' timing checks on, and
 a violated check makes its register unknown. Each timed run must annotate
 every cell, cell delay and timing check of its SDF. The only wire delays
 that it may leave are those to instances that the netlist does not hold
-(the bond pads and antenna diodes), and their number must equal the count
-of such wires in the SDF. No timing check may be violated.
+(the bond pads and antenna diodes), whose number must equal the count of
+such wires in the SDF, and those from an output pad into its output port,
+where the netlist ends. The second kind appeared with the sign-off
+parasitics, which leave the pad nets without parasitics, in run r16 (21
+wires, one per output pad). No timing check may be violated.
 
 2.2 Reset from unknown
 ----------------------

@@ -47,14 +47,21 @@ proc netlist_instances {netlist} {
 }
 
 # Wire delays of an SDF whose driver or load is an instance that the netlist
-# leaves out, such as bond pads and antenna diodes, which have no logic. The
-# simulator cannot place these, and they are the only ones it may leave.
+# leaves out, such as bond pads and antenna diodes, which have no logic, and
+# wire delays from an output pad into its output port, where the netlist
+# ends. The simulator cannot place these, and they are the only ones it may
+# leave.
 proc foreign_wires {sdf instances} {
     set handle [open $sdf]
     set count 0
+    set to_ports 0
     set outside [dict create]
     while {[gets $handle line] >= 0} {
         if {![regexp {^\s*\(INTERCONNECT\s+(\S+)\s+(\S+)} $line -> from to]} {
+            continue
+        }
+        if {[string first / $from] >= 0 && ![regexp {[^\\]/} $to]} {
+            incr to_ports
             continue
         }
         set foreign 0
@@ -70,7 +77,7 @@ proc foreign_wires {sdf instances} {
         incr count $foreign
     }
     close $handle
-    return [list $count [dict size $outside]]
+    return [list $count [dict size $outside] $to_ports]
 }
 
 if {[lindex $argv 0] ne "judge" || [llength $argv] < 3} {
@@ -132,10 +139,10 @@ foreach run [lrange $argv 2 end] {
     if {$instances eq ""} {
         set instances [netlist_instances $netlist]
     }
-    lassign [foreign_wires $sdf $instances] foreign foreign_instances
-    if {$wires + $unresolved != $wire_total || $unresolved != $foreign} {
-        fail "[file tail $sdf] has $foreign wire delays to $foreign_instances instances outside the netlist,\
-              but $unresolved of $wire_total were left and $wires applied in the run $name"
+    lassign [foreign_wires $sdf $instances] foreign foreign_instances to_ports
+    if {$wires + $unresolved + $to_ports != $wire_total || $unresolved != $foreign} {
+        fail "[file tail $sdf] has $foreign wire delays to $foreign_instances instances outside the netlist\
+              and $to_ports into output ports, but $unresolved of $wire_total were left and $wires applied in the run $name"
     }
     if {$violations > 0} {
         fail "$violations timing checks on $violators registers were violated in the run $name, see $log"
@@ -143,10 +150,12 @@ foreach run [lrange $argv 2 end] {
     lappend timed $name
     set left $foreign
     set left_instances $foreign_instances
+    set left_ports $to_ports
 }
 
 if {[llength $timed] == 0} {
     fail "no run with routed delays was judged"
 }
 puts "scan-shift: PASS, $chains without cell delays and with the routed delays of [join $timed { and }],\
-      no timing check violated ($left wire delays to $left_instances instances outside the netlist left out)"
+      no timing check violated ($left wire delays to $left_instances instances outside the netlist and $left_ports into\
+      output ports left out)"
