@@ -20,16 +20,22 @@ in the Badlands-CSP physical design description, and the pads and leads in
 Badlands-CSP pads and bonding.
 
 The design is not signed off. The views and figures below come from the
-routed and filled layout of run r09, the whole sign-off of the frozen RTL at
-commit d2b3139, before the closure. Sign-off's timing checks passed there in
-both modes at the slow, typical and fast corners, with extracted parasitics
-and 5% OCV, as did its electrical, clock, grid, IR drop, routing, antenna and
-LVS checks. The run failed on three density rules of the DRC deck (M1Fil.h,
-M2Fil.h and M2.j), on the mutant score (25 of 30 caught), on two pending rows
-of the gate simulation that no longer failed, and on two of the project's own
-checks (host clock insertion and utilization). Each figure
-names the run that gave it, and figures that rest on a typical-only
-analysis or on the SRAMs' abstract views are marked as estimates.
+routed and filled layout of run r16, the whole sign-off of commit 779b66d.
+That layout has the re-planned pad ring with one strap to each of the twelve
+core supply pads, the host clock domain placed beside the ``host_clk`` pad,
+clock trees built under a 0.25 ns clock-path transition limit, and the fill
+with widened Activ boxes. Sign-off's timing checks passed in both modes at the slow,
+typical and fast corners, with extracted parasitics and 5% OCV, as did its
+electrical, clock, grid, IR drop, routing, antenna, LVS, gate simulation and
+mutant checks (27 of 30 caught) and the density rules of the DRC deck. The
+run failed DRC only at the seven pad straps drawn 40 um wide, over the kit's
+30 um limit for a TopMetal line without slits (Slt.c.TM1 and Slt.c.TM2). The
+straps are at most 30 um wide from run r17 on, and no DRC of that change is
+in these figures. Six of the project's own checks passed, and the scan shift
+check failed on its own count of wire delays, not on the shift (section 8).
+Each figure names the run that gave it, and figures that rest on a
+typical-only analysis or on the SRAMs' abstract views are marked as
+estimates.
 
 2. Hand-off views
 =================
@@ -45,36 +51,43 @@ below lists the views. None of them is committed.
 ================  =================================  ==================================================  ================  ============================
 View              File in ``build/handoff``          How it is built                                     Corners, modes    State
 ================  =================================  ==================================================  ================  ============================
-GDS               ``gds/badlands.gds``               the merged GDS of ``make gds``, with the kit's      all               built from r09, which fails
-                                                     seal ring, metal fill and front-end fill                              three density rules
-LEF abstract      ``lef/badlands.lef``               ``scripts/handoff/abstract.tcl``: the die           none              built from r09, read back
+GDS               ``gds/badlands.gds``               the merged GDS of ``make gds``, with the kit's      all               built from r16, which fails
+                                                     seal ring, metal fill and front-end fill                              DRC at seven pad straps
+LEF abstract      ``lef/badlands.lef``               ``scripts/handoff/abstract.tcl``: the die           none              built from r16, read back
                                                      outline, every port as its bond pads on
                                                      TopMetal2, obstructions on Metal1 to TopMetal2
-Liberty           ``liberty/badlands_*.lib``         ``scripts/handoff/timing_model.tcl``, one session   slow, typical,    built from r09, read back
+Liberty           ``liberty/badlands_*.lib``         ``scripts/handoff/timing_model.tcl``, one session   slow, typical,    built from r16, read back
                                                      a corner on the routed layout with that corner's    fast; ``func``
                                                      SPEF and libraries, from the functional
                                                      constraints without their board drivers
-netlist           ``netlist/badlands.v``             ``scripts/handoff/netlist.tcl``, without fill,      none              built from r09, linked
+netlist           ``netlist/badlands.v``             ``scripts/handoff/netlist.tcl``, without fill,      none              built from r16, linked
                                                      decap, tap, antenna, I/O filler and corner cells
-netlist with      ``netlist/badlands_physical.v``    the same script, every placed cell                  none              built from r09, linked
+netlist with      ``netlist/badlands_physical.v``    the same script, every placed cell                  none              built from r16, linked
 physical cells
-SPEF              ``spef/badlands_*.spef``           ``scripts/handoff/extract.tcl`` on the final DEF,   slow, typical,    built from r09, equal to
+SPEF              ``spef/badlands_*.spef``           ``scripts/handoff/extract.tcl`` on the final DEF,   slow, typical,    built from r16, equal to
                                                      the extraction that sign-off runs                   fast              sign-off's own, read back
 SDC               ``sdc/badlands_func.sdc``,         the mode constraints, copied                        ``func``,         read on the netlist
                   ``sdc/badlands_shift.sdc``                                                             ``shift``
-board timing      ``board_timing.txt``               ``make board-timing``, section 6                    slow, fast;       r09 figures in section 6
+board timing      ``board_timing.txt``               ``make board-timing``, section 6                    slow, fast;       r16 figures in section 6
                                                                                                          both modes
-manifest          ``MANIFEST.txt``                   ``make handoff``                                    none              lists the views of the run
+manifest          ``MANIFEST.txt``                   ``make handoff``                                    none              lists the 13 views of r16
 ================  =================================  ==================================================  ================  ============================
+
+The views of run r16 were built from that run's layout and passed
+``make handoff-check`` (section 2.3). Their manifest names commit a1a343a,
+at which they were built, and the final DEF digest that sign-off recorded
+for r16. That commit differs from 779b66d only in the pad strap script, the
+scan shift check and the documents.
 
 The netlist without physical cells keeps every signal and supply pad and its
 bond pad. The models and the board timing read the kit's SRAM views of each
 corner, the fast one at -55 C standing in for -40 C. The models are written
 with the functional constraints, so ``test_mode`` and ``scan_en`` are held at
 0 and carry no arcs. The session holds the 5% OCV derates of the
-constraints. It was not established how the model writer applies them. On
-the slow model of r09 the input checks changed when the derates were set to
-1, while the clock-to-output tables of ``host_tx_data[0]`` stayed the same.
+constraints. It was not established how the model writer applies them. This
+was tried only on the slow model of run r09, where the input checks changed
+when the derates were set to 1, while the clock-to-output tables of
+``host_tx_data[0]`` stayed the same.
 The writer leaves out path exceptions that name an end point (``-to``), which
 in the functional constraints are the bounds between clock domains, so the
 models may be tighter than the constraints there. Each model gives the early
@@ -87,11 +100,11 @@ comment at the head of the file states.
 The kit's extraction rules hold one nominal model. As in sign-off, the slow
 corner's file is the nominal extraction with its capacitance times 1.12, the
 fast corner's times 0.88, and the typical one is the nominal extraction. The
-cut resistances are those of sign-off's extraction. The files of r09 equal
+cut resistances are those of sign-off's extraction. The files of r16 equal
 sign-off's own of that run but for their date line. The short nets between
 each port, its bond pad and its pad cell are not annotated, as in sign-off.
-Read back into the netlist with physical cells, which has 51,434 nets, each
-file left 217 drivers without parasitics.
+Read back into the netlist with physical cells of r16, which has 51,702
+nets, each file left 217 drivers without parasitics.
 
 2.3 Checks
 ----------
@@ -113,12 +126,15 @@ model renamed as the fast one, and requires the check to fail on each.
 3. Package
 ==========
 
-The die is square, 3,225 um a side in run r09, and carries the kit's seal
+The die is square, 3,225 um a side in run r16, and carries the kit's seal
 ring and fill. It holds 75 pads in one ring, each with a 70 x 70 um bond pad
 outside its pad cell, and each signal port is one bond pad. The pads are
 bonded to 75 of the 80 leads of a QFN-80 with 20 leads a side, and five leads
-are not connected. The pad order and the lead of each pad are given in
-Badlands-CSP pads and bonding, which is generated from the pad placement.
+are not connected. Each pad is centred on the slot of its lead. The host
+link takes 16 pads of the north side, from ``host_clk`` at lead 61, and
+``host_tx_data[12:0]`` are bonded to leads 48 to 60 of the east side. The
+pad order and the lead of each pad are given in Badlands-CSP pads and
+bonding, which is generated from the pad placement.
 
 4. Supplies and power-up
 ========================
@@ -138,6 +154,11 @@ IOVDD      3.3 V     3.0 V to 3.6 V       4     pad drivers and receivers
 IOVSS      0 V                            4     as IOVDD
 =========  ========  ===================  ====  =========================================
 
+Each of the six VDD and six VSS pads joins the core supply ring through one
+strap of its own, and the feed points of the static drop analysis lie on
+these twelve straps (section 4.2). The leads of the supply pads are given in
+Badlands-CSP pads and bonding.
+
 The specification sets no order in which VDD and IOVDD come up. ``rst_n`` is
 held low until both supplies are stable and all three clocks run
 (section 7).
@@ -145,36 +166,36 @@ held low until both supplies are stable and all three clocks run
 4.2 Power and static drop at the workload
 -----------------------------------------
 
-Sign-off's power check in run r09 ran the testbench's workload test in the
+Sign-off's power check in run r16 ran the testbench's workload test in the
 functional mode at the typical corner, with the activity of a simulation
 without cell delays, so glitch power is left out. These figures are
 estimates, because they rest on the typical corner alone. The table below
 gives its result.
 
 ========================  ===========
-Part                      r09
+Part                      r16
 ========================  ===========
-internal                  26.17 mW
-switching                 8.71 mW
+internal                  25.17 mW
+switching                 8.69 mW
 leakage                   0.02 mW
-total                     34.90 mW
-of which the clock tree   6.86 mW
-of which the SRAMs        5.35 mW
-of which the pads         2.70 mW
+total                     33.87 mW
+of which the clock tree   6.17 mW
+of which the SRAMs        5.25 mW
+of which the pads         2.84 mW
 ========================  ===========
 
-The total is 29 mA on VDD at 1.2 V. The grid is sized for 100 mW (physical
+The total is 28 mA on VDD at 1.2 V. The grid is sized for 100 mW (physical
 design description, section 6.3). The board load of the outputs is not in
 these figures. If all 18 host outputs switched every ``host_clk`` cycle into
 10 pF at 3.3 V, they would draw 10 pF x 3.3 V x 3.3 V x 12.5 MHz, 1.4 mW a
 pin or 24.5 mW in all, from IOVDD (estimate, worst data pattern).
 
-Sign-off found a worst static drop of 2.78 mV (0.23% of 1.2 V) on VDD and
-2.56 mV (0.21%) on VSS in run r09, against 3% on each rail, with the grid fed
-at the strap ends nearest to the six supply pads of each net. The SRAMs enter
-this analysis by their abstract views, their own current at their pins, so
-the drop inside them is not included and the figures are estimates. The
-pads' own current and the I/O supplies were not analysed.
+Sign-off found a worst static drop of 2.35 mV (0.20% of 1.2 V) on VDD and
+2.91 mV (0.24%) on VSS in run r16, against 3% on each rail, with the grid fed
+at twelve points, one at the middle of the strap of each supply pad. The
+SRAMs enter this analysis by their abstract views, their own current at
+their pins, so the drop inside them is not included and the figures are
+estimates. The pads' own current and the I/O supplies were not analysed.
 
 5. Clocks
 =========
@@ -193,8 +214,10 @@ Clock         Pad side    Frequency               Notes
 The constraints reserve 3% of each period as setup uncertainty (0.291,
 0.469 and 1.2 ns) and 50 ps for hold, and the clocks' jitter must fit inside
 that. They are timed with a 50% duty cycle. Each input pad loads the board
-with 0.22 pF. The insertion of each clock from its pin is given with the
-board timing in section 6.
+with 0.22 pF. Inside the chip every clock-path pin is held to a transition
+of 0.25 ns in both modes, and run r16 reached at most 0.204 ns, at the slow
+corner. The insertion of each clock from its pin is given with the board
+timing in section 6.
 
 6. Board timing sheet
 =====================
@@ -223,47 +246,47 @@ constraints carry. The figures are defined as follows:
 - insertion: the earliest and latest arrival of the rising edge at the
   register, latch and SRAM clock pins of the clock, from the clock pin.
 
-6.2 Figures of run r09
+6.2 Figures of run r16
 ----------------------
 
-The table below gives the figures measured on the routed layout of run r09,
-before the closure. All times are in ns. The interfaces of the functional
-mode come first, then those of the shift mode at 25 MHz, then the
-asynchronous inputs with their bound, and last the clock insertion.
+The table below gives the figures measured on the routed layout of run r16.
+All times are in ns. The interfaces of the functional mode come first, then
+those of the shift mode at 25 MHz, then the asynchronous inputs with their
+bound, and last the clock insertion.
 
 ======================== ============================== =========== =========== ========== ========  ==================
 Interface                Figure                                Slow        Fast      Limit   Margin  Worst pin
 ======================== ============================== =========== =========== ========== ========  ==================
-ADC                      setup before the next edge            1.44        0.86    <= 9.43     7.99  adc_data[11]
-ADC                      hold after the edge                   0.75        0.34    <= 1.00     0.25  adc_data[1]
-Host link in             setup before the next edge            3.76        2.16   <= 14.00    10.24  host_tx_ready
-Host link in             hold after the edge                   1.03        0.47    <= 2.00     0.97  host_rx_data[5]
-Host link out            output valid after the edge           8.95        4.41   <= 14.00     5.05  host_tx_valid
-Host link out            output held after the edge            5.88        2.25    >= 0.00     2.25  host_tx_data[1]
-Interrupt                output valid after the edge           8.27        3.66    <= 9.70     1.43  irq
-Interrupt                output held after the edge            6.91        2.66    >= 0.00     2.66  irq
-Scan in (shift)          setup before the next edge            2.73        1.75   <= 20.00    17.27  scan_in[1]
-Scan in (shift)          hold after the edge                   0.75        0.46    <= 2.00     1.25  scan_in[0]
-Scan out (shift)         output valid after the edge           9.41        4.69   <= 20.00    10.59  scan_out[0]
-Scan out (shift)         output held after the edge            6.79        2.62    >= 0.00     2.62  scan_out[1]
-Other in (shift)         setup before the next edge            3.15        1.88   <= 20.00    16.85  host_tx_ready
-Other in (shift)         hold after the edge                   1.71        0.78    <= 2.00     0.29  host_rx_data[5]
-Other out (shift)        output valid after the edge           9.63        4.72   <= 20.00    10.37  host_tx_valid
-Other out (shift)        output held after the edge            6.50        2.53    >= 0.00     2.53  host_tx_data[1]
-Reset                    delay from the pin, bounded           4.88        1.97    <= 9.70     4.82  rst_n
-Trigger                  delay from the pin, bounded           1.67        0.66   <= 15.18    13.52  sweep_trig
-Reset (shift)            delay from the pin, bounded          10.18        4.01   <= 39.73    29.55  rst_n
-Clock core_clk           insertion from the pin           2.07-2.65   0.89-1.12                      6624 clock pins, driver 0.30 and 0.12
-Clock adc_clk            insertion from the pin           1.22-1.53   0.49-0.62                      168 clock pins, driver 0.30 and 0.12
-Clock host_clk           insertion from the pin           1.43-1.79   0.59-0.73    <= 3.50     1.71  238 clock pins, driver 0.30 and 0.12
-Clock core_clk (shift)   insertion from the pin           2.04-2.65   0.87-1.12                      7030 clock pins, driver 0.30 and 0.12
+ADC                      setup before the next edge            1.24        0.77    <= 9.43     8.19  adc_data[9]
+ADC                      hold after the edge                   0.52        0.25    <= 1.00     0.48  adc_data[11]
+Host link in             setup before the next edge            3.66        2.17   <= 14.00    10.34  host_tx_ready
+Host link in             hold after the edge                   0.57        0.27    <= 2.00     1.43  host_rx_data[7]
+Host link out            output valid after the edge           8.25        4.12   <= 14.00     5.75  host_tx_data[4]
+Host link out            output held after the edge            5.44        2.05    >= 0.00     2.05  host_tx_data[10]
+Interrupt                output valid after the edge           8.61        3.76    <= 9.70     1.09  irq
+Interrupt                output held after the edge            7.12        2.73    >= 0.00     2.73  irq
+Scan in (shift)          setup before the next edge            3.18        1.92   <= 20.00    16.82  scan_in[0]
+Scan in (shift)          hold after the edge                   0.08        0.24    <= 2.00     1.76  scan_in[1]
+Scan out (shift)         output valid after the edge           9.24        4.60   <= 20.00    10.76  scan_out[0]
+Scan out (shift)         output held after the edge            6.80        2.63    >= 0.00     2.63  scan_out[1]
+Other in (shift)         setup before the next edge            2.49        1.66   <= 20.00    17.51  host_tx_ready
+Other in (shift)         hold after the edge                   1.86        0.84    <= 2.00     0.14  host_rx_data[7]
+Other out (shift)        output valid after the edge           9.54        4.69   <= 20.00    10.46  host_tx_data[4]
+Other out (shift)        output held after the edge            6.61        2.56    >= 0.00     2.56  host_tx_data[10]
+Reset                    delay from the pin, bounded           4.25        1.73    <= 9.70     5.45  rst_n
+Trigger                  delay from the pin, bounded           1.70        0.67   <= 15.17    13.46  sweep_trig
+Reset (shift)            delay from the pin, bounded           8.20        3.22   <= 39.68    31.47  rst_n
+Clock core_clk           insertion from the pin           2.12-2.70   0.90-1.15                      6624 clock pins, driver 0.30 and 0.12
+Clock adc_clk            insertion from the pin           1.03-1.33   0.42-0.54                      168 clock pins, driver 0.30 and 0.12
+Clock host_clk           insertion from the pin           1.11-1.51   0.45-0.60    <= 3.50     1.99  238 clock pins, driver 0.30 and 0.12
+Clock core_clk (shift)   insertion from the pin           2.11-2.80   0.90-1.17                      7030 clock pins, driver 0.30 and 0.12
 ======================== ============================== =========== =========== ========== ========  ==================
 
-Against the budgets of the specification, the host link inputs keep 10.24 ns
-of setup margin against their 26.0 ns input delay and 0.97 ns of hold margin
-against the 2 ns minimum, the host outputs 5.05 ns against their 26.0 ns
-output delay, and the ADC inputs 7.99 ns against 6.2 ns and 0.25 ns against
-1.0 ns. The host clock insertion is at most 1.79 ns from its pin, 1.71 ns
+Against the budgets of the specification, the host link inputs keep 10.34 ns
+of setup margin against their 26.0 ns input delay and 1.43 ns of hold margin
+against the 2 ns minimum, the host outputs 5.75 ns against their 26.0 ns
+output delay, and the ADC inputs 8.19 ns against 6.2 ns and 0.48 ns against
+1.0 ns. The host clock insertion is at most 1.51 ns from its pin, 1.99 ns
 below the 3.5 ns limit. Every limit of the table is met at both corners.
 
 6.3 Notes
@@ -271,15 +294,14 @@ below the 3.5 ns limit. Every limit of the table is met at both corners.
 
 The insertion counts the board driver of the constraints (``sg13g2_buf_4``),
 whose delay into the pad is given in the last column at the slow and the fast
-corner. The host clock insertion disagrees with the project's own check,
-which reported 3.690 ns in run r09 (Badlands-CSP project sign-off checks).
-That check extracts the layout with the layout tool's own extractor, which
-puts 1.88 pF on the net from the ``host_clk`` port to its pad, so the board
-driver takes 2.16 ns into the pin at the slow corner. With sign-off's
-parasitics, which leave that net unannotated, the driver takes 0.30 ns and
-the tree below the pad is the same within 0.05 ns. The two have not been
-reconciled, and the pending miss of the host clock insertion rests on the
-own check's figure.
+corner. The project's own host clock insertion check agrees with the table.
+It reads the hand-off SPEF since run r11 and gave 1.512 ns at the slow
+corner in run r16 (Badlands-CSP project sign-off checks, section 1). Up to
+run r09 it used the layout tool's own extractor, which put 1.88 pF on the
+net from the ``host_clk`` port to its pad, so the board driver took 2.16 ns
+into the pin at the slow corner and the check reported 3.690 ns. With
+sign-off's parasitics, which leave that net unannotated, run r09 gives
+1.789 ns. The discrepancy noted for run r09 is therefore resolved.
 
 The capture cycle (``test_mode`` 1, ``scan_en`` 0) runs on ``core_clk`` like
 ``shift``, and its timing is not checked, since sign-off and this sheet time
@@ -355,9 +377,13 @@ Mode       ``test_mode``  ``scan_en``  Clocking
 
 In ``shift`` the two scan chains run from ``scan_in[0]`` to ``scan_out[0]``
 and from ``scan_in[1]`` to ``scan_out[1]``, with 3,504 flip-flops each in
-run r09 and six lockup latches where the chains pass between domains. The
-project's scan shift check shifted a pattern through both chains of the r09
-netlist. ``rst_n`` acts directly on every flip-flop in ``test_mode`` and is
+run r16 and six lockup latches where the chains pass between domains. The
+project's scan shift check shifted a pattern through both chains of the r16
+netlist without cell delays and with the routed delays of the slow and the
+fast corner, and no timing check was violated. The check still failed in
+r16, on its own count of the wire delays from the 21 output pads into their
+ports, which the simulator does not annotate. That count was corrected after
+the run. ``rst_n`` acts directly on every flip-flop in ``test_mode`` and is
 held high while shifting. One load of the chains takes 3,504 cycles, or
 140.16 us at 25 MHz, and both chains shift together. The shift timing at the
 pins is given in section 6.2. ``adc_clk`` and ``host_clk`` are not used while
