@@ -24,18 +24,18 @@ routed and filled layout of run r16, the whole sign-off of commit 779b66d.
 That layout has the re-planned pad ring with one strap to each of the twelve
 core supply pads, the host clock domain placed beside the ``host_clk`` pad,
 clock trees built under a 0.25 ns clock-path transition limit, and the fill
-with widened Activ boxes. Sign-off's timing checks passed in both modes at the slow,
-typical and fast corners, with extracted parasitics and 5% OCV, as did its
-electrical, clock, grid, IR drop, routing, antenna, LVS, gate simulation and
-mutant checks (27 of 30 caught) and the density rules of the DRC deck. The
-run failed DRC only at the seven pad straps drawn 40 um wide, over the kit's
-30 um limit for a TopMetal line without slits (Slt.c.TM1 and Slt.c.TM2). The
-straps are at most 30 um wide from run r17 on, and no DRC of that change is
-in these figures. Six of the project's own checks passed, and the scan shift
-check failed on its own count of wire delays, not on the shift (section 8).
-Each figure names the run that gave it, and figures that rest on a
-typical-only analysis or on the SRAMs' abstract views are marked as
-estimates.
+with widened Activ boxes. Sign-off's timing checks passed in both modes at
+the slow, typical and fast corners, with extracted parasitics and 5% OCV, as
+did its electrical, clock, grid, IR drop, routing, antenna, LVS, gate
+simulation and mutant checks (27 of 30 caught) and the density rules of the
+DRC deck. The run failed DRC only at the seven pad straps drawn 40 um wide,
+over the kit's 30 um limit for a TopMetal line without slits (Slt.c.TM1 and
+Slt.c.TM2). The straps are at most 30 um wide from run r17 on, and no DRC of
+that change is in these figures. Six of the project's own checks passed, and
+the scan shift check failed on its own count of wire delays, not on the
+shift (section 8). Each figure names the run that gave it, and figures that
+rest on a typical-only analysis or on the SRAMs' abstract views are marked
+as estimates.
 
 2. Hand-off views
 =================
