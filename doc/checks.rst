@@ -274,6 +274,31 @@ of which the netlist holds. Each of the three checks failed on its planted
 faults (section 3). The host insertion check on the same layout gave
 3.547 ns at slow and fails, as it does in run r09 (3.690 ns).
 
+4.3 Closing run
+---------------
+
+In run r17 the checks ran on the build of ``make signoff`` from a clean
+clone, with the timing checks on the hand-off parasitics. The table below
+gives the figures. ``make test-own-checks`` ran on the same build, and its
+results are given in the run record of r17.
+
+==================  ======  ==================================================================
+Target              Result  Figure
+==================  ======  ==================================================================
+``scan-shift``      PASS    chains of 3,504 and 3,504 flip-flops, without delays and with the
+                            slow and fast routed delays, no timing check violated, 66 wire
+                            delays to bond pads and antenna diodes and 21 into output ports
+                            left out
+``x-reset``         PASS    control outputs known for 4,000 ns after a 200 ns reset from an
+                            all-X start, ID read answered
+``bank-distance``   PASS    1,387 um (``u_bank2``) to 2,071 um (``u_bank4``), worst setup
+                            slack 0.424 ns, worst hold slack 0.114 ns
+``host-insertion``  PASS    1.512 ns at slow, 1.988 ns to spare at every corner
+``utilization``     PASS    floorplan 51.99%, routed 55.44% (not a limit)
+``tm2-spacing``     PASS    smallest gap 5.000 um over 336 pairs
+``clock-slew``      PASS    worst 0.204 ns against 0.25 ns (``func``, slow)
+==================  ======  ==================================================================
+
 5. Limits of the checks
 =======================
 

@@ -19,23 +19,19 @@ interface specification. The floorplan, clocks and power grid are described
 in the Badlands-CSP physical design description, and the pads and leads in
 Badlands-CSP pads and bonding.
 
-The design is not signed off. The views and figures below come from the
-routed and filled layout of run r16, the whole sign-off of commit 779b66d.
-That layout has the re-planned pad ring with one strap to each of the twelve
-core supply pads, the host clock domain placed beside the ``host_clk`` pad,
-clock trees built under a 0.25 ns clock-path transition limit, and the fill
-with widened Activ boxes. Sign-off's timing checks passed in both modes at
-the slow, typical and fast corners, with extracted parasitics and 5% OCV, as
-did its electrical, clock, grid, IR drop, routing, antenna, LVS, gate
-simulation and mutant checks (27 of 30 caught) and the density rules of the
-DRC deck. The run failed DRC only at the seven pad straps drawn 40 um wide,
-over the kit's 30 um limit for a TopMetal line without slits (Slt.c.TM1 and
-Slt.c.TM2). The straps are at most 30 um wide from run r17 on, and no DRC of
-that change is in these figures. Six of the project's own checks passed, and
-the scan shift check failed on its own count of wire delays, not on the
-shift (section 8). Each figure names the run that gave it, and figures that
-rest on a typical-only analysis or on the SRAMs' abstract views are marked
-as estimates.
+The design is signed off by run r17, the whole sign-off of commit b2083d7
+from a clean clone, which passed every check of the sign-off command and the
+project's seven own checks. Release 1.0 is that run. The views and most
+figures below were first taken from run r16, the whole sign-off of commit
+779b66d, whose cells and wires r17 repeats exactly. The two differ only in
+the pad straps, which r16 drew up to 40 um wide and r17 holds to 30 um, the
+kit's limit for a TopMetal line without slits (Slt.c.TM1 and Slt.c.TM2, the
+only markers of r16). The hand-off views of r17, built by ``make handoff`` on
+its build, passed the read-back check, and its board timing sheet equals
+that of r16 byte for byte. Its static IR drop is 0.198% on VDD and 0.248% on
+VSS. Each figure names the run that gave it, and figures that rest on a
+typical-only analysis or on the SRAMs' abstract views are marked as
+estimates.
 
 2. Hand-off views
 =================

@@ -9,72 +9,93 @@ bins held in eight SRAM banks. A 25 MHz host link carries configuration in and
 plane dumps out. The core runs at 103 MHz, the chip has a 75-pad ring, and the
 level `badlands` is implemented flat with one correction lane (`LANES` = 1).
 
-![Routed chip](doc/layout.png)
+![Placed cell density of the routed chip](doc/layout.png)
 
-The picture shows the routed chip of run r09: the bank quad in the
-south-east, the transform RAM pairs in the north-west, the power grid and the
-pad ring.
+The picture shows the cell density of the routed chip of run r16, whose
+cells and wires run r17 repeats: the bank quad in the south-east with the
+crossbar in the spine between its columns, the transform RAM pairs in the
+north-west, the front end in the west column and the host link in the
+north-east corner beside the `host_clk` pad.
 
 ## Status
 
-**Not signed off.** The RTL is frozen at commit eaf00f5. The RTL, testbench,
-model, constraints and the whole flow to GDS are complete, and `make signoff`
-has been run whole on the frozen RTL (run r09, commit d2b3139). Timing in
-both modes at both corners, crossings, equivalence, gate simulation, IR, LVS,
-routing and antennas pass. Nine fill-density markers, the mutant score, the
-host clock insertion and the utilization are open, as listed in
-[signoff/pending](signoff/pending) and below.
+**Signed off (SIGNOFF PASS) in run r17; release 1.0 has one item open at
+the release bars.** The RTL is frozen at commit eaf00f5, with the assertion
+guards of the routed design review added later in simulation-only code. Run
+r17 is `make signoff SIGNOFF_FLAGS="--record -j 12"` on a clean clone of
+commit b2083d7: synthesis, the layout flow to the filled GDS with seal ring,
+`signoff run` with every check at both modes and three corners, and the
+seven own checks, which ran at commit a1a343a (the scan shift check's count
+of output port wires, section 2.1 of the project's sign-off checks). The
+hand-off views were built by `make handoff` on the same build. Release 1.0
+is that run and that commit.
+
+`signoff run --release` was not run. At a release the mutant check counts
+only the chip bench, which catches 25 of 30 mutants against 26: mutants 19
+and 23 change only when a clock gate opens, and only the gate monitor
+bench, which reaches into the kit's gate cell, sees them. Release 1.0 is
+therefore released with that item open.
 
 The table gives each target of the specification against its measured value
-and the run that measured it. The figures come from run r09 (commit d2b3139)
-unless a row names another source.
+and the check that measured it. The figures come from run r17 unless a row names
+another source. The board timing margins come from the hand-off sheet of run
+r17, equal to that of run r16.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, setup | 9.7 ns at slow, 1.08 V, 125 C, 5% OCV, 3% uncertainty | +0.924 ns worst slack, 0 TNS | r09 sign-off `slack` |
-| Hold, both modes | no violation at fast and slow | +0.097 ns worst slack (fast) | r09 sign-off `slack` |
-| Shift mode | 25 MHz, all domains on `core_clk` | +10.37 ns setup, +0.097 ns hold | r09 sign-off `slack` |
-| Port budgets | host 26 ns in and out, ADC 6.2/1.0 ns | met | r09 sign-off `sdc`, `slack` |
-| Host clock insertion | at most 3.5 ns from the pad | 3.690 ns, latest pin at slow (open) | r09 own check `host-insertion` |
-| Block retirement | at most 3,000 core cycles | 2,516 cycles | bench `workload`, r09 `bench_block_cycles_max` |
-| Accumulation latency | at most 24 cycles, same for every bank | 20 cycles, every bank read at 4 | bench `workload`, r09 |
-| Bank paths | distance and slack per bank | 1,375 to 1,782 um, worst setup +1.296 ns, hold +0.122 ns | r09 own check `bank-distance`, [runs/bank_distance.rst](runs/bank_distance.rst) |
-| Static IR drop | at most 3% per rail | 0.23% (2.8 mV) | r09 sign-off `ir` |
-| Utilization | 52% at RTL freeze | 52.0% at freeze, 55.4% routed (open) | r09 floorplan, own check `utilization` |
-| TopMetal2 spacing | 5 um beside lines over 5 um wide | 5.000 um smallest | r09 own check `tm2-spacing` |
-| DRC | no violation | 9 markers, all fill density (open) | r09 sign-off `drc` |
-| LVS | clean | 25 of 25 items pass | r09 sign-off `lvs` |
-| Cells | about 31,000 planned, at most 62,000 | 39,169 synthesized, 50,616 placed | r09 |
+| Core clock, setup | 9.7 ns at slow, 1.08 V, 125 C, 5% OCV, 3% uncertainty | +0.382 ns worst slack | sign-off `slack` |
+| Hold, both modes | no violation at slow, typical and fast | +0.087 ns worst slack (fast) | sign-off `slack` |
+| Shift mode | 25 MHz, every domain on `core_clk` | +10.44 ns setup (an output), +0.087 ns hold | sign-off `slack` |
+| Host link budgets | 26.0 ns in and out, 2 ns input hold, 10 pF | met; at the pins 10.34 ns setup and 1.43 ns hold margin in, 5.75 ns out | sign-off `slack`, board timing sheet |
+| ADC budget | 6.2 ns max, 1.0 ns min input delay | met; 8.19 ns setup and 0.48 ns hold margin | sign-off `slack`, board timing sheet |
+| Host clock insertion | at most 3.5 ns from the pad | 1.512 ns at slow | own check `host-insertion` |
+| Block retirement | at most 3,000 core cycles | 2,516 cycles | bench `workload` |
+| Accumulation latency | at most 24 cycles, the same for every bank | 20 cycles, every bank read at 4 | bench `workload` |
+| Bank paths | distance and slack per bank | 1,387 to 2,071 um, worst setup +0.424 ns, hold +0.114 ns | own check `bank-distance`, [runs/bank_distance.rst](runs/bank_distance.rst) |
+| Static IR drop | at most 3% per rail | 0.198% on VDD (2.37 mV), 0.248% on VSS (2.98 mV), fed at the twelve pad straps | sign-off `ir` |
+| Utilization | 52% at RTL freeze, on the floorplan | 51.99% (55.44% routed, not a limit) | own check `utilization` |
+| Clock-path slew | 0.25 ns in both modes | 0.204 ns worst, slow corner | own check `clock-slew` |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide | 5.000 um smallest | own check `tm2-spacing` |
+| DRC | no violation | 0 markers, every density rule met | sign-off `drc` |
+| LVS | clean | 25 of 25 items, 241,168 instances | sign-off `lvs` |
+| Mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 18 of 20 (chip bench alone 25 of 30) | sign-off `mutants` |
+| Coverage | 90% of lines and branches | 99.26% and 98.69% | sign-off `coverage` |
+| Power | none; workload at typical, an estimate | 33.87 mW | sign-off `power` |
+| Cells | about 31,000 planned | 39,169 synthesized, 50,854 after routing | sign-off `size`, `placement` |
 
 ## Closed and open
 
-Closed:
+Closed, with the check that covers each:
 
-- Specification, interface specification and review table, with the
-  second-review cases answered in the specification. RTL freeze is declared
-  in the specification with the utilization and die at freeze.
-- Bit-exact reference model and its cases. The twelve testbench runs pass
-  on the RTL and on both netlists from every start, with 99.3% of lines and
-  98.7% of branches covered.
-- Constraints in `func` and `shift`; synthesis, floorplan, pad ring, power
-  grid, scan, placement, clock trees, routing, fill and GDS from `make`.
-- In run r09, every sign-off check but `drc`, `mutants` and `record`, and
-  five of the seven own checks (`clock-slew` has no limit to judge, since
-  the constraints set none).
+- Specification, interface specification, design review with the plan
+  review, the second review and the routed design review (LR-1 to LR-11),
+  reference model and cases, RTL, testbench and gate monitor bench.
+- Every sign-off check of run r17 (`SIGNOFF PASS`), and the seven own
+  checks: scan shift with and without routed delays, four-state reset, bank
+  distances, host clock insertion, floorplan utilization, TopMetal2 spacing
+  and clock-path slew.
+- Pads at their lead slots with 16 host pads on the north edge, the core ring
+  strapped to all twelve core supply pads, the host clock domain beside its
+  pad, a 0.25 ns clock-path limit, and metal fill that passes every density
+  rule.
+- Hand-off views from `make handoff`: GDS, LEF abstract, Liberty at three
+  corners, netlists with and without physical cells, SPEF per corner, mode
+  SDCs and the board timing sheet, each read back.
+- `runs/signoff.csv` recorded from run r17.
 
-Open (see [signoff/pending](signoff/pending)):
+Open, and weaknesses found:
 
-- DRC: Metal1 and Metal2 fill density, in 8 windows of 800 um and in the
-  global Metal2 density (below 35%).
-- Mutants: the whole draw catches 25 of 30 against a bar of 26. The five
-  survivors change no value at the ports that a run can reach.
-- Host clock insertion: 3.690 ns at the latest host register against 3.5 ns.
-- Utilization: the core is sized to 52% of the synthesized netlist, and
-  scan, the clock trees and repair bring the routed layout to 55.4%.
-- The record of sign-off figures (`runs/signoff.csv`) waits for a passing
-  whole run.
-- Hand-off views: GDS is built, and sign-off extracts the SPEF and writes
-  the final netlist; LEF and Liberty of the chip are not built.
+- Release bars: the chip bench alone catches 25 of 30 mutants, as above.
+- The read registers of the upper bank pairs lie at corridor level, up to
+  500 um from their macro pins, where the plan asks for about 100 um. Bank
+  slack stays positive (+0.424 ns). Holding them in their channels
+  overflowed global routing (run r11).
+- The GDS fill is not in the DEF, so the extraction does not see its
+  coupling to signal wires.
+- Static IR is fed at twelve ideal points at the pad straps, without the pad
+  ring's rails or the pads' own current.
+- Power and IR rest on a run without cell delays at the typical corner, and
+  are estimates.
 
 ## Building
 
@@ -86,10 +107,12 @@ SG13G2 in `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model checks, case rebuild, sign-off's lock, design, bench and mutants, the flow through placement with its gates, the floorplan check and its failing test, equivalence and early sign-off |
+| `make ci` | the test command: model checks, case rebuild, sign-off's lock, design, bench, coverage and mutants, the reset start bench, the flow through placement with its gates, the floorplan and power source checks with their failing tests, equivalence and early sign-off |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish`, `gds` | the flow stage by stage, each leaving a database and a DEF |
-| `make signoff` | the whole flow to GDS, `signoff run`, then the own checks |
-| `make own-checks` | scan shift, four-state reset, bank distances, host insertion, utilization, TopMetal2 spacing, clock slew |
+| `make signoff` | the whole flow to GDS, `signoff run`, then the own checks (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
+| `make own-checks`, `make test-own-checks` | scan shift, four-state reset, bank distances, host insertion, utilization, TopMetal2 spacing, clock slew, and their planted failures |
+| `make handoff` | the hand-off views of the routed chip, read back and listed with their sizes |
+| `make pictures`, `make doc/layout.png` | placement picture, congestion map and the picture above |
 
 `bash .ci/run` installs what the checks need and runs `make ci`.
 
@@ -97,13 +120,13 @@ SG13G2 in `$PDK_ROOT`.
 
 | Document | Content |
 |---|---|
-| [doc/specification.rst](doc/specification.rst) | function, arithmetic, schedules, resets, units |
+| [doc/specification.rst](doc/specification.rst) | function, arithmetic, schedules, resets, units, limits |
 | [doc/interface.rst](doc/interface.rst) | ports, host link packets, registers, ordering |
-| [doc/physical.rst](doc/physical.rst) | floorplan, pad ring, clocks, power grid, scan, port budgets |
-| [doc/integration.rst](doc/integration.rst) | hand-off views, package, board timing sheet |
+| [doc/physical.rst](doc/physical.rst) | floorplan, pad ring, clocks, power grid, scan, port budgets, fill |
+| [doc/integration.rst](doc/integration.rst) | hand-off views, package, supplies, board timing sheet, resets, modes |
+| [doc/pads.rst](doc/pads.rst) | pad list and bonding map |
 | [doc/design_review.rst](doc/design_review.rst) | review findings and their cover |
-| [doc/verification.rst](doc/verification.rst) | the testbench and its runs |
+| [doc/verification.rst](doc/verification.rst) | the testbench, its runs and the mutant survivors |
 | [doc/model.rst](doc/model.rst) | the reference model and its cases |
 | [doc/checks.rst](doc/checks.rst) | the project's own sign-off checks |
-| [doc/pads.rst](doc/pads.rst) | pad list and bonding map |
-| [runs/](runs/) | run table and run records |
+| [runs/](runs/) | run table, run records and the sign-off record |
