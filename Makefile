@@ -139,6 +139,8 @@ layout: $(RESULTS)/$(TOP).gds
 # sign-off command whether or not an earlier one failed.
 include scripts/checks.mk
 include scripts/handoff.mk
+include scripts/eco.mk
+include scripts/eco_signoff.mk
 SIGNOFF_CHECKS := $(OWN_CHECKS)
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.
