@@ -29,3 +29,59 @@ $(ECO_DESIGN): $(ECO_PATCHES) design.json scripts/eco_design.py
 	done
 	python3 scripts/eco_design.py design.json $(patsubst $(CURDIR)/%,%,$(ECO_SRC)) > $@.tmp
 	mv $@.tmp $@
+
+# -----------------------------------------------------------------------------
+# Synthesis of the patched RTL
+# -----------------------------------------------------------------------------
+
+# The netlist gives the new logic and its register names, and is the
+# reference of the ECO layout's equivalence.
+ECO_SYNTH_DIR := $(ECO)/synth
+ECO_NETLIST   := $(ECO_SYNTH_DIR)/$(TOP).synth.v
+ECO_RTL_FILES  = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
+
+.PHONY: eco-synth
+eco-synth: $(ECO_NETLIST)
+
+$(ECO_NETLIST): $(ECO_DESIGN) constraints/badlands_flow.sdc tools/synth.tcl tools/tools.mk
+	mkdir -p $(ECO_SYNTH_DIR)
+	$(call SYNTH_CMD,$(TOP),constraints/badlands_flow.sdc,$(ECO_SYNTH_DIR),$(NUM_CORES),$(ECO_RTL_FILES)) \
+	    > $(ECO_SYNTH_DIR)/synth.log 2>&1 || { tail -n 20 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
+
+# -----------------------------------------------------------------------------
+# ECO layout
+# -----------------------------------------------------------------------------
+
+# The stage starts from the routed database of 1.0 and its chain record, and
+# leaves a routed database in build/eco/results, from which the layout flow's
+# own finishing steps make the final database, its DEF and netlist, and the
+# GDS. The whole 1.0 layout is built first, for its seal ring.
+ECO_FLOW      := $(ECO)/flow
+ECO_RESULTS   := $(ECO)/results
+ECO_FLOW_VARS  = DESIGN_CONFIG=$(CURDIR)/flow/config.mk BUILD_DIR=$(BUILD) NUM_CORES=$(NUM_CORES) \
+                 WORK_HOME=$(ECO_FLOW) RESULTS_DIR=$(ECO_RESULTS) LOG_DIR=$(ECO_FLOW)/logs \
+                 REPORTS_DIR=$(ECO_FLOW)/reports OBJECTS_DIR=$(ECO_FLOW)/objects
+ECO_GDS       := $(ECO_RESULTS)/$(TOP).gds
+
+.PHONY: eco eco-route eco-finish
+eco: $(ECO_GDS)
+eco-route: $(ECO_RESULTS)/5_route.odb
+eco-finish: $(ECO_RESULTS)/6_final.def
+
+$(ECO_RESULTS)/5_route.odb: $(RESULTS)/$(TOP).gds $(ECO_NETLIST) flow/eco_error_irq.tcl
+	rm -rf $(ECO_RESULTS) $(ECO_FLOW)
+	mkdir -p $(ECO_RESULTS) $(ECO_FLOW)/logs $(ECO_FLOW)/reports $(ECO_FLOW)/objects
+	START_ODB=$(RESULTS)/5_route.odb CHAIN_IN=$(RESULTS)/scan_chains.tsv CHAIN_OUT=$(ECO_RESULTS)/scan_chains.tsv \
+	ECO_REPORT=$(ECO_FLOW)/reports/eco_error_irq.txt OUT_ODB=$@ \
+	    $(FLOW_MAKE) $(ECO_FLOW_VARS) run RUN_SCRIPT=$(CURDIR)/flow/eco_error_irq.tcl RUN_LOG_NAME_STEM=eco_error_irq
+	test -e $@
+	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+
+$(ECO_RESULTS)/6_final.def: $(ECO_RESULTS)/5_route.odb flow/finishing.mk
+	rm -f $(ECO_RESULTS)/6_* $(ECO_FLOW)/logs/6_*
+	$(FLOW_MAKE) $(ECO_FLOW_VARS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+$(ECO_GDS): $(ECO_RESULTS)/6_final.def flow/gds_fill.py
+	rm -f $@ $(ECO_RESULTS)/6_1_merged.gds $(ECO_RESULTS)/6_final.gds
+	$(FLOW_MAKE) $(ECO_FLOW_VARS) do-gds
+	$(call GDS_FILL_CMD,flow/gds_fill.py,$(ECO_RESULTS)/6_final.gds,$@,$(ECO_FLOW)/logs/6_2_gds_fill.log)

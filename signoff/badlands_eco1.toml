@@ -182,3 +182,42 @@ sources.VDD = [["TopMetal2", 300.75, 1796.14], ["TopMetal2", 1548.00, 2924.25], 
 sources.VSS = [["TopMetal2", 310.00, 1561.89], ["TopMetal1", 1398.08, 2915.00], ["TopMetal2", 2915.00, 773.89],
                ["TopMetal2", 2915.00, 496.39], ["TopMetal1", 1791.58, 310.00], ["TopMetal1", 2463.58, 310.00]]
 
+
+# ----------------------------------------------------------------------------
+# Frozen layout of release 1.0
+# ----------------------------------------------------------------------------
+
+# The ECO adds cells and wires to the released layout and moves nothing. The
+# four new registers join existing leaves of the core clock tree as sinks.
+[frozen]
+start  = "build/flow/results/6_final.def"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_core.u_command.error_irq_enable_q*"]
+reason = "the four ERROR_IRQ_ENABLE registers are new sinks on leaves of the core clock tree that had fewer than eight"
+
+# Bounds of the change. It adds 17 cells: the four registers and their
+# enable multiplexers, four gates of the interrupt and five of the CONTROL
+# read value. The shift-mode hold of the new scan links needed no delay cell.
+[[goal]]
+figure = "cells_added"
+max    = 17
+
+# No cell of 1.0 is removed, moved or resized.
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+# The change makes 17 nets and adds or removes pins on 24 nets of 1.0, which
+# are routed anew whole. The router moves some wires of neighbouring nets to
+# make way (43 in run r18), so the bound leaves room for about that many.
+[[goal]]
+figure = "nets_rerouted"
+max    = 100
