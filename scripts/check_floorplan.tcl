@@ -572,11 +572,11 @@ foreach chain {0 1} {
     set last ""
     while {1} {
         lassign [next_on $net] next parity
-        incr inverted $parity
         if {$next eq ""} {
             fail "chain $chain breaks after [expr {$last eq {} ? {its scan input} : $last}]"
             break
         }
+        incr inverted $parity
         if {[string match u_pad_scan_out_* $next]} {
             if {$next ne "u_pad_scan_out_$chain"} {
                 fail "chain $chain ends on $next"
