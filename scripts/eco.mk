@@ -63,7 +63,7 @@ ECO_FLOW_VARS  = DESIGN_CONFIG=$(CURDIR)/flow/config.mk BUILD_DIR=$(BUILD) NUM_C
                  REPORTS_DIR=$(ECO_FLOW)/reports OBJECTS_DIR=$(ECO_FLOW)/objects
 ECO_GDS       := $(ECO_RESULTS)/$(TOP).gds
 
-.PHONY: eco eco-route eco-finish
+.PHONY: eco eco-route eco-finish check-floorplan-eco test-check-floorplan-eco
 eco: $(ECO_GDS)
 eco-route: $(ECO_RESULTS)/5_route.odb
 eco-finish: $(ECO_RESULTS)/6_final.def
@@ -85,3 +85,28 @@ $(ECO_GDS): $(ECO_RESULTS)/6_final.def flow/gds_fill.py
 	rm -f $@ $(ECO_RESULTS)/6_1_merged.gds $(ECO_RESULTS)/6_final.gds
 	$(FLOW_MAKE) $(ECO_FLOW_VARS) do-gds
 	$(call GDS_FILL_CMD,flow/gds_fill.py,$(ECO_RESULTS)/6_final.gds,$@,$(ECO_FLOW)/logs/6_2_gds_fill.log)
+
+# -----------------------------------------------------------------------------
+# Floorplan and scan check of the ECO layout
+# -----------------------------------------------------------------------------
+
+# The floorplan check reads the final DEF without its wiring, and must hold
+# both chains with the new registers on them.
+ECO_CHECK_DIR := $(ECO)/check-floorplan
+
+check-floorplan-eco: $(ECO_RESULTS)/6_final.def scripts/strip_routes.awk
+	mkdir -p $(ECO_CHECK_DIR)
+	awk -f scripts/strip_routes.awk $< > $(ECO_CHECK_DIR)/final_unrouted.def
+	tclsh scripts/check_floorplan.tcl $(ECO_CHECK_DIR)/final_unrouted.def flow/config.mk $(CHECK_LEFS)
+
+# A copy with the scan input of the second new register of chain 0 cut
+# from its net must break that chain.
+test-check-floorplan-eco: $(ECO_RESULTS)/6_final.def scripts/strip_routes.awk
+	mkdir -p $(ECO_CHECK_DIR)
+	awk -f scripts/strip_routes.awk $< \
+	    | sed -E 's/ \( u_core\.u_command\.error_irq_enable_q\\\[1\\\]\$$_DFFE_PN0P_ SCD \)//' > $(ECO_CHECK_DIR)/cut.def
+	! grep -q 'error_irq_enable_q\\\[1\\\]$$_DFFE_PN0P_ SCD' $(ECO_CHECK_DIR)/cut.def
+	status=0; tclsh scripts/check_floorplan.tcl $(ECO_CHECK_DIR)/cut.def flow/config.mk $(CHECK_LEFS) \
+	    > $(ECO_CHECK_DIR)/cut.log || status=$$?; \
+	test $$status -eq 1
+	grep -F 'chain 0 breaks after u_core.u_command.error_irq_enable_q\[0\]$$_DFFE_PN0P_' $(ECO_CHECK_DIR)/cut.log
