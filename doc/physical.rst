@@ -999,3 +999,49 @@ which gave 35.43% on r11 by the same sum. The run found no marker of any rule be
 bond pad markers that sign-off notes and does not count, so the fill keeps
 the spacing rules of every layer. The whole DRC took 4,066 s against
 3,278 s in r09, and its density deck 2,195 s against 1,674 s.
+
+10. Release 1.1 ECO
+===================
+
+Release 1.1 is built by a scripted stage on the routed database of release
+1.0 (``flow/eco_error_irq.tcl``, ``make eco``), which moves no cell of 1.0.
+The patched RTL is synthesized only for its register names and as the
+reference of the equivalence check. The new logic is inserted by hand-made
+gates behind the start gates of 1.0, found by structure from the registers
+they feed, and the script stops if a structure is not as expected.
+
+============================  =============================================  =====
+Function                      Cells                                          Count
+============================  =============================================  =====
+``error_irq_enable_q[3:0]``   ``sg13g2_sdfrbpq_1``, each with a ``mux2`` on   8
+                              the CONTROL write strobe
+``irq_q`` next state          two ``a22oi`` and a ``nand2`` for the enabled  4
+                              sources, an ``or2`` behind the start gate
+CONTROL read, bits 6 to 3     an ``and2`` of read strobe and CONTROL          5
+                              decode, an ``a21o`` behind each start next
+                              state of ``read_data_q``
+============================  =============================================  =====
+
+The stage runs in this order:
+
+1. The global router's incremental session opens, and the fillers are
+   removed.
+2. The cells are made beside the registers they read or feed, and every
+   cell of 1.0 is locked while the detailed placer legalizes them.
+3. Each new register takes its reset from a configuration register's reset
+   net, its ``scan_en`` and its clock from the nearest net of each that has
+   fewer than eight loads, so that the Liberty fanout limit of 8 holds and
+   no buffer is added to a tree.
+4. Two registers go into each chain between the two neighbouring core-clock
+   registers nearest to them, and the chain record is written anew.
+5. Shift-mode hold is timed at the fast corner on the six new scan links,
+   and a delay cell is added on any under the 0.1 ns margin of the layout
+   flow.
+6. The nets that gained or lost a pin lose their wires, and the global and
+   detailed routers route them and the new nets. Antennas are checked and
+   repaired as in the layout flow, and the fillers come back in the gaps.
+
+The routed database then goes through the layout flow's own finishing
+(metal fill, final database, DEF and netlist) and GDS steps, with the seal
+ring and GDS fill of section 9. In run r18 the stage placed 17 cells and no
+delay cell, and rerouted 84 nets.
