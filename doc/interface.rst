@@ -29,7 +29,7 @@ Port                   Dir    Width        Clock          Function
 ``core_clk``           in     1            -              core clock, 103 MHz (25 MHz in shift mode)
 ``rst_n``              in     1            async          chip reset, active low
 ``sweep_trig``         in     1            async          GPS sweep trigger, rising edge
-``irq``                out    1            ``core_clk``   integration done, active high
+``irq``                out    1            ``core_clk``   interrupt, active high (section 3.1)
 ``scan_en``            in     1            static         scan shift enable
 ``test_mode``          in     1            static         test mode (scan clocking, reset bypass)
 ``scan_in``            in     2            ``core_clk``   scan chain inputs
@@ -109,7 +109,8 @@ Address  Name                Access  Reset        Fields
 =======  ==================  ======  ===========  ==============================================================
 0x00     ``ID``              R       0xBADC5001   identification
 0x01     ``CONTROL``         RW      0            [0] ARM (write 1 to arm, reads 0), [1] IRQ_ENABLE,
-                                                  [2] CONTINUE (no first writes)
+                                                  [2] CONTINUE (no first writes), [6:3] ERROR_IRQ_ENABLE
+                                                  (from release 1.1, one bit per ``STATUS`` bit [6:3])
 0x02     ``SOFT_RESET``      W       0            [0] ADC, [1] DATAPATH, [2] LINK (write 1 to start; reads 0;
                                                   no effect in test mode)
 0x03     ``STATUS``          R/W1C   0            [0] ARMED, [1] RUNNING, [2] DONE, [3] SATURATED,
@@ -133,9 +134,46 @@ Address  Name                Access  Reset        Fields
 =======  ==================  ======  ===========  ==============================================================
 
 ``STATUS`` bits [3], [4] and [6] and ``DONE`` are sticky and cleared by
-writing 1. The link reset keeps every ``STATUS`` bit. ``irq`` is ``DONE`` and
-``IRQ_ENABLE``, registered. The measurement registers (0x0B to 0x11) are
+writing 1. The link reset keeps every ``STATUS`` bit. The measurement registers (0x0B to 0x11) are
 cleared by arming and by the datapath reset.
+
+3.1 Interrupt
+-------------
+
+``irq`` is registered on ``core_clk``. In release 1.0 it is ``DONE`` and
+``IRQ_ENABLE`` alone. From release 1.1 every error bit of ``STATUS`` also raises it
+while its enable in ``CONTROL[6:3]`` (``ERROR_IRQ_ENABLE``) is set. Each enable
+sits at the bit position of its source, so one mask selects the same bits in
+both registers. At each rising edge of ``core_clk``, ``irq`` takes the value
+
+.. code-block:: text
+
+   (STATUS[2] & CONTROL[1]) | ((STATUS[6:3] & CONTROL[6:3]) != 0)
+
+of the registers as they stood before that edge. It therefore rises one core
+cycle after a source or its enable is set, and falls one core cycle after the
+last source that holds it is cleared or has its enable cleared. While another
+enabled source, or ``DONE`` with ``IRQ_ENABLE``, is still set, ``irq`` stays
+high. The enables are configuration bits, kept through the soft resets and
+cleared by ``rst_n``.
+
+The sources of ``irq`` are listed below with what sets and clears them.
+
+==========  ================  ============  ==================================  ======================
+``STATUS``  Source            Enable        Set by                              Cleared by
+==========  ================  ============  ==================================  ======================
+[2]         ``DONE``          [1]           the end of an integration           writing 1, ``rst_n``
+[3]         ``SATURATED``     [3] (1.1)     a plane add beyond 32 bits          writing 1, ``rst_n``
+[4]         ``OVERRANGE``     [4] (1.1)     every ADC word with ``adc_ovr``     writing 1, ``rst_n``
+[5]         ``ADC_OVERFLOW``  [5] (1.1)     an ADC word that meets a full FIFO  the ADC reset, ``rst_n``
+[6]         ``PACKET_ERROR``  [6] (1.1)     an unlisted command byte            writing 1, ``rst_n``
+==========  ================  ============  ==================================  ======================
+
+A source that persists, such as ``OVERRANGE`` from an overdriven ADC or
+``ADC_OVERFLOW`` until the ADC reset, is masked by clearing its own enable.
+The other sources and ``DONE`` then still raise ``irq``. On an interrupt the
+host reads ``STATUS``, and clears the bits it has handled by writing 1 or
+masks those that persist.
 
 4. Requests that meet
 =====================
@@ -165,4 +203,31 @@ write to ``SOFT_RESET`` and a read in the same      the read executes after the 
 packet stream
 ``rst_n`` with a soft reset                         ``rst_n`` wins. The soft reset counter is cleared
 soft resets written together                        all start together and end together after 32 cycles
+==================================================  ================================================================
+
+Where the error interrupt of release 1.1 meets another request, the outcome
+is as given below.
+
+==================================================  ================================================================
+Case                                                Outcome
+==================================================  ================================================================
+error bit set in the cycle of its clear             the set wins. The bit stays set, and so does ``irq`` if the bit
+                                                    is enabled
+enable written while its source is set              ``irq`` rises one core cycle after the write executes
+enable cleared while its source is set              ``irq`` falls one core cycle later, unless another enabled
+                                                    source or ``DONE`` with ``IRQ_ENABLE`` holds it
+``OVERRANGE`` with ``adc_ovr`` on every word        each word sets the bit again, so a clear is undone. At the
+                                                    specified clocks a clear that meets no word leaves the bit and
+                                                    an enabled ``irq`` low for one core cycle. The host masks the
+                                                    source with ``CONTROL[4]``
+``ADC_OVERFLOW`` and a write of 1                   no effect. The bit, and an enabled ``irq``, stay set until the
+                                                    ADC reset or ``rst_n``
+ADC reset with ``ADC_OVERFLOW`` enabled             the bit clears as the reset starts, and ``irq`` falls one core
+                                                    cycle later unless another source holds it
+datapath reset or link reset                        the enables, ``DONE``, the error bits and ``irq`` are kept
+``rst_n``                                           enables, ``STATUS`` and ``irq`` are cleared at once, and ``irq``
+                                                    stays low until the release
+write to ``SOFT_RESET`` in test mode                no domain is reset, so enables, ``STATUS`` and ``irq`` are kept.
+                                                    ``ADC_OVERFLOW`` is then cleared only by ``rst_n``. The ``irq``
+                                                    rule and its timing are as in function
 ==================================================  ================================================================
