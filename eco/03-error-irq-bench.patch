@@ -17,7 +17,7 @@
        REG_CHIRP_START: return data;
        REG_CHIRP_RATE:  return data;
        REG_KEPT_START:  return (data[8:0] > 9'd384) ? 32'd384 : {23'b0, data[8:0]};
-@@ -545,6 +546,57 @@
+@@ -545,6 +546,75 @@
    endtask
  
    // ===========================================================================
@@ -50,12 +50,30 @@
 +      fail($sformatf("%s: irq is %b, expected %b", when, irq, level));
 +  endtask
 +
++  // Waits for the host_clk edge after which a six-byte packet has its last
++  // byte taken 2.0 to 3.5 ns after a rising edge of core_clk. The link then
++  // takes the same number of core cycles for every such packet, although
++  // the two clocks are unrelated.
++  task automatic align_to_core();
++    real last;
++    real offset;
++    do begin
++      @(host_tick);
++      last   = $realtime + 6.0 * host_period - (core_phase + core_period / 2.0);
++      offset = last - core_period * $floor(last / core_period);
++    end while (offset < 2.0 || offset > 3.5);
++  endtask
++
 +  // Core cycles from the edge that takes the last byte of a register write
-+  // to the next change of irq, or -1 where irq holds for 64 cycles.
++  // to the next change of irq, or -1 where irq holds for 64 cycles. Outside
++  // test mode the write is aligned to core_clk first.
 +  task automatic irq_after_write(input logic [7:0] address, input logic [31:0] data, output int cycles);
 +    int  rises;
 +    int  falls;
 +    real taken;
++    wait_sent();
++    if (!test_mode)
++      align_to_core();
 +    rises = irq_rises;
 +    falls = irq_falls;
 +    write_reg(address, data);
@@ -75,7 +93,7 @@
    // ADC driver
    // ===========================================================================
  
-@@ -847,6 +899,7 @@
+@@ -847,6 +917,7 @@
    real play_delay_us   = 0.0;      // idle ADC time between the arm and the stream
    bit  case_saturates  = 1'b0;
    bit  case_background = 1'b0;     // the sequence does other work while the case plays
@@ -83,7 +101,7 @@
    bit  adc_stop_at_end = 1'b0;     // adc_clk stops right after the last sample
  
    task automatic preload_plane();
-@@ -872,7 +925,7 @@
+@@ -872,7 +943,7 @@
          write_reg(reg_mem[w][39:32], reg_mem[w][31:0]);
      for (int e = 0; e < pre_arm_count; e++)
        write_reg(pre_arm[e][39:32], pre_arm[e][31:0]);
@@ -92,7 +110,7 @@
      read_reg(REG_STATUS, status);
      if (status[ST_ARMED] !== 1'b1 || status[ST_RUNNING] !== 1'b0 || status[ST_DONE] !== 1'b0)
        fail($sformatf("case %s: STATUS %08h after the arm", case_name, status));
-@@ -993,11 +1046,12 @@
+@@ -993,11 +1064,12 @@
  
    task automatic check_case_status();
      logic [31:0] status;
@@ -106,7 +124,7 @@
      sweeps  = case_register(REG_SWEEP_COUNT);
      ends    = trig_count > int'(sweeps);
      overrange = 1'b0;
-@@ -1014,8 +1068,12 @@
+@@ -1014,8 +1086,12 @@
        fail($sformatf("case %s: OVERRANGE is %b, expected %b", case_name, status[ST_OVERRANGE], overrange));
      if (status[ST_ADC_OVERFLOW] !== 1'b0 || status[ST_PACKET_ERROR] !== 1'b0)
        fail($sformatf("case %s: STATUS %08h shows an overflow or packet error", case_name, status));
@@ -121,7 +139,7 @@
    endtask
  
    // A whole model case: arm, stream, then status, measurements and plane.
-@@ -1252,7 +1310,10 @@
+@@ -1252,7 +1328,10 @@
  
      // read and write, field widths and clamps
      write_expect(REG_CONTROL, 32'h00000006, 32'h00000006);
@@ -133,7 +151,7 @@
      write_expect(REG_CONTROL, 32'h00000002, 32'h00000002);
      write_expect(REG_CHIRP_START, 32'hA5C31E77, 32'hA5C31E77);
      write_expect(REG_CHIRP_START, 32'h5A3CE188, 32'h5A3CE188);
-@@ -1312,6 +1373,8 @@
+@@ -1312,6 +1391,8 @@
      if (value !== shadow[REG_CHIRP_START])
        fail($sformatf("read after unknown command bytes returned %08h", value));
      expect_reg(REG_STATUS, 32'h1 << ST_PACKET_ERROR, 32'hFFFFFFFF, "PACKET_ERROR after unknown bytes");
@@ -142,7 +160,7 @@
      write_reg(REG_STATUS, 32'h1 << ST_PACKET_ERROR);
      expect_reg(REG_STATUS, 32'h0, 32'hFFFFFFFF, "PACKET_ERROR after its clear");
      queue_byte(8'h58);
-@@ -1462,14 +1525,35 @@
+@@ -1462,14 +1543,35 @@
      write_reg(REG_STATUS, 32'h1 << ST_OVERRANGE);
      expect_reg(REG_STATUS, 32'h0, 32'hFFFFFFFF, "OVERRANGE after its clear");
  
@@ -179,7 +197,7 @@
    endtask
  
    // The workload stream is cut in the middle of block 5 by a trigger that
-@@ -1620,6 +1704,261 @@
+@@ -1620,6 +1722,284 @@
    endtask
  
    // ===========================================================================
@@ -246,6 +264,7 @@
 +
 +  task automatic test_error_irq();
 +    int sources [0:2];
++    int reference;
 +    int cycles;
 +    int falls;
 +    int kept;
@@ -262,8 +281,19 @@
 +    adc_clock_start();
 +    write_reg(REG_STATUS, STICKY);
 +
-+    // each source with every enable but its own, then its own written while
-+    // it is active, then set before it rises, then cleared while it is active
++    // Writes aligned to core_clk move irq a fixed number of cycles after
++    // their last byte. The fall on a DONE clear, as in release 1.0, is the
++    // reference for every rise and fall below.
++    end_integration(32'h2, 16'h0);
++    expect_flags(done, 1'b1, "DONE with IRQ_ENABLE");
++    irq_after_write(REG_STATUS, done, reference);
++    if (reference < 1 || reference > 16)
++      fail($sformatf("irq changed %0d cycles after a DONE clear", reference));
++    note($sformatf("irq moves %0d core cycles after the last byte of an aligned write", reference));
++
++    // Each source with every enable but its own, then its own written while
++    // it is active, then set before it rises, then cleared while it is
++    // active. Each rise and fall comes one cycle after its write executes.
 +    sources = '{ST_PACKET_ERROR, ST_OVERRANGE, ST_ADC_OVERFLOW};
 +    foreach (sources[n]) begin
 +      source = 32'h1 << sources[n];
@@ -271,34 +301,45 @@
 +      raise_error(sources[n]);
 +      expect_flags(source, 1'b0, $sformatf("STATUS bit %0d with every enable but its own", sources[n]));
 +      irq_after_write(REG_CONTROL, source, cycles);
-+      if (cycles < 0 || irq !== 1'b1)
-+        fail($sformatf("irq did not rise when the enable of active STATUS bit %0d was written", sources[n]));
++      if (cycles != reference || irq !== 1'b1)
++        fail($sformatf("STATUS bit %0d: irq rose %0d cycles after its enable, %0d expected", sources[n], cycles,
++                       reference));
 +      expect_reg(REG_CONTROL, source, 32'hFFFFFFFF, "one error enable");
-+      clear_error(sources[n]);
++      if (sources[n] == ST_ADC_OVERFLOW)
++        irq_after_write(REG_SOFT_RESET, SOFT_ADC, cycles);
++      else
++        irq_after_write(REG_STATUS, source, cycles);
++      if (cycles != reference)
++        fail($sformatf("STATUS bit %0d: irq fell %0d cycles after its clear, %0d expected", sources[n], cycles,
++                       reference));
 +      expect_flags(32'h0, 1'b0, $sformatf("STATUS bit %0d cleared with its enable set", sources[n]));
 +      raise_error(sources[n]);
 +      expect_flags(source, 1'b1, $sformatf("STATUS bit %0d raised with its enable set", sources[n]));
-+      write_reg(REG_CONTROL, 32'h0);
++      irq_after_write(REG_CONTROL, 32'h0, cycles);
++      if (cycles != reference)
++        fail($sformatf("STATUS bit %0d: irq fell %0d cycles after its enable was cleared, %0d expected", sources[n],
++                       cycles, reference));
 +      expect_flags(source, 1'b0, $sformatf("enable of active STATUS bit %0d cleared", sources[n]));
 +      clear_error(sources[n]);
 +    end
 +
-+    // irq holds while an enabled source is left and falls after the last.
-+    // Only the write that clears the last one may move it.
++    // irq holds while an enabled source is left and falls after the last
 +    write_reg(REG_CONTROL, ERROR_ENABLES);
 +    raise_error(ST_ADC_OVERFLOW);
 +    raise_error(ST_OVERRANGE);
 +    raise_error(ST_PACKET_ERROR);
 +    expect_flags(overflow | overrange | packet, 1'b1, "three sources enabled");
 +    falls = irq_falls;
-+    soft_reset(SOFT_ADC);
-+    expect_flags(overrange | packet, 1'b1, "ADC_OVERFLOW cleared, two sources left");
 +    irq_after_write(REG_STATUS, overrange, cycles);
-+    if (cycles >= 0 || irq_falls != falls)
-+      fail("irq moved before the last enabled source was cleared");
++    if (cycles >= 0)
++      fail("irq moved when OVERRANGE was cleared with two enabled sources left");
 +    irq_after_write(REG_STATUS, packet, cycles);
-+    if (cycles < 1 || cycles > 16 || irq !== 1'b0)
-+      fail($sformatf("irq after the clear of the last enabled source: change after %0d cycles, now %b", cycles, irq));
++    if (cycles >= 0 || irq_falls != falls)
++      fail("irq moved when PACKET_ERROR was cleared with ADC_OVERFLOW left");
++    irq_after_write(REG_SOFT_RESET, SOFT_ADC, cycles);
++    if (cycles != reference)
++      fail($sformatf("irq fell %0d cycles after the ADC reset cleared the last source, %0d expected", cycles,
++                     reference));
 +    expect_flags(32'h0, 1'b0, "every source cleared");
 +
 +    // DONE without IRQ_ENABLE raises nothing with every error enable set,
@@ -441,7 +482,7 @@
    // Test: integration limits
    // ===========================================================================
  
-@@ -1896,13 +2235,15 @@
+@@ -1896,13 +2276,15 @@
      wait (adc_index >= adc_count);
      adc_play = 1'b0;
  
@@ -459,7 +500,7 @@
      reset_assert();
      adc_play = 1'b0;
      adc_idle = 15'h4000;
-@@ -1955,6 +2296,72 @@
+@@ -1955,6 +2337,72 @@
      case_saturates = 1'b1;
      run_case("saturate");
      case_saturates = 1'b0;
@@ -532,7 +573,7 @@
    endtask
  
    // After the link reset write, words of the cut dump may still arrive, but
-@@ -2095,6 +2502,7 @@
+@@ -2095,6 +2543,7 @@
    // three soft resets must leave the link, the configuration, STATUS and an
    // armed integration as they were.
    task automatic test_testmode();
@@ -540,7 +581,7 @@
      logic [31:0] value_i [0:15];
      logic [31:0] value_q [0:15];
      int cells [0:15];
-@@ -2128,7 +2536,11 @@
+@@ -2128,7 +2577,11 @@
      expect_reg(REG_STATUS, (32'h1 << ST_OVERRANGE) | (32'h1 << ST_PACKET_ERROR), 32'hFFFFFFFF,
                 "STATUS in test mode");
  
@@ -553,7 +594,7 @@
      ready_low_longest = 0;
      send_write(REG_SOFT_RESET, SOFT_ADC | SOFT_DATAPATH | SOFT_LINK);
      expect_reg(REG_STATUS, (32'h1 << ST_OVERRANGE) | (32'h1 << ST_PACKET_ERROR) | (32'h1 << ST_ARMED),
-@@ -2139,6 +2551,9 @@
+@@ -2139,6 +2592,9 @@
      dump_cells(cells[5], 1);
      if (seen_i[cells[5]] !== value_i[5] || seen_q[cells[5]] !== value_q[5])
        fail("test mode: plane cell changed by the soft resets");
