@@ -318,3 +318,20 @@ The following are not covered:
 * The TopMetal2 check reads drawn shapes only (134/0), as the kit's rule
   does, and leaves out the metal fill layer (134/22). One run on the same
   copy with the fill merged in found the same smallest gap of 5.000 um.
+
+6. Start values in synthesis
+============================
+
+Synthesis warns that a register has a start value, which cells do not hold
+(FLOW-061), for the flag ``reset_seen`` that arms the assertions in five
+modules: ``fft_engine``, ``drift_estimator``, ``drift_loop``,
+``correction_lane`` and ``accum_crossbar``. The synthesis log of run r17
+gives the five warnings. The flag drives only the assertions, which synthesis
+leaves out, so no cell holds it and the netlist does not depend on its start
+value. The released RTL keeps the flag as it is.
+
+The patched sources of release 1.1 enclose the flag and the assertions in
+```ifndef SYNTHESIS``, which synthesis defines and the simulator does not.
+Synthesis of the patched sources at commit c18b830 gave no such warning and a
+netlist identical byte for byte to the one synthesized from the same sources
+without the guard (39,256 cells, 7,012 registers).
