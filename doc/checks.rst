@@ -322,8 +322,8 @@ The following are not covered:
 6. Start values in synthesis
 ============================
 
-Synthesis warns that a register has a start value, which cells do not hold
-(FLOW-061), for the flag ``reset_seen`` that arms the assertions in five
+Synthesis warns that a register has a start value, which cells do not hold,
+for the flag ``reset_seen`` that arms the assertions in five
 modules: ``fft_engine``, ``drift_estimator``, ``drift_loop``,
 ``correction_lane`` and ``accum_crossbar``. The synthesis log of run r17
 gives the five warnings. The flag drives only the assertions, which synthesis
