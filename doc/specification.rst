@@ -131,10 +131,18 @@ Bytes that the host sends after the last byte of a packet that sets
 
 The sticky ``STATUS`` bits (``DONE``, ``SATURATED``, ``OVERRANGE`` and
 ``PACKET_ERROR``) are held in the core clock domain and are cleared only by
-``rst_n`` and by writing 1, and ``irq`` follows ``DONE``. ``ADC_OVERFLOW`` is
-cleared only by ``rst_n`` and the ADC reset, and ``ARMED`` and ``RUNNING``
-follow the integration, which the datapath reset ends. A link reset therefore
-leaves ``STATUS`` and ``irq`` as they were.
+``rst_n`` and by writing 1, and in release 1.0 ``irq`` follows ``DONE``.
+``ADC_OVERFLOW`` is cleared only by ``rst_n`` and the ADC reset, and ``ARMED``
+and ``RUNNING`` follow the integration, which the datapath reset ends. A link
+reset therefore leaves ``STATUS`` and ``irq`` as they were.
+
+From release 1.1 ``irq`` also follows the error bits whose enables are set
+(section 4). The enables are configuration bits, kept through the soft resets
+and cleared by ``rst_n``. The datapath and link resets therefore still leave
+``irq`` as it was. The ADC reset clears ``ADC_OVERFLOW`` as it starts, and
+where that bit was enabled ``irq`` falls one core cycle later unless another
+source holds it. The outcome of each reset is given in the interface
+specification, section 4.
 
 In test mode (``test_mode`` at 1) the soft resets are blocked before the reset
 synchronizers, because the synchronizers are bypassed and a shifting soft
@@ -414,6 +422,16 @@ No fill starts after the last accumulated block's swap. When the integration
 ends and its last block has retired, ``DONE`` is set, ``ARMED`` and ``RUNNING`` clear, and ``irq`` rises if
 ``CONTROL.IRQ_ENABLE`` is set. Marked samples are ignored until the next arm.
 
+From release 1.1 ``CONTROL[6:3]`` (``ERROR_IRQ_ENABLE``) holds one enable for
+each error bit of ``STATUS``, at the bit position of its source: [3]
+``SATURATED``, [4] ``OVERRANGE``, [5] ``ADC_OVERFLOW`` and [6]
+``PACKET_ERROR``. ``irq`` then rises one core cycle after an error bit and
+its enable are both set, as it does for ``DONE`` with ``IRQ_ENABLE``. It falls
+one core cycle after the last source that holds it is cleared or loses its
+enable, and a set in the cycle of its clear wins. The interface specification
+gives the rule in section 3.1 and the outcome where it meets other requests in
+section 4.
+
 5. Block schedule
 =================
 
@@ -627,3 +645,8 @@ floorplan stage sizes. Scan, the clock trees and repair raise the
 routed figure to 55.4% (run r09), which is reported beside it and is not a
 limit. Later RTL changes need a reason from a sign-off report, a review
 finding or a failing test, named in their commit.
+
+Release 1.1 leaves the frozen RTL as it is. Its error interrupt (section 4) is
+a patch applied to a copy of the RTL and built as an ECO on the routed
+database of release 1.0, as the physical design description gives in
+section 10.
