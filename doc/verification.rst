@@ -108,7 +108,8 @@ Item                   Check
                        more triggers than ``SWEEP_COUNT``, else ``ARMED`` set.
                        ``SATURATED`` only in the saturation case, ``OVERRANGE`` as the
                        samples' ``adc_ovr``, ``ADC_OVERFLOW`` and ``PACKET_ERROR`` clear
-``irq``                equal to ``DONE`` and ``IRQ_ENABLE``
+``irq``                equal to ``DONE`` and ``IRQ_ENABLE`` (from release 1.1, the rule
+                       of interface specification section 3.1, see section 6)
 ``BLOCK_CYCLES``       maximum from 1 to 3,000, last from 1 to the maximum
 ``ACC_LATENCY``        last and maximum exactly 20
 ``POSITION``           sweep and block of the model's last block
@@ -611,3 +612,120 @@ The following are not checked by the bench:
 * a mixed ``LOOP_PHASE`` response from a read that waits with all or none of
   its data words in the outbound path, which the held reads of the workload
   run cannot tell from a read executed before or after the loop update.
+
+6. Release 1.1
+==============
+
+The bench of release 1.1 is a patch that ``make eco-sources`` applies, with
+the RTL and model patches, to a copy of the sources in ``build/eco/src``. It
+checks the error interrupt against the interface specification, sections 3.1
+and 4. The new cases are folded into the runs ``host``, ``errors``, ``resets``
+and ``testmode``, so there are still twelve runs. Every check of release 1.0
+is kept except one: the host run's read of ``CONTROL`` after a write of
+0xFFFFFFF8 expects 0x78 instead of 0. After every model case ``irq`` is
+compared with the 1.1 rule on the expected ``STATUS``, and the ``saturate``
+case of the errors run is armed with the ``SATURATED`` enable set.
+
+6.1 Cases
+---------
+
+The table below lists the cases that release 1.1 adds to each run.
+
+============  ===================================================================
+Run           Cases
+============  ===================================================================
+host          ``CONTROL[6:3]`` written and read back, all four bits and each
+              alone. ``irq`` low with ``PACKET_ERROR`` set and its enable clear.
+errors        each source with its enable set and clear, and an enable written
+              while its source is active. ``irq`` held while an enabled source
+              is left, and falling one cycle after the clear of the last one and
+              not before. ``DONE`` with and without error enables. A persistent
+              ``OVERRANGE`` and an ``ADC_OVERFLOW`` each masked by its own enable
+              while the other sources and ``DONE`` still raise ``irq``. A set in
+              the cycle of its clear. ``ADC_OVERFLOW`` and ``irq`` kept through
+              the datapath and link resets and ended by the ADC reset.
+resets        ``irq`` held by an enabled ``PACKET_ERROR`` up to ``rst_n`` in
+              mid-traffic. The enables and ``irq`` kept through each soft reset,
+              with the enables read back by the first access after it. ``irq``
+              low during ``rst_n``, the first read after it finding ``CONTROL``
+              at 0, and a ``CONTROL`` write sent during ``rst_n`` taking effect
+              after the release.
+testmode      two enables read back and ``irq`` kept through the blocked soft
+              resets. The timing of section 6.2.
+============  ===================================================================
+
+The set in the cycle of its clear is made with ``adc_ovr`` on every ADC
+word while ``OVERRANGE`` and its enable are set. The bench clears
+``OVERRANGE`` 16 times. A clear that meets a set must leave ``irq`` high, and
+one that does not must drop it for exactly one core cycle, as the interface
+specification gives in section 4. At least one clear must meet a set.
+
+6.2 Timing against release 1.0
+------------------------------
+
+The fall of ``irq`` after a write of 1 to ``DONE`` takes the path of release
+1.0 and is the reference. Every rise and fall of ``irq`` after a write of
+``CONTROL``, ``STATUS`` or ``SOFT_RESET`` must come as many core cycles after
+the write's last byte as that fall does. In function each of these writes is
+first aligned to ``core_clk``, so that its last byte is taken 2.0 to 3.5 ns
+after a rising edge of ``core_clk`` and the link takes a fixed number of core
+cycles. In test mode every domain runs on ``core_clk`` and no alignment is
+needed.
+
+This check catches a mutant that leaves the ADC overflow synchronizer
+without reset, survivor 20 of an earlier mutant run and the same change as
+survivor 20 of section 4.2. That section still holds for release 1.0, in which
+``ADC_OVERFLOW`` is seen only through a register read.
+
+6.3 Results
+-----------
+
+The figures below come from a run of the patched copy with ``signoff run
+signoff/badlands_eco1.toml --only lock,design,bench,coverage,mutants``, in
+which all five checks passed. They are not the figures of the release run of
+1.1, which are not yet given here. The run includes no four-state or
+gate-level run of the patched bench.
+
+=======================================  ==================================================
+Item                                     Result
+=======================================  ==================================================
+runs                                     12 of 12 pass
+``irq`` after a write's last byte        14 core cycles in function (aligned writes), 8 in
+                                         test mode, for every rise and fall
+set in the cycle of its clear            10 of 16 clears met a set and left ``irq`` high,
+                                         in the other 6 ``irq`` dropped for exactly one
+                                         core cycle
+line coverage                            99.261 % (1,747 of 1,760)
+branch coverage                          98.693 % (755 of 765)
+mutants, all modules                     27 of 30, one set aside
+mutants, control logic                   18 of 20, three proved equivalent
+=======================================  ==================================================
+
+Mutant 3, the only one drawn in the new logic, was caught. The survivors are
+listed below, all in logic of release 1.0, with the module and signal that
+each changes.
+
+======  ===================  =================  ==============
+Number  Module               Signal             Change
+======  ===================  =================  ==============
+8       ``drift_loop``       ``phase_update``   never reset
+24      ``accum_crossbar``   ``read_timer``     not recorded
+30      ``sweep_control``    ``next_in_plane``  never reset
+91      ``fft_engine``       ``bin_valid``      never reset
+108     ``correction_lane``  ``plane_write``    never reset
+======  ===================  =================  ==============
+
+Survivors 8, 24, 91 and 108 match the numbers and signals of survivors of
+release 1.0, whose findings in section 4.2 were written for that draw.
+Survivor 30 is not among them, and no finding has been written for it yet,
+so it stays an open survivor without a test.
+
+6.4 Limits of the 1.1 bench
+---------------------------
+
+The following are not checked by the bench of release 1.1:
+
+* the timing of ``irq`` on ``SATURATED``, whose enable is checked by the
+  level of ``irq`` at register accesses only;
+* a set in the cycle of its clear for ``SATURATED`` and ``PACKET_ERROR``,
+  which is made only on ``OVERRANGE``.
