@@ -58,10 +58,13 @@ at the marked sample that would start sweep ``SWEEP_COUNT``, or after block
 (64 << n) - 1 of the last sweep.
 
 The model does not describe cycle timing, the ADC FIFO and its overflow, clock
-gating, the resets, the host link and its packets, plane dumps, an arm during
-an integration, or the measurement registers ``BLOCK_CYCLES``,
-``ACC_LATENCY`` and ``BANK_LATENCY``. Of the status bits it gives ``DONE``,
-``SATURATED``, ``OVERRANGE`` (any sample with ``adc_ovr``) and ``irq``.
+gating, the resets (apart from ``status_after_reset``, which gives ``STATUS``
+after the soft resets and ``rst_n``), the host link and its packets, plane
+dumps, an arm during an integration, or the measurement registers
+``BLOCK_CYCLES``, ``ACC_LATENCY`` and ``BANK_LATENCY``. Of the status bits it
+gives ``DONE``, ``SATURATED``, ``OVERRANGE`` (any sample with ``adc_ovr``) and
+``irq``, which is ``DONE`` with ``IRQ_ENABLE``. From release 1.1 ``irq`` also
+follows the enabled error bits, as section 5 gives.
 
 2. Test cases
 =============
@@ -95,7 +98,8 @@ bound on the last block.
 ---------
 
 The table below lists the cases. Loop settings are kp, ki, kt and the
-reference row r. Every case sets ``IRQ_ENABLE``.
+reference row r. Every case sets ``IRQ_ENABLE`` and no error enable of
+release 1.1.
 
 =============  ======  ======  ===  ===========  ===========  ======  ===========  =====  ======
 Case           Sweeps  Blocks  n    Kept start   Loop         Ramp    ADC samples  Cells  Blocks
@@ -274,3 +278,51 @@ the sign of the twiddle's imaginary part inverted, a CIC with a stage missing,
 a lane ramp that runs on across the target wrap, an estimator that passes p
 instead of p', and a loop that predicts phi across a sweep start instead of
 loading it.
+
+5. Release 1.1
+==============
+
+The model of release 1.1 is a patch that ``make eco-sources`` applies, with
+the RTL and bench patches, to a copy in ``build/eco/src/model``. The released
+model stays as it is. The patch adds the error interrupt of the interface
+specification, section 3.1, with the names in the table below.
+
+==============================  ============================================================
+Name                            Computes
+==============================  ============================================================
+``CONTROL_ERROR_IRQ_ENABLE``    the mask 0x78 of ``CONTROL[6:3]``, one enable per error bit
+                                of ``STATUS`` at the same position
+``Configuration.write``         also stores ``CONTROL[6:3]`` in ``error_irq_enable``
+``Configuration.control``       ``CONTROL`` as read back, with ``ARM`` reading 0
+``irq_level``                   ``irq`` one core cycle after ``STATUS`` and ``CONTROL`` hold
+                                the given values
+``status_next``                 ``STATUS`` one core cycle on, from the bits set in that
+                                cycle and the data of a ``STATUS`` write executed in it. A
+                                set wins over a clear, and a write never clears
+                                ``ADC_OVERFLOW``
+``run``                         ``irq`` at the end of an integration, from ``irq_level``
+==============================  ============================================================
+
+``run`` does not simulate ``ADC_OVERFLOW`` or ``PACKET_ERROR``, so its
+``irq`` covers ``DONE``, ``SATURATED`` and ``OVERRANGE`` only. No case sets an
+error enable, and the committed cases equal a fresh run of the patched model.
+
+The patched tests add seven checks: the ``CONTROL`` field written and read
+back, each error source with its enable set and clear, ``DONE`` with and
+without error enables, ``irq`` falling one cycle after the last enabled source
+clears, a set in the cycle of its clear, ``ADC_OVERFLOW`` cleared only by the
+ADC reset and ``rst_n`` (``status_after_reset``), and the ``irq`` of the
+``saturate`` integration under ``IRQ_ENABLE`` and the error enables. The copy
+holds no case generator and no cases, so its tests take
+``model/make_cases.py`` and ``tests/cases`` from the checkout in which they
+run:
+
+.. code-block:: text
+
+   make eco-sources
+   python3 -m pytest build/eco/src/model
+
+At the commit that adds this section, the patched copy passed 48 tests and
+the released model its 41. A copy in which a clear wins over a set in
+``status_next`` failed the set-in-the-cycle check, and a copy whose
+``irq_level`` ignored the error bits failed five of the seven new checks.
