@@ -85,8 +85,16 @@ EXTRACT_CMD    = $(OPENROAD) -no_init -no_splash -exit -threads 1 -log $(2) $(1)
 # -----------------------------------------------------------------------------
 
 EQCHECK       ?= eqcheck
-EQCHECK_JOB    = tclsh tools/eqcheck_job.tcl $$(realpath $(1)) $$(realpath $(2)) "$(KIT_SLOW_LIBS)"
-EQCHECK_CMD    = cd $$(realpath $(1)) && $(EQCHECK) --config job.yaml
+
+# the job in a work folder, against the synthesis stages: WORK STAGES
+EQUIV_JOB      = tclsh tools/eqcheck_job.tcl $$(realpath $(1)) $$(realpath $(2)) "$(KIT_SLOW_LIBS)"
+
+# the proof of that job: WORK
+EQUIV_CMD      = cd $$(realpath $(1)) && $(EQCHECK) --config job.yaml
+
+# The Makefile still calls the old names until it moves to the new ones.
+EQCHECK_JOB    = $(EQUIV_JOB)
+EQCHECK_CMD    = $(EQUIV_CMD)
 
 # -----------------------------------------------------------------------------
 # Simulation (poppy)
