@@ -225,8 +225,8 @@ equivalence: $(RESULTS)/3_place.def
 	ODB=$(RESULTS)/3_place.odb NETLIST=$(BUILD)/equivalence/in/layout.v \
 	    $(call LAYOUT_CMD,scripts/write_netlist.tcl,$(BUILD)/equivalence/write_netlist.log) > /dev/null
 	$(call SYNTH_REF_CMD,$(TOP),$(BUILD)/equivalence/in/ref.v,$(RTL_FILES)) > $(BUILD)/equivalence/ref.log 2>&1
-	$(call EQCHECK_JOB,$(BUILD)/equivalence,$(SYNTH_DIR)/stages)
-	$(call EQCHECK_CMD,$(BUILD)/equivalence) 2>&1 | tee $(BUILD)/equivalence/equivalence.log
+	$(call EQUIV_JOB,$(BUILD)/equivalence,$(SYNTH_DIR)/stages)
+	$(call EQUIV_CMD,$(BUILD)/equivalence) 2>&1 | tee $(BUILD)/equivalence/equivalence.log
 
 ci-flow: $(RESULTS)/3_place.def
 	mkdir -p $(FLOW_OUT)/gate
