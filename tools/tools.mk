@@ -92,10 +92,6 @@ EQUIV_JOB      = tclsh tools/eqcheck_job.tcl $$(realpath $(1)) $$(realpath $(2))
 # the proof of that job: WORK
 EQUIV_CMD      = cd $$(realpath $(1)) && $(EQCHECK) --config job.yaml
 
-# The Makefile still calls the old names until it moves to the new ones.
-EQCHECK_JOB    = $(EQUIV_JOB)
-EQCHECK_CMD    = $(EQUIV_CMD)
-
 # -----------------------------------------------------------------------------
 # Simulation (poppy)
 # -----------------------------------------------------------------------------
