@@ -6,7 +6,9 @@
 # (BUILD, RESULTS, TOP, RTL_FILES, NETLIST) are set. Each check prints one
 # line with PASS or FAIL and its figure, and fails when it cannot run. Each
 # test-NAME target plants a bad input in a copy under build/checks/tests and
-# requires the check to fail on it with its message.
+# requires the check to fail on it with its message. The files that the
+# checks read and the folders that they write are plain variables, which
+# make's command line can point at another layout.
 
 OWN_CHECKS    := scan-shift x-reset bank-distance host-insertion utilization tm2-spacing clock-slew
 CHECKS_DIR    := $(BUILD)/checks
@@ -50,7 +52,7 @@ MUST_FAIL     = status=0; ( $(2) ) > $(3) 2>&1 || status=$$?; \
 # The timing checks read the parasitics of the hand-off, which come from the
 # same extraction as sign-off's, with its max and min RC at the slow and fast
 # corners: CHECK
-ROUTED_SPEF   = $(BUILD)/handoff/spef/$(TOP)_$(1).spef
+ROUTED_SPEF   = $(HANDOFF)/spef/$(TOP)_$(1).spef
 PARASITICS    = mkdir -p $(CHECKS_DIR); \
                 $(MAKE) --no-print-directory handoff-spef > $(CHECKS_DIR)/parasitics.log 2>&1 \
                 || { echo "$(1): FAIL, the parasitics of the final layout were not extracted, see $(CHECKS_DIR)/parasitics.log"; exit 1; }
@@ -155,6 +157,7 @@ test-x-reset:
 # -----------------------------------------------------------------------------
 
 BANK_CORNERS := slow_1p08V_125C fast_1p32V_m40C
+BANK_TABLE   := runs/bank_distance.rst
 
 # routed database, its constraints, the table and a work folder: ODB SDC TABLE DIR
 BANK_DISTANCE = mkdir -p $(4); rm -f $(4)/*.tsv; \
@@ -164,7 +167,7 @@ BANK_DISTANCE = mkdir -p $(4); rm -f $(4)/*.tsv; \
 bank-distance:
 	@$(call PARASITICS,bank-distance)
 	@$(call REQUIRE,bank-distance,$(FINAL_ODB))
-	@$(call BANK_DISTANCE,$(FINAL_ODB),$(FUNC_SDC),runs/bank_distance.rst,$(CHECKS_DIR)/bank-distance)
+	@$(call BANK_DISTANCE,$(FINAL_ODB),$(FUNC_SDC),$(BANK_TABLE),$(CHECKS_DIR)/bank-distance)
 
 # A copy of the functional constraints cuts the core clock period to 6 ns,
 # which the bank read paths cannot meet.
@@ -205,8 +208,9 @@ test-host-insertion:
 # Utilization
 # -----------------------------------------------------------------------------
 
-UTILIZATION_LEFS = $(KIT_LEFS) $(PLATFORM_DIR)/lef/bondpad_70x70.lef
-FLOORPLAN_DEF    := $(RESULTS)/2_floorplan.def
+UTILIZATION_LEFS     = $(KIT_LEFS) $(PLATFORM_DIR)/lef/bondpad_70x70.lef
+FLOORPLAN_DEF       := $(RESULTS)/2_floorplan.def
+UTILIZATION_NETLIST := $(NETLIST)
 
 # one DEF measured, with the netlist whose instances count where one is
 # given: DEF NETLIST RESULT LOG
@@ -222,15 +226,15 @@ UTILIZATION = mkdir -p $(4); rm -f $(4)/*.tsv; \
               $(call VERDICT,utilization,tclsh scripts/checks/utilization.tcl judge $(4)/floorplan.tsv $(4)/routed.tsv,$(4)/utilization.log)
 
 utilization:
-	@$(call REQUIRE,utilization,$(NETLIST))
+	@$(call REQUIRE,utilization,$(UTILIZATION_NETLIST))
 	@$(call REQUIRE,utilization,$(FLOORPLAN_DEF))
 	@$(call REQUIRE,utilization,$(FINAL_DEF))
-	@$(call UTILIZATION,$(FLOORPLAN_DEF),$(NETLIST),$(FINAL_DEF),$(CHECKS_DIR)/utilization)
+	@$(call UTILIZATION,$(FLOORPLAN_DEF),$(UTILIZATION_NETLIST),$(FINAL_DEF),$(CHECKS_DIR)/utilization)
 
 # The copy of the floorplan DEF keeps only the rows in the lower half of the
 # core, so the core is about half its size and the figure must rise past 90%.
 test-utilization:
-	@$(call REQUIRE,test-utilization,$(NETLIST))
+	@$(call REQUIRE,test-utilization,$(UTILIZATION_NETLIST))
 	@$(call REQUIRE,test-utilization,$(FLOORPLAN_DEF))
 	@$(call REQUIRE,test-utilization,$(FINAL_DEF))
 	@mkdir -p $(CHECK_TESTS)/utilization
@@ -239,7 +243,7 @@ test-utilization:
 	        for (n in rows) { if (rows[n] < low) low = rows[n]; if (rows[n] > high) high = rows[n] } \
 	        for (n = 1; n <= NR; n++) if (!(n in rows) || rows[n] <= (low + high) / 2) print lines[n] }' \
 	    $(FLOORPLAN_DEF) > $(CHECK_TESTS)/utilization/half_core.def
-	@$(call MUST_FAIL,utilization,$(call UTILIZATION,$(CHECK_TESTS)/utilization/half_core.def,$(NETLIST),$(FINAL_DEF),$(CHECK_TESTS)/utilization/run),$(CHECK_TESTS)/utilization/check.log,^utilization: FAIL, floorplan ([9][0-9]|[1-9][0-9]{2,})\.[0-9]%)
+	@$(call MUST_FAIL,utilization,$(call UTILIZATION,$(CHECK_TESTS)/utilization/half_core.def,$(UTILIZATION_NETLIST),$(FINAL_DEF),$(CHECK_TESTS)/utilization/run),$(CHECK_TESTS)/utilization/check.log,^utilization: FAIL, floorplan ([9][0-9]|[1-9][0-9]{2,})\.[0-9]%)
 
 # -----------------------------------------------------------------------------
 # TopMetal2 spacing

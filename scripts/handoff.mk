@@ -5,7 +5,8 @@
 # Included by the Makefile after scripts/checks.mk, whose names of the final
 # layout files and corner libraries it uses. Every view is built from the
 # routed and filled layout that make signoff leaves in build/flow/results,
-# without remaking it, and a missing input fails the target.
+# or that those names point at, without remaking it, and a missing input
+# fails the target.
 
 HANDOFF          := $(BUILD)/handoff
 HANDOFF_WORK     := $(HANDOFF)/work
@@ -151,7 +152,7 @@ handoff-check:
 # The check must refuse a copy of the views in which the LEF is missing, the
 # typical SPEF is empty and the fast model is the slow one renamed, as it
 # would be if both corners had been loaded in one session.
-HANDOFF_PLANTED = $(BUILD)/checks/tests/handoff
+HANDOFF_PLANTED = $(CHECK_TESTS)/handoff
 
 test-handoff-check:
 	@$(call REQUIRE,test-handoff-check,$(HANDOFF)/MANIFEST.txt)
