@@ -37,6 +37,10 @@ step signoff-function signoff run signoff/badlands.toml --only lock,design,bench
 step reset-start make reset-start
 step reset-start-fails make test-reset-start
 
+# ---- release 1.1: patches and the patched function --------------------------
+step eco-sources make eco-sources
+step signoff-eco-function signoff run signoff/badlands_eco1.toml --only lock,design,bench --out "$OUT/signoff-eco"
+
 # ---- layout through placement, with its gates ------------------------------
 step flow make ci-flow
 step check-floorplan make check-floorplan
