@@ -10,10 +10,6 @@
 # since the ECO keeps it.
 
 ECO_NAME      := $(TOP)_eco1
-ECO_RESULTS   := $(ECO)/results
-
-# read once the patched copies exist
-ECO_RTL_FILES  = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
 
 ECO_PATHS      = FINAL_ODB=$(ECO_RESULTS)/6_final.odb \
                  FINAL_DEF=$(ECO_RESULTS)/6_final.def \
