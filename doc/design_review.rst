@@ -293,3 +293,109 @@ run table.
        corners from an SDF. The assertions are armed at the first reset.
      - own check ``scan-shift``, four-state runs of the reset start bench
        from all ones and random starts
+
+4. ECO review, release 1.1
+==========================
+
+Release 1.1 adds the per-source error interrupt enables of the architecture
+by a functional ECO on the routed database of release 1.0. The plan's
+review raised the cases E-1 to E-4, the ECO's own planning and first runs
+found E-5 to E-8, and the review of release 1.0 left R3-1 to R3-3. The
+table gives each fix and the check that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - E-1
+     - ``ADC_OVERFLOW`` falls only with the ADC reset, and an overdriven ADC
+       sets ``OVERRANGE`` again within about two cycles of its clear. With
+       one shared enable ``irq`` stayed high, and the end of an integration
+       no longer showed as a rising edge.
+     - serious
+     - One enable per source, ``CONTROL[6:3]`` in the bit positions of
+       ``STATUS``, so that a persistent source is masked by its own enable
+       while the others and ``DONE`` still interrupt.
+     - patched chip bench, ``errors`` run
+   * - E-2
+     - A new flip-flop on a full clock leaf breaks the Liberty fanout limit
+       of 8, and a new leaf buffer would change the frozen clock tree.
+     - serious
+     - Each new register joins the nearest leaf of the command processor
+       that has fewer than eight sinks, and the ECO report names it. In run
+       r18 they joined three leaves, which then held 6 to 8 sinks, and no
+       leaf buffer was added.
+     - sign-off ``electrical`` and ``frozen`` (``clock_tree``) on the ECO
+       layout
+   * - E-3
+     - Frozen placement fails on start gates that a new synthesis of the
+       fan-in cones would replace and sweep.
+     - serious
+     - The new terms are inserted behind the start gates: the next states
+       of ``irq_q`` and of ``read_data_q[6:3]`` pass through an OR gate that
+       adds the new term, and every start cell stays. No start cell is
+       removed, so ``[frozen]`` lists only the new clock sinks.
+     - sign-off ``frozen`` and the goals on cells removed and moved (0)
+   * - E-4
+     - A flip-flop taken from synthesis is not a scan flip-flop, and an
+       unstitched one fails full scan and the chain counts.
+     - serious
+     - The four registers are scan flip-flops on ``scan_en``, two in each
+       chain between core-clock neighbours. The chain record is rewritten,
+       and the shift-mode hold of each new scan link is checked and a delay
+       cell added where it is under 0.1 ns (none was needed in r18).
+     - floorplan check on the ECO layout (``check-floorplan-eco`` and its
+       cut-chain test), own check ``scan-shift`` on the ECO layout
+   * - E-5
+     - The floorplan check stopped with a script error on a broken chain,
+       instead of failing with the break, as a planted cut showed.
+     - moderate
+     - The parity of the next element is counted only once one is found.
+     - ``test-check-floorplan-eco``
+   * - E-6
+     - The floorplan check reads placed DEFs, and took the route points of a
+       final DEF for pins.
+     - minor
+     - The ECO layout is checked from its final DEF with the signal wiring
+       removed.
+     - ``check-floorplan-eco``
+   * - E-7
+     - A new cell and a new net of the same name made sign-off's netlist
+       reader refuse the final netlist.
+     - minor
+     - New nets carry names of their own.
+     - sign-off ``frozen``, ``equiv`` and ``rtl`` on the ECO layout
+   * - E-8
+     - The detailed router moves wires of neighbouring nets to make way for
+       the new ones, so the rerouted nets outnumber those the change touches
+       (84 against 41 in r18).
+     - note
+     - The goal on rerouted nets allows for that, with its reason in the
+       ECO configuration.
+     - sign-off ``goals`` (``nets_rerouted``)
+   * - R3-1
+     - The Makefile named the equivalence tool in its variables.
+     - minor
+     - The Makefile uses neutral names, defined with the tool's command line
+       in the tools folder.
+     - CI ``equivalence`` step
+   * - R3-2
+     - Synthesis reads the assertion arming flag ``reset_seen``, which has a
+       start value, and warns of it. The review named three RTL modules, and
+       the synthesis log of run r17 shows five.
+     - minor
+     - The released RTL stays as it is. The patched copy of 1.1 keeps the
+       flag and its assertions out of synthesis, which leaves the netlist
+       unchanged, and the checks document notes the warning.
+     - checks document, section 6
+   * - R3-3
+     - The bank read registers of the upper pairs lie at corridor level, up
+       to 500 um from their pins.
+     - note
+     - Open for a later layout, since the ECO moves no start cell.
+     - own check ``bank-distance``
