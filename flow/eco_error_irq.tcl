@@ -164,6 +164,41 @@ set sources [list \
     [pin_net [find_inst "u_core.u_adc.u_overflow_sync.chain\\\[1\\\]\$_DFF_PN0_"] Q] \
     [pin_net [find_inst "$prefix.packet_error_q\$_DFF_PN0_"] Q]]
 
+# -----------------------------------------------------------------------------
+# Registers of the patched synthesis
+# -----------------------------------------------------------------------------
+
+# The ECO must add exactly the registers that the patched RTL adds, under the
+# names that its synthesis gives them, and keep every other one.
+set synth_file [open $::env(ECO_NETLIST)]
+set synth_registers {}
+foreach line [split [read $synth_file] \n] {
+    if {[regexp {^\s*sg13g2_dfrbp\S*\s+\\?(\S+)} $line -> name]} {
+        lappend synth_registers [string map {[ \\[ ] \\]} $name]
+    }
+}
+close $synth_file
+set start_registers {}
+foreach inst [$block getInsts] {
+    if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+        lappend start_registers [$inst getName]
+        set in_start([$inst getName]) 1
+    }
+}
+foreach name $synth_registers {
+    set in_synth($name) 1
+}
+set new_registers [lsort [lmap name $synth_registers {expr {[info exists in_start($name)] ? [continue] : $name}}]]
+set lost_registers [lmap name $start_registers {expr {[info exists in_synth($name)] ? [continue] : $name}}]
+if {[llength $lost_registers] > 0} {
+    fail "[llength $lost_registers] registers of 1.0 are not in the patched synthesis, such as [lindex $lost_registers 0]"
+}
+set planned [lmap bit {0 1 2 3} {string cat "$prefix.error_irq_enable_q\\\[$bit\\\]\$_DFFE_PN0P_"}]
+if {$new_registers ne $planned} {
+    fail "the patched synthesis adds the registers {$new_registers}, not {$planned}"
+}
+note "registers: [llength $synth_registers] in the patched synthesis, [llength $new_registers] of them new"
+
 set irq_flop [find_inst "$prefix.irq_q\$_DFF_PN0_"]
 set irq_next [pin_net $irq_flop D]
 

@@ -71,7 +71,7 @@ eco-finish: $(ECO_RESULTS)/6_final.def
 $(ECO_RESULTS)/5_route.odb: $(RESULTS)/$(TOP).gds $(ECO_NETLIST) flow/eco_error_irq.tcl
 	rm -rf $(ECO_RESULTS) $(ECO_FLOW)
 	mkdir -p $(ECO_RESULTS) $(ECO_FLOW)/logs $(ECO_FLOW)/reports $(ECO_FLOW)/objects
-	START_ODB=$(RESULTS)/5_route.odb CHAIN_IN=$(RESULTS)/scan_chains.tsv CHAIN_OUT=$(ECO_RESULTS)/scan_chains.tsv \
+	ECO_NETLIST=$(ECO_NETLIST) START_ODB=$(RESULTS)/5_route.odb CHAIN_IN=$(RESULTS)/scan_chains.tsv CHAIN_OUT=$(ECO_RESULTS)/scan_chains.tsv \
 	ECO_REPORT=$(ECO_FLOW)/reports/eco_error_irq.txt OUT_ODB=$@ \
 	    $(FLOW_MAKE) $(ECO_FLOW_VARS) run RUN_SCRIPT=$(CURDIR)/flow/eco_error_irq.tcl RUN_LOG_NAME_STEM=eco_error_irq
 	test -e $@
