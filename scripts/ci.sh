@@ -39,6 +39,7 @@ step reset-start-fails make test-reset-start
 
 # ---- release 1.1: patches and the patched function --------------------------
 step eco-sources make eco-sources
+step eco-model-tests python3 -m pytest -q build/eco/src/model
 step signoff-eco-function signoff run signoff/badlands_eco1.toml --only lock,design,bench --out "$OUT/signoff-eco"
 
 # ---- layout through placement, with its gates ------------------------------
