@@ -53,6 +53,18 @@ as 3.690 ns where the sign-off parasitics give 1.789 ns. The corners are
 the specification's three, with the kit's Liberty of each: slow
 (1.08 V, 125 C), typical (1.2 V, 25 C) and fast (1.32 V, -40 C).
 
+Release 1.1 runs the same seven checks on the ECO layout in ``build/eco``:
+``make own-checks-eco`` and ``make test-own-checks-eco``, which
+``make signoff-eco`` calls after the sign-off command. They read the ECO's
+final database, DEF, netlist, GDS and chain record, the patched RTL and its
+synthesis, and the floorplan of 1.0, which the ECO keeps. The bank table of
+1.1 is ``runs/bank_distance_eco1.rst``. The floorplan check of the layout
+flow also runs on the ECO layout (``make check-floorplan-eco``), from its
+final DEF with the signal wiring removed, and must trace both scan chains
+with the four new registers on them. Its failing test cuts the scan input of
+one new register and requires the chain to break there
+(``make test-check-floorplan-eco``).
+
 2. Definitions
 ==============
 

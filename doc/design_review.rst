@@ -321,7 +321,8 @@ table gives each fix and the check that covers it.
      - One enable per source, ``CONTROL[6:3]`` in the bit positions of
        ``STATUS``, so that a persistent source is masked by its own enable
        while the others and ``DONE`` still interrupt.
-     - patched chip bench, ``errors`` run
+     - patched chip bench, ``host``, ``errors``, ``resets`` and
+       ``testmode`` runs
    * - E-2
      - A new flip-flop on a full clock leaf breaks the Liberty fanout limit
        of 8, and a new leaf buffer would change the frozen clock tree.
