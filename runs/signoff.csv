@@ -15,3 +15,19 @@ badlands,setup_slack_ns,0.382291
 badlands,synth_cells,39169
 badlands,timed_endpoints,43988
 badlands,wire_length_um,3.54793e+06
+badlands_eco1,bench_accumulate_latency_max,20
+badlands_eco1,bench_bank_latency_max,4
+badlands_eco1,bench_block_cycles_max,2516
+badlands_eco1,cell_area_um2,861267
+badlands_eco1,core_area_um2,6.05588e+06
+badlands_eco1,die_area_um2,1.04006e+07
+badlands_eco1,excepted_endpoints,14264
+badlands_eco1,exceptions,20
+badlands_eco1,hold_slack_ns,0.087272
+badlands_eco1,max_delays_ns,65.325
+badlands_eco1,period_ns,9.7
+badlands_eco1,power_mw,33.8934
+badlands_eco1,setup_slack_ns,0.382275
+badlands_eco1,synth_cells,39224
+badlands_eco1,timed_endpoints,44012
+badlands_eco1,wire_length_um,3.5507e+06
