@@ -682,9 +682,10 @@ survivor 20 of section 4.2. That section still holds for release 1.0, in which
 
 The figures below come from a run of the patched copy with ``signoff run
 signoff/badlands_eco1.toml --only lock,design,bench,coverage,mutants``, in
-which all five checks passed. They are not the figures of the release run of
-1.1, which are not yet given here. The run includes no four-state or
-gate-level run of the patched bench.
+which all five checks passed. The release run of 1.1 (run r19) gave the same
+bench, coverage and mutant figures and the same survivors, and its
+gate-level check ran every bench run on the patched synthesis and the ECO's
+final netlist from three random starts and from all ones (24 of 24 items).
 
 =======================================  ==================================================
 Item                                     Result

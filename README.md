@@ -19,22 +19,62 @@ north-east corner beside the `host_clk` pad.
 
 ## Status
 
-**Signed off (SIGNOFF PASS) in run r17; release 1.0 has one item open at
-the release bars.** The RTL is frozen at commit eaf00f5, with the assertion
-guards of the routed design review added later in simulation-only code. Run
-r17 is `make signoff SIGNOFF_FLAGS="--record -j 12"` on a clean clone of
-commit b2083d7: synthesis, the layout flow to the filled GDS with seal ring,
-`signoff run` with every check at both modes and three corners, and the
-seven own checks, which ran at commit a1a343a (the scan shift check's count
-of output port wires, section 2.1 of the project's sign-off checks). The
-hand-off views were built by `make handoff` on the same build. Release 1.0
-is that run and that commit.
+Two releases stand. **Release 1.1 is signed off (SIGNOFF PASS) in run r19**
+at commit b896d92, and **release 1.0 is signed off in run r17** at commit
+b2083d7 (own checks at a1a343a). Both have the same item open at the release
+bars (below).
 
-`signoff run --release` was not run. At a release the mutant check counts
-only the chip bench, which catches 25 of 30 mutants against 26: mutants 19
-and 23 change only when a clock gate opens, and only the gate monitor
-bench, which reaches into the kit's gate cell, sees them. Release 1.0 is
-therefore released with that item open.
+Release 1.1 adds one function to 1.0, an interrupt enable for each error
+source of `STATUS` in `CONTROL[6:3]` (`ERROR_IRQ_ENABLE`), by a functional
+ECO on the routed database of 1.0. The released RTL, bench and model stay as
+they are. The patches in `eco/` are applied to copies in the build folder,
+and a scripted stage inserts the 17 new cells into the routed database of
+1.0 without moving any of its cells (section 10 of the physical design
+description, run records r18 and r19). Run r19 is `make signoff-eco
+SIGNOFF_FLAGS="--record -j 10"` on a clean clone of commit b896d92: the whole
+1.0 layout, the ECO stage, `signoff run signoff/badlands_eco1.toml` with every
+check at both modes and three corners, its frozen table and goals, and the
+seven own checks on the ECO layout. The 1.0 layout that it built is equal to
+that of run r17.
+
+Run r17 is `make signoff SIGNOFF_FLAGS="--record -j 12"` on a clean clone of
+commit b2083d7: synthesis, the layout flow to the filled GDS with seal ring,
+`signoff run` with every check, and the seven own checks, which ran at
+commit a1a343a (the scan shift check's count of output port wires, section
+2.1 of the project's sign-off checks). The hand-off views were built by
+`make handoff` on the same build. `make signoff` for 1.0 was run again on
+the build of r19 at commit b896d92 (see below).
+
+`signoff run --release` was run for neither release. At a release the
+mutant check counts only the chip bench, which catches 25 of 30 mutants
+against 26 in both: mutants 19 and 23 change only when a clock gate opens,
+and only the gate monitor bench, which reaches into the kit's gate cell,
+sees them.
+
+### Release 1.1
+
+The table gives the ECO's own bounds and what changed from 1.0, from run
+r19. Every other figure of the table of 1.0 below is the same in r19, to the
+figure given there, except where this table says otherwise.
+
+| Item | Bound or target | Measured (r19) | Source |
+|---|---|---|---|
+| Cells added | at most 17, the cells of the change | 17 | sign-off `goals`, `frozen` |
+| Cells removed, moved, resized | none | 0, 0, 0 | sign-off `goals`, `frozen` |
+| Nets rerouted | at most 100 | 84 (17 new, 24 with a changed pin, 43 moved by the router) | sign-off `goals` |
+| Frozen 1.0 layout | ports, pins, pin order, outline, placement, clock tree | unchanged, but for the four new clock sinks | sign-off `frozen` |
+| New clock sinks | each on a leaf with fewer than eight sinks | leaves of 6, 7, 7 and 8 sinks after, no buffer added | ECO report |
+| Scan | the four registers stitched, two per chain | 3,506 and 3,506 flip-flops, all stitched, shift hold +0.087 ns | floorplan check on the ECO layout, own check `scan-shift`, sign-off `slack` |
+| Equivalence | final netlist equal to the patched RTL and its synthesis | proved (138 compare points of the RTL check rest on random runs) | sign-off `equiv`, `rtl` |
+| Error interrupt | interface specification, section 3.1 | 12 of 12 bench runs pass, new cases in four of them | sign-off `bench` |
+| Setup / hold | as 1.0 | +0.382 ns / +0.087 ns | sign-off `slack` |
+| Static IR drop | at most 3% per rail | 0.198% VDD, 0.248% VSS | sign-off `ir` |
+| DRC, LVS | clean | 0 markers, 25 of 25 items | sign-off `drc`, `lvs` |
+| Utilization | 52% on the floorplan of 1.0 | 52.00% with the patched synthesis (55.45% after the ECO, not a limit) | own check `utilization` |
+| Power | none; an estimate | 33.89 mW | sign-off `power` |
+| Cells | | 39,224 synthesized, 50,871 after the ECO | sign-off `size`, `placement` |
+
+### Release 1.0
 
 The table gives each target of the specification against its measured value
 and the check that measured it. The figures come from run r17 unless a row names
@@ -68,28 +108,44 @@ r17, equal to that of run r16.
 Closed, with the check that covers each:
 
 - Specification, interface specification, design review with the plan
-  review, the second review and the routed design review (LR-1 to LR-11),
-  reference model and cases, RTL, testbench and gate monitor bench.
-- Every sign-off check of run r17 (`SIGNOFF PASS`), and the seven own
-  checks: scan shift with and without routed delays, four-state reset, bank
-  distances, host clock insertion, floorplan utilization, TopMetal2 spacing
-  and clock-path slew.
+  review, the second review, the routed design review (LR-1 to LR-11) and the
+  ECO review of release 1.1 (E-1 to E-8, R3-1 to R3-3), reference model and
+  cases, RTL, testbench and gate monitor bench.
+- Release 1.0: every sign-off check of run r17 (`SIGNOFF PASS`), and the
+  seven own checks: scan shift with and without routed delays, four-state
+  reset, bank distances, host clock insertion, floorplan utilization,
+  TopMetal2 spacing and clock-path slew.
+- Release 1.1: every sign-off check of run r19 on the ECO configuration
+  (`SIGNOFF PASS`), its frozen table and goals, the seven own checks and the
+  floorplan and scan check on the ECO layout, each own check with its
+  planted failure. The patches, the patched model's tests and the ECO
+  configuration's lock, design and bench checks run in CI.
 - Pads at their lead slots with 16 host pads on the north edge, the core ring
   strapped to all twelve core supply pads, the host clock domain beside its
   pad, a 0.25 ns clock-path limit, and metal fill that passes every density
   rule.
-- Hand-off views from `make handoff`: GDS, LEF abstract, Liberty at three
-  corners, netlists with and without physical cells, SPEF per corner, mode
-  SDCs and the board timing sheet, each read back.
-- `runs/signoff.csv` recorded from run r17.
+- Hand-off views from `make handoff` (1.0) and `make handoff-eco` (1.1): GDS,
+  LEF abstract, Liberty at three corners, netlists with and without physical
+  cells, SPEF per corner, mode SDCs and the board timing sheet with its `irq`
+  rows, each read back.
+- `runs/signoff.csv` recorded from run r17 (1.0) and run r19 (1.1).
 
 Open, and weaknesses found:
 
-- Release bars: the chip bench alone catches 25 of 30 mutants, as above.
+- Release bars: the chip bench alone catches 25 of 30 mutants in both
+  releases, as above. `signoff run --release` was not run.
 - The read registers of the upper bank pairs lie at corridor level, up to
   500 um from their macro pins, where the plan asks for about 100 um. Bank
   slack stays positive (+0.424 ns). Holding them in their channels
-  overflowed global routing (run r11).
+  overflowed global routing (run r11). Release 1.1 keeps them, since the ECO
+  moves no cell; this is left for a later layout.
+- The ECO stage finds its start nets by structure in the netlist of 1.0 and
+  stops if a structure differs. It serves this database only, and the
+  equivalence checks of sign-off are what prove the inserted logic.
+- In release 1.1 a persistent `OVERRANGE` can let an enabled `irq` drop for
+  one core cycle when the host's clear meets no ADC word (interface
+  specification, section 4). The bench tests the set meeting its clear on
+  `OVERRANGE` only.
 - The GDS fill is not in the DEF, so the extraction does not see its
   coupling to signal wires.
 - Static IR is fed at twelve ideal points at the pad straps, without the pad
@@ -107,11 +163,15 @@ SG13G2 in `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model checks, case rebuild, sign-off's lock, design, bench, coverage and mutants, the reset start bench, the flow through placement with its gates, the floorplan and power source checks with their failing tests, equivalence and early sign-off |
+| `make ci` | the test command: model checks, case rebuild, sign-off's lock, design, bench, coverage and mutants, the reset start bench, the patches of 1.1 with the patched model's tests and lock, design and bench on the ECO configuration, the flow through placement with its gates, the floorplan and power source checks with their failing tests, equivalence and early sign-off |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish`, `gds` | the flow stage by stage, each leaving a database and a DEF |
 | `make signoff` | the whole flow to GDS, `signoff run`, then the own checks (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 | `make own-checks`, `make test-own-checks` | scan shift, four-state reset, bank distances, host insertion, utilization, TopMetal2 spacing, clock slew, and their planted failures |
 | `make handoff` | the hand-off views of the routed chip, read back and listed with their sizes |
+| `make eco-sources`, `eco-synth`, `eco` | release 1.1: the patched copies, their synthesis, and the ECO layout from the routed database of 1.0 (which it builds first) |
+| `make signoff-eco` | the ECO layout, `signoff run` on `signoff/badlands_eco1.toml`, then the own checks on the ECO layout |
+| `make own-checks-eco`, `test-own-checks-eco`, `check-floorplan-eco`, `test-check-floorplan-eco` | the own checks and the floorplan and scan check on the ECO layout, with their planted failures |
+| `make handoff-eco` | the hand-off views of release 1.1 |
 | `make pictures`, `make doc/layout.png` | placement picture, congestion map and the picture above |
 
 `bash .ci/run` installs what the checks need and runs `make ci`.
@@ -125,8 +185,9 @@ SG13G2 in `$PDK_ROOT`.
 | [doc/physical.rst](doc/physical.rst) | floorplan, pad ring, clocks, power grid, scan, port budgets, fill |
 | [doc/integration.rst](doc/integration.rst) | hand-off views, package, supplies, board timing sheet, resets, modes |
 | [doc/pads.rst](doc/pads.rst) | pad list and bonding map |
-| [doc/design_review.rst](doc/design_review.rst) | review findings and their cover |
+| [doc/design_review.rst](doc/design_review.rst) | review findings and their cover, the ECO review of 1.1 |
 | [doc/verification.rst](doc/verification.rst) | the testbench, its runs and the mutant survivors |
 | [doc/model.rst](doc/model.rst) | the reference model and its cases |
 | [doc/checks.rst](doc/checks.rst) | the project's own sign-off checks |
+| [eco/](eco/) | the patches of release 1.1 to the RTL, model and bench |
 | [runs/](runs/) | run table, run records and the sign-off record |
