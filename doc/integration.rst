@@ -384,3 +384,43 @@ held high while shifting. One load of the chains takes 3,504 cycles, or
 140.16 us at 25 MHz, and both chains shift together. The shift timing at the
 pins is given in section 6.2. ``adc_clk`` and ``host_clk`` are not used while
 ``test_mode`` is 1.
+
+9. Release 1.1
+==============
+
+Release 1.1 is the layout of release 1.0 with the error interrupt enables of
+``CONTROL[6:3]`` added by a functional ECO (interface specification,
+section 3.1). It is signed off by run r19, the whole sign-off of commit
+b896d92 from a clean clone on the ECO configuration, which passed every check
+of the sign-off command and the project's seven own checks. The ports, pins,
+pin order, outline, placement and clock tree of 1.0 are unchanged, but for
+the four new registers as sinks on existing clock leaves, so the package,
+bonding, supplies and modes above hold for 1.1 as they are.
+
+``make handoff-eco`` builds the same thirteen views as section 2 from the ECO
+layout into ``build/eco/handoff``. In run r19 they passed the read-back check
+(``handoff-check: PASS, 13 views read back, 55 signal ports in every view``).
+The board timing sheet of 1.1 differs from that of 1.0 in two rows, listed
+below, and in the count of ``core_clk`` pins, 6,628 against 6,624.
+
+=====================================  ===============  ===============
+Row of the board timing sheet          1.0 (r17)        1.1 (r19)
+=====================================  ===============  ===============
+``irq`` valid after the edge, slow     8.61 ns          8.62 ns
+``irq`` valid, margin to 9.70 ns       1.09 ns          1.08 ns
+``irq`` held after the edge, slow      7.12 ns          7.13 ns
+=====================================  ===============  ===============
+
+The static drop (0.198% on VDD and 0.248% on VSS) and the worst slacks of
+run r19 in each mode and corner equal those of run r17 to the nanovolt and
+picosecond figures that the sign-off report gives. The power at the workload
+is 33.89 mW against 33.87 mW.
+
+In ``shift`` each chain holds 3,506 flip-flops in release 1.1, two more than
+in 1.0, so one load of the chains takes 3,506 cycles, or 140.24 us at
+25 MHz. The new registers sit in chain 0 between
+``u_core.u_sweep.sample_phase[1]`` and ``u_core.u_xbar.bank0_rdata_q[46]``,
+and in chain 1 between ``u_core.u_command.sweep_count_q[15]`` and
+``u_core.u_command.sweep_count_q[11]``. The scan shift check passed on both
+chains of the ECO netlist, without cell delays and with the routed delays of
+the slow and fast corners.
