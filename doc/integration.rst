@@ -411,10 +411,10 @@ Row of the board timing sheet          1.0 (r17)        1.1 (r19)
 ``irq`` held after the edge, slow      7.12 ns          7.13 ns
 =====================================  ===============  ===============
 
-The static drop (0.198% on VDD and 0.248% on VSS) and the worst slacks of
-run r19 in each mode and corner equal those of run r17 to the nanovolt and
-picosecond figures that the sign-off report gives. The power at the workload
-is 33.89 mW against 33.87 mW.
+The static drop of run r19, 0.198% on VDD and 0.248% on VSS, and its worst
+slacks in each mode and corner equal those of run r17 to the three decimals
+that this document gives. The power at the workload is 33.89 mW against
+33.87 mW.
 
 In ``shift`` each chain holds 3,506 flip-flops in release 1.1, two more than
 in 1.0, so one load of the chains takes 3,506 cycles, or 140.24 us at
