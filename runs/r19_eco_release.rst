@@ -66,8 +66,8 @@ Setup, func, slow / typ / fast     +0.382 / +3.816 / +4.558  +0.382 / +3.816 / +
 Hold, func, slow / typ / fast      +0.327 / +0.189 / +0.087  +0.327 / +0.189 / +0.087
 Setup, shift, slow / typ / fast    +10.44 / +13.66 / +15.31  +10.44 / +13.66 / +15.31
 Hold, shift, slow / typ / fast     +0.126 / +0.178 / +0.087  +0.126 / +0.178 / +0.087
-IR drop, VDD                       0.1978%, 2.37 mV          0.1978%, 2.37 mV
-IR drop, VSS                       0.2483%, 2.98 mV          0.2483%, 2.98 mV
+IR drop, VDD                       0.198%, 2.37 mV           0.198%, 2.37 mV
+IR drop, VSS                       0.248%, 2.98 mV           0.248%, 2.98 mV
 DRC markers                        0                         0
 LVS                                25 of 25 items            25 of 25 items
 Power, workload, typical           33.87 mW                  33.89 mW
