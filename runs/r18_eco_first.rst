@@ -76,5 +76,9 @@ both chains with 3,506 flip-flops each.
 3. Not run
 ==========
 
-DRC, LVS, IR, power and the function checks were not run on this layout,
-and neither were the own checks.
+IR, power and the function checks were not run on this layout, and neither
+were the own checks. DRC and LVS ran afterwards on its GDS, at commit
+085e7c5 with the renamed nets, with ``--only drc,lvs -j 4``::
+
+    PASS  lvs          25 of 25 items passed, 3520 s
+    PASS  drc          3 of 3 items passed, 3578 s
