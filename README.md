@@ -21,7 +21,7 @@ north-east corner beside the `host_clk` pad.
 
 Two releases stand. **Release 1.1 is signed off (SIGNOFF PASS) in run r19**
 at commit b896d92, and **release 1.0 is signed off in run r17** at commit
-b2083d7 (own checks at a1a343a). Both have the same item open at the release
+b2083d7 (own checks at a1a343a), and again in run r20 at commit b896d92. Both have the same item open at the release
 bars (below).
 
 Release 1.1 adds one function to 1.0, an interrupt enable for each error
@@ -42,8 +42,12 @@ commit b2083d7: synthesis, the layout flow to the filled GDS with seal ring,
 `signoff run` with every check, and the seven own checks, which ran at
 commit a1a343a (the scan shift check's count of output port wires, section
 2.1 of the project's sign-off checks). The hand-off views were built by
-`make handoff` on the same build. `make signoff` for 1.0 was run again on
-the build of r19 at commit b896d92 (see below).
+`make handoff` on the same build. Since then the Makefile and the tool
+include have changed, so `make signoff` for 1.0 was run again on the build
+of r19 at commit b896d92 (run r20): SIGNOFF PASS with its `record` check
+within 2% of r17, and the seven own checks passing with r17's figures. Run
+r17 stands for release 1.0, and r20 shows that the 1.1 commit still builds
+and signs it off unchanged.
 
 `signoff run --release` was run for neither release. At a release the
 mutant check counts only the chip bench, which catches 25 of 30 mutants
