@@ -12,7 +12,8 @@ level `badlands` is implemented flat with one correction lane (`LANES` = 1).
 ![Placed cell density of the routed chip](doc/layout.png)
 
 The picture shows the cell density of the routed chip of run r16, whose
-cells and wires run r17 repeats: the bank quad in the south-east with the
+cells and wires run r17 repeats (release 1.1 adds 17 cells beside the
+command processor, too few to show): the bank quad in the south-east with the
 crossbar in the spine between its columns, the transform RAM pairs in the
 north-west, the front end in the west column and the host link in the
 north-east corner beside the `host_clk` pad.
@@ -21,8 +22,8 @@ north-east corner beside the `host_clk` pad.
 
 Two releases stand. **Release 1.1 is signed off (SIGNOFF PASS) in run r19**
 at commit b896d92, and **release 1.0 is signed off in run r17** at commit
-b2083d7 (own checks at a1a343a), and again in run r20 at commit b896d92. Both have the same item open at the release
-bars (below).
+b2083d7 (own checks at a1a343a), and again in run r20 at commit b896d92.
+Both have the same item open at the release bars (below).
 
 Release 1.1 adds one function to 1.0, an interrupt enable for each error
 source of `STATUS` in `CONTROL[6:3]` (`ERROR_IRQ_ENABLE`), by a functional
