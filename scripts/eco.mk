@@ -63,7 +63,7 @@ ECO_FLOW_VARS  = DESIGN_CONFIG=$(CURDIR)/flow/config.mk BUILD_DIR=$(BUILD) NUM_C
                  REPORTS_DIR=$(ECO_FLOW)/reports OBJECTS_DIR=$(ECO_FLOW)/objects
 ECO_GDS       := $(ECO_RESULTS)/$(TOP).gds
 
-.PHONY: eco eco-route eco-finish check-floorplan-eco test-check-floorplan-eco
+.PHONY: eco eco-route eco-finish check-floorplan-eco test-check-floorplan-eco eco-picture
 eco: $(ECO_GDS)
 eco-route: $(ECO_RESULTS)/5_route.odb
 eco-finish: $(ECO_RESULTS)/6_final.def
@@ -110,3 +110,13 @@ test-check-floorplan-eco: $(ECO_RESULTS)/6_final.def scripts/strip_routes.awk
 	    > $(ECO_CHECK_DIR)/cut.log || status=$$?; \
 	test $$status -eq 1
 	grep -F 'chain 0 breaks after u_core.u_command.error_irq_enable_q\[0\]$$_DFFE_PN0P_' $(ECO_CHECK_DIR)/cut.log
+
+# -----------------------------------------------------------------------------
+# Picture of the new cells
+# -----------------------------------------------------------------------------
+
+.PHONY: eco-picture
+eco-picture: $(ECO_RESULTS)/6_final.def scripts/eco_picture.tcl
+	DEF=$< IMAGE=$(ECO)/pictures/eco_cells.png PIXELS=600 LEFS="$(CHECK_LEFS)" \
+	    $(call PICTURE_CMD,scripts/eco_picture.tcl)
+	$(call SMALL_PICTURE,$(ECO)/pictures/eco_cells.png)
