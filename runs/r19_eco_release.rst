@@ -86,6 +86,13 @@ The chip bench, patched, passed all twelve runs, and the mutant check on the
 patched copy caught the one mutant drawn in the new logic. Its survivors
 (8, 24, 30, 91 and 108) all lie in logic of 1.0.
 
+The picture shows the 17 new cells (green) among the cells of the command
+processor, in a window 20 um wider than they are on each side, drawn by
+``make eco-picture`` from the final DEF of r19. The four registers with their
+multiplexers lie in the lower part, the read gates at the top.
+
+.. image:: r19_eco_cells.png
+
 3. Not run
 ==========
 
