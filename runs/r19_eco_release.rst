@@ -89,7 +89,8 @@ patched copy caught the one mutant drawn in the new logic. Its survivors
 The picture shows the 17 new cells (green) among the cells of the command
 processor, in a window 20 um wider than they are on each side, drawn by
 ``make eco-picture`` from the final DEF of r19. The four registers with their
-multiplexers lie in the lower part, the read gates at the top.
+multiplexers lie in the lower half, the interrupt gates below them and the
+read gates at the top.
 
 .. image:: r19_eco_cells.png
 
