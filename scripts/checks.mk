@@ -175,7 +175,7 @@ test-bank-distance:
 	@$(call PARASITICS,bank-distance)
 	@$(call REQUIRE,test-bank-distance,$(FINAL_ODB))
 	@mkdir -p $(CHECK_TESTS)/bank-distance
-	@sed -E 's/-name core_clk -period 9\.7 /-name core_clk -period 6.0 /' $(FUNC_SDC) > $(CHECK_TESTS)/bank-distance/func.sdc
+	@sed -E 's/-name core_clk -period [0-9.]+ /-name core_clk -period 6.0 /' $(FUNC_SDC) > $(CHECK_TESTS)/bank-distance/func.sdc
 	@! cmp -s $(FUNC_SDC) $(CHECK_TESTS)/bank-distance/func.sdc || { echo "test-bank-distance: FAIL, the core clock was not found in $(FUNC_SDC)"; exit 1; }
 	@$(call MUST_FAIL,bank-distance,$(call BANK_DISTANCE,$(FINAL_ODB),$(CHECK_TESTS)/bank-distance/func.sdc,$(CHECK_TESTS)/bank-distance/bank_distance.rst,$(CHECK_TESTS)/bank-distance/run),$(CHECK_TESTS)/bank-distance/check.log,^bank-distance: FAIL, .*u_bank[0-7] setup -[0-9.]+ ns at slow)
 

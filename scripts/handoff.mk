@@ -12,6 +12,8 @@ HANDOFF          := $(BUILD)/handoff
 HANDOFF_WORK     := $(HANDOFF)/work
 HANDOFF_CORNERS  := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_MODES    := func shift
+MODE_SDC_func    = $(FUNC_SDC)
+MODE_SDC_shift   = $(SHIFT_SDC)
 HANDOFF_LEFS     := $(KIT_LEFS) $(PLATFORM_DIR)/lef/bondpad_70x70.lef
 BOARD_CORNERS    := slow_1p08V_125C fast_1p32V_m40C
 
@@ -94,7 +96,7 @@ handoff-liberty: handoff-spef
 
 handoff-sdc:
 	mkdir -p $(HANDOFF)/sdc
-	$(foreach mode,$(HANDOFF_MODES),cp -p constraints/$(TOP)_$(mode).sdc $(HANDOFF)/sdc/$(TOP)_$(mode).sdc;)
+	$(foreach mode,$(HANDOFF_MODES),cp -p $(MODE_SDC_$(mode)) $(HANDOFF)/sdc/$(TOP)_$(mode).sdc;)
 
 # -----------------------------------------------------------------------------
 # Board timing
@@ -108,7 +110,7 @@ board-timing: handoff-spef
 	rm -f $(BOARD_WORK)/*.tsv
 	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(BOARD_CORNERS),\
 	    ODB=$(FINAL_ODB) LIBS="$(CORNER_LIBS_$(corner))" SPEF=$(HANDOFF)/spef/$(TOP)_$(corner).spef \
-	    SDC=constraints/$(TOP)_$(mode).sdc MODE=$(mode) CORNER=$(corner) RESULT=$(BOARD_WORK)/$(mode)_$(corner).tsv \
+	    SDC=$(MODE_SDC_$(mode)) MODE=$(mode) CORNER=$(corner) RESULT=$(BOARD_WORK)/$(mode)_$(corner).tsv \
 	    $(call LAYOUT_CMD,scripts/handoff/board_timing.tcl,$(BOARD_WORK)/$(mode)_$(corner).log) > /dev/null \
 	    || echo "board-timing: $(mode) at $(corner) ended with an error, see $(BOARD_WORK)/$(mode)_$(corner).log";))
 	OUT=$(HANDOFF)/board_timing.txt INSERTION_LIMITS="$(INSERTION_LIMITS)" tclsh scripts/handoff/board_timing.tcl \
