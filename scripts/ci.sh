@@ -42,6 +42,11 @@ step eco-sources make eco-sources
 step eco-model-tests python3 -m pytest -q build/eco/src/model
 step signoff-eco-function signoff run signoff/badlands_eco1.toml --only lock,design,bench --out "$OUT/signoff-eco"
 
+# ---- release 2.0: the 110 MHz grade's function and floorplan gate -----------
+step grade-design make grade-design
+step signoff-110-function signoff run signoff/badlands_110.toml --only lock,design,bench --out "$OUT/signoff-110"
+step floorplan-110 make floorplan-110
+
 # ---- layout through placement, with its gates ------------------------------
 step flow make ci-flow
 step check-floorplan make check-floorplan
