@@ -75,7 +75,7 @@ $(GRADE_RESULTS)/2_floorplan.def: $(GRADE_NETLIST) $(GRADE_FLOORPLAN_HOOKS) $(GR
 place-110: $(GRADE_RESULTS)/3_place.def
 
 $(GRADE_RESULTS)/3_place.def: $(GRADE_RESULTS)/2_floorplan.def flow/scan_stitch.tcl flow/host_group.tcl \
-                              flow/grade_110/place_regions.tcl
+                              flow/grade_110/read_registers.tcl
 	rm -f $(GRADE_RESULTS)/3_*
 	$(FLOW_MAKE) $(GRADE_FLOW_VARS) $(GRADE_KEEP) place
 	$(call GRADE_DEFS,3_)

@@ -24,5 +24,4 @@ export PRE_FLOORPLAN_TCL = $(GRADE_DIR)/floorplan.tcl
 # Placement
 # -----------------------------------------------------------------------------
 
-export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(GRADE_DIR)/place_regions.tcl
-export READ_REGISTER_DEPTH          = 20
+export POST_GLOBAL_PLACE_TCL = $(GRADE_DIR)/read_registers.tcl
