@@ -718,8 +718,29 @@ Number  Module               Signal             Change
 
 Survivors 8, 24, 91 and 108 match the numbers and signals of survivors of
 release 1.0, whose findings in section 4.2 were written for that draw.
-Survivor 30 is not among them, and no finding has been written for it yet,
-so it stays an open survivor without a test.
+Survivor 30 is not among them. The draw of release 1.0 in run r20 holds the
+same change as mutant 29, which its proof showed equivalent, while in run r19
+the proof of survivor 30 did not finish in time.
+
+No input sequence exposes survivor 30. ``u_sweep`` runs on the ungated
+``core_clk`` and takes ``datapath_rst_n`` alone (``rtl/badlands_core.v``
+lines 284 to 286), which ``rst_n`` and the datapath soft reset drive through
+``reset_sync`` (lines 207 to 212) and which follows ``rst_n`` directly in
+test mode, where the soft resets are blocked (lines 196 to 198). The link and
+ADC resets do not reach it, and the patches do not touch
+``rtl/sweep_control.v``. ``next_in_plane`` (lines 276 to 298 of that file)
+loads ``row_full[15:6] == 0`` whenever ``swap_pending`` is low. While the
+reset is low ``swap_pending``, ``block_number`` and ``row_shift_work`` are
+held at 0 (lines 183, 211 and 250), so the mutant takes 1 at each core edge
+in reset where the reset gives 0, or keeps its old value when no edge falls
+in the reset. At the first edge after the release ``swap_pending`` is still
+0, so both designs load the same value and agree from then on. The only
+reader is line 319, where ``blk_accumulate`` is held in reset up to that edge
+and then takes ``next_in_plane & live``. ``live`` (line 160) is
+``running | draining``, and both are still at their reset value of 0 at that
+edge (lines 131 and 164), so ``blk_accumulate`` is 0 in both designs whatever
+the length of the reset, the phase of its release, the mode or the other
+inputs. No test can catch the mutant, so it stays a survivor of the draw.
 
 6.4 Limits of the 1.1 bench
 ---------------------------
