@@ -17,7 +17,7 @@ GRADE_FUNC_SDC := constraints/badlands_110_func.sdc
 GRADE_FLOW_SDC := constraints/badlands_110_flow.sdc
 
 .PHONY: grade-design synth-110 floorplan-110 place-110 cts-110 grt-110 route-110 eco-110 finish-110 \
-        gds-110 layout-110 reports-110 pictures-110 check-floorplan-110 test-check-floorplan-110
+        gds-110 layout-110 reports-110 pictures-110 power-sources-110 check-floorplan-110 test-check-floorplan-110
 
 grade-design: $(GRADE_DESIGN)
 
@@ -141,6 +141,17 @@ pictures-110: $(GRADE_RESULTS)/$(GRADE_PICTURE_STAGE).def scripts/pictures.tcl
 	    $(call PICTURE_CMD,scripts/pictures.tcl)
 	$(call SMALL_PICTURE,$(GRADE_FLOW)/pictures/$(GRADE_PICTURE_STAGE).png)
 	$(call SMALL_PICTURE,$(GRADE_FLOW)/pictures/$(GRADE_PICTURE_STAGE)_congestion.png)
+
+# -----------------------------------------------------------------------------
+# Supply feed points
+# -----------------------------------------------------------------------------
+
+# The [power] sources of the grade's sign-off configuration, printed from its
+# final database.
+power-sources-110: $(GRADE_RESULTS)/6_final.def
+	mkdir -p $(GRADE)/power-sources
+	ODB=$(GRADE_RESULTS)/6_final.odb $(call LAYOUT_CMD,scripts/power_sources.tcl,$(GRADE)/power-sources/final.log) \
+	    | grep '^sources\.'
 
 # -----------------------------------------------------------------------------
 # Floorplan and scan check of the grade

@@ -176,8 +176,8 @@ reason = "FIFO words are read only once the synchronized write pointer shows the
 
 # The core supply enters only at the six VDD and six VSS pads, each over the
 # strap that joins it to the core ring, one point per pad. The lines are
-# printed by scripts/power_sources.tcl (make power-sources) from the final
-# database of the layout at this commit.
+# printed by scripts/power_sources.tcl (make power-sources-110) from the
+# grade's final database, and equal to those of release 1.0.
 [power]
 sources.VDD = [["TopMetal2", 300.75, 1796.14], ["TopMetal2", 1548.00, 2924.25], ["TopMetal2", 2924.25, 894.14],
                ["TopMetal2", 2924.25, 655.64], ["TopMetal2", 1548.00, 300.75], ["TopMetal2", 2323.00, 300.75]]
