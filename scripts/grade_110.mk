@@ -17,7 +17,7 @@ GRADE_FUNC_SDC := constraints/badlands_110_func.sdc
 GRADE_FLOW_SDC := constraints/badlands_110_flow.sdc
 
 .PHONY: grade-design synth-110 floorplan-110 place-110 cts-110 grt-110 route-110 eco-110 finish-110 \
-        gds-110 layout-110 reports-110 pictures-110 power-sources-110 check-floorplan-110 test-check-floorplan-110
+        gds-110 layout-110 reports-110 stage-report-110 pictures-110 power-sources-110 check-floorplan-110 test-check-floorplan-110
 
 grade-design: $(GRADE_DESIGN)
 
@@ -130,6 +130,17 @@ reports-110: $(GRADE_RESULTS)/3_place.def
 	    MIN_ROUTING_LAYER=Metal1 MAX_ROUTING_LAYER=Metal5 \
 	    $(call LAYOUT_CMD,scripts/report_placed.tcl,$(GRADE_FLOW)/logs/placed_report.log) > /dev/null
 	cat $(GRADE_FLOW)/reports/placed_summary.txt
+
+# Timing of a stage's database on fresh global routes, with each bank's read
+# registers and the estimator apart.
+GRADE_REPORT_STAGE ?= 5_1_grt
+
+stage-report-110: $(GRADE_RESULTS)/$(GRADE_REPORT_STAGE).def scripts/report_stage.tcl
+	ODB=$(GRADE_RESULTS)/$(GRADE_REPORT_STAGE).odb SDC=$(GRADE_FLOW_SDC) OUT=$(GRADE_FLOW)/reports/$(GRADE_REPORT_STAGE) \
+	    FLOW_DIR=$(CURDIR)/flow SLOW_LIBS="$(KIT_SLOW_LIBS)" FAST_LIBS="$(KIT_FAST_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	    MIN_ROUTING_LAYER=Metal1 MAX_ROUTING_LAYER=Metal5 \
+	    $(call LAYOUT_CMD,scripts/report_stage.tcl,$(GRADE_FLOW)/logs/$(GRADE_REPORT_STAGE)_report.log) > /dev/null
+	cat $(GRADE_FLOW)/reports/$(GRADE_REPORT_STAGE)/summary.txt
 
 # STAGE names the DEF to draw (3_place by default).
 GRADE_PICTURE_STAGE ?= 3_place
