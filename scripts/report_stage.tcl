@@ -32,6 +32,8 @@ report_checks -path_delay max -corner slow -group_path_count 5 -endpoint_path_co
     -fields {slew cap fanout} -digits 3 > $::env(OUT)/setup.rpt
 report_checks -path_delay max -corner slow -group_path_count 200 -format end > $::env(OUT)/setup_ends.rpt
 report_checks -path_delay min -corner fast -group_path_count 20 -format end > $::env(OUT)/hold_ends.rpt
+report_checks -path_delay max -corner slow -to [get_pins u_core.u_xbar.bank*_rdata_q*/D] \
+    -fields {slew cap fanout} -digits 3 > $::env(OUT)/bank_read.rpt
 
 # Worst setup slack of each bank's read registers and of the estimator.
 proc worst_to {pattern corner} {
@@ -50,4 +52,26 @@ for {set bank 0} {$bank < 8} {incr bank} {
     puts $summary "bank$bank [worst_to u_core.u_xbar.bank${bank}_rdata_q*/D slow]"
 }
 puts $summary "estimator [worst_to u_core.u_estimator.*/D slow]"
+
+# Distance of each bank's read registers from the pins that they sample.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+    if {![regexp {^u_core\.u_xbar\.u_bank(\d)\.u_macro$} [$inst getName] -> bank]} {
+        continue
+    }
+    set distances {}
+    foreach register [$block getInsts] {
+        if {![regexp "^u_core\\.u_xbar\\.bank${bank}_rdata_q\\\\?\\\[(\\d+)\\\\?\\\]" [$register getName] -> bit]} {
+            continue
+        }
+        set pin [[$inst findITerm "A_DOUT\[$bit\]"] getBBox]
+        set box [$register getBBox]
+        lappend distances [expr {(abs(([$pin xMin] + [$pin xMax]) / 2 - ([$box xMin] + [$box xMax]) / 2)
+                                  + abs(([$pin yMin] + [$pin yMax]) / 2 - ([$box yMin] + [$box yMax]) / 2)) / double($dbu)}]
+    }
+    set distances [lsort -real $distances]
+    puts $summary [format "bank%d_read_registers %d, pin distance median %.1f um, largest %.1f um" $bank \
+        [llength $distances] [lindex $distances [expr {[llength $distances] / 2}]] [lindex $distances end]]
+}
 close $summary
