@@ -19,3 +19,4 @@ r17_release,b2083d7,sign-off,0.000,0.000,0.087,,0,860842,50854
 r18_eco_first,085e7c5,eco partial sign-off,0.000,0.000,0.087,,,861270,50871
 r19_eco_release,b896d92,sign-off eco,0.000,0.000,0.087,,0,861267,50871
 r20_release10_again,b896d92,sign-off,0.000,0.000,0.087,,0,860842,50854
+r22_grade_placement,a2bb284,global route,0.000,0.000,0.098,992,,,
