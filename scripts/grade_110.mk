@@ -17,7 +17,7 @@ GRADE_FUNC_SDC := constraints/badlands_110_func.sdc
 GRADE_FLOW_SDC := constraints/badlands_110_flow.sdc
 
 .PHONY: grade-design synth-110 floorplan-110 place-110 cts-110 grt-110 route-110 eco-110 finish-110 \
-        gds-110 layout-110 reports-110 stage-report-110 pictures-110 power-sources-110 check-floorplan-110 test-check-floorplan-110
+        gds-110 layout-110 reports-110 stage-report-110 pictures-110 power-sources-110 fill-extraction-110 check-floorplan-110 test-check-floorplan-110
 
 grade-design: $(GRADE_DESIGN)
 
@@ -163,6 +163,43 @@ power-sources-110: $(GRADE_RESULTS)/6_final.def
 	mkdir -p $(GRADE)/power-sources
 	ODB=$(GRADE_RESULTS)/6_final.odb $(call LAYOUT_CMD,scripts/power_sources.tcl,$(GRADE)/power-sources/final.log) \
 	    | grep '^sources\.'
+
+# -----------------------------------------------------------------------------
+# Metal fill and extraction
+# -----------------------------------------------------------------------------
+
+# The final DEF holds the router's metal fill. Its parasitics are extracted as
+# the hand-off and sign-off extract them, with the fill, without it, and
+# without it on a copy whose first Metal3 segment runs 20 um further. The
+# last must differ, or the comparison could not see a change at all.
+FILL_WORK = $(GRADE)/fill-extraction
+FILL_SPEF = grep -v '^\*DATE' $(FILL_WORK)/$(1)/$(TOP)_typ_1p20V_25C.spef
+
+fill-extraction-110: $(GRADE_RESULTS)/6_final.def
+	rm -rf $(FILL_WORK)
+	mkdir -p $(FILL_WORK)
+	fills=$$(sed -nE 's/^FILLS ([0-9]+) ;/\1/p' $<); test -n "$$fills"; echo "$$fills" > $(FILL_WORK)/fills.txt
+	awk '/^FILLS /{skip = 1} !skip {print} /^END FILLS/{skip = 0}' $< > $(FILL_WORK)/without.def
+	awk '!done && match($$0, /NEW Metal3 \( [0-9]+ [0-9]+ \) \( [0-9]+ \* \)/) { \
+	         split(substr($$0, RSTART, RLENGTH), part, " "); \
+	         sub(/\( [0-9]+ \* \)/, "( " part[7] + 20000 " * )"); done = 1 } {print}' \
+	    $(FILL_WORK)/without.def > $(FILL_WORK)/planted.def
+	! cmp -s $(FILL_WORK)/without.def $(FILL_WORK)/planted.def
+	for variant in with without planted; do \
+	    def=$(FILL_WORK)/$$variant.def; [ $$variant = with ] && def=$<; \
+	    DEF=$$def LEFS="$(HANDOFF_LEFS)" RCX_RULES=$(RCX_RULES_FILE) CORNER_SCALES="typ_1p20V_25C 1" TOP=$(TOP) \
+	        OUT=$(FILL_WORK)/$$variant $(call EXTRACT_CMD,scripts/handoff/extract.tcl,$(FILL_WORK)/$$variant.log) \
+	        > /dev/null & \
+	done; wait
+	test -s $(FILL_WORK)/with/$(TOP)_typ_1p20V_25C.spef -a -s $(FILL_WORK)/without/$(TOP)_typ_1p20V_25C.spef \
+	    -a -s $(FILL_WORK)/planted/$(TOP)_typ_1p20V_25C.spef
+	! cmp -s <($(call FILL_SPEF,without)) <($(call FILL_SPEF,planted)) \
+	    || { echo "fill-extraction: the planted wire changed nothing, so the comparison cannot tell"; exit 1; }
+	if cmp -s <($(call FILL_SPEF,with)) <($(call FILL_SPEF,without)); then \
+	    echo "fill-extraction: $$(cat $(FILL_WORK)/fills.txt) fill shapes change no parasitic, the planted wire does"; \
+	else \
+	    echo "fill-extraction: the fill shapes change the parasitics, see $(FILL_WORK)"; \
+	fi
 
 # -----------------------------------------------------------------------------
 # Floorplan and scan check of the grade
