@@ -153,6 +153,13 @@ pictures-110: $(GRADE_RESULTS)/$(GRADE_PICTURE_STAGE).def scripts/pictures.tcl
 	$(call SMALL_PICTURE,$(GRADE_FLOW)/pictures/$(GRADE_PICTURE_STAGE).png)
 	$(call SMALL_PICTURE,$(GRADE_FLOW)/pictures/$(GRADE_PICTURE_STAGE)_congestion.png)
 
+# The routed grade for the README, drawn from its final DEF.
+doc/layout_110.png: $(GRADE_RESULTS)/6_final.def scripts/pictures.tcl
+	DEF=$< IMAGE=$(GRADE_FLOW)/pictures/layout.png PIXELS=600 LEFS="$(CHECK_LEFS)" \
+	    $(call PICTURE_CMD,scripts/pictures.tcl)
+	$(call SMALL_PICTURE,$(GRADE_FLOW)/pictures/layout.png)
+	cp $(GRADE_FLOW)/pictures/layout.png $@
+
 # -----------------------------------------------------------------------------
 # Supply feed points
 # -----------------------------------------------------------------------------
