@@ -5,7 +5,8 @@
 """Print the worst setup path of each clock at the slow corner of the
 functional mode, and the worst hold path of each mode at the fast corner,
 from the timing reports of a sign-off run, as reStructuredText literal
-blocks. Usage: path_excerpt.py TIMING_DIR"""
+blocks. Each PATTERN adds the worst reported setup path whose endpoint
+matches it. Usage: path_excerpt.py TIMING_DIR [PATTERN...]"""
 
 import os
 import re
@@ -132,8 +133,21 @@ def worst(report):
 
 def main():
     timing = sys.argv[1]
-    excerpt(f"Worst setup path of each clock, func, {SLOW}:",
-            os.path.join(timing, "func", SLOW, "setup.rpt"), CLOCKS)
+    setup = os.path.join(timing, "func", SLOW, "setup.rpt")
+    excerpt(f"Worst setup path of each clock, func, {SLOW}:", setup, CLOCKS)
+    for pattern in sys.argv[2:]:
+        found = [lines for lines in paths(setup) if re.search(pattern, field(lines, "Endpoint"))]
+        print(f"Worst reported setup path to {pattern}, func, {SLOW}:")
+        print()
+        if not found:
+            print(f"No path of the report ends there (it lists the worst five of each group).")
+            print()
+            continue
+        print("::")
+        print()
+        for line in summary(min(found, key=slack_of)):
+            print("    " + line)
+        print()
     hold = []
     for mode in ("func", "shift"):
         for corner in sorted(os.listdir(os.path.join(timing, mode))):
