@@ -20,3 +20,4 @@ r18_eco_first,085e7c5,eco partial sign-off,0.000,0.000,0.087,,,861270,50871
 r19_eco_release,b896d92,sign-off eco,0.000,0.000,0.087,,0,861267,50871
 r20_release10_again,b896d92,sign-off,0.000,0.000,0.087,,0,860842,50854
 r22_grade_placement,a2bb284,global route,0.000,0.000,0.098,992,,,
+r21_release11_bars,902ae27,sign-off eco release bars,0.000,0.000,0.087,,0,861267,50871
