@@ -19,5 +19,7 @@ r17_release,b2083d7,sign-off,0.000,0.000,0.087,,0,860842,50854
 r18_eco_first,085e7c5,eco partial sign-off,0.000,0.000,0.087,,,861270,50871
 r19_eco_release,b896d92,sign-off eco,0.000,0.000,0.087,,0,861267,50871
 r20_release10_again,b896d92,sign-off,0.000,0.000,0.087,,0,860842,50854
-r22_grade_placement,a2bb284,global route,0.000,0.000,0.098,992,,,
 r21_release11_bars,902ae27,sign-off eco release bars,0.000,0.000,0.087,,0,861267,50871
+r22_grade_placement,a2bb284,global route,0.000,0.000,0.098,992,,,
+r23_grade_first_route,a2bb284,sign-off slack electrical clocks sdc drc-partial lvs,0.000,0.000,0.049,,,860878,50668
+r24_grade_release,4e64954,sign-off grade,0.000,0.000,0.049,,0,860878,50668

@@ -15,6 +15,22 @@ badlands,setup_slack_ns,0.382291
 badlands,synth_cells,39169
 badlands,timed_endpoints,43988
 badlands,wire_length_um,3.54793e+06
+badlands_110,bench_accumulate_latency_max,20
+badlands_110,bench_bank_latency_max,4
+badlands_110,bench_block_cycles_max,2516
+badlands_110,cell_area_um2,860878
+badlands_110,core_area_um2,6.06415e+06
+badlands_110,die_area_um2,1.04006e+07
+badlands_110,excepted_endpoints,14268
+badlands_110,exceptions,20
+badlands_110,hold_slack_ns,0.048641
+badlands_110,max_delays_ns,64.715
+badlands_110,period_ns,9.09
+badlands_110,power_mw,34.9524
+badlands_110,setup_slack_ns,0.273397
+badlands_110,synth_cells,39224
+badlands_110,timed_endpoints,44014
+badlands_110,wire_length_um,3.41922e+06
 badlands_eco1,bench_accumulate_latency_max,20
 badlands_eco1,bench_bank_latency_max,4
 badlands_eco1,bench_block_cycles_max,2516
