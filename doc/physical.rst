@@ -1045,3 +1045,86 @@ The routed database then goes through the layout flow's own finishing
 (metal fill, final database, DEF and netlist) and GDS steps, with the seal
 ring and GDS fill of section 9. In run r18 the stage placed 17 cells and no
 delay cell, and rerouted 84 nets.
+
+11. Release 2.0, the 110 MHz grade
+==================================
+
+Release 2.0 is a new layout of the function of release 1.1 for ``core_clk``
+at 9.09 ns in the functional mode. The patched copies of ``make eco-sources``
+are synthesized with the released settings, so the netlist equals that of
+release 1.1, and laid out from the start by ``make signoff-110`` in
+``build/grade_110``. The grade's settings file ``flow/grade_110/config.mk``
+includes ``flow/config.mk`` and replaces three values: the layout
+constraints (``constraints/badlands_110_flow.sdc``, which sources
+``badlands_110_func.sdc``), the floorplan hook and the hook after global
+placement. Every other hook and setting of the clock tree, repair, routing
+and finishing stages is that of release 1.0, and repair times every path
+against 9.09 ns because it reads the grade's constraints. No file that
+builds release 1.0 or 1.1 is read with other values.
+
+11.1 Core
+---------
+
+The patched netlist needs 652 rows for a square core at 52%, one row more
+than the die leaves inside the pad ring. ``flow/grade_110/floorplan.tcl``
+therefore takes every whole site and row inside the ring and stops with an
+error before any later stage if cells and macros fill more than 52% of that
+core. CI runs this step as a gate. The core is compared with that of 1.0
+below.
+
+==========================  ============================  ============================
+Figure                      Release 1.0                   Release 2.0
+==========================  ============================  ============================
+Core                        2,460.96 x 2,460.78 um        2,464.32 x 2,460.78 um
+Sites and rows              5,127 x 651                   5,134 x 651
+Cells and macros            3,148,628 um2                 3,149,058 um2
+Floorplan utilization       51.99%                        51.93%
+East ring channel           63.88 um                      60.52 um
+==========================  ============================  ============================
+
+The macros keep the plan of section 3 and their orientation. The bank quad
+stands on the east and south cell strips, so it lies 3.36 um further east
+than in 1.0, and the transform RAMs do not move. The east channel between
+core and pads keeps the 60 um of the ring channel setting, and the core ring
+takes 31 um of it, as on the other sides.
+
+11.2 Bank read registers
+------------------------
+
+At 9.09 ns a bank read leaves only the register's setup after the macro's
+access time of 7.69 ns at the slow corner, so the 64 read data registers
+of each bank must sit at its pins. ``flow/grade_110/read_registers.tcl``
+runs after global placement and moves each register straight under the
+``A_DOUT`` pin that it samples, into the first two rows of the channel past
+the macro halo. Alternate bits take the two rows, because a register
+(16.8 um) is wider than the pin pitch (11.24 um). Detailed placement then
+makes room around them, and the scan chains are stitched afterwards, from
+the final places.
+
+Regions that held the same registers through global placement raised the
+global router's overflow to 2,571 tracks with 233 gcell edges short of
+tracks, against 992 tracks and none short with the move (run r22), as the
+regions of run r11 had done at 9.7 ns. No further room in the channels was
+needed.
+
+11.3 Clock tree and repair
+--------------------------
+
+The trees are built with the settings of section 5 (clusters of 8 within
+60 um, a skew bound of 0.25 ns), and repair after the tree works against
+the grade's constraints with the margins of 1.0. The bank clock pins and
+their read registers now lie within a few tens of micrometres of each other,
+so the tree feeds them from the same leaf branches, and 0.29 ns of the read
+path's clock is common to launch and capture. No useful skew was added,
+since the bank reads keep about 0.73 ns of setup slack.
+
+11.4 Fill
+---------
+
+The grade keeps the fill of section 9. The router's fill goes into the final
+database and DEF, and ``flow/gds_fill.py`` adds the rest to the GDS.
+``make fill-extraction-110`` extracts the grade's final DEF as sign-off and
+the hand-off do, with its 554,034 fill shapes and without them, and gives
+the same parasitics for both, while a copy with one Metal3 segment made
+20 um longer differs. Sign-off's extraction therefore does not see the fill
+of the database, and the timing is judged without the coupling to fill.
