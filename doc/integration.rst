@@ -424,3 +424,43 @@ and in chain 1 between ``u_core.u_command.sweep_count_q[15]`` and
 ``u_core.u_command.sweep_count_q[11]``. The scan shift check passed on both
 chains of the ECO netlist, without cell delays and with the routed delays of
 the slow and fast corners.
+
+10. Release 2.0
+===============
+
+Release 2.0 is a speed grade of release 1.1: the same function, ports,
+pads, package, bonding, supplies and modes, on a new layout whose
+``core_clk`` runs at 9.09 ns (110 MHz) in the functional mode. The
+``adc_clk`` and ``host_clk`` periods, the shift mode at 25 MHz and every
+port budget are those of section 6. Its sign-off configuration is
+``signoff/badlands_110.toml``, and its views come from ``make handoff-110``
+into ``build/grade_110/handoff``, with the functional constraints
+``constraints/badlands_110_func.sdc`` as ``badlands_func.sdc``.
+
+The board timing sheet of the grade is compared with that of release 1.1
+below. Every row keeps its limit, but those that follow the core clock
+period: the ``irq`` output, which the sheet holds to one core cycle, and the
+reset release, bounded by one core period.
+
+=====================================  ===============  ===============
+Row of the board timing sheet          1.1 (r19)        2.0 (r24)
+=====================================  ===============  ===============
+ADC setup margin                       8.19 ns          7.81 ns
+ADC hold margin                        0.48 ns          0.51 ns
+Host link in, setup margin             10.34 ns         9.97 ns
+Host link in, hold margin              1.43 ns          1.56 ns
+Host link out, valid margin            5.75 ns          5.34 ns
+``irq`` valid after the edge, slow     8.62 ns          8.43 ns
+``irq`` valid, margin to the period    1.08 ns          0.66 ns
+Reset release, margin to the period    5.45 ns          4.60 ns
+Other inputs in shift, hold margin     0.14 ns          0.06 ns
+``core_clk`` insertion, slow           2.12 to 2.70 ns  2.27 to 2.88 ns
+``host_clk`` insertion, slow           1.11 to 1.51 ns  0.95 to 1.35 ns
+=====================================  ===============  ===============
+
+The shift mode's input hold at ``host_rx_data[7]`` has the smallest margin
+of the sheet, 0.06 ns against the tester's 2.0 ns minimum input delay,
+because the test-mode clock reaches the host input registers through the
+whole ``core_clk`` tree. Sign-off gives that path +0.049 ns of hold slack at
+the slow corner. A tester that holds its inputs for 2.1 ns after the
+``core_clk`` edge leaves 0.16 ns.
