@@ -65,6 +65,24 @@ with the four new registers on them. Its failing test cuts the scan input of
 one new register and requires the chain to break there
 (``make test-check-floorplan-eco``).
 
+Release 2.0, the 110 MHz grade, runs the seven checks on its own layout in
+``build/grade_110``: ``make own-checks-110`` and ``make
+test-own-checks-110``, which ``make signoff-110`` calls after the sign-off
+command. They read the grade's final database, DEF, netlist, GDS and chain
+record, the patched RTL, the grade's synthesis and floorplan, and its
+functional constraints at 9.09 ns. The planted clock period of the bank
+distance test replaces whatever period those constraints give. The bank
+table of the grade is ``runs/bank_distance_110.rst``. The floorplan check
+runs on the grade's placed layout (``make check-floorplan-110``) with the
+rules of release 1.0, and its failing test turns one bank by 90 degrees
+(``make test-check-floorplan-110``).
+
+``make fill-extraction-110`` is a measurement, not a check. It extracts the
+grade's final DEF as the hand-off does, with its metal fill and without it,
+and reports whether the fill changes any parasitic. A copy with one Metal3
+segment made 20 um longer must change them, or the target fails, since the
+comparison could then not see any change.
+
 2. Definitions
 ==============
 
