@@ -751,3 +751,33 @@ The following are not checked by the bench of release 1.1:
   level of ``irq`` at register accesses only;
 * a set in the cycle of its clear for ``SATURATED`` and ``PACKET_ERROR``,
   which is made only on ``OVERRANGE``.
+
+7. Release 2.0
+==============
+
+Release 2.0 runs the locked bench of release 1.1 as it is, with its cases,
+at ``core_clk`` of 9.09 ns. Sign-off hands the bench the design
+description's period (``+period_ns=9.09``), and the bench takes the
+``adc_clk`` and ``host_clk`` periods of the specification, which the grade
+keeps. The cycle figures are the same as at 9.7 ns.
+
+The figures below come from run r24, the whole sign-off of the grade.
+
+=======================================  ==================================================
+Item                                     Result
+=======================================  ==================================================
+runs                                     12 of 12 pass, every one at 9.09 ns
+block retirement, latency                2,516 core cycles, 20 cycles, every bank at 4
+gate-level runs                          24 of 24 (synthesis and final netlist, each from
+                                         three random starts and from all ones)
+line coverage                            99.261 % (1,747 of 1,760)
+branch coverage                          98.693 % (755 of 765)
+mutants, all modules                     27 of 30, one set aside (83.3% by the chip bench
+                                         alone)
+mutants, control logic                   18 of 20, three proved equivalent
+=======================================  ==================================================
+
+The survivors are 8, 24 and 30 of the whole draw and 91 and 108 of the
+control draw, the same changes as in release 1.1 (section 6.3), and the gate
+monitor bench catches mutants 19 and 23 as before. The bench and its cases
+were not changed for the grade.
