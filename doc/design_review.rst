@@ -400,3 +400,82 @@ table gives each fix and the check that covers it.
      - note
      - Open for a later layout, since the ECO moves no start cell.
      - own check ``bank-distance``
+
+5. Speed grade review, release 2.0
+==================================
+
+Release 2.0 is the function of release 1.1 on a new layout with
+``core_clk`` at 9.09 ns. The review of its plan raised S-1 and S-2, and the
+review of release 1.1 raised R4-1 to R4-3. The table gives each fix and the
+check or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - S-1
+     - The floorplan step makes a square core at 52% and stops when core
+       and pad ring exceed the die. The patched netlist of 1.1 needs 652
+       rows, and the die leaves 651 inside the ring, so the grade's layout
+       could not start, and a faster synthesis would only add area.
+     - serious
+     - Synthesis keeps the released settings, so the grade's netlist equals
+       that of 1.1. The grade's floorplan takes the widest core of 651 rows
+       that the die allows (2,464.32 x 2,460.78 um) and stops with an error
+       above 52% before any later stage. The 0.23 ns that the paths of 1.1
+       lack at 9.09 ns are won after placement, by repair against 9.09 ns
+       and by moving the bank read registers to their pins.
+     - own check ``utilization`` on the grade's layout (floorplan 51.93%),
+       the grade's floorplan log, and the floorplan step in CI
+   * - S-2
+     - The flow configuration, hooks, tree, routing and finishing steps and
+       the functional constraints are read by ``make signoff`` and by the
+       ECO flow. A change there for the grade would alter the routed
+       database of 1.0, against which the ECO stage, its frozen start, its
+       goals and the ``record`` check are written.
+     - serious
+     - The grade has its own settings file, which includes that of 1.0 and
+       replaces three values, its own hooks in ``flow/grade_110``, its own
+       constraint pair at 9.09 ns, its own design description, sign-off
+       configuration and build folder, and its own make targets. The
+       Makefile gains one include line, and the own checks and hand-off
+       take each mode's constraints from names that only the grade's make
+       sets, which leaves what 1.0 and 1.1 read unchanged.
+     - run r21, a clean ``make signoff-eco`` after the grade's files landed,
+       whose routed and final DEFs of 1.0 equal those of run r17 byte for
+       byte
+   * - R4-1
+     - Survivor 30 of the mutant draw of 1.1 (``next_in_plane`` of the
+       sweep control never reset) had neither a test nor a finding.
+     - moderate
+     - The mutant differs only while the datapath reset holds and until the
+       first core edge after its release, when ``swap_pending`` is still 0
+       and both designs load the same value. Its only reader,
+       ``blk_accumulate``, is in reset until then and at that edge takes
+       ``next_in_plane & live`` with ``live`` still 0, so no port can
+       change. No fix is needed, and the survivor stays with its reason.
+     - verification document, section 6.3
+   * - R4-2
+     - The run records gave verdicts and worst slacks but not the paths, so
+       the limiting path classes could not be read without a rebuild.
+     - minor
+     - ``scripts/path_excerpt.py`` cuts the worst setup path of each clock
+       at the slow corner and the worst hold path of each mode at the fast
+       corner, and the least hold slack of any mode and corner, from
+       sign-off's timing reports. The release records of 1.1 and 2.0 carry
+       the excerpt.
+     - run records r21 and r24
+   * - R4-3
+     - ``signoff run --release`` had been run for no release.
+     - note
+     - It was run once for release 1.1 (run r21) and once for release 2.0
+       (run r25), and the README gives what each said.
+     - run records r21 and r25
+
+The grade also closes R3-3 of release 1.1: every bank read register lies
+within 43 um of the pin it samples, in its bank's channel.
