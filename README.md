@@ -8,6 +8,7 @@ adds every block coherently into a plane of 64 frequency cells by 128 delay
 bins held in eight SRAM banks. A 25 MHz host link carries configuration in and
 plane dumps out. The core runs at 103 MHz, the chip has a 75-pad ring, and the
 level `badlands` is implemented flat with one correction lane (`LANES` = 1).
+Release 2.0 is a speed grade of the same chip with the core at 110 MHz.
 
 ![Placed cell density of the routed chip](doc/layout.png)
 
@@ -18,12 +19,37 @@ crossbar in the spine between its columns, the transform RAM pairs in the
 north-west, the front end in the west column and the host link in the
 north-east corner beside the `host_clk` pad.
 
+![Placed cell density of the routed 110 MHz grade](doc/layout_110.png)
+
+The second picture is the routed layout of release 2.0 (run r24, drawn by
+`make doc/layout_110.png`). The bands along the pin edge of every bank are
+its 64 read registers, each under the macro pin that it samples.
+
 ## Status
 
-Two releases stand. **Release 1.1 is signed off (SIGNOFF PASS) in run r19**
-at commit b896d92, and **release 1.0 is signed off in run r17** at commit
+Three releases stand. **Release 2.0, the 110 MHz grade, is signed off
+(SIGNOFF PASS) in run r24** at commit 4e64954. **Release 1.1 is signed off
+in run r19** at commit b896d92, and **release 1.0 in run r17** at commit
 b2083d7 (own checks at a1a343a), and again in run r20 at commit b896d92.
-Both have the same item open at the release bars (below).
+At the release bars of `signoff run --release` releases 1.1 and 2.0 fail
+on the same one item, and 1.0 shares its cause (below).
+
+Release 2.0 is the function of release 1.1 on a new layout with `core_clk`
+at 9.09 ns in the functional mode, closed by physical design alone. The
+patched copies of 1.1 are synthesized with the released settings, so the
+netlist equals that of 1.1, and laid out from the start with the grade's own
+settings (`flow/grade_110/config.mk`, which includes the settings of 1.0),
+hooks, constraints (`constraints/badlands_110_*.sdc`), design description
+and build folder (section 11 of the physical design description). The
+floorplan takes the widest core of 651 rows that the die allows and stops
+above 52%, and the 64 read registers of each bank are moved under the macro
+pins that they sample. Run r24 is `make signoff-110 SIGNOFF_FLAGS="--record
+-j 10"` on a clean clone of commit 4e64954: synthesis, the grade's layout to
+the filled GDS with seal ring, `signoff run signoff/badlands_110.toml` with
+every check at both modes and three corners and its goal of `period_ns` at
+most 9.09, the seven own checks and the floorplan check on the grade's
+layout. The timing was met on the first routed layout (run r23), so no ECO
+stage was needed on the routed database.
 
 Release 1.1 adds one function to 1.0, an interrupt enable for each error
 source of `STATUS` in `CONTROL[6:3]` (`ERROR_IRQ_ENABLE`), by a functional
@@ -35,26 +61,51 @@ description, run records r18 and r19). Run r19 is `make signoff-eco
 SIGNOFF_FLAGS="--record -j 10"` on a clean clone of commit b896d92: the whole
 1.0 layout, the ECO stage, `signoff run signoff/badlands_eco1.toml` with every
 check at both modes and three corners, its frozen table and goals, and the
-seven own checks on the ECO layout. The 1.0 layout that it built is equal to
-that of run r17.
+seven own checks on the ECO layout. Run r21 repeated it from a clean clone
+of commit 902ae27, after the grade's files had landed, with `--release`: the
+1.0 layout that it built is equal to that of run r17 byte for byte, and
+every check passed but the mutant release bar.
 
 Run r17 is `make signoff SIGNOFF_FLAGS="--record -j 12"` on a clean clone of
 commit b2083d7: synthesis, the layout flow to the filled GDS with seal ring,
 `signoff run` with every check, and the seven own checks, which ran at
 commit a1a343a (the scan shift check's count of output port wires, section
 2.1 of the project's sign-off checks). The hand-off views were built by
-`make handoff` on the same build. Since then the Makefile and the tool
-include have changed, so `make signoff` for 1.0 was run again on the build
-of r19 at commit b896d92 (run r20): SIGNOFF PASS with its `record` check
-within 2% of r17, and the seven own checks passing with r17's figures. Run
-r17 stands for release 1.0, and r20 shows that the 1.1 commit still builds
-and signs it off unchanged.
+`make handoff` on the same build. Run r20 signed 1.0 off again at commit
+b896d92, with its `record` check within 2% of r17.
 
-`signoff run --release` was run for neither release. At a release the
-mutant check counts only the chip bench, which catches 25 of 30 mutants
-against 26 in both: mutants 19 and 23 change only when a clock gate opens,
-and only the gate monitor bench, which reaches into the kit's gate cell,
-sees them.
+`signoff run --release` was run for release 1.1 (run r21) and release 2.0
+(run r25). Both end `SIGNOFF FAIL` on one item, the mutant check: at a
+release it counts only the chip bench, which catches 25 of 30 mutants
+(83.3%) against a bar of 85%. Mutants 19 and 23 change only when a clock
+gate opens, and only the gate monitor bench, which reaches into the kit's
+gate cell, sees them. Every other check passed at the release bars. Release
+1.0 has the same bench and RTL and was not run at them.
+
+### Release 2.0
+
+The table gives each target of the grade against its measured value, from
+run r24 unless a row names another source. Every other figure is that of
+release 1.1 below.
+
+| Target | Specification | Measured (r24) | Source |
+|---|---|---|---|
+| Core clock | 9.09 ns at slow, 1.08 V, 125 C, 5% OCV, 0.291 ns setup uncertainty | `period_ns` 9.09, goal met | sign-off `sdc`, `goals` |
+| Setup, func | no violation | +0.273 ns slow, +3.515 ns typical, +4.288 ns fast | sign-off `slack` |
+| Hold, func | no violation | +0.329 ns slow, +0.194 ns typical, +0.104 ns fast | sign-off `slack` |
+| Shift mode | 25 MHz | setup +9.832 ns, hold +0.049 ns (slow, an input port), +0.103 ns (fast) | sign-off `slack` |
+| Worst setup path | | drift estimator CORDIC stage, `stage1_y[17]` to `stage2_x[17]`, 48 stages | [runs/r24_grade_release.rst](runs/r24_grade_release.rst) |
+| Bank paths | distance and slack per bank | 1,431 to 2,038 um, worst setup +0.731 ns, hold +0.117 ns | own check `bank-distance`, [runs/bank_distance_110.rst](runs/bank_distance_110.rst) |
+| Read registers | in the bank's channel, within about 100 um of the pins | all 512 in their channels, at most 43.1 um from their pins | `make stage-report-110` |
+| Utilization | 52% on the floorplan | 51.93% on the widest 651-row core, 2,464.32 x 2,460.78 um (55.37% routed, not a limit) | own check `utilization` |
+| Host clock insertion | at most 3.5 ns | 1.350 ns at slow | own check `host-insertion` |
+| Clock-path slew | 0.25 ns | 0.218 ns worst, slow | own check `clock-slew` |
+| Block retirement, latency | 3,000 cycles, 24 cycles | 2,516 cycles, 20 cycles, every bank at 4 | bench `workload` at 9.09 ns |
+| Static IR drop | at most 3% per rail | 0.207% on VDD, 0.248% on VSS | sign-off `ir` |
+| Power | none; workload at typical, an estimate | 34.95 mW (33.89 mW in 1.1 at 9.7 ns) | sign-off `power` |
+| Cells | | 39,224 synthesized, 50,668 after routing | sign-off `size`, `placement` |
+| DRC, LVS | clean | 0 markers, every density rule met; 25 of 25 items | sign-off `drc`, `lvs` |
+| Mutants, coverage | 26 of 30, 90% | 27 of 30, 18 of 20; 99.26% and 98.69% | sign-off `mutants`, `coverage` |
 
 ### Release 1.1
 
@@ -113,9 +164,10 @@ r17, equal to that of run r16.
 Closed, with the check that covers each:
 
 - Specification, interface specification, design review with the plan
-  review, the second review, the routed design review (LR-1 to LR-11) and the
-  ECO review of release 1.1 (E-1 to E-8, R3-1 to R3-3), reference model and
-  cases, RTL, testbench and gate monitor bench.
+  review, the second review, the routed design review (LR-1 to LR-11), the
+  ECO review of release 1.1 (E-1 to E-8, R3-1 to R3-3) and the speed grade
+  review (S-1, S-2, R4-1 to R4-3), reference model and cases, RTL,
+  testbench and gate monitor bench.
 - Release 1.0: every sign-off check of run r17 (`SIGNOFF PASS`), and the
   seven own checks: scan shift with and without routed delays, four-state
   reset, bank distances, host clock insertion, floorplan utilization,
@@ -124,35 +176,50 @@ Closed, with the check that covers each:
   (`SIGNOFF PASS`), its frozen table and goals, the seven own checks and the
   floorplan and scan check on the ECO layout, each own check with its
   planted failure. The patches, the patched model's tests and the ECO
-  configuration's lock, design and bench checks run in CI.
+  configuration's lock, design and bench checks run in CI. Run r21 shows
+  that a clean checkout with the grade's files still builds the 1.0 layout
+  of r17 and passes every check of 1.1 but the mutant release bar.
+- Release 2.0: every sign-off check of run r24 on the grade's configuration
+  (`SIGNOFF PASS`, `period_ns` 9.09), the seven own checks and the floorplan
+  check on the grade's layout, each with its planted failure, and the
+  grade's hand-off views. The grade's lock, design and bench checks (the
+  locked bench at 9.09 ns) and its floorplan gate run in CI.
+- The bank read registers of every bank lie in its channel within 43 um of
+  their pins in release 2.0 (R3-3 of 1.1).
 - Pads at their lead slots with 16 host pads on the north edge, the core ring
   strapped to all twelve core supply pads, the host clock domain beside its
   pad, a 0.25 ns clock-path limit, and metal fill that passes every density
   rule.
-- Hand-off views from `make handoff` (1.0) and `make handoff-eco` (1.1): GDS,
-  LEF abstract, Liberty at three corners, netlists with and without physical
-  cells, SPEF per corner, mode SDCs and the board timing sheet with its `irq`
-  rows, each read back.
-- `runs/signoff.csv` recorded from run r17 (1.0) and run r19 (1.1).
+- Hand-off views from `make handoff` (1.0), `make handoff-eco` (1.1) and
+  `make handoff-110` (2.0): GDS, LEF abstract, Liberty at three corners,
+  netlists with and without physical cells, SPEF per corner, mode SDCs and
+  the board timing sheet, each read back.
+- `runs/signoff.csv` recorded from run r17 (1.0), run r19 (1.1) and run r24
+  (2.0).
 
 Open, and weaknesses found:
 
-- Release bars: the chip bench alone catches 25 of 30 mutants in both
-  releases, as above. `signoff run --release` was not run.
-- The read registers of the upper bank pairs lie at corridor level, up to
-  500 um from their macro pins, where the plan asks for about 100 um. Bank
-  slack stays positive (+0.424 ns). Holding them in their channels
-  overflowed global routing (run r11). Release 1.1 keeps them, since the ECO
-  moves no cell; this is left for a later layout.
-- The ECO stage finds its start nets by structure in the netlist of 1.0 and
-  stops if a structure differs. It serves this database only, and the
-  equivalence checks of sign-off are what prove the inserted logic.
-- In release 1.1 a persistent `OVERRANGE` can let an enabled `irq` drop for
-  one core cycle when the host's clear meets no ADC word (interface
+- Release bars: the chip bench alone catches 25 of 30 mutants (83.3%,
+  bar 85%) in every release. `signoff run --release` ended `SIGNOFF FAIL`
+  on this item alone for 1.1 (run r21) and 2.0 (run r25).
+- In release 2.0 the shift mode's input hold at `host_rx_data[7]` keeps
+  +0.049 ns at the slow corner (+0.126 ns in that mode and corner in 1.1), since the
+  test-mode clock reaches the host input registers through the whole
+  `core_clk` tree. It meets the limit. No ECO stage was written to widen
+  it.
+- In release 2.0 the `irq` output keeps 0.66 ns of its one-core-cycle
+  bound at the slow corner, against 1.08 ns in 1.1.
+- The ECO stage of 1.1 finds its start nets by structure in the netlist of
+  1.0 and stops if a structure differs. It serves this database only, and
+  the equivalence checks of sign-off are what prove the inserted logic.
+- In release 1.1 and 2.0 a persistent `OVERRANGE` can let an enabled `irq`
+  drop for one core cycle when the host's clear meets no ADC word (interface
   specification, section 4). The bench tests the set meeting its clear on
   `OVERRANGE` only.
-- The GDS fill is not in the DEF, so the extraction does not see its
-  coupling to signal wires.
+- The extraction that sign-off runs does not see metal fill: the grade's
+  final DEF gives the same parasitics with and without its 554,034 fill
+  shapes (`make fill-extraction-110`, run r23), and the GDS fill is not in
+  the DEF at all. Timing is judged without the coupling to fill.
 - Static IR is fed at twelve ideal points at the pad straps, without the pad
   ring's rails or the pads' own current.
 - Power and IR rest on a run without cell delays at the typical corner, and
@@ -168,7 +235,7 @@ SG13G2 in `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model checks, case rebuild, sign-off's lock, design, bench, coverage and mutants, the reset start bench, the patches of 1.1 with the patched model's tests and lock, design and bench on the ECO configuration, the flow through placement with its gates, the floorplan and power source checks with their failing tests, equivalence and early sign-off |
+| `make ci` | the test command: model checks, case rebuild, sign-off's lock, design, bench, coverage and mutants, the reset start bench, the patches of 1.1 with the patched model's tests and lock, design and bench on the ECO configuration, lock, design and bench on the grade's configuration at 9.09 ns and the grade's floorplan gate, the flow through placement with its gates, the floorplan and power source checks with their failing tests, equivalence and early sign-off |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish`, `gds` | the flow stage by stage, each leaving a database and a DEF |
 | `make signoff` | the whole flow to GDS, `signoff run`, then the own checks (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 | `make own-checks`, `make test-own-checks` | scan shift, four-state reset, bank distances, host insertion, utilization, TopMetal2 spacing, clock slew, and their planted failures |
@@ -177,7 +244,11 @@ SG13G2 in `$PDK_ROOT`.
 | `make signoff-eco` | the ECO layout, `signoff run` on `signoff/badlands_eco1.toml`, then the own checks on the ECO layout |
 | `make own-checks-eco`, `test-own-checks-eco`, `check-floorplan-eco`, `test-check-floorplan-eco` | the own checks and the floorplan and scan check on the ECO layout, with their planted failures |
 | `make handoff-eco` | the hand-off views of release 1.1 |
-| `make pictures`, `make doc/layout.png` | placement picture, congestion map and the picture above |
+| `make synth-110`, `floorplan-110`, `place-110`, `cts-110`, `grt-110`, `route-110`, `finish-110`, `gds-110` | release 2.0: the grade's flow stage by stage in `build/grade_110` |
+| `make signoff-110` | the grade from synthesis to GDS, `signoff run` on `signoff/badlands_110.toml`, then the own checks and the floorplan check on its layout |
+| `make own-checks-110`, `test-own-checks-110`, `check-floorplan-110`, `test-check-floorplan-110`, `handoff-110` | the own checks, the floorplan check and the hand-off views of release 2.0 |
+| `make stage-report-110`, `fill-extraction-110`, `power-sources-110` | the grade's timing on global routes with each bank's read registers apart, its fill extraction comparison, its supply feed points |
+| `make pictures`, `make doc/layout.png`, `make pictures-110`, `make doc/layout_110.png` | placement pictures, congestion maps and the pictures above |
 
 `bash .ci/run` installs what the checks need and runs `make ci`.
 
@@ -187,10 +258,10 @@ SG13G2 in `$PDK_ROOT`.
 |---|---|
 | [doc/specification.rst](doc/specification.rst) | function, arithmetic, schedules, resets, units, limits |
 | [doc/interface.rst](doc/interface.rst) | ports, host link packets, registers, ordering |
-| [doc/physical.rst](doc/physical.rst) | floorplan, pad ring, clocks, power grid, scan, port budgets, fill |
+| [doc/physical.rst](doc/physical.rst) | floorplan, pad ring, clocks, power grid, scan, port budgets, fill, the ECO of 1.1 and the 110 MHz grade |
 | [doc/integration.rst](doc/integration.rst) | hand-off views, package, supplies, board timing sheet, resets, modes |
 | [doc/pads.rst](doc/pads.rst) | pad list and bonding map |
-| [doc/design_review.rst](doc/design_review.rst) | review findings and their cover, the ECO review of 1.1 |
+| [doc/design_review.rst](doc/design_review.rst) | review findings and their cover, the ECO review of 1.1, the speed grade review of 2.0 |
 | [doc/verification.rst](doc/verification.rst) | the testbench, its runs and the mutant survivors |
 | [doc/model.rst](doc/model.rst) | the reference model and its cases |
 | [doc/checks.rst](doc/checks.rst) | the project's own sign-off checks |
