@@ -1098,8 +1098,8 @@ runs after global placement and moves each register straight under the
 ``A_DOUT`` pin that it samples, into the first two rows of the channel past
 the macro halo. Alternate bits take the two rows, because a register
 (16.8 um) is wider than the pin pitch (11.24 um). Detailed placement then
-makes room around them, and the scan chains are stitched afterwards, from
-the final places.
+makes room around them. The scan chains are stitched in the same step,
+after the move, so they follow the registers' new places.
 
 Regions that held the same registers through global placement raised the
 global router's overflow to 2,571 tracks with 233 gcell edges short of
@@ -1114,9 +1114,11 @@ The trees are built with the settings of section 5 (clusters of 8 within
 60 um, a skew bound of 0.25 ns), and repair after the tree works against
 the grade's constraints with the margins of 1.0. The bank clock pins and
 their read registers now lie within a few tens of micrometres of each other,
-so the tree feeds them from the same leaf branches, and 0.29 ns of the read
-path's clock is common to launch and capture. No useful skew was added,
-since the bank reads keep about 0.73 ns of setup slack.
+and their clocks share the tree down to its last levels. On the worst read
+path the reconvergence credit against the 5% derate is 0.29 ns (0.20 ns in
+1.1), and the read register's clock arrives 0.32 ns before the macro's. No
+useful skew was added, since the bank reads keep at least 0.73 ns of setup
+slack.
 
 11.4 Fill
 ---------

@@ -93,7 +93,7 @@ release 1.1 below.
 | Core clock | 9.09 ns at slow, 1.08 V, 125 C, 5% OCV, 0.291 ns setup uncertainty | `period_ns` 9.09, goal met | sign-off `sdc`, `goals` |
 | Setup, func | no violation | +0.273 ns slow, +3.515 ns typical, +4.288 ns fast | sign-off `slack` |
 | Hold, func | no violation | +0.329 ns slow, +0.194 ns typical, +0.104 ns fast | sign-off `slack` |
-| Shift mode | 25 MHz | setup +9.832 ns, hold +0.049 ns (slow, an input port), +0.103 ns (fast) | sign-off `slack` |
+| Shift mode | 25 MHz, no violation | setup +9.832 ns slow, +13.317 ns typical, +15.110 ns fast; hold +0.049 ns slow (an input port), +0.194 ns typical, +0.103 ns fast | sign-off `slack` |
 | Worst setup path | | drift estimator CORDIC stage, `stage1_y[17]` to `stage2_x[17]`, 48 stages | [runs/r24_grade_release.rst](runs/r24_grade_release.rst) |
 | Bank paths | distance and slack per bank | 1,431 to 2,038 um, worst setup +0.731 ns, hold +0.117 ns | own check `bank-distance`, [runs/bank_distance_110.rst](runs/bank_distance_110.rst) |
 | Read registers | in the bank's channel, within about 100 um of the pins | all 512 in their channels, at most 43.1 um from their pins | `make stage-report-110` |
