@@ -1115,8 +1115,9 @@ The trees are built with the settings of section 5 (clusters of 8 within
 the grade's constraints with the margins of 1.0. The bank clock pins and
 their read registers now lie within a few tens of micrometres of each other,
 and their clocks share the tree down to its last levels. On the worst read
-path the reconvergence credit against the 5% derate is 0.29 ns (0.20 ns in
-1.1), and the read register's clock arrives 0.32 ns before the macro's. No
+path, timed on global routes by ``make stage-report-110`` on the final
+database, the reconvergence credit against the 5% derate is 0.29 ns, and
+the read register's clock arrives 0.32 ns before the macro's. No
 useful skew was added, since the bank reads keep at least 0.73 ns of setup
 slack.
 
