@@ -446,9 +446,9 @@ check or run that covers it.
        Makefile gains one include line, and the own checks and hand-off
        take each mode's constraints from names that only the grade's make
        sets, which leaves what 1.0 and 1.1 read unchanged.
-     - run r21, a clean ``make signoff-eco`` after the grade's files landed,
-       whose routed and final DEFs of 1.0 equal those of run r17 byte for
-       byte
+     - runs r21 and r26, clean ``make signoff-eco`` runs after the grade's
+       files landed (r26 with the whole grade in, ``SIGNOFF PASS``), whose
+       routed and final DEFs of 1.0 equal those of run r17 byte for byte
    * - R4-1
      - Survivor 30 of the mutant draw of 1.1 (``next_in_plane`` of the
        sweep control never reset) had neither a test nor a finding.

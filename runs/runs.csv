@@ -24,3 +24,4 @@ r22_grade_placement,a2bb284,global route,0.000,0.000,0.098,992,,,
 r23_grade_first_route,a2bb284,sign-off slack electrical clocks sdc drc-partial lvs,0.000,0.000,0.049,,,860878,50668
 r24_grade_release,4e64954,sign-off grade,0.000,0.000,0.049,,0,860878,50668
 r25_grade_release_bars,4e64954,sign-off grade release bars,0.000,0.000,0.049,,0,860878,50668
+r26_release11_after_grade,05f8fa5,sign-off eco,0.000,0.000,0.087,,0,861267,50871

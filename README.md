@@ -62,9 +62,11 @@ SIGNOFF_FLAGS="--record -j 10"` on a clean clone of commit b896d92: the whole
 1.0 layout, the ECO stage, `signoff run signoff/badlands_eco1.toml` with every
 check at both modes and three corners, its frozen table and goals, and the
 seven own checks on the ECO layout. Run r21 repeated it from a clean clone
-of commit 902ae27, after the grade's files had landed, with `--release`: the
-1.0 layout that it built is equal to that of run r17 byte for byte, and
-every check passed but the mutant release bar.
+of commit 902ae27, after the grade's files had landed, with `--release`, and
+every check passed but the mutant release bar. Run r26 repeated it without
+`--release` from a clean clone of commit 05f8fa5, with the whole grade in:
+SIGNOFF PASS with every own check passing. The 1.0 layout that both built
+is equal to that of run r17 byte for byte.
 
 Run r17 is `make signoff SIGNOFF_FLAGS="--record -j 12"` on a clean clone of
 commit b2083d7: synthesis, the layout flow to the filled GDS with seal ring,
@@ -176,9 +178,9 @@ Closed, with the check that covers each:
   (`SIGNOFF PASS`), its frozen table and goals, the seven own checks and the
   floorplan and scan check on the ECO layout, each own check with its
   planted failure. The patches, the patched model's tests and the ECO
-  configuration's lock, design and bench checks run in CI. Run r21 shows
-  that a clean checkout with the grade's files still builds the 1.0 layout
-  of r17 and passes every check of 1.1 but the mutant release bar.
+  configuration's lock, design and bench checks run in CI. Run r26 shows
+  that a clean checkout with the whole grade still builds the 1.0 layout of
+  r17 and signs 1.1 off (`SIGNOFF PASS`).
 - Release 2.0: every sign-off check of run r24 on the grade's configuration
   (`SIGNOFF PASS`, `period_ns` 9.09), the seven own checks and the floorplan
   check on the grade's layout, each with its planted failure, and the
