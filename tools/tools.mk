@@ -80,6 +80,11 @@ PICTURE_CMD    = QT_QPA_PLATFORM=offscreen $(OPENROAD_GUI) -no_init -no_splash -
 OPENROAD      ?= openroad
 EXTRACT_CMD    = $(OPENROAD) -no_init -no_splash -exit -threads 1 -log $(2) $(1)
 
+# Timing on the final DEF in OpenROAD's timer, the one that sign-off runs.
+# laypnr's timer on its database read the grade's port and latch paths up to
+# 21 ps away from sign-off with the same parasitics: SCRIPT LOG
+TIMING_CMD     = $(OPENROAD) -no_init -no_splash -exit -threads 1 -log $(2) $(1)
+
 # -----------------------------------------------------------------------------
 # Equivalence (eqcheck)
 # -----------------------------------------------------------------------------
