@@ -28,28 +28,32 @@ foreach {layer ohms} {
     [[ord::get_db_tech] findLayer $layer] setResistance $ohms
 }
 
-# Nominal extraction
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-file mkdir $::env(OUT)
-set nominal [file join $::env(OUT) nominal.spef]
-write_spef $nominal
-
-# Corner files
+# Nominal extraction, then the corner files
 # The kit's rules hold one nominal model. Each corner's file is the nominal
 # one with its capacitance unit scaled, which is how sign-off derives max and
 # min RC from these rules.
-set handle [open $nominal]
-set text [read $handle]
-close $handle
-dict for {corner scale} $::env(CORNER_SCALES) {
-    set unit_count [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" scaled]
-    if {$unit_count != 1} {
-        puts "FAIL: $nominal has no line *C_UNIT 1 PF to scale"
-        exit 2
-    }
-    set handle [open [file join $::env(OUT) $::env(TOP)_$corner.spef] w]
-    puts -nonewline $handle $scaled
+define_process_corner -ext_model_index 0 nominal
+
+proc write_corner_spefs {folder} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    file mkdir $folder
+    set nominal [file join $folder nominal.spef]
+    write_spef $nominal
+
+    set handle [open $nominal]
+    set text [read $handle]
     close $handle
+    dict for {corner scale} $::env(CORNER_SCALES) {
+        set unit_count [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" scaled]
+        if {$unit_count != 1} {
+            puts "FAIL: $nominal has no line *C_UNIT 1 PF to scale"
+            exit 2
+        }
+        set handle [open [file join $folder $::env(TOP)_$corner.spef] w]
+        puts -nonewline $handle $scaled
+        close $handle
+    }
+    file delete $nominal
 }
-file delete $nominal
+
+write_corner_spefs $::env(OUT)
