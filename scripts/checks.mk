@@ -291,3 +291,64 @@ test-clock-slew:
 	@mkdir -p $(CHECK_TESTS)/clock-slew
 	@{ cat $(FUNC_SDC); echo 'set_max_transition 0.04 -clock_path [all_clocks]'; } > $(CHECK_TESTS)/clock-slew/func.sdc
 	@$(call MUST_FAIL,clock-slew,$(call CLOCK_SLEW,$(FINAL_ODB),func=$(CHECK_TESTS)/clock-slew/func.sdc shift=$(SHIFT_SDC),$(CHECK_TESTS)/clock-slew/run),$(CHECK_TESTS)/clock-slew/check.log,^clock-slew: FAIL, [0-9]+ clock tree pins over their limit)
+
+# -----------------------------------------------------------------------------
+# Timing with metal fill
+# -----------------------------------------------------------------------------
+
+# Not one of the own checks of make signoff. The GDS step's input lies beside
+# its output, the final GDS.
+UNFILLED_GDS       = $(dir $(FINAL_GDS))6_final.gds
+FILL_RELEASE      := 1.0
+FILL_REFERENCE    := tests/cases/fill_timing/signoff_slacks_1.0.tsv
+FILL_CORNERS      := slow_1p08V_125C fast_1p32V_m40C
+FILL_TOLERANCE_NS := 0.001
+
+# Shapes that the GDS step added to Metal1 to Metal5: INPUT_GDS OUTPUT_GDS DIR
+FILL_ADDED = rm -rf $(3); mkdir -p $(3); \
+             $(CHECK_TIMEOUT) $(KLAYOUT_PYTHON) scripts/checks/fill_shapes.py $(1) $(2) $(3)/gds_added.txt \
+                 $(3)/gds_summary.tsv > $(3)/gds_added.log 2>&1 \
+             || { grep -h '^fill-timing: ' $(3)/gds_added.log || echo "fill-timing: FAIL, the added fill was not read, see $(3)/gds_added.log"; exit 1; }
+
+# one mode and corner with one extraction: DEF SDC MODE CORNER EXTRACTION DIR
+FILL_SESSION = DEF=$(1) LEFS="$(HANDOFF_LEFS)" SDC="$(2)" MODE=$(3) CORNER=$(4) LIBS="$(CORNER_LIBS_$(4))" \
+               EXTRACTION=$(5) SPEF=$(6)/$(5)/$(TOP)_$(4).spef RESULT=$(6)/sessions/$(3)_$(4)_$(5).tsv \
+               $(CHECK_TIMEOUT) $(call TIMING_CMD,scripts/checks/fill_timing.tcl,$(6)/sessions/$(3)_$(4)_$(5).log) > /dev/null 2>&1 \
+               || echo "$(3) at $(4) with the extraction $(5) fill ended with an error, see $(6)/sessions/$(3)_$(4)_$(5).log"
+
+# The DEF's fill and the listed shapes, extracted without and with the fill
+# in one session, then both modes at both corners with each extraction, four
+# sessions at a time, and the judge: DEF FUNC_SDC REFERENCE DIR, where DIR
+# holds the list of FILL_ADDED
+FILL_TIMING = rm -rf $(4)/without $(4)/with $(4)/sessions; mkdir -p $(4)/sessions; \
+              DEF=$(1) LEFS="$(HANDOFF_LEFS)" RCX_RULES=$(RCX_RULES_FILE) CORNER_SCALES="$(SPEF_SCALES)" TOP=$(TOP) \
+                  OUT=$(4)/without FILL_OUT=$(4)/with FILL_SHAPES=$(4)/gds_added.txt SUMMARY=$(4)/extraction.tsv \
+                  $(CHECK_TIMEOUT) $(call EXTRACT_CMD,scripts/checks/fill_extract.tcl,$(4)/extraction.log) > /dev/null 2>&1 \
+              || { echo "fill-timing: FAIL, the extraction did not finish, see $(4)/extraction.log"; exit 1; }; \
+              $(foreach extraction,without with,\
+                  $(foreach corner,$(FILL_CORNERS),\
+                      ( $(call FILL_SESSION,$(1),$(2),func,$(corner),$(extraction),$(4)) ) & \
+                      ( $(call FILL_SESSION,$(1),$(SHIFT_SDC),shift,$(corner),$(extraction),$(4)) ) &) wait;) \
+              $(call JUDGE,fill-timing,REFERENCE=$(3) GDS_SUMMARY=$(4)/gds_summary.tsv EXTRACT_SUMMARY=$(4)/extraction.tsv \
+                  REPORT=$(4)/fill_timing.rst TOLERANCE_NS=$(FILL_TOLERANCE_NS) MODES="func shift" CORNERS="$(FILL_CORNERS)" \
+                  RELEASE=$(FILL_RELEASE) LAYOUT_SHA256=$$(sha256sum < $(1) | cut -c1-64) \
+                  tclsh scripts/checks/fill_timing.tcl,$(4)/judge.log)
+
+.PHONY: fill-timing fill-timing-eco fill-timing-110
+
+fill-timing:
+	@$(call REQUIRE,fill-timing,$(FINAL_DEF))
+	@$(call REQUIRE,fill-timing,$(UNFILLED_GDS))
+	@$(call REQUIRE,fill-timing,$(FINAL_GDS))
+	@$(call REQUIRE,fill-timing,$(FILL_REFERENCE))
+	@$(call FILL_ADDED,$(UNFILLED_GDS),$(FINAL_GDS),$(CHECKS_DIR)/fill-timing)
+	@$(call FILL_TIMING,$(FINAL_DEF),$(FUNC_SDC),$(FILL_REFERENCE),$(CHECKS_DIR)/fill-timing)
+
+# Releases 1.1 and 2.0, each on its own layout, sign-off table and folder
+fill-timing-eco: %-eco:
+	@$(MAKE) --no-print-directory FINAL_DEF=$(ECO_RESULTS)/6_final.def FINAL_GDS=$(ECO_GDS) CHECKS_DIR=$(ECO)/checks \
+	    FILL_RELEASE=1.1 FILL_REFERENCE=tests/cases/fill_timing/signoff_slacks_1.1.tsv $*
+
+fill-timing-110: %-110:
+	@$(MAKE) --no-print-directory FINAL_DEF=$(GRADE_RESULTS)/6_final.def FINAL_GDS=$(GRADE_GDS) FUNC_SDC=$(GRADE_FUNC_SDC) \
+	    CHECKS_DIR=$(GRADE)/checks FILL_RELEASE=2.0 FILL_REFERENCE=tests/cases/fill_timing/signoff_slacks_2.0.tsv $*
