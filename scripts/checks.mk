@@ -334,7 +334,7 @@ FILL_TIMING = rm -rf $(4)/without $(4)/with $(4)/sessions; mkdir -p $(4)/session
                   RELEASE=$(FILL_RELEASE) LAYOUT_SHA256=$$(sha256sum < $(1) | cut -c1-64) \
                   tclsh scripts/checks/fill_timing.tcl,$(4)/judge.log)
 
-.PHONY: fill-timing fill-timing-eco fill-timing-110
+.PHONY: fill-timing test-fill-timing fill-timing-eco test-fill-timing-eco fill-timing-110 test-fill-timing-110
 
 fill-timing:
 	@$(call REQUIRE,fill-timing,$(FINAL_DEF))
@@ -344,11 +344,46 @@ fill-timing:
 	@$(call FILL_ADDED,$(UNFILLED_GDS),$(FINAL_GDS),$(CHECKS_DIR)/fill-timing)
 	@$(call FILL_TIMING,$(FINAL_DEF),$(FUNC_SDC),$(FILL_REFERENCE),$(CHECKS_DIR)/fill-timing)
 
+# The check's own results must exist: the planted period is cut to halfway
+# between the worst functional setup slack at slow with and without fill, so
+# that only the copy with fill goes negative. A copy of the final DEF without
+# its fill and an empty list of added shapes must fail as fill that changes
+# nothing, and the final GDS read as the GDS step's output must fail as a
+# step that added nothing.
+FILL_TESTS   = $(CHECK_TESTS)/fill-timing
+FILL_RESULT  = $(CHECKS_DIR)/fill-timing/sessions/func_slow_1p08V_125C_$(1).tsv
+WORST_SETUP  = awk -F'\t' '$$1 == "worst" && $$2 == "setup" {print $$3}' $(1)
+
+test-fill-timing:
+	@$(call REQUIRE,test-fill-timing,$(FINAL_DEF))
+	@$(call REQUIRE,test-fill-timing,$(FINAL_GDS))
+	@$(call REQUIRE,test-fill-timing,$(call FILL_RESULT,with))
+	@$(call REQUIRE,test-fill-timing,$(call FILL_RESULT,without))
+	@rm -rf $(FILL_TESTS); mkdir -p $(FILL_TESTS)/period $(FILL_TESTS)/unfilled
+	@with=$$($(call WORST_SETUP,$(call FILL_RESULT,with))); without=$$($(call WORST_SETUP,$(call FILL_RESULT,without))); \
+	period=$$(sed -nE 's/^create_clock -name core_clk -period ([0-9.]+) .*/\1/p' $(FUNC_SDC)); \
+	test -n "$$with" -a -n "$$without" -a -n "$$period" || { echo "test-fill-timing: FAIL, no period or slack to plant from"; exit 1; }; \
+	cut=$$(awk -v period=$$period -v with=$$with -v without=$$without 'BEGIN {printf "%.4f", period - (with + without) / 2}'); \
+	sed -E "s/^(create_clock -name core_clk -period )[0-9.]+ /\1$$cut /" $(FUNC_SDC) > $(FILL_TESTS)/period/func.sdc; \
+	grep -q "period $$cut " $(FILL_TESTS)/period/func.sdc || { echo "test-fill-timing: FAIL, the period was not planted"; exit 1; }; \
+	echo "test-fill-timing: core_clk cut from $$period ns to $$cut ns"
+	@cp $(CHECKS_DIR)/fill-timing/gds_added.txt $(CHECKS_DIR)/fill-timing/gds_summary.tsv $(FILL_TESTS)/period/
+	@$(call MUST_FAIL,fill-timing,$(call FILL_TIMING,$(FINAL_DEF),$(FILL_TESTS)/period/func.sdc,$(FILL_REFERENCE),$(FILL_TESTS)/period),$(FILL_TESTS)/period/check.log,^fill-timing: FAIL, .*setup func slow_1p08V_125C -[0-9.]+ ns at)
+	@without=$$($(call WORST_SETUP,$(FILL_TESTS)/period/sessions/func_slow_1p08V_125C_without.tsv)); \
+	awk -v slack=$$without 'BEGIN {exit !(slack > 0)}' \
+	    || { echo "test-fill-timing: FAIL, the planted period also fails without fill ($$without ns)"; exit 1; }; \
+	echo "test-fill-timing: without fill the planted period keeps $$without ns"
+	@awk '/^FILLS /{skip = 1} !skip {print} /^END FILLS/{skip = 0}' $(FINAL_DEF) > $(FILL_TESTS)/unfilled/unfilled.def
+	@! grep -q '^FILLS ' $(FILL_TESTS)/unfilled/unfilled.def || { echo "test-fill-timing: FAIL, the fill was not removed"; exit 1; }
+	@: > $(FILL_TESTS)/unfilled/gds_added.txt; : > $(FILL_TESTS)/unfilled/gds_summary.tsv
+	@$(call MUST_FAIL,fill-timing,$(call FILL_TIMING,$(FILL_TESTS)/unfilled/unfilled.def,$(FUNC_SDC),$(FILL_REFERENCE),$(FILL_TESTS)/unfilled),$(FILL_TESTS)/unfilled/check.log,^fill-timing: FAIL, the fill does not raise the extracted capacitance)
+	@$(call MUST_FAIL,fill-timing,$(call FILL_ADDED,$(FINAL_GDS),$(FINAL_GDS),$(FILL_TESTS)/same),$(FILL_TESTS)/same.log,^fill-timing: FAIL, .*the GDS step added no Metal1 shape)
+
 # Releases 1.1 and 2.0, each on its own layout, sign-off table and folder
-fill-timing-eco: %-eco:
+fill-timing-eco test-fill-timing-eco: %-eco:
 	@$(MAKE) --no-print-directory FINAL_DEF=$(ECO_RESULTS)/6_final.def FINAL_GDS=$(ECO_GDS) CHECKS_DIR=$(ECO)/checks \
 	    FILL_RELEASE=1.1 FILL_REFERENCE=tests/cases/fill_timing/signoff_slacks_1.1.tsv $*
 
-fill-timing-110: %-110:
+fill-timing-110 test-fill-timing-110: %-110:
 	@$(MAKE) --no-print-directory FINAL_DEF=$(GRADE_RESULTS)/6_final.def FINAL_GDS=$(GRADE_GDS) FUNC_SDC=$(GRADE_FUNC_SDC) \
 	    CHECKS_DIR=$(GRADE)/checks FILL_RELEASE=2.0 FILL_REFERENCE=tests/cases/fill_timing/signoff_slacks_2.0.tsv $*
