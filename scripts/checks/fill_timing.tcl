@@ -468,7 +468,7 @@ foreach mode $modes {
         foreach kind {setup hold} {
             lassign [figure $mode $corner worst $kind] with without judged change
             lappend rows [list $mode [short $corner] $kind [ns $with] [ns $without] [ns $reference($mode,$corner,$kind)] \
-                              [format %+.1f [expr {1000 * ($without - $reference($mode,$corner,$kind))}]] \
+                              [format %+.2f [expr {1000 * ($without - $reference($mode,$corner,$kind))}]] \
                               [ns $change] [ns $judged] $result($mode,$corner,with,worst,$kind,where)]
         }
     }
