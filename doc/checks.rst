@@ -83,6 +83,13 @@ and reports whether the fill changes any parasitic. A copy with one Metal3
 segment made 20 um longer must change them, or the target fails, since the
 comparison could then not see any change.
 
+``make fill-timing`` times the final layout of release 1.0 with its metal
+fill, which sign-off's extraction does not see, and ``make fill-timing-eco``
+and ``make fill-timing-110`` do the same for releases 1.1 and 2.0 (section
+2.8). It is not one of the seven checks of ``make signoff``, and it reads
+the final DEF, the final GDS and the GDS step's input beside it, and a table
+of sign-off's slacks for the release in ``tests/cases/fill_timing/``.
+
 2. Definitions
 ==============
 
@@ -210,6 +217,85 @@ board's edge and are left out. A pin that carries no clock in a mode is
 counted and printed, and a clocked pin that no limit names fails the check.
 The check fails where one pin is over its limit.
 
+2.8 Timing with metal fill
+--------------------------
+
+Every release holds two kinds of metal fill. The router's fill is in the
+final DEF (its ``FILLS``, Metal1 to TopMetal2). The GDS step
+(``flow/gds_fill.py``) adds denser fill on Metal1 to Metal5, and front-end
+tiles that are not metal, to the GDS alone. Sign-off's extraction sees
+neither, so the check builds the fill, extracts the final DEF with it and
+without it in one session, and times both.
+
+The shapes that the GDS step added are the difference between its input
+(``6_final.gds``) and its output (the final GDS) on every datatype of
+Metal1 to Metal5, so no shape of the DEF's fill is counted twice. The step
+adds shapes to the top cell only, and the difference is taken there once
+every other cell and every placement has been found unchanged. The check
+fails if a layer has no added shape, if an added shape is not a rectangle,
+or if one touches or overlaps any shape of the input on its layer.
+
+The extraction is that of the hand-off (``scripts/handoff/extract.tcl``),
+with the kit's rules, the cut resistances of sign-off and the corner files
+scaled by 1.12 for slow and 0.88 for fast. The final DEF is extracted and
+its corner files without fill are written. Every fill shape of the DEF and
+every added rectangle then becomes a special wire of VSS, and the same
+session extracts again and writes the files with fill. The wire capacitance
+of every net other than the supplies, to ground and coupling, is summed over
+the nominal extraction, and the check fails if the fill does not raise it.
+The extractor gives no figure per layer, so the report gives the fill area
+of each layer beside the totals.
+
+Both modes, the functional one with the release's own constraints, are timed
+at slow and fast with each extraction, in one session for each mode, corner
+and extraction (eight, four at a time). The sessions run OpenROAD's timer,
+the one that sign-off runs, on the final DEF, and read the parasitics before
+the constraints as sign-off does. On the grade the router's timer on the
+final database read the port and latch paths up to 21 ps away from sign-off
+with the same parasitics, so it is not used. Each session records the worst
+setup and hold slack over all path groups, the worst slack at the data pins
+of each bank's read registers (``bankN_rdata_q``), the worst slack at each
+group of output ports, and the worst hold slack of a path from an input
+port.
+
+Sign-off's slacks come from a table for each release in
+``tests/cases/fill_timing/``, which ``scripts/checks/signoff_slacks.tcl``
+writes from the report of ``signoff run --only slack`` on that release's
+layout. The table names the run and the SHA-256 of the DEF that it judged,
+and the check fails on any other DEF. The worst setup and hold slack of each
+mode and corner without fill must lie within 1 ps of sign-off's. On the
+grade the corner files without fill equalled sign-off's apart from their
+date line, and the timer is the same, so the figures agree to the last
+digit of the report. The tolerance leaves room only for the report's
+rounding to five or six significant digits.
+
+Setup is judged with fill. Hold is judged as the lower of the two
+extractions, because added capacitance raises the hold slack of a data path
+but lowers it where it delays a capture clock more than the data. The check
+fails on any negative slack in either mode at either corner, and writes the
+whole table to ``fill-timing/fill_timing.rst`` in the checks folder of the
+release.
+
+The fill is floating in silicon and grounded in the model. A grounded shape
+beside a wire adds its whole capacitance to ground, where floating fill adds
+it only in series with the fill's own capacitance to other conductors, so
+the model overstates the load of a wire beside fill. It understates the
+coupling between two signal wires across a fill shape, which it turns into
+capacitance to ground. The timer has no crosstalk in either extraction, as
+in sign-off, so the Miller effect of a neighbour switching against a wire,
+directly or through floating fill, is left out. With quiet neighbours the
+model is therefore pessimistic for setup, optimistic for the hold of a data
+path, and pessimistic for hold where it slows the capture clock tree more
+than the data, as at the input ports in the shift mode. Neighbours that
+switch against a wire through floating fill can slow it beyond the model,
+and neighbours that switch with it can speed it up, which no figure here
+bounds.
+
+The check does not cover the typical corner, the slew, capacitance and
+fanout limits with fill, static IR drop, or metal inside the macros and
+cells beyond their abstracts. The nets between the ports and the pads stay
+without parasitics in both extractions, as in sign-off.
+
 3. Failing tests
 ================
 
@@ -236,6 +322,21 @@ Target              Planted fault                                               
 A second clock slew fault, a copy of the shift constraints without their
 limit, was run once by hand and failed with the message that mode ``shift``
 has no limit to judge.
+
+``make test-fill-timing`` (and its ``-eco`` and ``-110`` forms) plants three
+faults and needs the results of the check's own run. The table lists them.
+
+===================  ==========================================================  ======================================
+Target               Planted fault                                               Required message
+===================  ==========================================================  ======================================
+``fill-timing``      core clock period cut to halfway between the worst          negative setup slack with fill in
+                     functional setup slack at slow with and without fill        ``func`` at slow
+``fill-timing``      final DEF without its fill, and no added shape              fill does not raise the capacitance
+``fill-timing``      final GDS given as the GDS step's input and output          no Metal1 shape added
+===================  ==========================================================  ======================================
+
+With the first fault the test also requires the slack without fill to stay
+positive, so the check is seen to fail on the fill alone.
 
 4. Results
 ==========
@@ -328,6 +429,53 @@ Target              Result  Figure
 ``tm2-spacing``     PASS    smallest gap 5.000 um over 336 pairs
 ``clock-slew``      PASS    worst 0.204 ns against 0.25 ns (``func``, slow)
 ==================  ======  ==================================================================
+
+4.4 Timing with metal fill
+--------------------------
+
+``make fill-timing``, ``make fill-timing-eco`` and ``make fill-timing-110``
+ran at commit ebe470a on the layouts of releases 1.0, 1.1 and 2.0 rebuilt
+from clean clones, whose DEFs are those that the sign-off tables name. Each
+took about 190 s: 38 s for the added shapes, 113 s for both extractions and
+40 s for the eight timing sessions. Without fill, the worst setup and hold
+slack of every mode and corner equalled sign-off's to the last digit of its
+report (0.00 ps). The table below gives the fill, the capacitance and the
+main slacks in ns, as sign-off's figure against the figure with fill (for
+hold, the lower of both extractions).
+
+==========================================  ==================  ==================  ==================
+Figure                                      1.0                 1.1                 2.0
+==========================================  ==================  ==================  ==================
+Fill shapes of the DEF                      541,540             541,474             554,034
+Shapes added by the GDS step                538,813             538,755             538,714
+Wire capacitance without / with fill (pF)   536.3 / 589.3       537.0 / 589.9       524.9 / 575.6
+Ground / coupling capacitance change        +14.52% / -0.31%    +14.52% / -0.31%    +14.82% / -0.37%
+Setup, ``func``, slow                       +0.382 / +0.239     +0.382 / +0.239     +0.273 / +0.168
+Setup, ``shift``, slow                      +10.442 / +9.957    +10.442 / +9.957    +9.832 / +9.489
+Hold, ``func``, fast                        +0.087 / +0.084     +0.087 / +0.084     +0.104 / +0.104
+Hold from ``host_rx_data[7]``, ``shift``,   +0.126 / +0.054     +0.126 / +0.054     +0.049 / -0.001
+slow
+Bank reads, setup, ``func``, slow           +0.423 / +0.239     +0.424 / +0.239     +0.731 / +0.719
+Result                                      PASS                PASS                FAIL
+==========================================  ==================  ==================  ==================
+
+The grounded fill adds about 14.5% to the capacitance to ground of the
+signal wires and leaves their coupling within 0.4%. In 1.0 and 1.1, whose
+read registers lie up to 500 um from their macro pins, the bank reads lose
+up to 0.188 ns, and a bank read (``bank1_rdata_q[42]``) takes the place of
+the drift estimator's path as the worst functional setup path. The grade's
+read registers sit at their pins and lose at most 0.013 ns.
+
+Release 2.0 fails on the shift-mode hold from ``host_rx_data[7]`` at slow,
+at -0.001 ns (+0.049 ns without fill). The capture clock of
+``rx_byte_q[7]`` runs through 15 stages of the ``core_clk`` tree and the host
+clock multiplexer, and arrives 0.217 ns later with fill, while the data from
+the pad arrives 0.105 ns later and the register's hold time falls by
+0.062 ns. Grounded fill overstates the added capacitance on both paths,
+so the clock's share, and with it this miss, is likely smaller with
+floating fill, by an amount that the check does not measure. The miss
+stays open for release 2.0 with this figure, and the released layout is
+not changed.
 
 5. Limits of the checks
 =======================
