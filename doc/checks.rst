@@ -437,9 +437,10 @@ Target              Result  Figure
 ran at commit ebe470a on the layouts of releases 1.0, 1.1 and 2.0 rebuilt
 from clean clones, whose DEFs are those that the sign-off tables name. Each
 took about 190 s: 38 s for the added shapes, 113 s for both extractions and
-40 s for the eight timing sessions. Without fill, the worst setup and hold
-slack of every mode and corner equalled sign-off's to the last digit of its
-report (0.00 ps). The table below gives the fill, the capacitance and the
+40 s for the eight timing sessions. The sign-off tables agree with the
+release records of runs r17, r19 and r24 to the three decimals that those
+give. Without fill, the worst setup and hold slack of every mode and corner
+equalled sign-off's to the last digit of its report (0.00 ps). The table below gives the fill, the capacitance and the
 main slacks in ns, as sign-off's figure against the figure with fill (for
 hold, the lower of both extractions).
 
