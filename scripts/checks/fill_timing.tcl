@@ -145,6 +145,12 @@ if {[info commands read_db] ne ""} {
     set start [get_full_name [lindex [[$path_end path] pins] end]]
     puts $handle [join [list input hold [format %.6f $slack] $start [get_full_name [$path_end pin]]] "\t"]
     close $handle
+
+    # Worst paths in full, beside the result
+    set paths [file rootname $::env(RESULT)].rpt
+    report_checks -path_delay max -format full_clock_expanded -digits 3 > $paths
+    report_checks -path_delay min -format full_clock_expanded -digits 3 >> $paths
+    report_checks -path_delay min -from [all_inputs -no_clocks] -format full_clock_expanded -digits 3 >> $paths
     exit 0
 }
 
