@@ -250,8 +250,8 @@ Both modes, the functional one with the release's own constraints, are timed
 at slow and fast with each extraction, in one session for each mode, corner
 and extraction (eight, four at a time). The sessions run OpenROAD's timer,
 the one that sign-off runs, on the final DEF, and read the parasitics before
-the constraints as sign-off does. On the grade the router's timer on the
-final database read the port and latch paths up to 21 ps away from sign-off
+the constraints as sign-off does. On the grade the layout tool's own timer on
+the final database read the port and latch paths up to 21 ps away from sign-off
 with the same parasitics, so it is not used. Each session records the worst
 setup and hold slack over all path groups, the worst slack at the data pins
 of each bank's read registers (``bankN_rdata_q``), the worst slack at each
@@ -434,13 +434,14 @@ Target              Result  Figure
 --------------------------
 
 ``make fill-timing``, ``make fill-timing-eco`` and ``make fill-timing-110``
-ran at commit ebe470a on the layouts of releases 1.0, 1.1 and 2.0 rebuilt
-from clean clones, whose DEFs are those that the sign-off tables name. Each
-took about 190 s: 38 s for the added shapes, 113 s for both extractions and
-40 s for the eight timing sessions. The sign-off tables agree with the
-release records of runs r17, r19 and r24 to the three decimals that those
-give. Without fill, the worst setup and hold slack of every mode and corner
-equalled sign-off's to the last digit of its report (0.00 ps). The table below gives the fill, the capacitance and the
+ran in run r29 at commit ceb3175 on the layouts of releases 1.0, 1.1 and
+2.0 rebuilt from clean clones, whose DEFs are those that the sign-off
+tables name. Each took about 190 s: 38 s for the added shapes, 113 s for
+both extractions and 40 s for the eight timing sessions. The sign-off
+tables agree with the release records of runs r17, r19 and r24 to the
+three decimals that those give. Without fill, the worst setup and hold
+slack of every mode and corner equalled sign-off's to the last digit of its
+report (0.00 ps). The table below gives the fill, the capacitance and the
 main slacks in ns, as sign-off's figure against the figure with fill (for
 hold, the lower of both extractions).
 
