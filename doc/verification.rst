@@ -592,6 +592,146 @@ again 4 cycles later, the write of the earlier target falls 2 cycles into
 that read, and the mutant would show, but the bench does not override
 ``LANES``.
 
+4.3 Survivors at the release bars
+---------------------------------
+
+At a release, ``signoff run --release`` counts only the chip bench on the
+mutants drawn over all modules, against a bar of 26 of 30. Release 1.0 has
+its own draw over the released RTL. Releases 1.1 and 2.0 draw over the
+patched copy of section 6, so they share one draw, and their mutated designs
+were identical. The table below gives the mutant runs of the three sign-off
+configurations.
+
+=======  ==========  ===================  ============  ===========================
+Release  Mutant run  Chip bench alone     Survivors     Caught by the gate monitor
+                                                        bench alone
+=======  ==========  ===================  ============  ===========================
+1.0      r27         25 of 30 (83.3 %)    8, 20, 24     19, 23
+1.1      r28         25 of 30 (83.3 %)    8, 24, 30     19, 23
+2.0      r28         25 of 30 (83.3 %)    8, 24, 30     19, 23
+=======  ==========  ===================  ============  ===========================
+
+Run r27 set aside mutants 3 and 31 by the rule for RAM pins and proved
+mutant 29 equivalent, which is the change of survivor 30 of the later draw.
+Run r28 set aside mutant 4 in both configurations. In the control draw the chip bench
+alone catches 18 of 20 in all three, above the bar of 14.
+
+Each survivor was decided once more under the rules of a release run. A
+sequence counts only if it keeps ``scan_en`` low in the functional runs and
+keeps the reset rules of specification section 2.3, because every run must
+also pass on the synthesized and final netlists, whose scan flip-flops the
+RTL does not have. The table below gives the outcome for each change.
+
+======  ===========  ===============================================  ========  ==============================
+Number  Draws        Change                                           Attempts  Outcome
+======  ===========  ===============================================  ========  ==============================
+8       all three    ``u_loop.phase_update`` never reset              2         no input sequence exposes it
+19      all three    crossbar clock gate's test enable inverted       4         no sequence with ``scan_en``
+                                                                                low exposes it
+20      1.0          ``u_adc.u_overflow_sync.chain`` never reset      2         no sequence within the reset
+                                                                                rules exposes it
+23      all three    front-end clock gate enable without ``running``  3         no input sequence exposes it
+24      all three    bank read timer also restarted by a write        3         no input sequence exposes it
+                                                                                with ``LANES`` = 1
+30      1.1, 2.0     ``u_sweep.next_in_plane`` never reset            2         no input sequence exposes it
+======  ===========  ===============================================  ========  ==============================
+
+The first attempt for every survivor was a reading of the RTL, given below
+for mutants 19 and 23 and in sections 4.2 and 6.3 for the others. The second
+was run r29. In it the mutated design of each draw ran beside the unmutated
+design of the same draw under the twelve runs of its bench, from a start
+state of zeros, and ``host_rx_ready``, ``host_tx_data``, ``host_tx_valid``,
+``irq`` and ``scan_out`` were compared at every falling edge of all three
+clocks, data lines included while their valid was low. No survivor changed
+any output in any cycle of the 180 runs, which took the five mutants of each
+draw that the chip bench misses, with the draw of 1.1 at 9.7 ns and at
+9.09 ns. Mutant 0 of the 1.0 draw, which the limits run catches, differed
+in 6,200 samples. The further attempts were these:
+
+* Mutant 23, the same comparison in the workload, drift and rows runs with
+  ``adc_clk`` stopped 40 to 150 times in each run, for 30 ns to 4 us at
+  random places in the decimation groups. The bench still passed,
+  because the stream is only delayed, and no output differed.
+* Mutants 19 and 23, the comparison with ``scan_en`` raised after the first
+  reset in the workload, gating, host, resets and errors runs. No output
+  differed in the RTL. A netlist cannot run this sequence, because its scan
+  flip-flops would shift.
+* Mutant 19, the gating run of the chip bench on the 1.1 draw from eight more
+  random start states (simulator seeds 2 to 9). All passed.
+* Mutant 24, a probe in a copy of the crossbar that counts every write
+  entering a bank's output register within three cycles of a read of the same
+  bank. It counted none in the twelve runs with ``LANES`` = 1, and 480, 2,160
+  and 2,760 in the errors, drift and rows runs of a copy with ``LANES`` = 2,
+  where each write falls 2 cycles into the next read of its bank.
+
+Mutant 23 holds the front-end clock gate's enable (``rtl/badlands_core.v``
+lines 253 to 258) at ``dechirp_valid | dechirp_busy | cic_busy`` during a
+running sweep, because ``running`` is taken out of ``frontend_enable``
+(``rtl/sweep_control.v`` line 239). The two busy terms are the OR of every
+valid flag of the dechirp pipeline (``rtl/dechirp.v`` line 275) and of the
+decimator (``rtl/cic_decimator.v`` line 248), so the gate still opens at
+every edge at which a sample is offered or in flight, and closes only while
+the front end is empty. That happens in a running sweep only when
+``adc_clk`` stops or pauses. At the edges that the mutant removes, the
+phase accumulator, the decimation phase, the integrators and the combs keep
+their values in both designs, since they load only with a valid flag
+(``rtl/dechirp.v`` lines 100 to 113, ``rtl/cic_decimator.v`` lines 86 to 94,
+122 to 134, 155 to 167, 189 to 205 and 227 to 243). The registers that the
+extra edges do change are the dechirp stage data and the decimator's marks
+(``int_last``, ``int_mark``, ``dec_mark``, ``comb_mark`` and
+``out_first_q``), each of which moves beside a valid flag of 0. The marks
+are read only beside their valid flags, in the comb updates and by the fill
+writer, which takes ``fill_first`` only with ``fill_valid``
+(``rtl/fft_engine.v`` lines 53 to 57). A new sample passes eight dechirp
+edges, all clocked in both designs, before the decimator sees it, and its
+marks settle within four of them from the same held state. The fill
+therefore receives the same samples, data and marks in both designs, and
+the front end has no other reader. The mutant only removes clock pulses,
+which the gate monitor bench alone can see.
+
+Mutant 19 inverts the test enable at the crossbar clock gate alone (the
+``SCE`` pin of ``u_accum_gate``, ``rtl/badlands_core.v`` lines 249 and 260
+to 265), which then reads ``~scan_en & datapath_rst_n``. The gate clocks the
+lanes, the crossbar and the eight banks. With ``scan_en`` low and the
+datapath reset released it is open in every cycle, where the design opens
+it only for pass 9 up to the block's retirement and for dump and load
+accesses. The extra edges reach registers that load without a request
+(``rtl/accum_crossbar.v`` lines 54 to 59, 133 to 147, the bank pipelines,
+483 to 488 and 506 to 521, and the lane transport and rotation registers),
+which are read only beside their request flags. The bank read timer runs on
+to 7 (lines 536 to 550), but a latency is taken only at a read's return,
+four edges after that read restarted the timer, and the gate is open for
+all of them in both designs. The lane's ramp angle steps towards the
+block's first target however its edges are spread, because it is a function
+of the target and the ramp in use (``rtl/correction_lane.v`` lines 214 to
+249). The macros see ``A_MEN`` low at every extra edge. While the datapath
+reset is asserted the mutant's gate follows its enable instead of being
+forced open, but every register behind it has that reset as its
+asynchronous reset and the bank enables are held low, so nothing changes.
+Only with ``scan_en`` high does the gate follow its enable where the design
+forces it open. The RTL shows no difference then either, but in the
+netlists the scan flip-flops of the lanes and the crossbar would no longer
+shift in every cycle. That shows only at ``scan_out`` in shift mode, which
+no functional run may use.
+
+The findings for mutants 8, 20, 24 and 30 stand as written. Mutant 8 changes
+nothing at the ports even with a stale 1 at the first edge after the reset,
+which the reset rules exclude. In release 1.0, ``ADC_OVERFLOW`` reaches the
+ports only through a ``STATUS`` read, because ``irq`` follows ``DONE`` alone
+(``rtl/command_processor.v`` line 331). After a write of ``SOFT_RESET`` the
+parser takes no packet until the soft reset count has ended
+(``rtl/command_processor.v`` lines 135 to 138 and 339 to 358), 36 core
+cycles after the write and long after the two edges that clear the
+mutant's stages, and ``rst_n`` resets the parser itself. Mutant 24 needs
+two lanes, and the dump port cannot place a write inside a bank read.
+Mutant 30 loads the same value as the design at the first edge after every
+reset.
+
+No survivor is exposed by a sequence that a release run may use, so the
+chip bench is unchanged and its own figure stays at 25 of 30 in every draw.
+The mutant bar of 26 of 30 therefore stays open in releases 1.0, 1.1 and
+2.0, with the reasons above.
+
 5. Limits of the bench
 ======================
 
@@ -741,6 +881,8 @@ and then takes ``next_in_plane & live``. ``live`` (line 160) is
 edge (lines 131 and 164), so ``blk_accumulate`` is 0 in both designs whatever
 the length of the reset, the phase of its release, the mode or the other
 inputs. No test can catch the mutant, so it stays a survivor of the draw.
+Section 4.3 gives the decision on every survivor of the release draws,
+mutants 19 and 23 included.
 
 6.4 Limits of the 1.1 bench
 ---------------------------
@@ -780,4 +922,6 @@ mutants, control logic                   18 of 20, three proved equivalent
 The survivors are 8, 24 and 30 of the whole draw and 91 and 108 of the
 control draw, the same changes as in release 1.1 (section 6.3), and the gate
 monitor bench catches mutants 19 and 23 as before. The bench and its cases
-were not changed for the grade.
+were not changed for the grade. Run r28 repeated the mutant check of the
+grade with the same draw and figures, and section 4.3 gives the decision on
+each survivor.
