@@ -479,3 +479,89 @@ check or run that covers it.
 
 The grade also closes R3-3 of release 1.1: every bank read register lies
 within 43 um of the pin it samples, in its bank's channel.
+
+6. Review of release 2.0 and of the open items
+==============================================
+
+The review of release 2.0 raised R5-1 and R5-2, and the review of the plan
+for the items that stay open in every release (timing with metal fill and
+the release bars) raised O-1 to O-4. The table gives each fix and the check
+or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R5-1
+     - The DRC of run r25 at the release bars noted that the kit's extra
+       rules were not run for a release of over 10,000 cells, while the
+       README said that every other check passed.
+     - minor
+     - Every place that gives a result at the release bars states that the
+       DRC there ran without the kit's extra rules.
+     - README, run records r25 and r30
+   * - R5-2
+     - In the grade the bank read registers are clocked about 0.32 ns
+       before their macros (bank 4: register 2.523 ns, ``A_CLK`` 2.841 ns
+       in the stage report of the final database), so the read path gives
+       up skew that the plan allowed to be useful. It does not limit, at
+       +0.73 ns.
+     - note
+     - Listed as a weakness of the grade's clock tree, for a later layout.
+     - README, open list; ``make stage-report-110`` on the final database
+       rebuilt in run r29 gives the same two arrivals
+   * - O-1
+     - All three configurations already set ``patience = 3``, and the
+       release runs r21 and r25 still proved no survivor equivalent. The
+       proof's limit does not follow ``patience``, so three more clean
+       release runs would only repeat the failure.
+     - moderate
+     - No ``patience`` step. After a bench change the mutant check runs on
+       all three configurations, and ``--release`` runs for 1.1 and 2.0 only
+       once the chip bench's own figure reaches 26 of 30. Release 1.0 runs
+       at the release bars once in any case, since it never had.
+     - mutant runs r27 and r28, release run r30
+   * - O-2
+     - Every release has the router's fill in its final DEF and the denser
+       fill of the GDS step in its GDS only (9 to 11 points of density on
+       every signal layer). Joining only one of them, or reading the whole
+       GDS fill back beside the DEF fill, under- or double-counts it.
+     - serious
+     - The fill timing check joins the DEF's fill and only the shapes that
+       the GDS step added (its output less its input) to VSS, and extracts
+       in the same run a copy without fill, whose slacks must reproduce
+       sign-off's.
+     - own check ``fill-timing``, whose report first shows that the fill
+       changes the parasitics, run r29
+   * - O-3
+     - A stand-in check that only reported a violation as a finding for a
+       later layout could not fail, so the likeliest miss, the shift-mode
+       input hold of 2.0 at ``host_rx_data[7]`` (+0.049 ns at slow), could
+       go negative while the README still called 2.0 signed off.
+     - serious
+     - ``fill-timing`` fails on any negative slack in any mode and corner,
+       takes hold as the lower of the figures with and without fill, and
+       is seen to fail on a planted case. A miss is listed as open for its
+       release, with its figure and the model's bias.
+     - ``fill-timing`` and ``test-fill-timing``, run r29, in which 2.0
+       misses the shift-mode hold at ``host_rx_data[7]`` by 1 ps with fill
+       and is listed open
+   * - O-4
+     - The survivor list was that of 1.1 for every release, while 1.0 has
+       its own draw (survivors 8, 20 and 24, with 19 and 23). Mutant 19
+       differs beyond extra clock pulses only while ``scan_en`` is high, and
+       a functional run with ``scan_en`` high would shift the scan
+       flip-flops of the released netlists, which the RTL lacks, and fail
+       the gate-level runs of every release.
+     - serious
+     - The survivors of 1.0 are decided from its own draw. Only sequences
+       with ``scan_en`` low in the functional runs and within the reset
+       rules of the specification count, and a changed bench must pass the
+       gate-level runs of all three configurations. No survivor had such a
+       sequence, so the bench is unchanged and the bar stays open.
+     - mutant runs r27 and r28, verification document section 4.3

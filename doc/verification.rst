@@ -613,8 +613,8 @@ Release  Mutant run  Chip bench alone     Survivors     Caught by the gate monit
 
 Run r27 set aside mutants 3 and 31 by the rule for RAM pins and proved
 mutant 29 equivalent, which is the change of survivor 30 of the later draw.
-Run r28 set aside mutant 4 in both configurations. In the control draw the chip bench
-alone catches 18 of 20 in all three, above the bar of 14.
+Run r28 set aside mutant 4 in both configurations. In the control draw the
+chip bench alone catches 18 of 20 in all three, above the bar of 14.
 
 Each survivor was decided once more under the rules of a release run. A
 sequence counts only if it keeps ``scan_en`` low in the functional runs and
@@ -638,7 +638,7 @@ Number  Draws        Change                                           Attempts  
 
 The first attempt for every survivor was a reading of the RTL, given below
 for mutants 19 and 23 and in sections 4.2 and 6.3 for the others. The second
-was run r29. In it the mutated design of each draw ran beside the unmutated
+was run r28. In it the mutated design of each draw ran beside the unmutated
 design of the same draw under the twelve runs of its bench, from a start
 state of zeros, and ``host_rx_ready``, ``host_tx_data``, ``host_tx_valid``,
 ``irq`` and ``scan_out`` were compared at every falling edge of all three
@@ -731,6 +731,12 @@ No survivor is exposed by a sequence that a release run may use, so the
 chip bench is unchanged and its own figure stays at 25 of 30 in every draw.
 The mutant bar of 26 of 30 therefore stays open in releases 1.0, 1.1 and
 2.0, with the reasons above.
+
+Release 1.0 was run at the release bars once, in run r30, on its layout
+rebuilt in run r29. It ended ``SIGNOFF FAIL`` on the mutant check alone,
+with 25 of 30, as releases 1.1 and 2.0 did in runs r21 and r25. Those two
+were not run at the bars again, since their chip bench figure did not
+change.
 
 5. Limits of the bench
 ======================
