@@ -25,3 +25,7 @@ r23_grade_first_route,a2bb284,sign-off slack electrical clocks sdc drc-partial l
 r24_grade_release,4e64954,sign-off grade,0.000,0.000,0.049,,0,860878,50668
 r25_grade_release_bars,4e64954,sign-off grade release bars,0.000,0.000,0.049,,0,860878,50668
 r26_release11_after_grade,05f8fa5,sign-off eco,0.000,0.000,0.087,,0,861267,50871
+r27_release10_draw,807d5ad,sign-off mutants of the 1.0 draw,,,,,,,
+r28_release_draws,807d5ad,sign-off mutants and bench 1.1 2.0 with survivors tried,,,,,,,
+r29_fill_timing,ceb3175,fill timing 1.0 1.1 2.0 on rebuilt layouts,0.000,0.000,-0.001,,,,
+r30_release10_bars,807d5ad,sign-off release bars 1.0,0.000,0.000,0.087,,0,860842,50854
