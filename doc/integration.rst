@@ -464,3 +464,13 @@ because the test-mode clock reaches the host input registers through the
 whole ``core_clk`` tree. Sign-off gives that path +0.049 ns of hold slack at
 the slow corner. A tester that holds its inputs for 2.1 ns after the
 ``core_clk`` edge leaves 0.16 ns.
+
+Sign-off's extraction does not see the metal fill. Timed with the fill
+joined to ground (own check ``fill-timing-110``, run r29), the same path
+has -0.001 ns at the slow corner, because the fill delays the long capture
+clock more than the short data path from the pad. The tester should
+therefore hold the shift-mode inputs for at least 2.1 ns after the
+``core_clk`` edge, which leaves about 0.1 ns with fill. Every other port
+path keeps a positive slack with fill in that run. The smallest is the
+``irq`` output at the slow corner, +0.453 ns of its one-core-cycle bound
+(+0.662 ns without fill).
