@@ -969,6 +969,17 @@ holds down the coupling to signal wires and keeps them under 60% of the die.
 The metal fill of the GDS step is not in the DEF. On the final database of
 r09 the GDS step took 6 min 23 s on 4 threads.
 
+Because the GDS fill is not in the DEF and the extraction ignores the DEF's
+own fill shapes, sign-off times every release without fill. The own check
+``fill-timing`` joins both kinds to VSS and times the layout again (section
+2.8 of the project's sign-off checks). In run r29 the fill added about 10%
+to the wire capacitance of the signal nets and took 0.143 ns of setup slack
+from 1.0 and 1.1 and 0.106 ns from 2.0 at the slow corner. The shift-mode
+input hold at ``host_rx_data[7]``, whose capture clock runs through the
+whole ``core_clk`` tree, lost 0.072 ns in 1.0 and 1.1 and 0.050 ns in 2.0,
+where it falls to -0.001 ns. A later layout of the grade should give the
+shift-mode input paths a hold margin that allows for the fill.
+
 9.3 Density after fill
 ----------------------
 
