@@ -31,7 +31,10 @@ ECO layout. It took 61 min, of which DRC took 44.
     PASS  record       18 of 18 items passed, 0 s
     SIGNOFF FAIL badlands_eco1 (not signed off): 30 passed; failed: mutants; not applicable: rebuilt, levels, faults
 
-At the release bars every check passed but ``mutants``. A release counts
+At the release bars every check passed but ``mutants``. DRC passed without
+the kit's extra rules, which sign-off leaves out at a release of over
+10,000 cells (this record did not keep the note that says so, which run
+r25 shows). A release counts
 only the chip bench, which caught 25 of the 30 mutants of the draw over all
 modules against a bar of 85%. The gate monitor bench, which also catches
 mutants 19 and 23, counts only outside a release. The survivors are those of

@@ -26,7 +26,8 @@ that the report of r24 stays. It took 42 min, of which DRC took 41.
     SIGNOFF FAIL badlands_110 (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
 
 At the release bars every check passed but ``mutants``, as for release 1.1
-in run r21. A release counts only the chip bench, which caught 25 of the 30
+in run r21, and DRC passed without the kit's extra rules, as its note says.
+A release counts only the chip bench, which caught 25 of the 30
 mutants of the draw over all modules against a bar of 85%, and 18 of 20 in
 control logic against 70%. Survivors 19 and 23, which only the gate monitor
 bench catches, join 8, 24 and 30 of the whole draw, and 91 and 108 stay in
