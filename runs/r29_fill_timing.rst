@@ -45,6 +45,12 @@ Release     Setup, slow    Hold, worst   Source record
 2.0         +0.273397 ns   +0.048641 ns  r24
 ==========  =============  ============  =============
 
+On the grade's rebuilt layout ``make bank-distance-110`` wrote
+``runs/bank_distance_110.rst`` again equal to the committed table of run
+r24 byte for byte, and ``make doc/layout_110.png`` drew a picture whose
+pixels all equal those of the committed one (ImageMagick's ``compare
+-metric AE`` gave 0). The record of the grade's DEF checksums starts here.
+
 ``scripts/checks/signoff_slacks.tcl`` wrote the three tables of
 ``tests/cases/fill_timing/`` from these reports. Each names its run and the
 SHA-256 of the DEF above.
