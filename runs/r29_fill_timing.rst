@@ -128,7 +128,18 @@ fails under it and that the row must be removed. The pending list stays
 empty, and the README states that sign-off's timing is without fill and
 that ``fill-timing`` stands in.
 
-5. Not checked
+5. Own checks after the extraction change
+=========================================
+
+The check moved the hand-off's extraction into a procedure that it calls
+twice. ``make own-checks`` on the rebuilt layout of 1.0 at commit 4f97d0a
+extracted the hand-off parasitics with it, and all seven own checks passed
+with the figures of run r17 (bank setup slack +0.424 ns, host insertion
+1.512 ns, floorplan 51.99%, clock slew 0.204 ns), leaving
+``runs/bank_distance.rst`` unchanged. The slow corner's SPEF equals the one
+of sign-off's ``--only slack`` run but for its date line.
+
+6. Not checked
 ==============
 
 The typical corner, the slew, capacitance and fanout limits with fill, and
