@@ -387,3 +387,31 @@ fill-timing-eco test-fill-timing-eco: %-eco:
 fill-timing-110 test-fill-timing-110: %-110:
 	@$(MAKE) --no-print-directory FINAL_DEF=$(GRADE_RESULTS)/6_final.def FINAL_GDS=$(GRADE_GDS) FUNC_SDC=$(GRADE_FUNC_SDC) \
 	    CHECKS_DIR=$(GRADE)/checks FILL_RELEASE=2.0 FILL_REFERENCE=tests/cases/fill_timing/signoff_slacks_2.0.tsv $*
+
+# The judge alone, on the session results of run r29, which needs no layout:
+# those of 1.0 must pass, those of 2.0 must fail on the shift-mode input
+# hold, and a copy of 1.0 with one slack unreadable must fail.
+FILL_CASES  := tests/cases/fill_timing
+JUDGE_TESTS  = $(CHECK_TESTS)/fill-judge
+FILL_JUDGE   = REFERENCE=$(FILL_CASES)/signoff_slacks_$(1).tsv GDS_SUMMARY=$(2)/gds_summary.tsv \
+               EXTRACT_SUMMARY=$(2)/extraction.tsv REPORT=$(2)/fill_timing.rst TOLERANCE_NS=$(FILL_TOLERANCE_NS) \
+               MODES="func shift" CORNERS="$(FILL_CORNERS)" RELEASE=$(1) tclsh scripts/checks/fill_timing.tcl
+
+.PHONY: test-fill-judge
+
+test-fill-judge:
+	@rm -rf $(JUDGE_TESTS); mkdir -p $(JUDGE_TESTS)
+	@cp -r $(FILL_CASES)/r29_1.0 $(JUDGE_TESTS)/1.0
+	@cp -r $(FILL_CASES)/r29_2.0 $(JUDGE_TESTS)/2.0
+	@cp -r $(FILL_CASES)/r29_1.0 $(JUDGE_TESTS)/unreadable
+	@sed -i -E 's/^(worst\tsetup\t)[-+0-9.]+/\1n\/a/' $(JUDGE_TESTS)/unreadable/sessions/func_slow_1p08V_125C_with.tsv
+	@grep -q '^worst.setup.n/a' $(JUDGE_TESTS)/unreadable/sessions/func_slow_1p08V_125C_with.tsv \
+	    || { echo "test-fill-judge: FAIL, the slack was not planted"; exit 1; }
+	@$(FILL_JUDGE_PASS)
+	@$(call MUST_FAIL,fill-timing,$(call FILL_JUDGE,2.0,$(JUDGE_TESTS)/2.0),$(JUDGE_TESTS)/2.0.log,^fill-timing: FAIL, .*hold shift slow_1p08V_125C -0\.001 ns at u_core\.u_host\.rx_byte_q\[7\])
+	@$(call MUST_FAIL,fill-timing,$(call FILL_JUDGE,1.0,$(JUDGE_TESTS)/unreadable),$(JUDGE_TESTS)/unreadable.log,^fill-timing: FAIL, unparsed value 'n/a')
+
+FILL_JUDGE_PASS = status=0; ( $(call FILL_JUDGE,1.0,$(JUDGE_TESTS)/1.0) ) > $(JUDGE_TESTS)/1.0.log 2>&1 || status=$$?; \
+                  grep -q '^fill-timing: PASS' $(JUDGE_TESTS)/1.0.log && [ $$status -eq 0 ] \
+                  || { echo "test-fill-judge: FAIL, the results of 1.0 did not pass (exit $$status), see $(JUDGE_TESTS)/1.0.log"; exit 1; }; \
+                  echo "test-fill-judge: PASS, the results of 1.0 gave: $$(grep -h '^fill-timing: ' $(JUDGE_TESTS)/1.0.log | cut -c1-120)"

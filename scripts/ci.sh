@@ -56,6 +56,9 @@ step power-sources-fails make test-power-sources
 step equivalence make equivalence
 step early make early
 
+# ---- timing with metal fill: the judge on recorded session results ---------
+step fill-judge-fails make test-fill-judge
+
 echo
 if [ "$failed" -gt 0 ]; then
     echo "failed: ${failures[*]}"
