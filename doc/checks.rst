@@ -338,6 +338,12 @@ Target               Planted fault                                              
 With the first fault the test also requires the slack without fill to stay
 positive, so the check is seen to fail on the fill alone.
 
+``make test-fill-judge`` needs no layout and runs in CI. It gives the judge
+of the check the session results of run r29, kept in
+``tests/cases/fill_timing/``, and requires those of 1.0 to pass, those of
+2.0 to fail on the shift-mode hold at ``host_rx_data[7]``, and a copy of
+those of 1.0 with one slack made unreadable to fail.
+
 4. Results
 ==========
 

@@ -298,7 +298,7 @@ SG13G2 in `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model checks, case rebuild, sign-off's lock, design, bench, coverage and mutants, the reset start bench, the patches of 1.1 with the patched model's tests and lock, design and bench on the ECO configuration, lock, design and bench on the grade's configuration at 9.09 ns and the grade's floorplan gate, the flow through placement with its gates, the floorplan and power source checks with their failing tests, equivalence and early sign-off |
+| `make ci` | the test command: model checks, case rebuild, sign-off's lock, design, bench, coverage and mutants, the reset start bench, the patches of 1.1 with the patched model's tests and lock, design and bench on the ECO configuration, lock, design and bench on the grade's configuration at 9.09 ns and the grade's floorplan gate, the flow through placement with its gates, the floorplan and power source checks with their failing tests, equivalence and early sign-off, and the fill timing judge on recorded results |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish`, `gds` | the flow stage by stage, each leaving a database and a DEF |
 | `make signoff` | the whole flow to GDS, `signoff run`, then the own checks (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 | `make own-checks`, `make test-own-checks` | scan shift, four-state reset, bank distances, host insertion, utilization, TopMetal2 spacing, clock slew, and their planted failures |
