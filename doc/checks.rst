@@ -341,8 +341,10 @@ positive, so the check is seen to fail on the fill alone.
 ``make test-fill-judge`` needs no layout and runs in CI. It gives the judge
 of the check the session results of run r29, kept in
 ``tests/cases/fill_timing/``, and requires those of 1.0 to pass, those of
-2.0 to fail on the shift-mode hold at ``host_rx_data[7]``, and a copy of
-those of 1.0 with one slack made unreadable to fail.
+2.0 to fail on the shift-mode hold at ``host_rx_data[7]``, and two copies
+of those of 1.0 to fail: one with a slack made unreadable, and one whose
+sign-off table has the functional setup slack at slow 5 ps above the copy
+without fill, beyond the tolerance of 1 ps.
 
 4. Results
 ==========

@@ -390,10 +390,11 @@ fill-timing-110 test-fill-timing-110: %-110:
 
 # The judge alone, on the session results of run r29, which needs no layout:
 # those of 1.0 must pass, those of 2.0 must fail on the shift-mode input
-# hold, and a copy of 1.0 with one slack unreadable must fail.
+# hold, and copies of 1.0 with one slack unreadable, or with sign-off's
+# slack 5 ps away from the copy without fill, must fail.
 FILL_CASES  := tests/cases/fill_timing
 JUDGE_TESTS  = $(CHECK_TESTS)/fill-judge
-FILL_JUDGE   = REFERENCE=$(FILL_CASES)/signoff_slacks_$(1).tsv GDS_SUMMARY=$(2)/gds_summary.tsv \
+FILL_JUDGE   = REFERENCE=$(or $(3),$(FILL_CASES)/signoff_slacks_$(1).tsv) GDS_SUMMARY=$(2)/gds_summary.tsv \
                EXTRACT_SUMMARY=$(2)/extraction.tsv REPORT=$(2)/fill_timing.rst TOLERANCE_NS=$(FILL_TOLERANCE_NS) \
                MODES="func shift" CORNERS="$(FILL_CORNERS)" RELEASE=$(1) tclsh scripts/checks/fill_timing.tcl
 
@@ -410,6 +411,13 @@ test-fill-judge:
 	@$(FILL_JUDGE_PASS)
 	@$(call MUST_FAIL,fill-timing,$(call FILL_JUDGE,2.0,$(JUDGE_TESTS)/2.0),$(JUDGE_TESTS)/2.0.log,^fill-timing: FAIL, .*hold shift slow_1p08V_125C -0\.001 ns at u_core\.u_host\.rx_byte_q\[7\])
 	@$(call MUST_FAIL,fill-timing,$(call FILL_JUDGE,1.0,$(JUDGE_TESTS)/unreadable),$(JUDGE_TESTS)/unreadable.log,^fill-timing: FAIL, unparsed value 'n/a')
+	@mkdir -p $(JUDGE_TESTS)/reference
+	@cp -r $(FILL_CASES)/r29_1.0/. $(JUDGE_TESTS)/reference/
+	@awk -F'\t' -v OFS='\t' '$$1 == "func" && $$2 == "slow_1p08V_125C" && $$3 == "setup" {$$4 = sprintf("%.6f", $$4 + 0.005)} {print}' \
+	    $(FILL_CASES)/signoff_slacks_1.0.tsv > $(JUDGE_TESTS)/reference/signoff_slacks.tsv
+	@! cmp -s $(FILL_CASES)/signoff_slacks_1.0.tsv $(JUDGE_TESTS)/reference/signoff_slacks.tsv \
+	    || { echo "test-fill-judge: FAIL, the sign-off slack was not planted"; exit 1; }
+	@$(call MUST_FAIL,fill-timing,$(call FILL_JUDGE,1.0,$(JUDGE_TESTS)/reference,$(JUDGE_TESTS)/reference/signoff_slacks.tsv),$(JUDGE_TESTS)/reference.log,^fill-timing: FAIL, .*setup func slow_1p08V_125C without fill \+0\.382 ns is -5\.0 ps from sign-off)
 
 FILL_JUDGE_PASS = status=0; ( $(call FILL_JUDGE,1.0,$(JUDGE_TESTS)/1.0) ) > $(JUDGE_TESTS)/1.0.log 2>&1 || status=$$?; \
                   grep -q '^fill-timing: PASS' $(JUDGE_TESTS)/1.0.log && [ $$status -eq 0 ] \
