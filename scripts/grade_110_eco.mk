@@ -1,0 +1,158 @@
+# -----------------------------------------------------------------------------
+# grade_110_eco.mk : release 2.1, input hold delay on the grade
+# -----------------------------------------------------------------------------
+
+# Included by the Makefile after scripts/grade_110.mk. Release 2.1 is the
+# routed layout of release 2.0 with a delay cell on each input port that is
+# short of shift-mode hold, inserted and routed with every other net held.
+# Everything it builds lies in build/grade_110_eco.
+
+ECO110         := $(BUILD)/grade_110_eco
+ECO110_NAME    := $(TOP)_110_eco
+ECO110_FLOW    := $(ECO110)/flow
+ECO110_RESULTS := $(ECO110)/results
+ECO110_GDS     := $(ECO110_RESULTS)/$(TOP).gds
+
+# Checksums of the routed and final DEF of release 2.0 (run r29)
+ECO110_START   := 5_route.def=d6dc79b13aff7c43688e10943798a8d245fd09421ab60a4b0ece1e14567bf6d3 \
+                  6_final.def=78ced07fb878cffb2af3cde08509275c09383073f43fffefb1c3820062d28990
+
+# Ports whose shift-mode hold to a register is below the bar at the slow or
+# fast corner get a delay cell. The bar leaves room for the 0.05 to 0.07 ns
+# that metal fill takes, above the 2.1 target of +0.10 ns.
+HOLD_SELECTION_BAR_NS := 0.20
+HOLD_TARGET_NS        := 0.25
+ECO_REACH_UM          := 50
+
+.PHONY: eco-110-start test-eco-110-start eco-110-selection eco-110 eco-110-route eco-110-finish \
+        check-floorplan-110-eco test-check-floorplan-110-eco eco-110-picture
+
+# -----------------------------------------------------------------------------
+# Start
+# -----------------------------------------------------------------------------
+
+# The stage stops on any layout of 2.0 but that of run r29: FOLDER
+ECO110_START_CHECK = for pair in $(ECO110_START); do \
+                         file=$${pair%%=*}; sum=$${pair\#\#*=}; \
+                         test -e $(1)/$$file || { echo "eco-110: STOP, $(1)/$$file does not exist"; exit 1; }; \
+                         actual=$$(sha256sum < $(1)/$$file | cut -c1-64); \
+                         [ "$$actual" = "$$sum" ] || { echo "eco-110: STOP, $(1)/$$file has sha256 $$actual, not $$sum of release 2.0"; exit 1; }; \
+                     done; \
+                     echo "eco-110: start $(1) is release 2.0 (5_route.def and 6_final.def of run r29)"
+
+eco-110-start: $(GRADE_GDS)
+	@$(call ECO110_START_CHECK,$(GRADE_RESULTS))
+
+# A copy of the routed DEF with one wire point moved by one database unit
+test-eco-110-start: $(GRADE_GDS)
+	@rm -rf $(ECO110)/tests/start; mkdir -p $(ECO110)/tests/start
+	@cp $(GRADE_RESULTS)/6_final.def $(ECO110)/tests/start/
+	@awk '!done && match($$0, /NEW Metal2 \( [0-9]+ /) { \
+	          split(substr($$0, RSTART, RLENGTH), part, " "); \
+	          sub(/NEW Metal2 \( [0-9]+ /, "NEW Metal2 ( " part[4] + 1 " "); done = 1 } {print}' \
+	    $(GRADE_RESULTS)/5_route.def > $(ECO110)/tests/start/5_route.def
+	@! cmp -s $(GRADE_RESULTS)/5_route.def $(ECO110)/tests/start/5_route.def \
+	    || { echo "test-eco-110-start: FAIL, the wire was not moved"; exit 1; }
+	@status=0; ( $(call ECO110_START_CHECK,$(ECO110)/tests/start) ) > $(ECO110)/tests/start/check.log 2>&1 || status=$$?; \
+	grep -q '^eco-110: STOP, .*5_route.def has sha256' $(ECO110)/tests/start/check.log && [ $$status -ne 0 ] \
+	    || { echo "test-eco-110-start: FAIL, the changed DEF did not stop the stage, see $(ECO110)/tests/start/check.log"; exit 1; }; \
+	echo "test-eco-110-start: PASS, the changed DEF gave: $$(cat $(ECO110)/tests/start/check.log)"
+
+# -----------------------------------------------------------------------------
+# Selection
+# -----------------------------------------------------------------------------
+
+# Sign-off's own parasitics of 2.0, then the shift mode at the slow and fast
+# corners. The report is committed, and the stage runs only while the build's
+# report equals it, since the goals of sign-off are set from its count.
+ECO110_SELECT      := $(ECO110)/selection
+ECO110_SELECTION   := $(ECO110_SELECT)/selection.tsv
+SELECTION_REPORT   := runs/selection_110.rst
+SELECT_CORNERS     := slow_1p08V_125C fast_1p32V_m40C
+
+SELECT_SESSION = DEF=$(GRADE_RESULTS)/6_final.def LEFS="$(HANDOFF_LEFS)" LIBS="$(CORNER_LIBS_$(1))" SDC=$(SHIFT_SDC) \
+                 SPEF=$(ECO110_SELECT)/signoff/parasitics/$(1).spef CORNER=$(1) RESULT=$(ECO110_SELECT)/$(1).tsv \
+                 $(CHECK_TIMEOUT) $(call TIMING_CMD,scripts/select_inputs.tcl,$(ECO110_SELECT)/$(1).log) > /dev/null 2>&1 \
+                 || echo "select-inputs: the session at $(1) ended with an error, see $(ECO110_SELECT)/$(1).log"
+
+eco-110-selection: $(ECO110_SELECTION)
+
+$(ECO110_SELECTION): $(GRADE_GDS) $(GRADE_DESIGN) scripts/select_inputs.tcl $(SHIFT_SDC)
+	@$(call ECO110_START_CHECK,$(GRADE_RESULTS))
+	rm -rf $(ECO110_SELECT)
+	mkdir -p $(ECO110_SELECT)
+	signoff run signoff/$(GRADE_NAME).toml --only slack --out $(ECO110_SELECT)/signoff > $(ECO110_SELECT)/signoff.log 2>&1 \
+	    || { tail -n 20 $(ECO110_SELECT)/signoff.log; echo "select-inputs: FAIL, sign-off's slack run on 2.0 failed"; exit 1; }
+	$(foreach corner,$(SELECT_CORNERS),$(call REQUIRE,select-inputs,$(ECO110_SELECT)/signoff/parasitics/$(corner).spef);)
+	$(foreach corner,$(SELECT_CORNERS),( $(call SELECT_SESSION,$(corner)) ) &) wait
+	RESULTS="$(foreach corner,$(SELECT_CORNERS),$(ECO110_SELECT)/$(corner).tsv)" BAR_NS=$(HOLD_SELECTION_BAR_NS) \
+	    SELECTION=$@.tmp REPORT=$(ECO110_SELECT)/selection_110.rst tclsh scripts/select_inputs.tcl
+	mv $@.tmp $@
+	@cmp -s $(ECO110_SELECT)/selection_110.rst $(SELECTION_REPORT) \
+	    && echo "select-inputs: the report equals $(SELECTION_REPORT)" \
+	    || echo "select-inputs: the report differs from $(SELECTION_REPORT): compare $(ECO110_SELECT)/selection_110.rst"
+
+# -----------------------------------------------------------------------------
+# ECO layout
+# -----------------------------------------------------------------------------
+
+ECO110_FLOW_VARS = DESIGN_CONFIG=$(GRADE_CONFIG) BUILD_DIR=$(GRADE) NUM_CORES=$(NUM_CORES) \
+                   WORK_HOME=$(ECO110_FLOW) RESULTS_DIR=$(ECO110_RESULTS) LOG_DIR=$(ECO110_FLOW)/logs \
+                   REPORTS_DIR=$(ECO110_FLOW)/reports OBJECTS_DIR=$(ECO110_FLOW)/objects
+
+eco-110: $(ECO110_GDS)
+eco-110-route: $(ECO110_RESULTS)/5_route.def
+eco-110-finish: $(ECO110_RESULTS)/6_final.def
+
+# Cells and nets on the routed database of 2.0
+$(ECO110_RESULTS)/eco_insert.def: $(ECO110_SELECTION) flow/grade_110_eco/insert_hold.tcl flow/route_layers.tcl
+	@$(call ECO110_START_CHECK,$(GRADE_RESULTS))
+	@cmp -s $(ECO110_SELECT)/selection_110.rst $(SELECTION_REPORT) \
+	    || { echo "eco-110: STOP, the selection differs from $(SELECTION_REPORT), on which the goals rest"; exit 1; }
+	rm -rf $(ECO110_RESULTS) $(ECO110_FLOW)
+	mkdir -p $(ECO110_RESULTS) $(ECO110_FLOW)/logs $(ECO110_FLOW)/reports $(ECO110_FLOW)/objects
+	START_ODB=$(GRADE_RESULTS)/5_route.odb SELECTION=$(ECO110_SELECTION) SHIFT_SDC=$(CURDIR)/$(SHIFT_SDC) \
+	FLOW_DIR=$(CURDIR)/flow HOLD_TARGET_NS=$(HOLD_TARGET_NS) ECO_REACH_UM=$(ECO_REACH_UM) ECO_REPORT=$(ECO110_FLOW)/reports/insert_hold.txt \
+	SPLIT_NETS=$(ECO110_RESULTS)/split_nets.txt OUT_ODB=$(ECO110_RESULTS)/eco_insert.odb OUT_DEF=$@ \
+	    $(FLOW_MAKE) $(ECO110_FLOW_VARS) run RUN_SCRIPT=$(CURDIR)/flow/grade_110_eco/insert_hold.tcl RUN_LOG_NAME_STEM=eco_1_insert
+	test -e $@
+
+# The split nets routed in a scratch session, their wiring spliced into the
+# patched DEF, and the routed database made from it
+$(ECO110_RESULTS)/5_route.def: $(ECO110_RESULTS)/eco_insert.def flow/grade_110_eco/route_split.tcl scripts/splice_wiring.py \
+                                flow/grade_110_eco/routed_database.tcl
+	rm -f $(ECO110_RESULTS)/eco_routed.def $@ $(ECO110_RESULTS)/5_route.odb
+	LEFS="$(CHECK_LEFS)" DEF=$< SPLIT_NETS=$(ECO110_RESULTS)/split_nets.txt OUT_DEF=$(ECO110_RESULTS)/eco_routed.def \
+	GUIDE_FILE=$(ECO110_FLOW)/objects/split_nets.guide DRC_REPORT=$(ECO110_FLOW)/reports/eco_route_drc.rpt \
+	ROUTE_REPORT=$(ECO110_FLOW)/reports/route_split.txt FLOW_DIR=$(CURDIR)/flow \
+	MIN_ROUTING_LAYER=Metal1 MAX_ROUTING_LAYER=Metal5 \
+	    $(call LAYOUT_CMD,flow/grade_110_eco/route_split.tcl,$(ECO110_FLOW)/logs/eco_2_route.log) > /dev/null
+	python3 scripts/splice_wiring.py $< $(ECO110_RESULTS)/eco_routed.def $(ECO110_RESULTS)/split_nets.txt \
+	    $(GRADE_RESULTS)/5_route.def $@.tmp > $(ECO110_FLOW)/reports/splice.txt \
+	    || { cat $(ECO110_FLOW)/reports/splice.txt; exit 1; }
+	cat $(ECO110_FLOW)/reports/splice.txt
+	mv $@.tmp $@
+	START_ODB=$(ECO110_RESULTS)/eco_insert.odb DEF=$@ SPLIT_NETS=$(ECO110_RESULTS)/split_nets.txt \
+	ODB=$(ECO110_RESULTS)/5_route.odb OUT_DEF=$(ECO110_RESULTS)/5_route_written.def \
+	    $(call LAYOUT_CMD,flow/grade_110_eco/routed_database.tcl,$(ECO110_FLOW)/logs/eco_3_database.log) > /dev/null
+	python3 scripts/splice_wiring.py --same $@ $(ECO110_RESULTS)/5_route_written.def
+	cp $(GRADE_RESULTS)/5_route.sdc $(ECO110_RESULTS)/5_route.sdc
+	cp $(GRADE_RESULTS)/scan_chains.tsv $(ECO110_RESULTS)/scan_chains.tsv
+
+# The router's fill of 2.0, redone in windows around the split nets' wiring,
+# then the final database and the GDS with its fill
+REFILL_MARGIN_UM := 10
+
+$(ECO110_RESULTS)/6_final.def: $(ECO110_RESULTS)/5_route.def flow/finishing.mk flow/grade_110_eco/refill.tcl
+	rm -f $(ECO110_RESULTS)/6_* $(ECO110_FLOW)/logs/6_*
+	ROUTED_ODB=$(ECO110_RESULTS)/5_route.odb ROUTED_DEF=$< START_DEF=$(GRADE_RESULTS)/5_route.def \
+	START_FINAL_DEF=$(GRADE_RESULTS)/6_final.def SPLIT_NETS=$(ECO110_RESULTS)/split_nets.txt \
+	FILL_CONFIG=$(PLATFORM_DIR)/fill.json REFILL_MARGIN_UM=$(REFILL_MARGIN_UM) FILL_ODB=$(ECO110_RESULTS)/6_1_fill.odb \
+	    $(call LAYOUT_CMD,flow/grade_110_eco/refill.tcl,$(ECO110_FLOW)/logs/6_1_fill.log) > /dev/null
+	grep '^refill: ' $(ECO110_FLOW)/logs/6_1_fill.log
+	$(FLOW_MAKE) $(ECO110_FLOW_VARS) do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+$(ECO110_GDS): $(ECO110_RESULTS)/6_final.def flow/gds_fill.py
+	rm -f $@ $(ECO110_RESULTS)/6_1_merged.gds $(ECO110_RESULTS)/6_final.gds
+	$(FLOW_MAKE) $(ECO110_FLOW_VARS) do-gds
+	$(call GDS_FILL_CMD,flow/gds_fill.py,$(ECO110_RESULTS)/6_final.gds,$@,$(ECO110_FLOW)/logs/6_2_gds_fill.log)
