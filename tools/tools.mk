@@ -118,6 +118,12 @@ SIM_START_CMD  = $(call SIM_RTL_CMD,$(1),$(2)) --two-state=$(3) --two-state-modu
 SIM_GATES_CMD  = $(SIM_CMD) $(SIM_FLAGS) --top $(1) --seed $(SIM_SEED) --threads $(NUM_CORES) \
                  --timescale 1ns/1ps -nospecify $(SIM_KIT_MODELS) $(2)
 
+# An RTL testbench from a start state of zeros in every register, memory and
+# sequential cell table, on one thread, so that NUM_CORES runs can go side by
+# side: TOP FILES
+SIM_ZERO_CMD   = $(SIM_CMD) $(SIM_FLAGS) --top $(1) --seed $(SIM_SEED) --threads 1 --build-threads 1 \
+                 --timescale 1ns/1ps --x-initial 0 -initreg 0 $(SIM_KIT_MODELS) $(2)
+
 # The same with the cells' timing on and one corner's routed delays from an
 # SDF annotated on the instance dut of the testbench, as minimum or maximum
 # values. Port wires take their delays too, and a violated timing check makes
