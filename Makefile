@@ -143,6 +143,7 @@ include scripts/eco.mk
 include scripts/eco_signoff.mk
 include scripts/grade_110.mk
 include scripts/grade_110_eco.mk
+include scripts/survivors.mk
 SIGNOFF_CHECKS := $(OWN_CHECKS)
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.
