@@ -119,10 +119,12 @@ SIM_GATES_CMD  = $(SIM_CMD) $(SIM_FLAGS) --top $(1) --seed $(SIM_SEED) --threads
                  --timescale 1ns/1ps -nospecify $(SIM_KIT_MODELS) $(2)
 
 # An RTL testbench from a start state of zeros in every register, memory and
-# sequential cell table, on one thread, so that NUM_CORES runs can go side by
-# side: TOP FILES
+# sequential cell table, on one simulation thread: TOP FILES
 SIM_ZERO_CMD   = $(SIM_CMD) $(SIM_FLAGS) --top $(1) --seed $(SIM_SEED) --threads 1 --build-threads 1 \
                  --timescale 1ns/1ps --x-initial 0 -initreg 0 $(SIM_KIT_MODELS) $(2)
+# Such a run still keeps a second thread of poppy's own busy for about half
+# of its time, so it counts as two of NUM_CORES.
+SIM_ZERO_THREADS := 2
 
 # The same with the cells' timing on and one corner's routed delays from an
 # SDF annotated on the instance dut of the testbench, as minimum or maximum
