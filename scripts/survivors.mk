@@ -18,7 +18,7 @@ SURVIVOR_TESTS   := $(SURVIVOR_DIR)/tests
 
 # MUTANTS IDS RUNS OUT TIMEOUT
 SURVIVOR_COMPARE = python3 scripts/survivors/survivor_compare.py --mutants $(1) --ids "$(2)" --runs "$(3)" \
-                   --out $(4) --jobs $(NUM_CORES) --timeout $(5) --simulate "$(call SIM_ZERO_CMD,{top},{files})"
+                   --out $(4) --jobs $$(( $(NUM_CORES) / $(SIM_ZERO_THREADS) )) --timeout $(5) --simulate "$(call SIM_ZERO_CMD,{top},{files})"
 
 # the comparison must fail with its message: NAME MUTANTS IDS RUNS TIMEOUT PATTERN
 SURVIVOR_MUST_FAIL = status=0; $(call SURVIVOR_COMPARE,$(2),$(3),$(4),$(SURVIVOR_TESTS)/$(1),$(5)) \
