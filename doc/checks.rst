@@ -90,6 +90,16 @@ and ``make fill-timing-110`` do the same for releases 1.1 and 2.0 (section
 the final DEF, the final GDS and the GDS step's input beside it, and a table
 of sign-off's slacks for the release in ``tests/cases/fill_timing/``.
 
+``make survivor-compare`` is a measurement for the mutant bar, not one of
+the own checks. It reads a mutants folder that sign-off's mutant check left,
+runs each asked mutant of the draw beside the chip's RTL under the chip
+bench's runs of that folder's configuration, and reports the output samples
+that differed in each run (section 4.3 of the verification plan). It fails
+on a missing folder or file, a source changed since the mutant check, a
+mutant outside the draw, a line that it cannot read and a run that did not
+end with ``BENCH PASS`` and a complete comparison, and it gives no count for
+such a run. Run r31 shows it on the draws of 1.1 and 2.0.
+
 2. Definitions
 ==============
 
@@ -345,6 +355,14 @@ of the check the session results of run r29, kept in
 of those of 1.0 to fail: one with a slack made unreadable, and one whose
 sign-off table has the functional setup slack at slow 5 ps above the copy
 without fill, beyond the tolerance of 1 ps.
+
+``make test-survivor-compare MUTANTS=FOLDER`` needs a mutants folder of
+sign-off. Mutant 0 of the draw must differ in the limits run and the design
+without a mutant must not. Then five planted inputs must fail with their
+message: a folder that does not exist, a folder without ``mutated.v``, a
+``mutants.csv`` whose third line has semicolons for commas, the smallest
+mutant number that the draw does not list, and the limits run cut at a time
+limit of 1 s. It passed on the folder of 2.0 in run r31.
 
 4. Results
 ==========

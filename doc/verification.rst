@@ -664,6 +664,18 @@ in 6,200 samples. The further attempts were these:
   and 2,760 in the errors, drift and rows runs of a copy with ``LANES`` = 2,
   where each write falls 2 cycles into the next read of its bank.
 
+The comparison of run r28 is now ``make survivor-compare``, with
+``MUTANTS`` naming a mutants folder of sign-off's mutant check,
+``MUTANT_IDS`` the mutants (``none`` for the mutated design with no mutant)
+and ``RUNS`` an optional subset of the twelve runs. The chip bench drives the
+chip's RTL, the mutated design of the folder's draw runs beside it on the
+same inputs from a start state of zeros, the outputs are compared as above,
+and the report gives the samples that differed for each mutant and run. Run
+r31 ran it on the draws of 1.1 at 9.7 ns and 2.0 at 9.09 ns. Without a
+mutant no output differed in any of the 24 runs, mutant 0 differed in the
+limits run alone (6,200 and 6,423 samples), and mutants 8, 24, 30, 19 and 23
+differed in none of their 120 runs.
+
 Mutant 23 holds the front-end clock gate's enable (``rtl/badlands_core.v``
 lines 253 to 258) at ``dechirp_valid | dechirp_busy | cic_busy`` during a
 running sweep, because ``running`` is taken out of ``frontend_enable``
