@@ -240,7 +240,7 @@ ci-flow: $(RESULTS)/3_place.def
 # near 50 kB: PICTURE
 SMALL_PICTURE = convert $(1) -dither None -colors 48 $(1)
 
-# The routed chip for the README, drawn from the final DEF.
+# The routed chip of release 1.0, drawn from the final DEF.
 doc/layout.png: $(RESULTS)/6_final.def scripts/pictures.tcl
 	DEF=$< IMAGE=$(FLOW_OUT)/pictures/layout.png PIXELS=600 LEFS="$(CHECK_LEFS)" \
 	    $(call PICTURE_CMD,scripts/pictures.tcl)

@@ -33,6 +33,11 @@ Release  ``core_clk``      Sign-off configuration              Make target      
 2.1      9.09 ns, 110 MHz  its own, with the 2.0 start frozen  to follow               its release run   to follow
 =======  ================  ==================================  ======================  ================  ============
 
+Every release has the twelve SRAMs and 75 pads of the specification. LVS
+compares them with the netlist in each sign-off run, and the floorplan check
+counts the pads on each side of the ECO layout (run r19) and of the grade's
+layout (run r24).
+
 Releases 1.0, 1.1 and 2.0 are signed off (``SIGNOFF PASS``) in their runs.
 Two items stay open in all three. At the release bars of ``signoff run
 --release`` each fails on one item alone, the chip bench's mutant score
