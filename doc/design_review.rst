@@ -474,7 +474,8 @@ check or run that covers it.
      - ``signoff run --release`` had been run for no release.
      - note
      - It was run once for release 1.1 (run r21) and once for release 2.0
-       (run r25), and the README gives what each said.
+       (run r25), and the releases document gives what each said in
+       section 6.
      - run records r21 and r25
 
 The grade also closes R3-3 of release 1.1: every bank read register lies
@@ -504,7 +505,8 @@ or run that covers it.
      - minor
      - Every place that gives a result at the release bars states that the
        DRC there ran without the kit's extra rules.
-     - README, run records r25 and r30
+     - README, the releases document, sections 2.2, 3.2, 4.2 and 6, run
+       records r25 and r30
    * - R5-2
      - In the grade the bank read registers are clocked about 0.32 ns
        before their macros (bank 4: register 2.523 ns, ``A_CLK`` 2.841 ns
@@ -513,8 +515,8 @@ or run that covers it.
        +0.73 ns.
      - note
      - Listed as a weakness of the grade's clock tree, for a later layout.
-     - README, open list; ``make stage-report-110`` on the final database
-       rebuilt in run r29 gives the same two arrivals
+     - the releases document, section 9; ``make stage-report-110`` on the
+       final database rebuilt in run r29 gives the same two arrivals
    * - O-1
      - All three configurations already set ``patience = 3``, and the
        release runs r21 and r25 still proved no survivor equivalent. The
