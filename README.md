@@ -65,7 +65,8 @@ Closed:
 - Timing with metal fill of releases 1.0 and 1.1 (run r29).
 - Every survivor of the three mutant draws is decided (run r28), and each
   release has been run at the release bars once (runs r30, r21, r25).
-- Every finding of the design review document, with its fix and cover.
+- Every finding of the design review document, with its fix or reason and
+  its cover.
 
 Open:
 
