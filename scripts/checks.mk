@@ -293,6 +293,59 @@ test-clock-slew:
 	@$(call MUST_FAIL,clock-slew,$(call CLOCK_SLEW,$(FINAL_ODB),func=$(CHECK_TESTS)/clock-slew/func.sdc shift=$(SHIFT_SDC),$(CHECK_TESTS)/clock-slew/run),$(CHECK_TESTS)/clock-slew/check.log,^clock-slew: FAIL, [0-9]+ clock tree pins over their limit)
 
 # -----------------------------------------------------------------------------
+# Clock wiring against the start of an ECO
+# -----------------------------------------------------------------------------
+
+# Not one of the own checks of make signoff. An ECO on a routed database
+# must leave the wiring of every clock net as its start DEF has it. The
+# timer lists the clock networks of both DEFs in both modes, and each of
+# those nets must be marked USE CLOCK.
+CLOCK_WIRING_START = $(GRADE_RESULTS)/6_final.def
+CLOCK_WIRING_MODES = func=$(FUNC_SDC) shift=$(SHIFT_SDC)
+CLOCK_MODE         = $(word 1,$(subst =, ,$(1)))
+
+# the timer's clock nets of one DEF in each mode, in the background: DEF ROLE DIR
+CLOCK_NETS = $(foreach mode,$(CLOCK_WIRING_MODES),\
+                 ( DEF=$(1) LEFS="$(HANDOFF_LEFS)" LIBS="$(KIT_SLOW_LIBS)" SDC=$(word 2,$(subst =, ,$(mode))) \
+                       RESULT=$(3)/$(2)_$(call CLOCK_MODE,$(mode)).txt \
+                       $(CHECK_TIMEOUT) $(call TIMING_CMD,scripts/checks/clock_nets.tcl,$(3)/$(2)_$(call CLOCK_MODE,$(mode)).log) \
+                       > /dev/null 2>&1 \
+                   || echo "the clock nets of the $(2) DEF in $(call CLOCK_MODE,$(mode)) were not listed, see $(3)/$(2)_$(call CLOCK_MODE,$(mode)).log" ) &)
+
+# start DEF, final DEF and work folder: START FINAL DIR
+CLOCK_WIRING = mkdir -p $(3); rm -f $(3)/*.txt; \
+               $(call CLOCK_NETS,$(1),start,$(3)) $(call CLOCK_NETS,$(2),final,$(3)) wait; \
+               $(call VERDICT,clock-wiring,$(CHECK_TIMEOUT) python3 scripts/checks/clock_wiring.py $(1) $(2) $(3)/clock_wiring.txt \
+                   $(foreach role,start final,$(foreach mode,$(CLOCK_WIRING_MODES),$(3)/$(role)_$(call CLOCK_MODE,$(mode)).txt)),$(3)/clock_wiring.log)
+
+.PHONY: clock-wiring test-clock-wiring
+
+clock-wiring:
+	@$(call REQUIRE,clock-wiring,$(CLOCK_WIRING_START))
+	@$(call REQUIRE,clock-wiring,$(FINAL_DEF))
+	@$(call CLOCK_WIRING,$(CLOCK_WIRING_START),$(FINAL_DEF),$(CHECKS_DIR)/clock-wiring)
+
+# In a copy of the final DEF the first straight wire of the first clock net
+# moves sideways by 0.48 um, and the check must fail on that net alone,
+# naming it.
+CLOCK_TESTS = $(CHECK_TESTS)/clock-wiring
+
+test-clock-wiring:
+	@$(call REQUIRE,test-clock-wiring,$(FINAL_DEF))
+	@rm -rf $(CLOCK_TESTS); mkdir -p $(CLOCK_TESTS)
+	@python3 scripts/checks/plant_clock_wire.py $(FINAL_DEF) $(CLOCK_TESTS)/moved.def 480 > $(CLOCK_TESTS)/net.txt \
+	    || { echo "test-clock-wiring: FAIL, the fault was not planted"; exit 1; }
+	@status=0; ( $(call CLOCK_WIRING,$(FINAL_DEF),$(CLOCK_TESTS)/moved.def,$(CLOCK_TESTS)/run) ) > $(CLOCK_TESTS)/check.log 2>&1 \
+	    || status=$$?; \
+	net=$$(cat $(CLOCK_TESTS)/net.txt); verdict=$$(grep -h '^clock-wiring: ' $(CLOCK_TESTS)/check.log); \
+	if [ $$status -eq 0 ]; then echo "test-clock-wiring: FAIL, the check passed on the planted input, see $(CLOCK_TESTS)/check.log"; exit 1; fi; \
+	case "$$verdict" in \
+	    "clock-wiring: FAIL, 1 of "*" differ from the start DEF: $$net (wiring differs"*) ;; \
+	    *) echo "test-clock-wiring: FAIL, the check did not fail on the planted net $$net alone, see $(CLOCK_TESTS)/check.log"; exit 1 ;; \
+	esac; \
+	echo "test-clock-wiring: PASS, the planted input gave: $$verdict"
+
+# -----------------------------------------------------------------------------
 # Timing with metal fill
 # -----------------------------------------------------------------------------
 
