@@ -43,10 +43,14 @@ JUDGE         = status=0; ( $(2) ) > $(3) 2>&1 || status=$$?; cat $(3); \
                 grep -q '^$(1): ' $(3) || { echo "$(1): FAIL, the check ended without a verdict (exit $$status), see $(3)"; exit 1; }; \
                 exit $$status
 
-# the check must fail on a planted input with its message: CHECK COMMAND LOG PATTERN
+# the check must fail on a planted input with its message: CHECK COMMAND LOG
+# PATTERN. The commas of a pattern split it into further arguments, which
+# MESSAGE joins again, so a pattern holds no single quote.
+comma         := ,
+MESSAGE        = $(4)$(if $(5),$(comma)$(5))$(if $(6),$(comma)$(6))$(if $(7),$(comma)$(7))$(if $(8),$(comma)$(8))
 MUST_FAIL     = status=0; ( $(2) ) > $(3) 2>&1 || status=$$?; \
                 if [ $$status -eq 0 ]; then echo "test-$(1): FAIL, the check passed on the planted input, see $(3)"; exit 1; fi; \
-                grep -Eq '$(4)' $(3) || { echo "test-$(1): FAIL, the check failed without the expected message, see $(3)"; exit 1; }; \
+                grep -Eq '$(MESSAGE)' $(3) || { echo "test-$(1): FAIL, the check failed without the expected message, see $(3)"; exit 1; }; \
                 echo "test-$(1): PASS, the planted input gave: $$(grep -h '^$(1): ' $(3))"
 
 # The timing checks read the parasitics of the hand-off, which come from the
@@ -243,7 +247,7 @@ test-utilization:
 	        for (n in rows) { if (rows[n] < low) low = rows[n]; if (rows[n] > high) high = rows[n] } \
 	        for (n = 1; n <= NR; n++) if (!(n in rows) || rows[n] <= (low + high) / 2) print lines[n] }' \
 	    $(FLOORPLAN_DEF) > $(CHECK_TESTS)/utilization/half_core.def
-	@$(call MUST_FAIL,utilization,$(call UTILIZATION,$(CHECK_TESTS)/utilization/half_core.def,$(UTILIZATION_NETLIST),$(FINAL_DEF),$(CHECK_TESTS)/utilization/run),$(CHECK_TESTS)/utilization/check.log,^utilization: FAIL, floorplan ([9][0-9]|[1-9][0-9]{2,})\.[0-9]%)
+	@$(call MUST_FAIL,utilization,$(call UTILIZATION,$(CHECK_TESTS)/utilization/half_core.def,$(UTILIZATION_NETLIST),$(FINAL_DEF),$(CHECK_TESTS)/utilization/run),$(CHECK_TESTS)/utilization/check.log,^utilization: FAIL, floorplan ([9][0-9]|[1-9][0-9]{2,})\.[0-9]+%)
 
 # -----------------------------------------------------------------------------
 # TopMetal2 spacing
@@ -463,7 +467,7 @@ test-fill-judge:
 	    || { echo "test-fill-judge: FAIL, the slack was not planted"; exit 1; }
 	@$(FILL_JUDGE_PASS)
 	@$(call MUST_FAIL,fill-timing,$(call FILL_JUDGE,2.0,$(JUDGE_TESTS)/2.0),$(JUDGE_TESTS)/2.0.log,^fill-timing: FAIL, .*hold shift slow_1p08V_125C -0\.001 ns at u_core\.u_host\.rx_byte_q\[7\])
-	@$(call MUST_FAIL,fill-timing,$(call FILL_JUDGE,1.0,$(JUDGE_TESTS)/unreadable),$(JUDGE_TESTS)/unreadable.log,^fill-timing: FAIL, unparsed value 'n/a')
+	@$(call MUST_FAIL,fill-timing,$(call FILL_JUDGE,1.0,$(JUDGE_TESTS)/unreadable),$(JUDGE_TESTS)/unreadable.log,^fill-timing: FAIL, unparsed value .n/a. in .*func_slow_1p08V_125C_with.tsv)
 	@mkdir -p $(JUDGE_TESTS)/reference
 	@cp -r $(FILL_CASES)/r29_1.0/. $(JUDGE_TESTS)/reference/
 	@awk -F'\t' -v OFS='\t' '$$1 == "func" && $$2 == "slow_1p08V_125C" && $$3 == "setup" {$$4 = sprintf("%.6f", $$4 + 0.005)} {print}' \
