@@ -361,6 +361,10 @@ FILL_REFERENCE    := tests/cases/fill_timing/signoff_slacks_1.0.tsv
 FILL_CORNERS      := slow_1p08V_125C fast_1p32V_m40C
 FILL_TOLERANCE_NS := 0.001
 
+# Shift-mode hold from the input ports fails below this bar as well as below
+# zero. Releases 1.0, 1.1 and 2.0 are judged at zero.
+FILL_INPUT_HOLD_BAR_NS := 0
+
 # Shapes that the GDS step added to Metal1 to Metal5: INPUT_GDS OUTPUT_GDS DIR
 FILL_ADDED = rm -rf $(3); mkdir -p $(3); \
              $(CHECK_TIMEOUT) $(KLAYOUT_PYTHON) scripts/checks/fill_shapes.py $(1) $(2) $(3)/gds_added.txt \
@@ -387,7 +391,8 @@ FILL_TIMING = rm -rf $(4)/without $(4)/with $(4)/sessions; mkdir -p $(4)/session
                       ( $(call FILL_SESSION,$(1),$(2),func,$(corner),$(extraction),$(4)) ) & \
                       ( $(call FILL_SESSION,$(1),$(SHIFT_SDC),shift,$(corner),$(extraction),$(4)) ) &) wait;) \
               $(call JUDGE,fill-timing,REFERENCE=$(3) GDS_SUMMARY=$(4)/gds_summary.tsv EXTRACT_SUMMARY=$(4)/extraction.tsv \
-                  REPORT=$(4)/fill_timing.rst TOLERANCE_NS=$(FILL_TOLERANCE_NS) MODES="func shift" CORNERS="$(FILL_CORNERS)" \
+                  REPORT=$(4)/fill_timing.rst TOLERANCE_NS=$(FILL_TOLERANCE_NS) INPUT_HOLD_BAR_NS=$(FILL_INPUT_HOLD_BAR_NS) \
+                  MODES="func shift" CORNERS="$(FILL_CORNERS)" \
                   RELEASE=$(FILL_RELEASE) LAYOUT_SHA256=$$(sha256sum < $(1) | cut -c1-64) \
                   tclsh scripts/checks/fill_timing.tcl,$(4)/judge.log)
 
@@ -448,11 +453,14 @@ fill-timing-110 test-fill-timing-110: %-110:
 # The judge alone, on the session results of run r29, which needs no layout:
 # those of 1.0 must pass, those of 2.0 must fail on the shift-mode input
 # hold, and copies of 1.0 with one slack unreadable, or with sign-off's
-# slack 5 ps away from the copy without fill, must fail.
+# slack 5 ps away from the copy without fill, must fail. With an input hold
+# bar of 0.10 ns those of 1.0 (+0.054 ns with fill) must fail on the bar
+# alone, and those of 2.0 on their negative slack alone.
 FILL_CASES  := tests/cases/fill_timing
 JUDGE_TESTS  = $(CHECK_TESTS)/fill-judge
 FILL_JUDGE   = REFERENCE=$(or $(3),$(FILL_CASES)/signoff_slacks_$(1).tsv) GDS_SUMMARY=$(2)/gds_summary.tsv \
                EXTRACT_SUMMARY=$(2)/extraction.tsv REPORT=$(2)/fill_timing.rst TOLERANCE_NS=$(FILL_TOLERANCE_NS) \
+               INPUT_HOLD_BAR_NS=$(or $(4),0) \
                MODES="func shift" CORNERS="$(FILL_CORNERS)" RELEASE=$(1) tclsh scripts/checks/fill_timing.tcl
 
 .PHONY: test-fill-judge
@@ -467,6 +475,10 @@ test-fill-judge:
 	    || { echo "test-fill-judge: FAIL, the slack was not planted"; exit 1; }
 	@$(FILL_JUDGE_PASS)
 	@$(call MUST_FAIL,fill-timing,$(call FILL_JUDGE,2.0,$(JUDGE_TESTS)/2.0),$(JUDGE_TESTS)/2.0.log,^fill-timing: FAIL, .*hold shift slow_1p08V_125C -0\.001 ns at u_core\.u_host\.rx_byte_q\[7\])
+	@cp -r $(FILL_CASES)/r29_1.0 $(JUDGE_TESTS)/bar_1.0
+	@cp -r $(FILL_CASES)/r29_2.0 $(JUDGE_TESTS)/bar_2.0
+	@$(call MUST_FAIL,fill-timing,$(call FILL_JUDGE,1.0,$(JUDGE_TESTS)/bar_1.0,,0.10),$(JUDGE_TESTS)/bar_1.0.log,^fill-timing: FAIL, .*input hold \+0\.054 ns \(slow\) against a bar of \+0\.100 ns, .*: shift-mode input hold slow_1p08V_125C \+0\.054 ns with fill is below the bar of \+0\.100 ns, from host_rx_data\[7\] to u_core\.u_host\.rx_byte_q\[7\]\$$_DFF_PN0_/D$$)
+	@$(call MUST_FAIL,fill-timing,$(call FILL_JUDGE,2.0,$(JUDGE_TESTS)/bar_2.0,,0.10),$(JUDGE_TESTS)/bar_2.0.log,^fill-timing: FAIL, .*: hold shift slow_1p08V_125C -0\.001 ns at u_core\.u_host\.rx_byte_q\[7\]\$$_DFF_PN0_/D$$)
 	@$(call MUST_FAIL,fill-timing,$(call FILL_JUDGE,1.0,$(JUDGE_TESTS)/unreadable),$(JUDGE_TESTS)/unreadable.log,^fill-timing: FAIL, unparsed value .n/a. in .*func_slow_1p08V_125C_with.tsv)
 	@mkdir -p $(JUDGE_TESTS)/reference
 	@cp -r $(FILL_CASES)/r29_1.0/. $(JUDGE_TESTS)/reference/

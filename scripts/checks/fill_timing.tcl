@@ -186,13 +186,14 @@ proc number {value context} {
     return $value
 }
 
-set arguments {REFERENCE GDS_SUMMARY EXTRACT_SUMMARY REPORT TOLERANCE_NS MODES CORNERS RELEASE}
+set arguments {REFERENCE GDS_SUMMARY EXTRACT_SUMMARY REPORT TOLERANCE_NS INPUT_HOLD_BAR_NS MODES CORNERS RELEASE}
 foreach name $arguments {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         fail "$name is not set"
     }
 }
 set tolerance [number $::env(TOLERANCE_NS) TOLERANCE_NS]
+set bar [number $::env(INPUT_HOLD_BAR_NS) INPUT_HOLD_BAR_NS]
 set modes $::env(MODES)
 set corners $::env(CORNERS)
 set extractions {with without}
@@ -383,6 +384,27 @@ foreach mode $modes {
     }
 }
 
+# Shift-mode hold from the input ports, the lower of both, against the
+# release's bar. A negative slack has failed above already.
+if {"shift" ni $modes} {
+    fail "the mode shift is not timed, so the input hold bar of [format %+.3f $bar] ns cannot be judged"
+}
+set input_rows {}
+set input_worst ""
+foreach corner $corners {
+    lassign [figure shift $corner input hold] with without judged change
+    set extraction [expr {$judged == $with ? "with" : "without"}]
+    set where $result(shift,$corner,$extraction,input,hold,where)
+    lappend input_rows [list $corner $with $without $judged $extraction $where]
+    if {$input_worst eq "" || $judged < [lindex $input_worst 3]} {
+        set input_worst [lindex $input_rows end]
+    }
+    if {$judged >= 0 && $judged < $bar} {
+        lappend failures "shift-mode input hold $corner [ns $judged] ns $extraction fill is below the bar of [ns $bar] ns,\
+                          from $where"
+    }
+}
+
 # Report
 proc table {handle header rows} {
     set widths {}
@@ -539,6 +561,18 @@ foreach mode $modes {
 }
 table $handle {Paths Mode Corner Check "With fill" "No fill" Sign-off Change Judged Where} $rows
 
+puts $handle "Hold from the input ports in the shift mode is also held to a bar of [ns $bar] ns"
+puts $handle "for this release, judged as the lower of the two extractions. It is given"
+puts $handle "below in ns for each corner."
+puts $handle ""
+set rows {}
+foreach row $input_rows {
+    lassign $row corner with without judged extraction where
+    lappend rows [list [short $corner] [ns $with] [ns $without] [ns $judged] [ns $bar] [ns [expr {$judged - $bar}]] \
+                      [expr {$judged < 0 ? "negative" : ($judged < $bar ? "below the bar" : "met")}] $where]
+}
+table $handle {Corner "With fill" "No fill" Judged Bar Margin Result Path} $rows
+
 puts $handle "The read registers of each bank in the functional mode are given below in ns."
 puts $handle ""
 set rows {}
@@ -568,7 +602,8 @@ foreach kind {setup hold} {
     }
 }
 set summary "$cap_summary, worst setup with fill [ns [lindex $worst(setup) 0]] ns ([lindex $worst(setup) 1]),\
-             worst hold of both [ns [lindex $worst(hold) 0]] ns ([lindex $worst(hold) 1]), the copy without fill within\
+             worst hold of both [ns [lindex $worst(hold) 0]] ns ([lindex $worst(hold) 1]), shift-mode input hold\
+             [ns [lindex $input_worst 3]] ns ([short [lindex $input_worst 0]]) against a bar of [ns $bar] ns, the copy without fill within\
              [format %.2f [expr {1000 * $largest_error}]] ps of sign-off (report in [string map [list "[pwd]/" ""] $::env(REPORT)])"
 if {[llength $failures] > 0} {
     puts "fill-timing: FAIL, $summary: [join $failures {, }]"
