@@ -357,9 +357,17 @@ test-clock-wiring:
 # its output, the final GDS.
 UNFILLED_GDS       = $(dir $(FINAL_GDS))6_final.gds
 FILL_RELEASE      := 1.0
-FILL_REFERENCE    := tests/cases/fill_timing/signoff_slacks_1.0.tsv
 FILL_CORNERS      := slow_1p08V_125C fast_1p32V_m40C
 FILL_TOLERANCE_NS := 0.001
+
+# Sign-off's slacks come from a committed table of the release, or, where
+# FILL_SIGNOFF_REPORT names the report.json of the build's own sign-off run,
+# from a table that make fill-reference writes from it into the checks
+# folder, so that a new layout is judged against its own sign-off.
+FILL_SIGNOFF_REPORT  :=
+FILL_SIGNOFF_RUN      = $(patsubst $(CURDIR)/%,%,$(abspath $(FILL_SIGNOFF_REPORT)))
+FILL_BUILD_REFERENCE  = $(CHECKS_DIR)/signoff_slacks_$(FILL_RELEASE).tsv
+FILL_REFERENCE        = $(if $(FILL_SIGNOFF_REPORT),$(FILL_BUILD_REFERENCE),tests/cases/fill_timing/signoff_slacks_1.0.tsv)
 
 # Shift-mode hold from the input ports fails below this bar as well as below
 # zero. Releases 1.0, 1.1 and 2.0 are judged at zero.
@@ -398,10 +406,25 @@ FILL_TIMING = rm -rf $(4)/without $(4)/with $(4)/sessions; mkdir -p $(4)/session
 
 .PHONY: fill-timing test-fill-timing fill-timing-eco test-fill-timing-eco fill-timing-110 test-fill-timing-110
 
+.PHONY: fill-reference
+
+fill-reference:
+	@test -n "$(FILL_SIGNOFF_REPORT)" || { echo "fill-reference: FAIL, FILL_SIGNOFF_REPORT names no sign-off report"; exit 1; }
+	@test "$(FILL_REFERENCE)" = "$(FILL_BUILD_REFERENCE)" \
+	    || { echo "fill-reference: FAIL, FILL_REFERENCE and FILL_SIGNOFF_REPORT are both given"; exit 1; }
+	@$(call REQUIRE,fill-reference,$(FILL_SIGNOFF_REPORT))
+	@mkdir -p $(CHECKS_DIR); rm -f $(FILL_BUILD_REFERENCE)
+	@tclsh scripts/checks/signoff_slacks.tcl $(FILL_SIGNOFF_REPORT) $(FILL_RELEASE) "$(FILL_SIGNOFF_RUN)" $(FILL_BUILD_REFERENCE) \
+	    > $(CHECKS_DIR)/signoff_slacks.log 2>&1 \
+	    || { echo "fill-reference: FAIL, no table was written from $(FILL_SIGNOFF_REPORT), see $(CHECKS_DIR)/signoff_slacks.log"; exit 1; }
+	@echo "fill-reference: $(patsubst $(CURDIR)/%,%,$(FILL_BUILD_REFERENCE)) written from $(FILL_SIGNOFF_RUN)," \
+	    "$$(grep -c -v '^#' $(FILL_BUILD_REFERENCE)) lines, $$(sed -n 's/^# Layout //p' $(FILL_BUILD_REFERENCE))"
+
 fill-timing:
 	@$(call REQUIRE,fill-timing,$(FINAL_DEF))
 	@$(call REQUIRE,fill-timing,$(UNFILLED_GDS))
 	@$(call REQUIRE,fill-timing,$(FINAL_GDS))
+	@$(if $(FILL_SIGNOFF_REPORT),$(MAKE) --no-print-directory fill-reference || { echo "fill-timing: FAIL, the sign-off table was not written"; exit 1; })
 	@$(call REQUIRE,fill-timing,$(FILL_REFERENCE))
 	@$(call FILL_ADDED,$(UNFILLED_GDS),$(FINAL_GDS),$(CHECKS_DIR)/fill-timing)
 	@$(call FILL_TIMING,$(FINAL_DEF),$(FUNC_SDC),$(FILL_REFERENCE),$(CHECKS_DIR)/fill-timing)
@@ -455,12 +478,14 @@ fill-timing-110 test-fill-timing-110: %-110:
 # hold, and copies of 1.0 with one slack unreadable, or with sign-off's
 # slack 5 ps away from the copy without fill, must fail. With an input hold
 # bar of 0.10 ns those of 1.0 (+0.054 ns with fill) must fail on the bar
-# alone, and those of 2.0 on their negative slack alone.
+# alone, and those of 2.0 on their negative slack alone. Given the checksum
+# of the DEF that 2.0's table names, or a copy of 1.0's table without its
+# checksum, the results of 1.0 must fail.
 FILL_CASES  := tests/cases/fill_timing
 JUDGE_TESTS  = $(CHECK_TESTS)/fill-judge
 FILL_JUDGE   = REFERENCE=$(or $(3),$(FILL_CASES)/signoff_slacks_$(1).tsv) GDS_SUMMARY=$(2)/gds_summary.tsv \
                EXTRACT_SUMMARY=$(2)/extraction.tsv REPORT=$(2)/fill_timing.rst TOLERANCE_NS=$(FILL_TOLERANCE_NS) \
-               INPUT_HOLD_BAR_NS=$(or $(4),0) \
+               INPUT_HOLD_BAR_NS=$(or $(4),0) $(if $(5),LAYOUT_SHA256=$(5)) \
                MODES="func shift" CORNERS="$(FILL_CORNERS)" RELEASE=$(1) tclsh scripts/checks/fill_timing.tcl
 
 .PHONY: test-fill-judge
@@ -487,8 +512,16 @@ test-fill-judge:
 	@! cmp -s $(FILL_CASES)/signoff_slacks_1.0.tsv $(JUDGE_TESTS)/reference/signoff_slacks.tsv \
 	    || { echo "test-fill-judge: FAIL, the sign-off slack was not planted"; exit 1; }
 	@$(call MUST_FAIL,fill-timing,$(call FILL_JUDGE,1.0,$(JUDGE_TESTS)/reference,$(JUDGE_TESTS)/reference/signoff_slacks.tsv),$(JUDGE_TESTS)/reference.log,^fill-timing: FAIL, .*setup func slow_1p08V_125C without fill \+0\.382 ns is -5\.0 ps from sign-off)
+	@cp -r $(FILL_CASES)/r29_1.0 $(JUDGE_TESTS)/other_def
+	@$(call MUST_FAIL,fill-timing,$(call FILL_JUDGE,1.0,$(JUDGE_TESTS)/other_def,,,$(call TABLE_SHA256,$(FILL_CASES)/signoff_slacks_2.0.tsv)),$(JUDGE_TESTS)/other_def.log,^fill-timing: FAIL, the sign-off table .*signoff_slacks_1\.0\.tsv is of another DEF \(sha256 60f87d73[0-9a-f]+, the final DEF has 78ced07f[0-9a-f]+\))
+	@mkdir -p $(JUDGE_TESTS)/no_sum
+	@cp -r $(FILL_CASES)/r29_1.0/. $(JUDGE_TESTS)/no_sum/
+	@grep -v '^# Layout ' $(FILL_CASES)/signoff_slacks_1.0.tsv > $(JUDGE_TESTS)/no_sum/signoff_slacks.tsv
+	@$(call MUST_FAIL,fill-timing,$(call FILL_JUDGE,1.0,$(JUDGE_TESTS)/no_sum,$(JUDGE_TESTS)/no_sum/signoff_slacks.tsv,,$(call TABLE_SHA256,$(FILL_CASES)/signoff_slacks_1.0.tsv)),$(JUDGE_TESTS)/no_sum.log,^fill-timing: FAIL, the sign-off table .*names no DEF checksum)
 
-FILL_JUDGE_PASS = status=0; ( $(call FILL_JUDGE,1.0,$(JUDGE_TESTS)/1.0) ) > $(JUDGE_TESTS)/1.0.log 2>&1 || status=$$?; \
+TABLE_SHA256    = $$(sed -n 's/^\# Layout .* sha256 //p' $(1))
+
+FILL_JUDGE_PASS = status=0; ( $(call FILL_JUDGE,1.0,$(JUDGE_TESTS)/1.0,,,$(call TABLE_SHA256,$(FILL_CASES)/signoff_slacks_1.0.tsv)) ) > $(JUDGE_TESTS)/1.0.log 2>&1 || status=$$?; \
                   grep -q '^fill-timing: PASS' $(JUDGE_TESTS)/1.0.log && [ $$status -eq 0 ] \
                   || { echo "test-fill-judge: FAIL, the results of 1.0 did not pass (exit $$status), see $(JUDGE_TESTS)/1.0.log"; exit 1; }; \
                   echo "test-fill-judge: PASS, the results of 1.0 gave: $$(grep -h '^fill-timing: ' $(JUDGE_TESTS)/1.0.log | cut -c1-120)"

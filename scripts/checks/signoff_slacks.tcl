@@ -63,11 +63,16 @@ if {[llength $rows] == 0} {
     exit 1
 }
 
+# The fill timing judge ties the table to its layout by this checksum.
 set layout {}
 dict for {path sum} [dict get $report inputs] {
     if {[string match *.def $path]} {
         lappend layout "$path sha256 $sum"
     }
+}
+if {[llength $layout] != 1} {
+    puts stderr "$report_path names [llength $layout] DEF inputs, and the table must name exactly one"
+    exit 1
 }
 
 set handle [open $out_path w]
