@@ -387,8 +387,8 @@ FILL_SESSION = DEF=$(1) LEFS="$(HANDOFF_LEFS)" SDC="$(2)" MODE=$(3) CORNER=$(4) 
 
 # The DEF's fill and the listed shapes, extracted without and with the fill
 # in one session, then both modes at both corners with each extraction, four
-# sessions at a time, and the judge: DEF FUNC_SDC REFERENCE DIR, where DIR
-# holds the list of FILL_ADDED
+# sessions at a time, and the judge: DEF FUNC_SDC REFERENCE DIR [SHIFT_SDC],
+# where DIR holds the list of FILL_ADDED
 FILL_TIMING = rm -rf $(4)/without $(4)/with $(4)/sessions; mkdir -p $(4)/sessions; \
               DEF=$(1) LEFS="$(HANDOFF_LEFS)" RCX_RULES=$(RCX_RULES_FILE) CORNER_SCALES="$(SPEF_SCALES)" TOP=$(TOP) \
                   OUT=$(4)/without FILL_OUT=$(4)/with FILL_SHAPES=$(4)/gds_added.txt SUMMARY=$(4)/extraction.tsv \
@@ -397,14 +397,15 @@ FILL_TIMING = rm -rf $(4)/without $(4)/with $(4)/sessions; mkdir -p $(4)/session
               $(foreach extraction,without with,\
                   $(foreach corner,$(FILL_CORNERS),\
                       ( $(call FILL_SESSION,$(1),$(2),func,$(corner),$(extraction),$(4)) ) & \
-                      ( $(call FILL_SESSION,$(1),$(SHIFT_SDC),shift,$(corner),$(extraction),$(4)) ) &) wait;) \
+                      ( $(call FILL_SESSION,$(1),$(or $(5),$(SHIFT_SDC)),shift,$(corner),$(extraction),$(4)) ) &) wait;) \
               $(call JUDGE,fill-timing,REFERENCE=$(3) GDS_SUMMARY=$(4)/gds_summary.tsv EXTRACT_SUMMARY=$(4)/extraction.tsv \
                   REPORT=$(4)/fill_timing.rst TOLERANCE_NS=$(FILL_TOLERANCE_NS) INPUT_HOLD_BAR_NS=$(FILL_INPUT_HOLD_BAR_NS) \
                   MODES="func shift" CORNERS="$(FILL_CORNERS)" \
                   RELEASE=$(FILL_RELEASE) LAYOUT_SHA256=$$(sha256sum < $(1) | cut -c1-64) \
                   tclsh scripts/checks/fill_timing.tcl,$(4)/judge.log)
 
-.PHONY: fill-timing test-fill-timing fill-timing-eco test-fill-timing-eco fill-timing-110 test-fill-timing-110
+.PHONY: fill-timing test-fill-timing fill-timing-eco test-fill-timing-eco fill-timing-110 test-fill-timing-110 \
+        test-fill-input-hold-110
 
 .PHONY: fill-reference
 
@@ -424,7 +425,7 @@ fill-timing:
 	@$(call REQUIRE,fill-timing,$(FINAL_DEF))
 	@$(call REQUIRE,fill-timing,$(UNFILLED_GDS))
 	@$(call REQUIRE,fill-timing,$(FINAL_GDS))
-	@$(if $(FILL_SIGNOFF_REPORT),$(MAKE) --no-print-directory fill-reference || { echo "fill-timing: FAIL, the sign-off table was not written"; exit 1; })
+	@$(if $(FILL_SIGNOFF_REPORT),$(MAKE) --no-print-directory fill-reference || { echo "fill-timing: FAIL$(comma) the sign-off table was not written"; exit 1; })
 	@$(call REQUIRE,fill-timing,$(FILL_REFERENCE))
 	@$(call FILL_ADDED,$(UNFILLED_GDS),$(FINAL_GDS),$(CHECKS_DIR)/fill-timing)
 	@$(call FILL_TIMING,$(FINAL_DEF),$(FUNC_SDC),$(FILL_REFERENCE),$(CHECKS_DIR)/fill-timing)
@@ -464,12 +465,58 @@ test-fill-timing:
 	@$(call MUST_FAIL,fill-timing,$(call FILL_TIMING,$(FILL_TESTS)/unfilled/unfilled.def,$(FUNC_SDC),$(FILL_REFERENCE),$(FILL_TESTS)/unfilled),$(FILL_TESTS)/unfilled/check.log,^fill-timing: FAIL, the fill does not raise the extracted capacitance)
 	@$(call MUST_FAIL,fill-timing,$(call FILL_ADDED,$(FINAL_GDS),$(FINAL_GDS),$(FILL_TESTS)/same),$(FILL_TESTS)/same.log,^fill-timing: FAIL, .*the GDS step added no Metal1 shape)
 
+# Where a bar is set, the worst shift-mode input hold of the check's own
+# results (the lower of both extractions over the corners) is moved to half
+# the bar by changing every minimum input delay of a copy of the shift
+# constraints by the same amount. The check must then fail on the bar and
+# on no negative slack. The copy without fill no longer matches sign-off's
+# shift-mode hold, since the constraints are not sign-off's, and that
+# failure is allowed beside the bar's.
+INPUT_HOLD_TESTS = $(CHECK_TESTS)/fill-input-hold
+INPUT_HOLD_ROWS  = $(foreach corner,$(FILL_CORNERS),$(foreach extraction,with without,\
+                       $(CHECKS_DIR)/fill-timing/sessions/shift_$(corner)_$(extraction).tsv))
+NEGATIVE_ITEM    = (setup|hold) (func|shift) [A-Za-z0-9_]+ -[0-9.]+ ns at
+BAR_ITEM         = shift-mode input hold [A-Za-z0-9_]+ \+[0-9.]+ ns with(out)? fill is below the bar of \+[0-9.]+ ns, from
+
+.PHONY: test-fill-input-hold
+
+test-fill-input-hold:
+	@$(call REQUIRE,test-fill-input-hold,$(FINAL_DEF))
+	@$(call REQUIRE,test-fill-input-hold,$(FILL_REFERENCE))
+	@$(foreach file,$(INPUT_HOLD_ROWS) $(addprefix $(CHECKS_DIR)/fill-timing/,gds_added.txt gds_summary.tsv),\
+	    $(call REQUIRE,test-fill-input-hold,$(file));)
+	@awk -v bar=$(FILL_INPUT_HOLD_BAR_NS) 'BEGIN {exit !(bar > 0)}' \
+	    || { echo "test-fill-input-hold: FAIL, FILL_INPUT_HOLD_BAR_NS is $(FILL_INPUT_HOLD_BAR_NS), so there is no bar to plant under"; exit 1; }
+	@rm -rf $(INPUT_HOLD_TESTS); mkdir -p $(INPUT_HOLD_TESTS)
+	@worst=$$(awk -F'\t' '$$1 == "input" && $$2 == "hold" {print $$3}' $(INPUT_HOLD_ROWS) | sort -g | head -n 1); \
+	test "$$(cat $(INPUT_HOLD_ROWS) | grep -c '^input')" -eq $(words $(INPUT_HOLD_ROWS)) -a -n "$$worst" \
+	    || { echo "test-fill-input-hold: FAIL, the check's results hold no input hold slack to plant from"; exit 1; }; \
+	shift=$$(awk -v bar=$(FILL_INPUT_HOLD_BAR_NS) -v worst=$$worst 'BEGIN {printf "%.4f", bar / 2 - worst}'); \
+	awk -v shift=$$shift '/^set_input_delay / && / -min / { \
+	        for (i = 1; i < NF; i++) if ($$i == "-min") { $$(i + 1) = sprintf("%.4f", $$(i + 1) + shift); planted++ } } \
+	    {print} END {exit !planted}' $(SHIFT_SDC) > $(INPUT_HOLD_TESTS)/shift.sdc \
+	    || { echo "test-fill-input-hold: FAIL, $(SHIFT_SDC) has no minimum input delay to plant"; exit 1; }; \
+	echo "test-fill-input-hold: worst shift-mode input hold $$worst ns, every minimum input delay moved by $$shift ns"
+	@cp $(CHECKS_DIR)/fill-timing/gds_added.txt $(CHECKS_DIR)/fill-timing/gds_summary.tsv $(INPUT_HOLD_TESTS)/
+	@status=0; ( $(call FILL_TIMING,$(FINAL_DEF),$(FUNC_SDC),$(FILL_REFERENCE),$(INPUT_HOLD_TESTS),$(INPUT_HOLD_TESTS)/shift.sdc) ) \
+	    > $(INPUT_HOLD_TESTS)/check.log 2>&1 || status=$$?; \
+	verdict=$$(grep -h '^fill-timing: ' $(INPUT_HOLD_TESTS)/check.log); \
+	planted=$$(awk -F'\t' '$$1 == "input" && $$2 == "hold" {print $$3}' $(INPUT_HOLD_TESTS)/sessions/shift_*.tsv | sort -g | head -n 1); \
+	if [ $$status -eq 0 ]; then echo "test-fill-input-hold: FAIL, the check passed on the planted input, see $(INPUT_HOLD_TESTS)/check.log"; exit 1; fi; \
+	awk -v slack=$$planted -v bar=$(FILL_INPUT_HOLD_BAR_NS) 'BEGIN {exit !(slack > 0 && slack < bar)}' \
+	    || { echo "test-fill-input-hold: FAIL, the planted input hold ($$planted ns) is not between 0 and the bar"; exit 1; }; \
+	echo "$$verdict" | grep -Eq '^fill-timing: FAIL, .*\): (.*, )?$(BAR_ITEM) ' \
+	    || { echo "test-fill-input-hold: FAIL, the check did not fail on the bar, see $(INPUT_HOLD_TESTS)/check.log"; exit 1; }; \
+	! echo "$$verdict" | grep -Eq '$(NEGATIVE_ITEM)' \
+	    || { echo "test-fill-input-hold: FAIL, the check failed on a negative slack, see $(INPUT_HOLD_TESTS)/check.log"; exit 1; }; \
+	echo "test-fill-input-hold: PASS, the planted input hold of $$planted ns gave: $$verdict"
+
 # Releases 1.1 and 2.0, each on its own layout, sign-off table and folder
 fill-timing-eco test-fill-timing-eco: %-eco:
 	@$(MAKE) --no-print-directory FINAL_DEF=$(ECO_RESULTS)/6_final.def FINAL_GDS=$(ECO_GDS) CHECKS_DIR=$(ECO)/checks \
 	    FILL_RELEASE=1.1 FILL_REFERENCE=tests/cases/fill_timing/signoff_slacks_1.1.tsv $*
 
-fill-timing-110 test-fill-timing-110: %-110:
+fill-timing-110 test-fill-timing-110 test-fill-input-hold-110: %-110:
 	@$(MAKE) --no-print-directory FINAL_DEF=$(GRADE_RESULTS)/6_final.def FINAL_GDS=$(GRADE_GDS) FUNC_SDC=$(GRADE_FUNC_SDC) \
 	    CHECKS_DIR=$(GRADE)/checks FILL_RELEASE=2.0 FILL_REFERENCE=tests/cases/fill_timing/signoff_slacks_2.0.tsv $*
 
