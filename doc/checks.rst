@@ -88,7 +88,12 @@ fill, which sign-off's extraction does not see, and ``make fill-timing-eco``
 and ``make fill-timing-110`` do the same for releases 1.1 and 2.0 (section
 2.8). It is not one of the seven checks of ``make signoff``, and it reads
 the final DEF, the final GDS and the GDS step's input beside it, and a table
-of sign-off's slacks for the release in ``tests/cases/fill_timing/``.
+of sign-off's slacks for the release in ``tests/cases/fill_timing/`` or one
+written from the build's own sign-off report (section 2.9).
+
+``make clock-wiring`` is not one of the seven checks either. It serves an
+ECO on a routed database and compares the wiring of every clock net of the
+ECO's final DEF with that of its start DEF (section 2.10).
 
 ``make survivor-compare`` is a measurement for the mutant bar, not one of
 the own checks. It reads a mutants folder that sign-off's mutant check left,
@@ -306,6 +311,66 @@ fanout limits with fill, static IR drop, or metal inside the macros and
 cells beyond their abstracts. The nets between the ports and the pads stay
 without parasitics in both extractions, as in sign-off.
 
+2.9 Shift-mode input hold bar
+-----------------------------
+
+A release can hold the shift-mode hold from the input ports to a bar above
+zero, given in ns by ``FILL_INPUT_HOLD_BAR_NS``. Releases 1.0, 1.1 and 2.0
+are judged at 0, and release 2.1 sets 0.10. The figure judged at each corner
+is the ``input`` row of the shift-mode sessions (the worst hold path from an
+input port), as the lower of the two extractions. A slack from zero up to
+the bar fails with the bar, the slack, the corner, the extraction and the
+path. A negative slack fails as every negative slack does, and not on the
+bar. The report gives each corner's figure and margin against the bar, and
+the verdict line names the bar.
+
+The sign-off table of a new layout is written in its own build. With
+``FILL_SIGNOFF_REPORT`` set to the ``report.json`` of the build's sign-off
+run, ``make fill-timing`` first runs ``make fill-reference``. It writes
+``signoff_slacks_RELEASE.tsv`` into the checks folder with
+``scripts/checks/signoff_slacks.tcl``, and the check judges against that
+table. ``FILL_SIGNOFF_RUN`` is the run that the table's header names, by
+default the report's path. The table writer fails on a report that names no
+DEF or several, and the judge fails when the table's DEF checksum is not
+that of the final DEF or when the table gives none. Written from the report
+of ``signoff run --only slack`` on the DEF of run r29, the table equalled
+``signoff_slacks_2.0.tsv`` in every line but the one that names the run.
+
+2.10 Clock wiring against the start of an ECO
+---------------------------------------------
+
+An ECO on a routed database must leave every clock net as its start has it.
+``make clock-wiring`` compares the final DEF (``FINAL_DEF``) with the start
+(``CLOCK_WIRING_START``, by default the grade's final DEF in
+``build/grade_110``) and writes every difference to
+``clock-wiring/clock_wiring.txt`` in the checks folder.
+
+The clock nets are those marked ``USE CLOCK`` in either DEF. On the final
+DEF of release 2.0 (run r29) the timer's clock networks in the functional
+mode, with the grade's constraints, and in the shift mode are 1,671 nets
+together. They equal the marked nets exactly: the three clock ports' nets to
+their pads (special nets of the pad ring), the pads' core-side outputs, the
+outputs of the two clock multiplexers and the three clock gates, and the
+trees. The functional mode alone has 1,671 and the shift mode 1,667, without
+the ``adc_clk`` and ``host_clk`` port nets and pad outputs, since the shift
+constraints define no clock on those ports. The mark alone therefore covers the networks.
+The check still lists the timer's clock nets of both DEFs in both modes at
+every run, and fails on one that is not marked, so a net that loses its mark
+or a new clock net cannot pass unseen.
+
+Each clock net's pin list, its attributes (``USE``, ``NONDEFAULTRULE`` and
+any other) and its wiring must be equal. The wiring is compared element by
+element, as the layer, taper or rule, style and mask, every point with the
+coordinates that ``*`` repeats made absolute, the vias with their place and
+orientation, and the patches (``RECT``). Pins and elements are compared as
+sets that count repeats, since their order in the file has no meaning. The
+definitions of the non-default rules and DEF vias that the clock wiring names
+must be equal too. The check fails on any difference, on a net that is
+missing from either DEF or has moved between ``NETS`` and ``SPECIALNETS``,
+on an empty list, on a line that it cannot parse, on a section whose count
+differs from its declaration, and on a timer list that is missing or empty.
+It prints the number of nets and wiring segments compared.
+
 3. Failing tests
 ================
 
@@ -348,13 +413,37 @@ Target               Planted fault                                              
 With the first fault the test also requires the slack without fill to stay
 positive, so the check is seen to fail on the fill alone.
 
+``make test-fill-input-hold`` (and ``-110``) needs the check's own results
+and a bar above zero. It moves every minimum input delay of a copy of the
+shift constraints by one amount, so that the worst shift-mode input hold of
+those results (the lower of both extractions over both corners) lands at
+half the bar, and runs the whole check with that copy. The planted slack
+must lie between zero and the bar, and the check must fail on the bar and
+on no negative slack. The copy without fill then no longer gives sign-off's
+shift-mode hold, since the constraints are not sign-off's, and that failure
+is allowed beside the bar's.
+
+``make test-clock-wiring`` moves the first straight wire of the first clock
+net of a copy of the final DEF sideways by 0.48 um (one coordinate changed)
+and requires ``make clock-wiring`` of the final DEF against that copy to fail
+on that net alone, naming it.
+
 ``make test-fill-judge`` needs no layout and runs in CI. It gives the judge
 of the check the session results of run r29, kept in
 ``tests/cases/fill_timing/``, and requires those of 1.0 to pass, those of
 2.0 to fail on the shift-mode hold at ``host_rx_data[7]``, and two copies
 of those of 1.0 to fail: one with a slack made unreadable, and one whose
 sign-off table has the functional setup slack at slow 5 ps above the copy
-without fill, beyond the tolerance of 1 ps.
+without fill, beyond the tolerance of 1 ps. The results of 1.0 pass with
+the checksum of their table's DEF and fail with that of 2.0's, or with a
+copy of their table without its checksum. With an input hold bar of
+0.10 ns, those of 1.0 (+0.054 ns with fill) must fail on the bar alone,
+and those of 2.0 on their negative slack alone.
+
+Up to commit b6b094b, make cut every required message at its first comma,
+so the tests recorded before it required only the check's ``FAIL`` line.
+The whole message is required since. The utilization test's message then
+had to allow the two decimals that the check prints.
 
 ``make test-survivor-compare MUTANTS=FOLDER`` needs a mutants folder of
 sign-off. Mutant 0 of the draw must differ in the limits run and the design
@@ -505,6 +594,44 @@ floating fill, by an amount that the check does not measure. The miss
 stays open for release 2.0 with this figure, and the released layout is
 not changed.
 
+4.5 Checks of release 2.1 on the layout of 2.0
+----------------------------------------------
+
+The clock wiring check, the input hold bar and the build's own sign-off
+table were run with the scripts of commit 6cba10c on the final DEF of run r29
+(``78ced07f``), with its GDS and the GDS step's input rebuilt from that
+DEF, and on the report of ``signoff run --only slack`` on that DEF. The
+table below gives the results.
+
+=============================================  ======  ==============================================================
+Target and setting                             Result  Figure
+=============================================  ======  ==============================================================
+``clock-wiring``, the DEF against itself       PASS    1,671 clock nets (3 special), all 1,671 of the timer's among
+                                                       them, 53,832 wiring segments and the rule ``CTS_NDR_0``
+                                                       equal, in 10 s
+``test-clock-wiring``                          PASS    the check failed on ``_00773_`` (the host clock multiplexer's
+                                                       output) alone, with 1 of its 17 segments moved
+``fill-reference`` from the report             PASS    25 lines, the DEF's checksum ``78ced07f``
+``fill-timing``, bar 0.10 ns, that table       FAIL    shift-mode input hold -0.001 ns at slow (``host_rx_data[7]``)
+                                                       fails as a negative slack and not on the bar, the copy
+                                                       without fill within 0.00 ps of sign-off, in 228 s
+``test-fill-input-hold``, bar 0.10 ns          PASS    minimum input delays 2.0510 ns, planted hold +0.050 ns with
+                                                       fill and +0.100 ns without, failed on the bar and on the
+                                                       copy without fill against sign-off, in 184 s
+``test-fill-timing``, bar 0.10 ns              PASS    all three faults failed with their whole messages
+``test-utilization``                           PASS    floorplan 103.70% with the whole message
+``test-tm2-spacing``                           PASS    smallest gap 3.000 um with the whole message
+``test-fill-judge``                            PASS    1.0 passed, all seven planted cases failed as required
+=============================================  ======  ==============================================================
+
+The clock wiring of the routed DEF of run r29 (``5_route.def``) also
+equalled that of its final DEF, so the router's fill leaves the clock nets
+as routed. Further faults were planted once by hand in copies of the final
+DEF, and each failed with its own message: the mark of ``_00773_`` changed to
+``USE SIGNAL``, one pin removed from it, the net removed with the count
+kept and with the count lowered, a spacing of ``CTS_NDR_0`` changed, an
+unknown word in its wiring, and an unmarked net added to a timer list.
+
 5. Limits of the checks
 =======================
 
@@ -524,6 +651,16 @@ The following are not covered:
 * The TopMetal2 check reads drawn shapes only (134/0), as the kit's rule
   does, and leaves out the metal fill layer (134/22). One run on the same
   copy with the fill merged in found the same smallest gap of 5.000 um.
+* The clock wiring check compares the clock nets alone, not the signal nets
+  beside them or the places of the clock cells, which sign-off's frozen
+  table holds. It names the kit's vias without reading their LEF, and it
+  does not check the start DEF's checksum, which the ECO stage does. Equal
+  geometry split into other segments counts as a difference.
+* The timer lists of the clock wiring check are read with the slow corner's
+  libraries alone, since the clock networks do not depend on the corner.
+* The input hold bar is judged at slow and fast, not at typical. Its planted
+  case moves the minimum delay of every input, so it also fails the copy
+  without fill against sign-off's shift-mode hold.
 
 6. Start values in synthesis
 ============================
