@@ -440,7 +440,7 @@ copy of their table without its checksum. With an input hold bar of
 0.10 ns, those of 1.0 (+0.054 ns with fill) must fail on the bar alone,
 and those of 2.0 on their negative slack alone.
 
-Up to commit b6b094b, make cut every required message at its first comma,
+Up to commit 7d9944b, make cut every required message at its first comma,
 so the tests recorded before it required only the check's ``FAIL`` line.
 The whole message is required since. The utilization test's message then
 had to allow the two decimals that the check prints.

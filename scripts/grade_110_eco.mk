@@ -156,3 +156,128 @@ $(ECO110_GDS): $(ECO110_RESULTS)/6_final.def flow/gds_fill.py
 	rm -f $@ $(ECO110_RESULTS)/6_1_merged.gds $(ECO110_RESULTS)/6_final.gds
 	$(FLOW_MAKE) $(ECO110_FLOW_VARS) do-gds
 	$(call GDS_FILL_CMD,flow/gds_fill.py,$(ECO110_RESULTS)/6_final.gds,$@,$(ECO110_FLOW)/logs/6_2_gds_fill.log)
+
+# -----------------------------------------------------------------------------
+# Floorplan and scan check of the ECO layout
+# -----------------------------------------------------------------------------
+
+ECO110_CHECK_DIR := $(ECO110)/check-floorplan
+
+check-floorplan-110-eco: $(ECO110_RESULTS)/6_final.def scripts/strip_routes.awk
+	mkdir -p $(ECO110_CHECK_DIR)
+	awk -f scripts/strip_routes.awk $< > $(ECO110_CHECK_DIR)/final_unrouted.def
+	tclsh scripts/check_floorplan.tcl $(ECO110_CHECK_DIR)/final_unrouted.def flow/config.mk $(CHECK_LEFS)
+
+# A copy with the scan input of the host's rx_byte_q[7] cut from its net must
+# break the chain there.
+test-check-floorplan-110-eco: $(ECO110_RESULTS)/6_final.def scripts/strip_routes.awk
+	mkdir -p $(ECO110_CHECK_DIR)
+	awk -f scripts/strip_routes.awk $< \
+	    | sed -E 's/ \( u_core\.u_host\.rx_byte_q\\\[7\\\]\$$_DFF_PN0_ SCD \)//' > $(ECO110_CHECK_DIR)/cut.def
+	! grep -q 'u_core.u_host.rx_byte_q\\\[7\\\]$$_DFF_PN0_ SCD' $(ECO110_CHECK_DIR)/cut.def
+	status=0; tclsh scripts/check_floorplan.tcl $(ECO110_CHECK_DIR)/cut.def flow/config.mk $(CHECK_LEFS) \
+	    > $(ECO110_CHECK_DIR)/cut.log || status=$$?; \
+	test $$status -eq 1
+	grep -F 'breaks after' $(ECO110_CHECK_DIR)/cut.log
+
+# -----------------------------------------------------------------------------
+# Pictures of the new cells
+# -----------------------------------------------------------------------------
+
+eco-110-picture: $(ECO110_RESULTS)/6_final.def scripts/eco_110_picture.tcl
+	DEF=$< IMAGE=$(ECO110)/pictures/eco_cells.png PIXELS=600 LEFS="$(CHECK_LEFS)" CELLS='eco2_hold_*' \
+	    $(call PICTURE_CMD,scripts/eco_110_picture.tcl)
+	for image in $(ECO110)/pictures/eco_cells_*.png; do $(call SMALL_PICTURE,$$image); done
+
+# The routed layout of 2.1 for the README, drawn from its final DEF
+doc/layout_110_eco.png: $(ECO110_RESULTS)/6_final.def scripts/pictures.tcl
+	DEF=$< IMAGE=$(ECO110)/pictures/layout.png PIXELS=600 LEFS="$(CHECK_LEFS)" \
+	    $(call PICTURE_CMD,scripts/pictures.tcl)
+	$(call SMALL_PICTURE,$(ECO110)/pictures/layout.png)
+	cp $(ECO110)/pictures/layout.png $@
+
+# -----------------------------------------------------------------------------
+# Own checks and hand-off on the ECO layout
+# -----------------------------------------------------------------------------
+
+ECO110_PATHS   = FINAL_ODB=$(ECO110_RESULTS)/6_final.odb \
+                 FINAL_DEF=$(ECO110_RESULTS)/6_final.def \
+                 FINAL_NETLIST=$(ECO110_RESULTS)/6_final.v \
+                 FINAL_GDS=$(ECO110_GDS) \
+                 SCAN_REPORT=$(ECO110_RESULTS)/scan_chains.tsv \
+                 UTILIZATION_NETLIST=$(GRADE_NETLIST) \
+                 FLOORPLAN_DEF=$(GRADE_RESULTS)/2_floorplan.def \
+                 FUNC_SDC=$(GRADE_FUNC_SDC) \
+                 RTL_FILES="$(ECO_RTL_FILES)" \
+                 CHECKS_DIR=$(ECO110)/checks \
+                 HANDOFF=$(ECO110)/handoff \
+                 BANK_TABLE=runs/bank_distance_110_eco.rst
+
+ECO110_MAKE    = $(MAKE) --no-print-directory $(ECO110_PATHS)
+
+ECO110_TARGETS := own-checks test-own-checks $(OWN_CHECKS) $(addprefix test-,$(OWN_CHECKS)) \
+                  handoff handoff-check test-handoff-check
+
+.PHONY: signoff-110-eco tests-110-eco $(addsuffix -110-eco,$(ECO110_TARGETS))
+
+$(addsuffix -110-eco,$(ECO110_TARGETS)): %-110-eco: $(GRADE_DESIGN)
+	@$(ECO110_MAKE) $*
+
+# -----------------------------------------------------------------------------
+# Clock wiring and timing with metal fill of 2.1
+# -----------------------------------------------------------------------------
+
+# Every clock net keeps the wiring of 2.0. Fill timing takes its sign-off
+# table from this build's own sign-off report, and holds shift-mode input
+# hold to +0.10 ns with fill.
+ECO110_FILL_VARS = FINAL_DEF=$(ECO110_RESULTS)/6_final.def FINAL_GDS=$(ECO110_GDS) FUNC_SDC=$(GRADE_FUNC_SDC) \
+                   CHECKS_DIR=$(ECO110)/checks FILL_RELEASE=2.1 FILL_INPUT_HOLD_BAR_NS=0.10 \
+                   FILL_SIGNOFF_REPORT=$(BUILD)/signoff/$(ECO110_NAME)/report.json
+
+.PHONY: clock-wiring-110-eco test-clock-wiring-110-eco fill-timing-110-eco test-fill-timing-110-eco
+
+clock-wiring-110-eco test-clock-wiring-110-eco: %-110-eco:
+	@$(MAKE) --no-print-directory FINAL_DEF=$(ECO110_RESULTS)/6_final.def CLOCK_WIRING_START=$(GRADE_RESULTS)/6_final.def \
+	    FUNC_SDC=$(GRADE_FUNC_SDC) CHECKS_DIR=$(ECO110)/checks $*
+
+fill-timing-110-eco:
+	@$(MAKE) --no-print-directory $(ECO110_FILL_VARS) fill-timing
+
+# The planted period, fill and GDS step of fill-timing, and a planted input
+# hold between 0 and the bar
+test-fill-timing-110-eco:
+	@status=0; \
+	$(MAKE) --no-print-directory $(ECO110_FILL_VARS) test-fill-timing || status=1; \
+	$(MAKE) --no-print-directory $(ECO110_FILL_VARS) test-fill-input-hold || status=1; \
+	exit $$status
+
+# -----------------------------------------------------------------------------
+# Sign-off
+# -----------------------------------------------------------------------------
+
+# Sign-off, then every own check, the floorplan check, the clock wiring
+# check and the timing with metal fill on the 2.1 layout, and its hand-off.
+# Each runs whether or not an earlier one failed.
+signoff-110-eco: $(ECO110_GDS) $(GRADE_DESIGN)
+	mkdir -p $(BUILD)/signoff
+	status=0; \
+	signoff run signoff/$(ECO110_NAME).toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(ECO110_NAME) \
+	    > $(BUILD)/signoff/$(ECO110_NAME).log 2>&1 || status=1; \
+	tail -n 60 $(BUILD)/signoff/$(ECO110_NAME).log; \
+	$(ECO110_MAKE) own-checks || status=1; \
+	$(MAKE) --no-print-directory check-floorplan-110-eco || status=1; \
+	$(MAKE) --no-print-directory clock-wiring-110-eco || status=1; \
+	$(MAKE) --no-print-directory fill-timing-110-eco || status=1; \
+	$(ECO110_MAKE) handoff || status=1; \
+	exit $$status
+
+# The planted failure of every check that signoff-110-eco runs
+tests-110-eco: $(ECO110_GDS) $(GRADE_DESIGN)
+	status=0; \
+	$(MAKE) --no-print-directory test-eco-110-start || status=1; \
+	$(ECO110_MAKE) test-own-checks || status=1; \
+	$(MAKE) --no-print-directory test-check-floorplan-110-eco || status=1; \
+	$(MAKE) --no-print-directory test-clock-wiring-110-eco || status=1; \
+	$(MAKE) --no-print-directory test-fill-timing-110-eco || status=1; \
+	$(ECO110_MAKE) test-handoff-check || status=1; \
+	exit $$status
