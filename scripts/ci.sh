@@ -59,6 +59,10 @@ step early make early
 # ---- timing with metal fill: the judge on recorded session results ---------
 step fill-judge-fails make test-fill-judge
 
+# ---- release 2.1: the ECO stage's selection judge and wiring splice -------
+step select-inputs-fails make test-select-inputs
+step splice-wiring-fails make test-splice-wiring
+
 echo
 if [ "$failed" -gt 0 ]; then
     echo "failed: ${failures[*]}"

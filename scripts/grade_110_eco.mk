@@ -281,3 +281,66 @@ tests-110-eco: $(ECO110_GDS) $(GRADE_DESIGN)
 	$(MAKE) --no-print-directory test-fill-timing-110-eco || status=1; \
 	$(ECO110_MAKE) test-handoff-check || status=1; \
 	exit $$status
+
+# -----------------------------------------------------------------------------
+# Tests of the stage's own scripts, without a layout
+# -----------------------------------------------------------------------------
+
+# The selection's judge on the session results of the committed selection
+# must give the committed report. With adc_data[11] planted at +0.150 ns it
+# must select six ports, and an unreadable slack must fail.
+ECO110_CASES  := tests/cases/eco_110
+ECO110_TESTS   = $(ECO110)/tests
+SELECT_JUDGE   = RESULTS="$(1)/slow_1p08V_125C.tsv $(1)/fast_1p32V_m40C.tsv" BAR_NS=$(HOLD_SELECTION_BAR_NS) \
+                 SELECTION=$(2)/selection.tsv REPORT=$(2)/selection_110.rst tclsh scripts/select_inputs.tcl
+
+.PHONY: test-select-inputs test-splice-wiring
+
+test-select-inputs:
+	@rm -rf $(ECO110_TESTS)/select; mkdir -p $(ECO110_TESTS)/select/same $(ECO110_TESTS)/select/planted $(ECO110_TESTS)/select/unread
+	@$(call SELECT_JUDGE,$(ECO110_CASES)/selection,$(ECO110_TESTS)/select/same) > $(ECO110_TESTS)/select/same.log 2>&1 \
+	    || { cat $(ECO110_TESTS)/select/same.log; echo "test-select-inputs: FAIL, the committed results were not judged"; exit 1; }
+	@cmp -s $(ECO110_TESTS)/select/same/selection_110.rst $(SELECTION_REPORT) \
+	    || { echo "test-select-inputs: FAIL, the committed results do not give $(SELECTION_REPORT)"; exit 1; }
+	@echo "test-select-inputs: the committed results give $(SELECTION_REPORT): $$(cat $(ECO110_TESTS)/select/same.log)"
+	@cp $(ECO110_CASES)/selection/fast_1p32V_m40C.tsv $(ECO110_TESTS)/select/planted/
+	@awk -F'\t' -v OFS='\t' '$$1 == "port" && $$2 == "adc_data[11]" {$$4 = "0.1500"} {print}' \
+	    $(ECO110_CASES)/selection/slow_1p08V_125C.tsv > $(ECO110_TESTS)/select/planted/slow_1p08V_125C.tsv
+	@$(call SELECT_JUDGE,$(ECO110_TESTS)/select/planted,$(ECO110_TESTS)/select/planted) > $(ECO110_TESTS)/select/planted.log 2>&1; \
+	grep -q '^select-inputs: 6 of 27 input ports below .*adc_data\[11\] +0.150' $(ECO110_TESTS)/select/planted.log \
+	    || { echo "test-select-inputs: FAIL, the planted slack of adc_data[11] was not selected, see $(ECO110_TESTS)/select/planted.log"; exit 1; }
+	@echo "test-select-inputs: the planted slack gave: $$(cat $(ECO110_TESTS)/select/planted.log)"
+	@cp $(ECO110_CASES)/selection/fast_1p32V_m40C.tsv $(ECO110_TESTS)/select/unread/
+	@sed -E '0,/^port\t/s/^(port\t[^\t]+\t[^\t]+\t)[^\t]+/\1n\/a/' $(ECO110_CASES)/selection/slow_1p08V_125C.tsv \
+	    > $(ECO110_TESTS)/select/unread/slow_1p08V_125C.tsv
+	@status=0; $(call SELECT_JUDGE,$(ECO110_TESTS)/select/unread,$(ECO110_TESTS)/select/unread) > $(ECO110_TESTS)/select/unread.log 2>&1 || status=$$?; \
+	[ $$status -ne 0 ] && grep -q "^select-inputs: FAIL, unparsed value 'n/a'" $(ECO110_TESTS)/select/unread.log \
+	    || { echo "test-select-inputs: FAIL, the unreadable slack did not fail, see $(ECO110_TESTS)/select/unread.log"; exit 1; }
+	@echo "test-select-inputs: PASS, the unreadable slack gave: $$(cat $(ECO110_TESTS)/select/unread.log)"
+
+# The splice on a small case must keep the held net and take the split
+# nets' wiring. A held net whose wiring differs from the start DEF, and a
+# split net with other pins in the routed DEF, must fail.
+SPLICE_CASE    = $(ECO110_CASES)/splice
+
+test-splice-wiring:
+	@rm -rf $(ECO110_TESTS)/splice; mkdir -p $(ECO110_TESTS)/splice
+	@python3 scripts/splice_wiring.py $(SPLICE_CASE)/patched.def $(SPLICE_CASE)/routed.def $(SPLICE_CASE)/split_nets.txt \
+	    $(SPLICE_CASE)/start.def $(ECO110_TESTS)/splice/spliced.def
+	@grep -q 'ROUTED Metal2 ( 29000 14000 )' $(ECO110_TESTS)/splice/spliced.def \
+	    && grep -q 'NEW Metal3 ( 1000 9000 ) ( 12000 \* ) ;' $(ECO110_TESTS)/splice/spliced.def \
+	    || { echo "test-splice-wiring: FAIL, the spliced DEF lacks the held or the split wiring"; exit 1; }
+	@sed 's/( 12000 \* )/( 12480 * )/' $(SPLICE_CASE)/patched.def > $(ECO110_TESTS)/splice/moved.def
+	@status=0; python3 scripts/splice_wiring.py $(ECO110_TESTS)/splice/moved.def $(SPLICE_CASE)/routed.def \
+	    $(SPLICE_CASE)/split_nets.txt $(SPLICE_CASE)/start.def $(ECO110_TESTS)/splice/out.def \
+	    > $(ECO110_TESTS)/splice/moved.log 2>&1 || status=$$?; \
+	[ $$status -ne 0 ] && grep -q '^splice-wiring: FAIL, 1 nets other than the split nets differ from the start DEF, first held' \
+	    $(ECO110_TESTS)/splice/moved.log || { echo "test-splice-wiring: FAIL, a moved held wire passed"; exit 1; }
+	@echo "test-splice-wiring: a moved held wire gave: $$(cat $(ECO110_TESTS)/splice/moved.log)"
+	@sed 's/( u_register D )/( u_other D )/' $(SPLICE_CASE)/routed.def > $(ECO110_TESTS)/splice/repinned.def
+	@status=0; python3 scripts/splice_wiring.py $(SPLICE_CASE)/patched.def $(ECO110_TESTS)/splice/repinned.def \
+	    $(SPLICE_CASE)/split_nets.txt $(SPLICE_CASE)/start.def $(ECO110_TESTS)/splice/out.def \
+	    > $(ECO110_TESTS)/splice/repinned.log 2>&1 || status=$$?; \
+	[ $$status -ne 0 ] && grep -q '^splice-wiring: FAIL, split net delayed has other pins in the routed DEF' \
+	    $(ECO110_TESTS)/splice/repinned.log || { echo "test-splice-wiring: FAIL, a split net with other pins passed"; exit 1; }
+	@echo "test-splice-wiring: PASS, a split net with other pins gave: $$(cat $(ECO110_TESTS)/splice/repinned.log)"

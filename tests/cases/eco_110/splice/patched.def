@@ -1,0 +1,12 @@
+VERSION 5.8 ;
+DESIGN splice_case ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 40000 40000 ) ;
+NETS 3 ;
+    - held ( u_driver X ) ( u_load A ) + USE SIGNAL
+      + ROUTED Metal2 ( 1000 1000 ) ( 1000 9000 ) Via2_VH
+      NEW Metal3 ( 1000 9000 ) ( 12000 * ) ;
+    - feed ( u_pad p2c ) ( hold_delay A ) + USE SIGNAL ;
+    - delayed ( hold_delay X ) ( u_register D ) + USE SIGNAL ;
+END NETS
+END DESIGN
