@@ -291,7 +291,7 @@ foreach port $selected {
     }
 
     set inst [odb::dbInst_create $block [$db findMaster [lindex $delay_masters 0]] "eco2_hold_$name"]
-    set delayed [odb::dbNet_create $block "eco2_hold_$name"]
+    set delayed [odb::dbNet_create $block "eco2_delayed_$name"]
     [$inst findITerm A] connect $feed
     [$inst findITerm X] connect $delayed
     foreach iterm $loads {
