@@ -151,6 +151,7 @@ $(ECO110_RESULTS)/6_final.def: $(ECO110_RESULTS)/5_route.def flow/finishing.mk f
 	    $(call LAYOUT_CMD,flow/grade_110_eco/refill.tcl,$(ECO110_FLOW)/logs/6_1_fill.log) > /dev/null
 	grep '^refill: ' $(ECO110_FLOW)/logs/6_1_fill.log
 	$(FLOW_MAKE) $(ECO110_FLOW_VARS) do-6_1_fill.sdc do-6_final.sdc do-6_report
+	python3 scripts/splice_wiring.py --held $(GRADE_RESULTS)/6_final.def $@ $(ECO110_RESULTS)/split_nets.txt
 
 $(ECO110_GDS): $(ECO110_RESULTS)/6_final.def flow/gds_fill.py
 	rm -f $@ $(ECO110_RESULTS)/6_1_merged.gds $(ECO110_RESULTS)/6_final.gds
@@ -319,8 +320,9 @@ test-select-inputs:
 	@echo "test-select-inputs: PASS, the unreadable slack gave: $$(cat $(ECO110_TESTS)/select/unread.log)"
 
 # The splice on a small case must keep the held net and take the split
-# nets' wiring. A held net whose wiring differs from the start DEF, and a
-# split net with other pins in the routed DEF, must fail.
+# nets' wiring, and its result must pass the final comparison. A held net
+# whose wiring differs from the start DEF, in the splice and in the final
+# comparison, and a split net with other pins in the routed DEF, must fail.
 SPLICE_CASE    = $(ECO110_CASES)/splice
 
 test-splice-wiring:
@@ -330,7 +332,13 @@ test-splice-wiring:
 	@grep -q 'ROUTED Metal2 ( 29000 14000 )' $(ECO110_TESTS)/splice/spliced.def \
 	    && grep -q 'NEW Metal3 ( 1000 9000 ) ( 12000 \* ) ;' $(ECO110_TESTS)/splice/spliced.def \
 	    || { echo "test-splice-wiring: FAIL, the spliced DEF lacks the held or the split wiring"; exit 1; }
+	@python3 scripts/splice_wiring.py --held $(SPLICE_CASE)/start.def $(ECO110_TESTS)/splice/spliced.def $(SPLICE_CASE)/split_nets.txt
 	@sed 's/( 12000 \* )/( 12480 * )/' $(SPLICE_CASE)/patched.def > $(ECO110_TESTS)/splice/moved.def
+	@status=0; python3 scripts/splice_wiring.py --held $(SPLICE_CASE)/start.def $(ECO110_TESTS)/splice/moved.def \
+	    $(SPLICE_CASE)/split_nets.txt > $(ECO110_TESTS)/splice/held.log 2>&1 || status=$$?; \
+	[ $$status -ne 0 ] && grep -q '^splice-wiring: FAIL, 1 nets other than the split nets differ from .*start.def, first held' \
+	    $(ECO110_TESTS)/splice/held.log || { echo "test-splice-wiring: FAIL, a moved held wire passed the final comparison"; exit 1; }
+	@echo "test-splice-wiring: a moved held wire in a final DEF gave: $$(cat $(ECO110_TESTS)/splice/held.log)"
 	@status=0; python3 scripts/splice_wiring.py $(ECO110_TESTS)/splice/moved.def $(SPLICE_CASE)/routed.def \
 	    $(SPLICE_CASE)/split_nets.txt $(SPLICE_CASE)/start.def $(ECO110_TESTS)/splice/out.def \
 	    > $(ECO110_TESTS)/splice/moved.log 2>&1 || status=$$?; \

@@ -4,11 +4,13 @@
 # -----------------------------------------------------------------------------
 """usage: splice_wiring.py PATCHED.def ROUTED.def SPLIT_NETS START.def OUT.def
        splice_wiring.py --same SPLICED.def WRITTEN.def
+       splice_wiring.py --held START.def FINAL.def SPLIT_NETS
 
 Takes the wiring of the split nets from the scratch session's DEF and puts
 it into the patched DEF, whose other nets must keep the wiring of the start
 DEF entry for entry. With --same, the nets of the database written after
-the splice must equal those of the spliced DEF.
+the splice must equal those of the spliced DEF. With --held, every net of
+the final DEF but the split nets must equal that of the start DEF.
 """
 
 import re
@@ -88,7 +90,29 @@ def same(spliced_path, written_path):
     print(f"splice-wiring: the database's {len(order)} nets equal the spliced DEF")
 
 
+def check_held(start_path, final_path, split_path):
+    with open(split_path) as handle:
+        split = set(handle.read().split())
+    _, _, _, start, start_order, _ = sections(start_path)
+    _, _, _, final, order, _ = sections(final_path)
+    missing = [name for name in start_order if name not in final]
+    if missing:
+        fail(f"{len(missing)} nets of {start_path} are missing from {final_path}, first {missing[0]}")
+    extra = [name for name in order if name not in start and name not in split]
+    if extra:
+        fail(f"{len(extra)} new nets are not split nets, first {extra[0]}")
+    changed = [name for name in order if name not in split and final[name] != start[name]]
+    if changed:
+        fail(f"{len(changed)} nets other than the split nets differ from {start_path}, first {changed[0]}")
+    rerouted = [name for name in order if name in split and final[name] != start.get(name)]
+    print(f"splice-wiring: {len(rerouted)} split nets differ from the start, the other {len(order) - len(rerouted)} nets"
+          f" of the final DEF equal it")
+
+
 def main():
+    if len(sys.argv) == 5 and sys.argv[1] == "--held":
+        check_held(sys.argv[2], sys.argv[3], sys.argv[4])
+        return
     if len(sys.argv) == 4 and sys.argv[1] == "--same":
         same(sys.argv[2], sys.argv[3])
         return

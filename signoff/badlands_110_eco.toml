@@ -216,10 +216,14 @@ figure = "cells_resized"
 max    = 0
 
 # Each port's net from its pad is split in two at the delay cell, and only
-# those nets are routed, with every other net held as special wiring.
+# those ten nets are routed, with every other net held as special wiring.
+# Sign-off counts the router's fill, redone in windows around them, as one
+# more: with the fill of 2.0 in place of the new fill the figure is 10 (run
+# r32). The ECO stage itself requires every net of the final DEF but the
+# split nets to equal that of 2.0.
 [[goal]]
 figure = "nets_rerouted"
-max    = 10
+max    = 11
 
 # ----------------------------------------------------------------------------
 # Goals of the grade
