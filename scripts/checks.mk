@@ -416,6 +416,7 @@ fill-reference:
 	@$(call REQUIRE,fill-reference,$(FILL_SIGNOFF_REPORT))
 	@mkdir -p $(CHECKS_DIR); rm -f $(FILL_BUILD_REFERENCE)
 	@tclsh scripts/checks/signoff_slacks.tcl $(FILL_SIGNOFF_REPORT) $(FILL_RELEASE) "$(FILL_SIGNOFF_RUN)" $(FILL_BUILD_REFERENCE) \
+	    $(patsubst $(CURDIR)/%,%,$(abspath $(FINAL_DEF))) \
 	    > $(CHECKS_DIR)/signoff_slacks.log 2>&1 \
 	    || { echo "fill-reference: FAIL, no table was written from $(FILL_SIGNOFF_REPORT), see $(CHECKS_DIR)/signoff_slacks.log"; exit 1; }
 	@echo "fill-reference: $(patsubst $(CURDIR)/%,%,$(FILL_BUILD_REFERENCE)) written from $(FILL_SIGNOFF_RUN)," \

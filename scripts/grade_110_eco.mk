@@ -18,10 +18,12 @@ ECO110_START   := 5_route.def=d6dc79b13aff7c43688e10943798a8d245fd09421ab60a4b0e
                   6_final.def=78ced07fb878cffb2af3cde08509275c09383073f43fffefb1c3820062d28990
 
 # Ports whose shift-mode hold to a register is below the bar at the slow or
-# fast corner get a delay cell. The bar leaves room for the 0.05 to 0.07 ns
-# that metal fill takes, above the 2.1 target of +0.10 ns.
+# fast corner, with or without fill, get a delay cell that leaves at least
+# the target with fill by the layout tool's estimate. The target stands
+# 0.10 ns above the 2.1 bar of +0.10 ns, for the estimate and the fill that
+# is redone around the new wires.
 HOLD_SELECTION_BAR_NS := 0.20
-HOLD_TARGET_NS        := 0.25
+HOLD_TARGET_NS        := 0.20
 ECO_REACH_UM          := 50
 
 .PHONY: eco-110-start test-eco-110-start eco-110-selection eco-110 eco-110-route eco-110-finish \
@@ -62,30 +64,48 @@ test-eco-110-start: $(GRADE_GDS)
 # Selection
 # -----------------------------------------------------------------------------
 
-# Sign-off's own parasitics of 2.0, then the shift mode at the slow and fast
-# corners. The report is committed, and the stage runs only while the build's
-# report equals it, since the goals of sign-off are set from its count.
+# The shift mode of 2.0 at the slow and fast corners, with sign-off's own
+# parasitics and with those of the fill timing check's extraction, which
+# joins the router's and the GDS step's fill to VSS. Fill delays the long
+# capture clock of these registers by about 0.22 ns and their short data
+# paths by far less, so a bar on sign-off's parasitics alone would leave
+# ports under the target with fill. The report is committed, and the stage
+# runs only while the build's report equals it, since the goals of sign-off
+# are set from its count.
 ECO110_SELECT      := $(ECO110)/selection
 ECO110_SELECTION   := $(ECO110_SELECT)/selection.tsv
+ECO110_FILL        := $(ECO110_SELECT)/fill
 SELECTION_REPORT   := runs/selection_110.rst
 SELECT_CORNERS     := slow_1p08V_125C fast_1p32V_m40C
+SELECT_SPEF_signoff = $(ECO110_SELECT)/signoff/parasitics/$(1).spef
+SELECT_SPEF_fill    = $(ECO110_FILL)/with/$(TOP)_$(1).spef
 
+# one session: CORNER EXTRACTION
 SELECT_SESSION = DEF=$(GRADE_RESULTS)/6_final.def LEFS="$(HANDOFF_LEFS)" LIBS="$(CORNER_LIBS_$(1))" SDC=$(SHIFT_SDC) \
-                 SPEF=$(ECO110_SELECT)/signoff/parasitics/$(1).spef CORNER=$(1) RESULT=$(ECO110_SELECT)/$(1).tsv \
-                 $(CHECK_TIMEOUT) $(call TIMING_CMD,scripts/select_inputs.tcl,$(ECO110_SELECT)/$(1).log) > /dev/null 2>&1 \
-                 || echo "select-inputs: the session at $(1) ended with an error, see $(ECO110_SELECT)/$(1).log"
+                 SPEF=$(call SELECT_SPEF_$(2),$(1)) CORNER=$(1) EXTRACTION=$(2) RESULT=$(ECO110_SELECT)/$(1)_$(2).tsv \
+                 $(CHECK_TIMEOUT) $(call TIMING_CMD,scripts/select_inputs.tcl,$(ECO110_SELECT)/$(1)_$(2).log) > /dev/null 2>&1 \
+                 || echo "select-inputs: the session at $(1) with $(2) parasitics ended with an error, see $(ECO110_SELECT)/$(1)_$(2).log"
+SELECT_RESULTS = $(foreach extraction,signoff fill,$(foreach corner,$(SELECT_CORNERS),$(1)/$(corner)_$(extraction).tsv))
 
 eco-110-selection: $(ECO110_SELECTION)
 
-$(ECO110_SELECTION): $(GRADE_GDS) $(GRADE_DESIGN) scripts/select_inputs.tcl $(SHIFT_SDC)
+$(ECO110_SELECTION): $(GRADE_GDS) $(GRADE_DESIGN) scripts/select_inputs.tcl $(SHIFT_SDC) \
+                     scripts/checks/fill_shapes.py scripts/checks/fill_extract.tcl
 	@$(call ECO110_START_CHECK,$(GRADE_RESULTS))
 	rm -rf $(ECO110_SELECT)
 	mkdir -p $(ECO110_SELECT)
 	signoff run signoff/$(GRADE_NAME).toml --only slack --out $(ECO110_SELECT)/signoff > $(ECO110_SELECT)/signoff.log 2>&1 \
 	    || { tail -n 20 $(ECO110_SELECT)/signoff.log; echo "select-inputs: FAIL, sign-off's slack run on 2.0 failed"; exit 1; }
-	$(foreach corner,$(SELECT_CORNERS),$(call REQUIRE,select-inputs,$(ECO110_SELECT)/signoff/parasitics/$(corner).spef);)
-	$(foreach corner,$(SELECT_CORNERS),( $(call SELECT_SESSION,$(corner)) ) &) wait
-	RESULTS="$(foreach corner,$(SELECT_CORNERS),$(ECO110_SELECT)/$(corner).tsv)" BAR_NS=$(HOLD_SELECTION_BAR_NS) \
+	$(call FILL_ADDED,$(GRADE_RESULTS)/6_final.gds,$(GRADE_GDS),$(ECO110_FILL))
+	DEF=$(GRADE_RESULTS)/6_final.def LEFS="$(HANDOFF_LEFS)" RCX_RULES=$(RCX_RULES_FILE) CORNER_SCALES="$(SPEF_SCALES)" \
+	TOP=$(TOP) OUT=$(ECO110_FILL)/without FILL_OUT=$(ECO110_FILL)/with FILL_SHAPES=$(ECO110_FILL)/gds_added.txt \
+	SUMMARY=$(ECO110_FILL)/extraction.tsv \
+	    $(CHECK_TIMEOUT) $(call EXTRACT_CMD,scripts/checks/fill_extract.tcl,$(ECO110_FILL)/extraction.log) > /dev/null 2>&1 \
+	    || { echo "select-inputs: FAIL, the extraction with fill did not finish, see $(ECO110_FILL)/extraction.log"; exit 1; }
+	$(foreach extraction,signoff fill,$(foreach corner,$(SELECT_CORNERS),\
+	    $(call REQUIRE,select-inputs,$(call SELECT_SPEF_$(extraction),$(corner)));))
+	$(foreach extraction,signoff fill,$(foreach corner,$(SELECT_CORNERS),( $(call SELECT_SESSION,$(corner),$(extraction)) ) &)) wait
+	RESULTS="$(call SELECT_RESULTS,$(ECO110_SELECT))" BAR_NS=$(HOLD_SELECTION_BAR_NS) \
 	    SELECTION=$@.tmp REPORT=$(ECO110_SELECT)/selection_110.rst tclsh scripts/select_inputs.tcl
 	mv $@.tmp $@
 	@cmp -s $(ECO110_SELECT)/selection_110.rst $(SELECTION_REPORT) \
@@ -288,12 +308,14 @@ tests-110-eco: $(ECO110_GDS) $(GRADE_DESIGN)
 # -----------------------------------------------------------------------------
 
 # The selection's judge on the session results of the committed selection
-# must give the committed report. With adc_data[11] planted at +0.150 ns it
-# must select six ports, and an unreadable slack must fail.
+# must give the committed report. With the slow fill slack of adc_data[7]
+# planted at +0.150 ns it must select one port more, and an unreadable slack
+# must fail.
 ECO110_CASES  := tests/cases/eco_110
 ECO110_TESTS   = $(ECO110)/tests
-SELECT_JUDGE   = RESULTS="$(1)/slow_1p08V_125C.tsv $(1)/fast_1p32V_m40C.tsv" BAR_NS=$(HOLD_SELECTION_BAR_NS) \
+SELECT_JUDGE   = RESULTS="$(call SELECT_RESULTS,$(1))" BAR_NS=$(HOLD_SELECTION_BAR_NS) \
                  SELECTION=$(2)/selection.tsv REPORT=$(2)/selection_110.rst tclsh scripts/select_inputs.tcl
+SELECT_COUNT   = $$(($$(grep -c . $(ECO110_CASES)/selection/selection.tsv) - 1))
 
 .PHONY: test-select-inputs test-splice-wiring
 
@@ -302,18 +324,19 @@ test-select-inputs:
 	@$(call SELECT_JUDGE,$(ECO110_CASES)/selection,$(ECO110_TESTS)/select/same) > $(ECO110_TESTS)/select/same.log 2>&1 \
 	    || { cat $(ECO110_TESTS)/select/same.log; echo "test-select-inputs: FAIL, the committed results were not judged"; exit 1; }
 	@cmp -s $(ECO110_TESTS)/select/same/selection_110.rst $(SELECTION_REPORT) \
+	    && cmp -s $(ECO110_TESTS)/select/same/selection.tsv $(ECO110_CASES)/selection/selection.tsv \
 	    || { echo "test-select-inputs: FAIL, the committed results do not give $(SELECTION_REPORT)"; exit 1; }
 	@echo "test-select-inputs: the committed results give $(SELECTION_REPORT): $$(cat $(ECO110_TESTS)/select/same.log)"
-	@cp $(ECO110_CASES)/selection/fast_1p32V_m40C.tsv $(ECO110_TESTS)/select/planted/
-	@awk -F'\t' -v OFS='\t' '$$1 == "port" && $$2 == "adc_data[11]" {$$4 = "0.1500"} {print}' \
-	    $(ECO110_CASES)/selection/slow_1p08V_125C.tsv > $(ECO110_TESTS)/select/planted/slow_1p08V_125C.tsv
+	@cp $(ECO110_CASES)/selection/*.tsv $(ECO110_TESTS)/select/planted/
+	@awk -F'\t' -v OFS='\t' '$$1 == "port" && $$2 == "adc_data[7]" {$$4 = "0.1500"} {print}' \
+	    $(ECO110_CASES)/selection/slow_1p08V_125C_fill.tsv > $(ECO110_TESTS)/select/planted/slow_1p08V_125C_fill.tsv
 	@$(call SELECT_JUDGE,$(ECO110_TESTS)/select/planted,$(ECO110_TESTS)/select/planted) > $(ECO110_TESTS)/select/planted.log 2>&1; \
-	grep -q '^select-inputs: 6 of 27 input ports below .*adc_data\[11\] +0.150' $(ECO110_TESTS)/select/planted.log \
-	    || { echo "test-select-inputs: FAIL, the planted slack of adc_data[11] was not selected, see $(ECO110_TESTS)/select/planted.log"; exit 1; }
+	grep -q "^select-inputs: $$(($(SELECT_COUNT) + 1)) of 27 input ports below .*adc_data\[7\] +0.150" $(ECO110_TESTS)/select/planted.log \
+	    || { echo "test-select-inputs: FAIL, the planted slack of adc_data[7] was not selected, see $(ECO110_TESTS)/select/planted.log"; exit 1; }
 	@echo "test-select-inputs: the planted slack gave: $$(cat $(ECO110_TESTS)/select/planted.log)"
-	@cp $(ECO110_CASES)/selection/fast_1p32V_m40C.tsv $(ECO110_TESTS)/select/unread/
-	@sed -E '0,/^port\t/s/^(port\t[^\t]+\t[^\t]+\t)[^\t]+/\1n\/a/' $(ECO110_CASES)/selection/slow_1p08V_125C.tsv \
-	    > $(ECO110_TESTS)/select/unread/slow_1p08V_125C.tsv
+	@cp $(ECO110_CASES)/selection/*.tsv $(ECO110_TESTS)/select/unread/
+	@sed -E '0,/^port\t/s/^(port\t[^\t]+\t[^\t]+\t)[^\t]+/\1n\/a/' $(ECO110_CASES)/selection/slow_1p08V_125C_signoff.tsv \
+	    > $(ECO110_TESTS)/select/unread/slow_1p08V_125C_signoff.tsv
 	@status=0; $(call SELECT_JUDGE,$(ECO110_TESTS)/select/unread,$(ECO110_TESTS)/select/unread) > $(ECO110_TESTS)/select/unread.log 2>&1 || status=$$?; \
 	[ $$status -ne 0 ] && grep -q "^select-inputs: FAIL, unparsed value 'n/a'" $(ECO110_TESTS)/select/unread.log \
 	    || { echo "test-select-inputs: FAIL, the unreadable slack did not fail, see $(ECO110_TESTS)/select/unread.log"; exit 1; }

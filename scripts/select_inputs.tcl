@@ -2,10 +2,11 @@
 # select_inputs.tcl : input ports short of shift-mode hold
 # -----------------------------------------------------------------------------
 
-# In the timer, with CORNER and RESULT set, the script times the shift mode
-# of the final DEF at one corner with sign-off's parasitics and writes the
-# worst hold of every input port to a register. In plain tclsh it joins the
-# corners, selects the ports below the bar and writes the report.
+# In the timer, with CORNER, EXTRACTION and RESULT set, the script times the
+# shift mode of the final DEF at one corner with one extraction's parasitics
+# and writes the worst hold of every input port to a register. In plain
+# tclsh it joins the sessions, selects the ports below the bar and writes
+# the report.
 
 proc fail {text} {
     puts "select-inputs: FAIL, $text"
@@ -14,7 +15,7 @@ proc fail {text} {
 
 if {[info commands read_db] ne ""} {
 
-    foreach name {DEF LEFS LIBS SDC SPEF CORNER RESULT} {
+    foreach name {DEF LEFS LIBS SDC SPEF CORNER EXTRACTION RESULT} {
         if {![info exists ::env($name)] || $::env($name) eq ""} {
             fail "$name is not set"
         }
@@ -65,7 +66,7 @@ if {[info commands read_db] ne ""} {
     }
 
     set handle [open $::env(RESULT) w]
-    puts $handle [join [list corner $::env(CORNER) $::env(SPEF)] "\t"]
+    puts $handle [join [list corner $::env(CORNER)/$::env(EXTRACTION) $::env(SPEF)] "\t"]
     foreach port [lsort [lmap input [all_inputs -no_clocks] {get_full_name $input}]] {
         set worst ""
         set ends 0
@@ -156,13 +157,13 @@ if {![info exists ports] || [dict size $ports] == 0} {
     fail "no input port has a hold path to a register"
 }
 
-# A port is selected where any corner is below the bar.
+# A port is selected where any session is below the bar.
 set selected {}
 foreach port [dict keys $ports] {
     set worst ""
     foreach corner $corners {
         if {![dict exists $ports $port $corner]} {
-            fail "$port is timed at some corners and not at $corner"
+            fail "$port is timed in some sessions and not in $corner"
         }
         set slack [lindex [dict get $ports $port $corner] 0]
         if {$worst eq "" || $slack < $worst} {
@@ -218,8 +219,10 @@ proc table {handle header rows} {
     puts $handle ""
 }
 
+# slow_1p08V_125C/fill as "slow, fill"
 proc short {corner} {
-    return [lindex [split $corner _] 0]
+    lassign [split $corner /] name extraction
+    return "[lindex [split $name _] 0], $extraction"
 }
 
 set handle [open $::env(REPORT) w]
@@ -235,9 +238,12 @@ puts $handle $title
 puts $handle [string repeat = [string length $title]]
 puts $handle ""
 puts $handle "Every input port of the final layout of release 2.0 was timed in the shift"
-puts $handle "mode at the [join [lmap corner $corners {short $corner}] { and }] corners with sign-off's own parasitics, and its"
-puts $handle "worst hold slack to a register is listed. A port below +[format %.2f $bar] ns at"
-puts $handle "any corner is selected. [llength $selected] of [dict size $ports] timed ports are selected."
+puts $handle "mode at the slow and fast corners, with sign-off's own parasitics (signoff)"
+puts $handle "and with those of the same layout with its metal fill joined to VSS, as the"
+puts $handle "fill timing check extracts it (fill). The worst hold slack of each port to a"
+puts $handle "register is listed for each session: [join [lmap corner $corners {short $corner}] {; }]."
+puts $handle "A port below +[format %.2f $bar] ns in any session is selected. [llength $selected] of"
+puts $handle "[dict size $ports] timed ports are selected."
 puts $handle ""
 
 puts $handle "The selected ports are given below. Times are in ns, the clock arrival is"
@@ -252,7 +258,7 @@ foreach port $selected {
                           [format %.3f $clock] "$clock_name: $clock_path"]
     }
 }
-table $handle {Port Corner Slack Endpoint "Data arrival" "Clock arrival" "Clock path"} $rows
+table $handle {Port Session Slack Endpoint "Data arrival" "Clock arrival" "Clock path"} $rows
 
 puts $handle "The worst hold slack of the other timed ports is given below in ns."
 puts $handle ""

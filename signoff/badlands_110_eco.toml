@@ -189,17 +189,17 @@ sources.VSS = [["TopMetal2", 310.00, 1561.89], ["TopMetal1", 1398.08, 2915.00], 
 # ----------------------------------------------------------------------------
 
 # The ECO adds a delay cell on each input port that the selection report
-# (runs/selection_110.rst) finds short of shift-mode hold, five ports, and
+# (runs/selection_110.rst) finds short of shift-mode hold, ten ports, and
 # moves nothing. The clock trees keep their cells, places and sinks.
 [frozen]
 start  = "build/grade_110/flow/results/6_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 
-# At most two cells for each of the five selected ports. One delay cell each
+# At most two cells for each of the ten selected ports. One delay cell each
 # was enough.
 [[goal]]
 figure = "cells_added"
-max    = 10
+max    = 20
 
 # No cell of 2.0 is removed, moved or resized. Filler cells under the new
 # cells are removed, and the check leaves fillers out.
@@ -216,14 +216,14 @@ figure = "cells_resized"
 max    = 0
 
 # Each port's net from its pad is split in two at the delay cell, and only
-# those ten nets are routed, with every other net held as special wiring.
+# those twenty nets are routed, with every other net held as special wiring.
 # Sign-off counts the router's fill, redone in windows around them, as one
-# more: with the fill of 2.0 in place of the new fill the figure is 10 (run
-# r32). The ECO stage itself requires every net of the final DEF but the
-# split nets to equal that of 2.0.
+# more net: with the fill of 2.0 in place of the new fill it counted only
+# the split nets (run r32). The ECO stage itself requires every net of the
+# final DEF but the split nets to equal that of 2.0.
 [[goal]]
 figure = "nets_rerouted"
-max    = 11
+max    = 21
 
 # ----------------------------------------------------------------------------
 # Goals of the grade

@@ -39,10 +39,12 @@ set header [split [gets $handle] "\t"]
 if {[lindex $header 0] ne "port" || [lindex $header end] ne "endpoint"} {
     fail "$::env(SELECTION) does not start with the selection's header"
 }
-set slow_column [lsearch -glob $header slack_slow*]
-if {$slow_column < 0} {
-    fail "$::env(SELECTION) has no slack at the slow corner"
+set columns [lsearch -all -glob $header slack_*]
+if {[llength $columns] == 0} {
+    fail "$::env(SELECTION) has no slack column"
 }
+
+# Each port's least slack over the sessions of the selection
 set selected {}
 while {[gets $handle line] >= 0} {
     if {[string trim $line] eq ""} {
@@ -50,11 +52,17 @@ while {[gets $handle line] >= 0} {
     }
     set row [split $line "\t"]
     set port [lindex $row 0]
-    set slack($port) [lindex $row $slow_column]
-    set endpoint($port) [lindex $row end]
-    if {![string is double -strict $slack($port)]} {
-        fail "unparsed slack '$slack($port)' of $port in $::env(SELECTION)"
+    set slack($port) ""
+    foreach column $columns {
+        set value [lindex $row $column]
+        if {![string is double -strict $value]} {
+            fail "unparsed slack '$value' of $port in $::env(SELECTION)"
+        }
+        if {$slack($port) eq "" || $value < $slack($port)} {
+            set slack($port) $value
+        }
     }
+    set endpoint($port) [lindex $row end]
     lappend selected $port
 }
 close $handle
@@ -96,7 +104,7 @@ foreach port $selected {
 # -----------------------------------------------------------------------------
 
 # Slacks here come from placement estimates, so the stage judges only their
-# change and adds it to sign-off's slack before the change.
+# change and adds it to the selection's slack before the change.
 read_sdc $::env(SHIFT_SDC)
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -236,7 +244,8 @@ proc refill {row x0 x1} {
 # -----------------------------------------------------------------------------
 
 # The kit's delay cells, shortest first. Each port takes the first that
-# leaves HOLD_TARGET_NS of hold at the slow corner by the estimate's change.
+# leaves HOLD_TARGET_NS of hold above its least slack of the selection, which
+# is that with metal fill at the slow corner, by the estimate's change.
 set delay_masters {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set target $::env(HOLD_TARGET_NS)
 set split_nets {}
@@ -355,7 +364,7 @@ foreach port $selected {
               [$register($port) getName]]
     note [format "%-16s loads moved: %s" $port [join [lmap iterm $loads_of($port) {
         string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}] {, }]]
-    note [format "%-16s shift hold at slow: sign-off %+.3f ns, estimate %+.3f -> %+.3f ns, expected %+.3f ns" $port \
+    note [format "%-16s shift hold at slow: selection %+.3f ns, estimate %+.3f -> %+.3f ns, expected %+.3f ns" $port \
               $slack($port) $estimate_before($port) $estimate_after($port) $predicted($port)]
 }
 note "cells added: [llength $selected], fillers removed $removed_fillers, added $filler_count"

@@ -2,15 +2,15 @@
 # signoff_slacks.tcl : sign-off's worst slacks as a reference table
 # -----------------------------------------------------------------------------
 
-# tclsh scripts/checks/signoff_slacks.tcl REPORT.json RELEASE "RUN" OUT.tsv
+# tclsh scripts/checks/signoff_slacks.tcl REPORT.json RELEASE "RUN" OUT.tsv [DEF]
 
 package require json
 
-if {[llength $argv] != 4} {
-    puts stderr "usage: tclsh scripts/checks/signoff_slacks.tcl REPORT.json RELEASE RUN OUT.tsv"
+if {[llength $argv] ni {4 5}} {
+    puts stderr "usage: tclsh scripts/checks/signoff_slacks.tcl REPORT.json RELEASE RUN OUT.tsv \[DEF\]"
     exit 1
 }
-lassign $argv report_path release run out_path
+lassign $argv report_path release run out_path layout_def
 
 set handle [open $report_path]
 set report [json::json2dict [read $handle]]
@@ -63,15 +63,17 @@ if {[llength $rows] == 0} {
     exit 1
 }
 
-# The fill timing judge ties the table to its layout by this checksum.
+# The fill timing judge ties the table to its layout by this checksum. An
+# ECO's report also names its start DEF, so DEF names the layout's own.
 set layout {}
 dict for {path sum} [dict get $report inputs] {
-    if {[string match *.def $path]} {
+    if {[string match *.def $path] && ($layout_def eq "" || $path eq $layout_def)} {
         lappend layout "$path sha256 $sum"
     }
 }
 if {[llength $layout] != 1} {
-    puts stderr "$report_path names [llength $layout] DEF inputs, and the table must name exactly one"
+    puts stderr "$report_path names [llength $layout] DEF inputs[expr {$layout_def eq "" ? "" : " as $layout_def"}],\
+                 and the table must name exactly one"
     exit 1
 }
 
