@@ -428,6 +428,19 @@ net of a copy of the final DEF sideways by 0.48 um (one coordinate changed)
 and requires ``make clock-wiring`` of the final DEF against that copy to fail
 on that net alone, naming it.
 
+The ECO stage of release 2.1 has three failing tests of its own. ``make
+test-eco-110-start`` moves one Metal2 wire point of a copy of the routed DEF
+of 2.0 by one database unit and requires the start check to stop on that
+DEF's checksum. ``make test-select-inputs`` and ``make test-splice-wiring``
+need no layout and run in CI. The first gives the selection's judge the
+session results of the committed selection (``tests/cases/eco_110``) and
+requires the committed report from them, a sixth port when the slow slack
+of ``adc_data[11]`` is planted at +0.150 ns, and a failure on an unreadable
+slack. The second splices a small case and requires the held net's wiring
+and the split nets' new wiring in the result, then a failure on a held
+wire moved by 0.48 um and on a split net whose pins differ in the routed
+DEF.
+
 ``make test-fill-judge`` needs no layout and runs in CI. It gives the judge
 of the check the session results of run r29, kept in
 ``tests/cases/fill_timing/``, and requires those of 1.0 to pass, those of
@@ -598,7 +611,7 @@ not changed.
 ----------------------------------------------
 
 The clock wiring check, the input hold bar and the build's own sign-off
-table were run with the scripts of commit 6cba10c on the final DEF of run r29
+table were run with the scripts of commit 662d575 on the final DEF of run r29
 (``78ced07f``), with its GDS and the GDS step's input rebuilt from that
 DEF, and on the report of ``signoff run --only slack`` on that DEF. The
 table below gives the results.

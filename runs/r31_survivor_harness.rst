@@ -11,7 +11,7 @@ Run r28 decided the survivors of the release draws partly by a side-by-side
 comparison whose harness ran in a scratch folder and was never committed, so
 its figures could not be repeated from a checkout. The harness is now part
 of the project as ``make survivor-compare`` (``scripts/survivors.mk`` and
-``scripts/survivors/``). Run r31 ran it once at commit 6f567ef on the mutant
+``scripts/survivors/``). Run r31 ran it once at commit 3fea0de on the mutant
 folders of releases 1.1 and 2.0, and ran its failing test.
 
 1. Harness
@@ -66,7 +66,7 @@ every run gave a comparison.
 Both folders were left in this clone's build folder by ``signoff run
 signoff/badlands_110.toml --only mutants`` and the same for
 ``signoff/badlands_eco1.toml``, and their checksums equal the sources of
-commit 6f567ef after ``make eco-sources grade-design``. Their notes equal
+commit 3fea0de after ``make eco-sources grade-design``. Their notes equal
 those of run r28 (27 of 30 over all modules, mutant 4 set aside, survivors
 8, 24 and 30). The commands were::
 

@@ -29,4 +29,4 @@ r27_release10_draw,807d5ad,sign-off mutants of the 1.0 draw,,,,,,,
 r28_release_draws,807d5ad,sign-off mutants and bench 1.1 2.0 with survivors tried,,,,,,,
 r29_fill_timing,ceb3175,fill timing 1.0 1.1 2.0 on rebuilt layouts,0.000,0.000,-0.001,,,,
 r30_release10_bars,807d5ad,sign-off release bars 1.0,0.000,0.000,0.087,,0,860842,50854
-r31_survivor_harness,6f567ef,survivor comparison 1.1 2.0 (168 runs),,,,,,,
+r31_survivor_harness,3fea0de,survivor comparison 1.1 2.0 (168 runs),,,,,,,
