@@ -434,12 +434,13 @@ of 2.0 by one database unit and requires the start check to stop on that
 DEF's checksum. ``make test-select-inputs`` and ``make test-splice-wiring``
 need no layout and run in CI. The first gives the selection's judge the
 session results of the committed selection (``tests/cases/eco_110``) and
-requires the committed report from them, a sixth port when the slow slack
-of ``adc_data[11]`` is planted at +0.150 ns, and a failure on an unreadable
-slack. The second splices a small case and requires the held net's wiring
-and the split nets' new wiring in the result, then a failure on a held
-wire moved by 0.48 um and on a split net whose pins differ in the routed
-DEF.
+requires the committed report from them, one port more when the slow
+slack with fill of ``adc_data[7]`` is planted at +0.150 ns, and a failure
+on an unreadable slack. The second splices a small case and requires the
+held net's wiring and the split nets' new wiring in the result, and the
+result to pass the comparison of a final DEF with its start. A held wire
+moved by 0.48 um must then fail both the splice and that comparison, and a
+split net whose pins differ in the routed DEF must fail the splice.
 
 ``make test-fill-judge`` needs no layout and runs in CI. It gives the judge
 of the check the session results of run r29, kept in
