@@ -1142,3 +1142,100 @@ the hand-off do, with its 554,034 fill shapes and without them, and gives
 the same parasitics for both, while a copy with one Metal3 segment made
 20 um longer differs. Sign-off's extraction therefore does not see the fill
 of the database, and the timing is judged without the coupling to fill.
+
+12. Release 2.1 ECO
+===================
+
+Release 2.1 is built by a scripted stage on the routed database of release
+2.0 (``make eco-110`` in ``build/grade_110_eco``). It adds a delay cell on
+each input data path that is short of hold in the shift mode and moves
+nothing else. Every step finds its objects by query, and the stage stops
+where a query does not give what it expects.
+
+12.1 Selection
+--------------
+
+``make eco-110-selection`` first checks that the routed and final DEFs of
+2.0 equal those of run r29 (SHA-256 ``d6dc79b1…`` and ``78ced07f…``). It
+times the shift mode of 2.0 at the slow and fast corners in four sessions:
+with the parasitics of sign-off's own slack run, and with those of the same
+layout with its metal fill joined to VSS, as the fill timing check extracts
+it. Every input port whose worst hold slack to a register is below +0.20 ns
+in any session is selected. The report (``runs/selection_110.rst``) is
+committed, and the ECO stage runs only while the build's report equals it,
+since the goals of sign-off rest on its count.
+
+On sign-off's parasitics alone five ports lie below the bar, as the plan
+expected. The fill, however, delays the capture clock of these registers,
+which runs through the whole ``core_clk`` tree and a clock multiplexer, by
+0.18 ns (ADC) to 0.22 ns (host) at the slow corner, and their data paths
+from the pads by 0.04 to 0.27 ns, so ports with a short data path lose up
+to 0.17 ns. A first
+layout with the five ports delayed kept +0.061 ns with fill at
+``host_rx_data[6]`` (+0.229 ns without it). The sessions with fill select
+five ports more. The selected ports are given below with their slack at the
+slow corner. The fast corner keeps at least 1.11 ns on every input.
+
+===================  ===============  =============  =================================================
+Port                 Sign-off         With fill      Capture clock path in the shift mode
+===================  ===============  =============  =================================================
+``host_rx_data[7]``  +0.049 ns        -0.001 ns      pad, 9 core tree buffers, host mux, 3 buffers
+``adc_ovr``          +0.076 ns        +0.030 ns      pad, 9 core tree buffers, ADC mux, 4 buffers
+``host_rx_valid``    +0.174 ns        +0.035 ns      pad, 9 core tree buffers, host mux, 3 buffers
+``adc_data[13]``     +0.151 ns        +0.057 ns      pad, 9 core tree buffers, ADC mux, 4 buffers
+``host_rx_data[6]``  +0.229 ns        +0.076 ns      pad, 9 core tree buffers, host mux, 3 buffers
+``adc_data[0]``      +0.159 ns        +0.083 ns      pad, 9 core tree buffers, ADC mux, 4 buffers
+``adc_data[11]``     +0.217 ns        +0.122 ns      pad, 9 core tree buffers, ADC mux, 4 buffers
+``adc_data[1]``      +0.265 ns        +0.154 ns      pad, 9 core tree buffers, ADC mux, 4 buffers
+``adc_data[2]``      +0.286 ns        +0.168 ns      pad, 9 core tree buffers, ADC mux, 4 buffers
+``adc_data[12]``     +0.239 ns        +0.179 ns      pad, 9 core tree buffers, ADC mux, 4 buffers
+===================  ===============  =============  =================================================
+
+12.2 Delay cells
+----------------
+
+``flow/grade_110_eco/insert_hold.tcl`` runs on the routed database of 2.0.
+For each selected port it takes the net from the input pad's core-side
+output, makes a delay cell on it and moves every load of the net but an
+antenna diode behind the cell. The cell goes into the free site nearest the
+register of the port's worst path, within 50 um, and the filler cells there
+are removed. No other cell is placed, moved or resized, so the clock trees,
+scan chains and pad ring keep their cells and wires.
+
+Each port takes the shortest of the kit's delay cells that leaves +0.20 ns
+of shift-mode hold above its least slack of the selection, which is the one
+with fill at the slow corner. That is 0.10 ns above the target of 2.1, for
+the estimate and for the fill that is redone around the new wires.
+Placement estimates are far from the extracted figures on these paths, so
+only the change that the estimate gives is added to the selection's slack.
+``host_rx_data[7]`` needs ``sg13g2_dlygate4sd2_1``, and the nine other
+ports ``sg13g2_dlygate4sd1_1``.
+
+12.3 Routing with held nets
+---------------------------
+
+Each port's net is split in two at its delay cell, and only those twenty
+nets are routed. ``flow/grade_110_eco/route_split.tcl`` reads the patched DEF in
+a scratch session, turns every other routed net into special wiring made of
+exactly its wires, patches and vias, and marks the nets without wiring
+(the pad nets) special as well. The global and detailed routers then see
+twenty regular nets and route only them, with antenna repair by metal
+jumpers alone, so no cell is added. ``scripts/splice_wiring.py`` takes the
+routed nets into the patched DEF and stops if any other net differs from
+the routed DEF of 2.0, or if a split net has other pins. The wires are then
+written into the patched database (``routed_database.tcl``), whose DEF must
+equal the spliced one net for net. After the final step, every net of the
+final DEF but the split nets must equal that of 2.0, and the clock wiring
+check compares every clock net of the final DEF with that of 2.0.
+
+12.4 Fill
+---------
+
+The router's density fill of the whole die moved fill shapes up to 0.45 mm
+away from the new wires, so it is not run again on the whole die.
+``flow/grade_110_eco/refill.tcl`` keeps the fill of 2.0 and redoes it only in
+windows 10 um around every segment of the old and new wiring of the split
+nets. Fill of 2.0 that touches a window is removed, the router fills each
+window anew, and of the new fill only shapes that lie the widest fill
+spacing (3.0 um) inside a window are kept, so that old and new fill stay
+that far apart. The GDS step then adds its fill from the drawn shapes again.

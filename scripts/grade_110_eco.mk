@@ -67,9 +67,9 @@ test-eco-110-start: $(GRADE_GDS)
 # The shift mode of 2.0 at the slow and fast corners, with sign-off's own
 # parasitics and with those of the fill timing check's extraction, which
 # joins the router's and the GDS step's fill to VSS. Fill delays the long
-# capture clock of these registers by about 0.22 ns and their short data
-# paths by far less, so a bar on sign-off's parasitics alone would leave
-# ports under the target with fill. The report is committed, and the stage
+# capture clock of these registers by 0.18 to 0.22 ns and some of their
+# short data paths by far less, so a bar on sign-off's parasitics alone
+# would leave ports under the target with fill. The report is committed, and the stage
 # runs only while the build's report equals it, since the goals of sign-off
 # are set from its count.
 ECO110_SELECT      := $(ECO110)/selection
