@@ -567,3 +567,80 @@ or run that covers it.
        gate-level runs of all three configurations. No survivor had such a
        sequence, so the bench is unchanged and the bar stays open.
      - mutant runs r27 and r28, verification document section 4.3
+
+7. Review of the open items work and of release 2.1
+===================================================
+
+The review of the open items work (runs r27 to r30) raised R6-1 and R6-2,
+and the review of the plan for release 2.1 raised H-1 to H-3. The table
+gives each fix and the check or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R6-1
+     - The README ran to 25,000 characters with two pictures, three
+       release tables and long paragraphs, so the targets table was hard to
+       find and the front page read as a run log.
+     - serious
+     - The README keeps what the design is, one small layout picture, one
+       table of the targets against measured results with a column for
+       each release and the run of each figure, and a short list of what is
+       closed and open. The per-release detail moved to the releases
+       document.
+     - the README as it lands, the releases document
+   * - R6-2
+     - The side-by-side comparison behind the survivor decisions of run r28
+       was not committed, so the decisions that keep the mutant bar open
+       could not be repeated from a checkout.
+     - minor
+     - ``make survivor-compare`` runs the comparison on a sign-off mutants
+       folder, with ``make test-survivor-compare`` as its failing test.
+     - run r31: mutant 0 differs in the limits run on both draws, and no
+       survivor differs in any of its runs; verification document section
+       4.3
+   * - H-1
+     - In the shift mode the ADC input registers are also clocked through
+       the core tree and a clock multiplexer, so the selection reaches the
+       ADC inputs as well as the host's, on two edges, and bounds sized for
+       the host's eight inputs and a host-only board sheet would not hold.
+     - serious
+     - The selection runs first as its own make step on 2.0, with a
+       committed report, and the goals are set from its count. The ADC
+       inputs are expected, and the board timing sheet is rewritten for
+       both interfaces.
+     - ``make eco-110-selection`` and its report (ten ports: three host and
+       seven ADC inputs, five of them found only with fill, run r32),
+       sign-off ``goals`` of release 2.1, integration document section 11
+   * - H-2
+     - ``fill-timing`` failed only below zero, so a 2.1 layout at +0.02 ns
+       with fill would pass, and its judge stopped on any new DEF because
+       the sign-off table named the DEF of 2.0.
+     - serious
+     - A bar of +0.10 ns on shift-mode input hold for 2.1, with a planted
+       case between 0 and the bar that must fail, and the 2.1 table written
+       in the same build from that build's sign-off report, the release
+       run's committed with its DEF checksum.
+     - ``fill-timing-110-eco``, ``test-fill-timing-110-eco`` (planted input
+       hold at half the bar), ``make fill-reference``
+   * - H-3
+     - An ordinary ECO round moves neighbour and clock wires, which
+       ``[frozen]`` does not see, beside the chip's least margins (clock
+       slew 0.218 ns at the ``adc_clk`` pad, shift hold +0.103 ns in the
+       host FIFO).
+     - serious
+     - Every net but the split nets is held as special wiring while they
+       are routed, their wiring is spliced into the patched DEF, the goal on
+       rerouted nets is the split nets alone, and an own check compares the
+       wiring of every clock net with the DEF of 2.0.
+     - sign-off ``goals`` (``nets_rerouted`` at most the 20 split nets and
+       the redone fill, which sign-off counts as one net, run r32), the
+       stage's check that every other net of the final DEF equals that of
+       2.0, ``make clock-wiring-110-eco`` and
+       ``test-clock-wiring-110-eco``

@@ -474,3 +474,35 @@ therefore hold the shift-mode inputs for at least 2.1 ns after the
 path keeps a positive slack with fill in that run. The smallest is the
 ``irq`` output at the slow corner, +0.453 ns of its one-core-cycle bound
 (+0.662 ns without fill).
+
+11. Release 2.1
+===============
+
+Release 2.1 is the layout of release 2.0 with a delay cell on five input
+data paths that were short of hold in the shift mode (``host_rx_data[7]``,
+``host_rx_valid``, ``adc_ovr``, ``adc_data[13]`` and ``adc_data[0]``). The
+function, ports, pads, package, supplies, modes, constraints and the
+9.09 ns period are those of release 2.0. Its sign-off configuration is
+``signoff/badlands_110_eco.toml``, and its views come from
+``make handoff-110-eco`` into ``build/grade_110_eco/handoff``.
+
+The rows of the board timing sheet that the change moves are compared with
+those of release 2.0 below. Every other row, the setup rows of both
+interfaces and the clock insertion included, is that of 2.0 to the
+hundredth of a nanosecond.
+
+==================================  =============================  =============================
+Row of the board timing sheet       2.0                            2.1
+==================================  =============================  =============================
+ADC hold margin                     0.51 ns (``adc_ovr``)          0.65 ns (``adc_data[11]``)
+ADC setup margin                    7.81 ns                        7.81 ns
+Host link in, hold margin           1.56 ns (``host_rx_data[7]``)  1.74 ns (``host_rx_data[6]``)
+Host link in, setup margin          9.97 ns                        9.97 ns
+Other inputs in shift, hold margin  0.06 ns (``host_rx_data[7]``)  0.22 ns (``adc_data[11]``)
+==================================  =============================  =============================
+
+The shift-mode input hold no longer sits at the delayed ports. Its least
+margin is now 0.22 ns at ``adc_data[11]``, which was not selected (+0.217 ns
+of hold slack at the slow corner in 2.0), against the tester's 2.0 ns
+minimum input delay. The tester note of section 10 (hold the shift-mode
+inputs for 2.1 ns after the ``core_clk`` edge) is not needed for 2.1.
