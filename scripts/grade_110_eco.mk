@@ -273,6 +273,51 @@ test-fill-timing-110-eco:
 	exit $$status
 
 # -----------------------------------------------------------------------------
+# Selected ports on the 2.1 layout
+# -----------------------------------------------------------------------------
+
+# Each selected port's worst setup and hold to a register in both modes at
+# slow and fast, with sign-off's parasitics of 2.1 and with those of its fill
+# timing. Shift-mode hold must keep the 2.1 bar, and setup 5 ns in both modes.
+ECO110_SIGNOFF_OUT = $(BUILD)/signoff/$(ECO110_NAME)
+PORT_PATHS_DIR     = $(ECO110)/checks/port-paths
+PORT_SPEF_signoff  = $(ECO110_SIGNOFF_OUT)/parasitics/$(1).spef
+PORT_SPEF_fill     = $(ECO110)/checks/fill-timing/with/$(TOP)_$(1).spef
+PORT_SDC_func      = $(GRADE_FUNC_SDC)
+PORT_SDC_shift     = $(SHIFT_SDC)
+PORT_SETUP_BAR_NS := 5.0
+PORT_HOLD_BAR_NS  := 0.10
+PORT_SESSIONS      = $(foreach mode,func shift,$(foreach corner,$(SELECT_CORNERS),$(foreach extraction,signoff fill,\
+                         $(mode):$(corner):$(extraction))))
+
+# one session: MODE CORNER EXTRACTION
+PORT_SESSION = DEF=$(ECO110_RESULTS)/6_final.def LEFS="$(HANDOFF_LEFS)" LIBS="$(CORNER_LIBS_$(2))" SDC=$(PORT_SDC_$(1)) \
+               SPEF=$(call PORT_SPEF_$(3),$(2)) PORTS="$$(cut -f1 $(ECO110_SELECTION) | tail -n +2)" MODE=$(1) CORNER=$(2) \
+               EXTRACTION=$(3) RESULT=$(PORT_PATHS_DIR)/$(1)_$(2)_$(3).tsv \
+               $(CHECK_TIMEOUT) $(call TIMING_CMD,scripts/port_paths.tcl,$(PORT_PATHS_DIR)/$(1)_$(2)_$(3).log) > /dev/null 2>&1 \
+               || echo "port-paths: $(1) at $(2) with $(3) parasitics ended with an error, see $(PORT_PATHS_DIR)/$(1)_$(2)_$(3).log"
+PORT_JUDGE   = python3 scripts/port_margins.py $(ECO110_SELECTION) $(1) $(2) $(3) \
+                   $(foreach session,$(PORT_SESSIONS),$(PORT_PATHS_DIR)/$(subst :,_,$(session)).tsv)
+
+.PHONY: port-paths-110-eco test-port-paths-110-eco
+
+port-paths-110-eco:
+	@$(call REQUIRE,port-paths,$(ECO110_SELECTION))
+	@$(foreach corner,$(SELECT_CORNERS),$(foreach extraction,signoff fill,\
+	    $(call REQUIRE,port-paths,$(call PORT_SPEF_$(extraction),$(corner)));))
+	@rm -rf $(PORT_PATHS_DIR); mkdir -p $(PORT_PATHS_DIR)
+	@$(foreach mode,func shift,$(foreach corner,$(SELECT_CORNERS),\
+	    ( $(call PORT_SESSION,$(mode),$(corner),signoff) ) & ( $(call PORT_SESSION,$(mode),$(corner),fill) ) &) wait;)
+	@$(call PORT_JUDGE,$(PORT_HOLD_BAR_NS),$(PORT_SETUP_BAR_NS),$(PORT_PATHS_DIR)/port_paths.rst)
+
+# The results of port-paths-110-eco judged with a setup bar above every
+# port's setup, and with a hold bar above every port's hold, must fail.
+test-port-paths-110-eco:
+	@$(call REQUIRE,test-port-paths,$(PORT_PATHS_DIR)/port_paths.rst)
+	@$(call MUST_FAIL,port-paths,$(call PORT_JUDGE,$(PORT_HOLD_BAR_NS),50,$(PORT_PATHS_DIR)/setup.rst),$(PORT_PATHS_DIR)/setup.log,^port-paths: FAIL.* ns of func setup)
+	@$(call MUST_FAIL,port-paths,$(call PORT_JUDGE,1.5,$(PORT_SETUP_BAR_NS),$(PORT_PATHS_DIR)/hold.rst),$(PORT_PATHS_DIR)/hold.log,^port-paths: FAIL.* ns of shift-mode hold)
+
+# -----------------------------------------------------------------------------
 # Sign-off
 # -----------------------------------------------------------------------------
 
@@ -289,6 +334,7 @@ signoff-110-eco: $(ECO110_GDS) $(GRADE_DESIGN)
 	$(MAKE) --no-print-directory check-floorplan-110-eco || status=1; \
 	$(MAKE) --no-print-directory clock-wiring-110-eco || status=1; \
 	$(MAKE) --no-print-directory fill-timing-110-eco || status=1; \
+	$(MAKE) --no-print-directory port-paths-110-eco || status=1; \
 	$(ECO110_MAKE) handoff || status=1; \
 	exit $$status
 
@@ -300,6 +346,7 @@ tests-110-eco: $(ECO110_GDS) $(GRADE_DESIGN)
 	$(MAKE) --no-print-directory test-check-floorplan-110-eco || status=1; \
 	$(MAKE) --no-print-directory test-clock-wiring-110-eco || status=1; \
 	$(MAKE) --no-print-directory test-fill-timing-110-eco || status=1; \
+	$(MAKE) --no-print-directory test-port-paths-110-eco || status=1; \
 	$(ECO110_MAKE) test-handoff-check || status=1; \
 	exit $$status
 
