@@ -478,31 +478,34 @@ path keeps a positive slack with fill in that run. The smallest is the
 11. Release 2.1
 ===============
 
-Release 2.1 is the layout of release 2.0 with a delay cell on five input
-data paths that were short of hold in the shift mode (``host_rx_data[7]``,
-``host_rx_valid``, ``adc_ovr``, ``adc_data[13]`` and ``adc_data[0]``). The
-function, ports, pads, package, supplies, modes, constraints and the
-9.09 ns period are those of release 2.0. Its sign-off configuration is
-``signoff/badlands_110_eco.toml``, and its views come from
-``make handoff-110-eco`` into ``build/grade_110_eco/handoff``.
+Release 2.1 is the layout of release 2.0 with a delay cell on ten input
+data paths that were short of hold in the shift mode with metal fill:
+``host_rx_data[7:6]``, ``host_rx_valid``, ``adc_ovr`` and
+``adc_data[13:11]``, ``adc_data[2:0]``. The function, ports, pads, package,
+supplies, modes, constraints and the 9.09 ns period are those of release
+2.0. Its sign-off configuration is ``signoff/badlands_110_eco.toml``, and
+its views come from ``make handoff-110-eco`` into
+``build/grade_110_eco/handoff``.
 
 The rows of the board timing sheet that the change moves are compared with
-those of release 2.0 below. Every other row, the setup rows of both
-interfaces and the clock insertion included, is that of 2.0 to the
-hundredth of a nanosecond.
+those of release 2.0 below, from the hand-off sheets of runs r24 and r33.
+Every other row, the setup rows of both interfaces and the clock insertion
+included, keeps the margin of 2.0 to the hundredth of a nanosecond.
 
 ==================================  =============================  =============================
-Row of the board timing sheet       2.0                            2.1
+Row of the board timing sheet       2.0 (r24)                      2.1 (r33)
 ==================================  =============================  =============================
-ADC hold margin                     0.51 ns (``adc_ovr``)          0.65 ns (``adc_data[11]``)
+ADC hold margin                     0.51 ns (``adc_ovr``)          0.71 ns (``adc_ovr``)
 ADC setup margin                    7.81 ns                        7.81 ns
-Host link in, hold margin           1.56 ns (``host_rx_data[7]``)  1.74 ns (``host_rx_data[6]``)
+Host link in, hold margin           1.56 ns (``host_rx_data[7]``)  1.86 ns (``host_rx_data[6]``)
 Host link in, setup margin          9.97 ns                        9.97 ns
-Other inputs in shift, hold margin  0.06 ns (``host_rx_data[7]``)  0.22 ns (``adc_data[11]``)
+Other inputs in shift, hold margin  0.06 ns (``host_rx_data[7]``)  0.29 ns (``adc_ovr``)
 ==================================  =============================  =============================
 
-The shift-mode input hold no longer sits at the delayed ports. Its least
-margin is now 0.22 ns at ``adc_data[11]``, which was not selected (+0.217 ns
-of hold slack at the slow corner in 2.0), against the tester's 2.0 ns
-minimum input delay. The tester note of section 10 (hold the shift-mode
-inputs for 2.1 ns after the ``core_clk`` edge) is not needed for 2.1.
+The least shift-mode input hold margin is now 0.29 ns at ``adc_ovr``
+against the tester's 2.0 ns minimum input delay, without fill. Timed with
+the fill (``fill-timing-110-eco``), every shift-mode input keeps at least
++0.199 ns of hold slack at the slow corner, so the tester note of section 10
+(hold the shift-mode inputs for 2.1 ns after the ``core_clk`` edge) is not
+needed for 2.1. The changed paths keep at least 7.7 ns of setup in the
+functional mode and 18.7 ns in the shift mode (``make port-paths-110-eco``).
