@@ -70,10 +70,20 @@ proc segments {path names} {
     return $found
 }
 
+# Windows stay inside the core, where the router's fill of 2.0 lies. Fill
+# beyond it would widen the fill cell of the GDS, whose outline the GDS
+# step keeps free of Activ fill.
+set core [$block getCoreArea]
 set windows {}
 foreach segment [concat [segments $::env(START_DEF) $split] [segments $::env(ROUTED_DEF) $split]] {
     lassign $segment x0 y0 x1 y1
-    lappend windows [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+    set x0 [expr {max($x0 - $margin, [$core xMin])}]
+    set y0 [expr {max($y0 - $margin, [$core yMin])}]
+    set x1 [expr {min($x1 + $margin, [$core xMax])}]
+    set y1 [expr {min($y1 + $margin, [$core yMax])}]
+    if {$x0 < $x1 && $y0 < $y1} {
+        lappend windows [list $x0 $y0 $x1 $y1]
+    }
 }
 if {[llength $windows] == 0} {
     fail "the split nets have no wiring in $::env(START_DEF) or $::env(ROUTED_DEF)"
@@ -119,6 +129,7 @@ foreach fill [$block getFills] {
 # The fill of 2.0 outside every window
 set kept 0
 set removed 0
+set outside 0
 set handle [open $::env(START_FINAL_DEF)]
 set inside 0
 while {[gets $handle line] >= 0} {
@@ -149,6 +160,15 @@ while {[gets $handle line] >= 0} {
 close $handle
 if {$kept == 0} {
     fail "$::env(START_FINAL_DEF) gave no fill"
+}
+foreach fill [$block getFills] {
+    set box [$fill getRect]
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        incr outside
+    }
+}
+if {$outside > 0} {
+    fail "$outside fill shapes lie outside the core"
 }
 utl::report "refill: $kept shapes of 2.0 kept, $removed in the windows removed, $added new ones in them ($dropped at their edges left out)"
 
