@@ -488,12 +488,12 @@ its views come from ``make handoff-110-eco`` into
 ``build/grade_110_eco/handoff``.
 
 The rows of the board timing sheet that the change moves are compared with
-those of release 2.0 below, from the hand-off sheets of runs r24 and r33.
+those of release 2.0 below, from the hand-off sheets of runs r24 and r34.
 Every other row, the setup rows of both interfaces and the clock insertion
 included, keeps the margin of 2.0 to the hundredth of a nanosecond.
 
 ==================================  =============================  =============================
-Row of the board timing sheet       2.0 (r24)                      2.1 (r33)
+Row of the board timing sheet       2.0 (r24)                      2.1 (r34)
 ==================================  =============================  =============================
 ADC hold margin                     0.51 ns (``adc_ovr``)          0.71 ns (``adc_ovr``)
 ADC setup margin                    7.81 ns                        7.81 ns

@@ -123,4 +123,4 @@ requires every net of the final DEF but the split nets to equal that of
 ===================
 
 DRC, power, IR drop, the function checks and the release bars were not run
-on these layouts. Their figures come from the release run r33.
+on these layouts. Their figures come from the release run r34.
