@@ -1235,7 +1235,10 @@ The router's density fill of the whole die moved fill shapes up to 0.45 mm
 away from the new wires, so it is not run again on the whole die.
 ``flow/grade_110_eco/refill.tcl`` keeps the fill of 2.0 and redoes it only in
 windows 10 um around every segment of the old and new wiring of the split
-nets. Fill of 2.0 that touches a window is removed, the router fills each
+nets, clipped to the core, where the router's fill of 2.0 lies. Fill beyond
+the core widens the fill cell of the GDS, whose outline the GDS step keeps
+free of Activ fill, and took the global Activ density under the kit's 35%
+in run r33. Fill of 2.0 that touches a window is removed, the router fills each
 window anew, and of the new fill only shapes that lie the widest fill
 spacing (3.0 um) inside a window are kept, so that old and new fill stay
 that far apart. The GDS step then adds its fill from the drawn shapes again.

@@ -943,3 +943,20 @@ monitor bench catches mutants 19 and 23 as before. The bench and its cases
 were not changed for the grade. Run r28 repeated the mutant check of the
 grade with the same draw and figures, and section 4.3 gives the decision on
 each survivor.
+
+8. Release 2.1
+==============
+
+Release 2.1 has the RTL, patches, bench, cases and design description of
+release 2.0, so its function checks and its mutant draw are those of 2.0.
+Only its gate-level runs see the change: the final netlist holds the ten
+delay cells on the input paths, which the runs treat as buffers. Run r34,
+the whole sign-off of 2.1, gave the figures of run r24 for every item of the
+table in section 7: 12 of 12 runs, 2,516 cycles and 20 cycles of latency,
+24 of 24 gate-level runs, 99.26% of lines and 98.69% of branches, and 27 of
+30 and 18 of 20 mutants with the same survivors (8, 24, 30 and 91, 108).
+
+The chip bench alone still catches 25 of 30 mutants of that draw (83.3%,
+bar 85%), the figure on which run r25 failed the release bars for 2.0.
+``signoff run --release`` was therefore not run on 2.1, since it would
+repeat that failure on the same item.
