@@ -452,7 +452,10 @@ without fill, beyond the tolerance of 1 ps. The results of 1.0 pass with
 the checksum of their table's DEF and fail with that of 2.0's, or with a
 copy of their table without its checksum. With an input hold bar of
 0.10 ns, those of 1.0 (+0.054 ns with fill) must fail on the bar alone,
-and those of 2.0 on their negative slack alone.
+and those of 2.0 on their negative slack alone. The results of release 2.1
+(run r34, ``tests/cases/fill_timing/r34_2.1``) must pass that bar with
++0.176 ns, and fail it with the shift-mode input hold at slow planted at
++0.060 ns.
 
 Up to commit 7d9944b, make cut every required message at its first comma,
 so the tests recorded before it required only the check's ``FAIL`` line.
@@ -645,6 +648,35 @@ DEF, and each failed with its own message: the mark of ``_00773_`` changed to
 ``USE SIGNAL``, one pin removed from it, the net removed with the count
 kept and with the count lowered, a spacing of ``CTS_NDR_0`` changed, an
 unknown word in its wiring, and an unmarked net added to a timer list.
+
+4.6 Release 2.1
+---------------
+
+Every check ran on the layout of release 2.1 in its release run r34, and
+every failing test on a working build with the same final DEF
+(``8b25919d…``). The table gives the results.
+
+=============================  ======  ==========================================================
+Check                          Result  Figure
+=============================  ======  ==========================================================
+``scan-shift``                 PASS    two chains of 3,506 flip-flops, with and without the
+                                       routed delays of slow and fast
+``x-reset``                    PASS    control outputs known after a reset from all X
+``bank-distance``              PASS    1,431 to 2,038 um, worst setup +0.731 ns, hold +0.117 ns
+``host-insertion``             PASS    1.350 ns at slow against 3.5 ns
+``utilization``                PASS    floorplan 51.93%, routed 55.37%
+``tm2-spacing``                PASS    smallest gap 5.000 um
+``clock-slew``                 PASS    0.218 ns against 0.250 ns at the ``adc_clk`` pad
+``clock-wiring-110-eco``       PASS    1,671 clock nets and 53,832 segments equal to 2.0
+``fill-timing-110-eco``        PASS    shift-mode input hold +0.176 ns at slow against the bar
+                                       of +0.10 ns, every slack positive with fill
+``port-paths-110-eco``         PASS    least hold with fill +0.176 ns, least setup +7.746 ns
+``check-floorplan-110-eco``    PASS    7,012 of 7,012 flip-flops stitched
+=============================  ======  ==========================================================
+
+Each of those checks failed on its planted input with its whole message,
+as did the start check of the ECO stage on a routed DEF of 2.0 with one
+wire point moved.
 
 5. Limits of the checks
 =======================

@@ -528,7 +528,9 @@ fill-timing-110 test-fill-timing-110 test-fill-input-hold-110: %-110:
 # bar of 0.10 ns those of 1.0 (+0.054 ns with fill) must fail on the bar
 # alone, and those of 2.0 on their negative slack alone. Given the checksum
 # of the DEF that 2.0's table names, or a copy of 1.0's table without its
-# checksum, the results of 1.0 must fail.
+# checksum, the results of 1.0 must fail. The results of release 2.1 (run
+# r34) must pass the bar of 0.10 ns on shift-mode input hold, and fail it
+# with that hold planted at +0.060 ns.
 FILL_CASES  := tests/cases/fill_timing
 JUDGE_TESTS  = $(CHECK_TESTS)/fill-judge
 FILL_JUDGE   = REFERENCE=$(or $(3),$(FILL_CASES)/signoff_slacks_$(1).tsv) GDS_SUMMARY=$(2)/gds_summary.tsv \
@@ -566,6 +568,17 @@ test-fill-judge:
 	@cp -r $(FILL_CASES)/r29_1.0/. $(JUDGE_TESTS)/no_sum/
 	@grep -v '^# Layout ' $(FILL_CASES)/signoff_slacks_1.0.tsv > $(JUDGE_TESTS)/no_sum/signoff_slacks.tsv
 	@$(call MUST_FAIL,fill-timing,$(call FILL_JUDGE,1.0,$(JUDGE_TESTS)/no_sum,$(JUDGE_TESTS)/no_sum/signoff_slacks.tsv,,$(call TABLE_SHA256,$(FILL_CASES)/signoff_slacks_1.0.tsv)),$(JUDGE_TESTS)/no_sum.log,^fill-timing: FAIL, the sign-off table .*names no DEF checksum)
+	@cp -r $(FILL_CASES)/r34_2.1 $(JUDGE_TESTS)/2.1
+	@status=0; ( $(call FILL_JUDGE,2.1,$(JUDGE_TESTS)/2.1,,0.10,$(call TABLE_SHA256,$(FILL_CASES)/signoff_slacks_2.1.tsv)) ) \
+	    > $(JUDGE_TESTS)/2.1.log 2>&1 || status=$$?; \
+	grep -q '^fill-timing: PASS, .*shift-mode input hold +0.176 ns (slow) against a bar of +0.100 ns' $(JUDGE_TESTS)/2.1.log && [ $$status -eq 0 ] \
+	    || { echo "test-fill-judge: FAIL, the results of 2.1 did not pass the bar (exit $$status), see $(JUDGE_TESTS)/2.1.log"; exit 1; }; \
+	echo "test-fill-judge: PASS, the results of 2.1 gave: $$(grep -h '^fill-timing: ' $(JUDGE_TESTS)/2.1.log | cut -c1-120)"
+	@cp -r $(FILL_CASES)/r34_2.1 $(JUDGE_TESTS)/bar_2.1
+	@sed -i -E 's/^(input\thold\t)[-+0-9.]+/\10.060000/' $(JUDGE_TESTS)/bar_2.1/sessions/shift_slow_1p08V_125C_with.tsv
+	@grep -q '^input.hold.0.060000' $(JUDGE_TESTS)/bar_2.1/sessions/shift_slow_1p08V_125C_with.tsv \
+	    || { echo "test-fill-judge: FAIL, the input hold of 2.1 was not planted"; exit 1; }
+	@$(call MUST_FAIL,fill-timing,$(call FILL_JUDGE,2.1,$(JUDGE_TESTS)/bar_2.1,,0.10,$(call TABLE_SHA256,$(FILL_CASES)/signoff_slacks_2.1.tsv)),$(JUDGE_TESTS)/bar_2.1.log,^fill-timing: FAIL, .*: shift-mode input hold slow_1p08V_125C \+0\.060 ns with fill is below the bar of \+0\.100 ns)
 
 TABLE_SHA256    = $$(sed -n 's/^\# Layout .* sha256 //p' $(1))
 
