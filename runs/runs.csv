@@ -30,3 +30,6 @@ r28_release_draws,807d5ad,sign-off mutants and bench 1.1 2.0 with survivors trie
 r29_fill_timing,ceb3175,fill timing 1.0 1.1 2.0 on rebuilt layouts,0.000,0.000,-0.001,,,,
 r30_release10_bars,807d5ad,sign-off release bars 1.0,0.000,0.000,0.087,,0,860842,50854
 r31_survivor_harness,3fea0de,survivor comparison 1.1 2.0 (168 runs),,,,,,,
+r32_eco110_first,0ddefa7,2.1 ECO stage first layouts and selection with fill,0.000,0.000,0.103,,,861023,50678
+r33_eco110_drc,2274597,sign-off 2.1 failed DRC AFil.g,0.000,0.000,0.103,,1,861024,50678
+r34_eco110_release,9c1e8e0,sign-off 2.1,0.000,0.000,0.103,,0,861024,50678

@@ -31,6 +31,22 @@ badlands_110,setup_slack_ns,0.273397
 badlands_110,synth_cells,39224
 badlands_110,timed_endpoints,44014
 badlands_110,wire_length_um,3.41922e+06
+badlands_110_eco,bench_accumulate_latency_max,20
+badlands_110_eco,bench_bank_latency_max,4
+badlands_110_eco,bench_block_cycles_max,2516
+badlands_110_eco,cell_area_um2,861024
+badlands_110_eco,core_area_um2,6.06415e+06
+badlands_110_eco,die_area_um2,1.04006e+07
+badlands_110_eco,excepted_endpoints,14268
+badlands_110_eco,exceptions,20
+badlands_110_eco,hold_slack_ns,0.103354
+badlands_110_eco,max_delays_ns,64.715
+badlands_110_eco,period_ns,9.09
+badlands_110_eco,power_mw,34.956
+badlands_110_eco,setup_slack_ns,0.273397
+badlands_110_eco,synth_cells,39224
+badlands_110_eco,timed_endpoints,44014
+badlands_110_eco,wire_length_um,3.41942e+06
 badlands_eco1,bench_accumulate_latency_max,20
 badlands_eco1,bench_bank_latency_max,4
 badlands_eco1,bench_block_cycles_max,2516
