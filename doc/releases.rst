@@ -435,28 +435,116 @@ the grade's hand-off sheet of run r24 (the integration notes, section 10).
 5. Release 2.1
 ==============
 
-Release 2.1 is the layout of 2.0 with hold delay added on the input data
-paths that are short in the shift mode, to close the miss of 2.0 with metal
-fill (section 7). In the shift mode every domain runs from the ``core_clk``
-pad, so the host input registers are clocked through the core tree, the
-host clock multiplexer and the host tree, while their data runs a short
-wire from the pad. The fill loads the long clock path more than the data
-path, and the hold margin at ``host_rx_data[7]`` falls from +0.049 ns to
--0.001 ns at the slow corner.
+5.1 Change and sign-off
+-----------------------
 
-A scripted ECO stage starts from the routed database of 2.0, whose routed
-and final DEFs must equal those of run r29. It selects by query every input
-port whose shift-mode hold slack to a register is below +0.20 ns at the slow
-or the fast corner, and both the host and the ADC inputs are expected. Each
-selected port gets one delay cell, or the shortest chain of them, on the net
-from its pad to its registers, in free sites near the register that it
-feeds. No existing cell moves or changes size, and the clock trees, scan
-chains and pad ring stay as they are. The target is a shift-mode input hold
-of at least +0.10 ns with fill at the slow and the fast corners, and the
-final netlist stays equivalent to the patched RTL of 1.1.
+Release 2.1 is the layout of 2.0 with a delay cell on ten input data paths
+that are short of hold in the shift mode, to close the miss of 2.0 with
+metal fill (section 7). In the shift mode every domain runs from the
+``core_clk`` pad, so the host and ADC input registers are clocked through
+the whole core tree and a clock multiplexer while their data runs a short
+wire from the pad. The fill delays that clock by 0.18 to 0.22 ns at the
+slow corner and the data far less.
 
-Release 2.1 has no figures yet. Its figures follow from its release run and
-are entered in this section and in the README's table from that run.
+A scripted ECO stage on the routed database of 2.0 (the physical design
+description, section 12) checks that the routed and final DEFs of 2.0 equal
+those of run r29, selects every input whose shift-mode hold to a register
+is below +0.20 ns at slow or fast with sign-off's parasitics or with the
+fill (ten ports, ``runs/selection_110.rst``), and puts one delay cell on
+each, within 8 um of its register. Only the twenty split nets are routed,
+with every other net held, and the router's fill is redone in windows
+around them. No cell of 2.0 moves or changes size, and every net but the
+split nets keeps its wiring, the clock nets included. The netlist stays
+equivalent to the patched RTL of 1.1.
+
+Run r34 is ``make signoff-110-eco SIGNOFF_FLAGS="--record -j 10"`` on a
+clean clone of commit 9c1e8e0. It built 2.0, ran the selection and the ECO
+stage, ``signoff run signoff/badlands_110_eco.toml`` with every check at
+both modes and three corners, its ``[frozen]`` table on the final DEF of
+2.0 and its goals, then the seven own checks, the floorplan and scan check,
+the clock wiring check, ``fill-timing`` with the 2.1 bar of +0.10 ns on
+shift-mode input hold, the selected ports' paths and the hand-off. The
+first release run, r33, failed DRC on the global Activ density, since fill
+outside the core widened the fill cell that the GDS step keeps free of
+Activ. Release 2.1 is run r34.
+
+The picture shows the routed layout of release 2.1 (run r34, drawn by
+``make doc/layout_110_eco.png``).
+
+.. image:: layout_110_eco.png
+
+5.2 Figures
+-----------
+
+The table gives each target against its measured value in run r34. Every
+figure that the table does not list is that of release 2.0 (section 4.2),
+since the change moves no cell and no other wire.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 28 36 18
+
+   * - Target
+     - Specification
+     - Measured (r34)
+     - Source
+   * - Change
+     - at most two cells and two rerouted nets a selected port, no cell
+       removed, moved or resized
+     - 10 cells added, 0 removed, moved or resized; 20 split nets rerouted,
+       counted by sign-off as 21 with the redone fill
+     - sign-off ``frozen``, ``goals``
+   * - Setup, func
+     - no violation
+     - +0.273 ns slow, +3.515 ns typical, +4.288 ns fast (as 2.0)
+     - sign-off ``slack``
+   * - Hold
+     - no violation
+     - func +0.329 ns slow, +0.104 ns fast. Shift +0.284 ns slow (was
+       +0.049 ns), +0.194 ns typical, +0.103 ns fast
+     - sign-off ``slack``
+   * - Timing with metal fill
+     - no violation, and shift-mode input hold at least +0.10 ns at slow
+       and fast
+     - met. Shift-mode input hold +0.176 ns at slow (``adc_ovr``), setup
+       func slow +0.168 ns, every slack positive
+     - own check ``fill-timing-110-eco``
+   * - Changed paths
+     - setup at least 5 ns in both modes
+     - at least +7.746 ns func and +18.719 ns shift, hold with fill at
+       least +0.176 ns
+     - ``make port-paths-110-eco``
+   * - Host link, ADC budgets
+     - as 2.0
+     - met. Hold margin at the pins 1.86 ns host and 0.71 ns ADC, setup
+       margin 9.97 ns and 7.81 ns as in 2.0
+     - board timing sheet, the integration notes, section 11
+   * - Clock wiring
+     - every clock net as in 2.0
+     - 1,671 clock nets and 53,832 segments equal
+     - own check ``clock-wiring-110-eco``
+   * - Equivalence
+     - final netlist equal to the patched RTL of 1.1
+     - proved
+     - sign-off ``equiv``, ``rtl``
+   * - DRC, LVS
+     - clean
+     - 0 markers, every density rule met, 25 of 25 items
+     - sign-off ``drc``, ``lvs``
+   * - Power, IR drop
+     - none, 3%
+     - 34.96 mW, 0.248% worst rail
+     - sign-off ``power``, ``ir``
+   * - Mutants, coverage
+     - 26 of 30, 90%
+     - 27 of 30, 18 of 20, 99.26% and 98.69%, the draw of 1.1 and 2.0
+     - sign-off ``mutants``, ``coverage``
+   * - Release bars
+     - ``signoff run --release`` passes
+     - not run. The chip bench alone catches 25 of 30 of the same draw and
+       survivors as in 2.0 (run r25 failed on that alone), so the run would
+       end as r25 did.
+     - sign-off ``mutants`` note in run r34
 
 6. Release bars
 ===============
@@ -506,19 +594,22 @@ clock tree and to the data path alike, so with floating fill the miss is
 likely smaller, by an amount that the check does not measure. The released
 layout is not changed.
 
-The table gives the worst slacks with fill of run r29 in ns, hold as the
-lower of the two extractions.
+The table gives the worst slacks with fill of run r29 in ns, and those of
+release 2.1 from run r34, hold as the lower of the two extractions.
 
-=============================================  ==========  ==========  ==========
-Figure                                         1.0         1.1         2.0
-=============================================  ==========  ==========  ==========
-Setup, ``func``, slow                          +0.239      +0.239      +0.168
-Hold, ``func``, fast                           +0.084      +0.084      +0.104
-Hold, ``shift``, slow (``host_rx_data[7]``)    +0.054      +0.054      -0.001
-Bank reads, setup, ``func``, slow              +0.239      +0.239      +0.719
-``irq``, setup, ``func``, slow                 +0.766      +0.761      +0.453
-Result                                         PASS        PASS        FAIL
-=============================================  ==========  ==========  ==========
+=============================================  ==========  ==========  ==========  ==========
+Figure                                         1.0         1.1         2.0         2.1 (r34)
+=============================================  ==========  ==========  ==========  ==========
+Setup, ``func``, slow                          +0.239      +0.239      +0.168      +0.168
+Hold, ``func``, fast                           +0.084      +0.084      +0.104      +0.104
+Hold, ``shift``, slow, from an input port      +0.054      +0.054      -0.001      +0.176
+Bank reads, setup, ``func``, slow              +0.239      +0.239      +0.719      +0.719
+``irq``, setup, ``func``, slow                 +0.766      +0.761      +0.453      +0.453
+Result                                         PASS        PASS        FAIL        PASS
+=============================================  ==========  ==========  ==========  ==========
+
+The shift-mode input hold is at ``host_rx_data[7]`` in 1.0 to 2.0 and at
+``adc_ovr`` in 2.1, which is judged against a bar of +0.10 ns.
 
 In 1.0 and 1.1 the worst setup path with fill is a bank read
 (``bank1_rdata_q[42]``). The check fails on its three planted faults.
@@ -531,8 +622,9 @@ The items below are closed, each with the check or run that covers it:
 - Specification, interface specification, design review with the plan
   review, the second review, the routed design review (LR-1 to LR-11), the
   ECO review of release 1.1 (E-1 to E-8, R3-1 to R3-3), the speed grade
-  review (S-1, S-2, R4-1 to R4-3) and the review of 2.0 and the open items
-  (R5-1, R5-2, O-1 to O-4), reference model and cases, RTL, testbench and
+  review (S-1, S-2, R4-1 to R4-3), the review of 2.0 and the open items
+  (R5-1, R5-2, O-1 to O-4) and the review of the open items work and of 2.1
+  (R6-1, R6-2, H-1 to H-3), reference model and cases, RTL, testbench and
   gate monitor bench.
 - Release 1.0: every sign-off check of run r17 (``SIGNOFF PASS``), and the
   seven own checks: scan shift with and without routed delays, four-state
@@ -557,18 +649,32 @@ The items below are closed, each with the check or run that covers it:
   floorplan check on the grade's layout, each with its planted failure, and
   the grade's hand-off views. The grade's lock, design and bench checks (the
   locked bench at 9.09 ns) and its floorplan gate run in CI.
+- Release 2.1: every sign-off check of run r34 on its configuration
+  (``SIGNOFF PASS``), its frozen table on the final DEF of 2.0 and its
+  goals, the seven own checks, the floorplan and scan check, the clock
+  wiring check, ``fill-timing-110-eco`` at the bar of +0.10 ns on
+  shift-mode input hold (+0.176 ns), the selected ports' paths and the
+  hand-off views, each check with its planted failure. The selection judge
+  and the wiring splice run with their failing tests in CI. Run r34 also
+  built the 1.0 and 2.0 layouts of runs r17 and r29 byte for byte.
+- Timing with metal fill in release 2.0 is closed by release 2.1: the miss
+  of 2.0 stays listed below for 2.0, whose layout is not changed.
+- The survivor comparison of run r28 is ``make survivor-compare``, shown in
+  run r31 to report a difference for a mutant that the bench catches and
+  none for the survivors.
 - The bank read registers of every bank lie in its channel within 43 um of
   their pins in release 2.0 (R3-3 of 1.1).
 - Pads at their lead slots with 16 host pads on the north edge, the core
   ring strapped to all twelve core supply pads, the host clock domain beside
   its pad, a 0.25 ns clock-path limit, and metal fill that passes every
   density rule.
-- Hand-off views from ``make handoff`` (1.0), ``make handoff-eco`` (1.1)
-  and ``make handoff-110`` (2.0): GDS, LEF abstract, Liberty at three
+- Hand-off views from ``make handoff`` (1.0), ``make handoff-eco`` (1.1),
+  ``make handoff-110`` (2.0) and ``make handoff-110-eco`` (2.1): GDS, LEF
+  abstract, Liberty at three
   corners, netlists with and without physical cells, SPEF per corner, mode
   SDCs and the board timing sheet, each read back.
-- ``runs/signoff.csv`` recorded from run r17 (1.0), run r19 (1.1) and run
-  r24 (2.0).
+- ``runs/signoff.csv`` recorded from run r17 (1.0), run r19 (1.1), run
+  r24 (2.0) and run r34 (2.1).
 
 9. Open items and weaknesses
 ============================
@@ -579,6 +685,8 @@ each figure:
 - Release bars: the chip bench alone catches 25 of 30 mutants (83.3%, bar
   85%) in every release, so ``signoff run --release`` ended ``SIGNOFF FAIL``
   on this item alone for 1.0 (run r30), 1.1 (run r21) and 2.0 (run r25).
+  Release 2.1 has the draw and the figure of 2.0 (run r34), so it was not
+  run at the release bars.
   No port sequence that a release run may use exposes survivors 8, 19, 20,
   23, 24 or 30 (run r28, two to four attempts each). The DRC of those runs
   left out the kit's extra rules (section 6).
@@ -587,12 +695,18 @@ each figure:
   r29). The grounded fill of the check overstates the added load, so the
   miss is likely smaller in silicon, by an unmeasured amount. Sign-off's own
   timing of every release is without fill, and it takes no pending row for
-  the gap (section 7). Release 2.1 is built to close the miss (section 5).
+  the gap (section 7). Release 2.1 closes the miss (section 5).
 - In release 2.0 the shift mode's input hold at ``host_rx_data[7]`` keeps
   +0.049 ns at the slow corner without fill (+0.126 ns in that mode and
   corner in 1.1), since the test-mode clock reaches the host input
   registers through the whole ``core_clk`` tree. It meets the limit of
-  sign-off. No ECO stage of 2.0 widens it.
+  sign-off. Release 2.1 widens it to +0.284 ns.
+- In release 2.1 the least shift-mode input hold with fill is +0.176 ns at
+  ``adc_ovr`` (run r34), 0.076 ns above the bar. The fill takes 0.04 to
+  0.17 ns from these paths, so a later change of the core tree or of the
+  fill moves it. Sign-off counts the redone fill as one rerouted net, so its
+  goal on rerouted nets is the 20 split nets and one; the stage's own
+  comparison of every other net with 2.0 is what holds the wiring.
 - In release 2.0 the ``irq`` output keeps 0.66 ns of its one-core-cycle
   bound at the slow corner, against 1.08 ns in 1.1 (runs r24 and r19).
 - In release 2.0 the clock tree reaches the bank read registers about
@@ -688,7 +802,24 @@ and runs it.
        their ``test-`` forms
      - timing of each release's final layout with its metal fill, joined to
        VSS, beside sign-off's slacks, and the check's three planted faults
+   * - ``make eco-110-selection``, ``eco-110``
+     - release 2.1: the selection on 2.0 and the ECO stage to GDS in
+       ``build/grade_110_eco``
+   * - ``make signoff-110-eco``
+     - 2.0 and the ECO stage, ``signoff run`` on
+       ``signoff/badlands_110_eco.toml``, then the own checks, the floorplan
+       check, ``clock-wiring-110-eco``, ``fill-timing-110-eco``,
+       ``port-paths-110-eco`` and ``handoff-110-eco``
+   * - ``make tests-110-eco``
+     - the planted failure of every check of ``signoff-110-eco`` and of the
+       stage's start check
+   * - ``make test-select-inputs``, ``test-splice-wiring``
+     - the selection judge and the wiring splice on committed cases, in CI
+   * - ``make survivor-compare``, ``test-survivor-compare``
+     - each asked mutant of a sign-off mutants folder beside the RTL under
+       the chip bench's runs, with every output compared
    * - ``make pictures``, ``make doc/layout.png``, ``make pictures-110``,
-       ``make doc/layout_110.png``
-     - placement pictures, congestion maps and the pictures of sections 2
-       and 4
+       ``make doc/layout_110.png``, ``make doc/layout_110_eco.png``,
+       ``make eco-110-picture``
+     - placement pictures, congestion maps, the pictures of sections 2, 4
+       and 5 and those of the 2.1 delay cells
