@@ -144,6 +144,8 @@ include scripts/eco_signoff.mk
 include scripts/grade_110.mk
 include scripts/grade_110_eco.mk
 include scripts/survivors.mk
+include tools/tools_lp.mk
+include scripts/lp.mk
 SIGNOFF_CHECKS := $(OWN_CHECKS)
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.
