@@ -103,7 +103,8 @@ that differed in each run (section 4.3 of the verification plan). It fails
 on a missing folder or file, a source changed since the mutant check, a
 mutant outside the draw, a line that it cannot read and a run that did not
 end with ``BENCH PASS`` and a complete comparison, and it gives no count for
-such a run. Run r31 shows it on the draws of 1.1 and 2.0.
+such a run. Run r31 shows it on the draws of 1.1 and 2.0, and run r35 on
+the draw of 1.0.
 
 2. Definitions
 ==============
@@ -468,7 +469,8 @@ without a mutant must not. Then five planted inputs must fail with their
 message: a folder that does not exist, a folder without ``mutated.v``, a
 ``mutants.csv`` whose third line has semicolons for commas, the smallest
 mutant number that the draw does not list, and the limits run cut at a time
-limit of 1 s. It passed on the folder of 2.0 in run r31.
+limit of 1 s. It passed on the folder of 2.0 in run r31 and on the folder
+of 1.0 in run r35.
 
 4. Results
 ==========

@@ -660,8 +660,9 @@ The items below are closed, each with the check or run that covers it:
 - Timing with metal fill in release 2.0 is closed by release 2.1: the miss
   of 2.0 stays listed below for 2.0, whose layout is not changed.
 - The survivor comparison of run r28 is ``make survivor-compare``, shown in
-  run r31 to report a difference for a mutant that the bench catches and
-  none for the survivors.
+  run r31 (draws of 1.1 and 2.0) and run r35 (draw of 1.0) to report a
+  difference for a mutant that the bench catches and none for the
+  survivors.
 - The bank read registers of every bank lie in its channel within 43 um of
   their pins in release 2.0 (R3-3 of 1.1).
 - Pads at their lead slots with 16 host pads on the north edge, the core

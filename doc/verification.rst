@@ -646,7 +646,10 @@ clocks, data lines included while their valid was low. No survivor changed
 any output in any cycle of the 180 runs, which took the five mutants of each
 draw that the chip bench misses, with the draw of 1.1 at 9.7 ns and at
 9.09 ns. Mutant 0 of the 1.0 draw, which the limits run catches, differed
-in 6,200 samples. The further attempts were these:
+in 6,200 samples at 9.7 ns. Run r28 did not keep its harness, and mutant 0
+of the 1.1 draw gives the same count at 9.7 ns (run r31), so the count was
+settled for the 1.0 draw only by run r35, which found it on that draw's own
+mutants folder. The further attempts were these:
 
 * Mutant 23, the same comparison in the workload, drift and rows runs with
   ``adc_clk`` stopped 40 to 150 times in each run, for 30 ns to 4 us at
@@ -673,8 +676,11 @@ same inputs from a start state of zeros, the outputs are compared as above,
 and the report gives the samples that differed for each mutant and run. Run
 r31 ran it on the draws of 1.1 at 9.7 ns and 2.0 at 9.09 ns. Without a
 mutant no output differed in any of the 24 runs, mutant 0 differed in the
-limits run alone (6,200 and 6,423 samples), and mutants 8, 24, 30, 19 and 23
-differed in none of their 120 runs.
+limits run alone (6,200 samples in the 1.1 draw, 6,423 in the 2.0 draw), and
+mutants 8, 24, 30, 19 and 23 differed in none of their 120 runs. Run r35 ran
+it on the draw of 1.0 at 9.7 ns. Without a mutant no output differed in its
+12 runs, mutant 0 differed in the limits run alone (6,200 samples), and
+mutants 8, 20, 24, 19 and 23 differed in none of their 60 runs.
 
 Mutant 23 holds the front-end clock gate's enable (``rtl/badlands_core.v``
 lines 253 to 258) at ``dechirp_valid | dechirp_busy | cic_busy`` during a

@@ -45,17 +45,37 @@ lines included while their valid flag was low. That made 180 runs: the
 five mutants of each draw that the chip bench misses, with the draw of 1.1
 at 9.7 ns and at 9.09 ns.
 
-==========================================  ===========================
-Comparison                                  Outputs that differed
-==========================================  ===========================
-no mutant on                                0
-mutant 0 of the 1.0 draw (caught)           6,200 samples
-each survivor, all twelve runs              0
-mutant 23, ``adc_clk`` paused 40 to 150     0 (the bench still passed)
-times a run (workload, drift, rows)
-mutants 19 and 23, ``scan_en`` raised       0 in the RTL
-after the first reset (five runs)
-==========================================  ===========================
+The table below names the draw and core clock of each figure. The 1.1
+draw is also that of 2.0 (section 1).
+
+============================  ===================================  ======================
+Comparison                    Draw and core clock                  Outputs that differed
+============================  ===================================  ======================
+no mutant on                  the draws compared, not recorded     0
+                              one by one
+mutant 0 (caught)             1.0 (as first recorded) at 9.7 ns,   6,200 samples
+                              repeated by run r35
+each survivor, all twelve     1.0 (8, 20, 24, 19, 23) at 9.7 ns,   0
+runs                          1.1 (8, 24, 30, 19, 23) at 9.7 ns
+                              and 9.09 ns
+mutant 23, ``adc_clk``        not recorded                         0 (the bench still
+paused 40 to 150 times a                                           passed)
+run (workload, drift, rows)
+mutants 19 and 23,            not recorded                         0 in the RTL
+``scan_en`` raised after the
+first reset (five runs)
+============================  ===================================  ======================
+
+Correction. This record first gave the 6,200 samples as "mutant 0 of the
+1.0 draw" without a clock period. Its harness was not kept, so no later run
+could show which draw the count came from. Run r31 found 6,200 samples for
+mutant 0 of the 1.1 draw at 9.7 ns (and 6,423 for the 2.0 draw at 9.09 ns),
+which left the 1.0 draw's figure without a run known to have made it. Run r35 compared
+the 1.0 draw's own mutants folder with ``make survivor-compare`` and found
+6,200 samples for its mutant 0 at 9.7 ns, with the same outputs and first
+difference as the 1.1 draw. The figure is therefore the 1.0 draw's at
+9.7 ns, as recorded, and equal to the 1.1 draw's at the same clock. Which of
+the two draws this run compared cannot be recovered.
 
 The gating run on the 1.1 draw with mutant 19 passed from eight more
 random start states (seeds 2 to 9). A probe that counts each write into a

@@ -112,7 +112,9 @@ Mutant 0 first differed on ``irq`` at 4,204,726.240 ns (9.09 ns) and
 6,369 and 6,149 samples and ``host_tx_data`` in 54 and 51. The 6,200
 samples at 9.7 ns are the count that run r28 records for mutant 0 of the
 1.0 draw. The draw of 1.0 has no mutants folder in this build and was not
-compared, so which draw r28's figure came from is not settled here.
+compared, so which draw r28's figure came from is not settled here. Run r35
+later compared the 1.0 draw and found 6,200 samples for its mutant 0 at
+9.7 ns as well.
 
 The table below gives the samples compared in each run, which were the same
 for every selection of that run.

@@ -71,7 +71,7 @@ Closed:
 - Release 2.1: ten delay cells by query on the 2.0 layout, every other net
   and every clock wire held (run r34).
 - The survivor comparison behind the mutant decisions is
-  `make survivor-compare` (run r31).
+  `make survivor-compare` (runs r31 and r35).
 - Every survivor of the three mutant draws is decided (run r28), and each
   release has been run at the release bars once (runs r30, r21, r25).
 - Every finding of the design review document, with its fix or reason and
