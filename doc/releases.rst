@@ -68,10 +68,14 @@ commit b896d92, with its ``record`` check within 2% of r17.
 
 The picture shows the cell density of the routed chip of run r16, whose
 cells and wires run r17 repeats. Release 1.1 adds 17 cells beside the
-command processor, too few to show. The bank quad lies in the south-east
-with the crossbar in the spine between its columns, the transform RAM pairs
-in the north-west, the front end in the west column and the host link in
-the north-east corner beside the ``host_clk`` pad.
+command processor, too few to show. The colours give the density of
+standard cells in squares of 25 um, and the labelled blocks are the SRAMs.
+The eight banks stand in two columns that run north from the south edge of
+the core, banks 0 to 3 just west of its middle and banks 4 to 7 along its
+east edge, with the crossbar in the spine between the columns. The
+transform RAM pairs lie along the north edge from the north-west corner to
+above the spine, the front end in the west column and the host link in the
+north-east corner beside the ``host_clk`` pad.
 
 .. image:: layout.png
 

@@ -14,8 +14,15 @@ shift mode.
 
 ![Routed layout](doc/layout_110_eco.png)
 
-Cell density of the routed layout of release 2.1 (run r34), with the bank
-quad in the south-east and the read registers along each bank's pin edge.
+Routed layout of release 2.1 (run r34). The colours give the density of
+standard cells in squares of 25 um, from blue (low) to red (full), and the
+labelled dark red blocks are the twelve SRAMs. Wires and the supply grid are
+not drawn. The eight banks stand in two columns that run north from the south
+edge of the core, banks 0 to 3 just west of its middle and banks 4 to 7 along
+its east edge, with the crossbar in the dense spine between them and the read
+registers along the facing pin edges of each bank pair. The four transform
+RAMs lie in two facing pairs along the north edge, from the north-west corner
+to above the spine.
 
 ## Targets and results
 
