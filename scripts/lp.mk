@@ -90,7 +90,7 @@ LP_DEFS = for odb in $(LP_RESULTS)/$(1)*.odb; do \
               $(call LAYOUT_CMD,scripts/write_def.tcl,$(LP_FLOW)/logs/$$(basename $${odb%.odb})_def.log) > /dev/null; \
           done
 
-LP_FLOORPLAN_HOOKS = flow/lp/floorplan.tcl $(filter-out flow/floorplan.tcl,$(FLOORPLAN_HOOKS))
+LP_FLOORPLAN_HOOKS = flow/lp/floorplan.tcl flow/lp/route_layers.tcl $(filter-out flow/floorplan.tcl,$(FLOORPLAN_HOOKS))
 
 floorplan-lp: $(LP_RESULTS)/2_floorplan.def
 

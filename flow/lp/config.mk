@@ -16,3 +16,19 @@ LP_DIR = $(PROJECT_DIR)/flow/lp
 export PRE_FLOORPLAN_TCL = $(LP_DIR)/floorplan.tcl
 export CORE_SITES        = 5127
 export CORE_ROWS         = 651
+
+# -----------------------------------------------------------------------------
+# Clock tree and repair
+# -----------------------------------------------------------------------------
+
+export POST_CTS_TCL           = $(LP_DIR)/cts_repair.tcl
+export POWER_RECOVERY_PERCENT = 0
+export POWER_RECOVERY_MARGIN  = 0.8
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+
+export FASTROUTE_TCL   = $(LP_DIR)/route_layers.tcl
+export CLOCK_MIN_LAYER = Metal4
+export CLOCK_MAX_LAYER = Metal5
