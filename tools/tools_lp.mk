@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# tools_lp.mk : synthesis command lines of the low-power release
+# tools_lp.mk : synthesis and simulation lines of the low-power release
 # -----------------------------------------------------------------------------
 
 # Read after tools.mk, which stays as releases 1.0 to 2.1 read it.
@@ -19,3 +19,15 @@ LP_SYNTH_FILES    = tools/synth_lp.tcl tools/tools_lp.mk
 LP_SYNTH_CMD      = SYNTH_TOP=$(1) SYNTH_SDC=$(2) SYNTH_OUT=$(3) SYNTH_THREADS=$(4) SYNTH_RTL="$(5)" \
                     SYNTH_LIBS="$(KIT_SLOW_LIBS)" SYNTH_LEFS="$(KIT_LEFS)" SYNTH_DONT_USE="$(LP_SYNTH_DONT_USE)" \
                     SYNTH_CLOCK_GATE="$(6)" $(GATESYN) tools/synth_lp.tcl
+
+# -----------------------------------------------------------------------------
+# Simulation (poppy)
+# -----------------------------------------------------------------------------
+
+# A run's report of $error, $fatal or a failed assertion, as an extended
+# regular expression for grep
+SIM_ERROR_LINE  = ^(ERROR|FATAL):
+
+# A failed immediate assertion at a line of one source file, whose path must
+# end in FILE: FILE
+SIM_ASSERT_LINE = ^ERROR: \S*$(1):[0-9]+: \[ProcAssertFail\] immediate assertion failed
