@@ -146,6 +146,7 @@ include scripts/grade_110_eco.mk
 include scripts/survivors.mk
 include tools/tools_lp.mk
 include scripts/lp.mk
+include scripts/lp_tests.mk
 SIGNOFF_CHECKS := $(OWN_CHECKS)
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.
