@@ -63,6 +63,12 @@ step fill-judge-fails make test-fill-judge
 step select-inputs-fails make test-select-inputs
 step splice-wiring-fails make test-splice-wiring
 
+# ---- release 1.2: the gated function, its gate assertions and reset starts -
+step bench-lp make bench-lp
+step gate-assertions-lp-fail make test-gate-assertions-lp
+step reset-start-lp make reset-start-lp
+step reset-start-lp-fails make test-reset-start-lp
+
 echo
 if [ "$failed" -gt 0 ]; then
     echo "failed: ${failures[*]}"
