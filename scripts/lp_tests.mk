@@ -95,7 +95,7 @@ LP_GATE_EDIT_cell   := s/^(\s*wire cell_enable = idle_load \| idle_dump) \| data
 LP_GATE_NOTE_cell   := cell_enable without data_return
 
 LP_GATE_FILE_word   := rtl/async_fifo.v
-LP_GATE_EDIT_word   := s/^(\s*\.enable\s*)\(word_load\),/\1(word_load \&\& (w != 5)),/
+LP_GATE_EDIT_word   := s/^(\s*wire word_enable = word_load);/\1 \&\& (w != 5);/
 LP_GATE_NOTE_word   := the enable of word 5 stuck low
 
 # One planted case: CASE
