@@ -111,10 +111,11 @@ $(LP_RESULTS)/3_place.def: $(LP_RESULTS)/2_floorplan.def flow/scan_stitch.tcl fl
 cts-lp: $(LP_RESULTS)/4_cts.def
 
 $(LP_RESULTS)/4_cts.def: $(LP_RESULTS)/3_place.def flow/clock_tree.mk flow/cts_repair.tcl flow/shift_hold.tcl \
-                         flow/sram_hold.tcl constraints/badlands_shift.sdc $(wildcard flow/lp/cts*.tcl)
+                         flow/sram_hold.tcl constraints/badlands_shift.sdc $(wildcard flow/lp/cts*.tcl) \
+                         flow/lp/shift_hold.tcl
 	rm -f $(LP_RESULTS)/4_*
 	$(FLOW_MAKE) $(LP_FLOW_VARS) $(LP_KEEP) $(LP_RESULTS)/4_1_cts.odb
-	$(FLOW_MAKE) $(LP_FLOW_VARS) run RUN_SCRIPT=$(CURDIR)/flow/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold
+	$(FLOW_MAKE) $(LP_FLOW_VARS) run RUN_SCRIPT=$(CURDIR)/flow/lp/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold
 	cp $(LP_RESULTS)/4_2_shift_hold.odb $(LP_RESULTS)/4_cts.odb
 	$(call LP_DEFS,4_)
 

@@ -32,3 +32,9 @@ export POWER_RECOVERY_MARGIN  = 0.8
 export FASTROUTE_TCL   = $(LP_DIR)/route_layers.tcl
 export CLOCK_MIN_LAYER = Metal4
 export CLOCK_MAX_LAYER = Metal5
+
+# Shift-mode input hold: the tester's 2.0 ns of the shift constraints, and
+# the margin that the hold repair keeps above it at the input ports for the
+# fill bar of +0.10 ns (fill took up to 0.17 ns on the grade).
+export SHIFT_INPUT_DELAY_MIN   = 2.0
+export SHIFT_INPUT_HOLD_MARGIN = 0.20
