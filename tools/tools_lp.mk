@@ -31,3 +31,7 @@ SIM_ERROR_LINE  = ^(ERROR|FATAL):
 # A failed immediate assertion at a line of one source file, whose path must
 # end in FILE: FILE
 SIM_ASSERT_LINE = ^ERROR: \S*$(1):[0-9]+: \[ProcAssertFail\] immediate assertion failed
+
+# The code of the log lines in which synthesis tells which register enables
+# became clock gates, counted by the power breakdown in the trial's log.
+SYNTH_GATING_NOTE := SEQ-011
