@@ -141,6 +141,7 @@ include scripts/checks.mk
 include scripts/handoff.mk
 include scripts/eco.mk
 include scripts/eco_signoff.mk
+include scripts/power_breakdown.mk
 include scripts/grade_110.mk
 include scripts/grade_110_eco.mk
 include scripts/survivors.mk
