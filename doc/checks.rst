@@ -458,6 +458,16 @@ and those of 2.0 on their negative slack alone. The results of release 2.1
 +0.176 ns, and fail it with the shift-mode input hold at slow planted at
 +0.060 ns.
 
+``make test-power-breakdown`` needs no layout and runs in CI. The power
+breakdown of release 1.1 (``make power-breakdown``, ``runs/power_breakdown_11.rst``)
+is written from sign-off's power report, and the test gives it a small
+report of its own (``tests/cases/power_breakdown``). As committed, that
+report must pass the checks of the report and its per-instance table and
+stop at the first file that it does not hold. Five copies must stop with
+their message: a table with its header alone, no table, a table whose
+fourth line is cut after three fields, a report without the clock power
+figure, and a report whose total power differs from the sum of the rows.
+
 Up to commit 7d9944b, make cut every required message at its first comma,
 so the tests recorded before it required only the check's ``FAIL`` line.
 The whole message is required since. The utilization test's message then

@@ -11,6 +11,8 @@
 POWER_SIGNOFF  := $(BUILD)/signoff/$(ECO_NAME)_power
 POWER_GROUPS   := $(BUILD)/lp/power
 POWER_TRIAL    := $(BUILD)/lp/trial
+POWER_TESTS    := $(BUILD)/lp/tests
+POWER_CASES    := tests/cases/power_breakdown
 POWER_REPORT   := runs/power_breakdown_11.rst
 POWER_SCRIPT   := scripts/power/power_breakdown.py
 POWER_LIBERTY  := $(firstword $(KIT_TYP_LIBS))
@@ -19,7 +21,7 @@ POWER_CLOCK    := core_clk
 
 relative        = $(patsubst $(CURDIR)/%,%,$(1))
 
-.PHONY: power-breakdown
+.PHONY: power-breakdown test-power-breakdown
 
 # -----------------------------------------------------------------------------
 # Sign-off's power check on the final layout of 1.1
@@ -76,3 +78,37 @@ power-breakdown: $(POWER_SIGNOFF)/report.json $(POWER_GROUPS)/enables.log $(POWE
 	    $(POWER_LIBERTY) $(POWER_REPORT) \
 	    $(if $(wildcard $(POWER_TRIAL)),--trial $(call relative,$(POWER_TRIAL)) --trial-note "$(SYNTH_GATING_NOTE)")
 	@echo "power-breakdown: wrote $(POWER_REPORT)"
+
+# -----------------------------------------------------------------------------
+# Failing tests on planted reports
+# -----------------------------------------------------------------------------
+
+# Each case is a copy of the small report in tests/cases with one fault,
+# and the breakdown must stop on it with exit status 1 and the message
+# given. The copy as committed must pass the report and table checks and
+# stop at the first file it does not hold.
+test-power-breakdown:
+	@rm -rf $(POWER_TESTS); mkdir -p $(POWER_TESTS)
+	@tests=$(call relative,$(POWER_TESTS)); \
+	plant() { mkdir -p $$tests/$$1/power; cp $(POWER_CASES)/report.json $$tests/$$1/report.json; \
+	          cp $(POWER_CASES)/instances.tsv $$tests/$$1/power/instances.tsv; }; \
+	expect() { status=0; python3 $(POWER_SCRIPT) $$tests/$$1 $$tests/$$1 $(POWER_LIBERTY) $$tests/$$1/out.rst \
+	               > $$tests/$$1.log 2>&1 || status=$$?; \
+	           if [ $$status -ne 1 ] || ! grep -qxF "power-breakdown: FAIL, $$2" $$tests/$$1.log; then \
+	               echo "test-power-breakdown: FAIL, case $$1 did not stop with: $$2"; cat $$tests/$$1.log; exit 1; fi; \
+	           echo "test-power-breakdown: $$1: $$(cat $$tests/$$1.log)"; }; \
+	plant committed; \
+	expect committed "$$tests/committed/power/clocks.log: cannot be read (No such file or directory)"; \
+	plant header; head -n 1 $(POWER_CASES)/instances.tsv > $$tests/header/power/instances.tsv; \
+	expect header "$$tests/header/power/instances.tsv:1: the per-instance table has its header and no rows"; \
+	plant absent; rm $$tests/absent/power/instances.tsv; \
+	expect absent "$$tests/absent/power/instances.tsv: cannot be read (No such file or directory), so there is no per-instance table"; \
+	plant garbled; sed -E '4s/^(([^\t]*\t){3}).*/\1/' $(POWER_CASES)/instances.tsv > $$tests/garbled/power/instances.tsv; \
+	expect garbled "$$tests/garbled/power/instances.tsv:4: 4 fields, 6 expected"; \
+	plant figure; sed '/"clock_power_mw"/d' $(POWER_CASES)/report.json > $$tests/figure/report.json; \
+	line=$$(grep -n '"figures"' $$tests/figure/report.json | cut -d: -f1); \
+	expect figure "$$tests/figure/report.json:$$line: no figure clock_power_mw"; \
+	plant total; sed -E 's/("power_mw": )[0-9.]+/\199.0/' $(POWER_CASES)/report.json > $$tests/total/report.json; \
+	rows=$$(awk -F'\t' 'NR > 1 {sum += $$6} END {printf "%.4f", sum * 1e3}' $(POWER_CASES)/instances.tsv); \
+	expect total "$$tests/total/power/instances.tsv: the rows add up to $$rows mW and $$tests/total/report.json gives 99.0000 mW"; \
+	echo "test-power-breakdown: PASS, every planted fault stopped the breakdown with its message"
