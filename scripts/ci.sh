@@ -68,6 +68,7 @@ step bench-lp make bench-lp
 step gate-assertions-lp-fail make test-gate-assertions-lp
 step reset-start-lp make reset-start-lp
 step reset-start-lp-fails make test-reset-start-lp
+
 # ---- power breakdown of release 1.1: planted reports --------------------------
 step power-breakdown-fails make test-power-breakdown
 

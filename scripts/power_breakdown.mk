@@ -5,8 +5,8 @@
 # Included by the Makefile after scripts/eco_signoff.mk. Sign-off's power
 # check runs alone on the final layout of 1.1 into a folder of its own, and
 # the breakdown is written from its report, with the register groups of the
-# patched RTL and their load counts from the workload. A trial synthesis
-# with clock gate inference is read where its folder exists.
+# patched RTL and their load counts from the workload, and the trial
+# synthesis with clock gate inference (make synth-lp-trial).
 
 POWER_SIGNOFF  := $(BUILD)/signoff/$(ECO_NAME)_power
 POWER_GROUPS   := $(BUILD)/lp/power
@@ -73,10 +73,10 @@ $(POWER_GROUPS)/enables.log: $(POWER_GROUPS)/groups.json
 # Breakdown
 # -----------------------------------------------------------------------------
 
-power-breakdown: $(POWER_SIGNOFF)/report.json $(POWER_GROUPS)/enables.log $(POWER_SCRIPT)
+power-breakdown: $(POWER_SIGNOFF)/report.json $(POWER_GROUPS)/enables.log $(POWER_TRIAL)/registers.tsv $(POWER_SCRIPT)
 	python3 $(POWER_SCRIPT) $(call relative,$(POWER_SIGNOFF)) $(call relative,$(POWER_GROUPS)) \
 	    $(POWER_LIBERTY) $(POWER_REPORT) \
-	    $(if $(wildcard $(POWER_TRIAL)),--trial $(call relative,$(POWER_TRIAL)) --trial-note "$(SYNTH_GATING_NOTE)")
+	    --trial $(call relative,$(POWER_TRIAL)) --trial-note "$(SYNTH_GATING_NOTE)"
 	@echo "power-breakdown: wrote $(POWER_REPORT)"
 
 # -----------------------------------------------------------------------------
