@@ -644,3 +644,90 @@ gives each fix and the check or run that covers it.
        stage's check that every other net of the final DEF equals that of
        2.0, ``make clock-wiring-110-eco`` and
        ``test-clock-wiring-110-eco``
+
+8. Review of the 2.1 hand-off and of the power recovery plan
+============================================================
+
+The landed release 2.1 was read as a hand-off, which raised R7-1 and R7-2,
+and the plan for release 1.2 was reviewed before its work, which raised P-1
+to P-5. The table gives each fix and the check or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R7-1
+     - The README's picture caption spoke of a bank quad in the south-east,
+       while the picture shows the banks in two columns in the centre and
+       east of the core with the crossbar between them and the transform
+       RAMs along the north edge.
+     - minor
+     - The caption states what is drawn, and the caption of 1.0 in the
+       releases document says the same.
+     - the README as it lands
+   * - R7-2
+     - Run r28 gave 6,200 differing samples for mutant 0 of the 1.0 draw,
+       a figure that run r31 found equal to mutant 0 of the 1.1 draw, so a
+       record named a figure that no run was known to have made.
+     - minor
+     - ``make survivor-compare`` on the mutants folder of the 1.0 draw for
+       mutant 0 and its survivors, and run r28's record names the draw of
+       each figure.
+     - run r35 (6,200 samples for mutant 0 of the 1.0 draw at 9.7 ns, no
+       survivor differs), run r28's corrected record
+   * - P-1
+     - The released synthesis bars the clock gate cell, naming a barred
+       cell as the gate is an error, and under the register policy that
+       the RTL check needs, synthesis keeps the enable multiplexer of a kept
+       register, so inference may gate nothing.
+     - serious
+     - Release 1.2 has its own synthesis script and barred-cell list. A
+       trial with inference reports the gated bits, and the groups that the
+       breakdown ranks highest are gated in the RTL by ``clock_gate``
+       instances in the 1.2 patch set.
+     - ``make synth-lp-trial`` (no bit gated) and its count in the power
+       breakdown of 1.1, ``eco_lp/``
+   * - P-2
+     - A gate with ``scan_en`` alone as its test enable keeps its registers
+       from a clock edge while the reset is held from power-up, so a gated
+       register keeps a random value through reset in a random-start
+       gate-level run, and inferred gates have their test pin tied.
+     - serious
+     - Every new gate takes the test enable of the three existing gates,
+       ``scan_en`` or the datapath reset.
+     - sign-off's gate-level simulation of the 1.2 netlists from random
+       starts, the scan shift check, ``make reset-start-lp``
+   * - P-3
+     - A tree built to 0.25 ns let the extracted trunk reach 0.252 ns and
+       put 4.560 ns of insertion on the ``host_clk`` branch.
+     - serious
+     - The trees keep the build slew of 0.15 ns. The savings come from
+       gating, the gates' local subtrees and clock trunks on Metal4 and
+       Metal5, and the slew and host insertion checks run on each trial.
+     - the clock-slew and host-insertion checks of each 1.2 layout
+   * - P-4
+     - The plan named sign-off's equivalence and RTL checks as the early
+       proof of inferred gates, but both compare the final netlist, so
+       before layout they cannot run.
+     - serious
+     - With gates in the RTL, an assertion beside each new gate requires
+       it to be open whenever a register behind it loads in 1.1, and
+       sign-off proves the final netlist against the 1.2 RTL.
+     - the assertions in every bench run, ``make test-gate-assertions-lp``
+       (one planted enable per gated module), sign-off ``equiv`` and ``rtl``
+       of release 1.2
+   * - P-5
+     - The byte-for-byte guard left out release 1.1, whose ECO layout is
+       built through the released synthesis script, and the plan counted
+       four gates where the RTL has three.
+     - serious
+     - The release run of 1.2 rebuilds the 1.0, 1.1, 2.0 and 2.1 layouts in
+       the same clone and compares their DEFs with those of runs r17, r19
+       (as checksummed in run r29), r29 and r34. The breakdown names the
+       three gates.
+     - ``make lp-guard`` in the 1.2 release run, the power breakdown of 1.1
