@@ -148,6 +148,7 @@ include scripts/survivors.mk
 include tools/tools_lp.mk
 include scripts/lp.mk
 include scripts/lp_tests.mk
+include scripts/power_compare.mk
 SIGNOFF_CHECKS := $(OWN_CHECKS)
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.
