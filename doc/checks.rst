@@ -482,6 +482,19 @@ mutant number that the draw does not list, and the limits run cut at a time
 limit of 1 s. It passed on the folder of 2.0 in run r31 and on the folder
 of 1.0 in run r35.
 
+``make power-compare-lp`` writes ``runs/power_compare_12.rst``, the table of
+release 1.1 against 1.2 (power by class and unit, clock trees, gates and
+gated bits, clock wire by layer, cells, utilization and worst slack), from
+each release's final DEF and sign-off reports. It is a report, not a check.
+``make test-power-compare`` needs no layout and runs in CI. It gives the
+generator a small case of one clock pad, two buffers, a gate and two
+registers (``tests/cases/power_compare``) as both releases, and requires one
+gated bit and 36 um of clock wire. Five planted inputs must then fail with
+the file, and the line where there is one: a power line with ``n/a`` for
+its total, a slack report without the shift mode, a clock wire that goes on
+past its via, a DEF other than the one that the reports name, and a missing
+power report.
+
 4. Results
 ==========
 

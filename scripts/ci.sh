@@ -72,6 +72,9 @@ step reset-start-lp-fails make test-reset-start-lp
 # ---- power breakdown of release 1.1: planted reports --------------------------
 step power-breakdown-fails make test-power-breakdown
 
+# ---- release 1.2: the comparison with 1.1 on its small case ---------------
+step power-compare-fails make test-power-compare
+
 echo
 if [ "$failed" -gt 0 ]; then
     echo "failed: ${failures[*]}"
