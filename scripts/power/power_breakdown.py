@@ -1111,7 +1111,7 @@ def breakdown(arguments):
         write(paragraph(
             f"The synthesis log has {len(trial['marked'])} "
             f"{'line' if len(trial['marked']) == 1 else 'lines'} with the note on clock gate inference that "
-            f"tools/tools.mk names" + (f" ({', '.join(f'line {number}' for number in trial['marked'])})."
+            f"the 1.2 tool settings name" + (f" ({', '.join(f'line {number}' for number in trial['marked'])})."
                                        if trial["marked"] else ".")))
         write("\n")
     trial_gated = sum(bits for gate, bits in trial["gated"].items() if gate not in existing) if trial else None
