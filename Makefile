@@ -149,6 +149,7 @@ include tools/tools_lp.mk
 include scripts/lp.mk
 include scripts/lp_tests.mk
 include scripts/power_compare.mk
+include scripts/gate_timing.mk
 SIGNOFF_CHECKS := $(OWN_CHECKS)
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.
