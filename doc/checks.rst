@@ -95,6 +95,13 @@ written from the build's own sign-off report (section 2.9).
 ECO on a routed database and compares the wiring of every clock net of the
 ECO's final DEF with that of its start DEF (section 2.10).
 
+``make gate-timing-lp`` times the enable and the test enable of every clock
+gate of release 1.2 against its clock pin, in both modes at slow and fast
+(section 2.11). It is not one of the seven checks of ``make signoff``, and it
+reads the final DEF of 1.2 in ``build/lp``, the hand-off parasitics of that
+DEF in ``build/lp/handoff`` (extracted there where they are missing or of
+another DEF) and the synthesized netlist of 1.2.
+
 ``make survivor-compare`` is a measurement for the mutant bar, not one of
 the own checks. It reads a mutants folder that sign-off's mutant check left,
 runs each asked mutant of the draw beside the chip's RTL under the chip
@@ -372,6 +379,42 @@ on an empty list, on a line that it cannot parse, on a section whose count
 differs from its declaration, and on a timer list that is missing or empty.
 It prints the number of nets and wiring segments compared.
 
+2.11 Clock gate enable timing
+-----------------------------
+
+Every clock gate is an ``sg13g2_slgcp_1`` behind the ``clock_gate``
+wrapper. Its Liberty gives setup and hold checks from ``GATE`` (the enable)
+and from ``SCE`` (the test enable) to the rising edge of ``CLK``, which the
+timer reports as clock gating checks. Release 1.2 has 22 gates, the three of
+1.1 and the nineteen of its patch set. The gates to time are those of the
+synthesized netlist, and their count must be 22.
+
+Each mode is timed at slow and fast in a session of its own (four, all at
+once), in OpenROAD's timer on the final DEF with the parasitics of the
+hand-off read before the constraints, as in the fill check (section 2.8).
+For every gate in the layout a session records the clock at ``CLK``, the
+register clock pins below ``GCLK`` through the buffers and inverters of the
+gate's subtree, and for ``GATE`` and ``SCE`` the worst setup and hold slack
+with the register or port that launches the path. A pin that the mode holds
+at a constant is recorded as held. A pin without a timed path is recorded
+with its reason: no clock at ``CLK``, no clocked signal arriving at the pin,
+or an exception or a disabled arc that removes every path.
+
+A session also reads the timer's list of drivers without parasitics. Only
+nets without wiring may be on it (the nets between the ports and the pads
+and the unused outputs of the transform RAMs), so a routed net on the list
+fails the check, as does a SPEF that the timer cannot read.
+
+The check fails on a negative slack at ``GATE`` or ``SCE`` in either mode at
+either corner, on a ``GATE`` pin that is held constant or has no path, on an
+``SCE`` pin without a path, on a gate of the netlist that a session does not
+time, on a gate of the layout that the netlist does not hold, on a session
+that did not finish, and on a line that it cannot read. In the shift mode
+``scan_en`` is 1 by case analysis, so every ``SCE`` pin is held at 1 and has
+no check there. The verdict counts those pins. The table goes to
+``gate_timing/gate_timing.rst`` in the checks folder of the release, with a
+TSV beside it and each session's paths in full in ``gate_timing/sessions``.
+
 3. Failing tests
 ================
 
@@ -428,6 +471,25 @@ is allowed beside the bar's.
 net of a copy of the final DEF sideways by 0.48 um (one coordinate changed)
 and requires ``make clock-wiring`` of the final DEF against that copy to fail
 on that net alone, naming it.
+
+``make test-gate-timing-lp`` needs the check's own results. Three planted
+cases are timed in full from the final DEF, and two more run the judge alone
+on copies of those results. The table lists them. In the first two cases the
+planted gate must be the only one that fails.
+
+===========  ==========================================================  ======================================
+Case         Planted fault                                               Required message
+===========  ==========================================================  ======================================
+late         5 pF on the enable net of ``u_accum_gate`` in the           negative ``GATE`` setup of that gate in
+             functional constraints                                      ``func`` at slow and fast
+untimed      false path to the enable of ``u_fft.u_butterfly_gate`` in   no path to that ``GATE`` in ``shift``
+             the shift constraints
+spef         slow SPEF cut inside a line, fast SPEF cut after its first  SPEF not read at slow, routed nets
+             1,000 nets                                                  without parasitics at fast
+missing      rows of ``u_frontend_gate`` taken out of the shift session  that gate missing from ``shift`` fast
+             at fast
+count        a gate count one above the netlist's                        the count of the netlist and release
+===========  ==========================================================  ======================================
 
 The ECO stage of release 2.1 has three failing tests of its own. ``make
 test-eco-110-start`` moves one Metal2 wire point of a copy of the routed DEF
@@ -703,6 +765,34 @@ Each of those checks failed on its planted input with its whole message,
 as did the start check of the ECO stage on a routed DEF of 2.0 with one
 wire point moved.
 
+4.7 Clock gate enable timing of release 1.2
+-------------------------------------------
+
+``make gate-timing-lp`` and ``make test-gate-timing-lp`` were run with the
+scripts of commit bdf4f49 on a trial layout of release 1.2 (final DEF
+``d9aab9a3…``), not on a release run. The check passed in 20 s with its
+parasitics already extracted (the extraction took 20 s more), and all five
+failing tests passed in 59 s. The table gives the worst slack in ns of each
+mode, corner and pin, with the gate that sets it.
+
+=====  ======  ====  ===================================  ==========================================
+Mode   Corner  Pin   Worst setup                          Worst hold
+=====  ======  ====  ===================================  ==========================================
+func   slow    GATE  +3.469 ``u_dump.u_cell_gate``        +1.416 ``u_host.u_tx_fifo.g_word[1]``
+func   slow    SCE   +3.807 ``u_accum_gate``              +3.619 ``u_host.u_tx_fifo.g_word[8]``
+func   fast    GATE  +7.276 ``u_dump.u_cell_gate``        +0.508 ``u_host.u_tx_fifo.g_word[1]``
+func   fast    SCE   +7.193 ``u_accum_gate``              +1.357 ``u_host.u_tx_fifo.g_word[8]``
+shift  slow    GATE  +32.860 ``u_dump.u_cell_gate``       +1.416 ``u_host.u_tx_fifo.g_word[1]``
+shift  slow    SCE   held at 1                            held at 1
+shift  fast    GATE  +36.667 ``u_dump.u_cell_gate``       +0.508 ``u_host.u_tx_fifo.g_word[1]``
+shift  fast    SCE   held at 1                            held at 1
+=====  ======  ====  ===================================  ==========================================
+
+All 22 gates were timed in every session, with 183 drivers without
+parasitics and none of them on a routed net. The gates range from 16
+registers (each outbound FIFO word) to 2,774 (``u_accum_gate``, where the
+power breakdown of 1.1 counts 2,766).
+
 5. Limits of the checks
 =======================
 
@@ -729,6 +819,10 @@ The following are not covered:
   geometry split into other segments counts as a difference.
 * The timer lists of the clock wiring check are read with the slow corner's
   libraries alone, since the clock networks do not depend on the corner.
+* The clock gate check times slow and fast, not typical, without
+  crosstalk and without metal fill, as sign-off's extraction gives the
+  parasitics. It counts register clock pins below each gate and no other
+  sinks. The test enable is not timed in the shift mode, which holds it at 1.
 * The input hold bar is judged at slow and fast, not at typical. Its planted
   case moves the minimum delay of every input, so it also fails the copy
   without fill against sign-off's shift-mode hold.
