@@ -149,12 +149,16 @@ x-reset:
 	@$(call X_RESET,$(addprefix $(CURDIR)/,$(RTL_FILES)),$(CHECKS_DIR)/x-reset)
 
 # The copy of the host link loses the reset of the register behind
-# host_rx_ready.
+# host_rx_ready. The host link is the file of RTL_FILES, which a release's
+# patch set may have replaced by a patched copy.
+HOST_LINK_RTL = $(filter %/host_link.v,$(RTL_FILES))
+
 test-x-reset:
+	@test $(words $(HOST_LINK_RTL)) -eq 1 || { echo "test-x-reset: FAIL, RTL_FILES name $(words $(HOST_LINK_RTL)) host links"; exit 1; }
 	@mkdir -p $(CHECK_TESTS)/x-reset/rtl
-	@sed '/rx_ready_q *<= *1.b0;/d' rtl/host_link.v > $(CHECK_TESTS)/x-reset/rtl/host_link.v
-	@! cmp -s rtl/host_link.v $(CHECK_TESTS)/x-reset/rtl/host_link.v || { echo "test-x-reset: FAIL, the reset of rx_ready_q was not found in rtl/host_link.v"; exit 1; }
-	@$(call MUST_FAIL,x-reset,$(call X_RESET,$(foreach file,$(RTL_FILES),$(if $(filter rtl/host_link.v,$(file)),$(CHECK_TESTS)/x-reset/rtl/host_link.v,$(CURDIR)/$(file))),$(CHECK_TESTS)/x-reset/run),$(CHECK_TESTS)/x-reset/check.log,^x-reset: FAIL, a control output was unknown after reset: host_rx_ready)
+	@sed '/rx_ready_q *<= *1.b0;/d' $(HOST_LINK_RTL) > $(CHECK_TESTS)/x-reset/rtl/host_link.v
+	@! cmp -s $(HOST_LINK_RTL) $(CHECK_TESTS)/x-reset/rtl/host_link.v || { echo "test-x-reset: FAIL, the reset of rx_ready_q was not found in $(HOST_LINK_RTL)"; exit 1; }
+	@$(call MUST_FAIL,x-reset,$(call X_RESET,$(foreach file,$(RTL_FILES),$(if $(filter $(HOST_LINK_RTL),$(file)),$(CHECK_TESTS)/x-reset/rtl/host_link.v,$(CURDIR)/$(file))),$(CHECK_TESTS)/x-reset/run),$(CHECK_TESTS)/x-reset/check.log,^x-reset: FAIL, a control output was unknown after reset: host_rx_ready)
 
 # -----------------------------------------------------------------------------
 # Bank distances and slacks
