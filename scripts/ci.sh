@@ -75,6 +75,9 @@ step power-breakdown-fails make test-power-breakdown
 # ---- release 1.2: the comparison with 1.1 on its small case ---------------
 step power-compare-fails make test-power-compare
 
+# ---- release 1.2: the drop-in check on a small case ------------------------
+step drop-in-fails make test-drop-in
+
 echo
 if [ "$failed" -gt 0 ]; then
     echo "failed: ${failures[*]}"

@@ -1,0 +1,116 @@
+# -----------------------------------------------------------------------------
+# lp_signoff.mk : sign-off, checks and hand-off of release 1.2
+# -----------------------------------------------------------------------------
+
+# Included by the Makefile after scripts/lp.mk. The own checks and the
+# hand-off of release 1.1 run on the 1.2 layout in a make of their own whose
+# command line names the files of build/lp, as for releases 2.0 and 2.1.
+
+LP_SIGNOFF_OUT ?= $(BUILD)/signoff/$(LP_NAME)
+LP_CHECKS      := $(LP)/checks
+LP_TESTS       := $(LP)/tests
+
+# -----------------------------------------------------------------------------
+# Own checks and hand-off on the 1.2 layout
+# -----------------------------------------------------------------------------
+
+LP_PATHS       = FINAL_ODB=$(LP_RESULTS)/6_final.odb \
+                 FINAL_DEF=$(LP_RESULTS)/6_final.def \
+                 FINAL_NETLIST=$(LP_RESULTS)/6_final.v \
+                 FINAL_GDS=$(LP_GDS) \
+                 SCAN_REPORT=$(LP_RESULTS)/scan_chains.tsv \
+                 UTILIZATION_NETLIST=$(LP_NETLIST) \
+                 FLOORPLAN_DEF=$(LP_RESULTS)/2_floorplan.def \
+                 FUNC_SDC=$(LP_FUNC_SDC) \
+                 RTL_FILES="$(LP_RTL_FILES)" \
+                 CHECKS_DIR=$(LP_CHECKS) \
+                 HANDOFF=$(LP)/handoff \
+                 BANK_TABLE=runs/bank_distance_lp.rst
+
+LP_MAKE        = $(MAKE) --no-print-directory $(LP_PATHS)
+
+LP_TARGETS    := own-checks test-own-checks $(OWN_CHECKS) $(addprefix test-,$(OWN_CHECKS)) \
+                 handoff handoff-check test-handoff-check
+
+.PHONY: $(addsuffix -lp,$(LP_TARGETS))
+
+$(addsuffix -lp,$(LP_TARGETS)): %-lp: $(LP_DESIGN)
+	@$(LP_MAKE) $*
+
+# -----------------------------------------------------------------------------
+# Floorplan, scan and drop-in checks
+# -----------------------------------------------------------------------------
+
+# The placed layout against the plan's rules and the settings of 1.0, which
+# the 1.2 settings include.
+.PHONY: check-floorplan-lp test-check-floorplan-lp drop-in-lp test-drop-in-lp
+
+check-floorplan-lp: $(LP_RESULTS)/3_place.def
+	tclsh scripts/check_floorplan.tcl $< flow/config.mk $(CHECK_LEFS)
+
+# A copy of the placed DEF with one bank turned by 90 degrees must fail.
+test-check-floorplan-lp: $(LP_RESULTS)/3_place.def
+	mkdir -p $(LP)/check-floorplan
+	sed -E '/u_bank0\.u_macro RM_/ s/\) (N|FS) ;/) W ;/' $< > $(LP)/check-floorplan/rotated.def
+	grep -q 'u_bank0.u_macro RM_.*) W ;' $(LP)/check-floorplan/rotated.def
+	status=0; tclsh scripts/check_floorplan.tcl $(LP)/check-floorplan/rotated.def flow/config.mk $(CHECK_LEFS) \
+	    > $(LP)/check-floorplan/rotated.log || status=$$?; \
+	test $$status -eq 1
+	grep 'u_bank0.u_macro is turned by 90 degrees' $(LP)/check-floorplan/rotated.log
+
+# The part drops into the boards of 1.0, so its die, core rows, macros, pad
+# ring and pins must equal those of the placed layout of 1.0.
+LP_START_PLACED ?= $(RESULTS)/3_place.def
+DROP_IN          = python3 scripts/checks/drop_in.py $(1) $(2) flow/config.mk flow/lp/config.mk
+
+drop-in-lp: $(LP_RESULTS)/3_place.def $(LP_START_PLACED)
+	@$(call VERDICT,drop-in,$(call DROP_IN,$(LP_START_PLACED),$(LP_RESULTS)/3_place.def),$(LP)/drop_in.log)
+
+# A copy of the placed DEF with bank 5 one site further east must fail,
+# naming that bank.
+test-drop-in-lp: $(LP_RESULTS)/3_place.def $(LP_START_PLACED)
+	@rm -rf $(LP_TESTS)/drop-in; mkdir -p $(LP_TESTS)/drop-in
+	@awk '/- u_core\.u_xbar\.u_bank5\.u_macro / && match($$0, /\( [0-9]+ /) { \
+	          $$0 = substr($$0, 1, RSTART + 1) (substr($$0, RSTART + 2, RLENGTH - 3) + 480) substr($$0, RSTART + RLENGTH - 1) } \
+	      {print}' $(LP_RESULTS)/3_place.def > $(LP_TESTS)/drop-in/moved.def
+	@! cmp -s $(LP_RESULTS)/3_place.def $(LP_TESTS)/drop-in/moved.def \
+	    || { echo "test-drop-in: FAIL, bank 5 was not found in the placed DEF"; exit 1; }
+	@$(call MUST_FAIL,drop-in,$(call DROP_IN,$(LP_START_PLACED),$(LP_TESTS)/drop-in/moved.def),$(LP_TESTS)/drop-in/check.log,^drop-in: FAIL, 1 differences .*: u_core\.u_xbar\.u_bank5\.u_macro is FIXED at \([0-9.]+, [0-9.]+\) FS, 1.0 has)
+
+# -----------------------------------------------------------------------------
+# Tests of the release's own scripts, without a layout
+# -----------------------------------------------------------------------------
+
+LP_CASES      := tests/cases/lp
+LP_CASE_TESTS  = $(LP_TESTS)/cases
+DROP_IN_CASE   = python3 scripts/checks/drop_in.py $(LP_CASES)/drop_in/start.def $(1) $(LP_CASES)/drop_in/base.mk $(2)
+
+.PHONY: test-drop-in
+
+# The small placed case must pass with its cells moved, one resized and a
+# clock gate added. Copies with a bank turned, the die wider, the last row,
+# a pad or the die area gone, the pin moved, or a plan setting changed in
+# the release's settings must fail, naming the difference.
+test-drop-in:
+	@rm -rf $(LP_CASE_TESTS)/drop-in; mkdir -p $(LP_CASE_TESTS)/drop-in
+	@$(call DROP_IN_CASE,$(LP_CASES)/drop_in/placed.def,$(LP_CASES)/drop_in/release.mk) > $(LP_CASE_TESTS)/drop-in/same.log 2>&1 \
+	    || { cat $(LP_CASE_TESTS)/drop-in/same.log; echo "test-drop-in: FAIL, the placed case did not pass"; exit 1; }
+	@echo "test-drop-in: the placed case gave: $$(cat $(LP_CASE_TESTS)/drop-in/same.log)"
+	@cd $(LP_CASE_TESTS)/drop-in && placed=$(CURDIR)/$(LP_CASES)/drop_in/placed.def && \
+	sed 's/( 150000 250000 ) FS/( 150000 250000 ) N/' $$placed > turned.def && \
+	sed 's/^DIEAREA ( 0 0 ) ( 400000 400000 )/DIEAREA ( 0 0 ) ( 400480 400000 )/' $$placed > wider.def && \
+	sed '/^ROW ROW_2 /d' $$placed > short.def && \
+	sed -e '/- u_pad_scan_in_0 /d' -e 's/^COMPONENTS 7 ;/COMPONENTS 6 ;/' $$placed > padless.def && \
+	sed 's/FIXED ( 215000 45000 )/FIXED ( 215480 45000 )/' $$placed > pin.def && \
+	sed '/^DIEAREA /d' $$placed > dieless.def && \
+	sed 's/^export MACRO_HALO ?= 20/export MACRO_HALO = 30/' $(CURDIR)/$(LP_CASES)/drop_in/release.mk > halo.mk && \
+	for copy in turned wider short padless pin dieless; do ! cmp -s $$placed $$copy.def || exit 1; done && \
+	! cmp -s halo.mk $(CURDIR)/$(LP_CASES)/drop_in/release.mk \
+	    || { echo "test-drop-in: FAIL, a fault was not planted"; exit 1; }
+	@$(call MUST_FAIL,drop-in,$(call DROP_IN_CASE,$(LP_CASE_TESTS)/drop-in/turned.def,$(LP_CASES)/drop_in/release.mk),$(LP_CASE_TESTS)/drop-in/turned.log,^drop-in: FAIL, 1 differences .*: u_bank1\.u_macro is FIXED at \(150\.000, 250\.000\) N, 1\.0 has FIXED at \(150\.000, 250\.000\) FS$$)
+	@$(call MUST_FAIL,drop-in,$(call DROP_IN_CASE,$(LP_CASE_TESTS)/drop-in/wider.def,$(LP_CASES)/drop_in/release.mk),$(LP_CASE_TESTS)/drop-in/wider.log,^drop-in: FAIL, 1 differences .*: die \( 0 0 \) \( 400480 400000 \), 1\.0 has \( 0 0 \) \( 400000 400000 \)$$)
+	@$(call MUST_FAIL,drop-in,$(call DROP_IN_CASE,$(LP_CASE_TESTS)/drop-in/short.def,$(LP_CASES)/drop_in/release.mk),$(LP_CASE_TESTS)/drop-in/short.log,^drop-in: FAIL, 1 differences .*: core rows from x 100\.320 to 292\.320 um, the first at y 100\.800 um and the last at y 104\.580 um, 1\.0 has)
+	@$(call MUST_FAIL,drop-in,$(call DROP_IN_CASE,$(LP_CASE_TESTS)/drop-in/padless.def,$(LP_CASES)/drop_in/release.mk),$(LP_CASE_TESTS)/drop-in/padless.log,^drop-in: FAIL, 1 differences .*: u_pad_scan_in_0 \(sg13g2_IOPadIn FIXED at \(180\.000, 0\.000\) N\) is missing$$)
+	@$(call MUST_FAIL,drop-in,$(call DROP_IN_CASE,$(LP_CASE_TESTS)/drop-in/pin.def,$(LP_CASES)/drop_in/release.mk),$(LP_CASE_TESTS)/drop-in/pin.log,^drop-in: FAIL, 1 differences .*: pin scan_in\[0\] differs from 1\.0$$)
+	@$(call MUST_FAIL,drop-in,$(call DROP_IN_CASE,$(LP_CASES)/drop_in/placed.def,$(LP_CASE_TESTS)/drop-in/halo.mk),$(LP_CASE_TESTS)/drop-in/halo.log,^drop-in: FAIL, 1 differences .*halo\.mk sets MACRO_HALO = 30$(comma) the floorplan check reads 20 from)
+	@$(call MUST_FAIL,drop-in,$(call DROP_IN_CASE,$(LP_CASE_TESTS)/drop-in/dieless.def,$(LP_CASES)/drop_in/release.mk),$(LP_CASE_TESTS)/drop-in/dieless.log,^drop-in: FAIL, \S*dieless\.def has no units or die area$$)
