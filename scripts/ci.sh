@@ -76,7 +76,10 @@ step power-breakdown-fails make test-power-breakdown
 step power-compare-fails make test-power-compare
 
 # ---- release 1.2: the drop-in check on a small case ------------------------
+
+# ---- release 1.2: drop-in and released layout checks on small cases --------
 step drop-in-fails make test-drop-in
+step lp-guard-fails make test-lp-guard-cases
 
 echo
 if [ "$failed" -gt 0 ]; then

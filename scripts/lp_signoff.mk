@@ -78,6 +78,43 @@ test-drop-in-lp: $(LP_RESULTS)/3_place.def $(LP_START_PLACED)
 	@$(call MUST_FAIL,drop-in,$(call DROP_IN,$(LP_START_PLACED),$(LP_TESTS)/drop-in/moved.def),$(LP_TESTS)/drop-in/check.log,^drop-in: FAIL, 1 differences .*: u_core\.u_xbar\.u_bank5\.u_macro is FIXED at \([0-9.]+, [0-9.]+\) FS, 1.0 has)
 
 # -----------------------------------------------------------------------------
+# Released layouts beside 1.2
+# -----------------------------------------------------------------------------
+
+# Releases 1.0 to 2.1 keep the layouts of their runs while 1.2 is built in
+# the same checkout. Make builds or finds each, and every DEF must have the
+# checksum of its run.
+LP_GUARD_10 ?= $(RESULTS)
+LP_GUARD_11 ?= $(ECO_RESULTS)
+LP_GUARD_20 ?= $(GRADE_RESULTS)
+LP_GUARD_21 ?= $(ECO110_RESULTS)
+LP_GUARD_DEFS = 1.0=r17=dac5f4045ec407e2934e8310a1ce78f25dff8db57fcde7ddbf5c8223145e11ea=$(LP_GUARD_10)/5_route.def \
+                1.0=r17=60f87d73b6dc71224bd58d06b0c6772a5bcf8acba04b20a502d25a4ccab8ad39=$(LP_GUARD_10)/6_final.def \
+                1.1=r19=1e2117604cc50682e28e9a98d8aefe928e27cff17db440cc11fba7849d7650c3=$(LP_GUARD_11)/6_final.def \
+                2.0=r29=d6dc79b13aff7c43688e10943798a8d245fd09421ab60a4b0ece1e14567bf6d3=$(LP_GUARD_20)/5_route.def \
+                2.0=r29=78ced07fb878cffb2af3cde08509275c09383073f43fffefb1c3820062d28990=$(LP_GUARD_20)/6_final.def \
+                2.1=r34=8b25919dcc4d64f428dbbae326ecaebfff555850834df92e1679f8be7a68aa3b=$(LP_GUARD_21)/6_final.def
+LP_GUARD_FILES = $(foreach entry,$(LP_GUARD_DEFS),$(lastword $(subst =, ,$(entry))))
+RELEASE_LAYOUTS = python3 scripts/checks/release_layouts.py lp-guard $(1)
+
+.PHONY: lp-guard test-lp-guard
+
+lp-guard: $(LP_GUARD_FILES)
+	@$(RELEASE_LAYOUTS) $(LP_GUARD_DEFS)
+
+# A copy of the final DEF of 2.0 with one wire point moved by one database
+# unit must fail the guard, which must name that copy alone.
+test-lp-guard: $(LP_GUARD_FILES)
+	@rm -rf $(LP_TESTS)/guard; mkdir -p $(LP_TESTS)/guard
+	@awk '!done && match($$0, /NEW Metal2 \( [0-9]+ /) { \
+	          split(substr($$0, RSTART, RLENGTH), part, " "); \
+	          sub(/NEW Metal2 \( [0-9]+ /, "NEW Metal2 ( " part[4] + 1 " "); done = 1 } {print}' \
+	    $(LP_GUARD_20)/6_final.def > $(LP_TESTS)/guard/6_final.def
+	@! cmp -s $(LP_GUARD_20)/6_final.def $(LP_TESTS)/guard/6_final.def \
+	    || { echo "test-lp-guard: FAIL, the wire was not moved"; exit 1; }
+	@$(call MUST_FAIL,lp-guard,$(call RELEASE_LAYOUTS,$(subst $(LP_GUARD_20)/6_final.def,$(LP_TESTS)/guard/6_final.def,$(LP_GUARD_DEFS))),$(LP_TESTS)/guard/check.log,^lp-guard: FAIL, 1 of 6 DEFs differ from their runs: release 2\.0 \S*tests/guard/6_final\.def has sha256 [0-9a-f]{8}\.\.\.$(comma) run r29 has 78ced07f\.\.\.$$)
+
+# -----------------------------------------------------------------------------
 # Tests of the release's own scripts, without a layout
 # -----------------------------------------------------------------------------
 
@@ -85,7 +122,7 @@ LP_CASES      := tests/cases/lp
 LP_CASE_TESTS  = $(LP_TESTS)/cases
 DROP_IN_CASE   = python3 scripts/checks/drop_in.py $(LP_CASES)/drop_in/start.def $(1) $(LP_CASES)/drop_in/base.mk $(2)
 
-.PHONY: test-drop-in
+.PHONY: test-drop-in test-lp-guard-cases
 
 # The small placed case must pass with its cells moved, one resized and a
 # clock gate added. Copies with a bank turned, the die wider, the last row,
@@ -114,3 +151,21 @@ test-drop-in:
 	@$(call MUST_FAIL,drop-in,$(call DROP_IN_CASE,$(LP_CASE_TESTS)/drop-in/pin.def,$(LP_CASES)/drop_in/release.mk),$(LP_CASE_TESTS)/drop-in/pin.log,^drop-in: FAIL, 1 differences .*: pin scan_in\[0\] differs from 1\.0$$)
 	@$(call MUST_FAIL,drop-in,$(call DROP_IN_CASE,$(LP_CASES)/drop_in/placed.def,$(LP_CASE_TESTS)/drop-in/halo.mk),$(LP_CASE_TESTS)/drop-in/halo.log,^drop-in: FAIL, 1 differences .*halo\.mk sets MACRO_HALO = 30$(comma) the floorplan check reads 20 from)
 	@$(call MUST_FAIL,drop-in,$(call DROP_IN_CASE,$(LP_CASE_TESTS)/drop-in/dieless.def,$(LP_CASES)/drop_in/release.mk),$(LP_CASE_TESTS)/drop-in/dieless.log,^drop-in: FAIL, \S*dieless\.def has no units or die area$$)
+
+# The two DEFs of the drop-in case stand for released layouts with their
+# checksums. They must pass, and a copy with one coordinate changed, a file
+# that does not exist and an entry with a short checksum must fail.
+CASE_LAYOUTS = 1.0=r17=c454c0a0121d1bdf12f77dc4e488ddea5c8e98ee88659fb041623c81a1b27dc9=$(LP_CASES)/drop_in/start.def \
+               1.1=r19=b1051568eb1575c80ebb7dab960c983008761b06a50d318b2cc3ec367918ec57=$(1)
+
+test-lp-guard-cases:
+	@rm -rf $(LP_CASE_TESTS)/layouts; mkdir -p $(LP_CASE_TESTS)/layouts
+	@$(call RELEASE_LAYOUTS,$(call CASE_LAYOUTS,$(LP_CASES)/drop_in/placed.def)) > $(LP_CASE_TESTS)/layouts/same.log 2>&1 \
+	    && grep -q '^lp-guard: PASS, 2 DEFs of releases 1.0, 1.1 equal to their runs$$' $(LP_CASE_TESTS)/layouts/same.log \
+	    || { cat $(LP_CASE_TESTS)/layouts/same.log; echo "test-lp-guard-cases: FAIL, the case layouts did not pass"; exit 1; }
+	@sed 's/( 104640 108360 )/( 104640 108361 )/' $(LP_CASES)/drop_in/placed.def > $(LP_CASE_TESTS)/layouts/changed.def
+	@! cmp -s $(LP_CASES)/drop_in/placed.def $(LP_CASE_TESTS)/layouts/changed.def \
+	    || { echo "test-lp-guard-cases: FAIL, the coordinate was not changed"; exit 1; }
+	@$(call MUST_FAIL,lp-guard,$(call RELEASE_LAYOUTS,$(call CASE_LAYOUTS,$(LP_CASE_TESTS)/layouts/changed.def)),$(LP_CASE_TESTS)/layouts/changed.log,^lp-guard: FAIL, 1 of 2 DEFs differ from their runs: release 1\.1 \S*layouts/changed\.def has sha256 [0-9a-f]{8}\.\.\.$(comma) run r19 has b1051568\.\.\.$$)
+	@$(call MUST_FAIL,lp-guard,$(call RELEASE_LAYOUTS,$(call CASE_LAYOUTS,$(LP_CASE_TESTS)/layouts/missing.def)),$(LP_CASE_TESTS)/layouts/missing.log,^lp-guard: FAIL, 1 of 2 DEFs differ from their runs: release 1\.1 \S*layouts/missing\.def does not exist$$)
+	@$(call MUST_FAIL,lp-guard,$(call RELEASE_LAYOUTS,1.0=r17=c454c0a0=$(LP_CASES)/drop_in/start.def),$(LP_CASE_TESTS)/layouts/short.log,^lp-guard: FAIL, unparsed entry .1\.0=r17=c454c0a0=)
