@@ -78,8 +78,11 @@ step power-compare-fails make test-power-compare
 # ---- release 1.2: the drop-in check on a small case ------------------------
 
 # ---- release 1.2: drop-in and released layout checks on small cases --------
+
+# ---- release 1.2: drop-in, released layout and port judges on small cases ---
 step drop-in-fails make test-drop-in
 step lp-guard-fails make test-lp-guard-cases
+step port-table-fails make test-port-table
 
 echo
 if [ "$failed" -gt 0 ]; then

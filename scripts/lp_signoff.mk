@@ -78,6 +78,74 @@ test-drop-in-lp: $(LP_RESULTS)/3_place.def $(LP_START_PLACED)
 	@$(call MUST_FAIL,drop-in,$(call DROP_IN,$(LP_START_PLACED),$(LP_TESTS)/drop-in/moved.def),$(LP_TESTS)/drop-in/check.log,^drop-in: FAIL, 1 differences .*: u_core\.u_xbar\.u_bank5\.u_macro is FIXED at \([0-9.]+, [0-9.]+\) FS, 1.0 has)
 
 # -----------------------------------------------------------------------------
+# Timing with metal fill
+# -----------------------------------------------------------------------------
+
+# The sign-off table comes from this build's own sign-off report, and
+# shift-mode input hold must keep +0.10 ns with fill, as in release 2.1.
+LP_FILL_VARS = FINAL_DEF=$(LP_RESULTS)/6_final.def FINAL_GDS=$(LP_GDS) FUNC_SDC=$(LP_FUNC_SDC) \
+               CHECKS_DIR=$(LP_CHECKS) FILL_RELEASE=1.2 FILL_INPUT_HOLD_BAR_NS=0.10 \
+               FILL_SIGNOFF_REPORT=$(LP_SIGNOFF_OUT)/report.json
+
+.PHONY: fill-timing-lp test-fill-timing-lp
+
+fill-timing-lp:
+	@$(MAKE) --no-print-directory $(LP_FILL_VARS) fill-timing
+
+test-fill-timing-lp:
+	@status=0; \
+	$(MAKE) --no-print-directory $(LP_FILL_VARS) test-fill-timing || status=1; \
+	$(MAKE) --no-print-directory $(LP_FILL_VARS) test-fill-input-hold || status=1; \
+	exit $$status
+
+# -----------------------------------------------------------------------------
+# Host and ADC input ports
+# -----------------------------------------------------------------------------
+
+# Every host link and ADC data input of the final DEF, timed to its
+# registers in both modes at slow and fast with sign-off's parasitics and
+# with those of the fill timing check, for the board timing sheet. Every
+# slack must be positive, and shift-mode hold must keep the fill bar.
+LP_PORT_DIR        = $(LP_CHECKS)/port-paths
+LP_PORT_SPEF_signoff = $(LP_SIGNOFF_OUT)/parasitics/$(1).spef
+LP_PORT_SPEF_fill  = $(LP_CHECKS)/fill-timing/with/$(TOP)_$(1).spef
+LP_PORT_SDC_func   = $(LP_FUNC_SDC)
+LP_PORT_SDC_shift  = $(SHIFT_SDC)
+LP_PORT_HOLD_BAR_NS := 0.10
+LP_PORT_CORNERS    := slow_1p08V_125C fast_1p32V_m40C
+LP_PORT_NAMES      = sed -nE 's/^ *- (host_[a-z_]+|adc_[a-z_]+)(\[[0-9]+\])? .*DIRECTION INPUT \+ USE SIGNAL.*/\1\2/p' $(1) \
+                         | grep -v '_clk$$'
+LP_PORT_SESSIONS   = $(foreach mode,func shift,$(foreach corner,$(LP_PORT_CORNERS),$(foreach extraction,signoff fill,\
+                         $(1)/$(mode)_$(corner)_$(extraction).tsv)))
+
+# one session: MODE CORNER EXTRACTION
+LP_PORT_SESSION = DEF=$(LP_RESULTS)/6_final.def LEFS="$(HANDOFF_LEFS)" LIBS="$(CORNER_LIBS_$(2))" SDC=$(LP_PORT_SDC_$(1)) \
+                  SPEF=$(call LP_PORT_SPEF_$(3),$(2)) PORTS="$$(cat $(LP_PORT_DIR)/ports.txt)" MODE=$(1) CORNER=$(2) \
+                  EXTRACTION=$(3) RESULT=$(LP_PORT_DIR)/$(1)_$(2)_$(3).tsv \
+                  $(CHECK_TIMEOUT) $(call TIMING_CMD,scripts/port_paths.tcl,$(LP_PORT_DIR)/$(1)_$(2)_$(3).log) > /dev/null 2>&1 \
+                  || echo "port-paths: $(1) at $(2) with $(3) parasitics ended with an error, see $(LP_PORT_DIR)/$(1)_$(2)_$(3).log"
+LP_PORT_JUDGE   = python3 scripts/checks/port_table.py $(1) $(2) $(call LP_PORT_SESSIONS,$(3))
+
+.PHONY: port-paths-lp test-port-paths-lp
+
+port-paths-lp:
+	@$(call REQUIRE,port-paths,$(LP_RESULTS)/6_final.def)
+	@$(foreach corner,$(LP_PORT_CORNERS),$(foreach extraction,signoff fill,\
+	    $(call REQUIRE,port-paths,$(call LP_PORT_SPEF_$(extraction),$(corner)));))
+	@rm -rf $(LP_PORT_DIR); mkdir -p $(LP_PORT_DIR)
+	@$(call LP_PORT_NAMES,$(LP_RESULTS)/6_final.def) > $(LP_PORT_DIR)/ports.txt; \
+	test -s $(LP_PORT_DIR)/ports.txt || { echo "port-paths: FAIL, the final DEF has no host or ADC input"; exit 1; }
+	@$(foreach mode,func shift,$(foreach corner,$(LP_PORT_CORNERS),\
+	    ( $(call LP_PORT_SESSION,$(mode),$(corner),signoff) ) & ( $(call LP_PORT_SESSION,$(mode),$(corner),fill) ) &) wait;)
+	@$(call LP_PORT_JUDGE,$(LP_PORT_HOLD_BAR_NS),$(LP_PORT_DIR)/port_paths.rst,$(LP_PORT_DIR))
+
+# The results of port-paths-lp judged with a shift-mode hold bar above every
+# port's hold must fail.
+test-port-paths-lp:
+	@$(call REQUIRE,test-port-paths,$(LP_PORT_DIR)/port_paths.rst)
+	@$(call MUST_FAIL,port-paths,$(call LP_PORT_JUDGE,5.0,$(LP_PORT_DIR)/hold.rst,$(LP_PORT_DIR)),$(LP_PORT_DIR)/hold.log,^port-paths: FAIL.*: .* shift hold \+[0-9.]+ ns with fill against \+5\.000 ns)
+
+# -----------------------------------------------------------------------------
 # Released layouts beside 1.2
 # -----------------------------------------------------------------------------
 
@@ -169,3 +237,33 @@ test-lp-guard-cases:
 	@$(call MUST_FAIL,lp-guard,$(call RELEASE_LAYOUTS,$(call CASE_LAYOUTS,$(LP_CASE_TESTS)/layouts/changed.def)),$(LP_CASE_TESTS)/layouts/changed.log,^lp-guard: FAIL, 1 of 2 DEFs differ from their runs: release 1\.1 \S*layouts/changed\.def has sha256 [0-9a-f]{8}\.\.\.$(comma) run r19 has b1051568\.\.\.$$)
 	@$(call MUST_FAIL,lp-guard,$(call RELEASE_LAYOUTS,$(call CASE_LAYOUTS,$(LP_CASE_TESTS)/layouts/missing.def)),$(LP_CASE_TESTS)/layouts/missing.log,^lp-guard: FAIL, 1 of 2 DEFs differ from their runs: release 1\.1 \S*layouts/missing\.def does not exist$$)
 	@$(call MUST_FAIL,lp-guard,$(call RELEASE_LAYOUTS,1.0=r17=c454c0a0=$(LP_CASES)/drop_in/start.def),$(LP_CASE_TESTS)/layouts/short.log,^lp-guard: FAIL, unparsed entry .1\.0=r17=c454c0a0=)
+
+# The port sessions of the first 1.2 layout, before its new clock gates, must
+# pass with no bar and fail the bar of +0.10 ns on the three ADC inputs that
+# keep less with fill. Copies with the functional setup of host_tx_ready at
+# -0.010 ns, a slack unreadable and a session missing must fail.
+PORT_CASES  = $(LP_CASES)/port_paths
+PORT_TESTS  = $(LP_CASE_TESTS)/port-table
+
+.PHONY: test-port-table
+
+test-port-table:
+	@rm -rf $(PORT_TESTS); mkdir -p $(PORT_TESTS)
+	@$(call LP_PORT_JUDGE,0,$(PORT_TESTS)/same.rst,$(PORT_CASES)) > $(PORT_TESTS)/same.log 2>&1 \
+	    && grep -q '^port-paths: PASS, 25 ports' $(PORT_TESTS)/same.log \
+	    || { cat $(PORT_TESTS)/same.log; echo "test-port-table: FAIL, the recorded sessions did not pass without a bar"; exit 1; }
+	@echo "test-port-table: the recorded sessions gave: $$(cat $(PORT_TESTS)/same.log)"
+	@$(call MUST_FAIL,port-paths,$(call LP_PORT_JUDGE,0.10,$(PORT_TESTS)/bar.rst,$(PORT_CASES)),$(PORT_TESTS)/bar.log,^port-paths: FAIL.*: adc_data\[10\] shift hold \+0\.087 ns with fill against \+0\.100 ns$(comma) adc_data\[3\] shift hold \+0\.090 ns with fill against \+0\.100 ns$(comma) adc_data\[5\] shift hold \+0\.096 ns with fill against \+0\.100 ns$$)
+	@mkdir -p $(PORT_TESTS)/setup $(PORT_TESTS)/unread $(PORT_TESTS)/missing
+	@cp $(PORT_CASES)/*.tsv $(PORT_TESTS)/setup/; cp $(PORT_CASES)/*.tsv $(PORT_TESTS)/unread/; cp $(PORT_CASES)/*.tsv $(PORT_TESTS)/missing/
+	@awk -F'\t' -v OFS='\t' '$$2 == "host_tx_ready" {$$3 = "-0.0100"} {print}' $(PORT_CASES)/func_fast_1p32V_m40C_fill.tsv \
+	    > $(PORT_TESTS)/setup/func_fast_1p32V_m40C_fill.tsv
+	@sed -E '2s/^(port\t[^\t]+\t[^\t]+\t[^\t]+\t)[^\t]+/\1n\/a/' $(PORT_CASES)/shift_slow_1p08V_125C_signoff.tsv \
+	    > $(PORT_TESTS)/unread/shift_slow_1p08V_125C_signoff.tsv
+	@rm $(PORT_TESTS)/missing/func_slow_1p08V_125C_signoff.tsv
+	@! cmp -s $(PORT_CASES)/func_fast_1p32V_m40C_fill.tsv $(PORT_TESTS)/setup/func_fast_1p32V_m40C_fill.tsv \
+	    && ! cmp -s $(PORT_CASES)/shift_slow_1p08V_125C_signoff.tsv $(PORT_TESTS)/unread/shift_slow_1p08V_125C_signoff.tsv \
+	    || { echo "test-port-table: FAIL, a fault was not planted"; exit 1; }
+	@$(call MUST_FAIL,port-paths,$(call LP_PORT_JUDGE,0,$(PORT_TESTS)/setup.rst,$(PORT_TESTS)/setup),$(PORT_TESTS)/setup.log,^port-paths: FAIL.*: host_tx_ready func setup -0\.010 ns with fill against \+0\.000 ns$$)
+	@$(call MUST_FAIL,port-paths,$(call LP_PORT_JUDGE,0,$(PORT_TESTS)/unread.rst,$(PORT_TESTS)/unread),$(PORT_TESTS)/unread.log,^port-paths: FAIL$(comma) unparsed value .n/a. in .*shift_slow_1p08V_125C_signoff\.tsv$$)
+	@$(call MUST_FAIL,port-paths,$(call LP_PORT_JUDGE,0,$(PORT_TESTS)/missing.rst,$(PORT_TESTS)/missing),$(PORT_TESTS)/missing.log,^port-paths: FAIL$(comma) .*func_slow_1p08V_125C_signoff\.tsv does not exist$$)
