@@ -32,7 +32,7 @@ LP_MAKE        = $(MAKE) --no-print-directory $(LP_PATHS)
 LP_TARGETS    := own-checks test-own-checks $(OWN_CHECKS) $(addprefix test-,$(OWN_CHECKS)) \
                  handoff handoff-check test-handoff-check
 
-.PHONY: $(addsuffix -lp,$(LP_TARGETS))
+.PHONY: signoff-lp tests-lp $(addsuffix -lp,$(LP_TARGETS))
 
 $(addsuffix -lp,$(LP_TARGETS)): %-lp: $(LP_DESIGN)
 	@$(LP_MAKE) $*
@@ -181,6 +181,39 @@ test-lp-guard: $(LP_GUARD_FILES)
 	@! cmp -s $(LP_GUARD_20)/6_final.def $(LP_TESTS)/guard/6_final.def \
 	    || { echo "test-lp-guard: FAIL, the wire was not moved"; exit 1; }
 	@$(call MUST_FAIL,lp-guard,$(call RELEASE_LAYOUTS,$(subst $(LP_GUARD_20)/6_final.def,$(LP_TESTS)/guard/6_final.def,$(LP_GUARD_DEFS))),$(LP_TESTS)/guard/check.log,^lp-guard: FAIL, 1 of 6 DEFs differ from their runs: release 2\.0 \S*tests/guard/6_final\.def has sha256 [0-9a-f]{8}\.\.\.$(comma) run r29 has 78ced07f\.\.\.$$)
+
+# -----------------------------------------------------------------------------
+# Sign-off
+# -----------------------------------------------------------------------------
+
+# Sign-off, then every own check of 1.1, the floorplan and drop-in checks,
+# the timing with metal fill and the port paths on the 1.2 layout, and its
+# hand-off. Each runs whether or not an earlier one failed. The guard of the
+# released layouts builds four more layouts and runs beside this target.
+signoff-lp: $(LP_GDS) $(LP_DESIGN)
+	mkdir -p $(dir $(LP_SIGNOFF_OUT))
+	status=0; \
+	signoff run signoff/$(LP_NAME).toml $(SIGNOFF_FLAGS) --out $(LP_SIGNOFF_OUT) \
+	    > $(LP_SIGNOFF_OUT).log 2>&1 || status=1; \
+	tail -n 60 $(LP_SIGNOFF_OUT).log; \
+	$(LP_MAKE) own-checks || status=1; \
+	$(MAKE) --no-print-directory check-floorplan-lp || status=1; \
+	$(MAKE) --no-print-directory drop-in-lp || status=1; \
+	$(MAKE) --no-print-directory fill-timing-lp || status=1; \
+	$(MAKE) --no-print-directory port-paths-lp || status=1; \
+	$(LP_MAKE) handoff || status=1; \
+	exit $$status
+
+# The planted failure of every check that signoff-lp runs
+tests-lp: $(LP_GDS) $(LP_DESIGN)
+	status=0; \
+	$(LP_MAKE) test-own-checks || status=1; \
+	$(MAKE) --no-print-directory test-check-floorplan-lp || status=1; \
+	$(MAKE) --no-print-directory test-drop-in-lp || status=1; \
+	$(MAKE) --no-print-directory test-fill-timing-lp || status=1; \
+	$(MAKE) --no-print-directory test-port-paths-lp || status=1; \
+	$(LP_MAKE) test-handoff-check || status=1; \
+	exit $$status
 
 # -----------------------------------------------------------------------------
 # Tests of the release's own scripts, without a layout
