@@ -75,10 +75,6 @@ step power-breakdown-fails make test-power-breakdown
 # ---- release 1.2: the comparison with 1.1 on its small case ---------------
 step power-compare-fails make test-power-compare
 
-# ---- release 1.2: the drop-in check on a small case ------------------------
-
-# ---- release 1.2: drop-in and released layout checks on small cases --------
-
 # ---- release 1.2: drop-in, released layout and port judges on small cases ---
 step drop-in-fails make test-drop-in
 step lp-guard-fails make test-lp-guard-cases
