@@ -187,8 +187,8 @@ test-lp-guard: $(LP_GUARD_FILES)
 # -----------------------------------------------------------------------------
 
 # Sign-off, then every own check of 1.1, the floorplan and drop-in checks,
-# the timing with metal fill and the port paths on the 1.2 layout, and its
-# hand-off. Each runs whether or not an earlier one failed. The guard of the
+# the timing with metal fill, the port paths and the clock gates' enable
+# timing on the 1.2 layout, and its hand-off. Each runs whether or not an earlier one failed. The guard of the
 # released layouts builds four more layouts and runs beside this target.
 signoff-lp: $(LP_GDS) $(LP_DESIGN)
 	mkdir -p $(dir $(LP_SIGNOFF_OUT))
@@ -201,6 +201,7 @@ signoff-lp: $(LP_GDS) $(LP_DESIGN)
 	$(MAKE) --no-print-directory drop-in-lp || status=1; \
 	$(MAKE) --no-print-directory fill-timing-lp || status=1; \
 	$(MAKE) --no-print-directory port-paths-lp || status=1; \
+	$(MAKE) --no-print-directory gate-timing-lp || status=1; \
 	$(LP_MAKE) handoff || status=1; \
 	exit $$status
 
@@ -212,6 +213,7 @@ tests-lp: $(LP_GDS) $(LP_DESIGN)
 	$(MAKE) --no-print-directory test-drop-in-lp || status=1; \
 	$(MAKE) --no-print-directory test-fill-timing-lp || status=1; \
 	$(MAKE) --no-print-directory test-port-paths-lp || status=1; \
+	$(MAKE) --no-print-directory test-gate-timing-lp || status=1; \
 	$(LP_MAKE) test-handoff-check || status=1; \
 	exit $$status
 
