@@ -1242,3 +1242,83 @@ in run r33. Fill of 2.0 that touches a window is removed, the router fills each
 window anew, and of the new fill only shapes that lie the widest fill
 spacing (3.0 um) inside a window are kept, so that old and new fill stay
 that far apart. The GDS step then adds its fill from the drawn shapes again.
+
+13. Release 1.2, power recovery
+===============================
+
+Release 1.2 is the function of release 1.1 at 9.7 ns with clock gates on
+the register groups of the core clock that load only on a shared enable. It
+is laid out anew from synthesis (``make gds-lp`` in ``build/lp``) with the
+settings of ``flow/lp/config.mk``, which includes those of release 1.0 and
+changes the values below.
+
+13.1 Clock gates
+----------------
+
+The gates stand in the RTL, in the patch set ``eco_lp/``, because synthesis
+under the register policy of the RTL check keeps the enable multiplexer of
+every kept register and infers no gate (``make synth-lp-trial``). Each gate
+is a ``clock_gate`` instance whose enable is the load condition of its
+registers and whose test enable is that of the three gates of 1.0
+(``scan_en`` or the datapath reset). The registers keep their own enables,
+so a gate that opens in a cycle without a load changes nothing. The table
+gives the gates and their reason from the power breakdown of release 1.1
+(``runs/power_breakdown_11.rst``), with the share of the workload's core
+cycles in which each gate is open (trial g1 of run r36, from sign-off's
+activity).
+
+==========================================  ====  ============  ==========================================
+Gate                                        Bits  Open          Registers
+==========================================  ====  ============  ==========================================
+``u_core.u_command.u_packet_gate``           244  0.38%         packet field, read value, configuration
+``u_core.u_sweep.u_sweep_gate``              267  0.086%        working configuration, sweep and block
+                                                                numbers, block descriptor, position,
+                                                                block cycles and latency figures
+``u_core.u_dump.u_cell_gate``                 93  4.3%          cell, count and data of the plane dump
+``u_core.u_host.u_tx_fifo.g_word[N]``         16  0.59% each    one word of the outbound FIFO, N = 0 to 15
+``.g_gate.u_word_gate``
+==========================================  ====  ============  ==========================================
+
+The transform RAMs' input registers are ungated, as the floorplan's clock
+plan requires, though the breakdown ranks their write data among the larger
+groups. The drift estimator's 420 pipeline registers have no enable and are
+left as they are.
+
+Each gate is placed by the placer beside its registers (2 to 41 um from
+their centre in run r36) and drives one buffer of a subtree of its own, so
+no gate drives more than one clock pin. Both modes time each gate's enable
+against its clock pin in sign-off's timing (clock gating setup and hold).
+
+13.2 Floorplan
+--------------
+
+The die, pad ring, core, rows and macros are those of release 1.0. The
+core is given in sites and rows (5,127 by 651, 2,460.96 by 2,460.78 um)
+instead of being sized from the netlist (``flow/lp/floorplan.tcl``). The
+1.2 netlist fills 51.99% of that core. The core was sized for the netlist
+of 1.0 at 52% and then snapped to whole sites and rows, which gave 51.99%
+for 1.0, and the 1.2 netlist is 156 um2 smaller than that of 1.0 and 586
+um2 smaller than that of 1.1 (run r36).
+
+13.3 Clock trees
+----------------
+
+The trees are built as in release 1.0 at the layout constraints' slew of
+0.15 ns, each gate with a local subtree below it and the trunk reaching the
+gates and the ungated sinks. The clock nets that reach no register or
+macro pin (trunk and branches) are routed on Metal4 and Metal5
+(``flow/lp/route_layers.tcl``). Metal5 has about half the capacitance per
+micron of Metal2 to Metal4 (0.086 against 0.166 to 0.183 fF/um), and the
+trunk switches in every cycle, so this took 0.10 mW off the clock power in
+run r36. The leaf nets stay on the signal layers.
+
+13.4 Repair
+-----------
+
+Timing repair after the tree is that of release 1.0. Power recovery on
+spare setup slack is available (``POWER_RECOVERY_PERCENT``) and off, since
+it saved 0.017 mW for 0.45 ns of setup slack in run r36. The flow's hold
+margin stays 0.1 ns. In the shift mode the input ports are repaired against
+a tester hold 0.20 ns earlier than the constraints' 2.0 ns
+(``flow/lp/shift_hold.tcl``), because metal fill takes up to 0.17 ns of
+shift-mode input hold and the release must keep +0.10 ns with fill.

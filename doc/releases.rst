@@ -41,9 +41,9 @@ layout (run r24).
 Releases 1.0, 1.1 and 2.0 are signed off (``SIGNOFF PASS``) in their runs.
 Two items stay open in all three. At the release bars of ``signoff run
 --release`` each fails on one item alone, the chip bench's mutant score
-(section 6). Sign-off's extraction does not see the metal fill, and timed
+(section 7). Sign-off's extraction does not see the metal fill, and timed
 with its fill release 2.0 misses the shift-mode input hold by 1 ps
-(section 7). Release 2.1 is built to close that miss.
+(section 8). Release 2.1 is built to close that miss.
 
 Run r29 rebuilt all three layouts from a clean clone of commit 807d5ad. The
 1.0 DEFs are equal to those of r17, and sign-off's slacks equal those of
@@ -170,7 +170,7 @@ sheet of run r17, which equals that of run r16.
      - sign-off ``mutants``
    * - Release bars
      - ``signoff run --release`` passes
-     - **missed** in run r30 on mutants alone (section 6). DRC there ran
+     - **missed** in run r30 on mutants alone (section 7). DRC there ran
        without the kit's extra rules.
      - sign-off ``--release``, the verification plan, section 4.3
    * - Coverage
@@ -290,7 +290,7 @@ the figure given there, except where this table says otherwise.
      - sign-off ``size``, ``placement``
    * - Release bars
      - ``signoff run --release`` passes
-     - **missed** in run r21 on mutants alone (section 6). DRC there ran
+     - **missed** in run r21 on mutants alone (section 7). DRC there ran
        without the kit's extra rules.
      - sign-off ``--release``, the verification plan, section 4.3
 
@@ -432,7 +432,7 @@ the grade's hand-off sheet of run r24 (the integration notes, section 10).
      - sign-off ``mutants``, ``coverage``
    * - Release bars
      - ``signoff run --release`` passes
-     - **missed** in run r25 on mutants alone (section 6). DRC there ran
+     - **missed** in run r25 on mutants alone (section 7). DRC there ran
        without the kit's extra rules.
      - sign-off ``--release``, the verification plan, section 4.3
 
@@ -444,7 +444,7 @@ the grade's hand-off sheet of run r24 (the integration notes, section 10).
 
 Release 2.1 is the layout of 2.0 with a delay cell on ten input data paths
 that are short of hold in the shift mode, to close the miss of 2.0 with
-metal fill (section 7). In the shift mode every domain runs from the
+metal fill (section 8). In the shift mode every domain runs from the
 ``core_clk`` pad, so the host and ADC input registers are clocked through
 the whole core tree and a clock multiplexer while their data runs a short
 wire from the pad. The fill delays that clock by 0.18 to 0.22 ns at the
@@ -550,7 +550,7 @@ since the change moves no cell and no other wire.
        end as r25 did.
      - sign-off ``mutants`` note in run r34
 
-6. Release bars
+7. Release bars
 ===============
 
 ``signoff run --release`` was run once for each release: 1.0 in run r30,
@@ -581,7 +581,7 @@ with two correction lanes. No sequence that a release run may use exposes
 any of them, so the bench is unchanged, 1.1 and 2.0 were not run at the
 bars again, and the mutant bar stays open in all three releases.
 
-7. Timing with metal fill
+8. Timing with metal fill
 =========================
 
 Sign-off's timing is judged without metal fill. Its extraction sees neither
@@ -618,7 +618,7 @@ The shift-mode input hold is at ``host_rx_data[7]`` in 1.0 to 2.0 and at
 In 1.0 and 1.1 the worst setup path with fill is a bank read
 (``bank1_rdata_q[42]``). The check fails on its three planted faults.
 
-8. Closed items
+9. Closed items
 ===============
 
 The items below are closed, each with the check or run that covers it:
@@ -681,8 +681,8 @@ The items below are closed, each with the check or run that covers it:
 - ``runs/signoff.csv`` recorded from run r17 (1.0), run r19 (1.1), run
   r24 (2.0) and run r34 (2.1).
 
-9. Open items and weaknesses
-============================
+10. Open items and weaknesses
+=============================
 
 The items below are open or are weaknesses found, with the run that gives
 each figure:
@@ -694,13 +694,13 @@ each figure:
   run at the release bars.
   No port sequence that a release run may use exposes survivors 8, 19, 20,
   23, 24 or 30 (run r28, two to four attempts each). The DRC of those runs
-  left out the kit's extra rules (section 6).
+  left out the kit's extra rules (section 7).
 - Timing with metal fill in release 2.0: with fill the shift-mode hold from
   ``host_rx_data[7]`` at slow is -0.001 ns (``make fill-timing-110``, run
   r29). The grounded fill of the check overstates the added load, so the
   miss is likely smaller in silicon, by an unmeasured amount. Sign-off's own
   timing of every release is without fill, and it takes no pending row for
-  the gap (section 7). Release 2.1 closes the miss (section 5).
+  the gap (section 8). Release 2.1 closes the miss (section 5).
 - In release 2.0 the shift mode's input hold at ``host_rx_data[7]`` keeps
   +0.049 ns at the slow corner without fill (+0.126 ns in that mode and
   corner in 1.1), since the test-mode clock reaches the host input
@@ -740,7 +740,7 @@ each figure:
 - Power and IR rest on a run without cell delays at the typical corner, and
   are estimates.
 
-10. Make targets
+11. Make targets
 ================
 
 The table lists the make targets of the releases. ``make ci`` is the test

@@ -34,3 +34,4 @@ r32_eco110_first,0ddefa7,2.1 ECO stage first layouts and selection with fill,0.0
 r33_eco110_drc,2274597,sign-off 2.1 failed DRC AFil.g,0.000,0.000,0.103,,1,861024,50678
 r34_eco110_release,9c1e8e0,sign-off 2.1,0.000,0.000,0.103,,0,861024,50678
 r35_survivors_10,04ad79b,survivor comparison 1.0 (84 runs),,,,,,,
+r36_lp_trials,7a6c657,1.2 layout trials and whole sign-off probe of g2 (29.414 mW),0.000,0.000,0.088,,0,867390,51464

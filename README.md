@@ -95,7 +95,7 @@ Open:
   metal fill and takes no pending row for it, so the own check `fill-timing`
   stands in. The layout of 2.0 stays as it is, and release 2.1 closes the
   miss.
-- Weaknesses, with their figures and runs, are listed in section 9 of the
+- Weaknesses, with their figures and runs, are listed in section 10 of the
   releases document.
 
 ## Building and testing
@@ -114,7 +114,7 @@ SG13G2 in `$PDK_ROOT`.
 | `make signoff-110` | release 2.0: the grade's layout, its sign-off and own checks |
 | `make signoff-110-eco` | release 2.1: 2.0, the ECO stage, its sign-off, own checks, clock wiring, fill timing and hand-off |
 
-Every other target is listed in section 10 of the releases document.
+Every other target is listed in section 11 of the releases document.
 
 ## Documents
 
