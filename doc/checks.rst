@@ -415,6 +415,169 @@ no check there. The verdict counts those pins. The table goes to
 ``gate_timing/gate_timing.rst`` in the checks folder of the release, with a
 TSV beside it and each session's paths in full in ``gate_timing/sessions``.
 
+2.12 Drop-in floorplan of release 1.2
+-------------------------------------
+
+Release 1.2 is a new layout on the floorplan of release 1.0 and must fit
+the boards of 1.0 as it is. ``make signoff-lp`` runs after sign-off the
+seven checks on the 1.2 layout (``make own-checks-lp``), the floorplan check
+with the rules of 1.0 (``make check-floorplan-lp``), the drop-in check, the
+timing with metal fill, the port paths and the clock gate enable timing,
+each whether or not an earlier one failed.
+
+``make drop-in-lp`` (``scripts/checks/drop_in.py``) compares the placed DEF
+of 1.2 (``build/lp/flow/results/3_place.def``) with the placed DEF of 1.0
+that the same checkout builds (``build/flow/results/3_place.def``). The two
+must agree in the following:
+
+* the units per micron and the die area;
+* the extent of the core rows, from the corner of the first row to the end
+  of the last, and the sites that the rows use;
+* every macro and every cell that either DEF places as ``FIXED`` (the pad
+  ring cells and the bond pads), in master, placement status, place and
+  orientation, with none added or missing;
+* every pin of the ``PINS`` section, compared as its whole record (net,
+  direction, use, layer shape and place), with none added or missing.
+
+Standard cells that are only ``PLACED`` may move, change size or be added,
+since the netlist of 1.2 differs from that of 1.0.
+
+The floorplan check reads the plan's values from the settings of 1.0
+(``flow/config.mk``) alone, so a setting of the same name in the 1.2
+settings (``flow/lp/config.mk``) would change the layout without that check
+seeing it. The drop-in check therefore requires the settings of 1.0 to set
+each of nine values (the utilization target, the cell strip, the spine
+width, the bank channel and corridor, the RAM channel, the macro halo and
+the lowest and highest routing layers), and the 1.2 settings to set any of
+them only to the same text.
+
+The check fails on any difference and prints their number with the first
+ten. It also fails on a DEF that cannot be read, that has no units or die
+area, or that holds a row, component or pin that it cannot parse, on a
+section whose count differs from its declaration, on units that differ
+between the DEFs, and on a plan value that the settings of 1.0 do not set.
+The verdict gives the numbers of macros, fixed ring cells, pins and rows
+compared, with the extent of the rows.
+
+The check has these weaknesses:
+
+* It reads the placed DEF only, not the final one. A change to a macro, pad
+  or pin in the clock tree, routing or finishing steps is not seen.
+* The rows are compared by their extent and sites, not one by one, so a row
+  missing inside the core would pass.
+* The start is the placed DEF of 1.0 as the checkout builds it, with no
+  checksum of its own. The guard of section 2.13 holds the routed and final
+  DEFs of 1.0 to run r17, but it runs outside ``make signoff-lp``.
+* The settings are read from their ``export`` lines in the two files. A
+  value set in another form, or in a further included file, is not seen.
+* The power grid is not compared. The ``[power]`` sources of the 1.2
+  sign-off configuration (one feed point on the strap of each of the twelve
+  core supply pads) were printed by ``make power-sources-lp`` from the first
+  layout of 1.2 and copied into the configuration, and they equal those of
+  1.0. Nothing checks automatically that they match a new layout,
+  so after a layout change they must be printed again and compared by hand.
+
+2.13 Released layouts beside release 1.2
+----------------------------------------
+
+Release 1.2 adds settings, hooks and a synthesis script beside those that
+build the earlier releases, and all of them are built in one checkout.
+``make lp-guard`` (``scripts/checks/release_layouts.py``) holds their
+layouts. Make builds each layout that is missing and takes the one in its
+build folder otherwise, and the check compares the SHA-256 of each whole DEF
+with that of its run. The table lists the six DEFs.
+
+=======  ======  ========================  ===  =============
+Release  DEF     Build folder              Run  SHA-256
+=======  ======  ========================  ===  =============
+1.0      routed  ``build/flow``            r17  ``dac5f404…``
+1.0      final   ``build/flow``            r17  ``60f87d73…``
+1.1      final   ``build/eco``             r19  ``1e211760…``
+2.0      routed  ``build/grade_110``       r29  ``d6dc79b1…``
+2.0      final   ``build/grade_110``       r29  ``78ced07f…``
+2.1      final   ``build/grade_110_eco``   r34  ``8b25919d…``
+=======  ======  ========================  ===  =============
+
+Each entry is given as release, run, checksum and path. The check fails on
+a DEF that does not exist, on a checksum that differs, naming the release,
+the file and the first eight digits of both checksums, and on an entry that
+it cannot parse, such as a run not named ``rN`` or a checksum that is not 64
+hexadecimal digits. It lists each DEF that equals its run and ends with the
+count and the releases.
+
+The guard is not part of ``make signoff-lp``, because it builds four more
+layouts, and runs beside it in the release run. A DEF that make finds in a
+build folder is judged as it stands, so the guard shows that the present
+scripts rebuild a release only in a clean clone. Only these six DEFs are
+held, and the GDS, netlists and other views of the earlier releases are not
+compared. A checksum shows that a file differs and not where.
+
+2.14 Timing with metal fill of release 1.2
+------------------------------------------
+
+``make fill-timing-lp`` runs the check of section 2.8 on the final DEF and
+GDS of 1.2 in ``build/lp``, with the functional constraints of 1.0 at
+9.7 ns, and fails below a bar of +0.10 ns on shift-mode input hold at slow
+and fast (section 2.9), as for release 2.1. Its sign-off table is written
+from the report of the build's own sign-off run
+(``build/signoff/badlands_lp/report.json``) into
+``build/lp/checks/signoff_slacks_1.2.tsv``. The check therefore runs after
+sign-off, and it fails when that report is missing or was made on another
+DEF. Its results go to ``build/lp/checks/fill-timing``.
+
+No sign-off table or session result of 1.2 is committed in
+``tests/cases/fill_timing/``, so the judge is not run on figures of 1.2 in
+CI. Its planted cases for 1.2 need the layout and the check's own results
+(section 3).
+
+2.15 Input port paths of release 1.2
+------------------------------------
+
+``make port-paths-lp`` times every host link and ADC data input of the 1.2
+layout to its registers, for the input rows of the board timing sheet (the
+integration notes, section 6), and holds each to the fill bar. The ports are
+taken from the final DEF, as every pin line that declares a name beginning
+with ``host_`` or ``adc_``, ``DIRECTION INPUT`` and ``USE SIGNAL``, without
+the two clocks. The sessions of the first 1.2 layout held the 25 data inputs
+(``host_rx_data[7:0]``, ``host_rx_valid``, ``host_tx_ready``,
+``adc_data[13:0]`` and ``adc_ovr``).
+
+OpenROAD's timer runs on the final DEF in eight sessions, two at a time:
+both modes with their constraints, at slow and fast, each with sign-off's
+parasitics (``build/signoff/badlands_lp/parasitics``) and with the
+parasitics with fill of the fill check (``build/lp/checks/fill-timing/with``).
+For each port a session records the worst setup and the worst hold slack of
+the paths from the port to an endpoint that is not a port, with that
+endpoint. Unconstrained paths are skipped, and a port without a path ends
+its session with an error.
+
+The judge (``scripts/checks/port_table.py``) takes for each port, mode, side
+and parasitics the lower slack of slow and fast. Every slack must be zero or
+more, and the shift-mode hold must reach +0.10 ns with both parasitics. The
+check also fails on a DEF or parasitics file that is missing before the
+sessions start, on a DEF without a host or ADC input, on a session file that
+is missing, is not a session result, belongs to a mode, corner or
+extraction that is not judged, or times no port, on a line or value that it
+cannot read, and on a port that is not timed in all eight sessions. The
+table goes to ``build/lp/checks/port-paths/port_paths.rst``, one row a port
+with its functional and shift setup and hold as sign-off's figure against
+the figure with fill. The verdict gives the functional setup and hold of
+each interface with sign-off's parasitics and the least shift-mode hold with
+fill.
+
+The check has these weaknesses:
+
+* The port list comes from a pattern on the DEF's pin lines, and its count
+  is not cross-checked against the 25 inputs. A pin written over more than
+  one line, or a port renamed outside the pattern, drops out, and the check
+  passes on the rest. It fails only when no port is found.
+* The sessions read the parasitics that the last sign-off and fill runs
+  left, and nothing checks that they were extracted from the DEF that is
+  timed. In ``make signoff-lp`` both run first on the same DEF.
+* Only the worst endpoint of each port is reported. Outputs, the typical
+  corner and the inputs outside the two interfaces (``sweep_trig``,
+  ``rst_n``, the scan and test inputs) are not timed here.
+
 3. Failing tests
 ================
 
@@ -556,6 +719,72 @@ the file, and the line where there is one: a power line with ``n/a`` for
 its total, a slack report without the shift mode, a clock wire that goes on
 past its via, a DEF other than the one that the reports name, and a missing
 power report.
+
+``make tests-lp`` runs the planted failure of every check that ``make
+signoff-lp`` runs, on the 1.2 layout. ``make test-lp-guard`` runs beside it,
+as the guard does, since it needs the six DEFs of section 2.13. The table
+lists the failing tests of the checks of sections 2.12 to 2.15. Each needs
+a layout, and the fill and port tests also need the check's own results.
+
+===================  ==========================================================  ======================================
+Target               Planted fault                                               Required message
+===================  ==========================================================  ======================================
+``drop-in-lp``       ``u_core.u_xbar.u_bank5.u_macro`` one site (0.48 um)        exactly one difference, that macro at
+                     further east in a copy of the 1.2 placed DEF                its new place against 1.0's
+``lp-guard``         the first Metal2 wire point of a copy of the 2.0 final DEF  1 of 6 DEFs differs, naming the copy
+                     moved by one database unit, in place of that DEF            and the checksum of run r29
+``fill-timing-lp``   the three faults of ``test-fill-timing`` and the input      as for those tests, with the bar at
+                     hold case of ``test-fill-input-hold``                       +0.10 ns
+``port-paths-lp``    the check's own sessions judged with a shift-mode hold bar  shift hold with fill below +5.000 ns
+                     of 5.0 ns
+===================  ==========================================================  ======================================
+
+The drop-in and guard tests also require the copy to differ from its
+source, so a fault that was not planted fails the test.
+
+Three tests of the release's own scripts need no layout and run in CI.
+``make test-drop-in`` gives the drop-in check a small case in
+``tests/cases/lp/drop_in``. Its start DEF holds three rows, two macros, one
+input pad with its bond pad, two logic cells and one pin, with settings that
+hold the nine plan values and release settings that include them. Its
+placed DEF moves both logic cells, gives one a larger size and adds a clock
+gate, and must pass. Seven copies must then fail with their message, as
+the table lists, and each of the first six with exactly one difference.
+
+===========  ===========================================================  ======================================
+Copy         Planted fault                                                Required message
+===========  ===========================================================  ======================================
+turned       ``u_bank1.u_macro`` placed ``N`` instead of ``FS``           that macro and both orientations
+wider        die 0.48 um wider                                            both die areas
+short        the last row removed                                         both extents of the rows
+padless      the input pad removed, with the count lowered                that pad, as missing
+pin          the pin ``scan_in[0]`` moved by 0.48 um                      that pin, as different from 1.0
+halo         ``MACRO_HALO = 30`` in the release settings                  the setting and the 20 of the 1.0
+                                                                          settings
+dieless      the ``DIEAREA`` line removed                                 no units or die area
+===========  ===========================================================  ======================================
+
+``make test-lp-guard-cases`` gives the guard the two DEFs of the drop-in
+case as the layouts of releases 1.0 (run r17) and 1.1 (run r19), with their
+checksums, and requires both to pass. A copy of the placed DEF with one
+coordinate one database unit higher must then fail as the DEF of 1.1,
+naming it and the checksum of run r19. A DEF that does not exist must fail
+as not existing, and an entry whose checksum has only eight digits must
+fail as an entry that the guard cannot parse.
+
+``make test-port-table`` gives the port judge the eight session results of
+the first 1.2 layout of run r36, made before the patch set's gates, which
+are kept in ``tests/cases/lp/port_paths``. Without a bar they must pass with
+25 ports. With the bar of +0.10 ns they must fail on exactly three ADC
+inputs, whose shift-mode hold with fill is +0.087 ns (``adc_data[10]``),
++0.090 ns (``adc_data[3]``) and +0.096 ns (``adc_data[5]``). Three copies
+must then fail with their message. In the first, the functional setup of
+``host_tx_ready`` at fast with fill is set to -0.010 ns, and that port's
+setup alone must fail. In the second, the hold slack of the first port in
+the shift session at slow with sign-off's parasitics reads ``n/a``, which
+must fail as an unparsed value in that file. In the third, the functional
+session at slow with sign-off's parasitics is removed, which must fail as a
+file that does not exist.
 
 4. Results
 ==========
