@@ -966,3 +966,183 @@ The chip bench alone still catches 25 of 30 mutants of that draw (83.3%,
 bar 85%), the figure on which run r25 failed the release bars for 2.0.
 ``signoff run --release`` was therefore not run on 2.1, since it would
 repeat that failure on the same item.
+
+9. Release 1.2
+==============
+
+Release 1.2 runs the RTL of release 1.1 with a second patch set,
+``eco_lp/``, applied after the patches of ``eco/`` to the copies in
+``build/lp/src`` (``make lp-sources``). The patch set changes RTL files
+alone. It adds nineteen clock gates behind the ``clock_gate`` wrapper, each
+with the test enable of the three existing gates (``scan_en`` or the
+datapath reset), and an assertion beside each gate. The chip bench, the gate
+monitor bench, the patches of 1.1 and the cases are locked and run
+unchanged. The gate monitor bench finds the three existing gates by their
+names and leaves the new gates alone. The physical design description,
+section 13.1, gives the register bits behind each gate and its open share in
+the workload.
+
+9.1 Gates and assertions
+------------------------
+
+Each gate's enable is the OR of the load conditions of the registers behind
+it, and every register keeps its own enable, so a gate that opens without a
+load changes nothing. Registers that load in every cycle stay on the
+ungated clock. The arm pulse of the command processor and the done flag of
+the sweep control were therefore taken out of the gated blocks.
+
+Beside each gate, an immediate assertion requires at every edge of the
+gate's input clock that the gate is open (enable or test enable high) in
+each cycle in which a register behind it loads under the load conditions of
+release 1.1.
+The conditions are written as in the register blocks of 1.1, one for each
+register group. Each module's assertions are armed by its first reset,
+through a flag set while the reset is low as in section 1.6, and are quiet
+while that reset is asserted. Those of the packet gate are also quiet
+during the link reset. The table lists the gates, below ``u_core``, with the
+conditions asserted.
+
+=======================================  ===============================  ========================================
+Gate                                     Registers                        Load conditions of 1.1
+=======================================  ===============================  ========================================
+``u_command.u_packet_gate``              packet field                     a field byte taken
+\                                        read value                       a read executed
+\                                        ``CONTROL[6:1]``                 a write of ``CONTROL``
+\                                        chirp start and rate, kept       a write to the register's address
+                                         start, row shift, sweep count,
+                                         loop configuration, ramp gain
+``u_sweep.u_sweep_gate``                 sweep number and last sweep      an arm, or a sweep start while running
+                                                                          and not at the integration's end
+\                                        block number, working            an arm, a sweep start, or a swap that
+                                         configuration                    counts a block
+\                                        descriptor of the block in       a swap
+                                         transform
+\                                        position                         an arm, or a swap while live
+\                                        block cycle figures              an arm, or a block measured
+\                                        latency figures                  an arm, or a latency measured
+``u_dump.u_cell_gate``                   cell, count and data             a load start, or a dump start of at
+                                                                          least one cell, while idle, a read
+                                                                          return, the fourth word of a cell
+                                                                          pushed
+``u_host.u_tx_fifo.g_word[N]``           word N of the outbound FIFO      a push to word N
+                                         (gate ``g_gate.u_word_gate``,
+                                         N = 0 to 15)
+=======================================  ===============================  ========================================
+
+In the patched RTL each enable is the OR of the same terms that its
+assertions test, so an assertion fails where an enable loses a term, as in
+the planted cases of section 9.2. No proof compares the 1.2 RTL with that
+of 1.1. That the gated registers load as in 1.1 is shown by the assertions
+and the bench runs, and sign-off proves the final netlist equal to the 1.2
+RTL.
+
+9.2 Bench and gate assertion runs
+---------------------------------
+
+``make bench-lp`` runs every run of the bench list of the 1.2 design
+description, the twelve runs of section 2, on the patched copies in the
+simulator at the first clock's period of 9.7 ns. Each run has its own folder
+under ``build/lp/bench`` and a time-out of 300 s. A run passes when the
+simulator exits with 0, its last line is ``BENCH PASS``, and its log holds no
+``BENCH FAIL`` line and no error or failed assertion report, so every gate
+assertion is judged in every run. Sign-off's bench check on the 1.2
+configuration stays the judge of the bench, and its gate-level check runs
+every run on the synthesized and final netlists of 1.2 from random start
+states.
+
+``make test-gate-assertions-lp`` plants a changed gate enable in each gated
+module, and each must fail on that module's own assertion. The unplanted
+copies first run ``workload`` and must pass with no assertion report, since
+a planted run is judged by its assertions alone. Each case then replaces one
+module by a copy in which exactly one line of the gate's enable differs, and
+runs ``workload``, since the host run leaves the sweep gate's assertion
+silent. The table lists the cases.
+
+======  ===========================  ============================================
+Case    Module                       Planted enable
+======  ===========================  ============================================
+packet  ``rtl/command_processor.v``  ``packet_enable`` without ``execute_read``
+sweep   ``rtl/sweep_control.v``      ``sweep_enable`` without ``swap``
+cell    ``rtl/plane_dump.v``         ``cell_enable`` without ``data_return``
+word    ``rtl/async_fifo.v``         the enable of word 5 held low
+======  ===========================  ============================================
+
+A case fails the test when the edit changes other than one line, when the
+run passes, and when it fails without a failed immediate assertion
+reported in its planted file. CI runs both targets on every landing.
+
+9.3 Reset from a random start
+-----------------------------
+
+``make reset-start-lp`` runs the reset start bench of section 1.6 on the
+patched copies, from all ones and from random seeds 2 and 4, so that the
+gated registers and the assertions beside the gates start from those states.
+A run passes when it prints its end line and reports no error or failed
+assertion. ``make test-reset-start-lp`` runs it from all ones with
+``+plant`` and requires the drift loop's range assertion to fail. CI runs
+both.
+
+The bench reports only assertions and its end line, and compares no
+register with its reset value. A gated register that misses its reset is
+therefore seen only where an assertion reads it. In a probe at commit
+324237c, copies of the command processor and the sweep control without the
+resets of ``sweep_count_q`` (behind the packet gate, reset value 1) and of
+``sweep_number`` (behind the sweep gate) passed from all three starts, and
+``sweep_count_q`` kept its start value in each run. The cover that the
+design review names for a gated register that misses its reset (finding
+P-2) is sign-off's gate-level simulation of the 1.2 netlists from random
+starts, in which the host and resets runs read the reset value of every
+register of the register map.
+
+9.4 Mutants
+-----------
+
+The patch set changes the RTL, so the mutant draw of 1.2 is new, and a
+number of this draw need not name the change that it names in the draws of
+sections 4.3 and 6.3. Run r36 ran the mutant check of the 1.2
+configuration (``signoff run signoff/badlands_lp.toml --only mutants``). The
+table gives its figures.
+
+=======================================  ==================================================
+Item                                     Result in run r36
+=======================================  ==================================================
+mutants, all modules, every bench        26 of 30 (86.7 %)
+mutants, all modules, chip bench alone   25 of 30 (83.3 %), bar 26 of 30
+mutants, control logic                   18 of 20
+=======================================  ==================================================
+
+The survivors are listed below.
+
+======  ===================================================
+Number  Change
+======  ===================================================
+8       ``u_loop.phase_update`` never reset
+20      the ADC clock multiplexer's functional input inverted
+24      bank read timer also restarted by a write
+30      ``u_sweep.next_in_plane`` never reset
+======  ===================================================
+
+Survivors 8, 24 and 30 make the changes of the survivors of the same
+numbers in the draw of 1.1, whose findings stand in sections 4.2, 4.3 and
+6.3. Survivor 20 is new to this draw and is not the change of survivor 20
+of the 1.0 draw. None of the four has a written finding for the draw of 1.2.
+The chip bench alone stays below the 26 of 30 that ``signoff run
+--release`` needs, so the release bars are not run on 1.2.
+
+In run r36 the whole sign-off of trial g2, which has the settings of the
+release run, passed the gate-level check in 24 of 24 items. The figures of
+the release (runs, coverage, mutants and gate-level runs) come from the
+release run of 1.2, run r37.
+
+9.5 Limits of the 1.2 runs
+--------------------------
+
+The following are not checked by the runs of release 1.2:
+
+* that a new gate closes, since the gate monitor bench judges the three
+  existing gates alone, and the open shares of the new gates come from
+  sign-off's activity;
+* each load term of every gate, since one term is planted for each gated
+  module, and word 5 stands for the sixteen word gates;
+* the gates in the gate-level runs, whose netlists hold no assertion and
+  are judged only by the bench's checks at the ports.
