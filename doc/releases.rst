@@ -18,32 +18,36 @@ each error source by a functional ECO on the routed database of 1.0.
 Release 2.0 is a speed grade of 1.1 on a new layout, with ``core_clk`` at
 9.09 ns (110 MHz) in the functional mode. Release 2.1 is the layout of 2.0
 with hold delay added on the input paths that are short in the shift mode,
-by an ECO on the routed database of 2.0, and is being built.
+by an ECO on the routed database of 2.0. Release 1.2 is the function of 1.1
+at 9.7 ns with 19 more clock gates in the RTL, on a new layout of the 1.0
+floorplan, and draws 13% less power on sign-off's workload.
 
 The table below gives the sign-off configuration, make target and runs of
 each release. A release's figures are those of its sign-off run unless a row
 names another run.
 
-=======  ================  ==================================  ======================  ================  ============
-Release  ``core_clk``      Sign-off configuration              Make target             Sign-off run      Release bars
-=======  ================  ==================================  ======================  ================  ============
-1.0      9.7 ns, 103 MHz   ``signoff/badlands.toml``           ``make signoff``        r17, b2083d7      r30
-1.1      9.7 ns, 103 MHz   ``signoff/badlands_eco1.toml``      ``make signoff-eco``    r19, b896d92      r21
-2.0      9.09 ns, 110 MHz  ``signoff/badlands_110.toml``       ``make signoff-110``    r24, 4e64954      r25
-2.1      9.09 ns, 110 MHz  its own, with the 2.0 start frozen  to follow               its release run   to follow
-=======  ================  ==================================  ======================  ================  ============
+=======  ================  =================================  ========================  ============  ============
+Release  ``core_clk``      Sign-off configuration             Make target               Sign-off run  Release bars
+=======  ================  =================================  ========================  ============  ============
+1.0      9.7 ns, 103 MHz   ``signoff/badlands.toml``          ``make signoff``          r17, b2083d7  r30
+1.1      9.7 ns, 103 MHz   ``signoff/badlands_eco1.toml``     ``make signoff-eco``      r19, b896d92  r21
+2.0      9.09 ns, 110 MHz  ``signoff/badlands_110.toml``      ``make signoff-110``      r24, 4e64954  r25
+2.1      9.09 ns, 110 MHz  ``signoff/badlands_110_eco.toml``  ``make signoff-110-eco``  r34, 9c1e8e0  not run
+1.2      9.7 ns, 103 MHz   ``signoff/badlands_lp.toml``       ``make signoff-lp``       r37, 7a6c657  not run
+=======  ================  =================================  ========================  ============  ============
 
 Every release has the twelve SRAMs and 75 pads of the specification. LVS
 compares them with the netlist in each sign-off run, and the floorplan check
 counts the pads on each side of the ECO layout (run r19) and of the grade's
 layout (run r24).
 
-Releases 1.0, 1.1 and 2.0 are signed off (``SIGNOFF PASS``) in their runs.
-Two items stay open in all three. At the release bars of ``signoff run
---release`` each fails on one item alone, the chip bench's mutant score
-(section 7). Sign-off's extraction does not see the metal fill, and timed
-with its fill release 2.0 misses the shift-mode input hold by 1 ps
-(section 8). Release 2.1 is built to close that miss.
+Every release is signed off (``SIGNOFF PASS``) in its run. The release
+bars stay open in all of them: at ``signoff run --release`` 1.0, 1.1 and 2.0
+each fail on one item alone, the chip bench's mutant score (section 7), and
+2.1 and 1.2 have the same score and were not run there. Sign-off's
+extraction does not see the metal fill, and timed with its fill release 2.0
+misses the shift-mode input hold by 1 ps (section 8), which release 2.1
+closes.
 
 Run r29 rebuilt all three layouts from a clean clone of commit 807d5ad. The
 1.0 DEFs are equal to those of r17, and sign-off's slacks equal those of
@@ -627,9 +631,10 @@ The items below are closed, each with the check or run that covers it:
   review, the second review, the routed design review (LR-1 to LR-11), the
   ECO review of release 1.1 (E-1 to E-8, R3-1 to R3-3), the speed grade
   review (S-1, S-2, R4-1 to R4-3), the review of 2.0 and the open items
-  (R5-1, R5-2, O-1 to O-4) and the review of the open items work and of 2.1
-  (R6-1, R6-2, H-1 to H-3), reference model and cases, RTL, testbench and
-  gate monitor bench.
+  (R5-1, R5-2, O-1 to O-4), the review of the open items work and of 2.1
+  (R6-1, R6-2, H-1 to H-3) and the review of the 2.1 hand-off and of the
+  power recovery plan (R7-1, R7-2, P-1 to P-5), reference model and cases,
+  RTL, testbench and gate monitor bench.
 - Release 1.0: every sign-off check of run r17 (``SIGNOFF PASS``), and the
   seven own checks: scan shift with and without routed delays, four-state
   reset, bank distances, host clock insertion, floorplan utilization,
@@ -661,6 +666,17 @@ The items below are closed, each with the check or run that covers it:
   hand-off views, each check with its planted failure. The selection judge
   and the wiring splice run with their failing tests in CI. Run r34 also
   built the 1.0 and 2.0 layouts of runs r17 and r29 byte for byte.
+- Release 1.2: every sign-off check of run r37 on its configuration
+  (``SIGNOFF PASS``) with the power goal of at most 30.50 mW (29.41 mW),
+  the seven own checks, the floorplan and scan check, the drop-in check
+  against 1.0, ``fill-timing-lp`` at the bar of +0.10 ns on shift-mode input
+  hold (+0.153 ns), the port paths, the clock gates' enable timing and the
+  hand-off views, each check with its planted failure. The guard of run r37
+  rebuilt 1.0, 1.1, 2.0 and 2.1 in the same clone with the DEFs of runs r17,
+  r19, r29 and r34. The power breakdown of 1.1, the clock gating trial, the
+  1.2 bench, its gate assertions with their planted misses, its random-start
+  reset runs and the small cases of the new checks run in CI or from
+  committed inputs.
 - Timing with metal fill in release 2.0 is closed by release 2.1: the miss
   of 2.0 stays listed below for 2.0, whose layout is not changed.
 - The survivor comparison of run r28 is ``make survivor-compare``, shown in
@@ -674,12 +690,13 @@ The items below are closed, each with the check or run that covers it:
   its pad, a 0.25 ns clock-path limit, and metal fill that passes every
   density rule.
 - Hand-off views from ``make handoff`` (1.0), ``make handoff-eco`` (1.1),
-  ``make handoff-110`` (2.0) and ``make handoff-110-eco`` (2.1): GDS, LEF
+  ``make handoff-110`` (2.0), ``make handoff-110-eco`` (2.1) and
+  ``make handoff-lp`` (1.2): GDS, LEF
   abstract, Liberty at three
   corners, netlists with and without physical cells, SPEF per corner, mode
   SDCs and the board timing sheet, each read back.
 - ``runs/signoff.csv`` recorded from run r17 (1.0), run r19 (1.1), run
-  r24 (2.0) and run r34 (2.1).
+  r24 (2.0), run r34 (2.1) and run r37 (1.2).
 
 10. Open items and weaknesses
 =============================
@@ -691,7 +708,10 @@ each figure:
   85%) in every release, so ``signoff run --release`` ended ``SIGNOFF FAIL``
   on this item alone for 1.0 (run r30), 1.1 (run r21) and 2.0 (run r25).
   Release 2.1 has the draw and the figure of 2.0 (run r34), so it was not
-  run at the release bars.
+  run at the release bars. The patch set of 1.2 makes a new draw, whose
+  chip bench also catches 25 of 30 (run r36, and run r37), so 1.2 was not
+  run at the release bars either. Its survivors 8, 20, 24 and 30 have no
+  written finding for the 1.2 draw.
   No port sequence that a release run may use exposes survivors 8, 19, 20,
   23, 24 or 30 (run r28, two to four attempts each). The DRC of those runs
   left out the kit's extra rules (section 7).
@@ -712,6 +732,22 @@ each figure:
   fill moves it. Sign-off counts the redone fill as one rerouted net, so its
   goal on rerouted nets is the 20 split nets and one; the stage's own
   comparison of every other net with 2.0 is what holds the wiring.
+- In release 1.2 the least shift-mode input hold with fill is +0.153 ns at
+  ``adc_data[6]`` (run r37), 0.053 ns above the bar, and the power of
+  29.41 mW keeps 1.09 mW below its goal. The power is sign-off's estimate at
+  the typical corner on a run without cell delays, so glitches are not
+  counted.
+- The random-start reset runs of 1.2 report only assertions and their end
+  line, and a probe with the reset of a gated register removed passed them
+  (the verification plan, section 9.3). Sign-off's gate-level simulation
+  from random starts is the cover of P-2.
+- The drop-in check of 1.2 reads the placed DEF, not the final one, and no
+  check holds the ``[power]`` sources of a sign-off configuration to a new
+  layout, so they are printed again by ``make power-sources-lp``.
+- The assertion flags of the 1.2 patch set are not enclosed in
+  ```ifndef SYNTHESIS`` as those of the 1.1 patches are, so synthesis warns
+  that their start values are not held. They drive only assertions, which
+  synthesis leaves out.
 - In release 2.0 the ``irq`` output keeps 0.66 ns of its one-core-cycle
   bound at the slow corner, against 1.08 ns in 1.1 (runs r24 and r19).
 - In release 2.0 the clock tree reaches the bank read registers about
@@ -760,8 +796,11 @@ and runs it.
        bench on the ECO configuration, lock, design and bench on the grade's
        configuration at 9.09 ns and the grade's floorplan gate, the flow
        through placement with its gates, the floorplan and power source
-       checks with their failing tests, equivalence and early sign-off, and
-       the fill timing judge on recorded results
+       checks with their failing tests, equivalence and early sign-off, the
+       fill timing judge on recorded results, the 2.1 selection and splice
+       tests, and for 1.2 the bench, the gate assertions' planted misses,
+       the random-start reset runs and the small cases of the power
+       breakdown, power comparison, drop-in, guard and port checks
    * - ``make synth``, ``floorplan``, ``place``, ``cts``, ``grt``,
        ``route``, ``finish``, ``gds``
      - the flow stage by stage, each leaving a database and a DEF
@@ -820,11 +859,38 @@ and runs it.
        stage's start check
    * - ``make test-select-inputs``, ``test-splice-wiring``
      - the selection judge and the wiring splice on committed cases, in CI
+   * - ``make power-breakdown``, ``test-power-breakdown``
+     - the power of release 1.1 by class, unit, cell kind, clock gate and
+       enable group, with the share of the 1.2 target that each lever can
+       reach, written to ``runs/power_breakdown_11.rst``
+   * - ``make lp-sources``, ``synth-lp``, ``synth-lp-trial``,
+       ``floorplan-lp``, ``place-lp``, ``cts-lp``, ``grt-lp``,
+       ``route-lp``, ``finish-lp``, ``gds-lp``
+     - release 1.2: the copies with both patch sets, their synthesis, the
+       clock gating trial on 1.1, and the flow stage by stage in
+       ``build/lp``
+   * - ``make signoff-lp``
+     - 1.2 from RTL to GDS, ``signoff run`` on ``signoff/badlands_lp.toml``,
+       then the own checks, the floorplan and drop-in checks,
+       ``fill-timing-lp``, ``port-paths-lp``, ``gate-timing-lp`` and
+       ``handoff-lp``
+   * - ``make lp-guard``
+     - the layouts of 1.0, 1.1, 2.0 and 2.1 in the same build, with their
+       DEFs held to those of runs r17, r19, r29 and r34
+   * - ``make tests-lp``, ``test-lp-guard``
+     - the planted failure of every check of ``signoff-lp`` and of the
+       guard
+   * - ``make bench-lp``, ``test-gate-assertions-lp``, ``reset-start-lp``
+     - the chip bench on the 1.2 RTL, the gate assertions' planted misses
+       and the random-start reset runs, in CI
+   * - ``make power-compare-lp``, ``test-power-compare``
+     - the table of 1.1 against 1.2 in ``runs/power_compare_12.rst``
    * - ``make survivor-compare``, ``test-survivor-compare``
      - each asked mutant of a sign-off mutants folder beside the RTL under
        the chip bench's runs, with every output compared
    * - ``make pictures``, ``make doc/layout.png``, ``make pictures-110``,
        ``make doc/layout_110.png``, ``make doc/layout_110_eco.png``,
-       ``make eco-110-picture``
-     - placement pictures, congestion maps, the pictures of sections 2, 4
-       and 5 and those of the 2.1 delay cells
+       ``make eco-110-picture``, ``make pictures-lp``,
+       ``make doc/layout_lp.png``
+     - placement pictures, congestion maps, the pictures of sections 2, 4,
+       5 and 6 and those of the 2.1 delay cells

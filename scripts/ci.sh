@@ -64,6 +64,8 @@ step select-inputs-fails make test-select-inputs
 step splice-wiring-fails make test-splice-wiring
 
 # ---- release 1.2: the gated function, its gate assertions and reset starts -
+step lp-sources make lp-sources
+step signoff-lp-function signoff run signoff/badlands_lp.toml --only lock,design,bench --out "$OUT/signoff-lp"
 step bench-lp make bench-lp
 step gate-assertions-lp-fail make test-gate-assertions-lp
 step reset-start-lp make reset-start-lp

@@ -184,3 +184,10 @@ power-sources-lp: $(LP_RESULTS)/6_final.def
 	mkdir -p $(LP)/power-sources
 	ODB=$(LP_RESULTS)/6_final.odb $(call LAYOUT_CMD,scripts/power_sources.tcl,$(LP)/power-sources/final.log) \
 	    | grep '^sources\.'
+
+# The routed layout of release 1.2 for the README, drawn from its final DEF.
+doc/layout_lp.png: $(LP_RESULTS)/6_final.def scripts/pictures.tcl
+	DEF=$< IMAGE=$(LP_FLOW)/pictures/layout.png PIXELS=600 LEFS="$(CHECK_LEFS)" \
+	    $(call PICTURE_CMD,scripts/pictures.tcl)
+	$(call SMALL_PICTURE,$(LP_FLOW)/pictures/layout.png)
+	cp $(LP_FLOW)/pictures/layout.png $@
