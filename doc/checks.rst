@@ -1022,6 +1022,33 @@ parasitics and none of them on a routed net. The gates range from 16
 registers (each outbound FIFO word) to 2,774 (``u_accum_gate``, where the
 power breakdown of 1.1 counts 2,766).
 
+4.8 Release 1.2
+---------------
+
+Run r37, the release run of 1.2 at commit 7a6c657, ran every own check of
+1.1 and the checks of 1.2 on the release layout (final DEF
+``d76048eb…``), and the guard beside it. The table gives their results.
+
+====================  ==========================================================================
+Check                 Result in run r37
+====================  ==========================================================================
+scan-shift            chains of 3,506 and 3,506 flip-flops, without and with routed delays
+x-reset               control outputs known 4,000 ns after a 200 ns reset from an all-X start
+bank-distance         1,387 to 1,998 um, worst setup +1.288 ns, worst hold +0.122 ns
+host-insertion        1.579 ns at slow against 3.5 ns
+utilization           51.99% on the floorplan, 55.55% routed
+tm2-spacing           smallest gap 5.000 um over 336 pairs
+clock-slew            0.225 ns at ``u_pad_adc_clk/p2c`` (func, slow) against 0.25 ns
+check-floorplan       passed on the placed layout with the settings of 1.0
+drop-in               12 macros, 478 pad ring cells, 59 pins, the die and 1,579 rows equal to 1.0
+fill-timing-lp        shift-mode input hold +0.153 ns (bar +0.10 ns), setup +1.081 ns, hold
+                      +0.064 ns, wire capacitance +10.00% with fill
+port-paths-lp         25 ports, least shift-mode hold with fill +0.153 ns (``adc_data[6]``)
+gate-timing-lp        22 gates, enable setup at least +3.653 ns, hold at least +0.512 ns
+handoff-check         13 views read back, 55 signal ports in every view
+lp-guard              the six DEFs of releases 1.0, 1.1, 2.0 and 2.1 equal to their runs
+====================  ==========================================================================
+
 5. Limits of the checks
 =======================
 

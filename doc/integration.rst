@@ -509,3 +509,48 @@ the fill (``fill-timing-110-eco``), every shift-mode input keeps at least
 (hold the shift-mode inputs for 2.1 ns after the ``core_clk`` edge) is not
 needed for 2.1. The changed paths keep at least 7.7 ns of setup in the
 functional mode and 18.7 ns in the shift mode (``make port-paths-110-eco``).
+
+12. Release 1.2
+===============
+
+Release 1.2 is a new layout of the function of release 1.1 on the floorplan
+of release 1.0, with 19 more clock gates in the core. The die, pads, pad
+order, bonding map, package, supplies, modes, port budgets and the 9.7 ns
+period are those of 1.1, and the drop-in check holds the die, core rows,
+macros, pad ring and pins of the placed layout to those of 1.0. Its sign-off
+configuration is ``signoff/badlands_lp.toml``, and its views come from
+``make handoff-lp`` into ``build/lp/handoff``, thirteen views as in
+section 2.
+
+Every row of the board timing sheet is measured anew, since the layout is
+new. The table compares the margins of each interface with those of 1.1,
+from the hand-off sheets of runs r19 and r37.
+
+==================================  =============================  =============================
+Row of the board timing sheet       1.1 (r19)                      1.2 (r37)
+==================================  =============================  =============================
+ADC setup margin                    8.19 ns (``adc_data[9]``)      8.33 ns (``adc_data[10]``)
+ADC hold margin                     0.48 ns (``adc_data[11]``)     0.39 ns (``adc_data[6]``)
+Host link in, setup margin          10.34 ns (``host_tx_ready``)   10.41 ns (``host_tx_ready``)
+Host link in, hold margin           1.43 ns (``host_rx_data[7]``)  1.35 ns (``host_rx_data[6]``)
+Host link out, valid margin         5.75 ns                        5.74 ns (``host_tx_data[1]``)
+``irq`` valid, margin to 9.70 ns    1.08 ns                        1.48 ns
+Other inputs in shift, hold margin  0.14 ns (``host_rx_data[7]``)  0.27 ns (``adc_data[6]``)
+``host_clk`` insertion, slow        1.11-1.51 ns                   1.14-1.58 ns
+``core_clk`` insertion, slow        2.12-2.70 ns                   2.04-2.60 ns
+==================================  =============================  =============================
+
+The shift-mode inputs were repaired with 0.20 ns more hold than the flow
+keeps elsewhere, so the least shift-mode input hold margin is 0.27 ns at
+``adc_data[6]`` without fill, and +0.153 ns of slack with the fill
+(``fill-timing-lp``), above the bar of +0.10 ns. The tester note of section
+10 is therefore not needed for 1.2. ``make port-paths-lp`` times every host
+and ADC input to its registers in both modes with and without fill. In the
+functional mode with sign-off's parasitics, the host inputs keep at least
++10.409 ns of setup and +1.333 ns of hold and the ADC inputs +8.328 ns and
++0.384 ns.
+
+Power at the workload is 29.41 mW against 33.89 mW for 1.1, and the static
+drop is 0.168% on VDD and 0.210% on VSS. The scan chains hold 3,506
+flip-flops each, as in 1.1, so one load takes 140.24 us at 25 MHz, and the
+new clock gates open on ``scan_en`` as the gates of 1.0 do.

@@ -554,6 +554,148 @@ since the change moves no cell and no other wire.
        end as r25 did.
      - sign-off ``mutants`` note in run r34
 
+6. Release 1.2
+==============
+
+6.1 Change and sign-off
+-----------------------
+
+Release 1.2 is the function of release 1.1 at 9.7 ns with less power, as a
+drop-in part: the die, pad ring, pad order, bonding map, package, macros,
+port budgets, modes and clocks are those of 1.1. Release 1.1 draws 33.89 mW
+on sign-off's workload at the typical corner. The power breakdown of 1.1
+(``make power-breakdown``, ``runs/power_breakdown_11.rst``) puts 16.73 mW in
+the registers, of which an estimated 14.03 mW lies in their clock pins, and
+6.17 mW in the clock tree. 1,524 register bits of the core clock load only
+on a shared enable (99 groups) on an ungated clock, and their gating could
+reach about 140% of the 3.39 mW that the target asks, with about 40% more
+from the tree's leaves behind them. Sizing on spare slack was bounded at
+0.1 mW.
+
+A synthesis trial with clock gate inference (``make synth-lp-trial``)
+gated no register bit, since the register policy that the RTL check needs
+keeps the enable multiplexer of every kept register. The gates therefore
+stand in the RTL, in the 1.2 patch set ``eco_lp/``, applied after the
+patches of ``eco/``: 19 ``clock_gate`` instances on 860 register bits of the
+command processor, the sweep control, the plane dump and the outbound FIFO
+(the physical design description, section 13). Each takes the test enable
+of the three gates of 1.0, and beside each an assertion requires it to be
+open whenever a register behind it loads in 1.1. The transform RAMs' input
+registers, which the breakdown also ranks high, stay ungated as the clock
+plan requires.
+
+The layout is built anew on the floorplan of 1.0 with the settings of
+``flow/lp``: the core of 1.0 given in sites and rows, clock trunks on
+Metal4 and Metal5, and a shift-mode input hold repair with 0.20 ns beyond
+the flow's margin for the fill bar. Run r36 judged each idea at the final
+DEF with sign-off's power check, and took the gates (4.49 mW) and the clock
+layers (0.10 mW). Power recovery on spare setup slack saved 0.017 mW for
+0.45 ns of setup slack and a smaller hold margin 0.04 mW, and neither is
+taken.
+
+Run r37 is ``make signoff-lp SIGNOFF_FLAGS="--record -j 10"`` on a clean
+clone of commit 7a6c657, with ``make lp-guard`` beside it in the same
+clone. It built 1.2 from RTL to GDS, ran ``signoff run
+signoff/badlands_lp.toml`` with every check at both modes and three corners
+and the goals of 1.0 with the power goal, then the seven own checks of 1.1,
+the floorplan and scan check, the drop-in check against the placed
+floorplan of 1.0, ``fill-timing-lp`` with the bar of +0.10 ns on shift-mode
+input hold, the port paths, the clock gates' enable timing and the hand-off
+views. The guard rebuilt releases 1.0, 1.1, 2.0 and 2.1 in the same clone
+and found their DEFs equal to those of runs r17, r19 (as checksummed in run
+r29), r29 and r34.
+
+The picture shows the routed layout of release 1.2 (run r37, drawn by
+``make doc/layout_lp.png``).
+
+.. image:: layout_lp.png
+
+6.2 Figures
+-----------
+
+The table gives each target against its measured value in run r37 and,
+where it helps, that of release 1.1. The comparison of power by class and
+unit, clock trees, gates, cells and slacks is ``runs/power_compare_12.rst``
+(``make power-compare-lp``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 28 36 18
+
+   * - Target
+     - Specification
+     - Measured (r37)
+     - Source
+   * - Power
+     - at most 30.50 mW on sign-off's workload at the typical corner, 10%
+       below 1.1
+     - 29.41 mW (1.1: 33.89 mW). Clock 5.07 mW, sequential 13.37 mW,
+       combinational 2.91 mW, macros 5.25 mW, pads 2.81 mW
+     - sign-off ``power``, ``goals``
+   * - Setup, func
+     - no violation
+     - +1.257 ns slow, +4.297 ns typical, +4.574 ns fast
+     - sign-off ``slack``
+   * - Hold
+     - no violation
+     - func +0.327 ns slow, +0.088 ns fast. Shift +0.270 ns slow,
+       +0.172 ns typical, +0.088 ns fast
+     - sign-off ``slack``
+   * - Timing with metal fill
+     - no violation, and shift-mode input hold at least +0.10 ns at slow
+       and fast
+     - met. Shift-mode input hold +0.153 ns (``adc_data[6]``), setup func
+       slow +1.081 ns, worst hold +0.064 ns (shift, fast)
+     - own check ``fill-timing-lp``
+   * - Clock gates
+     - enable timed against the clock pin in both modes
+     - 22 gates, every enable at least +3.653 ns setup and +0.512 ns hold
+     - own check ``gate-timing-lp``
+   * - Host link, ADC budgets
+     - as 1.1
+     - met. Setup margin 10.41 ns host and 8.33 ns ADC, hold margin 1.35 ns
+       host and 0.39 ns ADC
+     - board timing sheet, the integration notes, section 12
+   * - Host clock insertion, clock slew
+     - at most 3.5 ns, 0.25 ns
+     - 1.579 ns, 0.225 ns at the ``adc_clk`` pad
+     - own checks ``host-insertion``, ``clock-slew``
+   * - Floorplan
+     - die, pads, core and macros of 1.0, utilization reported against the
+       die
+     - equal to 1.0. 51.99% of the core, 0.01 points below 52% since the
+       core of 1.0 was snapped to whole rows and sites for the netlist of
+       1.0, which is 156 um2 larger than that of 1.2
+     - own checks ``drop-in``, ``utilization``
+   * - Cycles, bank distances
+     - a block within 3,000 cycles, latency at most 24 and equal for every
+       bank
+     - 2,516 cycles, 20 cycles with every bank at 4. Banks 1,387 to 1,998 um
+       from the crossbar, +1.288 ns setup, +0.122 ns hold
+     - sign-off ``goals``, own check ``bank-distance``
+   * - Equivalence
+     - final netlist equal to the 1.2 RTL
+     - proved, with sign-off's note on 141 compare points of the
+       estimator's stage 4 as in every release
+     - sign-off ``equiv``, ``rtl``
+   * - DRC, LVS, IR drop
+     - clean, 3%
+     - 0 markers, 25 of 25 items, 0.168% VDD and 0.210% VSS
+     - sign-off ``drc``, ``lvs``, ``ir``
+   * - Mutants, coverage
+     - 26 of 30, 90%
+     - 26 of 30, 18 of 20 of the new draw, 99.30% and 98.80%
+     - sign-off ``mutants``, ``coverage``
+   * - Release bars
+     - ``signoff run --release`` passes
+     - not run. The chip bench alone catches 25 of 30 of the new draw,
+       below the 26 that the release bar needs
+     - sign-off ``mutants`` note in run r37
+   * - Released layouts
+     - the DEFs of 1.0, 1.1, 2.0 and 2.1 unchanged
+     - equal to runs r17, r19, r29 and r34 in the same clone
+     - ``make lp-guard`` in run r37
+
 7. Release bars
 ===============
 
@@ -567,7 +709,8 @@ leaves out at a release of over 10,000 cells. They ran in the sign-off runs
 r17, r19 and r24.
 
 The table gives the chip bench's score and the survivors of each release's
-draw at the release bars.
+draw at the release bars, and those of the new draw of 1.2 from its sign-off
+run, which was not run at the bars.
 
 =======  ===  ==========  ===============  =========================================
 Release  Run  Chip bench  Survivors        Caught only by the gate monitor bench
@@ -575,6 +718,7 @@ Release  Run  Chip bench  Survivors        Caught only by the gate monitor bench
 1.0      r30  25 of 30    8, 20, 24        19, 23
 1.1      r21  25 of 30    8, 24, 30        19, 23
 2.0      r25  25 of 30    8, 24, 30        19, 23
+1.2      r37  25 of 30    8, 20, 24, 30    23
 =======  ===  ==========  ===============  =========================================
 
 Every survivor of the three draws was tried again at the ports in run r28,
@@ -583,7 +727,12 @@ Mutants 8, 23 and 30 change no output at all, 19 shows only with
 ``scan_en`` high, 20 (1.0 only) only outside the reset rules, and 24 only
 with two correction lanes. No sequence that a release run may use exposes
 any of them, so the bench is unchanged, 1.1 and 2.0 were not run at the
-bars again, and the mutant bar stays open in all three releases.
+bars again, and the mutant bar stays open in all three releases. The draw of
+1.2 is new, since its patch set changes the RTL. Its mutant 23 holds the
+front-end gate's ``running`` term at 0 as mutant 23 of 1.1 does, and its
+survivors 20 (the ADC clock multiplexer's functional input inverted), 8 and
+30 (lost resets) and 24 (the bank read timer) were not tried at the ports,
+so they have no written finding for 1.2.
 
 8. Timing with metal fill
 =========================

@@ -1130,9 +1130,11 @@ The chip bench alone stays below the 26 of 30 that ``signoff run
 --release`` needs, so the release bars are not run on 1.2.
 
 In run r36 the whole sign-off of trial g2, which has the settings of the
-release run, passed the gate-level check in 24 of 24 items. The figures of
-the release (runs, coverage, mutants and gate-level runs) come from the
-release run of 1.2, run r37.
+release run, passed the gate-level check in 24 of 24 items. The release
+run of 1.2, run r37, gave the same figures on the same final DEF: 17 of 17
+bench items, 24 of 24 gate-level items from three random starts and all
+ones, coverage of 99.30% of lines and 98.80% of branches, and 26 of 30
+mutants (18 of 20 in control), 25 of 30 by the chip bench alone.
 
 9.5 Limits of the 1.2 runs
 --------------------------

@@ -63,3 +63,19 @@ badlands_eco1,setup_slack_ns,0.382275
 badlands_eco1,synth_cells,39224
 badlands_eco1,timed_endpoints,44012
 badlands_eco1,wire_length_um,3.5507e+06
+badlands_lp,bench_accumulate_latency_max,20
+badlands_lp,bench_bank_latency_max,4
+badlands_lp,bench_block_cycles_max,2516
+badlands_lp,cell_area_um2,867387
+badlands_lp,core_area_um2,6.05588e+06
+badlands_lp,die_area_um2,1.04006e+07
+badlands_lp,excepted_endpoints,14268
+badlands_lp,exceptions,20
+badlands_lp,hold_slack_ns,0.087564
+badlands_lp,max_delays_ns,65.325
+badlands_lp,period_ns,9.7
+badlands_lp,power_mw,29.4139
+badlands_lp,setup_slack_ns,1.25748
+badlands_lp,synth_cells,39226
+badlands_lp,timed_endpoints,44071
+badlands_lp,wire_length_um,3.49655e+06

@@ -10,19 +10,20 @@ plane dumps out. The core runs at 103 MHz, the chip has a 75-pad ring, and the
 level `badlands` is implemented flat with one correction lane (`LANES` = 1).
 Release 2.0 is a speed grade of the same chip with the core at 110 MHz, and
 release 2.1 is its layout with a hold delay cell on ten input paths of the
-shift mode.
+shift mode. Release 1.2 is the 103 MHz part of release 1.1 with 19 more clock
+gates, laid out anew on the floorplan of 1.0 as a drop-in part, and draws
+13% less power.
 
-![Routed layout](doc/layout_110_eco.png)
+![Routed layout](doc/layout_lp.png)
 
-Routed layout of release 2.1 (run r34). The colours give the density of
+Routed layout of release 1.2 (run r37). The colours give the density of
 standard cells in squares of 25 um, from blue (low) to red (full), and the
 labelled dark red blocks are the twelve SRAMs. Wires and the supply grid are
-not drawn. The eight banks stand in two columns that run north from the south
-edge of the core, banks 0 to 3 just west of its middle and banks 4 to 7 along
-its east edge, with the crossbar in the dense spine between them and the read
-registers along the facing pin edges of each bank pair. The four transform
-RAMs lie in two facing pairs along the north edge, from the north-west corner
-to above the spine.
+not drawn. The eight banks stand in two columns in the south of the core,
+banks 0 to 3 west of its middle and banks 4 to 7 along its east edge, with
+the crossbar and lanes in the dense spine between them. The four transform
+RAMs lie in two pairs along the north edge, with the transform engine and
+the drift estimator below them, and the pad ring surrounds the core.
 
 ## Targets and results
 
@@ -31,38 +32,42 @@ it differs (records in `runs/`, table in `runs/runs.csv`). Timing is at the
 slow corner (1.08 V, 125 C) with 5% OCV unless marked. The
 [releases document](doc/releases.rst) gives the sources and all other figures.
 
-| Target | Specification | 1.0 (r17) | 1.1 (r19) | 2.0 (r24) | 2.1 (r34) |
-|---|---|---|---|---|---|
-| Core clock | 9.7 ns (103 MHz), 9.09 ns (110 MHz) in 2.0 and 2.1 | 9.7 ns | 9.7 ns | 9.09 ns | 9.09 ns |
-| Setup, func | no violation, 3% uncertainty | +0.382 ns | +0.382 ns | +0.273 ns | +0.273 ns |
-| Hold, both modes | no violation at slow, typical, fast | +0.087 ns fast | +0.087 ns fast | +0.049 ns shift input | +0.103 ns shift fast |
-| Shift mode setup | 25 MHz | +10.44 ns | +10.44 ns | +9.832 ns | +9.832 ns |
-| Timing with metal fill | no violation in either mode, slow and fast; 2.1: shift input hold at least +0.10 ns | met, +0.239 ns setup, +0.054 ns hold (r29) | met, +0.239 ns, +0.054 ns (r29) | **missed**, shift hold -0.001 ns (r29) | met, +0.168 ns setup, +0.176 ns shift input hold |
-| Host link | 26.0 ns in and out, 2 ns input hold, 10 pF | met | met | met | met, hold margin 1.86 ns |
-| ADC | 6.2 ns max, 1.0 ns min input delay | met | met | met | met, hold margin 0.71 ns |
-| Host clock insertion | at most 3.5 ns | 1.512 ns | 1.512 ns | 1.350 ns | 1.350 ns |
-| Block retirement | at most 3,000 core cycles | 2,516 | 2,516 | 2,516 | 2,516 |
-| Accumulation latency | at most 24 cycles, the same for every bank | 20, every bank at 4 | 20, every bank at 4 | 20, every bank at 4 | 20, every bank at 4 |
-| Cells | about 31,000 | 39,169 synthesized, 50,854 routed | 39,224, 50,871 | 39,224, 50,668 | 39,224, 50,678 |
-| SRAMs, pads | 12, 75 | 12, 75 | 12, 75 | 12, 75 | 12, 75 |
-| Utilization | 52% on the floorplan | 51.99% | 52.00% | 51.93% | 51.93% |
-| Static IR drop | at most 3% per rail | 0.198% VDD, 0.248% VSS | 0.198%, 0.248% | 0.207%, 0.248% | 0.207%, 0.248% |
-| Clock-path slew | 0.25 ns | 0.204 ns | 0.204 ns | 0.218 ns | 0.218 ns |
-| DRC, LVS | clean, no waiver | 0 markers, 25 of 25 | 0, 25 of 25 | 0, 25 of 25 | 0, 25 of 25 |
-| Coverage | 90% of lines and branches | 99.26%, 98.69% | 99.26%, 98.69% | 99.26%, 98.69% | 99.26%, 98.69% |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 |
-| Release bars | `signoff run --release` passes | **missed**, chip bench 25 of 30 (r30) | **missed**, 25 of 30 (r21) | **missed**, 25 of 30 (r25) | not run, the draw and 25 of 30 of 2.0 |
-| Power | none, an estimate at typical | 33.87 mW | 33.89 mW | 34.95 mW | 34.96 mW |
+| Target | Specification | 1.0 (r17) | 1.1 (r19) | 2.0 (r24) | 2.1 (r34) | 1.2 (r37) |
+|---|---|---|---|---|---|---|
+| Core clock | 9.7 ns (103 MHz), 9.09 ns (110 MHz) in 2.0 and 2.1 | 9.7 ns | 9.7 ns | 9.09 ns | 9.09 ns | 9.7 ns |
+| Setup, func | no violation, 3% uncertainty | +0.382 ns | +0.382 ns | +0.273 ns | +0.273 ns | +1.257 ns |
+| Hold, both modes | no violation at slow, typical, fast | +0.087 ns fast | +0.087 ns fast | +0.049 ns shift input | +0.103 ns shift fast | +0.088 ns fast |
+| Shift mode setup | 25 MHz | +10.44 ns | +10.44 ns | +9.832 ns | +9.832 ns | +10.73 ns |
+| Timing with metal fill | no violation in either mode, slow and fast; 2.1 and 1.2: shift input hold at least +0.10 ns | met, +0.239 ns setup, +0.054 ns hold (r29) | met, +0.239 ns, +0.054 ns (r29) | **missed**, shift hold -0.001 ns (r29) | met, +0.168 ns setup, +0.176 ns shift input hold | met, +1.081 ns setup, +0.064 ns hold, +0.153 ns shift input hold |
+| Host link | 26.0 ns in and out, 2 ns input hold, 10 pF | met | met | met | met, hold margin 1.86 ns | met, hold margin 1.35 ns |
+| ADC | 6.2 ns max, 1.0 ns min input delay | met | met | met | met, hold margin 0.71 ns | met, hold margin 0.39 ns |
+| Host clock insertion | at most 3.5 ns | 1.512 ns | 1.512 ns | 1.350 ns | 1.350 ns | 1.579 ns |
+| Block retirement | at most 3,000 core cycles | 2,516 | 2,516 | 2,516 | 2,516 | 2,516 |
+| Accumulation latency | at most 24 cycles, the same for every bank | 20, every bank at 4 | 20, every bank at 4 | 20, every bank at 4 | 20, every bank at 4 | 20, every bank at 4 |
+| Cells | about 31,000 | 39,169 synthesized, 50,854 routed | 39,224, 50,871 | 39,224, 50,668 | 39,224, 50,678 | 39,226, 51,464 |
+| SRAMs, pads | 12, 75 | 12, 75 | 12, 75 | 12, 75 | 12, 75 | 12, 75 |
+| Utilization | 52% on the floorplan | 51.99% | 52.00% | 51.93% | 51.93% | 51.99% |
+| Static IR drop | at most 3% per rail | 0.198% VDD, 0.248% VSS | 0.198%, 0.248% | 0.207%, 0.248% | 0.207%, 0.248% | 0.168%, 0.210% |
+| Clock-path slew | 0.25 ns | 0.204 ns | 0.204 ns | 0.218 ns | 0.218 ns | 0.225 ns |
+| DRC, LVS | clean, no waiver | 0 markers, 25 of 25 | 0, 25 of 25 | 0, 25 of 25 | 0, 25 of 25 | 0, 25 of 25 |
+| Coverage | 90% of lines and branches | 99.26%, 98.69% | 99.26%, 98.69% | 99.26%, 98.69% | 99.26%, 98.69% | 99.30%, 98.80% |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 | 26 of 30, 18 of 20, new draw |
+| Release bars | `signoff run --release` passes | **missed**, chip bench 25 of 30 (r30) | **missed**, 25 of 30 (r21) | **missed**, 25 of 30 (r25) | not run, the draw and 25 of 30 of 2.0 | not run, chip bench 25 of 30 of its draw |
+| Power | at typical on the workload, 1.2: at most 30.50 mW | 33.87 mW | 33.89 mW | 34.95 mW | 34.96 mW | 29.41 mW |
 
 Release 2.1 changes ten cells and twenty nets of the 2.0 layout and nothing
-else. Sign-off counts its redone fill as a 21st rerouted net.
+else. Sign-off counts its redone fill as a 21st rerouted net. Release 1.2 has
+the die, pads, macros and core of 1.0, and its patch set gives it a new draw
+of mutants, so its mutant and coverage figures are not those of 1.1.
 
 ## Status
 
-Release 2.1, the input hold ECO on the grade, is signed off (`SIGNOFF PASS`)
-in run r34 at commit 9c1e8e0, which also rebuilt the layouts of 1.0 and 2.0
-byte for byte. Release 2.0, the 110 MHz grade, is signed off in run r24 at
-commit 4e64954. Release 1.1 is signed off in run r19 at commit b896d92, and
+Release 1.2, the power recovery of the 103 MHz part, is signed off
+(`SIGNOFF PASS`, 29.41 mW against its goal of 30.50 mW) in run r37 at commit
+7a6c657, which also rebuilt the layouts of 1.0, 1.1, 2.0 and 2.1 in the same
+clone with the DEFs of runs r17, r19, r29 and r34. Release 2.1, the input
+hold ECO on the grade, is signed off in run r34 at commit 9c1e8e0. Release
+2.0, the 110 MHz grade, is signed off in run r24 at commit 4e64954. Release 1.1 is signed off in run r19 at commit b896d92, and
 release 1.0 in run r17 at commit b2083d7 (own checks at a1a343a) and again in
 run r20 at commit b896d92. Run r29 rebuilt all three layouts from a clean
 clone of commit 807d5ad, and the figures of timing with fill, of the release
@@ -77,19 +82,26 @@ Closed:
   r34, shift-mode input hold +0.176 ns against its bar of +0.10 ns).
 - Release 2.1: ten delay cells by query on the 2.0 layout, every other net
   and every clock wire held (run r34).
+- Release 1.2: the power breakdown of 1.1 (`runs/power_breakdown_11.rst`),
+  19 clock gates in the RTL with an assertion beside each, the layout trials
+  of run r36, and the release run r37 with fill timing at its bar (+0.153 ns
+  against +0.10 ns), the clock gates' enable timing and the drop-in check.
 - The survivor comparison behind the mutant decisions is
   `make survivor-compare` (runs r31 and r35).
-- Every survivor of the three mutant draws is decided (run r28), and each
-  release has been run at the release bars once (runs r30, r21, r25).
+- Every survivor of the mutant draws of 1.0, 1.1 and 2.0 is decided (run
+  r28), and those releases have been run at the release bars once (runs
+  r30, r21, r25).
 - Every finding of the design review document, with its fix or reason and
   its cover.
 
 Open:
 
 - Release bars: the chip bench alone catches 25 of 30 mutants (83.3%, bar
-  85%), so `signoff run --release` ends `SIGNOFF FAIL` on that item alone in
-  every release. The DRC of those runs left out the kit's extra rules.
+  85%), so `signoff run --release` ended `SIGNOFF FAIL` on that item alone
+  for 1.0, 1.1 and 2.0. The DRC of those runs left out the kit's extra rules.
   Release 2.1 has the draw and figure of 2.0 and was not run at the bars.
+  Release 1.2 has a new draw with the same figure and was not run at the
+  bars, and its survivors 8, 20, 24 and 30 have no written finding yet.
 - Timing with metal fill in 2.0: the shift-mode hold from `host_rx_data[7]`
   is -0.001 ns at slow with fill (run r29). Sign-off's extraction does not see
   metal fill and takes no pending row for it, so the own check `fill-timing`
@@ -108,11 +120,14 @@ SG13G2 in `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command that CI runs (`bash .ci/run` installs what the checks need and runs it): model checks, sign-off's lock, design and bench on the configurations of 1.0, 1.1 and 2.0 with coverage and mutants on 1.0, the flow through placement with its gates, equivalence, early sign-off, the fill timing judge and the 2.1 selection judge and wiring splice |
+| `make ci` | the test command that CI runs (`bash .ci/run` installs what the checks need and runs it): model checks, sign-off's lock, design and bench on the configurations of 1.0, 1.1 and 2.0 with coverage and mutants on 1.0, the flow through placement with its gates, equivalence, early sign-off, the fill timing judge, the 2.1 selection judge and wiring splice, and for 1.2 sign-off's lock, design and bench, the bench with its gate assertions, the reset starts and the small cases of its new checks |
 | `make signoff` | release 1.0 from RTL to GDS, `signoff run`, then the own checks |
 | `make signoff-eco` | release 1.1: the ECO on the 1.0 layout, its sign-off and own checks |
 | `make signoff-110` | release 2.0: the grade's layout, its sign-off and own checks |
 | `make signoff-110-eco` | release 2.1: 2.0, the ECO stage, its sign-off, own checks, clock wiring, fill timing and hand-off |
+| `make signoff-lp` | release 1.2 from RTL to GDS, its sign-off, own checks, drop-in check, fill timing, port paths, gate timing and hand-off |
+| `make lp-guard` | the layouts of 1.0, 1.1, 2.0 and 2.1, held to the DEFs of their runs |
+| `make power-breakdown`, `make power-compare-lp` | the power breakdown of 1.1 and the table of 1.1 against 1.2 |
 
 Every other target is listed in section 11 of the releases document.
 
@@ -122,7 +137,7 @@ Every other target is listed in section 11 of the releases document.
 |---|---|
 | [doc/specification.rst](doc/specification.rst) | function, arithmetic, schedules, resets, units, limits |
 | [doc/interface.rst](doc/interface.rst) | ports, host link packets, registers, ordering |
-| [doc/physical.rst](doc/physical.rst) | floorplan, pads, clocks, power grid, scan, fill, the ECOs of 1.1 and 2.1, the grade |
+| [doc/physical.rst](doc/physical.rst) | floorplan, pads, clocks, power grid, scan, fill, the ECOs of 1.1 and 2.1, the grade, the layout of 1.2 |
 | [doc/integration.rst](doc/integration.rst) | hand-off views, package, supplies, board timing, resets, modes |
 | [doc/pads.rst](doc/pads.rst) | pad list and bonding map |
 | [doc/releases.rst](doc/releases.rst) | each release's runs, figures and open items, make targets |
