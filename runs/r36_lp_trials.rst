@@ -113,5 +113,25 @@ The own checks of 1.1 on the g2 layout all passed: clock slew 0.225 ns at
 hold, floorplan utilization 51.99%, and the scan shift, X-reset and
 TopMetal2 spacing checks. So did the floorplan, drop-in and clock gate
 timing checks (every gate's enable at least +3.653 ns setup and +0.512 ns
-hold). The baseline's tree gave 0.208 ns of clock slew and 1.444 ns of host
-insertion.
+hold).
+
+6. Clock slew and host insertion of the trial trees
+===================================================
+
+The own clock-slew and host insertion checks ran on the tree of each trial
+whose layout was kept. Trial e1 has the tree of g2, since g2 changes only
+the shift-mode repair after the tree, and the layout of e2, which was not
+taken, was overwritten before the checks ran.
+
+=====  ====================================  ===============
+Trial  Clock slew (limit 0.25 ns)            Host insertion
+=====  ====================================  ===============
+base   0.208 ns, ``adc_clk`` pad             1.444 ns
+g1     0.205 ns, ``host_clk`` pad            1.318 ns
+g2     0.225 ns, ``adc_clk`` pad             1.579 ns
+e3     0.224 ns, ``adc_clk`` pad             1.604 ns
+=====  ====================================  ===============
+
+The trunks on Metal4 and Metal5 raise the worst clock slew from 0.205 to
+0.225 ns at the ``adc_clk`` pad and the host insertion from 1.318 to 1.579
+ns, both within their limits.
