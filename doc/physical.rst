@@ -1285,9 +1285,11 @@ groups. The drift estimator's 420 pipeline registers have no enable and are
 left as they are.
 
 Each gate is placed by the placer beside its registers (2 to 41 um from
-their centre in run r36) and drives one buffer of a subtree of its own, so
-no gate drives more than one clock pin. Both modes time each gate's enable
-against its clock pin in sign-off's timing (clock gating setup and hold).
+their centre in run r36) and drives a single buffer, the root of a subtree
+of its own, which keeps to the fanout and clock-pin transition limits of
+sign-off's electrical check. Both modes time each gate's enable against its
+clock pin (clock gating setup and hold), in sign-off's timing and in the own
+check ``gate-timing-lp``.
 
 13.2 Floorplan
 --------------
