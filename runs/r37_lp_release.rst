@@ -106,9 +106,20 @@ The mutant draw of 1.2 is new, since the patch set changes the RTL. Its
 chip bench alone catches 25 of 30 (sign-off's note), so ``signoff run
 --release`` was not run on 1.2.
 
-5. Not run
+5. Planted failures
+===================
+
+After the release run, ``make power-compare-lp``, ``make tests-lp`` and
+``make test-lp-guard`` ran in the same build (14 min). Every planted
+failure of the checks above failed as it must: the scan shift (two
+cases), X-reset, bank distance, host insertion, utilization, TopMetal2
+spacing and clock slew checks, the floorplan check with a bank turned, the
+drop-in check with bank 5 moved by one site, the fill timing check (its
+three planted faults and an input hold between 0 and the bar), the port
+paths, the gate timing check (five cases), the hand-off check and the guard
+with a wire moved in a copy of the final DEF of 2.0.
+
+6. Not run
 ==========
 
-``signoff run --release`` was not run, for the reason above. The planted
-failures of the 1.2 checks (``make tests-lp``) ran on this build after the
-release run, as the next section gives.
+``signoff run --release`` was not run, for the reason in section 4.
