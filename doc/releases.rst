@@ -729,10 +729,11 @@ with two correction lanes. No sequence that a release run may use exposes
 any of them, so the bench is unchanged, 1.1 and 2.0 were not run at the
 bars again, and the mutant bar stays open in all three releases. The draw of
 1.2 is new, since its patch set changes the RTL. Its mutant 23 holds the
-front-end gate's ``running`` term at 0 as mutant 23 of 1.1 does, and its
-survivors 20 (the ADC clock multiplexer's functional input inverted), 8 and
-30 (lost resets) and 24 (the bank read timer) were not tried at the ports,
-so they have no written finding for 1.2.
+front-end gate's ``running`` term at 0 as mutant 23 of 1.1 does. Run r38
+compared its survivors with the chip under the chip bench's runs: 8 and 30
+(lost resets) and 24 (the bank read timer) change no output, and 20 (the
+ADC clock multiplexer's functional input inverted) changes ``irq`` and the
+dump words in nine runs, which the locked chip bench's checks do not judge.
 
 8. Timing with metal fill
 =========================
@@ -859,8 +860,9 @@ each figure:
   Release 2.1 has the draw and the figure of 2.0 (run r34), so it was not
   run at the release bars. The patch set of 1.2 makes a new draw, whose
   chip bench also catches 25 of 30 (run r36, and run r37), so 1.2 was not
-  run at the release bars either. Its survivors 8, 20, 24 and 30 have no
-  written finding for the 1.2 draw.
+  run at the release bars either. Its survivor 20 changes ``irq`` and the
+  dump words in nine runs of the chip bench, which the locked bench's checks
+  do not judge (run r38). Survivors 8, 24 and 30 change no output.
   No port sequence that a release run may use exposes survivors 8, 19, 20,
   23, 24 or 30 (run r28, two to four attempts each). The DRC of those runs
   left out the kit's extra rules (section 7).

@@ -1125,7 +1125,12 @@ Number  Change
 Survivors 8, 24 and 30 make the changes of the survivors of the same
 numbers in the draw of 1.1, whose findings stand in sections 4.2, 4.3 and
 6.3. Survivor 20 is new to this draw and is not the change of survivor 20
-of the 1.0 draw. None of the four has a written finding for the draw of 1.2.
+of the 1.0 draw. Run r38 compared the four with the chip under the twelve
+runs of the chip bench (``make survivor-compare`` on the mutants folder of
+run r37). Survivors 8, 24 and 30 change no output in any run. Survivor 20
+changes ``irq`` in nine runs and the dump words in the gating run (133
+samples), which the chip bench's checks do not judge. The bench is locked
+for 1.2, so survivor 20 stays a finding without a test.
 The chip bench alone stays below the 26 of 30 that ``signoff run
 --release`` needs, so the release bars are not run on 1.2.
 

@@ -36,3 +36,4 @@ r34_eco110_release,9c1e8e0,sign-off 2.1,0.000,0.000,0.103,,0,861024,50678
 r35_survivors_10,04ad79b,survivor comparison 1.0 (84 runs),,,,,,,
 r36_lp_trials,7a6c657,1.2 layout trials and whole sign-off probe of g2 (29.414 mW),0.000,0.000,0.088,,0,867390,51464
 r37_lp_release,7a6c657,sign-off 1.2 (29.414 mW) with the guard of 1.0 to 2.1,0.000,0.000,0.088,,0,867387,51464
+r38_survivors_12,7a6c657,survivor comparison 1.2 draw (72 runs),,,,,,,

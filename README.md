@@ -101,7 +101,8 @@ Open:
   for 1.0, 1.1 and 2.0. The DRC of those runs left out the kit's extra rules.
   Release 2.1 has the draw and figure of 2.0 and was not run at the bars.
   Release 1.2 has a new draw with the same figure and was not run at the
-  bars, and its survivors 8, 20, 24 and 30 have no written finding yet.
+  bars. Its survivor 20 changes `irq` and the dump words in nine bench runs
+  without failing the locked bench's checks (run r38).
 - Timing with metal fill in 2.0: the shift-mode hold from `host_rx_data[7]`
   is -0.001 ns at slow with fill (run r29). Sign-off's extraction does not see
   metal fill and takes no pending row for it, so the own check `fill-timing`
