@@ -832,7 +832,8 @@ The items below are closed, each with the check or run that covers it:
 - The survivor comparison of run r28 is ``make survivor-compare``, shown in
   run r31 (draws of 1.1 and 2.0) and run r35 (draw of 1.0) to report a
   difference for a mutant that the bench catches and none for the
-  survivors.
+  survivors. On the draw of 1.2 (run r38) it reports one survivor, 20,
+  whose outputs differ.
 - The bank read registers of every bank lie in its channel within 43 um of
   their pins in release 2.0 (R3-3 of 1.1).
 - Pads at their lead slots with 16 host pads on the north edge, the core

@@ -87,7 +87,7 @@ Closed:
   of run r36, and the release run r37 with fill timing at its bar (+0.153 ns
   against +0.10 ns), the clock gates' enable timing and the drop-in check.
 - The survivor comparison behind the mutant decisions is
-  `make survivor-compare` (runs r31 and r35).
+  `make survivor-compare` (runs r31, r35 and r38).
 - Every survivor of the mutant draws of 1.0, 1.1 and 2.0 is decided (run
   r28), and those releases have been run at the release bars once (runs
   r30, r21, r25).
