@@ -151,6 +151,7 @@ include scripts/lp_tests.mk
 include scripts/power_compare.mk
 include scripts/gate_timing.mk
 include scripts/lp_signoff.mk
+include scripts/spare.mk
 SIGNOFF_CHECKS := $(OWN_CHECKS)
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.
