@@ -152,6 +152,8 @@ include scripts/power_compare.mk
 include scripts/gate_timing.mk
 include scripts/lp_signoff.mk
 include scripts/spare.mk
+include scripts/metal_eco.mk
+include scripts/spare_signoff.mk
 SIGNOFF_CHECKS := $(OWN_CHECKS)
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.
