@@ -347,9 +347,11 @@ A board brings the chip up in the order below.
    then release it.
 3. Wait for ``host_rx_ready`` to rise. While the host domain is in reset it
    stays low, and no byte is taken.
-4. Read ``ID`` (0xBADC5001) to check the link, write the chirp, kept start,
-   row shift, sweep count, loop and ramp registers, then write ``CONTROL``
-   with ARM (and IRQ_ENABLE).
+4. Read ``ID`` (0xBADC5001, or 0xBADC5002 in release 1.3) to check the
+   link, write the chirp, kept start, row shift, sweep count, loop and ramp
+   registers, then write ``CONTROL`` with ARM (and IRQ_ENABLE). Before
+   release 1.3 the host also writes 1 to ``DONE`` before the arm, since only
+   from 1.3 does the arm clear it.
 5. Drive ``sweep_trig``. Each rising edge starts a sweep. ``irq`` rises when
    the integration is done, and the plane is read with dump packets.
 

@@ -107,8 +107,10 @@ start. The registers are listed below.
 =======  ==================  ======  ===========  ==============================================================
 Address  Name                Access  Reset        Fields
 =======  ==================  ======  ===========  ==============================================================
-0x00     ``ID``              R       0xBADC5001   identification
-0x01     ``CONTROL``         RW      0            [0] ARM (write 1 to arm, reads 0), [1] IRQ_ENABLE,
+0x00     ``ID``              R       0xBADC50nn   identification, [7:0] nn counts the metal revision: 0x01 in
+                                                  releases 1.0 to 1.2, 0x02 in release 1.3
+0x01     ``CONTROL``         RW      0            [0] ARM (write 1 to arm, reads 0, from release 1.3 also
+                                                  clears ``DONE``), [1] IRQ_ENABLE,
                                                   [2] CONTINUE (no first writes), [6:3] ERROR_IRQ_ENABLE
                                                   (from release 1.1, one bit per ``STATUS`` bit [6:3])
 0x02     ``SOFT_RESET``      W       0            [0] ADC, [1] DATAPATH, [2] LINK (write 1 to start; reads 0;
@@ -134,7 +136,8 @@ Address  Name                Access  Reset        Fields
 =======  ==================  ======  ===========  ==============================================================
 
 ``STATUS`` bits [3], [4] and [6] and ``DONE`` are sticky and cleared by
-writing 1. The link reset keeps every ``STATUS`` bit. The measurement registers (0x0B to 0x11) are
+writing 1. From release 1.3 arming also clears ``DONE`` (section 3.2). The
+link reset keeps every ``STATUS`` bit. The measurement registers (0x0B to 0x11) are
 cleared by arming and by the datapath reset.
 
 3.1 Interrupt
@@ -162,7 +165,8 @@ The sources of ``irq`` are listed below with what sets and clears them.
 ==========  ================  ============  ==================================  ======================
 ``STATUS``  Source            Enable        Set by                              Cleared by
 ==========  ================  ============  ==================================  ======================
-[2]         ``DONE``          [1]           the end of an integration           writing 1, ``rst_n``
+[2]         ``DONE``          [1]           the end of an integration           writing 1, ``rst_n``,
+                                                                                arming (1.3)
 [3]         ``SATURATED``     [3] (1.1)     a plane add beyond 32 bits          writing 1, ``rst_n``
 [4]         ``OVERRANGE``     [4] (1.1)     every ADC word with ``adc_ovr``     writing 1, ``rst_n``
 [5]         ``ADC_OVERFLOW``  [5] (1.1)     an ADC word that meets a full FIFO  the ADC reset, ``rst_n``
@@ -174,6 +178,38 @@ A source that persists, such as ``OVERRANGE`` from an overdriven ADC or
 The other sources and ``DONE`` then still raise ``irq``. On an interrupt the
 host reads ``STATUS``, and clears the bits it has handled by writing 1 or
 masks those that persist.
+
+3.2 Arming and DONE
+-------------------
+
+In releases 1.0 to 1.2 ``DONE`` stays set through an arm, so a host that arms
+a new integration without writing 1 to ``DONE`` cannot tell its end from the
+last one. From release 1.3 a write of ``CONTROL`` with ARM set also clears
+``DONE`` at the end of the cycle in which the write executes, and ``irq``
+falls one core cycle later unless an error source holds it.
+
+The ending integration can still have a ``DONE`` on its way when the write
+executes. ``DONE`` is set two core cycles after the integration's end, which
+is the cycle in which its last block retires, or the cycle in which an end
+mark settles. An end mark settles in the cycle after the marked sample is
+taken where no block is owed or in transform, and otherwise in the cycle
+after the last such block retires. The arm wins over every such set. With
+the end's ``DONE`` due in cycle D and the ARM write executing in cycle W,
+the ending integration's ``DONE`` reads as follows:
+
+============  ===========================================================
+Cycles        ``DONE`` of the ending integration
+============  ===========================================================
+D <= W        set in cycle D and clear from cycle W + 1. An enabled ``irq``
+              is high from cycle D + 1 to cycle W + 1, which can be a single
+              core cycle
+D > W         never set, and ``irq`` does not rise for it
+============  ===========================================================
+
+Once the write has executed, ``DONE`` is therefore set only by the end of the
+new integration, and a host that reads ``STATUS`` after its arm finds
+``DONE`` clear. ``ARMED`` is set from the second cycle after the write in
+every case. Section 4 gives the outcome for each kind of end in turn.
 
 4. Requests that meet
 =====================
@@ -230,4 +266,40 @@ datapath reset or link reset                        the enables, ``DONE``, the e
 write to ``SOFT_RESET`` in test mode                no domain is reset, so enables, ``STATUS`` and ``irq`` are kept.
                                                     ``ADC_OVERFLOW`` is then cleared only by ``rst_n``. The ``irq``
                                                     rule and its timing are as in function
+==================================================  ================================================================
+
+Where the arm of release 1.3 meets the end of an integration or a write of 1
+to ``DONE``, the outcome is as given below. W is the cycle in which the ARM
+write executes, R the cycle in which the integration's last block retires,
+M the cycle in which an end mark is taken, and S the cycle in which an end
+mark settles (section 3.2).
+
+==================================================  ================================================================
+Case                                                Outcome
+==================================================  ================================================================
+ARM with ``DONE`` set and no end on its way         ``DONE`` clears in cycle W + 1 and ``irq`` falls in cycle W + 2,
+                                                    the cycles of a write of 1 to ``DONE``
+ARM before the last retirement (W <= R - 1)         the integration does not end and its ``DONE`` is never set. The
+                                                    block retires under its descriptor
+ARM in the cycle of the last retirement or the      the integration ends, but its ``DONE`` is dropped. ``DONE`` and
+next (W = R or R + 1)                               ``irq`` stay low
+ARM two or more cycles after the last retirement    ``DONE`` is set in cycle R + 2 and clears in cycle W + 1, and an
+(W >= R + 2)                                        enabled ``irq`` is high from cycle R + 3 to W + 1
+ARM two or more cycles before an end mark           the marked sample starts sweep 0 of the new integration
+(W <= M - 2)
+ARM in the cycle before an end mark (W = M - 1)     the marked sample meets the arm and is ignored, so the new
+                                                    integration waits for the next one
+ARM from the end mark until the end settles         the integration ends without ``DONE``. The blocks owed or in
+(M <= W <= S - 1)                                   transform retire under their descriptors
+ARM in the cycle in which the end settles or the    the end's ``DONE`` is dropped. ``DONE`` and ``irq`` stay low
+next (W = S or S + 1)
+ARM two or more cycles after the end settles        ``DONE`` is set in cycle S + 2 and clears in cycle W + 1, and an
+(W >= S + 2)                                        enabled ``irq`` is high from cycle S + 3 to W + 1
+write of 1 to ``DONE``, then ARM in the next        both clear. A ``DONE`` set in the cycle of the write of 1 wins
+packet                                              over it and is cleared by the ARM. ``DONE`` reads 0 after both
+                                                    writes, and an enabled ``irq`` falls one core cycle after the
+                                                    first write that clears ``DONE``
+ARM, then a write of 1 to ``DONE`` in the next      both clear. ``DONE`` clears in cycle W + 1 and ``irq`` falls in
+packet                                              cycle W + 2, and the write of 1 finds ``DONE`` clear. ``DONE``
+                                                    reads 0 after both writes
 ==================================================  ================================================================

@@ -132,6 +132,7 @@ Bytes that the host sends after the last byte of a packet that sets
 The sticky ``STATUS`` bits (``DONE``, ``SATURATED``, ``OVERRANGE`` and
 ``PACKET_ERROR``) are held in the core clock domain and are cleared only by
 ``rst_n`` and by writing 1, and in release 1.0 ``irq`` follows ``DONE``.
+From release 1.3 arming also clears ``DONE``.
 ``ADC_OVERFLOW`` is cleared only by ``rst_n`` and the ADC reset, and ``ARMED``
 and ``RUNNING`` follow the integration, which the datapath reset ends. A link
 reset therefore leaves ``STATUS`` and ``irq`` as they were.
@@ -421,6 +422,12 @@ and for one that ends the integration. A partly filled block is discarded.
 No fill starts after the last accumulated block's swap. When the integration
 ends and its last block has retired, ``DONE`` is set, ``ARMED`` and ``RUNNING`` clear, and ``irq`` rises if
 ``CONTROL.IRQ_ENABLE`` is set. Marked samples are ignored until the next arm.
+
+From release 1.3 the arm also clears ``DONE``, so that the host cannot take
+the end of the last integration for that of the new one. The arm wins over a
+``DONE`` that the ending integration still has on its way, whether from its
+last retirement or from an end mark. The interface specification gives the
+timing in section 3.2 and the outcome for each kind of end in section 4.
 
 From release 1.1 ``CONTROL[6:3]`` (``ERROR_IRQ_ENABLE``) holds one enable for
 each error bit of ``STATUS``, at the bit position of its source: [3]
