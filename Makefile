@@ -148,6 +148,7 @@ include scripts/survivors.mk
 include tools/tools_lp.mk
 include scripts/lp.mk
 include scripts/lp_tests.mk
+include scripts/metal_function.mk
 include scripts/power_compare.mk
 include scripts/gate_timing.mk
 include scripts/lp_signoff.mk
