@@ -326,3 +326,58 @@ At the commit that adds this section, the patched copy passed 48 tests and
 the released model its 41. A copy in which a clear wins over a set in
 ``status_next`` failed the set-in-the-cycle check, and a copy whose
 ``irq_level`` ignored the error bits failed five of the seven new checks.
+
+6. Release 1.3
+==============
+
+The model of release 1.3 is a patch in ``eco_metal/`` that ``make
+metal-sources`` applies, after the patches of ``eco/`` and ``eco_lp/``, to a
+copy in ``build/metal_eco/src/model``. The released model and that of
+release 1.1 stay as they are. The patch adds the arm's clear of ``DONE``
+from the interface specification, sections 3.2 and 4, with the names in the
+table below.
+
+==============================  ============================================================
+Name                            Computes
+==============================  ============================================================
+``ID_VALUE``                    0xBADC5002
+``METAL_REVISION``              the low byte of ``ID_VALUE``, the metal revision 2
+``status_next``                 as in release 1.1, and with ``arm`` set (the cycle in which
+                                an ARM write executes and the next) ``DONE`` clears and its
+                                set in that cycle is dropped
+``DONE_DELAY``                  cycles from each kind of end to the cycle in which its
+                                ``DONE`` is set: 2 after the last retirement, 3 after an end
+                                mark with no block owed, 2 after an end mark settles
+``arm_near_end``                ``DONE`` and ``irq`` cycle by cycle around an ARM write that
+                                executes a given number of cycles from an end of each kind,
+                                and whether the ending integration ended or its end mark
+                                started the new one
+==============================  ============================================================
+
+``arm_near_end`` states when each kind of end still reaches the arm in the
+words of the specification: a last retirement or an end mark in the cycle
+after the write is stopped, an end mark in that cycle is ignored, and an end
+that settles in that cycle sets nothing. Its ``arm_cycles`` gives the number
+of cycles in which the arm clears ``DONE``. ``run`` is unchanged, since every
+case starts with an arm and ``DONE`` clear.
+
+The patched tests add ten checks, 13 tests with their parameters: the
+identification, the clear of ``DONE`` by the arm beside a write of 1, the arm
+winning over a set where a write of 1 loses, the three kinds of end without an
+arm, ``DONE`` and ``irq`` for an arm in every cycle from three before to three
+after each kind of end, the outcome rows of the interface specification for
+each kind, a write of 1 and an arm in adjacent packets in both orders, with
+and without a set meeting the write of 1, and that a clear at the write alone
+(``arm_cycles`` = 1) lets ``DONE`` through at a last retirement with the arm
+in its cycle, an end mark one cycle before the arm and an end settling in the
+cycle of the write.
+
+.. code-block:: text
+
+   make metal-sources
+   python3 -m pytest build/metal_eco/src/model
+
+At the commit that adds this section, the patched copy passed 61 tests. A copy
+whose ``status_next`` ignored the arm failed 11 of the 13 new tests, and a
+copy in which an end that settles in the cycle after the write still set
+``DONE`` failed five.
