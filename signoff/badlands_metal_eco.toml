@@ -1,0 +1,185 @@
+# -----------------------------------------------------------------------------
+# badlands_metal_eco.toml : sign-off of release 1.3, arm clears DONE
+# -----------------------------------------------------------------------------
+
+# The function of release 1.2 with the arm clearing DONE, from the patches
+# of eco/, eco_lp/ and eco_metal/ applied in turn to copies in
+# build/metal_eco/src, at 9.7 ns. The layout is the spare cell base of 1.3
+# with the change made in the metal and via layers alone. The locked limits
+# and the settings of 1.2 are repeated here, because an included
+# configuration's design and files cannot be set again.
+
+include = "signoff/badlands.limits.toml"
+design  = "build/metal_eco/design.json"
+name    = "badlands_metal_eco"
+patience = 3
+
+[files]
+synth = "build/metal_eco/synth/badlands.synth.v"
+def   = "build/metal_eco/flow/results/6_final.def"
+gds   = "build/metal_eco/flow/results/badlands.gds"
+
+# ----------------------------------------------------------------------------
+# Cell views: the kit's cells with its pads and bond pads
+# ----------------------------------------------------------------------------
+
+[platform]
+lef     = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef",
+           "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef",
+           "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef",
+           "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
+gds     = ["$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds",
+           "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds",
+           "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"]
+netlist = ["$FLOW_HOME/platforms/ihp-sg13g2/cdl/sg13g2_stdcell.cdl",
+           "$FLOW_HOME/platforms/ihp-sg13g2/cdl/sg13g2_io.cdl"]
+
+# ----------------------------------------------------------------------------
+# Corners: the pads' Liberty beside the kit's cells
+# ----------------------------------------------------------------------------
+
+[[corner]]
+name      = "slow_1p08V_125C"
+extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name      = "typ_1p20V_25C"
+extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name      = "fast_1p32V_m40C"
+extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/badlands_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/badlands_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+
+# ----------------------------------------------------------------------------
+# Ports outside the specification's interface budgets
+# ----------------------------------------------------------------------------
+
+[[timing.port]]
+name     = "scan_in*"
+modes    = ["func"]
+input_ns = [1.0, 2.0]
+
+[[timing.port]]
+name      = "irq"
+modes     = ["func"]
+output_ns = [0.0, 0.0]
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func"]
+output_ns = [0.0, 0.0]
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [2.0, 20.0]
+output_ns = [0.0, 20.0]
+
+# ----------------------------------------------------------------------------
+# Output pads on the board load
+# ----------------------------------------------------------------------------
+
+[[timing.macro_pin]]
+name   = ["u_pad_host_tx_data_*/pad", "u_pad_host_tx_valid/pad", "u_pad_host_rx_ready/pad",
+          "u_pad_irq/pad", "u_pad_scan_out_*/pad"]
+reason = "the output pads drive the 10 pF board load, above their Liberty limit of 2.1 pF but inside their delay tables, which reach 15 pF"
+
+# ----------------------------------------------------------------------------
+# Clock gate monitor bench
+# ----------------------------------------------------------------------------
+
+# The chip bench stays at the ports. This bench is the same with a monitor
+# bound into the kit's clock gate cell, which judges each gate closed in the
+# idle windows of the specification and open where activity is required.
+# It finds the three gates of release 1.1 by name and leaves the gates of
+# 1.2 alone.
+[[extra_bench]]
+top      = "badlands_tb"
+files    = ["build/metal_eco/src/tb/badlands_tb.sv", "tb/gate_watch.sv"]
+plusargs = ["+test=workload", "+test=gating", "+test=backpressure +seed=2"]
+
+# ----------------------------------------------------------------------------
+# Scan inserted by the layout flow
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the layout flow swaps every flip-flop for its scan twin and stitches two chains by place, after synthesis"
+
+[[allow]]
+what   = "latch"
+names  = ["u_scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock domain to another, added by the scan stitching"
+
+# ----------------------------------------------------------------------------
+# Clock domain crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "u_core.u_command.soft_reset_q"]
+modes  = ["func"]
+reason = "the pad reset and the soft resets assert asynchronously and are released through a two-stage reset_sync in each domain"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["shift"]
+reason = "test_mode bypasses the reset synchronizers while shifting and holds the soft resets off, and rst_n is held inactive then"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["sweep_trig"]
+to     = ["u_core.u_adc.u_trig_sync.chain"]
+reason = "the trigger pad is asynchronous and enters the adc_clk domain through a two-stage sync_cell"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_adc.u_fifo.wr_gray", "u_core.u_adc.u_fifo.rd_gray",
+          "u_core.u_host.u_rx_fifo.wr_gray", "u_core.u_host.u_rx_fifo.rd_gray",
+          "u_core.u_host.u_tx_fifo.wr_gray", "u_core.u_host.u_tx_fifo.rd_gray"]
+reason = "Gray-coded pointers of the three asynchronous FIFOs, each bit through a two-stage sync_cell"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_adc.overflow_adc"]
+reason = "sticky ADC overflow flag, read in the core domain through a two-stage sync_cell"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_adc.u_fifo.words", "u_core.u_host.u_rx_fifo.words", "u_core.u_host.u_tx_fifo.words"]
+reason = "FIFO words are read only once the synchronized write pointer shows them written"
+
+# ----------------------------------------------------------------------------
+# Goals of the release
+# ----------------------------------------------------------------------------
+
+# Power on sign-off's workload at the typical corner, the goal of release
+# 1.2, which the spare cells and the change must keep.
+[[goal]]
+figure = "power_mw"
+max    = 30.50
