@@ -8,10 +8,8 @@
 # with every other net held, and the router's fill is redone around them.
 # Everything it builds lies in build/metal_eco.
 
-METAL          := $(BUILD)/metal_eco
+# The sources and bench of 1.3 are those of scripts/metal_function.mk.
 METAL_NAME     := $(TOP)_metal_eco
-METAL_DESIGN   := $(METAL)/design.json
-METAL_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(METAL_DESIGN)"))["files"]))')
 METAL_FLOW     := $(METAL)/flow
 METAL_RESULTS  := $(METAL)/results
 METAL_GDS      := $(METAL_RESULTS)/$(TOP).gds

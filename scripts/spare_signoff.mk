@@ -234,3 +234,81 @@ test-metal-guard: $(METAL_GUARD_FILES)
 	@! cmp -s $(LP_RESULTS)/5_route.def $(METAL)/tests/guard/5_route.def \
 	    || { echo "test-metal-guard: FAIL, the wire was not moved"; exit 1; }
 	@$(call MUST_FAIL,metal-guard,$(call METAL_LAYOUTS,$(subst $(LP_RESULTS)/5_route.def,$(METAL)/tests/guard/5_route.def,$(METAL_GUARD_DEFS))),$(METAL)/tests/guard/check.log,^metal-guard: FAIL, 1 of 8 DEFs differ from their runs: release 1\.2 \S*tests/guard/5_route\.def has sha256 [0-9a-f]{8}\.\.\.$(comma) run r37 has 94d474bb\.\.\.$$)
+
+# -----------------------------------------------------------------------------
+# Sign-off
+# -----------------------------------------------------------------------------
+
+# Sign-off, then every own check of 1.2, the floorplan, drop-in and spare
+# checks, the timing with metal fill, the port paths and the clock gates'
+# enable timing on the base, and its hand-off. Each runs whether or not an
+# earlier one failed.
+signoff-spare: $(SPARE_GDS) $(LP_DESIGN)
+	mkdir -p $(dir $(SPARE_SIGNOFF_OUT))
+	status=0; \
+	signoff run signoff/$(SPARE_NAME).toml $(SIGNOFF_FLAGS) --out $(SPARE_SIGNOFF_OUT) \
+	    > $(SPARE_SIGNOFF_OUT).log 2>&1 || status=1; \
+	tail -n 60 $(SPARE_SIGNOFF_OUT).log; \
+	$(SPARE_MAKE) own-checks || status=1; \
+	$(MAKE) --no-print-directory check-floorplan-spare || status=1; \
+	$(MAKE) --no-print-directory drop-in-spare || status=1; \
+	$(MAKE) --no-print-directory spares-spare || status=1; \
+	$(MAKE) --no-print-directory fill-timing-spare || status=1; \
+	$(MAKE) --no-print-directory port-paths-spare || status=1; \
+	$(MAKE) --no-print-directory gate-timing-spare || status=1; \
+	$(SPARE_MAKE) handoff || status=1; \
+	exit $$status
+
+# The planted failure of every check that signoff-spare runs
+tests-spare: $(SPARE_GDS) $(LP_DESIGN)
+	status=0; \
+	$(SPARE_MAKE) test-own-checks || status=1; \
+	$(MAKE) --no-print-directory test-check-floorplan-spare || status=1; \
+	$(MAKE) --no-print-directory test-drop-in-spare || status=1; \
+	$(MAKE) --no-print-directory test-spares-spare || status=1; \
+	$(MAKE) --no-print-directory test-fill-timing-spare || status=1; \
+	$(MAKE) --no-print-directory test-port-paths-spare || status=1; \
+	$(MAKE) --no-print-directory test-gate-timing-spare || status=1; \
+	$(SPARE_MAKE) test-handoff-check || status=1; \
+	exit $$status
+
+# The same on 1.3, with the clock wiring check against the base and the
+# comparison of its masks with those of the base.
+signoff-metal: $(METAL_GDS) $(METAL_DESIGN)
+	mkdir -p $(dir $(METAL_SIGNOFF_OUT))
+	status=0; \
+	signoff run signoff/$(METAL_NAME).toml $(SIGNOFF_FLAGS) --out $(METAL_SIGNOFF_OUT) \
+	    > $(METAL_SIGNOFF_OUT).log 2>&1 || status=1; \
+	tail -n 60 $(METAL_SIGNOFF_OUT).log; \
+	$(METAL_MAKE) own-checks || status=1; \
+	$(MAKE) --no-print-directory check-floorplan-metal || status=1; \
+	$(MAKE) --no-print-directory drop-in-metal || status=1; \
+	$(MAKE) --no-print-directory spares-metal || status=1; \
+	$(MAKE) --no-print-directory masks-metal || status=1; \
+	$(MAKE) --no-print-directory clock-wiring-metal || status=1; \
+	$(MAKE) --no-print-directory fill-timing-metal || status=1; \
+	$(MAKE) --no-print-directory port-paths-metal || status=1; \
+	$(MAKE) --no-print-directory gate-timing-metal || status=1; \
+	$(METAL_MAKE) handoff || status=1; \
+	exit $$status
+
+tests-metal: $(METAL_GDS) $(METAL_DESIGN)
+	status=0; \
+	$(METAL_MAKE) test-own-checks || status=1; \
+	$(MAKE) --no-print-directory test-drop-in-metal || status=1; \
+	$(MAKE) --no-print-directory test-spares-metal || status=1; \
+	$(MAKE) --no-print-directory test-masks-metal || status=1; \
+	$(MAKE) --no-print-directory test-clock-wiring-metal || status=1; \
+	$(MAKE) --no-print-directory test-fill-timing-metal || status=1; \
+	$(MAKE) --no-print-directory test-port-paths-metal || status=1; \
+	$(MAKE) --no-print-directory test-gate-timing-metal || status=1; \
+	$(METAL_MAKE) test-handoff-check || status=1; \
+	exit $$status
+
+# Both layouts of 1.3 from RTL, each signed off with every own check, in
+# turn, so that one sign-off runs at a time.
+signoff-metal-eco: $(SPARE_GDS) $(METAL_GDS)
+	status=0; \
+	$(MAKE) --no-print-directory signoff-spare || status=1; \
+	$(MAKE) --no-print-directory signoff-metal || status=1; \
+	exit $$status

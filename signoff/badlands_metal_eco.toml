@@ -16,8 +16,8 @@ patience = 3
 
 [files]
 synth = "build/metal_eco/synth/badlands.synth.v"
-def   = "build/metal_eco/flow/results/6_final.def"
-gds   = "build/metal_eco/flow/results/badlands.gds"
+def   = "build/metal_eco/results/6_final.def"
+gds   = "build/metal_eco/results/badlands.gds"
 
 # ----------------------------------------------------------------------------
 # Cell views: the kit's cells with its pads and bond pads
@@ -183,3 +183,36 @@ reason = "FIFO words are read only once the synchronized write pointer shows the
 [[goal]]
 figure = "power_mw"
 max    = 30.50
+
+# ----------------------------------------------------------------------------
+# The base, unchanged below the metal
+# ----------------------------------------------------------------------------
+
+# The change is made by rewiring spare cells of the base's final layout, so
+# its cells, their places, the pins, the outline and the clock tree stay.
+[frozen]
+start  = "build/spare/flow/results/6_final.def"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+# The ECO stage names 34 touched nets (build/metal_eco/results/touched_nets.txt:
+# the new nets, the nets that gained or lost a pin and the tie nets of the
+# used spares), and sign-off counts the redone fill as one more.
+[[goal]]
+figure = "nets_rerouted"
+max    = 35
