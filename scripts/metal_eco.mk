@@ -99,3 +99,11 @@ $(METAL_GDS): $(METAL_RESULTS)/6_final.def flow/gds_fill.py
 	rm -f $@ $(METAL_RESULTS)/6_1_merged.gds $(METAL_RESULTS)/6_final.gds
 	$(FLOW_MAKE) $(METAL_FLOW_VARS) do-gds
 	$(call GDS_FILL_CMD,flow/gds_fill.py,$(METAL_RESULTS)/6_final.gds,$@,$(METAL_FLOW)/logs/6_2_gds_fill.log)
+
+# The routed layout of 1.3 for the README, drawn from its final DEF, with a
+# mark on each spare group
+doc/layout_metal.png: $(METAL_RESULTS)/6_final.def scripts/pictures.tcl
+	DEF=$< IMAGE=$(METAL)/pictures/layout.png PIXELS=600 LEFS="$(CHECK_LEFS)" SPARE_MARKS=1 \
+	    $(call PICTURE_CMD,scripts/pictures.tcl)
+	$(call SMALL_PICTURE,$(METAL)/pictures/layout.png)
+	cp $(METAL)/pictures/layout.png $@

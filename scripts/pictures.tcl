@@ -41,6 +41,32 @@ foreach inst [$block getInsts] {
                    [string range $label 2 end] center white 14
 }
 
+# Spare groups, where asked, as a mark at each group's centre: yellow for a
+# group whose spares are all tied, magenta for one with a spare in use.
+if {[info exists ::env(SPARE_MARKS)] && $::env(SPARE_MARKS) ne ""} {
+    foreach inst [$block getInsts] {
+        if {![regexp {^spare_(\d+)_} [$inst getName] -> group]} {
+            continue
+        }
+        set box [$inst getBBox]
+        lappend spare_x($group) [$box xMin] [$box xMax]
+        lappend spare_y($group) [$box yMin] [$box yMax]
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"
+                && ![string match spare_* [[$iterm getNet] getName]]
+                && ![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+                set spare_used($group) 1
+            }
+        }
+    }
+    foreach group [array names spare_x] {
+        set x [expr {([tcl::mathfunc::min {*}$spare_x($group)] + [tcl::mathfunc::max {*}$spare_x($group)]) / 2}]
+        set y [expr {([tcl::mathfunc::min {*}$spare_y($group)] + [tcl::mathfunc::max {*}$spare_y($group)]) / 2}]
+        gui::add_label [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] "+" center \
+            [expr {[info exists spare_used($group)] ? "magenta" : "yellow"}] 18
+    }
+}
+
 # A cell is smaller than a pixel and would not be drawn, so the placed cells
 # show as their density in squares of 25 um.
 gui::set_heatmap Placement GridX 25
