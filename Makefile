@@ -154,6 +154,7 @@ include scripts/gate_timing.mk
 include scripts/lp_signoff.mk
 include scripts/spare.mk
 include scripts/metal_eco.mk
+include scripts/spare_checks.mk
 include scripts/spare_signoff.mk
 SIGNOFF_CHECKS := $(OWN_CHECKS)
 
