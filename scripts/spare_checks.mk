@@ -59,3 +59,64 @@ test-check-spares:
 	done < $(SPARES_TESTS)/cases.tsv; \
 	test $$cases -gt 0 || { echo "test-check-spares: FAIL, the generator listed no case"; exit 1; }; \
 	exit $$status
+
+# -----------------------------------------------------------------------------
+# Masks of the metal-only ECO
+# -----------------------------------------------------------------------------
+
+MASKS_DIR   := $(BUILD)/masks
+MASKS_TESTS := $(MASKS_DIR)/tests
+MASKS_LYP   := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+BASE_GDS    ?=
+ECO_GDS     ?=
+
+# the mask comparison: BASE ECO
+MASKS_CMD    = $(CHECK_TIMEOUT) $(KLAYOUT_PYTHON) scripts/checks/masks.py $(1) $(2) $(MASKS_LYP) $(NUM_CORES)
+
+check-masks:
+	@test -n "$(BASE_GDS)" -a -n "$(ECO_GDS)" || { echo "masks: FAIL, BASE_GDS and ECO_GDS must both be given"; exit 1; }
+	@mkdir -p $(MASKS_DIR)
+	@$(call JUDGE,masks,$(call MASKS_CMD,$(BASE_GDS),$(ECO_GDS)),$(MASKS_DIR)/masks.log)
+
+# Each ECO GDS of the generator against its base: the check must exit as
+# listed and print the listed line.
+test-check-masks:
+	@rm -rf $(MASKS_TESTS)
+	@mkdir -p $(MASKS_TESTS)
+	@$(KLAYOUT_PYTHON) scripts/checks/mask_cases.py $(MASKS_TESTS) $(MASKS_LYP)
+	@status=0; \
+	cases=0; \
+	while IFS=$$'\t' read -r name eco expected line; do \
+	    cases=$$((cases + 1)); \
+	    log=$(MASKS_TESTS)/$$name.log; \
+	    run=0; \
+	    $(call MASKS_CMD,$(MASKS_TESTS)/base.gds,$$eco) > $$log 2>&1 || run=$$?; \
+	    if [ $$run -eq $$expected ] && grep -qF -- "$$line" $$log; then \
+	        echo "test-check-masks: $$name gave: $$(grep -F -- "$$line" $$log | head -n 1)"; \
+	    else \
+	        echo "test-check-masks: FAIL, case $$name (exit $$run) did not exit with $$expected and print '$$line', see $$log"; \
+	        status=1; \
+	    fi; \
+	done < $(MASKS_TESTS)/cases.tsv; \
+	test $$cases -gt 0 || { echo "test-check-masks: FAIL, the generator listed no case"; exit 1; }; \
+	exit $$status
+
+# A copy of a real GDS with one gate poly shape moved must fail, naming the
+# layer, and the GDS against itself must pass. It takes a chip's GDS, so it
+# runs in the release build and not in CI: GDS
+MASKS_PLANTED := $(MASKS_DIR)/planted
+
+test-check-masks-gds:
+	@test -n "$(GDS)" || { echo "test-check-masks-gds: FAIL, GDS must be given"; exit 1; }
+	@$(call REQUIRE,test-check-masks-gds,$(GDS))
+	@mkdir -p $(MASKS_PLANTED)
+	@$(KLAYOUT_PYTHON) scripts/checks/plant_mask_shape.py $(GDS) $(MASKS_PLANTED)/planted.gds $(MASKS_LYP) \
+	    || { echo "test-check-masks-gds: FAIL, the fault was not planted"; exit 1; }
+	@run=0; $(call MASKS_CMD,$(GDS),$(GDS)) > $(MASKS_PLANTED)/same.log 2>&1 || run=$$?; \
+	test $$run -eq 0 && grep -q '^masks: PASS' $(MASKS_PLANTED)/same.log \
+	    || { echo "test-check-masks-gds: FAIL, the GDS against itself did not pass (exit $$run), see $(MASKS_PLANTED)/same.log"; exit 1; }
+	@echo "test-check-masks-gds: the GDS against itself gave: $$(grep '^masks: PASS' $(MASKS_PLANTED)/same.log)"
+	@run=0; $(call MASKS_CMD,$(GDS),$(MASKS_PLANTED)/planted.gds) > $(MASKS_PLANTED)/planted.log 2>&1 || run=$$?; \
+	test $$run -eq 1 && grep -q '^masks: FAIL, GatPoly.drawing 5/0 differs' $(MASKS_PLANTED)/planted.log \
+	    || { echo "test-check-masks-gds: FAIL, the planted copy did not fail on GatPoly.drawing (exit $$run), see $(MASKS_PLANTED)/planted.log"; exit 1; }
+	@echo "test-check-masks-gds: the planted copy gave: $$(grep '^masks: FAIL' $(MASKS_PLANTED)/planted.log | tr '\n' ' ')"
