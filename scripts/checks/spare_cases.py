@@ -52,6 +52,12 @@ class Layout:
         self.ports[name] = (direction, net)
         self.net(net, special=special)["connections"].insert(0, ("PIN", name))
 
+    def rename(self, old, new):
+        self.components = {new if name == old else name: record for name, record in self.components.items()}
+        for record in self.nets.values():
+            record["connections"] = [(new if instance == old else instance, pin)
+                                     for instance, pin in record["connections"]]
+
     def remove(self, instance):
         del self.components[instance]
         for record in self.nets.values():
@@ -291,6 +297,13 @@ def main():
     case("untied-eco", planted, "--eco", "(used 1)",
          f"spare_00_{role} has input {pin} off its ties but its output is open")
 
+    # Logic spare input on a tie cell of the next group
+    planted = copy.deepcopy(base)
+    planted.connect("spare_01_low", f"spare_00_{role}", pin)
+    case("foreign-tie", planted, "", "(tie 1)",
+         f"input {pin} of spare_00_{role} is on net spare_01_low, driven by spare_01_{low} ({roles[low][0]}), "
+         f"not on a tie cell of its group")
+
     # Spare flip-flop clocked from the trunk
     first, second = spare_flops[0][:2]
     planted = copy.deepcopy(base)
@@ -298,6 +311,35 @@ def main():
     case("clock", planted, "", "(clock 1)",
          f"CLK of {first} is on net clknet_0, driven by clkbuf_0 (sg13g2_buf_8), which clocks no ordinary "
          f"flip-flop, not on a clock tree leaf")
+
+    # Spare flip-flop on a branch that is not marked as clock wiring
+    planted = copy.deepcopy(base)
+    planted.add("clkbuf_branch", "sg13g2_buf_1", 40000, 200340 + (place["row"] + 2) * ROW_HEIGHT)
+    planted.connect("clknet_leaf_0", "clkbuf_branch", "A", use="CLOCK")
+    planted.connect("clock_branch", "clkbuf_branch", "X")
+    planted.connect("clock_branch", first, "CLK")
+    planted.connect("clock_branch", "r0", "CLK")
+    case("clock-signal", planted, "", "(clock 1)",
+         f"CLK of {first} is on net clock_branch, which is not a clock net, not on a clock tree leaf")
+
+    # Spare flip-flop on a clock net fed from data
+    planted = copy.deepcopy(base)
+    planted.add("clkbuf_data", "sg13g2_buf_1", 40000, 200340 + (place["row"] + 2) * ROW_HEIGHT)
+    planted.connect("r2_q", "clkbuf_data", "A")
+    planted.connect("clock_data", "clkbuf_data", "X", use="CLOCK")
+    planted.connect("clock_data", first, "CLK", use="CLOCK")
+    planted.connect("clock_data", "r0", "CLK", use="CLOCK")
+    case("clock-data", planted, "", "(clock 1)",
+         f"CLK of {first} is on net clock_data, driven by clkbuf_data (sg13g2_buf_1), a buffer outside the clock "
+         f"tree, not on a clock tree leaf")
+
+    # Spare flip-flop on the clock pad's own net
+    planted = copy.deepcopy(base)
+    planted.connect("clk_pad", first, "CLK", use="CLOCK")
+    planted.connect("clk_pad", "r0", "CLK", use="CLOCK")
+    case("clock-pad", planted, "", "(clock 1)",
+         f"CLK of {first} is on net clk_pad, driven by u_pad_core_clk (sg13g2_IOPadIn), not by a clock buffer, "
+         f"not on a clock tree leaf")
 
     # Spare flip-flop without reset
     planted = copy.deepcopy(base)
@@ -326,6 +368,8 @@ def main():
     case("loaded", planted, "", "(open 1)",
          f"output {output(roles[role][0])} of spare_00_{role} drives 1 load on net spare_00_{role}_open "
          f"(u_reset.u_bypass S)")
+    case("loaded-eco", planted, "--eco", "(used 1)",
+         f"spare_00_{role} drives 1 load with every input still on its ties")
 
     # Spare in the macro's halo
     planted = copy.deepcopy(base)
@@ -351,6 +395,15 @@ def main():
                  and master != roles[role][0])
     planted.components[f"spare_00_{role}"][0] = other
     case("master", planted, "", "(kind 1)", f"spare_00_{role} is {other}, the group table gives {roles[role][0]}")
+
+    # The last group numbered past the plan
+    planted = copy.deepcopy(base)
+    last, beyond = f"spare_{groups - 1:02d}_", f"spare_{groups:02d}_"
+    for name in [name for name in planted.components if name.startswith(last)]:
+        planted.rename(name, beyond + name[len(last):])
+    role = next(iter(roles))
+    case("group", planted, "", f"(kind {len(roles)})",
+         f"{beyond}{role} is in group {groups:02d}, beyond the {groups} groups of the plan")
 
     # An ECO that uses a logic spare and a spare flip-flop
     planted = copy.deepcopy(base)
