@@ -108,6 +108,11 @@ def main():
     top.shapes(layers["Activ.filler"]).insert(kdb.DBox(30, 10, 32, 12))
     case("activ-fill", layout, "1", "masks: FAIL, Activ.filler 1/22 differs between the base and the ECO")
 
+    # a metal layer of a purpose that is not drawn, pins, text or fill
+    layout, top, cell, layers = build()
+    top.shapes(layout.layer(*numbers["Metal2.res"])).insert(kdb.DBox(12, 11.5, 13, 11.7))
+    case("metal-res", layout, "1", "masks: FAIL, Metal2.res 10/29 differs between the base and the ECO")
+
     # a label on a layer that is not metal
     layout, top, cell, layers = build()
     shapes = cell.shapes(layers["TEXT.drawing"])
