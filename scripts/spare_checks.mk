@@ -101,22 +101,29 @@ test-check-masks:
 	test $$cases -gt 0 || { echo "test-check-masks: FAIL, the generator listed no case"; exit 1; }; \
 	exit $$status
 
-# A copy of a real GDS with one gate poly shape moved must fail, naming the
-# layer, and the GDS against itself must pass. It takes a chip's GDS, so it
-# runs in the release build and not in CI: GDS
+# A copy of a chip's GDS with one Metal2 shape moved must pass with Metal2
+# as its only difference, and a copy with one gate poly shape moved must
+# fail, naming that layer. It takes a chip's GDS, so it runs in the release
+# build and not in CI: GDS
 MASKS_PLANTED := $(MASKS_DIR)/planted
+
+# one planted copy: LAYER NAME
+MASKS_PLANT    = $(KLAYOUT_PYTHON) scripts/checks/plant_mask_shape.py $(GDS) $(MASKS_PLANTED)/$(2).gds $(MASKS_LYP) $(1) \
+                     || { echo "test-check-masks-gds: FAIL, the $(2) fault was not planted"; exit 1; }; \
+                 run=0; $(call MASKS_CMD,$(GDS),$(MASKS_PLANTED)/$(2).gds) > $(MASKS_PLANTED)/$(2).log 2>&1 || run=$$?
 
 test-check-masks-gds:
 	@test -n "$(GDS)" || { echo "test-check-masks-gds: FAIL, GDS must be given"; exit 1; }
 	@$(call REQUIRE,test-check-masks-gds,$(GDS))
+	@rm -rf $(MASKS_PLANTED)
 	@mkdir -p $(MASKS_PLANTED)
-	@$(KLAYOUT_PYTHON) scripts/checks/plant_mask_shape.py $(GDS) $(MASKS_PLANTED)/planted.gds $(MASKS_LYP) \
-	    || { echo "test-check-masks-gds: FAIL, the fault was not planted"; exit 1; }
-	@run=0; $(call MASKS_CMD,$(GDS),$(GDS)) > $(MASKS_PLANTED)/same.log 2>&1 || run=$$?; \
-	test $$run -eq 0 && grep -q '^masks: PASS' $(MASKS_PLANTED)/same.log \
-	    || { echo "test-check-masks-gds: FAIL, the GDS against itself did not pass (exit $$run), see $(MASKS_PLANTED)/same.log"; exit 1; }
-	@echo "test-check-masks-gds: the GDS against itself gave: $$(grep '^masks: PASS' $(MASKS_PLANTED)/same.log)"
-	@run=0; $(call MASKS_CMD,$(GDS),$(MASKS_PLANTED)/planted.gds) > $(MASKS_PLANTED)/planted.log 2>&1 || run=$$?; \
-	test $$run -eq 1 && grep -q '^masks: FAIL, GatPoly.drawing 5/0 differs' $(MASKS_PLANTED)/planted.log \
-	    || { echo "test-check-masks-gds: FAIL, the planted copy did not fail on GatPoly.drawing (exit $$run), see $(MASKS_PLANTED)/planted.log"; exit 1; }
-	@echo "test-check-masks-gds: the planted copy gave: $$(grep '^masks: FAIL' $(MASKS_PLANTED)/planted.log | tr '\n' ' ')"
+	@$(call MASKS_PLANT,Metal2.drawing,metal); \
+	test $$run -eq 0 && grep -q '^masks: PASS, .* 1 differ on metal' $(MASKS_PLANTED)/metal.log \
+	    && grep -q '^  10/0 .*differs (allowed)$$' $(MASKS_PLANTED)/metal.log \
+	    || { echo "test-check-masks-gds: FAIL, the copy with a Metal2 shape moved did not pass on Metal2 alone (exit $$run), see $(MASKS_PLANTED)/metal.log"; exit 1; }; \
+	echo "test-check-masks-gds: the metal copy gave: $$(grep '^masks: PASS' $(MASKS_PLANTED)/metal.log)"
+	@$(call MASKS_PLANT,GatPoly.drawing,gatpoly); \
+	test $$run -eq 1 && grep -q '^masks: FAIL, GatPoly.drawing 5/0 differs' $(MASKS_PLANTED)/gatpoly.log \
+	    && grep -q '^masks: FAIL, .* 0 differ on metal, via and metal fill layers, 1 elsewhere' $(MASKS_PLANTED)/gatpoly.log \
+	    || { echo "test-check-masks-gds: FAIL, the copy with a gate poly shape moved did not fail on that layer alone (exit $$run), see $(MASKS_PLANTED)/gatpoly.log"; exit 1; }; \
+	echo "test-check-masks-gds: the gate poly copy gave: $$(grep '^masks: FAIL' $(MASKS_PLANTED)/gatpoly.log | tr '\n' ' ')"
