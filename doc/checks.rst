@@ -113,6 +113,12 @@ end with ``BENCH PASS`` and a complete comparison, and it gives no count for
 such a run. Run r31 shows it on the draws of 1.1 and 2.0, and run r35 on
 the draw of 1.0.
 
+``make check-spares`` and ``make check-masks`` serve release 1.3 and are
+not among the seven checks of ``make signoff``. The first holds the spare
+cells of a final DEF to the spare plan (section 2.16), in the base and in
+the ECO layout. The second compares the GDS of the base and of the
+metal-only ECO layer by layer (section 2.17).
+
 2. Definitions
 ==============
 
@@ -578,6 +584,168 @@ The check has these weaknesses:
   corner and the inputs outside the two interfaces (``sweep_trig``,
   ``rst_n``, the scan and test inputs) are not timed here.
 
+2.16 Spare cells of release 1.3
+-------------------------------
+
+The base of release 1.3 holds groups of spare cells that a later change can
+reach through the metal and via layers alone. The group table
+(``flow/spare/group.tsv``) lists the cells of one group by role, with their
+master and count, and ``SPARE_GROUPS`` in ``flow/spare/config.mk`` gives the
+number of groups (44). Each cell is named ``spare_NN_ROLE`` after its group
+``NN`` (00 upwards) and its role. The table below gives the roles as the
+group table has them.
+
+==============  ====================  ==========================================
+Role            Master                Kind
+==============  ====================  ==========================================
+``nand2``       ``sg13g2_nand2_1``    logic
+``nor2``        ``sg13g2_nor2_1``     logic
+``inv0``        ``sg13g2_inv_1``      logic
+``inv1``        ``sg13g2_inv_1``      logic
+``mux2``        ``sg13g2_mux2_1``     logic
+``ao21``        ``sg13g2_a21o_1``     logic
+``xor2``        ``sg13g2_xor2_1``     logic
+``buf4``        ``sg13g2_buf_4``      logic
+``flop0``       ``sg13g2_sdfrbpq_1``  flip-flop
+``flop1``       ``sg13g2_sdfrbpq_1``  flip-flop
+``tielo``       ``sg13g2_tielo``      tie cell
+``tiehi``       ``sg13g2_tiehi``      tie cell
+==============  ====================  ==========================================
+
+The kind of a role follows from its master: a tie cell, a scan flip-flop, or
+logic otherwise. The check therefore follows the group table as it stands.
+
+``make check-spares DEF=FINAL.def`` (``scripts/checks/spares.py``) reads the
+final DEF, the kit's standard-cell LEFs, the SRAM LEFs that
+``ADDITIONAL_LEFS`` names in ``flow/config.mk``, the kit's pad LEF and the
+bond pad LEF of the flow's platform, for the pin directions, sizes and
+classes of the masters. Without
+``DEF`` it reads ``build/spare/flow/results/6_final.def``. Every spare must
+meet the rules in the table below.
+
+==========  ===================================================================
+Rule        Requirement
+==========  ===================================================================
+kind        the master is the group table's for the role, the role is in the
+            table and the group number is below ``SPARE_GROUPS``
+count       each role has ``SPARE_GROUPS`` times its count of cells
+place       the cell is placed
+tie         every signal input of a logic spare is on a net driven by a tie
+            cell of its own group, and ``D`` of a spare flip-flop on a net
+            driven by a tie cell
+open        the output of a logic spare has no net or a net without a load
+clock       ``CLK`` of a spare flip-flop is on a clock tree leaf: a net marked
+            ``USE CLOCK``, driven by a buffer whose input is a clock net, that
+            also clocks an ordinary flip-flop
+reset       ``RESET_B`` of a spare flip-flop comes from a reset source of the
+            ordinary flip-flops of its clock domain, and not from a tie cell
+enable      ``SCE`` of a spare flip-flop comes from the scan enable source of
+            the ordinary flip-flops
+chain       every spare flip-flop is on a scan chain, and the DEF holds
+            exactly two chains
+halo        the cell's box does not overlap a macro's box grown by
+            ``MACRO_HALO`` of ``flow/config.mk`` (10 um)
+==========  ===================================================================
+
+A source is the driver found by going up from a pin's net through buffers,
+delay cells and inverters, counting the inversions. The clock domain of a
+flip-flop is the set of pads (or ports) that its clock net comes from, found
+by going up through every cell input on a net marked ``USE CLOCK``. The core
+flip-flops therefore form the domain ``core_clk``, and the host and ADC
+flip-flops, whose trees pass a clock multiplexer, the domains ``host_clk or
+core_clk`` and ``adc_clk or core_clk``. The stages of a reset synchronizer
+take their own reset from the pad, so their sources are left out of the
+domain's resets. The stages are the flip-flops whose outputs reach an input
+of a reset source, and those that feed their ``D``.
+
+The scan chains are traced as they are stitched, from the DEF alone. From
+each input port the check follows the net through pads, buffers, delay cells,
+inverters and latches (``D`` to ``Q``) to the scan inputs (``SCD``) that it
+reaches. A port that reaches one is a chain's head. From each member the
+check follows ``Q`` the same way to the next ``SCD``, and the chain ends
+where only output ports remain. It fails on a port or member that reaches
+two scan inputs, on a member reached twice and on a member that reaches
+neither a scan input nor an output port.
+
+In the ECO layout some spares are used, and their inputs leave their tie
+cells. ``SPARES_USED`` names the spares that the ECO may use, comma-separated
+or in a file of one a line, and ``SPARES_ECO=1`` admits every spare. A spare
+that may be used passes either as the base leaves it or used, with an input
+off its ties and a load on its output (a flip-flop with ``D`` off its tie).
+A spare with a load and every input still tied, or with an input off its
+ties and its output open, fails the rule ``used``. A spare that may not be
+used is held to the rules of the base. The clock, reset, enable, chain and
+halo rules hold for every spare in both layouts.
+
+The report gives the cells of each role against the plan, the spare area
+against the area of the standard cells (without fill, decap and antenna
+cells), each chain with its ports, length and spares, the ordinary
+flip-flops on clock leaves and chains, the scan enable source, the reset
+sources of each clock domain with their flip-flops, and the spares used.
+Each violation is printed as its own ``spares: FAIL`` line, at most 20 a
+rule, and the last line counts them by rule. The check also fails on a DEF,
+LEF or settings file that cannot be read, a section whose count differs from
+its declaration, a component, pin or net that it cannot parse, a master that
+no LEF holds, a pin that the master lacks, and a group table without its
+header ``role master count`` or with a line that it cannot parse.
+
+The check has these weaknesses:
+
+* The roles are matched by instance name. A spare renamed by a later step is
+  not counted as one, so the count rule fails rather than the others.
+* Buffers, delay cells, inverters and latches are recognized by their master
+  names, and the scan data, enable and clock pins by the kit's names
+  (``SCD``, ``SCE``, ``CLK``). Another library needs its patterns added.
+* A clock domain is named by its clock pads, not by the timer's clocks, so a
+  spare that the core tree clocks through a multiplexer branch of another
+  domain counts in that branch's domain.
+* A spare flip-flop may take any synchronized reset of its clock domain (the
+  core domain has five), not one chosen for its group.
+* The check does not see timing, the fanout of a leaf or the chain order,
+  which sign-off and the own scan checks judge.
+
+2.17 Mask comparison of release 1.3
+-----------------------------------
+
+Release 1.3 changes the function of its base through Metal1 to TopMetal2 and
+their vias only, so the two layouts must share every other mask.
+``make check-masks BASE_GDS=... ECO_GDS=...`` (``scripts/checks/masks.py``,
+in KLayout's Python module) compares the two GDS files layer by layer.
+
+The layers that may differ are Metal1 to Metal5, TopMetal1, TopMetal2, Via1
+to Via4, TopVia1 and TopVia2, each with its drawing, pin, text, filler and
+nofill purposes. Their numbers are read from the kit's KLayout layer table
+(``sg13g2.lyp``) by name at every run, and the check fails when the table
+lacks the drawing purpose of one of them. Every other layer, the front-end
+fill (``Activ.filler``, ``GatPoly.filler``) and the other purposes of the
+metal layers (such as ``Metal1.res``) among them, must be equal. A layer
+that the table does not name must be equal too.
+
+Each layer is compared over the whole hierarchy below the single top cell of
+each file. Its shapes are loaded as deep regions, which keep the hierarchy,
+and their XOR must be empty, so shapes that cover the same area in another
+cell structure are equal. The texts of a layer are compared by string and
+place. They are equal when every pair of same-named cells below the two tops
+holds the same texts and places the cells that hold texts alike, and are
+otherwise compared flat, which gives the count of texts that differ.
+
+The report gives for every layer of either file its name, its shape and
+text counts in both files, the shapes of the XOR, the texts that differ and
+the verdict: ``equal``, ``differs (allowed)`` or ``differs (not allowed)``.
+The check fails with one line for each layer that differs outside the
+allowed set, and on a file that cannot be read, a file with more or fewer
+than one top cell, database units that differ, and a layer table that
+cannot be read. It runs under the 30-minute time-out of the own checks.
+
+The check has these weaknesses:
+
+* It compares drawn data, not the masks derived from it, so a difference on
+  a layer that no mask uses (``prBoundary``, ``TEXT``) fails it too.
+* Cells are paired by name for the texts. A hierarchy in which the same
+  texts lie in renamed cells is compared flat, which is slower but exact.
+* It compares the two files as given, and nothing checks that they are the
+  base's and the ECO's GDS of one build.
+
 3. Failing tests
 ================
 
@@ -785,6 +953,88 @@ the shift session at slow with sign-off's parasitics reads ``n/a``, which
 must fail as an unparsed value in that file. In the third, the functional
 session at slow with sign-off's parasitics is removed, which must fail as a
 file that does not exist.
+
+Two tests of release 1.3 need no layout and run in CI in a few seconds.
+``make test-check-spares`` runs ``scripts/checks/spare_cases.py``, which
+writes small DEFs from the group table and two groups
+(``tests/cases/spare/config.mk``) with the masters' pins from the kit's
+LEFs. The base case holds a transform RAM, the core clock pad, a clock tree
+of three buffers, a reset synchronizer with its test bypass and a buffer, a
+scan enable buffer, six ordinary flip-flops and two chains (one through a
+scan input pad, a delay cell, a buffer and a scan output pad, one through an
+inverter pair and a lockup latch), with the spare flip-flops of group 00 on
+the first chain and those of group 01 on the second. It must pass, and so
+must an ECO case that uses ``spare_00_nand2`` (its inputs on two flip-flop
+outputs, its output on ``D`` of ``spare_00_flop0``) when both are listed
+and in the ECO mode. Every planted case must fail with its message, and each
+but ``group`` and ``used`` with that violation alone. The table lists the
+planted cases with the names of the present group table.
+
+================  ==========================================================  ===============================
+Case              Planted fault                                               Required violation
+================  ==========================================================  ===============================
+``count``         ``spare_01_buf4`` removed                                   count: ``buf4`` 1 cell of 2
+``untied``        input ``A`` of ``spare_00_nand2`` on a flip-flop output     tie, naming the net and driver
+``untied-eco``    the same, in the ECO mode                                   used: input off its ties,
+                                                                              output open
+``foreign-tie``   input ``A`` of ``spare_00_nand2`` on group 01's ``tielo``   tie
+``clock``         ``CLK`` of ``spare_00_flop0`` on the trunk, which clocks    clock: no ordinary flip-flop
+                  buffers only
+``clock-signal``  that ``CLK`` and an ordinary flip-flop's on a buffered      clock: not a clock net
+                  branch not marked ``USE CLOCK``
+``clock-data``    both on a clock net driven by a buffer fed from data        clock: buffer outside the tree
+``clock-pad``     both on the clock pad's output net                          clock: not a clock buffer
+``reset``         ``RESET_B`` of ``spare_00_flop0`` on its group's ``tiehi``  reset: tied
+``reset-pad``     that ``RESET_B`` on ``rst_n``, ahead of the synchronizer    reset: not a reset of the domain
+``chain``         ``spare_00_flop1`` stitched around, its ``SCD`` tied        chain: on no scan chain
+``loaded``        the output of ``spare_00_nand2`` on the bypass select       open: drives 1 load
+``loaded-eco``    the same, in the ECO mode                                   used: load with every input tied
+``halo``          ``spare_01_buf4`` 5 um west of the RAM                      halo: within the 10 um halo
+``enable``        ``SCE`` of ``spare_00_flop0`` on its group's ``tielo``      enable: not on the scan enable
+                                                                              tree
+``master``        ``spare_00_nand2`` as ``sg13g2_nand2_2``                    kind: the table's master
+``group``         group 01 renamed to 02                                      kind: beyond the 2 groups, one
+                                                                              line for each of the 12 cells
+``used``          the ECO case without options                                tie and open, four violations
+``used-half``     the ECO case with only ``spare_00_nand2`` listed            tie: ``D`` of ``spare_00_flop0``
+================  ==========================================================  ===============================
+
+Six cases (``foreign-tie``, ``clock-signal``, ``clock-data``,
+``clock-pad``, ``loaded-eco`` and ``group``) were added after a mutant of
+the check passed the first ones. Eighteen mutants of the spare check, each
+leaving out one rule or one part of a rule, and six of the mask check
+were run once by hand at commit 96b69c9, and every one failed at least one
+case.
+
+``make test-check-masks`` runs ``scripts/checks/mask_cases.py``, which
+builds a base GDS of an inverter-like cell placed six times and as a 2 by 2
+array, with Metal2 routing, a Via1 cut, Metal3 fill, a TopMetal2 strap and
+labels, its layers found by name in the kit's layer table. Each ECO GDS of
+the table is compared with the base and must give its exit and message.
+
+==============  ===========================================================  =======================================
+Case            ECO GDS                                                      Required result
+==============  ===========================================================  =======================================
+``equal``       the base written again                                       pass, 14 layers equal
+``flattened``   one instance flattened into the top                          pass, 14 layers equal
+``metal``       a Metal2 wire longer, a Via1 cut and a Metal3 fill shape     pass, 4 layers differ on metal, via and
+                added, the Metal2 label moved                                metal fill layers
+``gatpoly``     the cell's gate poly 0.05 um further east                    fail on ``GatPoly.drawing 5/0``
+``placement``   one instance moved by 0.48 um                                fail on ``Activ.drawing 1/0`` among six
+``activ-fill``  an ``Activ.filler`` shape added                              fail on ``Activ.filler 1/22``
+``metal-res``   a ``Metal2.res`` shape added                                 fail on ``Metal2.res 10/29``
+``label``       the cell's ``TEXT.drawing`` label renamed                    fail on ``TEXT.drawing 63/0``
+``unknown``     a shape on 255/255, which the table does not name            fail on ``unknown 255/255``
+``two-tops``    a second top cell                                            fail, 2 top cells
+``missing``     no file                                                      fail, the ECO GDS cannot be read
+==============  ===========================================================  =======================================
+
+``make test-check-masks-gds GDS=FILE`` plants two faults in copies of a
+chip's GDS and runs outside CI, in the release build of 1.3 on its base. In
+the first copy one Metal2 shape of the cell placed least often is moved by
+0.1 um, and the check must pass with Metal2 as the only layer that differs.
+In the second one gate poly shape is moved by 0.1 um, and the check must
+fail on ``GatPoly.drawing 5/0`` alone.
 
 4. Results
 ==========
@@ -1049,6 +1299,49 @@ handoff-check         13 views read back, 55 signal ports in every view
 lp-guard              the six DEFs of releases 1.0, 1.1, 2.0 and 2.1 equal to their runs
 ====================  ==========================================================================
 
+4.9 Checks of release 1.3 on the layout of 1.2
+----------------------------------------------
+
+No layout of 1.3 existed when its checks were written, so both ran with the
+scripts of commit 5091a76 on the release layout of 1.2: the final DEF
+``d76048eb…``, equal to that of run r37, and the GDS of the same build
+folder (``697df4a0…``, a checksum that no run records). The 1.2 layout holds
+no spares, so the spare check must fail on the count, and the rest of its
+reading was exercised on the ordinary flip-flops.
+
+``make check-spares`` failed in 5 s with one count violation for each of the
+12 roles (none found, 44 planned). Its reading of the DEF gave the figures
+in the table below.
+
+=============================  ================================================================
+Item                           Result
+=============================  ================================================================
+scan chains                    ``scan_in[0]`` to ``scan_out[0]`` and ``scan_in[1]`` to
+                               ``scan_out[1]``, 3,506 flip-flops each, in the order of the
+                               build's stitching record
+ordinary flip-flops            7,012, every one on a clock tree leaf and on a chain
+scan enable source             ``u_pad_scan_en/p2c``
+reset synchronizer stages      15 (two in each of the six synchronizers and the three soft reset
+                               bits that feed them)
+resets of the core domain      the bypass outputs of the datapath (5,893 flip-flops), link (527),
+                               core (144) and ADC FIFO (35) resets
+resets of the host domain      the host reset's bypass output (234)
+resets of the ADC domain       the ADC reset's bypass output (164)
+macros                         12, with the 10 um halo
+standard cells                 51,437 cells of 867,240 um2, without fill, decap and antenna cells
+=============================  ================================================================
+
+At 226.80 um2 a group, the 44 groups of the present table would add 528
+cells and 9,979 um2, 1.03% of those cells and 1.15% of their area.
+
+``make check-masks`` with the 1.2 GDS as both files passed with 57 layers
+equal in 239 s (4 threads given, the XOR of each layer running on about one
+core). ``make test-check-masks-gds`` on the same GDS passed: the copy with
+one Metal2 route segment of the top cell moved by 0.1 um passed with
+``Metal2.drawing`` as the only layer that differs (219 s), and the copy with
+the gate poly of ``sg13g2_and4_2``, a cell placed once, moved by 0.1 um
+failed on ``GatPoly.drawing 5/0`` alone, with 4 shapes in its XOR (208 s).
+
 5. Limits of the checks
 =======================
 
@@ -1082,6 +1375,9 @@ The following are not covered:
 * The input hold bar is judged at slow and fast, not at typical. Its planted
   case moves the minimum delay of every input, so it also fails the copy
   without fill against sign-off's shift-mode hold.
+* The spare and mask checks of release 1.3 have run on the layout of 1.2
+  and on their small cases only, not yet on a layout with spares or on a
+  metal-only ECO.
 
 6. Start values in synthesis
 ============================
