@@ -1342,6 +1342,33 @@ one Metal2 route segment of the top cell moved by 0.1 um passed with
 the gate poly of ``sg13g2_and4_2``, a cell placed once, moved by 0.1 um
 failed on ``GatPoly.drawing 5/0`` alone, with 4 shapes in its XOR (208 s).
 
+4.10 Checks of release 1.3 on its first layouts
+-----------------------------------------------
+
+The first base layout of 1.3 (final DEF ``6e1c8e9a…``, GDS ``5655f4fc…``)
+and its metal-only ECO (final DEF ``a7575d2b…``, GDS ``4156ef2e…``) were
+built outside a recorded run, and both checks ran on them with the scripts
+of commit 0e5281a. The table gives the results.
+
+===============================  ===================================================================
+Check                            Result
+===============================  ===================================================================
+``check-spares``, base           fail: 42 groups against the 44 of ``flow/spare/config.mk`` (12
+                                 count violations), and 56 of the 84 spare flip-flops on 43 leaf
+                                 buffers that clock no ordinary flip-flop (40 ``sg13g2_buf_1`` and
+                                 3 ``sg13g2_buf_2``, 30 of them with a single sink). Ties, open
+                                 outputs, resets, scan enable, chains (3,548 and 3,548 flip-flops
+                                 with 36 and 48 spares) and halos pass. 504 spare cells of
+                                 9,525.60 um2, 1.09% of the standard cell area
+``check-spares``, ECO mode       the same two faults, and 13 logic spares used, each with an input
+                                 off its ties and a load
+``check-spares``, base rules     27 inputs off their ties and 13 loaded outputs beside the two
+on the ECO                       faults, all on the 13 used spares
+``check-masks``                  pass in 312 s: 41 layers equal, 16 differ on Metal1 to Metal5,
+                                 Via1 to Via4 and the metal fill of every metal layer, none
+                                 elsewhere (``Activ.filler`` and ``GatPoly.filler`` equal)
+===============================  ===================================================================
+
 5. Limits of the checks
 =======================
 
@@ -1375,9 +1402,9 @@ The following are not covered:
 * The input hold bar is judged at slow and fast, not at typical. Its planted
   case moves the minimum delay of every input, so it also fails the copy
   without fill against sign-off's shift-mode hold.
-* The spare and mask checks of release 1.3 have run on the layout of 1.2
-  and on their small cases only, not yet on a layout with spares or on a
-  metal-only ECO.
+* The spare and mask checks of release 1.3 have run on the layout of 1.2,
+  on their small cases and on the first layouts of 1.3 (section 4.10), not
+  on a signed-off release of 1.3.
 
 6. Start values in synthesis
 ============================
