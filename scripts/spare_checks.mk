@@ -67,16 +67,19 @@ test-check-spares:
 MASKS_DIR   := $(BUILD)/masks
 MASKS_TESTS := $(MASKS_DIR)/tests
 MASKS_LYP   := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
-BASE_GDS    ?=
-ECO_GDS     ?=
+# Both files must come from make's command line, since ECO_GDS of
+# scripts/eco.mk names the GDS of release 1.1.
+MASKS_GIVEN  = $(if $(filter command line,$(origin $(1))),$($(1)))
+MASKS_BASE   = $(call MASKS_GIVEN,BASE_GDS)
+MASKS_ECO    = $(call MASKS_GIVEN,ECO_GDS)
 
 # the mask comparison: BASE ECO
 MASKS_CMD    = $(CHECK_TIMEOUT) $(KLAYOUT_PYTHON) scripts/checks/masks.py $(1) $(2) $(MASKS_LYP) $(NUM_CORES)
 
 check-masks:
-	@test -n "$(BASE_GDS)" -a -n "$(ECO_GDS)" || { echo "masks: FAIL, BASE_GDS and ECO_GDS must both be given"; exit 1; }
+	@test -n "$(MASKS_BASE)" -a -n "$(MASKS_ECO)" || { echo "masks: FAIL, BASE_GDS and ECO_GDS must both be given"; exit 1; }
 	@mkdir -p $(MASKS_DIR)
-	@$(call JUDGE,masks,$(call MASKS_CMD,$(BASE_GDS),$(ECO_GDS)),$(MASKS_DIR)/masks.log)
+	@$(call JUDGE,masks,$(call MASKS_CMD,$(MASKS_BASE),$(MASKS_ECO)),$(MASKS_DIR)/masks.log)
 
 # Each ECO GDS of the generator against its base: the check must exit as
 # listed and print the listed line.
