@@ -636,7 +636,8 @@ tie         every signal input of a logic spare is on a net driven by a tie
 open        the output of a logic spare has no net or a net without a load
 clock       ``CLK`` of a spare flip-flop is on a clock tree leaf: a net marked
             ``USE CLOCK``, driven by a buffer whose input is a clock net, that
-            also clocks an ordinary flip-flop
+            drives no clock buffer. A leaf that clocks spares alone is a
+            leaf of the tree as well
 reset       ``RESET_B`` of a spare flip-flop comes from a reset source of the
             ordinary flip-flops of its clock domain, and not from a tie cell
 enable      ``SCE`` of a spare flip-flop comes from the scan enable source of
@@ -979,7 +980,7 @@ Case              Planted fault                                               Re
 ``untied-eco``    the same, in the ECO mode                                   used: input off its ties,
                                                                               output open
 ``foreign-tie``   input ``A`` of ``spare_00_nand2`` on group 01's ``tielo``   tie
-``clock``         ``CLK`` of ``spare_00_flop0`` on the trunk, which clocks    clock: no ordinary flip-flop
+``clock``         ``CLK`` of ``spare_00_flop0`` on the trunk, which clocks    clock: drives a clock buffer
                   buffers only
 ``clock-signal``  that ``CLK`` and an ordinary flip-flop's on a buffered      clock: not a clock net
                   branch not marked ``USE CLOCK``
@@ -1332,8 +1333,9 @@ macros                         12, with the 10 um halo
 standard cells                 51,437 cells of 867,240 um2, without fill, decap and antenna cells
 =============================  ================================================================
 
-At 226.80 um2 a group, the 44 groups of the present table would add 528
-cells and 9,979 um2, 1.03% of those cells and 1.15% of their area.
+At 226.80 um2 a group, the 44 groups that the settings named then would
+add 528 cells and 9,979 um2, 1.03% of those cells and 1.15% of their area.
+The plan now has 42 groups (section 4.10).
 
 ``make check-masks`` with the 1.2 GDS as both files passed with 57 layers
 equal in 239 s (4 threads given, the XOR of each layer running on about one

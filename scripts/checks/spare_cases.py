@@ -309,13 +309,13 @@ def main():
     planted = copy.deepcopy(base)
     planted.connect("clknet_0", first, "CLK", use="CLOCK")
     case("clock", planted, "", "(clock 1)",
-         f"CLK of {first} is on net clknet_0, driven by clkbuf_0 (sg13g2_buf_8), which clocks no ordinary "
-         f"flip-flop, not on a clock tree leaf")
+         f"CLK of {first} is on net clknet_0, driven by clkbuf_0 (sg13g2_buf_8), which drives the clock "
+         f"buffer clkbuf_leaf_0, not on a clock tree leaf")
 
     # Spare flip-flop on a branch that is not marked as clock wiring
     planted = copy.deepcopy(base)
     planted.add("clkbuf_branch", "sg13g2_buf_1", 40000, 200340 + (place["row"] + 2) * ROW_HEIGHT)
-    planted.connect("clknet_leaf_0", "clkbuf_branch", "A", use="CLOCK")
+    planted.connect("clknet_0", "clkbuf_branch", "A", use="CLOCK")
     planted.connect("clock_branch", "clkbuf_branch", "X")
     planted.connect("clock_branch", first, "CLK")
     planted.connect("clock_branch", "r0", "CLK")

@@ -543,8 +543,11 @@ def run(options):
         upstream = design.net_of.get((driver[0], "A"))
         if not upstream or design.nets[upstream]["use"] != "CLOCK":
             return design.describe(net) + ", a buffer outside the clock tree"
-        if not any(load[0] in ordinary and load[1] == "CLK" for load in design.loads[net]):
-            return design.describe(net) + ", which clocks no ordinary flip-flop"
+        # A leaf clocks registers alone. A leaf of spares only is still a
+        # leaf of its domain's tree.
+        trunk = [load for load in design.loads[net] if load[0] != "PIN" and BUFFER.match(design.master(load[0]))]
+        if trunk:
+            return design.describe(net) + f", which drives the clock buffer {trunk[0][0]}"
         return None
 
     def named(source):
