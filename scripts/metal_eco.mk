@@ -53,7 +53,7 @@ $(METAL_RESULTS)/eco_rewire.def: $(SPARE_GDS) $(METAL_NETLIST) flow/metal_eco/re
 	mkdir -p $(METAL_RESULTS) $(METAL_FLOW)/logs $(METAL_FLOW)/reports $(METAL_FLOW)/objects
 	START_ODB=$(SPARE_RESULTS)/5_route.odb START_SDC=$(SPARE_RESULTS)/5_route.sdc FLOW_DIR=$(CURDIR)/flow \
 	SPARES_PASSED_OVER="$(SPARES_PASSED_OVER)" ECO_REPORT=$(METAL_FLOW)/reports/rewire.txt SPLIT_NETS=$(METAL_RESULTS)/touched_nets.txt \
-	OUT_ODB=$(METAL_RESULTS)/eco_rewire.odb OUT_DEF=$@ \
+	USED_SPARES=$(METAL_RESULTS)/used_spares.txt OUT_ODB=$(METAL_RESULTS)/eco_rewire.odb OUT_DEF=$@ \
 	    $(FLOW_MAKE) $(METAL_FLOW_VARS) run RUN_SCRIPT=$(CURDIR)/flow/metal_eco/rewire.tcl RUN_LOG_NAME_STEM=eco_1_rewire
 	test -e $@
 	cat $(METAL_FLOW)/reports/rewire.txt

@@ -312,3 +312,29 @@ signoff-metal-eco: $(SPARE_GDS) $(METAL_GDS)
 	$(MAKE) --no-print-directory signoff-spare || status=1; \
 	$(MAKE) --no-print-directory signoff-metal || status=1; \
 	exit $$status
+
+# -----------------------------------------------------------------------------
+# Spares and masks
+# -----------------------------------------------------------------------------
+
+# Every spare of the base as the plan leaves it, and those of 1.3 with only
+# the spares that the ECO stage lists in use. The planted failures are the
+# small cases of make test-check-spares. The masks of 1.3 must equal those
+# of the base outside the metal, via and fill layers, and a copy of the
+# base's GDS with one gate poly shape moved must fail that comparison.
+.PHONY: spares-spare test-spares-spare spares-metal test-spares-metal masks-metal test-masks-metal
+
+spares-spare:
+	@$(MAKE) --no-print-directory check-spares DEF=$(SPARE_RESULTS)/6_final.def
+
+spares-metal:
+	@$(MAKE) --no-print-directory check-spares DEF=$(METAL_RESULTS)/6_final.def SPARES_USED=$(METAL_RESULTS)/used_spares.txt
+
+test-spares-spare test-spares-metal:
+	@$(MAKE) --no-print-directory test-check-spares
+
+masks-metal:
+	@$(MAKE) --no-print-directory check-masks BASE_GDS=$(SPARE_GDS) ECO_GDS=$(METAL_GDS)
+
+test-masks-metal:
+	@$(MAKE) --no-print-directory test-check-masks-gds GDS=$(SPARE_GDS)

@@ -107,6 +107,7 @@ foreach inst [$block getInsts] {
 note "free spares: [join [lmap role [lsort [dict keys $free]] {string cat $role " " [llength [dict get $free $role]]}] {, }]"
 
 set touched {}
+set used {}
 proc touch {net} {
     if {[lsearch -exact $::touched $net] < 0} {
         lappend ::touched $net
@@ -142,6 +143,7 @@ proc gate {role name end inputs} {
         }
     }
     dict set ::free $role [lsearch -all -inline -not -exact [dict get $::free $role] $best]
+    lappend ::used [$best getName]
 
     # A spare and its tie nets are dont-touch, which holds them through the
     # base's repairs and is lifted here only for the rewiring.
@@ -273,6 +275,13 @@ foreach net $touched {
 }
 note "touched nets: [llength $touched]"
 note "touched: [join [lmap net $touched {$net getName}] { }]"
+
+set handle [open $::env(USED_SPARES) w]
+foreach name $used {
+    puts $handle $name
+}
+close $handle
+note "used spares: [llength $used]"
 
 set handle [open $::env(SPLIT_NETS) w]
 foreach net $touched {
