@@ -338,3 +338,18 @@ masks-metal:
 
 test-masks-metal:
 	@$(MAKE) --no-print-directory test-check-masks-gds GDS=$(SPARE_GDS)
+
+# -----------------------------------------------------------------------------
+# Early sign-off
+# -----------------------------------------------------------------------------
+
+# The constraints of each level against the base's placed DEF, with its
+# chains stitched. Release 1.3 places no cell of its own, so its constraints
+# are held to the same DEF.
+.PHONY: early-spare early-metal
+
+early-spare: $(SPARE_RESULTS)/3_place.def
+	signoff run signoff/$(SPARE_NAME).toml --early $< --out $(BUILD)/signoff-early-spare
+
+early-metal: $(SPARE_RESULTS)/3_place.def $(METAL_DESIGN)
+	signoff run signoff/$(METAL_NAME).toml --early $< --out $(BUILD)/signoff-early-metal
