@@ -82,6 +82,21 @@ step drop-in-fails make test-drop-in
 step lp-guard-fails make test-lp-guard-cases
 step port-table-fails make test-port-table
 
+# ---- release 1.3: the arm's function and bench, the base through placement -
+step metal-sources make metal-sources
+step metal-model-tests python3 -m pytest -q build/metal_eco/src/model
+step signoff-spare-function signoff run signoff/badlands_spare.toml --only lock,design,bench --out "$OUT/signoff-spare"
+step signoff-metal-function signoff run signoff/badlands_metal_eco.toml --only lock,design,bench --out "$OUT/signoff-metal"
+step bench-metal make bench-metal
+step bench-metal-fails make test-bench-metal
+step flow-spare make place-spare
+step early-spare make early-spare
+step early-metal make early-metal
+
+# ---- release 1.3: spare and mask checks on small cases ---------------------
+step spares-fail make test-check-spares
+step masks-fail make test-check-masks
+
 echo
 if [ "$failed" -gt 0 ]; then
     echo "failed: ${failures[*]}"
