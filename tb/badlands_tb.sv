@@ -561,6 +561,8 @@ module badlands_tb;
   bit          adc_play     = 1'b0;
   logic [14:0] adc_idle     = '0;
   real         adc_drive_ns = 3.0;
+  logic        trig_level   = 1'b0;
+  bit          trig_late    = 1'b0;
 
   always @(posedge adc_clk) begin : adc_drive
     int gap;
@@ -568,19 +570,20 @@ module badlands_tb;
     if (trig_left > 0) begin
       trig_left = trig_left - 1;
       if (trig_left == 0)
-        sweep_trig = 1'b0;
+        trig_level = 1'b0;
     end
     if (adc_play && adc_index < adc_count) begin
       // The trigger rises before the edge that captures sample idx-1, so that
       // the sample captured one edge later (idx) carries the sweep-start mark.
       if (trig_next < trig_count && adc_index + 1 == int'(trig_mem[trig_next])) begin
-        if (sweep_trig)
+        if (trig_level)
           fail($sformatf("trigger %0d comes too soon after the previous one", trig_next));
         if (writes_pending[trig_next])
           fail($sformatf("register writes of sweep %0d not finished before its trigger", trig_next));
         gap = (trig_next + 1 < trig_count) ? int'(trig_mem[trig_next + 1]) - int'(trig_mem[trig_next]) : 64;
         trig_left = (gap >= 8) ? 4 : gap / 2;
-        sweep_trig = 1'b1;
+        trig_level = 1'b1;
+        trig_late  = trig_next[0];
         trig_next = trig_next + 1;
       end
       {adc_ovr, adc_data} = adc_mem[adc_index][14:0];
@@ -588,6 +591,18 @@ module badlands_tb;
     end else begin
       {adc_ovr, adc_data} = adc_idle;
     end
+    if (!trig_late)
+      sweep_trig = trig_level;
+  end
+
+  // Odd-numbered triggers of a case rise and fall 3 ns after the falling
+  // edge instead, in the second half of the ADC period. The same rising edge
+  // captures them, so the mark must fall on the same sample, while a trigger
+  // taken on the falling edge would mark the next one.
+  always @(negedge adc_clk) begin : trig_drive_late
+    #(adc_drive_ns);
+    if (trig_late)
+      sweep_trig = trig_level;
   end
 
   task automatic adc_wait_edges(input int count);
