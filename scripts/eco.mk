@@ -12,12 +12,16 @@ ECO_SRC      := $(ECO)/src
 ECO_PATCHES  := $(sort $(wildcard eco/*.patch))
 ECO_DESIGN   := $(ECO)/design.json
 
+# The files that a patch set can copy, so that a change of a released file
+# renews every patched copy.
+PATCH_ORIGINALS := $(wildcard rtl/*.v tb/*.sv model/*.py)
+
 .PHONY: eco-sources
 
 # Patched copies
 eco-sources: $(ECO_DESIGN)
 
-$(ECO_DESIGN): $(ECO_PATCHES) design.json scripts/eco_design.py
+$(ECO_DESIGN): $(ECO_PATCHES) $(PATCH_ORIGINALS) design.json scripts/eco_design.py
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	for patch in $(ECO_PATCHES); do \

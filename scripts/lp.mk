@@ -28,7 +28,7 @@ LP_FLOW_SDC   := constraints/badlands_flow.sdc
 
 lp-sources: $(LP_DESIGN)
 
-$(LP_DESIGN): $(ECO_PATCHES) $(LP_PATCHES) design.json scripts/eco_design.py
+$(LP_DESIGN): $(ECO_PATCHES) $(LP_PATCHES) $(PATCH_ORIGINALS) design.json scripts/eco_design.py
 	rm -rf $(LP_SRC)
 	mkdir -p $(LP_SRC)
 	for patch in $(ECO_PATCHES) $(LP_PATCHES); do \

@@ -23,7 +23,7 @@ METAL_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open
 
 metal-sources: $(METAL_DESIGN)
 
-$(METAL_DESIGN): $(ECO_PATCHES) $(LP_PATCHES) $(METAL_PATCHES) design.json scripts/eco_design.py
+$(METAL_DESIGN): $(ECO_PATCHES) $(LP_PATCHES) $(METAL_PATCHES) $(PATCH_ORIGINALS) design.json scripts/eco_design.py
 	rm -rf $(METAL_SRC)
 	mkdir -p $(METAL_SRC)
 	for patch in $(ECO_PATCHES) $(LP_PATCHES) $(METAL_PATCHES); do \
