@@ -175,6 +175,21 @@ from   = ["u_core.u_adc.u_fifo.words", "u_core.u_host.u_rx_fifo.words", "u_core.
 reason = "FIFO words are read only once the synchronized write pointer shows them written"
 
 # ----------------------------------------------------------------------------
+# Supplies
+# ----------------------------------------------------------------------------
+
+# The core supply enters only at the six VDD and six VSS pads, each over the
+# strap that joins it to the core ring, one point per pad. The lines are
+# printed by scripts/power_sources.tcl (make power-sources-spare) from the
+# final database of the base, whose grid and pads 1.3 keeps. They equal
+# those of releases 1.0 and 1.2.
+[power]
+sources.VDD = [["TopMetal2", 300.75, 1796.14], ["TopMetal2", 1548.00, 2924.25], ["TopMetal2", 2924.25, 894.14],
+               ["TopMetal2", 2924.25, 655.64], ["TopMetal2", 1548.00, 300.75], ["TopMetal2", 2323.00, 300.75]]
+sources.VSS = [["TopMetal2", 310.00, 1561.89], ["TopMetal1", 1398.08, 2915.00], ["TopMetal2", 2915.00, 773.89],
+               ["TopMetal2", 2915.00, 496.39], ["TopMetal1", 1791.58, 310.00], ["TopMetal1", 2463.58, 310.00]]
+
+# ----------------------------------------------------------------------------
 # Goals of the release
 # ----------------------------------------------------------------------------
 
