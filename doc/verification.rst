@@ -1181,3 +1181,187 @@ The following are not checked by the runs of release 1.2:
   module, and word 5 stands for the sixteen word gates;
 * the gates in the gate-level runs, whose netlists hold no assertion and
   are judged only by the bench's checks at the ports.
+
+10. Release 1.3
+===============
+
+Release 1.3 runs the RTL of release 1.2 with a third patch set,
+``eco_metal/``, which ``make metal-sources`` applies after the patches of
+``eco/`` and ``eco_lp/`` to the copies in ``build/metal_eco/src``. It holds
+an RTL, a model and a bench patch, as release 1.1 did. The RTL patch makes
+the arm clear ``DONE`` and win over a ``DONE`` of the ending integration that
+is still on its way (interface specification, sections 3.2 and 4), and
+``ID`` read 0xBADC5002. The model patch is described in the model
+description, section 6. The benches are not locked for this release. The
+bench patch expects the new ``ID`` in every read of it, checks it with its
+metal revision in the host run, and folds the new cases into the errors and
+limits runs, so there are still twelve runs. Every other check of release
+1.2 is kept.
+
+10.1 An arm near an end
+-----------------------
+
+An ARM write reaches the core through the host link, and an end through the
+ADC samples, so the two meet in a core cycle that depends on two clock
+crossings. The bench therefore locks ``adc_clk`` to ``core_clk`` for the last
+samples before each end. A locked ``adc_clk`` rises 3 ns after every second
+rising edge of ``core_clk`` (19.4 ns, 51.5 Msps, within the specified
+64 Msps), and a hold lengthens one of its low phases by whole core cycles,
+which moves every later sample, and the end, by as many cycles. The rest of
+each integration streams at the free-running clocks of section 1.1. Writes
+are aligned to ``core_clk`` as in section 6.2, so that the link takes a fixed
+number of core cycles. The cycles are counted from the edges of
+``core_clk``, which the bench drives itself.
+
+For each kind of end the bench first streams one integration without an arm
+near its end and measures the cycles from a reference edge of the locked
+``adc_clk`` to the rise of ``irq`` on the end's ``DONE``. The latency from an
+aligned write's last byte to its ``irq`` change is taken from a write of 1 to
+``DONE``. In each trial the bench then picks, at the reference edge, the first
+host edge at which an aligned ARM write can be queued late enough, and holds
+``adc_clk`` so that the end comes exactly the wanted number of cycles before
+the write executes. The specification gives the cycles between what is seen
+at the ports and the events: the write executes two cycles before its
+``irq`` fall, and the end comes three cycles before its ``irq`` rise (four
+after an end mark with no block owed). Each kind of end is placed at seven
+offsets, W - E from -3 to +3, where W is the cycle in which the write
+executes and E the cycle of the end, as the table lists.
+
+========================  ==================================================  ========================
+End                       E and its stream                                    Reference edge
+========================  ==================================================  ========================
+last retire               retirement of block 63 of a sweep of 64 blocks      39 samples before the
+                          of zeros, ``SWEEP_COUNT`` 1                         last sample of block 63
+end mark                  the end mark 104 samples after the sweep's start,   32 samples before the
+                          with no block                                       end mark
+end mark settling at a    the cycle after the retirement of block 0, whose    33 samples before the
+retirement                last sample directly precedes the end mark          last sample of block 0
+========================  ==================================================  ========================
+
+Every trial must give the outcome of the interface specification. Where the
+end's ``DONE`` falls due no later than the write executes (offsets +2 and +3
+at a retirement or settling, +3 at an end mark), ``irq`` must rise in the
+predicted cycle and fall in the predicted cycle, one or two cycles later, and
+otherwise it must not move. After the trial ``irq`` must be low and ``STATUS``
+must read ``ARMED`` alone, or ``ARMED`` and ``RUNNING`` where the end mark
+started the new integration's sweep (offsets -3 and -2). Where a pulse is due,
+its cycles also show that the arm met the end in the cycle planned. The new
+integration must then proceed: after an end mark it ends by its own triggers
+and sets ``DONE`` and ``irq``. After a retirement it is the next trial's
+integration, whose ``POSITION`` must read block 62 of sweep 0 while its block
+63 fills, and the integration armed last must reach block 1.
+
+10.2 Cases
+----------
+
+The table below lists the cases that release 1.3 adds to each run.
+
+======  =========================================================================
+Run     Cases
+======  =========================================================================
+host    ``ID`` reads 0xBADC5002, with 2 in its low byte.
+errors  an aligned ARM write with ``DONE`` set after an end mark, whose ``irq``
+        falls as many cycles after its last byte as after a write of 1 to
+        ``DONE``, leaving ``ARMED`` alone. A write of 1 to ``DONE`` and an ARM
+        write in adjacent packets, in both orders, the first aligned: ``irq``
+        falls after the first of the two, once, and ``STATUS`` reads ``ARMED``
+        alone. The arm at offsets -3 to +3 from an end mark and from an end mark
+        that settles at a retirement, each kind calibrated first.
+limits  a chain of nine integrations of 64 blocks, each armed near the end of
+        the one before. The first has no arm near its end, gives the
+        calibration, and is followed by the ARM write with ``DONE`` set. The
+        next seven are armed at offsets -3 to +3 from their last retire, and the
+        last runs two blocks.
+======  =========================================================================
+
+The RTL patch adds an assertion beside each part of the change, with its state
+under ``ifndef SYNTHESIS``, armed by the first reset as in section 1.6. In the
+command processor ``DONE`` must be clear in the two cycles after an ARM write
+executes, and in the sweep control no ``DONE`` set may come in the two cycles
+after the arm reaches it. The reset start bench of section 1.6 ran on the 1.3
+copies from all ones and from random seeds 2 and 4 with no assertion report.
+
+10.3 Planted misses
+-------------------
+
+``make test-bench-metal`` runs the 1.3 bench on four planted designs, with
+the failure limit raised so that every case reports. A case taken from the
+1.2 copies must fail, must show each of its messages in a ``BENCH FAIL``
+line, and must fail on nothing outside its pattern where it has one, and its
+clean runs must pass. An assertion case replaces one file by a copy in which
+exactly one line differs, and must fail with a failed immediate assertion in
+that file. The table gives the cases and what each gave at the commit that
+adds this section.
+
+==============  ==========================================  ================================================
+Case            Design                                      Result
+==============  ==========================================  ================================================
+release12       the 1.2 RTL (command processor and sweep    65 failure lines in the host, errors and limits
+                control of ``build/lp/src``)                runs: ``ID``, the ARM with ``DONE`` set (both
+                                                            runs), the ARM before a write of 1, offsets 0 to
+                                                            +3 at the end mark and the last retire, -1 to +3
+                                                            at the settling end mark
+command-only    the 1.3 command processor with the 1.2      6 failure lines, all at offset 0 from the end
+                sweep control                               mark and -1 from the settling end mark, the
+                                                            limits run passing
+clear           ``DONE`` cleared by the ARM write alone     the command processor's assertion
+                (without ``arm_q``)
+settle          a settled end without the arm term          the sweep control's assertion
+==============  ==========================================  ================================================
+
+The command-only case is the fault of design review finding M-2 that
+remained once the arm cleared ``DONE``: an end mark taken in the cycle of the
+write settles in the cycle of ``arm_q`` and sets ``DONE`` two cycles after it.
+At a retirement the command processor's part alone holds every offset.
+
+10.4 Results
+------------
+
+The figures below come from ``make bench-metal``, ``make test-bench-metal``
+and ``signoff run signoff/badlands_metal_eco.toml --only
+lock,design,bench`` at the commit that adds this section.
+
+=======================================  ==================================================
+Item                                     Result
+=======================================  ==================================================
+model tests                              61 of 61 (``build/metal_eco/src/model``)
+runs                                     12 of 12 pass in the simulator and in sign-off's
+                                         bench check (17 of 17 items)
+``irq`` after a write's last byte        14 core cycles, for the write of 1 to ``DONE``, the
+                                         ARM write and the first of two adjacent writes
+end to ``irq`` rise from the reference   76 cycles (end mark), 2,607 (settling end mark),
+                                         2,618 (last retire)
+holds of ``adc_clk``                     1 to 32 core cycles over the 21 trials
+simulated time                           1.73 ms in the errors run (1.11 ms in 1.2), 21.2 ms
+                                         in the limits run (4.56 ms)
+sign-off's RTL simulation                26.4 s for the twelve runs (13.7 s for 1.2)
+planted misses                           4 of 4 fail as section 10.3 gives
+=======================================  ==================================================
+
+The 1.3 netlists do not exist yet, so sign-off's gate-level check, its
+coverage and its mutants were not run on this release. The gate-level
+behaviour of the new cases was tried once outside sign-off, on a netlist of
+the 1.3 copies synthesized with the 1.2 synthesis script into a scratch
+folder and simulated without delays from a random start (seed 1 for the
+errors run, seed 2 for the limits run). Both runs passed, with the cycles of
+the RTL runs, in about 6 minutes (errors) and 70 minutes (limits) of the
+simulator on a loaded machine. The limits run is therefore the longest of
+the gate-level runs by far.
+
+10.5 Limits of the 1.3 bench
+----------------------------
+
+The following are not checked by the bench of release 1.3:
+
+* the cycle of an end itself, which the ports do not show. The bench places
+  each end from its ``irq`` rise and the delays that the specification gives,
+  so a design whose ``DONE`` followed its end by another number of cycles
+  would be tried at other offsets than those named, by as many cycles;
+* an end mark with a block still owed but not yet swapped at the arm, and an
+  arm during the settling of an end mark more than three cycles before it
+  settles, where ``ending`` is cleared. The settling case covers the owed
+  block that swaps after the mark;
+* ends at a row shift above 0, on a later sweep than the first, or in test
+  mode, and an arm that clears ``IRQ_ENABLE`` while ``DONE`` is set;
+* a ``DONE`` set that meets a write of 1 to ``DONE`` followed by an arm,
+  which the model's tests cover and the bench does not arrange.
