@@ -731,3 +731,76 @@ to P-5. The table gives each fix and the check or run that covers it.
        (as checksummed in run r29), r29 and r34. The breakdown names the
        three gates.
      - ``make lp-guard`` in the 1.2 release run, the power breakdown of 1.1
+
+9. Review of the 1.2 hand-off and of the spare cell plan
+========================================================
+
+The landed release 1.2 was read as a hand-off, which raised R8-1 and R8-2,
+and the plan for release 1.3 (spare cells and a change by metal-only ECO)
+was reviewed before its work, which raised M-1 to M-3. The table gives each
+fix and the check or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - M-1
+     - Spare scan flip-flops left out of the chains fail the own scan
+       check, which counts every scan flip-flop of the final netlist
+       against the chains' total, and spares inserted before stitching
+       stop the stitch on a flip-flop that no listed clock reaches.
+     - high
+     - Spare flip-flops are ordinary sinks: on a clock leaf, reset from
+       their domain's synchronized reset, stitched into the chains by place
+       with every other register, D tied.
+     - the base's scan check and scan-shift simulation with the 84 spares
+       in the chains, ``make check-spares`` and its planted failures
+   * - M-2
+     - ``ARM`` written in the cycle of the old integration's last retire:
+       ``done_set`` arrives a cycle later, an end by mark two cycles later,
+       and ``arm_q`` a cycle after the write, so with the set winning
+       ``DONE`` is set again and ``irq`` rises, and the host dumps a plane
+       that the new integration overwrites.
+     - high
+     - The arm wins over any ``DONE`` set that the ending integration has
+       on its way. The interface specification gives the outcome for both
+       kinds of end and for a write of 1 to ``DONE`` beside the arm.
+     - the 1.3 bench case that arms in every cycle from three before to
+       three after each kind of end, on RTL and in sign-off's gate-level
+       simulation of the 1.3 netlists
+   * - M-3
+     - A later change that needs state cannot use a spare flip-flop with a
+       tied clock: joining a leaf adds a tree sink, which the frozen clock
+       tree fails, a full leaf takes no ninth sink, and the flip-flop would
+       be off the chains.
+     - high
+     - As M-1, spare flip-flops are built as clocked, reset and scanned
+       sinks, so a later change moves only data wiring, and their clock
+       power is counted in the power goal.
+     - sign-off ``frozen`` of 1.3 keeping the clock tree, the base's power
+       run with the spares counted
+   * - R8-1
+     - Survivor 20 of the 1.2 draw changes ``irq`` in nine of twelve chip
+       bench runs and the dump words in the gating run (run r38), yet the
+       chip bench passes it, and the mechanism was not traced.
+     - medium
+     - The ``irq`` and dump differences of run r38 are timing shifts that
+       the specifications leave free, since the mutant runs the ADC domain
+       half a period early (run r39). The marked sample of a trigger in the
+       second half of an ADC period is fixed, and the mutant marks the next
+       one, so the chip bench raises every odd-numbered trigger there.
+     - ``make survivor-compare`` before and after, sign-off's mutant check of
+       ``badlands_lp`` on its own output folder (run r39: 26 of 30 by the
+       chip bench alone)
+   * - R8-2
+     - The 1.2 drop-in check read the placed DEF, so a macro, pin or row
+       moved after placement would pass it.
+     - low
+     - The drop-in checks of the base and of 1.3 read their final DEFs.
+     - ``make drop-in-spare`` and ``drop-in-metal`` and their planted
+       failures on a copy of each final DEF

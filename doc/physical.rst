@@ -1324,3 +1324,156 @@ margin stays 0.1 ns. In the shift mode the input ports are repaired against
 a tester hold 0.20 ns earlier than the constraints' 2.0 ns
 (``flow/lp/shift_hold.tcl``), because metal fill takes up to 0.17 ns of
 shift-mode input hold and the release must keep +0.10 ns with fill.
+
+14. Release 1.3, spare cells
+============================
+
+Release 1.3 has two layouts. The base (level ``badlands_spare``) is the
+netlist of release 1.2, unchanged, laid out anew with the settings of 1.2 and
+with groups of spare cells, so that a later change of function can be made
+in the metal and via layers alone. Release 1.3 itself (level
+``badlands_metal_eco``) is the base with one such change (section 15). The
+base is built with ``make gds-spare`` in ``build/spare`` from the settings of
+``flow/spare/config.mk``, which includes those of 1.2. Its die, pad ring,
+core, rows, macros and port budgets are those of 1.0, and the floorplan
+utilization of the synthesized cells stays 51.99% of the core of 1.0; the
+spares are counted apart.
+
+14.1 Spare group
+----------------
+
+Each group holds the cells below, taken from the kit, which together can
+form any small gate-level change: a decode, a multiplexer, a set or clear
+term, a compare, a buffer for a longer net, and two registers of state. The
+group table is ``flow/spare/group.tsv``, which the insertion and the spare
+check both read.
+
+=========  ====================  =====  ==========================================
+Role       Cell                  Count  Connection in the base
+=========  ====================  =====  ==========================================
+``tielo``  ``sg13g2_tielo``      1      drives the group's low tie net
+``tiehi``  ``sg13g2_tiehi``      1      drives the group's high tie net, unloaded
+``nand2``  ``sg13g2_nand2_1``    1      inputs on the low tie, output open
+``nor2``   ``sg13g2_nor2_1``     1      inputs on the low tie, output open
+``inv0``   ``sg13g2_inv_1``      1      input on the low tie, output open
+``inv1``   ``sg13g2_inv_1``      1      input on the low tie, output open
+``mux2``   ``sg13g2_mux2_1``     1      inputs on the low tie, output open
+``ao21``   ``sg13g2_a21o_1``     1      AND-OR, inputs on the low tie, output open
+``xor2``   ``sg13g2_xor2_1``     1      inputs on the low tie, output open
+``buf4``   ``sg13g2_buf_4``      1      input on the low tie, output open
+``flop0``  ``sg13g2_sdfrbpq_1``  1      clock leaf, domain reset, scan chain, D low
+``flop1``  ``sg13g2_sdfrbpq_1``  1      clock leaf, domain reset, scan chain, D low
+=========  ====================  =====  ==========================================
+
+The logic spares and both tie nets are dont-touch, so that no repair of the
+flow buffers, resizes or removes them. The flip-flops are ordinary sinks
+without dont-touch, because the tree builder stops on a dont-touch register.
+Each is clocked from its domain's leaf, takes its reset from the nearest
+ordinary register of that leaf whose reset comes from logic (the domain's
+synchronized reset, through its buffer tree), has D on the low tie, and is
+stitched into the scan chains by place with every other scan register. A
+later change that needs state then moves only data wiring, and the clock
+tree, the chains and the reset keep their form.
+
+14.2 Plan
+---------
+
+The plan is taken from the global placement of the 1.2 netlist, which the
+base shares with release 1.2, before the change of section 15 was mapped.
+
+* A grid of 250 um tiles covers the core from its lower left corner. Every
+  tile whose standard cells cover at least a tenth of it gets one group, at
+  the placed cell nearest the cells' centre of area that lies outside every
+  keep-out. This gives 33 groups and leaves the empty south-west quarter,
+  the bank columns and the ring channel without spares.
+* Each control unit gets three more groups. The registers of the command
+  processor (with ``STATUS`` and the interrupt), of sweep control and of the
+  host link are cut into three equal slices along the longer side of their
+  extent, with a group at the register nearest the centre of each slice.
+  The host link's groups take their flip-flops from the ``host_clk`` leaf,
+  every other group from the ``core_clk`` leaf.
+* Keep-outs are every macro grown by its 10 um halo and 10 um more for
+  legalization, and the channels between vertically facing banks, which
+  carry the crossbar's bank buses. The densest of them, between banks 4 and
+  5, holds 422 crossbar registers.
+
+The tile pitch is a tenth of the core side. A changed gate in a kept tile
+then has a group within about 180 um, and in the control units within about
+100 um, where a drive-1 spare adds well under 1 ns at the slow corner
+against the 9.7 ns period (section 15.2 gives the ECO's estimates). The 42
+groups hold 504 cells, 0.97% of the base's 52,011 routed cells, and 9,526
+um2, 0.16% of the core (run r40). Each flip-flop adds about 1 uW of clock pin power at the
+workload (0.080 mW for all 84 in run r40).
+
+The plan's count is fixed in ``SPARE_GROUPS`` (42), so a placement that
+gives another count stops the flow instead of changing the plan.
+
+14.3 Insertion
+--------------
+
+``flow/spare/place_spares.tcl`` runs after global placement
+(``POST_GLOBAL_PLACE_TCL``). It finds the macros, the bank channels, the
+tiles and the control units' registers by query, makes each group as a row
+of its cells from the chosen place, ties and connects it as above, records
+the groups in ``spare_groups.tsv`` among the flow's reports, and then runs
+the scan stitch, so that the 84 flip-flops join the two chains (3,548 each
+in run r40, against 3,506 in 1.2). Detailed placement then legalizes the
+groups with every other cell; the farthest spare cell lay 153 um from its
+group's place in run r40.
+
+15. Release 1.3, metal-only ECO
+===============================
+
+Release 1.3 changes the function of the base in the metal and via layers
+alone (``make eco-metal`` in ``build/metal_eco``). No cell is added, removed,
+moved or resized. The function is the 1.2 RTL with the patch set
+``eco_metal/``, whose synthesized netlist (``make synth-metal``) is the one
+that sign-off proves the layout against, and which is not laid out.
+
+15.1 Rewiring
+-------------
+
+``flow/metal_eco/rewire.tcl`` works on the base's routed database. It finds
+by query the registers whose next state changes (``done_q``, ``done_set``,
+``read_data_q[0]`` and ``read_data_q[1]``), the nets that the change reads
+(the arm write at ``arm_q``'s D pin, ``arm_q``, the read address
+``field_q[79:72]`` and the read enable), and for each new gate the free spare
+of its kind nearest the middle of its inputs' drivers and of the register
+it feeds. A used spare's inputs leave its tie net, its output drives a new
+net, and the register's D pin moves to that net. The change takes the 13
+spares below from six groups (17, 24, 25, 34, 35 and 38).
+
+=========================  ==========  ==============================================
+Net                        Spare kind  Function
+=========================  ==========  ==============================================
+``eco3_done_no_arm``       ``nor2``    neither the arm write nor ``arm_q``
+``eco3_done_next``         ``ao21``    next ``done_q`` of 1.2 and the above
+``eco3_done_set_next``     ``mux2``    next ``done_set`` of 1.2, low while ``arm_q``
+``eco3_id_zero_0`` to 3    ``nor2``    two read address bits both low
+``eco3_id_zero_low``       ``ao21``    address bits 0 to 3 low
+``eco3_id_zero_high``      ``ao21``    address bits 4 to 7 low
+``eco3_id_read``           ``ao21``    address 0 (``ID``)
+``eco3_id_keep_bit0``      ``nand2``   not a read of ``ID``
+``eco3_id_bit0_next``      ``ao21``    next bit 0 of the read data, low for ``ID``
+``eco3_id_bit1_next``      ``ao21``    next bit 1 of the read data, high for ``ID``
+=========================  ==========  ==============================================
+
+The read enable is found from the two OR-AND cells that synthesis put in
+front of each read data bit, whose enable inputs come from one net through
+buffers; the stage stops if that form is not found. The stage estimates
+setup and hold at the four changed registers from placement parasitics
+before routing (run r40: setup +3.58 to +7.02 ns, hold +0.76 to +1.27 ns at
+slow).
+
+15.2 Routing and fill
+---------------------
+
+The 34 touched nets (new nets, nets that gained or lost a pin, and the tie
+nets of the used spares) are routed with every other net held as special
+wiring, as in release 2.1 (section 12.3), and the router's fill is redone
+in windows around their old and new wiring (section 12.4). The stage stops
+if the router leaves a violation. In run r40 the router could not reach the
+tie input of the AND-OR spare of group 37 past a held leaf of the core clock
+tree, and the stage passes over that spare (``SPARES_PASSED_OVER`` in
+``scripts/metal_eco.mk``); with it passed over, the touched nets routed
+clean.
