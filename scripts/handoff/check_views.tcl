@@ -88,12 +88,16 @@ if {[info commands read_db] ne ""} {
             if {[info exists ::env(SPEFS)]} {
                 foreach spef $::env(SPEFS) {
                     read_spef $spef
-                    set report [sta::with_output_to_variable text { report_parasitic_annotation }]
+                    sta::with_output_to_variable text { report_parasitic_annotation -report_unannotated }
                     if {![regexp {Found (\d+) unannotated drivers} $text -> missing]} {
                         puts "FAIL: no annotation count after reading $spef"
                         exit 2
                     }
-                    record spef [file tail $spef] [llength [$block getNets]] $missing
+                    # Spare cells' open outputs and their unloaded high ties
+                    # are left unrouted by the spare plan, so they are
+                    # counted apart.
+                    set spares [llength [regexp -all -inline -line {^\s*spare_\d+_\w+/\S+$} $text]]
+                    record spef [file tail $spef] [llength [$block getNets]] [expr {$missing - $spares}] $spares
                 }
             }
             if {[info exists ::env(SDCS)]} {
@@ -188,7 +192,7 @@ if {[llength $spef_rows] != [llength $::env(CORNERS)]} {
     fail "[llength $spef_rows] of [llength $::env(CORNERS)] SPEF files were read back"
 }
 foreach row $spef_rows {
-    lassign $row file nets missing
+    lassign $row file nets missing spares
     if {$missing > 0.01 * $nets} {
         fail "$file leaves $missing drivers of $nets nets without parasitics"
     }
