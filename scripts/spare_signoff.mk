@@ -353,3 +353,24 @@ early-spare: $(SPARE_RESULTS)/3_place.def
 
 early-metal: $(SPARE_RESULTS)/3_place.def $(METAL_DESIGN)
 	signoff run signoff/$(METAL_NAME).toml --early $< --out $(BUILD)/signoff-early-metal
+
+# -----------------------------------------------------------------------------
+# Spare power
+# -----------------------------------------------------------------------------
+
+# The spare cells' share of sign-off's power table at the workload, apart
+# from the synthesized cells: SIGNOFF_OUT
+SPARE_POWER = table=$(1)/power/instances.tsv; \
+              test -s $$table || { echo "spare-power: FAIL, $$table does not exist, so the spares' power cannot be read"; exit 1; }; \
+              awk -F'\t' 'NR > 1 && $$1 ~ /^spare_[0-9]+_/ { count++; total += $$NF; if ($$2 ~ /sdf/) { flops++; clocked += $$NF } } \
+                  END { if (!count) { print "spare-power: FAIL, no spare cell in the power table"; exit 1 } \
+                        printf "spare-power: %d spare cells draw %.4f mW, of which %d flip-flops %.4f mW\n", \
+                            count, total * 1000, flops, clocked * 1000 }' $$table
+
+.PHONY: spare-power-spare spare-power-metal
+
+spare-power-spare:
+	@$(call SPARE_POWER,$(SPARE_SIGNOFF_OUT))
+
+spare-power-metal:
+	@$(call SPARE_POWER,$(METAL_SIGNOFF_OUT))
