@@ -140,10 +140,13 @@ test-scan-shift:
 # Unknown outputs after reset
 # -----------------------------------------------------------------------------
 
-# RTL files and work folder: FILES DIR
+# RTL files and work folder: FILES DIR. A release whose ID differs from
+# 0xBADC5001 names it in X_RESET_ID (hex digits).
+X_RESET_ID ?=
 X_RESET = mkdir -p $(2); \
           cd $(2) && $(call VERDICT,x-reset,$(CHECK_TIMEOUT) \
-              $(call SIM_RTL_CMD,x_reset_tb,$(CURDIR)/scripts/checks/x_reset_tb.sv $(1)),$(2)/x_reset.log)
+              $(call SIM_RTL_CMD,x_reset_tb,$(if $(X_RESET_ID),-DEXPECTED_ID=32\'h$(X_RESET_ID)) \
+                  $(CURDIR)/scripts/checks/x_reset_tb.sv $(1)),$(2)/x_reset.log)
 
 x-reset:
 	@$(call X_RESET,$(addprefix $(CURDIR)/,$(RTL_FILES)),$(CHECKS_DIR)/x-reset)

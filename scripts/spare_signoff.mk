@@ -34,6 +34,7 @@ METAL_PATHS = FINAL_ODB=$(METAL_RESULTS)/6_final.odb \
               FUNC_SDC=$(LP_FUNC_SDC) \
               RTL_FILES="$(METAL_RTL_FILES)" \
               CHECKS_DIR=$(METAL_CHECKS) \
+              X_RESET_ID=BADC5002 \
               HANDOFF=$(METAL)/handoff \
               BANK_TABLE=runs/bank_distance_metal.rst
 

@@ -3,6 +3,11 @@
 // x_reset_tb.sv : control outputs known after reset from an all-X start
 // -----------------------------------------------------------------------------
 
+// The ID of the release under check, 0xBADC5001 unless the make names another
+`ifndef EXPECTED_ID
+`define EXPECTED_ID 32'hBADC5001
+`endif
+
 module x_reset_tb;
 
   localparam real CORE_NS  = 9.7;
@@ -10,6 +15,7 @@ module x_reset_tb;
   localparam real HOST_NS  = 40.0;
   localparam real RESET_NS = 200.0;
   localparam real WATCH_NS = 4000.0;
+  localparam logic [31:0] EXPECTED_ID = `EXPECTED_ID;
 
   logic        core_clk      = 1'b0;
   logic        adc_clk       = 1'b0;
@@ -133,8 +139,8 @@ module x_reset_tb;
                first_unknown_name, first_unknown_ns, unknown_count, WATCH_NS);
       $fatal(1);
     end
-    if (words.size() != 3 || words[0] !== 16'h5200 || words[1] !== 16'h5001 || words[2] !== 16'hBADC) begin
-      $display("x-reset: FAIL, the ID read after reset did not return 5200 5001 badc");
+    if (words.size() != 3 || words[0] !== 16'h5200 || words[1] !== EXPECTED_ID[15:0] || words[2] !== EXPECTED_ID[31:16]) begin
+      $display("x-reset: FAIL, the ID read after reset did not return 5200 %h %h", EXPECTED_ID[15:0], EXPECTED_ID[31:16]);
       $fatal(1);
     end
     $display("x-reset: PASS, host_rx_ready, host_tx_valid, irq and scan_out[1:0] known for %0.0f ns after a %0.0f ns reset from an all-X start, and the ID read answered",
