@@ -710,7 +710,7 @@ The check has these weaknesses:
 
 Release 1.3 changes the function of its base through Metal1 to TopMetal2 and
 their vias only, so the two layouts must share every other mask.
-``make check-masks BASE_GDS=... ECO_GDS=...`` (``scripts/checks/masks.py``,
+``make check-masks BASE_GDS=... CHANGED_GDS=...`` (``scripts/checks/masks.py``,
 in KLayout's Python module) compares the two GDS files layer by layer. Both
 files must be named on make's command line.
 

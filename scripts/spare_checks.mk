@@ -67,17 +67,18 @@ test-check-spares:
 MASKS_DIR   := $(BUILD)/masks
 MASKS_TESTS := $(MASKS_DIR)/tests
 MASKS_LYP   := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
-# Both files must come from make's command line, since ECO_GDS of
-# scripts/eco.mk names the GDS of release 1.1.
+# Both files must come from make's command line. The second is named
+# CHANGED_GDS, since ECO_GDS of scripts/eco.mk names the GDS of release 1.1
+# and its rule would then claim the file given.
 MASKS_GIVEN  = $(if $(filter command line,$(origin $(1))),$($(1)))
 MASKS_BASE   = $(call MASKS_GIVEN,BASE_GDS)
-MASKS_ECO    = $(call MASKS_GIVEN,ECO_GDS)
+MASKS_ECO    = $(call MASKS_GIVEN,CHANGED_GDS)
 
 # the mask comparison: BASE ECO
 MASKS_CMD    = $(CHECK_TIMEOUT) $(KLAYOUT_PYTHON) scripts/checks/masks.py $(1) $(2) $(MASKS_LYP) $(NUM_CORES)
 
 check-masks:
-	@test -n "$(MASKS_BASE)" -a -n "$(MASKS_ECO)" || { echo "masks: FAIL, BASE_GDS and ECO_GDS must both be given"; exit 1; }
+	@test -n "$(MASKS_BASE)" -a -n "$(MASKS_ECO)" || { echo "masks: FAIL, BASE_GDS and CHANGED_GDS must both be given"; exit 1; }
 	@mkdir -p $(MASKS_DIR)
 	@$(call JUDGE,masks,$(call MASKS_CMD,$(MASKS_BASE),$(MASKS_ECO)),$(MASKS_DIR)/masks.log)
 

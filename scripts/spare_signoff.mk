@@ -335,7 +335,7 @@ test-spares-spare test-spares-metal:
 	@$(MAKE) --no-print-directory test-check-spares
 
 masks-metal:
-	@$(MAKE) --no-print-directory check-masks BASE_GDS=$(SPARE_GDS) ECO_GDS=$(METAL_GDS)
+	@$(MAKE) --no-print-directory check-masks BASE_GDS=$(SPARE_GDS) CHANGED_GDS=$(METAL_GDS)
 
 test-masks-metal:
 	@$(MAKE) --no-print-directory test-check-masks-gds GDS=$(SPARE_GDS)
