@@ -1345,30 +1345,30 @@ one Metal2 route segment of the top cell moved by 0.1 um passed with
 the gate poly of ``sg13g2_and4_2``, a cell placed once, moved by 0.1 um
 failed on ``GatPoly.drawing 5/0`` alone, with 4 shapes in its XOR (208 s).
 
-4.10 Checks of release 1.3 on its first layouts
------------------------------------------------
+4.10 Checks of release 1.3 on its layouts
+-----------------------------------------
 
 The first base layout of 1.3 (final DEF ``6e1c8e9a…``, GDS ``5655f4fc…``)
 and its metal-only ECO (final DEF ``a7575d2b…``, GDS ``4156ef2e…``) were
-built outside a recorded run, and both checks ran on them with the scripts
-of commit 0e5281a. The table gives the results.
+built in run r40, and both checks ran on them with the scripts of commit
+0e5281a. The release run r41 built the same DEFs from a clean clone and ran
+both checks in its sign-off targets. The table gives the results.
 
 ===============================  ===================================================================
 Check                            Result
 ===============================  ===================================================================
-``check-spares``, base           fail: 42 groups against the 44 of ``flow/spare/config.mk`` (12
+``check-spares``, base, r40      fail: 42 groups against the 44 that the settings then named (12
                                  count violations), and 56 of the 84 spare flip-flops on 43 leaf
-                                 buffers that clock no ordinary flip-flop (40 ``sg13g2_buf_1`` and
-                                 3 ``sg13g2_buf_2``, 30 of them with a single sink). Ties, open
-                                 outputs, resets, scan enable, chains (3,548 and 3,548 flip-flops
-                                 with 36 and 48 spares) and halos pass. 504 spare cells of
-                                 9,525.60 um2, 1.09% of the standard cell area
-``check-spares``, ECO mode       the same two faults, and 13 logic spares used, each with an input
-                                 off its ties and a load
-``check-spares``, base rules     27 inputs off their ties and 13 loaded outputs beside the two
-on the ECO                       faults, all on the 13 used spares
-``check-masks``                  pass in 312 s: 41 layers equal, 16 differ on Metal1 to Metal5,
-                                 Via1 to Via4 and the metal fill of every metal layer, none
+                                 buffers that clock no ordinary flip-flop, which the first rule
+                                 asked for. Ties, open outputs, resets, scan enable, chains (3,548
+                                 and 3,548 flip-flops with 36 and 48 spares) and halos pass
+``check-spares``, base, r41      pass: 504 spare cells in 42 groups, 9,525.60 um2, 84 spare
+                                 flip-flops on the chains, none used, after the plan's count was
+                                 set to 42 and the clock rule to a leaf of the tree (section 2.16)
+``check-spares``, 1.3, r41       pass with the stage's list of used spares: 13 logic spares used,
+                                 each with an input off its ties and a load
+``check-masks``, r41             pass in 281 s: 57 layers, 41 equal, 16 differ on Metal1 to
+                                 Metal5, Via1 to Via4 and the metal fill of every metal layer, none
                                  elsewhere (``Activ.filler`` and ``GatPoly.filler`` equal)
 ===============================  ===================================================================
 

@@ -79,3 +79,35 @@ badlands_lp,setup_slack_ns,1.25748
 badlands_lp,synth_cells,39226
 badlands_lp,timed_endpoints,44071
 badlands_lp,wire_length_um,3.49655e+06
+badlands_metal_eco,bench_accumulate_latency_max,20
+badlands_metal_eco,bench_bank_latency_max,4
+badlands_metal_eco,bench_block_cycles_max,2516
+badlands_metal_eco,cell_area_um2,876807
+badlands_metal_eco,core_area_um2,6.05588e+06
+badlands_metal_eco,die_area_um2,1.04006e+07
+badlands_metal_eco,excepted_endpoints,14436
+badlands_metal_eco,exceptions,20
+badlands_metal_eco,hold_slack_ns,0.08932
+badlands_metal_eco,max_delays_ns,65.325
+badlands_metal_eco,period_ns,9.7
+badlands_metal_eco,power_mw,29.418
+badlands_metal_eco,setup_slack_ns,1.22863
+badlands_metal_eco,synth_cells,39258
+badlands_metal_eco,timed_endpoints,44407
+badlands_metal_eco,wire_length_um,3.52135e+06
+badlands_spare,bench_accumulate_latency_max,20
+badlands_spare,bench_bank_latency_max,4
+badlands_spare,bench_block_cycles_max,2516
+badlands_spare,cell_area_um2,876807
+badlands_spare,core_area_um2,6.05588e+06
+badlands_spare,die_area_um2,1.04006e+07
+badlands_spare,excepted_endpoints,14436
+badlands_spare,exceptions,20
+badlands_spare,hold_slack_ns,0.089316
+badlands_spare,max_delays_ns,65.325
+badlands_spare,period_ns,9.7
+badlands_spare,power_mw,29.4146
+badlands_spare,setup_slack_ns,1.22865
+badlands_spare,synth_cells,39226
+badlands_spare,timed_endpoints,44407
+badlands_spare,wire_length_um,3.51738e+06
