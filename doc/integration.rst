@@ -556,3 +556,44 @@ Power at the workload is 29.41 mW against 33.89 mW for 1.1, and the static
 drop is 0.168% on VDD and 0.210% on VSS. The scan chains hold 3,506
 flip-flops each, as in 1.1, so one load takes 140.24 us at 25 MHz, and the
 new clock gates open on ``scan_en`` as the gates of 1.0 do.
+
+13. Release 1.3
+===============
+
+Release 1.3 has two layouts, both drop-in parts of 1.0 as 1.2 is: the base,
+which is the netlist of 1.2 laid out anew with 42 groups of spare cells, and
+1.3 itself, the base with the arm clearing ``DONE`` and ``ID`` reading
+0xBADC5002, made in the metal and via layers alone. The die, pads, pad order,
+bonding map, package, supplies, modes, port budgets and the 9.7 ns period
+are those of 1.2, and the drop-in check holds the die, core rows, macros,
+pad ring and pins of each final DEF to those of the placed layout of 1.0.
+Their sign-off configurations are ``signoff/badlands_spare.toml`` and
+``signoff/badlands_metal_eco.toml``, and their views come from ``make
+handoff-spare`` into ``build/spare/handoff`` and ``make handoff-metal`` into
+``build/metal_eco/handoff``, thirteen views each as in section 2.
+
+The table compares the board timing sheets of both layouts with that of
+1.2, from the hand-off sheets of runs r37 and r41. The change moves the
+``irq`` path by 0.01 ns and nothing else at the ports.
+
+==================================  =============================  =============================  =============================
+Row of the board timing sheet       1.2 (r37)                      Base (r41)                     1.3 (r41)
+==================================  =============================  =============================  =============================
+ADC setup margin                    8.33 ns (``adc_data[10]``)     8.32 ns (``adc_data[0]``)      8.32 ns
+ADC hold margin                     0.39 ns (``adc_data[6]``)      0.40 ns (``adc_data[7]``)      0.40 ns
+Host link in, setup margin          10.41 ns (``host_tx_ready``)   10.45 ns (``host_tx_ready``)   10.45 ns
+Host link in, hold margin           1.35 ns (``host_rx_data[6]``)  1.29 ns (``host_rx_data[7]``)  1.29 ns
+Host link out, valid margin         5.74 ns (``host_tx_data[1]``)  5.24 ns (``host_tx_data[2]``)  5.24 ns
+``irq`` valid, margin to 9.70 ns    1.48 ns                        1.50 ns                        1.49 ns
+Other inputs in shift, hold margin  0.27 ns (``adc_data[6]``)      0.33 ns (``adc_data[7]``)      0.33 ns
+``host_clk`` insertion, slow        1.14-1.58 ns                   1.21-1.57 ns                   1.21-1.57 ns
+``core_clk`` insertion, slow        2.04-2.60 ns                   1.99-2.60 ns                   1.99-2.60 ns
+==================================  =============================  =============================  =============================
+
+Power at the workload is 29.42 mW for either layout, against 29.41 mW for
+1.2, of which the spare cells draw 0.08 mW, nearly all in the clock pins of
+their 84 flip-flops. The static drop is 0.19% on VDD and 0.23% (base) or
+0.25% (1.3) on VSS. The scan chains hold 3,548 flip-flops each, 42 of them
+spares, so one load takes 141.92 us at 25 MHz. A board that runs 1.0 to 1.2
+software on 1.3 sees ``DONE`` cleared by the arm, which the earlier
+releases' write of 1 to ``DONE`` before the arm does as well.
