@@ -1338,15 +1338,33 @@ sign-off's RTL simulation                26.4 s for the twelve runs (13.7 s for 
 planted misses                           4 of 4 fail as section 10.3 gives
 =======================================  ==================================================
 
-The 1.3 netlists do not exist yet, so sign-off's gate-level check, its
-coverage and its mutants were not run on this release. The gate-level
-behaviour of the new cases was tried once outside sign-off, on a netlist of
-the 1.3 copies synthesized with the 1.2 synthesis script into a scratch
-folder and simulated without delays from a random start (seed 1 for the
-errors run, seed 2 for the limits run). Both runs passed, with the cycles of
-the RTL runs, in about 6 minutes (errors) and 70 minutes (limits) of the
-simulator on a loaded machine. The limits run is therefore the longest of
-the gate-level runs by far.
+When this section was added the 1.3 netlists did not exist, and the
+gate-level behaviour of the new cases was tried once outside sign-off, on a
+netlist of the 1.3 copies synthesized with the 1.2 synthesis script into a
+scratch folder and simulated without delays from a random start (seed 1 for
+the errors run, seed 2 for the limits run). Both runs passed, with the
+cycles of the RTL runs, in about 6 minutes (errors) and 70 minutes (limits)
+of the simulator on a loaded machine.
+
+Sign-off then ran the 1.3 bench on the synthesized and final netlists of the
+ECO layout from random starts, with coverage and the mutants of the 1.3
+draw, twice: in the release run r41 at commit 63ee2f8, with the bench of
+run r38, and in run r42 at commit b09ebeb, with the late triggers of run
+r39. The table gives both.
+
+=============================  ===================================  ===================================
+Check                          r41 (bench of r38)                   r42 (late triggers)
+=============================  ===================================  ===================================
+gate-level simulation          24 of 24 items                       24 of 24 items
+coverage                       99.3% of lines, 98.8% of branches    99.3%, 98.8%
+mutants, chip bench alone      25 of 30 (survivors 8, 20, 24, 31)   26 of 30 (survivors 8, 24, 31)
+mutants, control               17 of 20 (91, 98, 107)               17 of 20 (91, 98, 107)
+=============================  ===================================  ===================================
+
+Survivor 20 of the 1.3 draw is the ADC clock multiplexer's functional input
+inverted, the same fault as survivor 20 of the 1.2 draw (section 9.4), and
+the late triggers catch it in both draws. Survivors 8, 24 and 31 are the
+faults of 1.2's survivors 8, 24 and 30.
 
 10.5 Limits of the 1.3 bench
 ----------------------------
