@@ -195,7 +195,7 @@ test-port-paths-spare test-port-paths-metal: test-port-paths-%:
 # -----------------------------------------------------------------------------
 
 SPARE_GATE_PATHS = FINAL_DEF=$(SPARE_RESULTS)/6_final.def HANDOFF=$(SPARE)/handoff CHECKS_DIR=$(SPARE_CHECKS) \
-                   GATE_NETLIST=$(LP_NETLIST) GATE_COUNT=$(LP_GATE_COUNT) GATE_RELEASE=1.3-base
+                   GATE_NETLIST=$(LP_NETLIST) GATE_COUNT=$(LP_GATE_COUNT) GATE_RELEASE=1.3
 METAL_GATE_PATHS = FINAL_DEF=$(METAL_RESULTS)/6_final.def HANDOFF=$(METAL)/handoff CHECKS_DIR=$(METAL_CHECKS) \
                    GATE_NETLIST=$(METAL_NETLIST) GATE_COUNT=$(LP_GATE_COUNT) GATE_RELEASE=1.3
 
