@@ -37,3 +37,7 @@ r35_survivors_10,04ad79b,survivor comparison 1.0 (84 runs),,,,,,,
 r36_lp_trials,7a6c657,1.2 layout trials and whole sign-off probe of g2 (29.414 mW),0.000,0.000,0.088,,0,867390,51464
 r37_lp_release,7a6c657,sign-off 1.2 (29.414 mW) with the guard of 1.0 to 2.1,0.000,0.000,0.088,,0,867387,51464
 r38_survivors_12,7a6c657,survivor comparison 1.2 draw (72 runs),,,,,,,
+r39_survivor_20,0377b18,survivor 20 of the 1.2 draw traced; mutants 1.2 26 of 30 by the chip bench,,,,,,,
+r40_spare_trials,63ee2f8,1.3 base whole sign-off probe (29.415 mW) and ECO partial sign-off probes,0.000,0.000,0.089,,0,876807,52011
+r41_spare_release,63ee2f8,sign-off of the 1.3 base and of 1.3 (29.418 mW) with the guard of 1.0 to 1.2,0.000,0.000,0.089,,0,876807,52011
+r42_bench_release,b09ebeb,late-trigger bench on both 1.3 layouts and 1.2 at the release bars,,,,,,,
