@@ -505,7 +505,7 @@ or run that covers it.
      - minor
      - Every place that gives a result at the release bars states that the
        DRC there ran without the kit's extra rules.
-     - README, the releases document, sections 2.2, 3.2, 4.2 and 7, run
+     - README, the releases document, sections 2.2, 3.2, 4.2 and 8, run
        records r25 and r30
    * - R5-2
      - In the grade the bank read registers are clocked about 0.32 ns
@@ -515,7 +515,7 @@ or run that covers it.
        +0.73 ns.
      - note
      - Listed as a weakness of the grade's clock tree, for a later layout.
-     - the releases document, section 10; ``make stage-report-110`` on the
+     - the releases document, section 11; ``make stage-report-110`` on the
        final database rebuilt in run r29 gives the same two arrivals
    * - O-1
      - All three configurations already set ``patience = 3``, and the

@@ -1476,4 +1476,11 @@ if the router leaves a violation. In run r40 the router could not reach the
 tie input of the AND-OR spare of group 37 past a held leaf of the core clock
 tree, and the stage passes over that spare (``SPARES_PASSED_OVER`` in
 ``scripts/metal_eco.mk``); with it passed over, the touched nets routed
-clean.
+clean. The release run r41 and run r42 built the same base and ECO DEFs from
+clean clones.
+
+In the ECO layout the changed registers keep +2.402 ns (``read_data_q[1]``,
+from the read address through the ID decode), +2.721 ns (``read_data_q[0]``),
++4.665 ns (``done_q``) and +6.781 ns (``done_set``) of setup at the slow
+corner, and at least +0.288 ns of hold at the fast corner (sign-off's slack
+check in run r41).
