@@ -796,7 +796,8 @@ fix and the check or run that covers it.
        one, so the chip bench raises every odd-numbered trigger there.
      - ``make survivor-compare`` before and after, sign-off's mutant check of
        ``badlands_lp`` on its own output folder (run r39: 26 of 30 by the
-       chip bench alone)
+       chip bench alone), ``signoff run --release`` of 1.2 (run r42,
+       ``SIGNOFF PASS``)
    * - R8-2
      - The 1.2 drop-in check read the placed DEF, so a macro, pin or row
        moved after placement would pass it.

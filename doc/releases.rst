@@ -20,33 +20,41 @@ Release 2.0 is a speed grade of 1.1 on a new layout, with ``core_clk`` at
 with hold delay added on the input paths that are short in the shift mode,
 by an ECO on the routed database of 2.0. Release 1.2 is the function of 1.1
 at 9.7 ns with 19 more clock gates in the RTL, on a new layout of the 1.0
-floorplan, and draws 13% less power on sign-off's workload.
+floorplan, and draws 13% less power on sign-off's workload. Release 1.3 has
+two layouts: a base, which is the 1.2 netlist laid out anew with 42 groups
+of spare cells, and the base with a change of function (the arm clears
+``DONE``, and ``ID`` counts the metal revision) made in the metal and via
+layers alone.
 
 The table below gives the sign-off configuration, make target and runs of
 each release. A release's figures are those of its sign-off run unless a row
 names another run.
 
-=======  ================  =================================  ========================  ============  ============
-Release  ``core_clk``      Sign-off configuration             Make target               Sign-off run  Release bars
-=======  ================  =================================  ========================  ============  ============
-1.0      9.7 ns, 103 MHz   ``signoff/badlands.toml``          ``make signoff``          r17, b2083d7  r30
-1.1      9.7 ns, 103 MHz   ``signoff/badlands_eco1.toml``     ``make signoff-eco``      r19, b896d92  r21
-2.0      9.09 ns, 110 MHz  ``signoff/badlands_110.toml``      ``make signoff-110``      r24, 4e64954  r25
-2.1      9.09 ns, 110 MHz  ``signoff/badlands_110_eco.toml``  ``make signoff-110-eco``  r34, 9c1e8e0  not run
-1.2      9.7 ns, 103 MHz   ``signoff/badlands_lp.toml``       ``make signoff-lp``       r37, 7a6c657  not run
-=======  ================  =================================  ========================  ============  ============
+========  ================  ===================================  ========================  ============  ============
+Release   ``core_clk``      Sign-off configuration               Make target               Sign-off run  Release bars
+========  ================  ===================================  ========================  ============  ============
+1.0       9.7 ns, 103 MHz   ``signoff/badlands.toml``            ``make signoff``          r17, b2083d7  r30
+1.1       9.7 ns, 103 MHz   ``signoff/badlands_eco1.toml``       ``make signoff-eco``      r19, b896d92  r21
+2.0       9.09 ns, 110 MHz  ``signoff/badlands_110.toml``        ``make signoff-110``      r24, 4e64954  r25
+2.1       9.09 ns, 110 MHz  ``signoff/badlands_110_eco.toml``    ``make signoff-110-eco``  r34, 9c1e8e0  not run
+1.2       9.7 ns, 103 MHz   ``signoff/badlands_lp.toml``         ``make signoff-lp``       r37, 7a6c657  r42, b09ebeb
+1.3 base  9.7 ns, 103 MHz   ``signoff/badlands_spare.toml``      ``make signoff-spare``    r41, 63ee2f8  not run
+1.3       9.7 ns, 103 MHz   ``signoff/badlands_metal_eco.toml``  ``make signoff-metal``    r41, 63ee2f8  r42, 24e479d
+========  ================  ===================================  ========================  ============  ============
 
 Every release has the twelve SRAMs and 75 pads of the specification. LVS
 compares them with the netlist in each sign-off run, and the floorplan check
 counts the pads on each side of the ECO layout (run r19) and of the grade's
 layout (run r24).
 
-Every release is signed off (``SIGNOFF PASS``) in its run. The release
-bars stay open in all of them: at ``signoff run --release`` 1.0, 1.1 and 2.0
-each fail on one item alone, the chip bench's mutant score (section 7), and
-2.1 and 1.2 have the same score and were not run there. Sign-off's
+Every release is signed off (``SIGNOFF PASS``) in its run. At ``signoff run
+--release`` 1.0, 1.1 and 2.0 each fail on one item alone, the chip bench's
+mutant score (section 8), and 2.1 has the same score and was not run there.
+With the late triggers of run r39 the chip bench catches 26 of 30 of the
+draws of 1.2 and 1.3, and releases 1.2 and 1.3 passed the release bars in
+run r42. The 1.3 base carries the draw of 1.2 and was not run there. Sign-off's
 extraction does not see the metal fill, and timed with its fill release 2.0
-misses the shift-mode input hold by 1 ps (section 8), which release 2.1
+misses the shift-mode input hold by 1 ps (section 9), which release 2.1
 closes.
 
 Run r29 rebuilt all three layouts from a clean clone of commit 807d5ad. The
@@ -174,7 +182,7 @@ sheet of run r17, which equals that of run r16.
      - sign-off ``mutants``
    * - Release bars
      - ``signoff run --release`` passes
-     - **missed** in run r30 on mutants alone (section 7). DRC there ran
+     - **missed** in run r30 on mutants alone (section 8). DRC there ran
        without the kit's extra rules.
      - sign-off ``--release``, the verification plan, section 4.3
    * - Coverage
@@ -294,7 +302,7 @@ the figure given there, except where this table says otherwise.
      - sign-off ``size``, ``placement``
    * - Release bars
      - ``signoff run --release`` passes
-     - **missed** in run r21 on mutants alone (section 7). DRC there ran
+     - **missed** in run r21 on mutants alone (section 8). DRC there ran
        without the kit's extra rules.
      - sign-off ``--release``, the verification plan, section 4.3
 
@@ -436,7 +444,7 @@ the grade's hand-off sheet of run r24 (the integration notes, section 10).
      - sign-off ``mutants``, ``coverage``
    * - Release bars
      - ``signoff run --release`` passes
-     - **missed** in run r25 on mutants alone (section 7). DRC there ran
+     - **missed** in run r25 on mutants alone (section 8). DRC there ran
        without the kit's extra rules.
      - sign-off ``--release``, the verification plan, section 4.3
 
@@ -448,7 +456,7 @@ the grade's hand-off sheet of run r24 (the integration notes, section 10).
 
 Release 2.1 is the layout of 2.0 with a delay cell on ten input data paths
 that are short of hold in the shift mode, to close the miss of 2.0 with
-metal fill (section 8). In the shift mode every domain runs from the
+metal fill (section 9). In the shift mode every domain runs from the
 ``core_clk`` pad, so the host and ADC input registers are clocked through
 the whole core tree and a clock multiplexer while their data runs a short
 wire from the pad. The fill delays that clock by 0.18 to 0.22 ns at the
@@ -688,15 +696,195 @@ unit, clock trees, gates, cells and slacks is ``runs/power_compare_12.rst``
      - sign-off ``mutants``, ``coverage``
    * - Release bars
      - ``signoff run --release`` passes
-     - not run. The chip bench alone catches 25 of 30 of the new draw,
-       below the 26 that the release bar needs
-     - sign-off ``mutants`` note in run r37
+     - not run in r37, where the chip bench alone caught 25 of 30 of the
+       new draw. Passed in run r42 (``SIGNOFF PASS``, 30 checks), with the
+       late triggers of run r39 and 26 of 30 by the chip bench
+     - ``signoff run --release`` in run r42
    * - Released layouts
      - the DEFs of 1.0, 1.1, 2.0 and 2.1 unchanged
      - equal to runs r17, r19, r29 and r34 in the same clone
      - ``make lp-guard`` in run r37
 
-7. Release bars
+7. Release 1.3
+==============
+
+7.1 Change and sign-off
+-----------------------
+
+Release 1.3 gives the 103 MHz part a base that a later change can reach in
+the metal and via layers alone, and makes one such change. It has two
+layouts, each with its own sign-off configuration, and both are drop-in
+parts of 1.0 as 1.2 is.
+
+The base (level ``badlands_spare``, ``signoff/badlands_spare.toml``, ``make
+signoff-spare``) is the netlist of release 1.2, unchanged, laid out anew
+with the settings of 1.2 and 42 spare groups of twelve cells placed after
+global placement: 33 on a grid of 250 um tiles over the standard cells and
+three by each control unit, with their flip-flops clocked, reset and
+stitched into the chains as ordinary registers (the physical design
+document, section 14). Its function, bench and mutant draw are those of
+1.2.
+
+Release 1.3 (level ``badlands_metal_eco``, ``signoff/badlands_metal_eco.toml``,
+``make signoff-metal``) is the base with the function of the patch set
+``eco_metal/``: a write of ``CONTROL`` with ``ARM`` set clears ``STATUS.DONE``,
+and with it an interrupt that ``DONE`` holds, and wins over any ``DONE`` that
+the ending integration still has on its way, and ``ID`` reads 0xBADC5002
+(the interface specification, sections 3.2 and 4). The ECO stage
+(``make eco-metal``, the physical design document, section 15) rewires 13
+spares of six groups on the base's routed database, routes the 34 touched
+nets with every other net held and redoes the fill around them. No cell is
+added, removed, moved or resized, and the masks outside the metal, via and
+metal fill layers equal those of the base.
+
+Run r41 is ``make signoff-metal-eco SIGNOFF_FLAGS="--record -j 10"`` on a
+clean clone of commit 63ee2f8 with an empty build, with ``make
+metal-guard`` beside it in the same clone. It built the base and 1.3 from
+RTL, signed off the base and ran every own check of 1.2 on it with the
+drop-in check on its final DEF and the spare check, then signed off 1.3 and
+ran the same checks with the clock wiring check against the base, the spare
+check with the ECO's list of used spares and the mask comparison. The guard
+found the DEFs of 1.0, 1.1, 1.2, 2.0 and 2.1 equal to those of runs r17,
+r19, r37, r29 and r34. The layouts of r41 equal those of the working build
+of run r40 and of the clone of run r42, DEF for DEF.
+
+The chip bench gained triggers in the second half of the ADC period after
+commit 63ee2f8 (run r39). Run r42, on a clean clone of commit b09ebeb,
+renewed the bench, gate-level simulation, coverage and mutant checks of
+both 1.3 layouts with that bench, ran ``signoff run --release`` on release
+1.2, and, brought to commit 24e479d for the sign-off rows of r41, on
+release 1.3. Both passed.
+
+The picture shows the routed layout of release 1.3 (run r41, drawn by
+``make doc/layout_metal.png``), with a yellow cross on each spare group whose
+spares are all tied and a magenta one on each group with a spare in use.
+
+.. image:: layout_metal.png
+
+7.2 Figures
+-----------
+
+The table gives each target against its measured value in run r41 for the
+base and for 1.3, and the bench figures of run r42 where the bench changed.
+Power is at the typical corner on sign-off's workload, timing at the slow
+corner with 5% OCV unless marked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 24 24 24 10
+
+   * - Target
+     - Specification
+     - Base (r41)
+     - 1.3 (r41)
+     - Source
+   * - Power
+     - at most 30.50 mW
+     - 29.415 mW, of which 0.080 mW in the 504 spare cells (0.080 mW in
+       the 84 spare flip-flops' clock pins). 1.2: 29.414 mW
+     - 29.418 mW
+     - sign-off ``power``, ``make spare-power-spare``
+   * - Setup, func
+     - no violation
+     - +1.229 ns slow, +4.345 ns typical, +4.584 ns fast
+     - +1.229 ns slow, +4.345 ns typical, +4.584 ns fast
+     - sign-off ``slack``
+   * - Hold
+     - no violation
+     - func +0.289 ns slow, +0.089 ns fast. Shift +0.289 ns slow,
+       +0.089 ns fast
+     - func +0.251 ns slow, +0.089 ns fast. Shift +0.251 ns slow,
+       +0.089 ns fast
+     - sign-off ``slack``
+   * - Timing with metal fill
+     - no violation, shift-mode input hold at least +0.10 ns at slow and
+       fast
+     - met. Shift-mode input hold +0.236 ns, setup +1.026 ns, worst hold
+       +0.081 ns with fill
+     - met. Shift-mode input hold +0.236 ns, setup +1.026 ns, worst hold
+       +0.080 ns with fill
+     - own check ``fill-timing``
+   * - Clock gates
+     - enable timed in both modes
+     - 22 gates, at least +3.512 ns setup and +0.483 ns hold
+     - 22 gates, at least +3.499 ns setup and +0.483 ns hold
+     - own check ``gate-timing``
+   * - Host link, ADC
+     - as 1.2
+     - met. Setup margin 10.45 ns host and 8.32 ns ADC, hold margin 1.28 ns
+       host and 0.39 ns ADC
+     - met, as the base. Setup margin 10.45 ns host and 8.32 ns ADC, hold
+       margin 1.28 ns host and 0.39 ns ADC
+     - own check ``port-paths``, board timing sheet
+   * - Host clock insertion, clock slew
+     - at most 3.5 ns, 0.25 ns
+     - 1.574 ns, 0.226 ns
+     - 1.574 ns, 0.226 ns. Every clock net's wiring equal to the base's
+       (1,829 nets)
+     - own checks ``host-insertion``, ``clock-slew``
+   * - Floorplan
+     - die, pads, core and macros of 1.0, utilization against 1.0's core
+     - equal to 1.0 on the final DEF. 51.99% for the 39,171 synthesized
+       cells, and 504 spare cells of 9,525.60 um2 apart (0.97% of the
+       52,011 routed cells)
+     - equal to 1.0 on the final DEF, as the base
+     - own checks ``drop-in``, ``utilization``, ``check-spares``
+   * - Spares
+     - the plan's count by kind, inputs tied, flip-flops on a leaf, reset
+       and on a chain, none in a halo
+     - 42 groups, all 504 as planned, chains of 3,548 with 84 spares
+     - 13 logic spares in use, each as listed by the stage, the rest as in
+       the base
+     - own check ``check-spares``
+   * - Change by metal alone
+     - no cell added, removed, moved or resized, rerouted nets at most the
+       stage's and the fill
+     - not applicable
+     - 0, 0, 0, 0 cells, 35 nets rerouted (34 touched and the fill)
+     - sign-off ``frozen``, ``goals``
+   * - Masks
+     - equal to the base outside the metal, via and metal fill layers
+     - not applicable
+     - met. 41 of 57 layers equal, 16 differ, all metal, via or metal
+       fill
+     - own check ``check-masks``
+   * - Cycles, bank distances
+     - a block within 3,000 cycles, latency at most 24 and equal for
+       every bank
+     - 2,516 cycles, 20 with every bank at 4. Banks 1,384 to 1,946 um,
+       +1.296 ns setup, +0.108 ns hold
+     - as the base, +1.296 ns setup, +0.096 ns hold
+     - sign-off ``goals``, own check ``bank-distance``
+   * - Equivalence
+     - final netlist equal to its RTL and synthesis
+     - proved against the 1.2 RTL
+     - proved against the 1.3 RTL and its synthesis, 142 compare points
+       of the estimator's stage 4 on random runs as in every release
+     - sign-off ``equiv``, ``rtl``
+   * - DRC, LVS, IR drop
+     - clean, 3%
+     - 0 markers, 25 of 25, 0.19% VDD and 0.23% VSS
+     - 0 markers, 25 of 25, 0.19% VDD and 0.25% VSS
+     - sign-off ``drc``, ``lvs``, ``ir``
+   * - Mutants, coverage
+     - 26 of 30, 90%
+     - the draw of 1.2. Chip bench 26 of 30 (r42, 25 of 30 in r41), 18
+       of 20 in control. 99.3%, 98.8%
+     - a new draw. Chip bench 26 of 30 (r42, 25 of 30 in r41), 17 of 20
+       in control. 99.3%, 98.8%
+     - sign-off ``mutants``, ``coverage``
+   * - Release bars
+     - ``signoff run --release`` passes
+     - not run, the draw of 1.2 (which passed in run r42)
+     - passed in run r42 (``SIGNOFF PASS``, 31 checks)
+     - ``signoff run --release``
+   * - Released layouts
+     - the DEFs of 1.0 to 1.2 unchanged
+     - equal to runs r17, r19, r37, r29 and r34 in the same clone
+     - as the base
+     - ``make metal-guard`` in run r41
+
+8. Release bars
 ===============
 
 ``signoff run --release`` was run once for each release: 1.0 in run r30,
@@ -709,8 +897,10 @@ leaves out at a release of over 10,000 cells. They ran in the sign-off runs
 r17, r19 and r24.
 
 The table gives the chip bench's score and the survivors of each release's
-draw at the release bars, and those of the new draw of 1.2 from its sign-off
-run, which was not run at the bars.
+draw at the release bars, those of the draw of 1.2 from its sign-off run
+r37, and those of the draws of 1.2 and 1.3 with the late triggers of run
+r39 (run r42, the 1.2 row at the release bars, the rows of the 1.3 base,
+whose draw is that of 1.2, and of 1.3 from sign-off's mutant check).
 
 =======  ===  ==========  ===============  =========================================
 Release  Run  Chip bench  Survivors        Caught only by the gate monitor bench
@@ -719,6 +909,9 @@ Release  Run  Chip bench  Survivors        Caught only by the gate monitor bench
 1.1      r21  25 of 30    8, 24, 30        19, 23
 2.0      r25  25 of 30    8, 24, 30        19, 23
 1.2      r37  25 of 30    8, 20, 24, 30    23
+1.2      r42  26 of 30    8, 24, 30        23
+base     r42  26 of 30    8, 24, 30        23
+1.3      r42  26 of 30    8, 24, 31        23
 =======  ===  ==========  ===============  =========================================
 
 Every survivor of the three draws was tried again at the ports in run r28,
@@ -734,8 +927,18 @@ compared its survivors with the chip under the chip bench's runs: 8 and 30
 (lost resets) and 24 (the bank read timer) change no output, and 20 (the
 ADC clock multiplexer's functional input inverted) changes ``irq`` and the
 dump words in nine runs, which the locked chip bench's checks do not judge.
+Run r39 traced it: the ADC domain runs half a period early, which moves
+``irq`` and the dump words by a core cycle as the specifications allow, but
+a trigger in the second half of an ADC period then marks the next sample,
+which the specification fixes. The chip bench now raises every odd-numbered
+trigger there, and catches it in the draws of 1.2 and 1.3 (run r42, the
+rows of 1.2 and 1.3 above, at commit b09ebeb). ``signoff run --release`` on 1.2 then passed (``SIGNOFF PASS badlands_lp:
+30 passed``, run r42, commit b09ebeb), with the kit's extra DRC rules left
+out as at every release of over 10,000 cells; it is the first release at
+the bars. Release 1.3 passed them next (``SIGNOFF PASS badlands_metal_eco:
+31 passed``, run r42, commit 24e479d).
 
-8. Timing with metal fill
+9. Timing with metal fill
 =========================
 
 Sign-off's timing is judged without metal fill. Its extraction sees neither
@@ -772,8 +975,8 @@ The shift-mode input hold is at ``host_rx_data[7]`` in 1.0 to 2.0 and at
 In 1.0 and 1.1 the worst setup path with fill is a bank read
 (``bank1_rdata_q[42]``). The check fails on its three planted faults.
 
-9. Closed items
-===============
+10. Closed items
+================
 
 The items below are closed, each with the check or run that covers it:
 
@@ -841,38 +1044,45 @@ The items below are closed, each with the check or run that covers it:
   its pad, a 0.25 ns clock-path limit, and metal fill that passes every
   density rule.
 - Hand-off views from ``make handoff`` (1.0), ``make handoff-eco`` (1.1),
-  ``make handoff-110`` (2.0), ``make handoff-110-eco`` (2.1) and
-  ``make handoff-lp`` (1.2): GDS, LEF
+  ``make handoff-110`` (2.0), ``make handoff-110-eco`` (2.1),
+  ``make handoff-lp`` (1.2), ``make handoff-spare`` and
+  ``make handoff-metal`` (1.3): GDS, LEF
   abstract, Liberty at three
   corners, netlists with and without physical cells, SPEF per corner, mode
   SDCs and the board timing sheet, each read back.
+- Release 1.3: the spare plan from the placement of 1.2, the base and the
+  metal-only ECO signed off in the clean-clone run r41 with every own check
+  of 1.2, the drop-in check on each final DEF, the spare check, and for 1.3
+  the clock wiring check and the mask comparison against the base. The
+  guard of r41 found the DEFs of 1.0 to 1.2 equal to their runs.
 - ``runs/signoff.csv`` recorded from run r17 (1.0), run r19 (1.1), run
-  r24 (2.0), run r34 (2.1) and run r37 (1.2).
+  r24 (2.0), run r34 (2.1), run r37 (1.2) and run r41 (the base and 1.3).
 
-10. Open items and weaknesses
+11. Open items and weaknesses
 =============================
 
 The items below are open or are weaknesses found, with the run that gives
 each figure:
 
-- Release bars: the chip bench alone catches 25 of 30 mutants (83.3%, bar
+- Release bars: the chip bench alone caught 25 of 30 mutants (83.3%, bar
   85%) in every release, so ``signoff run --release`` ended ``SIGNOFF FAIL``
   on this item alone for 1.0 (run r30), 1.1 (run r21) and 2.0 (run r25).
   Release 2.1 has the draw and the figure of 2.0 (run r34), so it was not
-  run at the release bars. The patch set of 1.2 makes a new draw, whose
-  chip bench also catches 25 of 30 (run r36, and run r37), so 1.2 was not
-  run at the release bars either. Its survivor 20 changes ``irq`` and the
-  dump words in nine runs of the chip bench, which the locked bench's checks
-  do not judge (run r38). Survivors 8, 24 and 30 change no output.
+  run at the release bars. Since the late triggers of run r39 the chip
+  bench catches 26 of 30 of the draws of 1.2 and 1.3 (run r42), and
+  releases 1.2 and 1.3 passed ``signoff run --release`` in run r42. The
+  1.3 base carries the draw of 1.2 and was not run at the bars.
+  The earlier releases were not run again with that bench, and 1.0's draw
+  still has its survivor 20 outside the reset rules (run r28).
   No port sequence that a release run may use exposes survivors 8, 19, 20,
   23, 24 or 30 (run r28, two to four attempts each). The DRC of those runs
-  left out the kit's extra rules (section 7).
+  left out the kit's extra rules (section 8).
 - Timing with metal fill in release 2.0: with fill the shift-mode hold from
   ``host_rx_data[7]`` at slow is -0.001 ns (``make fill-timing-110``, run
   r29). The grounded fill of the check overstates the added load, so the
   miss is likely smaller in silicon, by an unmeasured amount. Sign-off's own
   timing of every release is without fill, and it takes no pending row for
-  the gap (section 8). Release 2.1 closes the miss (section 5).
+  the gap (section 9). Release 2.1 closes the miss (section 5).
 - In release 2.0 the shift mode's input hold at ``host_rx_data[7]`` keeps
   +0.049 ns at the slow corner without fill (+0.126 ns in that mode and
   corner in 1.1), since the test-mode clock reaches the host input
@@ -893,9 +1103,36 @@ each figure:
   line, and a probe with the reset of a gated register removed passed them
   (the verification plan, section 9.3). Sign-off's gate-level simulation
   from random starts is the cover of P-2.
-- The drop-in check of 1.2 reads the placed DEF, not the final one, and no
-  check holds the ``[power]`` sources of a sign-off configuration to a new
-  layout, so they are printed again by ``make power-sources-lp``.
+- The drop-in check of 1.2 reads the placed DEF, not the final one (the
+  checks of 1.3 read the final DEFs), and no check holds the ``[power]``
+  sources of a sign-off configuration to a new layout, so they are printed
+  again by ``make power-sources-lp`` and ``power-sources-spare``.
+- Release 1.3 was signed off in run r41 with the bench of run r38; the
+  late triggers of run r39 came after, and run r42 renewed only the bench,
+  gate-level, coverage and mutant checks of both layouts with them (every
+  other figure rests on r41, whose layouts r42 rebuilt DEF for DEF). Two
+  own checks of r41 failed on faults of the checks and passed on its build
+  after their correction (run r41, section 4).
+- The ECO stage of 1.3 finds the read enable of the read data register by
+  the form that synthesis gave it (two OR-AND cells whose enable inputs come
+  from one net) and stops if that form is not found, so it serves this
+  netlist. It passes over the AND-OR spare of group 37, whose tie input the
+  router could not reach past a held clock leaf (run r40), by a fixed list
+  in the stage's settings. A tie net that loses a pin is routed again, so a
+  used spare can be blocked so in any later change too.
+- The spare flip-flops of 1.3 sit on 43 leaves of their own, which the tree
+  builder made from the clustered spares; their buffers' power is part of
+  the tree's, not of the 0.08 mW that the spares draw. The spare check
+  recognises spares by name, takes any synchronized reset of the domain, and
+  does not judge timing, leaf fanout or chain order. The hand-off check
+  counts every unannotated driver of a spare apart, without checking that
+  it is an open output or an unloaded tie.
+- The 1.3 bench does not try an arm between an end mark and the swap of its
+  owed block, ends at a row shift above 0 or on a later sweep, or in test
+  mode (the verification plan, section 10.5), and its limits run is 4.6
+  times longer than that of 1.2.
+- The mask comparison also fails on layers that make no mask, and does not
+  check that the two files come from one build.
 - The assertion flags of the 1.2 patch set are not enclosed in
   ```ifndef SYNTHESIS`` as those of the 1.1 patches are, so synthesis warns
   that their start values are not held. They drive only assertions, which
@@ -928,7 +1165,7 @@ each figure:
 - Power and IR rest on a run without cell delays at the typical corner, and
   are estimates.
 
-11. Make targets
+12. Make targets
 ================
 
 The table lists the make targets of the releases. ``make ci`` is the test
@@ -1035,6 +1272,29 @@ and runs it.
    * - ``make bench-lp``, ``test-gate-assertions-lp``, ``reset-start-lp``
      - the chip bench on the 1.2 RTL, the gate assertions' planted misses
        and the random-start reset runs, in CI
+   * - ``make metal-sources``, ``bench-metal``, ``test-bench-metal``
+     - release 1.3: the copies with the three patch sets, the 1.3 bench on
+       its RTL, and its planted misses, in CI
+   * - ``make floorplan-spare`` to ``gds-spare``, ``synth-metal``,
+       ``eco-metal-rewire``, ``eco-metal-route``, ``eco-metal``
+     - the base stage by stage in ``build/spare``, the 1.3 netlist, and the
+       ECO stage in ``build/metal_eco``
+   * - ``make signoff-metal-eco``, ``signoff-spare``, ``signoff-metal``
+     - both layouts of 1.3 from RTL, each signed off in turn with every own
+       check: those of 1.2, the drop-in check on the final DEF, the spare
+       check, and for 1.3 the clock wiring check and the mask comparison
+   * - ``make tests-spare``, ``tests-metal``, ``metal-guard``,
+       ``test-metal-guard``
+     - the planted failures of both levels' checks, and the layouts of 1.0
+       to 1.2 held to their runs
+   * - ``make check-spares``, ``test-check-spares``, ``check-masks``,
+       ``test-check-masks``, ``test-check-masks-gds``
+     - the spare check and the mask comparison, their small cases (in CI)
+       and the planted gate poly shape on a chip's GDS
+   * - ``make early-spare``, ``early-metal``, ``spare-power-spare``,
+       ``spare-power-metal``
+     - early sign-off of both levels on the base's placed DEF (in CI), and
+       the spares' share of sign-off's power
    * - ``make power-compare-lp``, ``test-power-compare``
      - the table of 1.1 against 1.2 in ``runs/power_compare_12.rst``
    * - ``make survivor-compare``, ``test-survivor-compare``
@@ -1043,6 +1303,7 @@ and runs it.
    * - ``make pictures``, ``make doc/layout.png``, ``make pictures-110``,
        ``make doc/layout_110.png``, ``make doc/layout_110_eco.png``,
        ``make eco-110-picture``, ``make pictures-lp``,
-       ``make doc/layout_lp.png``
+       ``make doc/layout_lp.png``, ``make pictures-spare``,
+       ``make doc/layout_metal.png``
      - placement pictures, congestion maps, the pictures of sections 2, 4,
        5 and 6 and those of the 2.1 delay cells
