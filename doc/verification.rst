@@ -1160,7 +1160,8 @@ mutants, control logic                   18 of 20 (90.0 %)
 
 The survivors are now 8, 24 and 30, and 91 and 107 of the control draw. The
 chip bench alone reaches the 26 of 30 that ``signoff run --release`` needs,
-but the release bars have not been run on 1.2.
+and 1.2 then passed the release bars in run r42 (``SIGNOFF PASS``, 30
+checks), as did 1.3 on its own draw.
 
 In run r36 the whole sign-off of trial g2, which has the settings of the
 release run, passed the gate-level check in 24 of 24 items. The release

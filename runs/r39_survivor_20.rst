@@ -195,7 +195,8 @@ control logic                     18 of 20 (r37)        18 of 20
 ================================  ====================  ====================
 
 The chip bench alone now reaches the release bar of 26 of 30 on the draw of
-1.2. The release bars (``signoff run --release``) were not run.
+1.2. The release bars (``signoff run --release``) were not run in this
+run; run r42 ran them on 1.2 and passed.
 
 On release 1.0, whose coverage and mutant checks run in CI, ``signoff run
 signoff/badlands.toml -j 4 --only coverage,mutants --out
@@ -206,8 +207,9 @@ and 24 (and 91 and 108 of the control draw) of run r27.
 5. Not run or not checked
 =========================
 
-* The release bars of 1.2 were not run, nor the mutant checks of 1.1, 2.0
-  and 2.1, whose draws the change may also move. Only the lock, design and
+* The release bars of 1.2 were not run in this run (run r42 ran them),
+  nor the mutant checks of 1.1, 2.0 and 2.1, whose draws the change may
+  also move. Only the lock, design and
   bench checks ran on 1.1 and 2.0, and nothing on 2.1.
 * The trace and the runs of the mutated design under the bench used the
   four-state simulator from zeros, not sign-off's Verilator, and the trace
