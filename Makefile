@@ -156,6 +156,7 @@ include scripts/spare.mk
 include scripts/metal_eco.mk
 include scripts/spare_checks.mk
 include scripts/spare_signoff.mk
+include scripts/test_function.mk
 SIGNOFF_CHECKS := $(OWN_CHECKS)
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.

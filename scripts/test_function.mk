@@ -1,0 +1,39 @@
+# -----------------------------------------------------------------------------
+# test_function.mk : release 1.4 sources with the memory test
+# -----------------------------------------------------------------------------
+
+# Included by the Makefile after scripts/spare_signoff.mk. Release 1.4 is the
+# function of release 1.3 with a memory test of the twelve SRAMs. Its sources
+# are the released RTL with the patches of eco/, eco_lp/, eco_metal/ and
+# eco_test/ applied in that order to copies in build/test/src. Everything
+# here lies in build/test.
+
+TEST           := $(BUILD)/test
+TEST_NAME      := $(TOP)_test
+TEST_SRC       := $(TEST)/src
+TEST_SRC_PATH   = $(patsubst $(CURDIR)/%,%,$(TEST_SRC))
+TEST_PATCHES   := $(sort $(wildcard eco_test/*.patch))
+TEST_DESIGN    := $(TEST)/design.json
+TEST_RTL_FILES  = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(TEST_DESIGN)"))["files"]))')
+
+.PHONY: test-sources
+
+# -----------------------------------------------------------------------------
+# Patched copies
+# -----------------------------------------------------------------------------
+
+test-sources: $(TEST_DESIGN)
+
+$(TEST_DESIGN): $(ECO_PATCHES) $(LP_PATCHES) $(METAL_PATCHES) $(TEST_PATCHES) $(PATCH_ORIGINALS) design.json \
+                scripts/eco_design.py
+	rm -rf $(TEST_SRC)
+	mkdir -p $(TEST_SRC)
+	for patch in $(ECO_PATCHES) $(LP_PATCHES) $(METAL_PATCHES) $(TEST_PATCHES); do \
+	    for file in $$(sed -nE 's/^\+\+\+ b\/(\S+).*/\1/p' $$patch); do \
+	        test -e $(TEST_SRC)/$$file || test ! -e $$file || install -D -m 644 $$file $(TEST_SRC)/$$file; \
+	    done; \
+	    patch --quiet --forward --no-backup-if-mismatch -p1 -d $(TEST_SRC) < $$patch \
+	        || { echo "test-sources: $$patch does not apply"; exit 1; }; \
+	done
+	python3 scripts/eco_design.py design.json $(TEST_SRC_PATH) > $@.tmp
+	mv $@.tmp $@
