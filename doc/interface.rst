@@ -107,8 +107,9 @@ start. The registers are listed below.
 =======  ==================  ======  ===========  ==============================================================
 Address  Name                Access  Reset        Fields
 =======  ==================  ======  ===========  ==============================================================
-0x00     ``ID``              R       0xBADC50nn   identification, [7:0] nn counts the metal revision: 0x01 in
-                                                  releases 1.0 to 1.2, 0x02 in release 1.3
+0x00     ``ID``              R       0xBADC50nn   identification, [7:0] nn counts the revision of either kind,
+                                                  metal or layout: 0x01 in releases 1.0 to 1.2, 0x02 in release
+                                                  1.3, 0x03 in release 1.4
 0x01     ``CONTROL``         RW      0            [0] ARM (write 1 to arm, reads 0, from release 1.3 also
                                                   clears ``DONE``), [1] IRQ_ENABLE,
                                                   [2] CONTINUE (no first writes), [6:3] ERROR_IRQ_ENABLE
@@ -133,12 +134,24 @@ Address  Name                Access  Reset        Fields
 0x0F     ``BLOCK_CYCLES``    R       0            [15:0] last, [31:16] maximum since arm
 0x10     ``ACC_LATENCY``     R       0            [7:0] last, [15:8] maximum since arm
 0x11     ``BANK_LATENCY``    R       0            [4b+3:4b] last read latency of bank b
+0x12     ``TEST_CONTROL``    W       0            [0] START (write 1 to start the memory test, reads 0), from
+                                                  release 1.4
+0x13     ``TEST_STATUS``     R/W1C   0x4          [0] BUSY, [1] DONE, [2] PRESENT (reads 1), [4] START_REFUSED,
+                                                  [5] ARM_REFUSED, [6] PACKET_REFUSED, from release 1.4
+0x14     ``TEST_PASS``       R       0            [11:0] one bit a macro, set at the end of a completed memory
+                                                  test where the macro showed no mismatch, from release 1.4
+0x15     ``TEST_FAIL``       R       0            [11:0] one bit a macro, set at its first mismatch, from
+                                                  release 1.4
+0x16     ``TEST_FIRST``      R       0            first mismatch: [9:0] word address, [13:10] macro, [14] port,
+                                                  [15] background, [31] VALID, from release 1.4
 =======  ==================  ======  ===========  ==============================================================
 
 ``STATUS`` bits [3], [4] and [6] and ``DONE`` are sticky and cleared by
 writing 1. From release 1.3 arming also clears ``DONE`` (section 3.2). The
 link reset keeps every ``STATUS`` bit. The measurement registers (0x0B to 0x11) are
 cleared by arming and by the datapath reset.
+
+In releases 1.0 to 1.3 the addresses 0x12 to 0x16 are unlisted.
 
 3.1 Interrupt
 -------------
@@ -210,6 +223,35 @@ Once the write has executed, ``DONE`` is therefore set only by the end of the
 new integration, and a host that reads ``STATUS`` after its arm finds
 ``DONE`` clear. ``ARMED`` is set from the second cycle after the write in
 every case. Section 4 gives the outcome for each kind of end in turn.
+
+3.3 Memory test
+---------------
+
+From release 1.4 a write of ``TEST_CONTROL`` with START runs a March C- test
+on every word of the twelve SRAMs, as the functional specification gives in
+section 12. An accepted start clears ``DONE``, ``TEST_PASS``, ``TEST_FAIL``
+and ``TEST_FIRST`` and sets ``BUSY`` in the next core cycle. Exactly 20,485
+core cycles after the cycle in which the write executes, ``BUSY`` clears and
+``DONE`` and ``TEST_PASS`` are set together. ``DONE`` is sticky and cleared
+by writing 1. Writing 1 to bits [6:4] clears the refusal bits, which are
+sticky like the ``STATUS`` error bits. The test raises no interrupt.
+
+The macros of ``TEST_PASS``, ``TEST_FAIL`` and ``TEST_FIRST`` are numbered as
+below.
+
+==========  ==================================
+Index       Macro
+==========  ==================================
+0 to 7      banks ``u_bank0`` to ``u_bank7``
+8 to 11     transform RAMs ``u_fft_ram0`` to ``u_fft_ram3``
+==========  ==================================
+
+``TEST_FIRST`` holds the first compare cycle of the run that showed a
+mismatch, and the lowest macro index where several macros mismatch in that
+cycle. Its port bit is 0 for banks and, for a transform RAM, 0 in a port A
+segment and 1 in a port B segment. Its background bit is 1 for the
+checkerboard and 0 for the solid background. After a run every word of every
+macro holds zero, and ``BANK_LATENCY`` reads 4 for every bank.
 
 4. Requests that meet
 =====================
@@ -302,4 +344,43 @@ packet                                              over it and is cleared by th
 ARM, then a write of 1 to ``DONE`` in the next      both clear. ``DONE`` clears in cycle W + 1 and ``irq`` falls in
 packet                                              cycle W + 2, and the write of 1 finds ``DONE`` clear. ``DONE``
                                                     reads 0 after both writes
+==================================================  ================================================================
+
+Where the memory test of release 1.4 meets another request, the outcome is as
+given below.
+
+==================================================  ================================================================
+Case                                                Outcome
+==================================================  ================================================================
+START while ``BUSY`` is set                         refused: ``START_REFUSED`` is set and the running test goes on
+                                                    unchanged
+START with ``ARMED`` or ``RUNNING`` set             refused: ``START_REFUSED`` is set and nothing else changes
+START after an integration's end while a block is   refused: ``START_REFUSED`` is set. A start is taken again once
+owed, in transform or being accumulated             the last block has retired
+START in the packet after an ARM                    refused, because ``ARMED`` is set from the second cycle after
+                                                    the arm
+START in the packet after a dump or load            executes after the dump or load has ended and is accepted
+START in test mode                                  refused: ``START_REFUSED`` is set and the test does not run
+START in the packet after a datapath reset          executes after the reset has ended and is accepted
+``TEST_CONTROL`` written with START at 0            no effect
+START after a completed test                        accepted. ``DONE``, ``TEST_PASS``, ``TEST_FAIL`` and
+                                                    ``TEST_FIRST`` clear and ``BUSY`` is set in the next cycle
+``CONTROL`` with ARM while ``BUSY`` is set          no arm, and ``STATUS.DONE`` is not cleared by it.
+                                                    ``ARM_REFUSED`` is set and the other ``CONTROL`` fields are
+                                                    written as usual
+dump (0x44) or load (0x4C) while ``BUSY`` is set    consumed whole and dropped: no plane access and no response
+                                                    word. ``PACKET_REFUSED`` is set and parsing resumes with the
+                                                    next packet
+register read or write while ``BUSY`` is set        served as usual
+datapath reset while ``BUSY`` is set                the test ends at once. ``BUSY`` clears, ``DONE`` stays clear,
+                                                    ``TEST_PASS``, ``TEST_FAIL`` and ``TEST_FIRST`` clear, every
+                                                    macro register is back on the function and the macros hold
+                                                    what the march had written. The refusal bits are kept
+datapath reset with the test idle                   ``DONE``, ``TEST_PASS``, ``TEST_FAIL`` and ``TEST_FIRST`` clear,
+                                                    the refusal bits are kept
+``rst_n``                                           every field of the test registers returns to its reset value
+link reset or ADC reset                             no effect on the test or its registers. A packet cut off by the
+                                                    link reset is lost as in section 2.3
+write of 1 to ``DONE`` in the cycle that sets it    the set wins and ``DONE`` stays set
+write of 1 to ``DONE`` while ``BUSY`` is set        no effect, since ``DONE`` is clear
 ==================================================  ================================================================

@@ -657,3 +657,249 @@ Release 1.1 leaves the frozen RTL as it is. Its error interrupt (section 4) is
 a patch applied to a copy of the RTL and built as an ECO on the routed
 database of release 1.0, as the physical design description gives in
 section 10.
+
+12. Memory test
+===============
+
+From release 1.4 a controller (``memory_test``) runs a March C- test on every
+word of the twelve SRAMs at the core clock. The host starts it with a write of
+``TEST_CONTROL`` and reads the outcome from ``TEST_STATUS``, ``TEST_PASS``,
+``TEST_FAIL`` and ``TEST_FIRST`` (interface specification, section 3.3). The
+test reaches each macro through the registers that already drive its pins and
+compares at the registers that already capture its read data, so the macro
+pins, their wires and the tied BIST pins are those of release 1.3. The write
+masks stay tied to ones, so a mask pin that does not enable its bit fails the
+march. With the test idle the function is that of release 1.3.
+
+12.1 Algorithm
+--------------
+
+The elements below run on every word in the order given, one access a cycle
+on each port under test. A read and the write that follows it take two
+cycles, so an element of two operations spans twice the words.
+
+=======  =========  ===========  ===========  ====================
+Element  Order      Operations   Bank cycles  Transform RAM port
+                                              cycles
+=======  =========  ===========  ===========  ====================
+M0       up         w0           1,024        256
+M1       up         r0, w1       2,048        512
+M2       up         r1, w0       2,048        512
+M3       down       r0, w1       2,048        512
+M4       down       r1, w0       2,048        512
+M5       up         r0           1,024        256
+total                            10,240       2,560
+=======  =========  ===========  ===========  ====================
+
+The march runs twice, first on a checkerboard and then on a solid background.
+The words written as 0 and 1 are given below. In the checkerboard, bit i of
+the 0 word at word address a is 1 where i and a have the same parity, and the
+1 word is its complement.
+
+==============  ===========================  ===========================  ==================
+Background      0 at an even address         0 at an odd address          1
+==============  ===========================  ===========================  ==================
+checkerboard    0x5555...5                   0xAAAA...A                   complement of 0
+solid           all zeros                    all zeros                    all ones
+==============  ===========================  ===========================  ==================
+
+The eight banks run in lockstep on one address counter. The four transform
+RAMs run together in four segments of 2,560 cycles (port A checkerboard, port
+B checkerboard, port A solid, port B solid), alongside the banks'
+checkerboard background. In a port A segment every access uses port A. In a
+port B segment the writes use port B and the reads port A, because with
+``LANES`` = 1 the function reads only on port A and writes on both, and the
+port B read registers carry no load and are removed by synthesis. Comparing
+on port B would bring back 128 flip-flops (about 6,700 um2) for a path that
+the function never uses. The last element
+of the solid background leaves every word of every macro at zero, so after a
+test the plane holds no integration and the next arm starts without
+``CONTINUE``.
+
+12.2 Run length
+---------------
+
+Cycle S is the core cycle in which the write of ``TEST_CONTROL`` with START
+executes. A bank read reaches its read register four edges after it is issued
+(crossbar output register, bank input register, macro, read register) and is
+compared in that cycle. A transform RAM read takes three edges (RAM input
+register, macro, read register). The table below gives the schedule.
+
+====================================================  ==============
+Event                                                 Core cycle
+====================================================  ==============
+write of ``TEST_CONTROL`` with START executes          S
+``BUSY`` reads 1, first access issued                  S + 1
+last transform RAM access issued                      S + 10,240
+last bank access issued                               S + 20,480
+last bank read compared                               S + 20,484
+``BUSY`` reads 0, ``DONE`` 1, ``TEST_PASS`` valid     S + 20,485
+====================================================  ==============
+
+The run length from the accepted start to ``DONE`` is therefore 20,485 core
+cycles, 198.7 us at 103 MHz. ``BUSY`` is 1 for the 20,484 cycles between.
+
+12.3 Access and compare points
+------------------------------
+
+The test is one more source at each multiplexer in front of the registers that
+drive the macros, placed where one source already serves every macro of a
+kind. The table below gives the points.
+
+==================  ====================================================  ========================================
+Macros              Test source                                           Compare
+==================  ====================================================  ========================================
+``u_bank0`` to      the plane port term of the crossbar's AND-OR          ``bankN_rdata_q``: AND and OR of its 32
+``u_bank7``         routing, requested at all eight banks at once. Its    even and its 32 odd bits
+                    write flag, address and data replace the dump port's
+                    once, in front of the crossbar output registers
+                    (``output_enable``, ``output_write``,
+                    ``output_address``, ``output_wdata``), which load
+                    the bank input registers (``bankN_enable_q``,
+                    ``bankN_write_q``, ``bankN_address_q``,
+                    ``bankN_wdata_q``)
+``u_fft_ram0`` to   the lane request terms of the RAM input registers     ``ramN_a_rdata_q``: AND and OR of its 16
+``u_fft_ram3``      (``ramN_a_*_q``, ``ramN_b_*_q``) of all four RAMs on  even and its 16 odd bits
+                    the port in use. Its address replaces the lane's
+                    word address and its data the fill data (port A) or
+                    the butterfly results (port B), which all RAMs of a
+                    port share
+==================  ====================================================  ========================================
+
+A test word holds one value on its even bits and one on its odd bits, so a
+compare is an AND of each half where the expected value is 1 and an OR where
+it is 0. A macro's ``TEST_FAIL`` bit is set at the edge after its first
+mismatch. ``TEST_FIRST`` records the first compare cycle that shows a
+mismatch, with the lowest macro index where several mismatch in that cycle. A
+bank read and a transform RAM read issued one cycle apart are compared in the
+same cycle.
+
+The controller's ports are listed below. All are in the ``core_clk`` domain.
+
+=========================================  ===========  =====================================================
+Signal                                     From, to     Meaning
+=========================================  ===========  =====================================================
+start, done_clear                          command      accepted start, write of 1 to ``TEST_STATUS.DONE``
+                                           processor
+busy, done, pass[11:0], fail[11:0],        command      register fields of section 3.3 of the interface
+first[31:0]                                processor    specification
+bank_access, bank_write, bank_address      crossbar     bank access of the current cycle, all banks
+[9:0], bank_data_even, bank_data_odd
+bank_expect_even, bank_expect_odd,         crossbar     expected word of the read compared this cycle, and
+bank_mismatch[7:0]                                      each bank's mismatch
+ram_access, ram_port, ram_write,           transform    transform RAM access of the current cycle, one port
+ram_address[7:0], ram_data_even,           engine       of all four RAMs
+ram_data_odd
+ram_expect_even, ram_expect_odd,           transform    expected word of the read compared this cycle, and
+ram_mismatch[3:0]                          engine       each RAM's mismatch
+capture_hold                               crossbar,    hold of the read registers in a scan capture
+                                           engine       (section 12.6)
+=========================================  ===========  =====================================================
+
+12.4 Clock gates
+----------------
+
+The banks, their registers and the crossbar are clocked through the
+accumulation gate (``u_accum_gate``), whose enable also takes ``BUSY``. It is
+open from cycle S + 1, a cycle before the first access reaches the crossbar
+output registers, to cycle S + 20,484, which covers the capture of the last
+read and the latency measurement behind it. The transform RAMs and their
+input and read registers are on the ungated clock. The controller's counters
+and results sit behind a gate of their own (``u_test_gate``), open in the
+cycle of the start and while ``BUSY`` is set. Like the earlier gates, every
+new gate takes ``scan_en`` or the datapath reset as its test enable.
+
+After a test ``BANK_LATENCY`` reads 4 for every bank, because the last reads
+of the march are timed like any other plane read.
+
+12.5 Starting, refusals and resets
+----------------------------------
+
+A start is accepted only while the test is idle, ``test_mode`` is low, no
+integration is armed or running, no block of an integration is owed, in
+transform or being accumulated, and no dump or load is in progress. Any other
+start only sets ``START_REFUSED``. While ``BUSY`` is set, an arm is refused
+and sets ``ARM_REFUSED``, and a dump or load packet is consumed and dropped
+and sets ``PACKET_REFUSED``. The test owns the bank input registers, and a
+dump's fixed read pipeline would otherwise return march words as plane cells.
+The datapath reset and ``rst_n`` end a running test at once and clear
+``BUSY``, ``DONE``, ``TEST_PASS``, ``TEST_FAIL`` and ``TEST_FIRST`` in any
+state, with every macro register back on the function. The refusal bits are
+kept through the soft resets like the ``STATUS`` error bits. The link and ADC
+resets do not affect the test, and the test raises no interrupt. The outcome
+of each case is given in the interface specification, section 4.
+
+12.6 Test mode
+--------------
+
+A start is refused in test mode, so the test never runs there. For the scan
+patterns, the read registers of each macro sit behind a clock gate of their
+own (``u_bankN_read_gate`` and ``read_gate[N].u_read_gate``, twelve in all)
+whose enable is low only while ``test_mode`` and the controller's
+``capture_hold_q`` are both 1. That register is reset to 0 and loaded only
+by scan, so in function, and in test mode after ``rst_n`` (where the plane
+port must work as in function), the read registers load as in release 1.3. A
+pattern that shifts ``capture_hold_q`` to 1 keeps the shifted values of the
+768 read registers through the capture cycle, where they would otherwise
+capture the black-boxed macro outputs and have to be masked. The macro input
+registers are scan cells, so a capture observes what would enter each macro.
+Faults between a macro's outputs and the D pins of its read registers remain
+unobservable with the macros as black boxes.
+
+A gate enabled by ``test_mode`` alone is not used, because the chip bench
+runs the function with ``test_mode`` high and ``scan_en`` low, which is also
+the capture state, and the plane port must then work. The cost is twelve clock gates, one flip-flop and one NAND gate. In
+timing, each read register's clock passes one more gate, whose insertion the
+tree builder balances against the macro clock pins. In capture ``test_mode``
+and ``capture_hold_q`` are static, so the gates' enables have a full period.
+
+12.7 Host sequence
+------------------
+
+The sequence below runs a memory test and gives the values read on a good
+part. It is a hand-off view for the test program.
+
+====  ============================================  ===========================================
+Step  Packet                                        Expected
+====  ============================================  ===========================================
+1     read ``ID`` (0x00)                            0xBADC5003
+2     read ``STATUS`` (0x03)                        bits [1:0] (ARMED, RUNNING) are 0
+3     read ``TEST_STATUS`` (0x13)                   0x00000004 (PRESENT)
+4     write ``TEST_CONTROL`` (0x12) = 0x00000001    none
+5     read ``TEST_STATUS``                          0x00000005 (BUSY, PRESENT)
+6     wait at least 199 us, then read               0x00000006 (DONE, PRESENT); repeat while
+      ``TEST_STATUS``                               BUSY reads 1
+7     read ``TEST_PASS`` (0x14)                     0x00000FFF
+8     read ``TEST_FAIL`` (0x15)                     0x00000000
+9     read ``TEST_FIRST`` (0x16)                    0x00000000
+10    write ``TEST_STATUS`` = 0x00000072            none
+11    read ``TEST_STATUS``                          0x00000004
+====  ============================================  ===========================================
+
+A part with a failing macro reads that macro's bit set in ``TEST_FAIL`` and
+clear in ``TEST_PASS``, and ``TEST_FIRST`` with bit 31 set and the macro,
+port, background and word of the first mismatch. A set refusal bit in step 6
+shows that a start, arm or plane packet met the test.
+
+12.8 Cells and area
+-------------------
+
+The test logic is kept small by sharing one address and one two-bit data
+pattern between all macros of a kind, by entering where one source serves
+every macro, and by comparing with AND and OR reductions. The estimate below,
+from bit counts before synthesis, is the budget that the physical design
+description places.
+
+=====================  =========================================================  ========  ==========
+Unit                   Test logic                                                 Cells     Area (um2)
+=====================  =========================================================  ========  ==========
+memory_test            55 flip-flops (counters, results), decode, clock gate      250       4,000
+accum_crossbar         75 shared source multiplexers, 8 compares of 64 bits,      450       5,000
+                       8 read register gates
+fft_engine             112 shared source multiplexers, 8 compares of 32 bits,     310       3,400
+                       4 read register gates
+command_processor      3 flip-flops, decode, 5 read values                        80        900
+badlands_core,         gate enables, start conditions                             5         50
+sweep_control
+total                                                                             1,095     13,350
+=====================  =========================================================  ========  ==========
