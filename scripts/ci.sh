@@ -97,6 +97,10 @@ step early-metal make early-metal
 step spares-fail make test-check-spares
 step masks-fail make test-check-masks
 
+# ---- release 1.4: the memory test's sources and model ----------------------
+step test-sources make test-sources
+step test-model-tests python3 -m pytest -q build/test/src/model
+
 echo
 if [ "$failed" -gt 0 ]; then
     echo "failed: ${failures[*]}"
