@@ -886,20 +886,35 @@ shows that a start, arm or plane packet met the test.
 
 The test logic is kept small by sharing one address and one two-bit data
 pattern between all macros of a kind, by entering where one source serves
-every macro, and by comparing with AND and OR reductions. The estimate below,
-from bit counts before synthesis, is the budget that the physical design
-description places.
+every macro, and by comparing with AND and OR reductions. The table below
+gives it by unit. The estimate is from bit counts before synthesis. The
+synthesized figures come from a synthesis of the 1.3 and 1.4 RTL with the
+settings of release 1.2 and each unit kept as a level, and are the
+differences between the two, so they also hold the small changes that the
+new logic causes around it. Area is of standard cells in um2.
 
-=====================  =========================================================  ========  ==========
-Unit                   Test logic                                                 Cells     Area (um2)
-=====================  =========================================================  ========  ==========
-memory_test            55 flip-flops (counters, results), decode, clock gate      250       4,000
-accum_crossbar         75 shared source multiplexers, 8 compares of 64 bits,      450       5,000
-                       8 read register gates
-fft_engine             112 shared source multiplexers, 8 compares of 32 bits,     310       3,400
-                       4 read register gates
-command_processor      3 flip-flops, decode, 5 read values                        80        900
-badlands_core,         gate enables, start conditions                             5         50
-sweep_control
-total                                                                             1,095     13,350
-=====================  =========================================================  ========  ==========
+=====================  ===============================================  ========  ========  ==========  ==========
+Unit                   Test logic                                       Estimate  Synth.    Estimate    Synth.
+                                                                        cells     cells     area        area
+=====================  ===============================================  ========  ========  ==========  ==========
+memory_test            55 flip-flops (counters, results), step decode,  250       517       4,000       6,940
+                       compare decode, clock gate
+accum_crossbar         75 shared source multiplexers, 8 compares of     450       540       5,000       5,681
+                       64 bits, 8 read register gates
+fft_engine             112 shared source multiplexers, 4 compares of    205       152       2,300       1,833
+                       32 bits, 4 read register gates
+command_processor      3 flip-flops, start and refusal decode,          80        97        900         1,012
+                       5 read values
+sweep_control          the integration's busy term                      5         1         50          -51
+total                                                                   990       1,307     12,250      15,415
+=====================  ===============================================  ========  ========  ==========  ==========
+
+The flat synthesis of the whole chip (``make synth-test``) gives 40,397 cells,
+7,070 of them registers, against 39,290 and 7,012 for the 1.3 netlist of
+``make synth-metal``, both with the settings of release 1.2. That is 1,107
+cells, 58 registers and 13,633 um2 more. The synthesized cells and the
+2,496,636 um2 of macros cover 52.00% of the 1.0 core of 2,460.96 x 2,460.78 um
+in 1.3 and 52.23% in 1.4, so about 13,600 um2 must be recovered elsewhere to
+keep the 52% limit. The synthesis's layout estimate meets 9.70 ns with 0.16 ns to
+spare (0.26 ns for 1.3), on a path of the dechirp unit, and no path of the
+test logic is among its 20 worst.

@@ -16,7 +16,7 @@ TEST_PATCHES   := $(sort $(wildcard eco_test/*.patch))
 TEST_DESIGN    := $(TEST)/design.json
 TEST_RTL_FILES  = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(TEST_DESIGN)"))["files"]))')
 
-.PHONY: test-sources
+.PHONY: test-sources synth-test
 
 # -----------------------------------------------------------------------------
 # Patched copies
@@ -37,3 +37,20 @@ $(TEST_DESIGN): $(ECO_PATCHES) $(LP_PATCHES) $(METAL_PATCHES) $(TEST_PATCHES) $(
 	done
 	python3 scripts/eco_design.py design.json $(TEST_SRC_PATH) > $@.tmp
 	mv $@.tmp $@
+
+# -----------------------------------------------------------------------------
+# Synthesis of the 1.4 RTL
+# -----------------------------------------------------------------------------
+
+# With the settings of release 1.2, so that cells and area compare with the
+# 1.3 netlist of synth-metal.
+TEST_SYNTH_DIR := $(TEST)/synth
+TEST_NETLIST   := $(TEST_SYNTH_DIR)/$(TOP).synth.v
+
+synth-test: $(TEST_NETLIST)
+
+$(TEST_NETLIST): $(TEST_DESIGN) $(LP_FLOW_SDC) $(LP_SYNTH_FILES)
+	mkdir -p $(TEST_SYNTH_DIR)
+	$(call LP_SYNTH_CMD,$(TOP),$(LP_FLOW_SDC),$(TEST_SYNTH_DIR),$(NUM_CORES),$(TEST_RTL_FILES),) \
+	    > $(TEST_SYNTH_DIR)/synth.log 2>&1 || { tail -n 20 $(TEST_SYNTH_DIR)/synth.log; exit 1; }
+
