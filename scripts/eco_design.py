@@ -4,7 +4,9 @@
 # -----------------------------------------------------------------------------
 """Print design.json with each file that has a patched copy under SRC named
 by that copy, and with each RTL file that a patch adds placed before the
-first file that instantiates its module. Usage: eco_design.py DESIGN_JSON SRC"""
+first file that instantiates its module. Where a patch adds a list of runs
+beside a bench (tb/NAME.runs for tb/NAME.sv, one entry of plusargs a line),
+the list replaces the bench's plusargs. Usage: eco_design.py DESIGN_JSON SRC"""
 
 import glob
 import json
@@ -47,6 +49,16 @@ def add_new_files(files, design_files, source):
     return files
 
 
+def bench_runs(bench_files, source, plusargs):
+    for path in bench_files:
+        runs = os.path.join(source, os.path.splitext(path)[0] + ".runs")
+        if os.path.isfile(runs):
+            with open(runs) as handle:
+                lines = [line.strip() for line in handle]
+            return [line for line in lines if line and not line.startswith("#")]
+    return plusargs
+
+
 def main():
     design_file, source = sys.argv[1:3]
     with open(design_file) as handle:
@@ -54,6 +66,7 @@ def main():
 
     files = [patched(path, source) for path in design["files"]]
     design["files"] = add_new_files(files, design["files"], source)
+    design["bench"]["plusargs"] = bench_runs(design["bench"]["files"], source, design["bench"]["plusargs"])
     design["bench"]["files"] = [patched(path, source) for path in design["bench"]["files"]]
     for key in ("spec", "model"):
         if design.get(key):
