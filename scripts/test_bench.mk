@@ -66,7 +66,7 @@ TEST_BENCH_LOOP = status=0; \
                   test $$runs -gt 0 || { echo "$(1): FAIL, no run matches '$(5)'"; exit 1; }; \
                   exit $$status
 
-.PHONY: bench-test bench-metal-models
+.PHONY: bench-test bench-metal-models test-bench-test
 
 # -----------------------------------------------------------------------------
 # Chip bench
@@ -83,3 +83,99 @@ bench-test: $(TEST_DESIGN) $(SRAM_MODELS)
 bench-metal-models: $(METAL_DESIGN) $(SRAM_MODELS)
 	@$(call TEST_BENCH_LOOP,bench-metal-models,$(CURDIR)/$(SRAM_MODELS) $(call METAL_BENCH_SOURCES,,),$(TEST)/bench_metal,$(METAL_PLUSARGS),$(METAL_RUNS))
 
+# -----------------------------------------------------------------------------
+# Planted misses
+# -----------------------------------------------------------------------------
+
+# Each case runs the 1.4 bench on a planted design with the failure limit
+# raised, so that every check reports, and must fail with each of its
+# messages in a BENCH FAIL line. Without the 1.4 RTL patch ID reads the 1.3
+# value and the test registers read 0. The other cases take a copy of the
+# memory test controller in which exactly one line differs, a weaker or a
+# wrong march that the planted faults must expose.
+TEST_MISS_DIR  := $(TEST)/misses
+TEST_MISS_ARGS := +max_errors=100
+TEST_MISS_HOST := ^test=host
+
+TEST_MISS_RUNS_release13 := ^test=(host|rows|testmode)
+TEST_MISS_SEEN_release13 := ID reads badc5002;reset value: register 13 reads 00000000, expected 00000004;\
+                            TEST_STATUS 00000000 after the start, expected BUSY;\
+                            start in test mode: register 13 reads 00000000, expected 00000014
+
+TEST_MISS_EDIT_element := s/bank_mismatch \& \{8\{bank_check\}\}/bank_mismatch \& {8{bank_check \& (check_block != 4'd3) \& (check_block != 4'd4)}}/
+TEST_MISS_NOTE_element := the banks' reads of element M2 not compared
+TEST_MISS_RUNS_element := $(TEST_MISS_HOST)
+TEST_MISS_SEEN_element := TEST_FAIL 00000a00 in cycle 3955 of the test, expected a40
+
+TEST_MISS_EDIT_port := s/assign ram_port      = segment_q\[0\];/assign ram_port      = 1'b0;/
+TEST_MISS_NOTE_port := the port B segments written on port A
+TEST_MISS_RUNS_port := $(TEST_MISS_HOST)
+TEST_MISS_SEEN_port := memory test with planted faults: TEST_FAIL;memory test with planted faults: TEST_FIRST
+
+TEST_MISS_EDIT_background := s/ram_check_checker   = ~ram_check_segment\[1\];/ram_check_checker   = ~ram_check_segment[0];/
+TEST_MISS_NOTE_background := the port B checkerboard segment compared against the solid background
+TEST_MISS_RUNS_background := ^test=(host|rows)
+TEST_MISS_SEEN_background := memory test with planted faults: TEST_FAIL;memory test of good memories: TEST_PASS
+
+TEST_MISS_EDIT_order := s/for \(macro = 11; macro >= 0; macro = macro - 1\)/for (macro = 0; macro <= 11; macro = macro + 1)/
+TEST_MISS_NOTE_order := the highest macro kept of those mismatching in one cycle
+TEST_MISS_RUNS_order := $(TEST_MISS_HOST)
+TEST_MISS_SEEN_order := memory test with planted faults: TEST_FIRST: register 16 reads 8000ec30, expected 8000e430
+
+TEST_CONTROLLER := rtl/memory_test.v
+
+# The runs of a case on SOURCES, each of which must fail, and its messages:
+# CASE SOURCES
+TEST_MISS_RUNS = dir=$(TEST_MISS_DIR)/$(1); \
+                 failed=0; \
+                 passed=""; \
+                 while IFS= read -r plusargs; do \
+                     name=$$(echo "$$plusargs" | sed -E 's/^\+//; s/ +\+.*//'); \
+                     echo "$$name" | grep -Eq '$(TEST_MISS_RUNS_$(1))' || continue; \
+                     run=0; \
+                     $(call TEST_BENCH_RUN,$(2),$$dir/$$name,$$plusargs $(TEST_MISS_ARGS)) || run=$$?; \
+                     if $(call TEST_BENCH_PASSED,$$dir/$$name,$$run); then passed="$$passed $$name"; else failed=$$((failed + 1)); fi; \
+                 done < <($(TEST_PLUSARGS)); \
+                 missing=""; \
+                 IFS=';' read -ra seen <<< '$(TEST_MISS_SEEN_$(1))'; \
+                 for message in "$${seen[@]}"; do \
+                     message=$$(echo "$$message" | sed -E 's/^ +//'); \
+                     grep -hF 'BENCH FAIL' $$dir/*/run.log | grep -qF -- "$$message" || missing="$$missing [$$message]"; \
+                 done; \
+                 if [ $$failed -eq 0 ]; then \
+                     echo "test-bench-test: FAIL, $(1) passed every run, see $$dir"; status=1; \
+                 elif [ -n "$$passed" ]; then \
+                     echo "test-bench-test: FAIL, $(1) passed$$passed, see $$dir"; status=1; \
+                 elif [ -n "$$missing" ]; then \
+                     echo "test-bench-test: FAIL, $(1) failed without$$missing, see $$dir"; status=1; \
+                 else \
+                     echo "test-bench-test: $(1) failed as it must, $$(cat $$dir/*/run.log | grep -cF 'BENCH FAIL') failure lines, among them:"; \
+                     for message in "$${seen[@]}"; do \
+                         message=$$(echo "$$message" | sed -E 's/^ +//'); \
+                         echo "    $$(cat $$dir/*/run.log | grep -F 'BENCH FAIL' | grep -cF -- "$$message") with '$$message'"; \
+                     done; \
+                 fi
+
+# The 1.4 bench on the 1.3 RTL
+TEST_MISS_RELEASE13 = rm -rf $(TEST_MISS_DIR)/release13; \
+                      $(call TEST_MISS_RUNS,release13,$(CURDIR)/$(SRAM_MODELS) \
+                          $(addprefix $(CURDIR)/,$(METAL_RTL_FILES) $(TEST_BENCH_FILES)))
+
+# One controller case: CASE
+TEST_MISS_CONTROLLER = rm -rf $(TEST_MISS_DIR)/$(1); \
+                       mkdir -p $(TEST_MISS_DIR)/$(1)/src/$(dir $(TEST_CONTROLLER)); \
+                       sed -E "$(TEST_MISS_EDIT_$(1))" $(TEST_SRC)/$(TEST_CONTROLLER) > $(TEST_MISS_DIR)/$(1)/src/$(TEST_CONTROLLER); \
+                       changed=$$(diff $(TEST_SRC)/$(TEST_CONTROLLER) $(TEST_MISS_DIR)/$(1)/src/$(TEST_CONTROLLER) | grep -c '^>' || true); \
+                       if [ "$$changed" -ne 1 ]; then \
+                           echo "test-bench-test: FAIL, $(1): the edit changed $$changed lines of $(TEST_CONTROLLER), not one"; \
+                           status=1; \
+                       else \
+                           echo "test-bench-test: $(1), $(TEST_MISS_NOTE_$(1))"; \
+                           $(call TEST_MISS_RUNS,$(1),$(call TEST_BENCH_SOURCES,$(TEST_MISS_DIR)/$(1)/src,$(TEST_CONTROLLER))); \
+                       fi
+
+test-bench-test: $(TEST_DESIGN) $(METAL_DESIGN) $(SRAM_MODELS)
+	@status=0; \
+	$(TEST_MISS_RELEASE13); \
+	$(foreach case,element port background order,$(call TEST_MISS_CONTROLLER,$(case));) \
+	exit $$status
