@@ -191,7 +191,8 @@ module sram_model_array #(
   int    plant_value;
 
   initial begin
-    path = $sformatf("%m");
+    path   = $sformatf("%m");
+    faults = 0;
     for (int n = 1; n <= sram_model_faults::LIMIT; n++)
       if (sram_model_faults::planted(path, n, WORDS, DATA_BITS, PORTS, plant_kind, plant_ports, plant_word,
                                      plant_other, plant_bit, plant_value)) begin
