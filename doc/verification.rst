@@ -1384,3 +1384,312 @@ The following are not checked by the bench of release 1.3:
   mode, and an arm that clears ``IRQ_ENABLE`` while ``DONE`` is set;
 * a ``DONE`` set that meets a write of 1 to ``DONE`` followed by an arm,
   which the model's tests cover and the bench does not arrange.
+
+11. Release 1.4
+===============
+
+Release 1.4 adds a memory test of the twelve SRAMs to the function of release
+1.3 (functional specification, section 12, and interface specification,
+sections 3.3 and 4). Its bench is the third patch of the patch set
+``eco_test/``, which ``make test-sources`` applies with the RTL and model
+patches, after the patches of ``eco/``, ``eco_lp/`` and ``eco_metal/``, to the
+copies in ``build/test/src``. The bench patch changes the chip bench and adds
+the list of its runs (``tb/badlands_tb.runs``), which replaces the bench's
+plusargs in ``build/test/design.json``. The SRAM macros are simulated by the
+project's own models (``tb/sram_models.v``, section 11.1), which the sign-off
+configuration of 1.4 names as the macros' model and which plant faults on a
+plusarg.
+
+The bench expects ``ID`` 0xBADC5003, with 3 in its low byte, in every read of
+it, and folds the memory test into the host, rows, resets and testmode runs,
+so there are still twelve runs. The host run's entry carries the planted
+faults, so its name is ``test=host`` followed by the six fault plusargs.
+Every check of release 1.3 is kept, with two changes. The host run takes
+0x17 as its unlisted address, since 0x12 is now ``TEST_CONTROL``, and its
+loads of random plane cells skip the bank words that a planted fault
+touches. The reset value check reads the five test registers as well, with
+``TEST_STATUS`` at 0x4 (``PRESENT``).
+
+11.1 SRAM models
+----------------
+
+The models have the ports of the kit's macros and the operations of the
+kit's models: a write under the bit mask with ``MEN`` and ``WEN``, a read with
+``MEN`` and ``REN``, a write-through that returns the written word where both
+are set, read data registered at the clock edge and held between reads, and
+the BIST pins in place of the functional ones while ``BIST_EN`` is high. The
+two-port macro has one array behind both ports. A macro without a planted
+fault takes a path with no fault logic, so the bench runs as fast as with
+the kit's models.
+
+A fault is planted by ``+sram_faultN=INSTANCE:KIND:FIELDS``, N from 1 to 8.
+The instance is the wrapper that holds the macro (``u_bank0`` to ``u_bank7``,
+``u_fft_ram0`` to ``u_fft_ram3``), and the fault goes to the model whose path
+ends in ``INSTANCE.u_macro``, in the RTL and in the flattened netlists alike.
+One macro can take several faults. A plusarg with an unknown kind, a field
+that is not a number or a word or bit outside the macro stops the run. The
+kinds are listed below.
+
+=======================  ========================  ==============================================================
+Kind                     Fields                    Effect
+=======================  ========================  ==============================================================
+``stuck``                word, bit, value          the cell holds the value and reads it
+``rise``                 word, bit                 a write of 1 to the cell at 0 leaves it at 0
+``fall``                 word, bit                 a write of 0 to the cell at 1 leaves it at 1
+``address``              address, word             the address reaches the word on every port, and the word at
+                                                   that address is never reached
+``address_a``,           address, word             the same through the decoder of port A or port B alone
+``address_b``
+``coupling``             aggressor, victim, bit    a write that raises the bit of the aggressor word from 0 to 1
+                                                   inverts the same bit of the victim word
+=======================  ========================  ==============================================================
+
+A cell whose value is unknown counts as neither 0 nor 1, so from an unknown
+start a transition or coupling fault acts once its cell has been written.
+
+Without a plusarg the models must behave as the kit's. With the models in
+place of the kit's, the 1.3 bench passes all twelve runs on the 1.3 RTL, in
+the four-state simulator (``make bench-metal-models``) and in sign-off's
+bench check on a configuration of 1.3 that names the models. The models
+were also compared once with the kit's functional models outside the
+project, in 200,000 cycles of random accesses of each kind of macro with
+random masks, write-through and both ports, with no difference.
+
+11.2 A read in a chosen cycle
+-----------------------------
+
+The specification fixes the run at 20,485 core cycles from the cycle S in
+which the start executes, with ``BUSY`` set from S + 1 to S + 20,484. The
+bench checks this, and the ``TEST_FAIL`` bits while the test runs, with
+register reads that execute in a chosen cycle after S. The start is a write
+whose last byte the link takes 2.0 to 3.5 ns after a rising edge of
+``core_clk``, as in section 6.2, and the bench counts the rising edges of
+``core_clk`` up to that byte. With no response waiting, a read executes as
+many cycles after its last byte as a write does, so a read whose last byte
+is taken at the same phase, D rising edges after that of the start, executes
+in cycle S + D.
+
+For a wanted D the bench takes the first aligned ``host_clk`` edge at which
+the read's last byte comes D or more edges after the start's. Before it
+queues the read it stops ``core_clk`` at a low phase for as many whole periods
+as that edge is late, while ``host_clk`` runs on, so the read lands exactly D
+edges after the start, which the bench confirms from its count. The memory
+test and the rest of the core only wait through the stop. ``adc_clk`` is
+stopped before each timed test, because samples that arrive while
+``core_clk`` stops would fill the ADC FIFO.
+
+A read at D = 20,484 must find ``BUSY`` without ``DONE`` (rows run), and one
+at D = 20,485 ``DONE`` without ``BUSY`` (host run), so a run of any other
+length fails one of them.
+
+11.3 Expected first mismatches
+------------------------------
+
+The bench reads the same plusargs as the models and runs the march of the
+functional specification, section 12.1, on a copy of each faulty macro with
+the same fault behaviour: a bank in the checkerboard and then the solid
+background, and a transform RAM in the segments port A checkerboard, port B
+checkerboard, port A solid and port B solid, where a port B segment writes on
+port B and reads on port A. For each macro it records the cycle of the first
+read that differs from the expected word, counted from the march's first
+access, with its address, port and background. The copy runs from unknown
+words, from zeros and from ones, and with the elements M0 and M5 going up
+and going down, and a fault set whose first mismatch differs between these
+runs stops the bench, so that no prediction rests on the start state or on
+the direction of those two elements.
+
+From these cycles the bench derives the ``TEST_FAIL`` bits expected at any
+cycle, the final ``TEST_FAIL`` and ``TEST_PASS``, and ``TEST_FIRST``: the
+earliest first mismatch, and the lowest macro among those of that cycle. A
+bank read is compared four cycles and a transform RAM read three cycles after
+it is issued, so the bench also stops where the earliest first mismatch of a
+bank and that of a transform RAM lie less than 16 cycles apart.
+
+11.4 Planted faults
+-------------------
+
+The host run plants the faults below. Each is found in the checkerboard
+background, in the element and cycle given, counted from the march's first
+access.
+
+==============  ==================================  ==================================================  ======
+Macro           Plusarg fields                      First mismatch                                      Cycle
+==============  ==================================  ==================================================  ======
+``u_fft_ram1``  ``address_b:48:16``                 port B segment, M2 read of word 48 (on port A),     3,424
+                                                    which still holds its 0 because port B wrote
+                                                    word 16 in its place
+``u_fft_ram3``  ``address_b:48:16``                 the same, in the same cycle                         3,424
+``u_bank6``     ``coupling:900:350:41``             M2 read of word 350, whose bit 41 the M1 write of   3,772
+                                                    1 to word 900 inverted back to 0
+``u_bank1``     ``fall:533:21``                     M2 read of word 533, whose bit 21 kept the 1 of     4,138
+                                                    its 0 word through the M1 write of 0
+``u_bank5``     ``stuck:700:9:0``                   M2 read of word 700, where bit 9 of the 1 word      4,472
+                                                    reads 0 (the 0 word has 0 there, so M1 passes)
+``u_bank3``     ``rise:1001:10``                    M2 read of word 1001, whose bit 10 kept its 0       5,074
+                                                    through the M1 write of 1
+==============  ==================================  ==================================================  ======
+
+The expected results follow. The two transform RAMs mismatch in the same
+cycle, so ``TEST_FIRST`` names the lower one, ``u_fft_ram1``.
+
+================================  ==========================================================================
+Register                          Expected
+================================  ==========================================================================
+``TEST_FAIL`` while running       0 at cycle 1,712, 0xA00 at 3,598, 0xA40 at 3,955, 0xA42 at 4,305, 0xA62
+                                  at 4,773 (the middle of each stretch of at least 200 cycles between first
+                                  mismatches)
+``TEST_STATUS`` at S + 20,485     0x6 (``DONE``, ``PRESENT``)
+``TEST_FAIL``                     0xA6A (macros 1, 3, 5, 6, 9 and 11)
+``TEST_PASS``                     0x595
+``TEST_FIRST``                    0x8000E430: valid, checkerboard, port B, macro 9, word 48, before cycle
+                                  3,424 all zero
+================================  ==========================================================================
+
+A read at cycle c executes in cycle S + c, while the march's cycle c is
+issued in cycle S + 1 + c and compared three or four cycles later, which the
+margins of at least 100 cycles around every such read cover.
+
+11.5 Cases
+----------
+
+The table below lists the memory test cases of each run.
+
+========  ============================================================================================
+Run       Cases
+========  ============================================================================================
+host      ``ID`` 0xBADC5003 with 3 in its low byte. The reset values of the test registers, and writes
+          of ``TEST_CONTROL`` without START, of all ones to ``TEST_STATUS`` and to ``TEST_PASS``,
+          ``TEST_FAIL`` and ``TEST_FIRST`` that change nothing. The test with the faults of section
+          11.4, with every interrupt enable set and ``irq`` low throughout. A write of 1 to ``DONE``
+          clears it and keeps the results. A second start clears them, a START in the next packet is
+          refused while the test goes on, ``TEST_FAIL`` at cycle 3,598 of the second test equals that
+          of the first, and the datapath reset ends it with the results cleared and ``START_REFUSED``
+          kept.
+rows      A START in the packet after an ARM is refused and changes nothing else. After an integration
+          has ended with ``DONE`` and ``IRQ_ENABLE``, a test of good memories from an aligned start. An
+          ARM while it runs is refused, writes ``IRQ_ENABLE`` and ``CONTINUE``, and leaves ``DONE`` and
+          ``irq`` set. With ``DONE`` cleared and every enable set, ``irq`` stays low to the end. A dump
+          and a load are dropped: the next response is that of a read, ``PACKET_REFUSED`` is set and
+          ``PACKET_ERROR`` is not. The ADC and link resets leave the test running. ``BUSY`` at
+          S + 20,484, then ``DONE``, ``TEST_PASS`` 0xFFF, ``TEST_FAIL`` and ``TEST_FIRST`` 0, and zeros
+          in the dumped and loaded cells. A datapath reset with the test idle clears ``DONE`` and the
+          results and keeps the refusal bits. The three rows cases then arm without ``CONTINUE`` on the
+          plane that the test left and must match the model.
+resets    A START behind a dump held by back-pressure executes after the dump, which returns the eight
+          loaded cells. An ARM is refused. The datapath reset 3,000 cycles into the test ends it:
+          ``BUSY``, ``DONE`` and the results read 0, ``ARM_REFUSED`` stays, and a load and dump of one
+          cell in each bank works. A new start is accepted, and ``rst_n`` 5,000 cycles into it returns
+          every test register to its reset value, with the plane port working. The cases of release
+          1.3 follow, whose integrations and saturation case show the macros back on the function. The
+          same runs at the second seed.
+testmode  A START in test mode sets ``START_REFUSED`` alone, which a write of 1 clears. The test
+          registers read their reset values after ``rst_n``.
+========  ============================================================================================
+
+11.6 Planted misses
+-------------------
+
+``make test-bench-test`` runs the 1.4 bench on five planted designs with the
+failure limit raised. The first takes the RTL of release 1.3. The others
+take a copy of the memory test controller in which exactly one line differs,
+a weaker or a wrong march that still runs to its end. Each case must fail in
+every run that it takes and show each of its messages in a ``BENCH FAIL``
+line. The table gives what each gave at commit da9e536.
+
+=============  ==================================================  ==================================================
+Case           Design                                              Result
+=============  ==================================================  ==================================================
+release13      the RTL of 1.3, runs host, rows and testmode        61 failure lines, among them ``ID`` 0xBADC5002, the
+                                                                   reset value of ``TEST_STATUS``, no ``BUSY`` after
+                                                                   the start, no ``START_REFUSED`` in test mode
+element        the banks' reads of element M2 not compared, host   3 failure lines: ``TEST_FAIL`` 0xA00 at cycles
+               run                                                 3,955, 4,305 and 4,773. The faults are still found
+                                                                   by M3 and M4, so the final results agree
+port           the port B segments written on port A, host run     12 failure lines: the transform RAMs' bits missing
+                                                                   from ``TEST_FAIL`` and ``TEST_FIRST`` on
+                                                                   ``u_bank6``
+background     the port B checkerboard segment compared against    16 failure lines, in both runs: every transform RAM
+               the solid background, host and rows runs            fails, good memories too
+order          the highest macro kept of those mismatching in one  5 failure lines: ``TEST_FIRST`` 0x8000EC30
+               cycle, host run                                     (``u_fft_ram3``) at every read from cycle 3,598
+=============  ==================================================  ==================================================
+
+The element case is the weakened march that only the reads while the test
+runs expose, since March C- still finds every planted fault by its end.
+
+11.7 Results
+------------
+
+The figures below come from ``make bench-test``, ``make bench-metal-models``
+and ``make test-bench-test`` at commit da9e536, and from sign-off's bench
+check (``--only design,bench``) on a local configuration that takes
+``build/test/design.json``, the locked limits, the pads' corners and the
+models as ``[[macro]]`` model, because the 1.4 sign-off configuration was not
+yet in the project. The machine carried other work throughout (load 7 to 10
+on 15 cores), which moves simulation times by up to a third between
+repeats.
+
+=======================================  ==================================================================
+Item                                     Result
+=======================================  ==================================================================
+1.4 bench, four-state simulator          12 of 12 runs pass, 63 s for the twelve (33 s in limits)
+1.4 bench, sign-off's bench check        12 of 12 runs pass (17 of 17 items), 38.2 and 40.6 s of RTL
+                                         simulation in two repeats
+1.3 bench on the kit's models, same      12 of 12 runs pass, 32.3 s of RTL simulation, run between the
+check                                    two repeats above
+1.3 bench on the project's models        12 of 12 runs pass in the four-state simulator and in sign-off's
+                                         bench check
+limits run, alternated twice             21.2 and 21.4 s (1.3 RTL, kit's models), 20.3 and 19.7 s (1.3 RTL,
+                                         project's models), 23.1 and 24.4 s (1.4 RTL)
+planted misses                           5 of 5 fail as section 11.6 gives
+=======================================  ==================================================================
+
+The limits run, which the memory test does not enter, takes most of the
+time. It is slower on the 1.4 RTL by about 12%, while the project's models
+cost nothing against the kit's, and the memory test cases add about 2 s
+over the host, rows and resets runs. On this loaded machine the twelve runs
+lie at the bar of 40 s of sign-off's bench rule.
+
+The gate-level behaviour was tried once outside sign-off, on the netlist of
+the 1.4 copies from synthesis with the settings of release 1.2
+(functional specification, section 12.8), in the four-state simulator
+without delays, each run from a
+two-state start of the chip. The testmode run (random start 1, 4 s), the
+host run with its planted faults (random start 2, 306 s) and the rows run
+(random start 3, 462 s) passed with the figures of the RTL runs. The resets
+run passed its memory test cases and then failed three checks of release
+1.3 ("host link handshake active while rst_n is low") from all ones and
+from random start 4. The 1.3 bench on the 1.3 netlist fails the same three
+checks in the same simulator from the same starts, so they come from the
+1.3 cases and that way of running, not from release 1.4. Sign-off's
+gate-level check of 1.4 has not been run.
+
+11.8 Limits of the 1.4 bench
+----------------------------
+
+The following are not checked by the bench of release 1.4:
+
+* a coupling between two cells of one word, which March C- can miss because
+  every access writes the aggressor and the victim together. The models
+  plant inter-word coupling alone;
+* the port B read path of the transform RAMs, which the test does not read
+  (functional specification, section 12.1);
+* ``TEST_FIRST`` with the solid background or with port A of a transform
+  RAM as its first mismatch. Every planted fault is found first in the
+  checkerboard background, so its background bit is checked only at 1, and
+  a transform RAM's port bit only at 1;
+* the edge at which each ``TEST_FAIL`` bit sets. The reads while the test
+  runs lie at least 100 cycles from every first mismatch;
+* a start while a dump or load executes, which the ports cannot present,
+  because a packet after a dump executes only once the dump has ended
+  (interface specification, section 2.3). The bench shows instead that a
+  start behind a held dump is accepted after it;
+* a start refused while a block of an ended integration is owed, in
+  transform or accumulated, and a write of 1 to ``DONE`` in the cycle that
+  sets it;
+* functional cases on the words of a planted fault. The faults act from the
+  start of the run, so the host run's loads avoid those words and its
+  transform RAMs stay idle until the test;
+* the 1.4 netlists in sign-off's gate-level check, which had not been built
+  when this section was written.
+
