@@ -16,6 +16,12 @@ ECO_DESIGN   := $(ECO)/design.json
 # renews every patched copy.
 PATCH_ORIGINALS := $(wildcard rtl/*.v tb/*.sv model/*.py)
 
+# What synthesis of a patched copy reads: the released RTL, the patches that
+# change it and the list of files. A netlist takes these as prerequisites and
+# its copies as an order-only one, so that a bench or model change renews the
+# copies alone and no netlist or layout after them: PATCHES
+PATCHED_RTL = $(wildcard rtl/*.v) $(shell grep -l '^+++ b/rtl/' $(1) /dev/null) design.json scripts/eco_design.py
+
 .PHONY: eco-sources
 
 # Patched copies
@@ -47,7 +53,8 @@ ECO_RTL_FILES  = $(shell python3 -c 'import json; print(" ".join(json.load(open(
 .PHONY: eco-synth
 eco-synth: $(ECO_NETLIST)
 
-$(ECO_NETLIST): $(ECO_DESIGN) constraints/badlands_flow.sdc tools/synth.tcl tools/tools.mk
+$(ECO_NETLIST): $(call PATCHED_RTL,$(ECO_PATCHES)) constraints/badlands_flow.sdc tools/synth.tcl tools/tools.mk \
+                 | $(ECO_DESIGN)
 	mkdir -p $(ECO_SYNTH_DIR)
 	$(call SYNTH_CMD,$(TOP),constraints/badlands_flow.sdc,$(ECO_SYNTH_DIR),$(NUM_CORES),$(ECO_RTL_FILES)) \
 	    > $(ECO_SYNTH_DIR)/synth.log 2>&1 || { tail -n 20 $(ECO_SYNTH_DIR)/synth.log; exit 1; }

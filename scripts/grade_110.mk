@@ -37,7 +37,8 @@ GRADE_NETLIST   := $(GRADE_SYNTH_DIR)/$(TOP).synth.v
 
 synth-110: $(GRADE_NETLIST)
 
-$(GRADE_NETLIST): $(GRADE_DESIGN) constraints/badlands_flow.sdc tools/synth.tcl tools/tools.mk
+$(GRADE_NETLIST): $(call PATCHED_RTL,$(ECO_PATCHES)) constraints/badlands_flow.sdc tools/synth.tcl tools/tools.mk \
+                   | $(ECO_DESIGN)
 	mkdir -p $(GRADE_SYNTH_DIR)
 	$(call SYNTH_CMD,$(TOP),constraints/badlands_flow.sdc,$(GRADE_SYNTH_DIR),$(NUM_CORES),$(ECO_RTL_FILES)) \
 	    > $(GRADE_SYNTH_DIR)/synth.log 2>&1 || { tail -n 20 $(GRADE_SYNTH_DIR)/synth.log; exit 1; }

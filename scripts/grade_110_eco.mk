@@ -89,8 +89,8 @@ SELECT_RESULTS = $(foreach extraction,signoff fill,$(foreach corner,$(SELECT_COR
 
 eco-110-selection: $(ECO110_SELECTION)
 
-$(ECO110_SELECTION): $(GRADE_GDS) $(GRADE_DESIGN) scripts/select_inputs.tcl $(SHIFT_SDC) \
-                     scripts/checks/fill_shapes.py scripts/checks/fill_extract.tcl
+$(ECO110_SELECTION): $(GRADE_GDS) $(call PATCHED_RTL,$(ECO_PATCHES)) scripts/grade_design.py scripts/select_inputs.tcl \
+                     $(SHIFT_SDC) scripts/checks/fill_shapes.py scripts/checks/fill_extract.tcl | $(GRADE_DESIGN)
 	@$(call ECO110_START_CHECK,$(GRADE_RESULTS))
 	rm -rf $(ECO110_SELECT)
 	mkdir -p $(ECO110_SELECT)

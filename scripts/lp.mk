@@ -51,7 +51,7 @@ LP_NETLIST   := $(LP_SYNTH_DIR)/$(TOP).synth.v
 
 synth-lp: $(LP_NETLIST)
 
-$(LP_NETLIST): $(LP_DESIGN) $(LP_FLOW_SDC) $(LP_SYNTH_FILES)
+$(LP_NETLIST): $(call PATCHED_RTL,$(ECO_PATCHES) $(LP_PATCHES)) $(LP_FLOW_SDC) $(LP_SYNTH_FILES) | $(LP_DESIGN)
 	mkdir -p $(LP_SYNTH_DIR)
 	$(call LP_SYNTH_CMD,$(TOP),$(LP_FLOW_SDC),$(LP_SYNTH_DIR),$(NUM_CORES),$(LP_RTL_FILES),) \
 	    > $(LP_SYNTH_DIR)/synth.log 2>&1 || { tail -n 20 $(LP_SYNTH_DIR)/synth.log; exit 1; }
@@ -63,7 +63,7 @@ LP_TRIAL := $(LP)/trial
 
 synth-lp-trial: $(LP_TRIAL)/registers.tsv
 
-$(LP_TRIAL)/registers.tsv: $(ECO_DESIGN) $(LP_FLOW_SDC) $(LP_SYNTH_FILES)
+$(LP_TRIAL)/registers.tsv: $(call PATCHED_RTL,$(ECO_PATCHES)) $(LP_FLOW_SDC) $(LP_SYNTH_FILES) | $(ECO_DESIGN)
 	rm -rf $(LP_TRIAL)
 	mkdir -p $(LP_TRIAL)
 	$(call LP_SYNTH_CMD,$(TOP),$(LP_FLOW_SDC),$(LP_TRIAL),$(NUM_CORES),$(ECO_RTL_FILES),$(LP_CLOCK_GATE)) \

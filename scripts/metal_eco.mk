@@ -26,7 +26,8 @@ METAL_NETLIST   := $(METAL_SYNTH_DIR)/$(TOP).synth.v
 
 synth-metal: $(METAL_NETLIST)
 
-$(METAL_NETLIST): $(METAL_DESIGN) $(LP_FLOW_SDC) $(LP_SYNTH_FILES)
+$(METAL_NETLIST): $(call PATCHED_RTL,$(ECO_PATCHES) $(LP_PATCHES) $(METAL_PATCHES)) $(LP_FLOW_SDC) $(LP_SYNTH_FILES) \
+                  | $(METAL_DESIGN)
 	mkdir -p $(METAL_SYNTH_DIR)
 	$(call LP_SYNTH_CMD,$(TOP),$(LP_FLOW_SDC),$(METAL_SYNTH_DIR),$(NUM_CORES),$(METAL_RTL_FILES),) \
 	    > $(METAL_SYNTH_DIR)/synth.log 2>&1 || { tail -n 20 $(METAL_SYNTH_DIR)/synth.log; exit 1; }
