@@ -2,15 +2,17 @@
 # -----------------------------------------------------------------------------
 # splice_wiring.py : routed split nets into the patched DEF
 # -----------------------------------------------------------------------------
-"""usage: splice_wiring.py PATCHED.def ROUTED.def SPLIT_NETS START.def OUT.def
+"""usage: splice_wiring.py [--dropped NETS] PATCHED.def ROUTED.def SPLIT_NETS START.def OUT.def
        splice_wiring.py --same SPLICED.def WRITTEN.def
        splice_wiring.py --held START.def FINAL.def SPLIT_NETS
 
 Takes the wiring of the split nets from the scratch session's DEF and puts
 it into the patched DEF, whose other nets must keep the wiring of the start
-DEF entry for entry. With --same, the nets of the database written after
-the splice must equal those of the spliced DEF. With --held, every net of
-the final DEF but the split nets must equal that of the start DEF.
+DEF entry for entry. Nets named in the --dropped file lost every load and
+stay in the patched DEF without wiring. With --same, the nets of the
+database written after the splice must equal those of the spliced DEF. With
+--held, every net of the final DEF but the split nets must equal that of the
+start DEF.
 """
 
 import re
@@ -116,10 +118,16 @@ def main():
     if len(sys.argv) == 4 and sys.argv[1] == "--same":
         same(sys.argv[2], sys.argv[3])
         return
-    if len(sys.argv) != 6:
+    arguments = sys.argv[1:]
+    dropped = []
+    if len(arguments) == 7 and arguments[0] == "--dropped":
+        with open(arguments[1]) as handle:
+            dropped = [name for name in handle.read().split() if name]
+        arguments = arguments[2:]
+    if len(arguments) != 5:
         print(__doc__)
         sys.exit(2)
-    patched_path, routed_path, split_path, start_path, out_path = sys.argv[1:]
+    patched_path, routed_path, split_path, start_path, out_path = arguments
     with open(split_path) as handle:
         split = [name for name in handle.read().split() if name]
     if not split:
@@ -146,8 +154,16 @@ def main():
             fail(f"split net {name} has no wiring in the routed DEF")
         patched[name] = routed[name]
 
+    # Nets that lost every load, without wiring
+    for name in dropped:
+        if name not in patched or name not in original:
+            fail(f"dropped net {name} is missing from {'the patched' if name not in patched else 'the start'} DEF")
+        if "+ ROUTED" in patched[name]:
+            fail(f"dropped net {name} still has wiring in the patched DEF")
+
     # Every other net as in the start DEF
-    changed = [name for name in order if name not in split and patched[name] != original.get(name)]
+    changed = [name for name in order
+               if name not in split and name not in dropped and patched[name] != original.get(name)]
     if changed:
         fail(f"{len(changed)} nets other than the split nets differ from the start DEF, first {changed[0]}")
     missing = [name for name in original if name not in patched]
@@ -157,8 +173,9 @@ def main():
     body = [patched[name] for name in order]
     with open(out_path, "w") as handle:
         handle.write("\n".join(lines[:start + 1] + body + lines[end:]))
-    held = len(order) - len(split)
-    print(f"splice-wiring: {len(split)} split nets routed anew, {held} nets equal to the start DEF")
+    held = len(order) - len(split) - len(dropped)
+    unrouted = f"{len(dropped)} without loads left unrouted, " if dropped else ""
+    print(f"splice-wiring: {len(split)} split nets routed anew, {unrouted}{held} nets equal to the start DEF")
 
 
 if __name__ == "__main__":
