@@ -19,7 +19,7 @@ TRIAL_SPARE_RESULTS ?= $(SPARE_RESULTS)
 TEST_RESULTS        ?= $(TEST)/flow/results
 TRIAL_TEST_RESULTS  ?= $(TEST_RESULTS)
 
-.PHONY: trial-spares trial-spares-spare trial-spares-test test-trial-spares
+.PHONY: trial-spares trial-spares-spare trial-spares-plan trial-spares-test test-trial-spares spare-plan-trial
 
 # -----------------------------------------------------------------------------
 # Trial
@@ -54,9 +54,12 @@ trial-spares:
 	@test -n "$(TRIAL_NAME)" -a -n "$(TRIAL_RESULTS)" || { echo "trial-spares: FAIL, TRIAL_NAME and TRIAL_RESULTS must be given"; exit 1; }
 	@$(call TRIAL_RUN,$(TRIAL_NAME),$(TRIAL_RESULTS))
 
-# The 1.3 base and the 1.4 base
+# The 1.3 base, the trial layout of the 1.4 spare plan and the 1.4 base
 trial-spares-spare:
 	@$(call TRIAL_RUN,spare,$(TRIAL_SPARE_RESULTS))
+
+trial-spares-plan:
+	@$(call TRIAL_RUN,plan,$(TRIAL_PLAN_RESULTS))
 
 trial-spares-test:
 	@$(call TRIAL_RUN,test,$(TRIAL_TEST_RESULTS))
@@ -76,3 +79,24 @@ test-trial-spares:
 	    && grep -q '^trial-spares: PASS, 2 groups' $(TRIAL_CASES)/clean.log \
 	    || { echo "test-trial-spares: FAIL, the empty report did not pass, see $(TRIAL_CASES)/clean.log"; exit 1; }
 	@$(call MUST_FAIL,trial-spares,python3 scripts/checks/trial_route.py $(TRIAL_CASES)/groups.tsv $(TRIAL_CASES)/short.rpt,$(TRIAL_CASES)/short.log,^trial-spares: FAIL$(comma) 1 router violation in 1 of 2 groups: 01 \(1\)$$)
+
+# -----------------------------------------------------------------------------
+# Trial layout of the 1.4 spare plan
+# -----------------------------------------------------------------------------
+
+# The netlist of release 1.2 laid out as the 1.3 base with the spare plan of
+# release 1.4 in place of that of 1.3, to try the plan on a known netlist
+# before the 1.4 base exists. It is a trial and no release.
+TRIAL_PLAN          := $(TRIAL)/plan
+TRIAL_PLAN_CONFIG   := $(CURDIR)/flow/test/trial_config.mk
+TRIAL_PLAN_RESULTS  ?= $(TRIAL_PLAN)/flow/results
+TRIAL_PLAN_SETTINGS  = $(TRIAL_PLAN_CONFIG) $(SPARE_PLAN_FILES) \
+                       $(SPARE_CONFIG) $(LP_SETTINGS)
+
+spare-plan-trial:
+	@$(MAKE) --no-print-directory SPARE=$(TRIAL_PLAN) SPARE_CONFIG=$(TRIAL_PLAN_CONFIG) \
+	    SPARE_SETTINGS="$(TRIAL_PLAN_SETTINGS)" route-spare
+
+# The files of the 1.4 spare plan, for the placement rule of a layout that
+# includes flow/test/spares.mk in its settings
+SPARE_PLAN_FILES = $(addprefix flow/test/,spares.mk group.tsv place_spares.tcl spare_outputs.tcl)
