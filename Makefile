@@ -159,6 +159,7 @@ include scripts/spare_signoff.mk
 include scripts/test_function.mk
 include scripts/test_bench.mk
 include scripts/test_spares.mk
+include scripts/test_signoff.mk
 SIGNOFF_CHECKS := $(OWN_CHECKS)
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.
