@@ -20,6 +20,103 @@ TEST_SPARE_TABLE := flow/test/group.tsv
 # read gates, the four of the transform RAMs' reads and the controller's own.
 TEST_GATE_COUNT  := 35
 
+TEST_PATHS = FINAL_ODB=$(TEST_RESULTS)/6_final.odb \
+             FINAL_DEF=$(TEST_RESULTS)/6_final.def \
+             FINAL_NETLIST=$(TEST_RESULTS)/6_final.v \
+             FINAL_GDS=$(TEST_GDS) \
+             SCAN_REPORT=$(TEST_RESULTS)/scan_chains.tsv \
+             UTILIZATION_NETLIST=$(TEST_NETLIST) \
+             FLOORPLAN_DEF=$(TEST_RESULTS)/2_floorplan.def \
+             FUNC_SDC=$(LP_FUNC_SDC) \
+             RTL_FILES="$(TEST_RTL_FILES)" \
+             CHECKS_DIR=$(TEST_CHECKS) \
+             X_RESET_ID=BADC5003 \
+             HANDOFF=$(TEST)/handoff \
+             BANK_TABLE=runs/bank_distance_test.rst
+
+TEST_MAKE = $(MAKE) --no-print-directory $(TEST_PATHS)
+
+.PHONY: signoff-test tests-test release-test patterns-test bench-test $(addsuffix -test,$(LEVEL_TARGETS))
+
+$(addsuffix -test,$(LEVEL_TARGETS)): %-test: $(TEST_DESIGN)
+	@$(TEST_MAKE) $*
+
+# -----------------------------------------------------------------------------
+# Reset check against the ID of 1.3
+# -----------------------------------------------------------------------------
+
+# The 1.4 RTL must fail the reset check when it is told to expect the ID of
+# release 1.3.
+.PHONY: test-x-reset-id-test
+
+test-x-reset-id-test: $(TEST_DESIGN)
+	@rm -rf $(TEST_CHECKS)/tests/x-reset-id
+	@$(call MUST_FAIL,x-reset,$(TEST_MAKE) X_RESET_ID=BADC5002 CHECKS_DIR=$(TEST_CHECKS)/tests/x-reset-id x-reset,$(TEST_CHECKS)/tests/x-reset-id.log,^x-reset: FAIL$(comma) the ID read after reset did not return 5200 5002 badc$$)
+
+# -----------------------------------------------------------------------------
+# Floorplan, drop-in, spare, fill, port and clock gate checks
+# -----------------------------------------------------------------------------
+
+# The floorplan check on the placed DEF of 1.4 (check-floorplan-test) must
+# refuse a copy with one bank turned by 90 degrees.
+.PHONY: test-check-floorplan-test
+
+test-check-floorplan-test: $(TEST_RESULTS)/3_place.def
+	mkdir -p $(TEST)/check-floorplan
+	sed -E '/u_bank0\.u_macro RM_/ s/\) (N|FS) ;/) W ;/' $< > $(TEST)/check-floorplan/rotated.def
+	grep -q 'u_bank0.u_macro RM_.*) W ;' $(TEST)/check-floorplan/rotated.def
+	status=0; tclsh scripts/check_floorplan.tcl $(TEST)/check-floorplan/rotated.def flow/config.mk $(CHECK_LEFS) \
+	    > $(TEST)/check-floorplan/rotated.log || status=$$?; \
+	test $$status -eq 1
+	grep 'u_bank0.u_macro is turned by 90 degrees' $(TEST)/check-floorplan/rotated.log
+
+TEST_DROP_IN = python3 scripts/checks/drop_in.py $(SPARE_START_PLACED) $(1) flow/config.mk $(TEST_SETTINGS_MK)
+
+.PHONY: drop-in-test test-drop-in-test spares-test test-spares-test fill-timing-test test-fill-timing-test \
+        port-paths-test test-port-paths-test gate-timing-test test-gate-timing-test
+
+drop-in-test: $(TEST_RESULTS)/6_final.def $(SPARE_START_PLACED)
+	@$(call VERDICT,drop-in,$(call TEST_DROP_IN,$(TEST_RESULTS)/6_final.def),$(TEST)/drop_in.log)
+
+test-drop-in-test: $(TEST_RESULTS)/6_final.def $(SPARE_START_PLACED)
+	@rm -rf $(TEST)/tests/drop-in; mkdir -p $(TEST)/tests/drop-in
+	@$(call LEVEL_BANK_MOVED,$(TEST_RESULTS)/6_final.def,$(TEST)/tests/drop-in/moved.def)
+	@$(call MUST_FAIL,drop-in,$(call TEST_DROP_IN,$(TEST)/tests/drop-in/moved.def),$(TEST)/tests/drop-in/check.log,$(LEVEL_DROP_IN_FAILS))
+
+# The spares of 1.4 against the group table of its own plan
+spares-test:
+	@$(MAKE) --no-print-directory check-spares DEF=$(TEST_RESULTS)/6_final.def SPARES_TABLE=$(TEST_SPARE_TABLE) \
+	    SPARES_CONFIG=$(TEST_SETTINGS_MK)
+
+test-spares-test:
+	@$(MAKE) --no-print-directory test-check-spares
+
+TEST_FILL_VARS = FINAL_DEF=$(TEST_RESULTS)/6_final.def FINAL_GDS=$(TEST_GDS) FUNC_SDC=$(LP_FUNC_SDC) \
+                 CHECKS_DIR=$(TEST_CHECKS) FILL_RELEASE=1.4 FILL_INPUT_HOLD_BAR_NS=0.10 \
+                 FILL_SIGNOFF_REPORT=$(TEST_SIGNOFF_OUT)/report.json
+
+fill-timing-test:
+	@$(MAKE) --no-print-directory $(TEST_FILL_VARS) fill-timing
+
+test-fill-timing-test:
+	@status=0; \
+	$(MAKE) --no-print-directory $(TEST_FILL_VARS) test-fill-timing || status=1; \
+	$(MAKE) --no-print-directory $(TEST_FILL_VARS) test-fill-input-hold || status=1; \
+	exit $$status
+
+port-paths-test:
+	@$(call LEVEL_PORT_PATHS,$(TEST),$(TEST_RESULTS),$(TEST_SIGNOFF_OUT))
+
+test-port-paths-test:
+	@$(call REQUIRE,test-port-paths,$(TEST)/checks/port-paths/port_paths.rst)
+	@$(call MUST_FAIL,port-paths,$(call LP_PORT_JUDGE,5.0,$(TEST)/checks/port-paths/hold.rst,$(TEST)/checks/port-paths),$(TEST)/checks/port-paths/hold.log,^port-paths: FAIL.*: .* shift hold \+[0-9.]+ ns with fill against \+5\.000 ns)
+
+TEST_GATE_PATHS = FINAL_DEF=$(TEST_RESULTS)/6_final.def HANDOFF=$(TEST)/handoff CHECKS_DIR=$(TEST_CHECKS) \
+                  GATE_NETLIST=$(TEST_NETLIST) GATE_COUNT=$(TEST_GATE_COUNT) GATE_RELEASE=1.4
+
+gate-timing-test test-gate-timing-test: %-test:
+	@$(MAKE) --no-print-directory $(TEST_GATE_PATHS) $*
+
 # -----------------------------------------------------------------------------
 # Released layouts beside 1.4
 # -----------------------------------------------------------------------------
@@ -49,7 +146,6 @@ test-guard-test: $(TEST_GUARD_FILES)
 	@! cmp -s $(METAL_RESULTS)/6_final.def $(TEST)/tests/guard/6_final.def \
 	    || { echo "test-guard-test: FAIL, the wire was not moved"; exit 1; }
 	@$(call MUST_FAIL,guard-test,$(call TEST_LAYOUTS,$(subst $(METAL_RESULTS)/6_final.def,$(TEST)/tests/guard/6_final.def,$(TEST_GUARD_DEFS))),$(TEST)/tests/guard/check.log,^guard-test: FAIL$(comma) 1 of 11 DEFs differ from their runs: release 1\.3 \S*tests/guard/6_final\.def has sha256 [0-9a-f]{8}\.\.\.$(comma) run r41 has a7575d2b\.\.\.$$)
-
 
 # -----------------------------------------------------------------------------
 # Rebuild question
@@ -93,3 +189,58 @@ rebuild-question-metal:
 test-rebuild-question-test:
 	@$(call MUST_FAIL,rebuild-question,$(call REBUILD_QUESTION,1.4-touched,$(TEST_BUILT),-W $(QUESTION_TOUCHED)),$(BUILD)/rebuild-question/touched.log,^rebuild-question: FAIL$(comma) make would build [0-9]+ targets of 1\.4-touched$(comma) first .* due to .*$(notdir $(QUESTION_TOUCHED)))
 
+# -----------------------------------------------------------------------------
+# Sign-off
+# -----------------------------------------------------------------------------
+
+# Sign-off, then every own check of the 1.3 base on 1.4: the own checks, the
+# floorplan, drop-in and spare checks, the timing with metal fill, the port
+# paths, the clock gates' enable timing, the reset check's planted ID of 1.3
+# and the hand-off. Each runs whether or not an earlier one failed.
+signoff-test: $(TEST_GDS) $(TEST_DESIGN)
+	mkdir -p $(dir $(TEST_SIGNOFF_OUT))
+	status=0; \
+	signoff run signoff/$(TEST_NAME).toml $(SIGNOFF_FLAGS) --out $(TEST_SIGNOFF_OUT) \
+	    > $(TEST_SIGNOFF_OUT).log 2>&1 || status=1; \
+	tail -n 60 $(TEST_SIGNOFF_OUT).log; \
+	$(TEST_MAKE) own-checks || status=1; \
+	$(MAKE) --no-print-directory check-floorplan-test || status=1; \
+	$(MAKE) --no-print-directory drop-in-test || status=1; \
+	$(MAKE) --no-print-directory spares-test || status=1; \
+	$(MAKE) --no-print-directory fill-timing-test || status=1; \
+	$(MAKE) --no-print-directory port-paths-test || status=1; \
+	$(MAKE) --no-print-directory gate-timing-test || status=1; \
+	$(MAKE) --no-print-directory test-x-reset-id-test || status=1; \
+	$(TEST_MAKE) handoff || status=1; \
+	exit $$status
+
+# The planted failure of every check that signoff-test runs
+tests-test: $(TEST_GDS) $(TEST_DESIGN)
+	status=0; \
+	$(TEST_MAKE) test-own-checks || status=1; \
+	$(MAKE) --no-print-directory test-check-floorplan-test || status=1; \
+	$(MAKE) --no-print-directory test-drop-in-test || status=1; \
+	$(MAKE) --no-print-directory test-spares-test || status=1; \
+	$(MAKE) --no-print-directory test-fill-timing-test || status=1; \
+	$(MAKE) --no-print-directory test-port-paths-test || status=1; \
+	$(MAKE) --no-print-directory test-gate-timing-test || status=1; \
+	$(MAKE) --no-print-directory test-guard-test || status=1; \
+	$(MAKE) --no-print-directory test-trial-spares || status=1; \
+	$(MAKE) --no-print-directory test-rebuild-question-test || status=1; \
+	$(TEST_MAKE) test-handoff-check || status=1; \
+	exit $$status
+
+# Release 1.4 from RTL: its layout and the patterns and coverage of its final
+# netlist, then the memory test's bench runs, sign-off with every own check,
+# the trial rewire of its spares, the planted failures and the guard of the
+# earlier releases, in turn, so that one sign-off runs at a time. A second
+# make of the same targets in the same checkout must then build nothing
+# (make rebuild-question-test).
+release-test: $(TEST_GDS) $(TEST_GUARD_FILES) patterns-test
+	status=0; \
+	$(MAKE) --no-print-directory bench-test || status=1; \
+	$(MAKE) --no-print-directory signoff-test || status=1; \
+	$(MAKE) --no-print-directory trial-spares-test || status=1; \
+	$(MAKE) --no-print-directory tests-test || status=1; \
+	$(MAKE) --no-print-directory guard-test || status=1; \
+	exit $$status
