@@ -99,4 +99,4 @@ spare-plan-trial:
 
 # The files of the 1.4 spare plan, for the placement rule of a layout that
 # includes flow/test/spares.mk in its settings
-SPARE_PLAN_FILES = $(addprefix flow/test/,spares.mk group.tsv place_spares.tcl spare_outputs.tcl spare_flops.tcl)
+SPARE_PLAN_FILES = $(addprefix flow/test/,spares.mk group.tsv place_spares.tcl spare_release.tcl spare_flops.tcl)

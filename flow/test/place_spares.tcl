@@ -554,7 +554,7 @@ foreach place $places {
 
     # An open output has no wiring of its own to keep its tracks, so Metal2
     # over it is kept free while the base is routed, and
-    # flow/test/spare_outputs.tcl opens it again after detailed routing.
+    # flow/test/spare_release.tcl opens it again after detailed routing.
     foreach {role master} $spare_roles {
         set inst [dict get $instances $role]
         if {[string match sg13g2_sdf* $master]} {

@@ -15,7 +15,7 @@ export SPARE_BLOCK_WIDTH = 20
 export SPARE_SEARCH      = 60
 
 export POST_GLOBAL_PLACE_TCL = $(SPARE_TEST_DIR)/place_spares.tcl
-export POST_DETAIL_ROUTE_TCL = $(SPARE_TEST_DIR)/spare_outputs.tcl
+export POST_DETAIL_ROUTE_TCL = $(SPARE_TEST_DIR)/spare_release.tcl
 
 # The spare flip-flops are held from the end of the tree on, before the
 # layout's own repair after it, which is kept as it was set.

@@ -1,13 +1,20 @@
 # -----------------------------------------------------------------------------
-# spare_outputs.tcl : Metal2 over the spare outputs opened again
+# spare_release.tcl : spare blocks released after detailed routing
 # -----------------------------------------------------------------------------
 
-# The spare insertion kept Metal2 free over every open spare output while the
-# base was routed. The obstructions go before the routed database is
-# written, so that an ECO can route there.
+# The spare insertion kept Metal2 free over every open spare output and held
+# the blocks fixed while the base was placed and routed. The obstructions go
+# before the routed database is written, so that an ECO can route there,
+# and the blocks become placed cells again, because the drop-in check takes
+# every fixed cell for a part of the floorplan of 1.0.
 set block [ord::get_db_block]
-set spares [lsearch -all -inline -regexp [lmap inst [$block getInsts] {$inst getName}] {^spare_\d+_}]
-set spares [lmap name $spares {$block findInst $name}]
+set spares {}
+foreach inst [$block getInsts] {
+    if {[regexp {^spare_\d+_} [$inst getName]]} {
+        lappend spares $inst
+    }
+}
+
 set opened 0
 foreach obstruction [$block getObstructions] {
     set box [$obstruction getBBox]
@@ -29,4 +36,12 @@ foreach obstruction [$block getObstructions] {
     odb::dbObstruction_destroy $obstruction
     incr opened
 }
-utl::report "spares: Metal2 over $opened spare outputs opened again"
+
+set released 0
+foreach inst $spares {
+    if {[$inst getPlacementStatus] eq "FIRM"} {
+        $inst setPlacementStatus PLACED
+        incr released
+    }
+}
+utl::report "spares: Metal2 over $opened spare outputs opened again, $released cells of the blocks placed again"
