@@ -483,7 +483,9 @@ proc block_place {x y width height site_width row_height} {
 # -----------------------------------------------------------------------------
 
 # Logic spares have every input on a tie of its own and their outputs open;
-# they and the tie nets are dont-touch. The flip-flops are ordinary sinks of
+# they and the tie nets are dont-touch. A tie net is named after its spare
+# and pin apart from its cell (spare_00_lo_nand2a beside spare_00_lonand2a),
+# since a netlist cannot give a net and a cell one name. The flip-flops are ordinary sinks of
 # the leaf, so that the tree is built through them, with D on its tie and
 # their scan pins left to the stitch that follows.
 set output_layer [[$db getTech] findLayer Metal2]
@@ -533,7 +535,7 @@ foreach place $places {
     $high setDoNotTouch 1
     dict for {tie served} $tie_of {
         lassign $served role pin
-        set net [odb::dbNet_create $block spare_${group}_$tie]
+        set net [odb::dbNet_create $block spare_${group}_lo_[string range $tie 2 end]]
         [[dict get $instances $tie] findITerm L_LO] connect $net
         [[dict get $instances $role] findITerm $pin] connect $net
         $net setDoNotTouch 1
