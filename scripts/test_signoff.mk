@@ -190,6 +190,39 @@ test-rebuild-question-test:
 	@$(call MUST_FAIL,rebuild-question,$(call REBUILD_QUESTION,1.4-touched,$(TEST_BUILT),-W $(QUESTION_TOUCHED)),$(BUILD)/rebuild-question/touched.log,^rebuild-question: FAIL$(comma) make would build [0-9]+ targets of 1\.4-touched$(comma) first .* due to .*$(notdir $(QUESTION_TOUCHED)))
 
 # -----------------------------------------------------------------------------
+# Power and drop of the memory test
+# -----------------------------------------------------------------------------
+
+# Sign-off's power and drop checks alone on the final layout of 1.4, with the
+# activity of the bench run that executes the memory test in place of the
+# functional workload. MEMORY_TEST_RUN gives that run (its plusargs), and
+# MEMORY_TEST_FROM and MEMORY_TEST_TO the window of the test in it (a time in
+# ns or a figure that the run prints). Each supply's drop must stay within the
+# specification's 3%, which sign-off's ir check holds.
+MEMORY_TEST_RUN    ?=
+MEMORY_TEST_FROM   ?= 0
+MEMORY_TEST_TO     ?=
+MEMORY_TEST_CONFIG := signoff/$(TEST_NAME)_memory.toml
+MEMORY_TEST_OUT    := $(BUILD)/signoff/$(TEST_NAME)_memory
+
+.PHONY: power-mbist-test
+
+power-mbist-test: $(TEST_GDS) $(TEST_DESIGN)
+	@test -n "$(MEMORY_TEST_RUN)" -a -n "$(MEMORY_TEST_TO)" \
+	    || { echo "power-mbist-test: FAIL, MEMORY_TEST_RUN and MEMORY_TEST_TO must name the bench run of the memory test and its end"; exit 1; }
+	@python3 -c 'import json, sys; runs = json.load(open("$(TEST_DESIGN)"))["bench"]["plusargs"]; \
+	    sys.exit(0 if "$(MEMORY_TEST_RUN)" in runs else 1)' \
+	    || { echo "power-mbist-test: FAIL, the bench of $(TEST_DESIGN) has no run '$(MEMORY_TEST_RUN)'"; exit 1; }
+	@mkdir -p $(dir $(MEMORY_TEST_OUT))
+	@status=0; \
+	signoff run $(MEMORY_TEST_CONFIG) --only power,ir -j $(NUM_CORES) --out $(MEMORY_TEST_OUT) \
+	    -D memory_test_run="$(MEMORY_TEST_RUN)" -D memory_test_from="$(MEMORY_TEST_FROM)" -D memory_test_to="$(MEMORY_TEST_TO)" \
+	    > $(MEMORY_TEST_OUT).log 2>&1 || status=1; \
+	tail -n 12 $(MEMORY_TEST_OUT).log; \
+	python3 scripts/power/memory_test_power.py $(MEMORY_TEST_OUT)/report.json "$(MEMORY_TEST_RUN)" || status=1; \
+	exit $$status
+
+# -----------------------------------------------------------------------------
 # Sign-off
 # -----------------------------------------------------------------------------
 
@@ -232,15 +265,16 @@ tests-test: $(TEST_GDS) $(TEST_DESIGN)
 
 # Release 1.4 from RTL: its layout and the patterns and coverage of its final
 # netlist, then the memory test's bench runs, sign-off with every own check,
-# the trial rewire of its spares, the planted failures and the guard of the
-# earlier releases, in turn, so that one sign-off runs at a time. A second
-# make of the same targets in the same checkout must then build nothing
-# (make rebuild-question-test).
+# the trial rewire of its spares, the memory test's power and drop, the
+# planted failures and the guard of the earlier releases, in turn, so that
+# one sign-off runs at a time. A second make of the same targets in the same
+# checkout must then build nothing (make rebuild-question-test).
 release-test: $(TEST_GDS) $(TEST_GUARD_FILES) patterns-test
 	status=0; \
 	$(MAKE) --no-print-directory bench-test || status=1; \
 	$(MAKE) --no-print-directory signoff-test || status=1; \
 	$(MAKE) --no-print-directory trial-spares-test || status=1; \
+	$(MAKE) --no-print-directory power-mbist-test || status=1; \
 	$(MAKE) --no-print-directory tests-test || status=1; \
 	$(MAKE) --no-print-directory guard-test || status=1; \
 	exit $$status
