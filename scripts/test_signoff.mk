@@ -50,7 +50,7 @@ $(addsuffix -test,$(LEVEL_TARGETS)): %-test: $(TEST_DESIGN)
 .PHONY: test-x-reset-id-test
 
 test-x-reset-id-test: $(TEST_DESIGN)
-	@rm -rf $(TEST_CHECKS)/tests/x-reset-id
+	@rm -rf $(TEST_CHECKS)/tests/x-reset-id; mkdir -p $(TEST_CHECKS)/tests
 	@$(call MUST_FAIL,x-reset,$(TEST_MAKE) X_RESET_ID=BADC5002 CHECKS_DIR=$(TEST_CHECKS)/tests/x-reset-id x-reset,$(TEST_CHECKS)/tests/x-reset-id.log,^x-reset: FAIL$(comma) the ID read after reset did not return 5200 5002 badc$$)
 
 # -----------------------------------------------------------------------------
