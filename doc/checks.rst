@@ -748,6 +748,80 @@ The check has these weaknesses:
 * It compares the two files as given, and nothing checks that they are the
   base's and the ECO's GDS of one build.
 
+2.18 Trial rewire of the spare groups
+-------------------------------------
+
+A base with spare cells is only useful if a metal-only change can reach its
+spares past the wiring that the change holds. ``make trial-spares-spare``
+(the 1.3 base), ``trial-spares-test`` (1.4) and ``trial-spares
+TRIAL_NAME=... TRIAL_RESULTS=...`` take a scratch copy of a base's routed
+database and rewire one logic spare of every group
+(``flow/test/trial_rewire.tcl``). The AND-OR spare of each group takes the
+output of the group's first inverter and that of its second inverter
+(``TRIAL_INPUT=spare``, the default) or of the nearest ordinary flip-flop
+(``TRIAL_INPUT=signal``), keeps its third input tied and drives the first
+input of the group's NAND. The touched nets are routed with every other net
+held as special wiring (``flow/grade_110_eco/route_split.tcl``), as the 1.3
+ECO stage routes them, and spliced into the rewired DEF
+(``scripts/splice_wiring.py``), whose other nets must keep the base's
+wiring. A tie of its own that lost its only input stays unrouted.
+
+``scripts/checks/trial_route.py`` gives each router violation to the group
+whose touched net or spare cell it names, or else to the group within 60 um
+of its box, and writes a table of the groups with their count and first
+violation. The check fails on any violation, on a violation near no group,
+and on a report that is missing or cannot be read. It reads the layout and
+never builds it, so a released base can be named without make touching it.
+
+The check has these weaknesses:
+
+* It tries one spare kind and three of its inputs in each group, not every
+  spare and every pin.
+* With ``TRIAL_INPUT=signal`` the flip-flop output is routed whole, so a
+  violation at an ordinary cell's pin of that net counts against the group.
+
+2.19 Rebuild question
+---------------------
+
+After a release run, a second make of the same targets in the same
+checkout must build nothing. ``make rebuild-question-test`` (and
+``rebuild-question-metal`` for 1.3) runs make's question mode on the files
+that the release run builds: the design descriptions, netlist and GDS, the
+1.0 placement that the drop-in check reads and the released DEFs of the
+guard. It passes when make exits 0. Otherwise make's dry run with
+``--trace`` lists each target that would be built and the prerequisite that
+made it, and the check fails with the first of them. Question mode still
+runs recipe lines that call make, so both runs set ``MAKE`` to ``true``.
+
+2.20 Released layouts beside release 1.4
+----------------------------------------
+
+``make guard-test`` holds the DEFs of releases 1.0 to 1.2 and those of the
+1.3 base and of 1.3 to the checksums of their runs while 1.4 is built in
+the same checkout. It adds to the guard of 1.3 the base's routed and final
+DEFs and the final DEF of 1.3, all of run r41.
+
+=========  ======  =====================  ====  ================
+Release    DEF     Build                  Run   sha256
+=========  ======  =====================  ====  ================
+1.3 base   routed  ``build/spare``        r41   ``cd1eccbb…``
+1.3 base   final   ``build/spare``        r41   ``6e1c8e9a…``
+1.3        final   ``build/metal_eco``    r41   ``a7575d2b…``
+=========  ======  =====================  ====  ================
+
+2.21 Power and drop of the memory test
+--------------------------------------
+
+The memory test accesses every macro in every cycle, so its power and static
+drop are judged with its own activity. ``make power-mbist-test
+MEMORY_TEST_RUN=... MEMORY_TEST_FROM=... MEMORY_TEST_TO=...`` runs sign-off's
+power and ir checks alone from ``signoff/badlands_test_memory.toml``, which
+includes the 1.4 configuration and takes the bench run and the window of the
+test from the command line. ``scripts/power/memory_test_power.py`` fails
+unless the power comes from the named run and both checks pass, which holds
+each rail's drop to the specification's 3%. The run must be one of the
+bench's runs.
+
 3. Failing tests
 ================
 
@@ -1037,6 +1111,16 @@ the first copy one Metal2 shape of the cell placed least often is moved by
 0.1 um, and the check must pass with Metal2 as the only layer that differs.
 In the second one gate poly shape is moved by 0.1 um, and the check must
 fail on ``GatPoly.drawing 5/0`` alone.
+
+``make test-trial-spares`` judges a record of two groups with an empty
+report, which must pass, and with a report of one short on a touched net of
+group 01, which must fail naming that group alone. ``make
+test-rebuild-question-test`` takes the netlist of 1.4 as just changed
+(``-W``), and the question must fail naming a target that it makes out of
+date. ``make test-guard-test`` moves one wire point of the final DEF of 1.3
+by one database unit, and the guard must fail on that copy alone. ``make
+test-x-reset-id-test`` runs the reset check on the 1.4 RTL expecting the ID
+of 1.3 (0xBADC5002), and it must fail on the ID read.
 
 4. Results
 ==========

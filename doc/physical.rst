@@ -1484,3 +1484,38 @@ from the read address through the ID decode), +2.721 ns (``read_data_q[0]``),
 +4.665 ns (``done_q``) and +6.781 ns (``done_set``) of setup at the slow
 corner, and at least +0.288 ns of hold at the fast corner (sign-off's slack
 check in run r41).
+
+15.3 Spare plan of release 1.4
+------------------------------
+
+The tie input of group 37 was blocked because the group's one tie net let
+the router reach input ``B1`` of the AND-OR spare on Metal1 through the via
+of ``A1``, and give the only Metal2 track over ``B1`` to the leaf of the
+command unit's chirp registers, whose buffer the tree builder had put into
+the group's row. An ECO that takes ``A1`` and ``A2`` off the tie must route
+the tie to ``B1`` alone, and the held leaf closes the way. A trial rewire of
+one spare in every group of the 1.3 base (run r43) fails in 13 of 42 groups,
+at tied inputs and at open outputs whose tracks other nets hold.
+
+Release 1.4 keeps the groups, places and kinds of the 1.3 plan and lays
+them out by ``flow/test/spares.mk``, which its layout settings include after
+those of the 1.3 base:
+
+* Every spare input has a low tie of its own (``flow/test/group.tsv``: 17 low
+  ties and one high tie a group). An input that an ECO moves takes over the
+  way in that its tie leaves, and the other inputs keep their wiring.
+* A group's logic spares and ties stand in one block of three rows, 19.68 um
+  wide, each spare after its own ties, on the legal sites nearest the
+  group's place within 60 um. The blocks are fixed while the base is placed
+  and routed, so that legalization and the tree's buffers leave them whole,
+  and are placed cells again after routing, since the drop-in check takes
+  fixed cells for the pad ring.
+* Metal2 over every open spare output is kept free while the base is routed
+  (``flow/test/spare_release.tcl`` opens it again), and the spare flip-flops
+  are held after the tree is built (``flow/test/spare_flops.tcl``), since the
+  repair after it resized one of them in a trial layout.
+
+The 42 groups then hold 1,176 cells and 14,403 um2, against 504 cells and
+9,526 um2 in the 1.3 plan. On trial layouts of the 1.2 and 1.4 netlists the
+trial rewire routes every group with no violation (run r43,
+``make spare-plan-trial trial-spares-plan``).
