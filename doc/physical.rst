@@ -1519,3 +1519,139 @@ The 42 groups then hold 1,176 cells and 14,403 um2, against 504 cells and
 9,526 um2 in the 1.3 plan. On trial layouts of the 1.2 and 1.4 netlists the
 trial rewire routes every group with no violation (run r43,
 ``make spare-plan-trial trial-spares-plan``).
+
+16. Release 1.4, memory test
+============================
+
+Release 1.4 (level ``badlands_test``) is the function of release 1.3 with a
+March C- test of the twelve SRAMs, which the host starts over the link. It is
+synthesized from the copies in ``build/test/src`` and laid out anew on the
+floorplan of 1.0 with ``make gds-test`` in ``build/test``, from the settings of
+``flow/test/config.mk``. These include the settings of the 1.3 base, so the
+die, pad ring, core, rows, macros, port budgets and spare plan are those of
+1.3. The test reaches each macro through the registers that already drive
+its pins and compares at the registers that already capture its read data,
+so the macro pins and their wires stay those of 1.3. The floorplan
+utilization of the synthesized cells must stay at most 52% of the core of
+1.0, as in every release.
+
+16.1 Area of the test logic
+---------------------------
+
+The estimate below was derived before the RTL from the structure of the
+test. Each register that drives a macro input gets one more source, built
+as one gate in front of it, because the bank input registers already load
+an OR of their requests every cycle and the transform RAM input registers
+already choose among the fill, butterfly and lane sources. Each register
+that captures read data feeds a compare against the expected word and a
+reduction to one mismatch flag. The expected word is one of four patterns
+(all zeros, all ones and the two checkerboards), so the compare needs one
+gate a bit and two expected bits, one for the even and one for the odd data
+bits. Areas are those of the kit's drive-1 cells: 8.2 um2 for a source gate,
+14.5 um2 for a compare gate, 9.5 um2 for a reduction gate, 49.0 um2 for a
+flip-flop and 30.8 um2 for a clock gate with a test enable.
+
+==============================================  =====  =======  ==========
+Part                                            Units  Cells    Area (um2)
+==============================================  =====  =======  ==========
+bank sources (enable, write, 10 address,        8      608      4,990
+64 data bits)
+bank compare (64 compare, 22 reduction)         8      688      9,100
+bank mismatch flags and read register gates     8      16       640
+transform RAM sources (enable, write,           8      336      3,360
+8 address, 32 data bits), per port
+transform RAM compare (32 compare, 11           8      344      4,550
+reduction), per port
+transform RAM mismatch flags and gates          8, 4   12       520
+controller (address counters, element,          1      148      2,470
+direction, background, port, state)
+pipelines of address, expected bits and         1      72       3,530
+valid to the compare
+test registers (``TEST_STATUS``, ``TEST_PASS``,  1      226      3,960
+``TEST_FAIL``, ``TEST_FIRST``) and their
+reads on the link
+buffers of the test word and address to the     1      160      1,440
+eight banks (fanout 8)
+total                                                  2,610    34,560
+==============================================  =====  =======  ==========
+
+The test logic takes about 34,600 um2, 0.57% of the core of 1.0
+(6,055,881 um2). The function of release 1.3 alone already takes 985 um2
+more than the netlist of 1.2, which the 1.3 base lays out, because of the
+arm and ``ID`` change (652,819 um2 of synthesized cells and 52.007% on the
+floorplan of the 1.3 RTL with the settings of 1.2, run r43). Release 1.4 is
+therefore expected at about 52.58% before any recovery.
+
+16.2 Cell budget of the bank channels
+-------------------------------------
+
+The bank-side part of the test lies where the bank registers are. On the
+placement of run r41 the read registers of every bank and the input
+registers of the upper pairs sit in their channels, while 36 to 46% of the
+input registers of the lower pairs sit in the spine beside them. Each
+channel therefore takes the sources and compares of its two banks, their
+flags and gates, and a share of the broadcast buffers. The table gives each
+channel's standard cells on the globally routed database of run r41, its
+overflow there (tracks over the derated capacity, summed over the channel's
+gcells) and the budget of the test.
+
+==================  ===========  ==========  ============  ========  ==========  ===========
+Channel             Banks        Cells r41   Area r41      Overflow  Test cells  Test area
+                                             (share)       r41       (budget)    (budget)
+==================  ===========  ==========  ============  ========  ==========  ===========
+west upper          0 and 1      2,288       47,956 um2    26        340         3,900 um2
+                                             (43.7%)
+west lower          2 and 3      1,547       30,375 um2    5         340         3,900 um2
+                                             (27.7%)
+east upper          4 and 5      2,067       43,313 um2    36        340         3,900 um2
+                                             (39.5%)
+east lower          6 and 7      1,555       31,008 um2    18        340         3,900 um2
+                                             (28.3%)
+==================  ===========  ==========  ============  ========  ==========  ===========
+
+A channel is 784 by 140 um (109,760 um2). With its budget the fullest
+channel (west upper) rises to about 47% of its area. The test adds few
+wires at the channel mouths: the test word (two bits), the address, enable
+and write, the two expected bits and one mismatch flag for each bank, about
+20 nets against the 284 bank wires of a channel. In run r11 a trial that
+held every bank-side register inside its channel overflowed global routing
+by 26,311 tracks, worst at the mouth of the upper east channel, so no
+region or fence holds the test cells there: the placer puts them by their
+registers, and the budget is checked on the global routes of the 1.4
+layout. The transform RAM side of the test (about 8,400 um2) lies in the
+RAM channel and the north band, where run r41 has its worst overflow
+(1,076 tracks around the RAM pairs against 387 in the spine), so the
+congestion around the RAM pairs is judged at global routing as well.
+
+16.3 Area recovery
+------------------
+
+At 51.99% the netlist of 1.2 leaves 586 um2 below 52% of the core. The
+test logic and the change of 1.3 need about 35,500 um2, so the netlist must
+give up that much where timing allows. The settings below were tried on the
+1.3 RTL (run r43); areas are synthesis figures of the standard cells, and
+the slack is synthesis's estimate of the layout at 9.7 ns.
+
+=============================================  ==============  =========  ==========
+Synthesis setting                              Cells (um2)     Change     Slack (ns)
+=============================================  ==============  =========  ==========
+settings of 1.2 (medium effort, every          652,628         0          +0.26
+register kept)
+area as the goal                               651,640         -988       +0.20
+equal and constant registers joined            650,663         -1,964     +0.24
+high effort                                    648,961         -3,667     +0.01
+high effort, equal registers joined            648,755         -3,873     +0.00
+highest effort                                 646,243         -6,385     +0.02
+registers free to join or drop                 647,736         -4,892     +0.21
+four tries, the best kept                      652,205         -423       +0.24
+=============================================  ==============  =========  ==========
+
+Synthesis already spends every path's spare time on area, so a higher
+effort recovers area only where its longer search finds a smaller mapping,
+and the best setting gives about 6,400 um2, 0.11% of the core. Joining
+equal registers gives less and lets registers of the RTL disappear, which
+sign-off's RTL check pairs by name. The recovery that synthesis can give
+is therefore about a fifth of what the test needs, and 52% can be met only
+with a test logic of about 6,000 um2. The 1.4 netlist takes the settings
+that keep timing at the floorplan and placement, and the utilization that
+they leave is recorded with these figures.
