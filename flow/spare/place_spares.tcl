@@ -217,7 +217,18 @@ foreach {unit clock} $::env(SPARE_CONTROL_UNITS) {
     }
 }
 
-if {[llength $places] != $::env(SPARE_GROUPS)} {
+# A count other than the plan's stops the flow. A new layout that names a
+# file in SPARE_COUNT_RECORD takes the count of its own placement instead,
+# and the file keeps it for its settings.
+if {[info exists ::env(SPARE_COUNT_RECORD)] && $::env(SPARE_COUNT_RECORD) ne ""} {
+    set count_record [open $::env(SPARE_COUNT_RECORD) w]
+    puts $count_record "spare groups [llength $places], $grid_groups on the grid, settings $::env(SPARE_GROUPS)"
+    close $count_record
+    if {[llength $places] != $::env(SPARE_GROUPS)} {
+        utl::warn FLW 96 "the settings give $::env(SPARE_GROUPS) spare groups, the placement gives [llength $places]\
+            ($grid_groups on the grid), which are placed"
+    }
+} elseif {[llength $places] != $::env(SPARE_GROUPS)} {
     utl::error FLW 94 "the spare plan has $::env(SPARE_GROUPS) groups, the placement gives [llength $places]\
         ($grid_groups on the grid)"
 }
@@ -354,5 +365,5 @@ utl::report "spares: $index groups, $grid_groups on the grid and [expr {$index -
 unset -nocomplain area axis banks between box cell cells channel clock clocks count crossbar cursor \
     densest densest_count first flops_on grid_groups group halo high index inst iterm last leaf low lower \
     master members most net ordered other pin place places point record registers role roles sinks slices \
-    sum_x sum_y table tile total unit upper xs ys domains keep_out
+    sum_x sum_y table tile total unit upper xs ys domains keep_out count_record
 source $::env(FLOW_DIR)/scan_stitch.tcl
