@@ -1,0 +1,26 @@
+# -----------------------------------------------------------------------------
+# config.mk : layout settings of release 1.4
+# -----------------------------------------------------------------------------
+
+# The settings of the 1.3 base, with the values below in their place.
+include $(dir $(lastword $(MAKEFILE_LIST)))../spare/config.mk
+
+TEST_DIR = $(PROJECT_DIR)/flow/test
+
+# -----------------------------------------------------------------------------
+# Spare plan
+# -----------------------------------------------------------------------------
+
+# The rules of the 1.3 plan on the global placement of this netlist. The
+# count is the one that the placement gave, and where a later placement
+# gives another, the flow writes that count to SPARE_COUNT_RECORD and goes
+# on instead of stopping.
+export SPARE_GROUPS = 43
+
+# -----------------------------------------------------------------------------
+# Clock tree and repair
+# -----------------------------------------------------------------------------
+
+# Hold repair in the capture mode's constraints follows that of the shift
+# mode, with the same margins.
+export CAPTURE_SDC = $(PROJECT_DIR)/constraints/badlands_capture.sdc

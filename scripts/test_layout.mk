@@ -1,0 +1,190 @@
+# -----------------------------------------------------------------------------
+# test_layout.mk : release 1.4 synthesis and layout
+# -----------------------------------------------------------------------------
+
+# Included by the Makefile after scripts/test_function.mk. Release 1.4 is the
+# function of release 1.3 with the memory test, synthesized from the copies
+# in build/test/src and laid out anew on the floorplan of 1.0 with the
+# settings of flow/test, which are those of the 1.3 base with a capture-mode
+# hold step after the shift-mode one. Everything it builds lies in
+# build/test.
+
+TEST_SYNTH_DIR   := $(TEST)/synth
+TEST_NETLIST     := $(TEST_SYNTH_DIR)/$(TOP).synth.v
+TEST_CONFIG      := $(CURDIR)/flow/test/config.mk
+TEST_FLOW        := $(TEST)/flow
+TEST_RESULTS     := $(TEST_FLOW)/results
+TEST_SPARE_RECORD := $(TEST_FLOW)/reports/spare_groups.tsv
+TEST_SPARE_COUNT := $(TEST_FLOW)/reports/spare_count.txt
+TEST_FUNC_SDC    := constraints/badlands_func.sdc
+TEST_FLOW_SDC    := constraints/badlands_flow.sdc
+TEST_CAPTURE_SDC := constraints/badlands_capture.sdc
+TEST_FLOW_VARS    = DESIGN_CONFIG=$(TEST_CONFIG) BUILD_DIR=$(TEST) NUM_CORES=$(NUM_CORES) \
+                    WORK_HOME=$(TEST_FLOW) RESULTS_DIR=$(TEST_RESULTS) LOG_DIR=$(TEST_FLOW)/logs \
+                    REPORTS_DIR=$(TEST_FLOW)/reports OBJECTS_DIR=$(TEST_FLOW)/objects \
+                    SYNTH_NETLIST_FILES=$(TEST_NETLIST) SPARE_RECORD=$(TEST_SPARE_RECORD) \
+                    SPARE_COUNT_RECORD=$(TEST_SPARE_COUNT)
+TEST_KEEP         = -o $(TEST_RESULTS)/1_2_yosys.v -o $(TEST_RESULTS)/1_2_yosys.sdc
+TEST_SETTINGS     = $(TEST_CONFIG) $(SPARE_SETTINGS)
+TEST_GDS         := $(TEST_RESULTS)/$(TOP).gds
+
+# a DEF beside each database of a stage: STAGE
+TEST_DEFS = for odb in $(TEST_RESULTS)/$(1)*.odb; do \
+                ODB=$$odb DEF=$${odb%.odb}.def \
+                $(call LAYOUT_CMD,scripts/write_def.tcl,$(TEST_FLOW)/logs/$$(basename $${odb%.odb})_def.log) > /dev/null; \
+            done
+
+.PHONY: synth-test floorplan-test place-test cts-test grt-test route-test finish-test gds-test layout-test \
+        stage-report-test pictures-test power-sources-test check-floorplan-test floorplan-utilization-test \
+        capture-hold-report-test
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+
+synth-test: $(TEST_NETLIST)
+
+$(TEST_NETLIST): $(TEST_DESIGN) $(TEST_FLOW_SDC) $(TEST_SYNTH_FILES)
+	mkdir -p $(TEST_SYNTH_DIR)
+	$(call TEST_SYNTH_CMD,$(TOP),$(TEST_FLOW_SDC),$(TEST_SYNTH_DIR),$(NUM_CORES),$(TEST_RTL_FILES)) \
+	    > $(TEST_SYNTH_DIR)/synth.log 2>&1 || { tail -n 20 $(TEST_SYNTH_DIR)/synth.log; exit 1; }
+	grep -h '$(SYNTH_SUMMARY_NOTE)' $(TEST_SYNTH_DIR)/synth.log
+
+# -----------------------------------------------------------------------------
+# Layout
+# -----------------------------------------------------------------------------
+
+floorplan-test: $(TEST_RESULTS)/2_floorplan.def
+
+$(TEST_RESULTS)/2_floorplan.def: $(TEST_NETLIST) $(LP_FLOORPLAN_HOOKS) $(TEST_SETTINGS) $(TEST_FUNC_SDC) $(TEST_FLOW_SDC)
+	rm -rf $(TEST_FLOW)
+	mkdir -p $(TEST_FLOW)/reports
+	$(FLOW_MAKE) $(TEST_FLOW_VARS) synth
+	$(FLOW_MAKE) $(TEST_FLOW_VARS) $(TEST_KEEP) floorplan
+	$(call TEST_DEFS,2_)
+
+# The spare groups go in after global placement. Their count follows this
+# placement by the rules of the 1.3 plan and is written to the reports.
+place-test: $(TEST_RESULTS)/3_place.def
+
+$(TEST_RESULTS)/3_place.def: $(TEST_RESULTS)/2_floorplan.def flow/scan_stitch.tcl flow/host_group.tcl \
+                             flow/spare/place_spares.tcl
+	rm -f $(TEST_RESULTS)/3_* $(TEST_SPARE_COUNT)
+	$(FLOW_MAKE) $(TEST_FLOW_VARS) $(TEST_KEEP) place
+	$(call TEST_DEFS,3_)
+	cat $(TEST_SPARE_COUNT)
+
+# The tree and timing repair in the layout constraints, hold repair in the
+# shift mode's constraints, then in the capture mode's.
+cts-test: $(TEST_RESULTS)/4_cts.def
+
+$(TEST_RESULTS)/4_cts.def: $(TEST_RESULTS)/3_place.def flow/clock_tree.mk flow/cts_repair.tcl flow/shift_hold.tcl \
+                           flow/sram_hold.tcl constraints/badlands_shift.sdc $(wildcard flow/lp/cts*.tcl) \
+                           flow/lp/shift_hold.tcl flow/test/capture_hold.tcl $(TEST_CAPTURE_SDC)
+	rm -f $(TEST_RESULTS)/4_*
+	$(FLOW_MAKE) $(TEST_FLOW_VARS) $(TEST_KEEP) $(TEST_RESULTS)/4_1_cts.odb
+	$(FLOW_MAKE) $(TEST_FLOW_VARS) run RUN_SCRIPT=$(CURDIR)/flow/lp/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold
+	$(FLOW_MAKE) $(TEST_FLOW_VARS) run RUN_SCRIPT=$(CURDIR)/flow/test/capture_hold.tcl RUN_LOG_NAME_STEM=4_3_capture_hold
+	cp $(TEST_RESULTS)/4_3_capture_hold.odb $(TEST_RESULTS)/4_cts.odb
+	$(call TEST_DEFS,4_)
+	grep -h '^capture hold:' $(TEST_FLOW)/logs/4_3_capture_hold.log
+
+grt-test: $(TEST_RESULTS)/5_1_grt.def
+
+$(TEST_RESULTS)/5_1_grt.def: $(TEST_RESULTS)/4_cts.def flow/routing.mk flow/global_route.tcl
+	rm -f $(TEST_RESULTS)/5_* $(TEST_RESULTS)/route.guide
+	$(FLOW_MAKE) $(TEST_FLOW_VARS) $(TEST_KEEP) $(TEST_RESULTS)/5_1_grt.odb
+	$(call TEST_DEFS,5_1_grt)
+
+route-test: $(TEST_RESULTS)/5_route.def
+
+$(TEST_RESULTS)/5_route.def: $(TEST_RESULTS)/5_1_grt.def
+	rm -f $(TEST_RESULTS)/5_2_* $(TEST_RESULTS)/5_3_* $(TEST_RESULTS)/5_route.*
+	$(FLOW_MAKE) $(TEST_FLOW_VARS) $(TEST_KEEP) $(TEST_RESULTS)/5_route.odb $(TEST_RESULTS)/5_route.sdc
+	$(call TEST_DEFS,5_2_route)
+	$(call TEST_DEFS,5_route)
+
+finish-test: $(TEST_RESULTS)/6_final.def
+
+$(TEST_RESULTS)/6_final.def: $(TEST_RESULTS)/5_route.def flow/finishing.mk
+	rm -f $(TEST_RESULTS)/6_* $(TEST_FLOW)/logs/6_*
+	$(FLOW_MAKE) $(TEST_FLOW_VARS) $(TEST_KEEP) $(TEST_FLOW)/logs/6_report.log
+
+gds-test: $(TEST_GDS)
+layout-test: $(TEST_GDS)
+
+$(TEST_GDS): $(TEST_RESULTS)/6_final.def flow/finishing.mk flow/gds_fill.py
+	rm -f $@ $(TEST_RESULTS)/6_1_merged.gds $(TEST_RESULTS)/6_final.gds $(TEST_FLOW)/objects/sealring.gds
+	$(call SEAL_RING_CMD,$(TEST_FLOW)/objects/sealring.gds,$(TEST_RESULTS)/6_final.def)
+	$(FLOW_MAKE) $(TEST_FLOW_VARS) $(TEST_KEEP) $(TEST_RESULTS)/6_final.gds
+	$(call GDS_FILL_CMD,flow/gds_fill.py,$(TEST_RESULTS)/6_final.gds,$@,$(TEST_FLOW)/logs/6_2_gds_fill.log)
+
+# -----------------------------------------------------------------------------
+# Floorplan checks
+# -----------------------------------------------------------------------------
+
+# The placed layout against the plan's rules and the settings of 1.0.
+check-floorplan-test: $(TEST_RESULTS)/3_place.def
+	tclsh scripts/check_floorplan.tcl $< flow/config.mk $(CHECK_LEFS)
+
+# The specification's utilization figure on the floorplan, before any
+# routed layout exists. The floorplan DEF stands in for the routed one, so
+# the second figure of the verdict is the floorplan's as well.
+floorplan-utilization-test: $(TEST_RESULTS)/2_floorplan.def $(TEST_NETLIST)
+	@mkdir -p $(TEST)/utilization
+	@rm -f $(TEST)/utilization/floorplan.tsv
+	@$(call UTILIZATION_RUN,$<,$(TEST_NETLIST),$(TEST)/utilization/floorplan.tsv,$(TEST)/utilization/floorplan.log)
+	@$(call VERDICT,utilization,tclsh scripts/checks/utilization.tcl judge $(TEST)/utilization/floorplan.tsv \
+	    $(TEST)/utilization/floorplan.tsv,$(TEST)/utilization/utilization.log)
+
+# -----------------------------------------------------------------------------
+# Reports and pictures
+# -----------------------------------------------------------------------------
+
+# Timing of a stage on global routes. TEST_REPORT_SDC names the mode whose
+# constraints are read: the layout constraints, or those of shift or
+# capture.
+TEST_REPORT_STAGE ?= 5_1_grt
+TEST_REPORT_SDC   ?= $(TEST_FLOW_SDC)
+TEST_REPORT_NAME  ?= $(TEST_REPORT_STAGE)
+
+stage-report-test: $(TEST_RESULTS)/$(TEST_REPORT_STAGE).def scripts/report_stage.tcl
+	ODB=$(TEST_RESULTS)/$(TEST_REPORT_STAGE).odb SDC=$(TEST_REPORT_SDC) OUT=$(TEST_FLOW)/reports/$(TEST_REPORT_NAME) \
+	    FLOW_DIR=$(CURDIR)/flow SLOW_LIBS="$(KIT_SLOW_LIBS)" FAST_LIBS="$(KIT_FAST_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	    MIN_ROUTING_LAYER=Metal1 MAX_ROUTING_LAYER=Metal5 \
+	    $(call LAYOUT_CMD,scripts/report_stage.tcl,$(TEST_FLOW)/logs/$(TEST_REPORT_NAME)_report.log) > /dev/null
+	cat $(TEST_FLOW)/reports/$(TEST_REPORT_NAME)/summary.txt
+
+# Hold in the capture mode and timing and power in the functional mode
+# after the tree, after the shift-mode hold step and after the capture-mode
+# one, on placement parasitics. The power is at the timer's default
+# activity, not at the workload.
+TEST_HOLD_STAGES = 4_1_cts 4_2_shift_hold 4_3_capture_hold
+
+capture-hold-report-test: $(TEST_RESULTS)/4_cts.def scripts/report_hold_step.tcl flow/test/hold_census.tcl
+	mkdir -p $(TEST_FLOW)/reports/capture_hold
+	for stage in $(TEST_HOLD_STAGES); do \
+	    for mode in capture flow; do \
+	        ODB=$(TEST_RESULTS)/$$stage.odb SDC=constraints/badlands_$$mode.sdc SLOW_LIBS="$(KIT_SLOW_LIBS)" \
+	            FAST_LIBS="$(KIT_FAST_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(CURDIR)/flow HOLD_MARGIN=0.1 \
+	            RESULT=$(TEST_FLOW)/reports/capture_hold/$${stage}_$$mode.txt \
+	            $(call LAYOUT_CMD,scripts/report_hold_step.tcl,$(TEST_FLOW)/logs/$${stage}_$${mode}_report.log) > /dev/null; \
+	        echo "$$stage, $$mode constraints: $$(cat $(TEST_FLOW)/reports/capture_hold/$${stage}_$$mode.txt)"; \
+	    done; \
+	done
+
+TEST_PICTURE_STAGE ?= 3_place
+
+pictures-test: $(TEST_RESULTS)/$(TEST_PICTURE_STAGE).def scripts/pictures.tcl
+	DEF=$< IMAGE=$(TEST_FLOW)/pictures/$(TEST_PICTURE_STAGE).png \
+	    CONGESTION_IMAGE=$(TEST_FLOW)/pictures/$(TEST_PICTURE_STAGE)_congestion.png \
+	    PIXELS=$(PICTURE_PIXELS) LEFS="$(CHECK_LEFS)" ROUTING_LAYERS=Metal1-Metal5 \
+	    $(call PICTURE_CMD,scripts/pictures.tcl)
+	$(call SMALL_PICTURE,$(TEST_FLOW)/pictures/$(TEST_PICTURE_STAGE).png)
+	$(call SMALL_PICTURE,$(TEST_FLOW)/pictures/$(TEST_PICTURE_STAGE)_congestion.png)
+
+# The [power] sources of the sign-off configuration, from the final database.
+power-sources-test: $(TEST_RESULTS)/6_final.def
+	mkdir -p $(TEST)/power-sources
+	ODB=$(TEST_RESULTS)/6_final.odb $(call LAYOUT_CMD,scripts/power_sources.tcl,$(TEST)/power-sources/final.log) \
+	    | grep '^sources\.'
