@@ -156,8 +156,8 @@ include scripts/spare.mk
 include scripts/metal_eco.mk
 include scripts/spare_checks.mk
 include scripts/spare_signoff.mk
-include scripts/test_function.mk
 include tools/tools_test.mk
+include scripts/test_function.mk
 include scripts/test_layout.mk
 include scripts/test_bench.mk
 include scripts/test_spares.mk

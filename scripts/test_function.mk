@@ -49,8 +49,9 @@ TEST_NETLIST   := $(TEST_SYNTH_DIR)/$(TOP).synth.v
 
 synth-test: $(TEST_NETLIST)
 
-$(TEST_NETLIST): $(TEST_DESIGN) $(LP_FLOW_SDC) $(LP_SYNTH_FILES)
+$(TEST_NETLIST): $(TEST_DESIGN) $(LP_FLOW_SDC) $(TEST_SYNTH_FILES)
 	mkdir -p $(TEST_SYNTH_DIR)
-	$(call LP_SYNTH_CMD,$(TOP),$(LP_FLOW_SDC),$(TEST_SYNTH_DIR),$(NUM_CORES),$(TEST_RTL_FILES),) \
+	$(call TEST_SYNTH_CMD,$(TOP),$(LP_FLOW_SDC),$(TEST_SYNTH_DIR),$(NUM_CORES),$(TEST_RTL_FILES)) \
 	    > $(TEST_SYNTH_DIR)/synth.log 2>&1 || { tail -n 20 $(TEST_SYNTH_DIR)/synth.log; exit 1; }
+	grep -h '$(SYNTH_SUMMARY_NOTE)' $(TEST_SYNTH_DIR)/synth.log
 

@@ -1,16 +1,13 @@
 # -----------------------------------------------------------------------------
-# test_layout.mk : release 1.4 synthesis and layout
+# test_layout.mk : release 1.4 layout
 # -----------------------------------------------------------------------------
 
-# Included by the Makefile after scripts/test_function.mk. Release 1.4 is the
-# function of release 1.3 with the memory test, synthesized from the copies
-# in build/test/src and laid out anew on the floorplan of 1.0 with the
-# settings of flow/test, which are those of the 1.3 base with a capture-mode
-# hold step after the shift-mode one. Everything it builds lies in
-# build/test.
+# Included by the Makefile after scripts/test_function.mk, which synthesizes
+# release 1.4 from the copies in build/test/src. The netlist is laid out
+# anew on the floorplan of 1.0 with the settings of flow/test, which are those
+# of the 1.3 base with a capture-mode hold step after the shift-mode one.
+# Everything it builds lies in build/test.
 
-TEST_SYNTH_DIR   := $(TEST)/synth
-TEST_NETLIST     := $(TEST_SYNTH_DIR)/$(TOP).synth.v
 TEST_CONFIG      := $(CURDIR)/flow/test/config.mk
 TEST_FLOW        := $(TEST)/flow
 TEST_RESULTS     := $(TEST_FLOW)/results
@@ -34,21 +31,9 @@ TEST_DEFS = for odb in $(TEST_RESULTS)/$(1)*.odb; do \
                 $(call LAYOUT_CMD,scripts/write_def.tcl,$(TEST_FLOW)/logs/$$(basename $${odb%.odb})_def.log) > /dev/null; \
             done
 
-.PHONY: synth-test floorplan-test place-test cts-test grt-test route-test finish-test gds-test layout-test \
+.PHONY: floorplan-test place-test cts-test grt-test route-test finish-test gds-test layout-test \
         stage-report-test pictures-test power-sources-test check-floorplan-test floorplan-utilization-test \
         capture-hold-report-test
-
-# -----------------------------------------------------------------------------
-# Synthesis
-# -----------------------------------------------------------------------------
-
-synth-test: $(TEST_NETLIST)
-
-$(TEST_NETLIST): $(TEST_DESIGN) $(TEST_FLOW_SDC) $(TEST_SYNTH_FILES)
-	mkdir -p $(TEST_SYNTH_DIR)
-	$(call TEST_SYNTH_CMD,$(TOP),$(TEST_FLOW_SDC),$(TEST_SYNTH_DIR),$(NUM_CORES),$(TEST_RTL_FILES)) \
-	    > $(TEST_SYNTH_DIR)/synth.log 2>&1 || { tail -n 20 $(TEST_SYNTH_DIR)/synth.log; exit 1; }
-	grep -h '$(SYNTH_SUMMARY_NOTE)' $(TEST_SYNTH_DIR)/synth.log
 
 # -----------------------------------------------------------------------------
 # Layout
