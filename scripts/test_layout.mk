@@ -33,7 +33,7 @@ TEST_DEFS = for odb in $(TEST_RESULTS)/$(1)*.odb; do \
 
 .PHONY: floorplan-test place-test cts-test grt-test route-test finish-test gds-test layout-test \
         stage-report-test pictures-test power-sources-test check-floorplan-test floorplan-utilization-test \
-        capture-hold-report-test
+        capture-hold-report-test channel-report-test
 
 # -----------------------------------------------------------------------------
 # Layout
@@ -157,6 +157,12 @@ capture-hold-report-test: $(TEST_RESULTS)/4_cts.def scripts/report_hold_step.tcl
 	        echo "$$stage, $$mode constraints: $$(cat $(TEST_FLOW)/reports/capture_hold/$${stage}_$$mode.txt)"; \
 	    done; \
 	done
+
+# Standard cells and global-route overflow in each bank channel and corridor
+# of the globally routed layout.
+channel-report-test: $(TEST_RESULTS)/5_1_grt.def scripts/channel_cells.tcl
+	ODB=$(TEST_RESULTS)/5_1_grt.odb CONGESTION=$(TEST_FLOW)/reports/congestion.rpt \
+	    $(call LAYOUT_CMD,scripts/channel_cells.tcl,$(TEST_FLOW)/logs/channel_cells.log) | grep -E '^(channel|corridor) '
 
 TEST_PICTURE_STAGE ?= 3_place
 
