@@ -22,7 +22,7 @@ TEST_FLOW_VARS    = DESIGN_CONFIG=$(TEST_CONFIG) BUILD_DIR=$(TEST) NUM_CORES=$(N
                     SYNTH_NETLIST_FILES=$(TEST_NETLIST) SPARE_RECORD=$(TEST_SPARE_RECORD) \
                     SPARE_COUNT_RECORD=$(TEST_SPARE_COUNT)
 TEST_KEEP         = -o $(TEST_RESULTS)/1_2_yosys.v -o $(TEST_RESULTS)/1_2_yosys.sdc
-TEST_SETTINGS     = $(TEST_CONFIG) $(SPARE_SETTINGS)
+TEST_SETTINGS     = $(TEST_CONFIG) flow/test/spares.mk flow/test/group.tsv $(SPARE_SETTINGS)
 TEST_GDS         := $(TEST_RESULTS)/$(TOP).gds
 
 # a DEF beside each database of a stage: STAGE
@@ -48,12 +48,13 @@ $(TEST_RESULTS)/2_floorplan.def: $(TEST_NETLIST) $(LP_FLOORPLAN_HOOKS) $(TEST_SE
 	$(FLOW_MAKE) $(TEST_FLOW_VARS) $(TEST_KEEP) floorplan
 	$(call TEST_DEFS,2_)
 
-# The spare groups go in after global placement. Their count follows this
-# placement by the rules of the 1.3 plan and is written to the reports.
+# The spare groups go in after global placement, by the plan of flow/test.
+# Their count follows this placement by the rules of the 1.3 plan and is
+# written to the reports.
 place-test: $(TEST_RESULTS)/3_place.def
 
 $(TEST_RESULTS)/3_place.def: $(TEST_RESULTS)/2_floorplan.def flow/scan_stitch.tcl flow/host_group.tcl \
-                             flow/spare/place_spares.tcl
+                             flow/test/place_spares.tcl
 	rm -f $(TEST_RESULTS)/3_* $(TEST_SPARE_COUNT)
 	$(FLOW_MAKE) $(TEST_FLOW_VARS) $(TEST_KEEP) place
 	$(call TEST_DEFS,3_)
@@ -83,7 +84,7 @@ $(TEST_RESULTS)/5_1_grt.def: $(TEST_RESULTS)/4_cts.def flow/routing.mk flow/glob
 
 route-test: $(TEST_RESULTS)/5_route.def
 
-$(TEST_RESULTS)/5_route.def: $(TEST_RESULTS)/5_1_grt.def
+$(TEST_RESULTS)/5_route.def: $(TEST_RESULTS)/5_1_grt.def flow/test/spare_outputs.tcl
 	rm -f $(TEST_RESULTS)/5_2_* $(TEST_RESULTS)/5_3_* $(TEST_RESULTS)/5_route.*
 	$(FLOW_MAKE) $(TEST_FLOW_VARS) $(TEST_KEEP) $(TEST_RESULTS)/5_route.odb $(TEST_RESULTS)/5_route.sdc
 	$(call TEST_DEFS,5_2_route)

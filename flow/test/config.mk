@@ -2,8 +2,10 @@
 # config.mk : layout settings of release 1.4
 # -----------------------------------------------------------------------------
 
-# The settings of the 1.3 base, with the values below in their place.
+# The settings of the 1.3 base with the spare plan of release 1.4, and the
+# values below in their place.
 include $(dir $(lastword $(MAKEFILE_LIST)))../spare/config.mk
+include $(dir $(lastword $(MAKEFILE_LIST)))spares.mk
 
 TEST_DIR = $(PROJECT_DIR)/flow/test
 
