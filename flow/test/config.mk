@@ -4,10 +4,10 @@
 
 # The settings of the 1.3 base with the spare plan of release 1.4, and the
 # values below in their place.
-include $(dir $(lastword $(MAKEFILE_LIST)))../spare/config.mk
-include $(dir $(lastword $(MAKEFILE_LIST)))spares.mk
+TEST_CONFIG_DIR := $(dir $(lastword $(MAKEFILE_LIST)))
 
-TEST_DIR = $(PROJECT_DIR)/flow/test
+include $(TEST_CONFIG_DIR)../spare/config.mk
+include $(TEST_CONFIG_DIR)spares.mk
 
 # -----------------------------------------------------------------------------
 # Spare plan
