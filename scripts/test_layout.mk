@@ -33,7 +33,8 @@ TEST_DEFS = for odb in $(TEST_RESULTS)/$(1)*.odb; do \
 
 .PHONY: floorplan-test place-test cts-test grt-test route-test finish-test gds-test layout-test \
         stage-report-test pictures-test power-sources-test check-floorplan-test floorplan-utilization-test \
-        capture-hold-report-test channel-report-test
+        capture-hold-report-test channel-report-test capture-crossings-test \
+        test-capture-crossings-test
 
 # -----------------------------------------------------------------------------
 # Layout
@@ -158,6 +159,33 @@ capture-hold-report-test: $(TEST_RESULTS)/4_cts.def scripts/report_hold_step.tcl
 	        echo "$$stage, $$mode constraints: $$(cat $(TEST_FLOW)/reports/capture_hold/$${stage}_$$mode.txt)"; \
 	    done; \
 	done
+
+# Hold of the function's crossings in the capture mode on sign-off's
+# database and fast-corner parasitics, from a run with the slack check:
+# TEST_SIGNOFF_TIMING names its folder.
+TEST_SIGNOFF_TIMING ?= $(BUILD)/so-test-timing
+
+capture-crossings-test: scripts/capture_crossings.tcl flow/test/hold_census.tcl
+	@$(call REQUIRE,capture-crossings,$(TEST_SIGNOFF_TIMING)/layout/final.odb)
+	@$(call REQUIRE,capture-crossings,$(TEST_SIGNOFF_TIMING)/parasitics/fast_1p32V_m40C.spef)
+	LIBS="$(KIT_FAST_LIBS)" ODB=$(TEST_SIGNOFF_TIMING)/layout/final.odb \
+	    SPEF=$(TEST_SIGNOFF_TIMING)/parasitics/fast_1p32V_m40C.spef SDC=$(TEST_CAPTURE_SDC) \
+	    FLOW_DIR=$(CURDIR)/flow MARGIN=0.1 \
+	    $(call TIMING_CMD,scripts/capture_crossings.tcl,$(TEST_FLOW)/logs/capture_crossings.log) \
+	    | grep -E '^(  |capture-crossings: )'
+
+# The capture constraints with a 2 ns hold requirement into the first stage
+# of the ADC FIFO's read pointer synchronizer must fail, naming a crossing.
+test-capture-crossings-test: scripts/capture_crossings.tcl flow/test/hold_census.tcl
+	@$(call REQUIRE,test-capture-crossings,$(TEST_SIGNOFF_TIMING)/layout/final.odb)
+	@mkdir -p $(TEST)/tests/capture-crossings
+	@cp $(TEST_CAPTURE_SDC) $(TEST)/tests/capture-crossings/planted.sdc
+	@echo 'set_min_delay 2.0 -to [get_cells {u_core.u_adc.u_fifo.u_rd_gray_sync.chain*}]' \
+	    >> $(TEST)/tests/capture-crossings/planted.sdc
+	@$(call MUST_FAIL,capture-crossings,LIBS="$(KIT_FAST_LIBS)" ODB=$(TEST_SIGNOFF_TIMING)/layout/final.odb \
+	    SPEF=$(TEST_SIGNOFF_TIMING)/parasitics/fast_1p32V_m40C.spef SDC=$(TEST)/tests/capture-crossings/planted.sdc \
+	    FLOW_DIR=$(CURDIR)/flow MARGIN=0.1 \
+	    $(call TIMING_CMD,scripts/capture_crossings.tcl,$(TEST)/tests/capture-crossings/run.log),$(TEST)/tests/capture-crossings/check.log,^capture-crossings: FAIL.* worst -)
 
 # Standard cells and global-route overflow in each bank channel and corridor
 # of the globally routed layout.
