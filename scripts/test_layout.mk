@@ -67,7 +67,7 @@ cts-test: $(TEST_RESULTS)/4_cts.def
 
 $(TEST_RESULTS)/4_cts.def: $(TEST_RESULTS)/3_place.def flow/clock_tree.mk flow/cts_repair.tcl flow/shift_hold.tcl \
                            flow/sram_hold.tcl constraints/badlands_shift.sdc $(wildcard flow/lp/cts*.tcl) \
-                           flow/lp/shift_hold.tcl flow/test/capture_hold.tcl $(TEST_CAPTURE_SDC)
+                           flow/lp/shift_hold.tcl flow/test/spare_flops.tcl flow/test/capture_hold.tcl $(TEST_CAPTURE_SDC)
 	rm -f $(TEST_RESULTS)/4_*
 	$(FLOW_MAKE) $(TEST_FLOW_VARS) $(TEST_KEEP) $(TEST_RESULTS)/4_1_cts.odb
 	$(FLOW_MAKE) $(TEST_FLOW_VARS) run RUN_SCRIPT=$(CURDIR)/flow/lp/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold
@@ -85,7 +85,7 @@ $(TEST_RESULTS)/5_1_grt.def: $(TEST_RESULTS)/4_cts.def flow/routing.mk flow/glob
 
 route-test: $(TEST_RESULTS)/5_route.def
 
-$(TEST_RESULTS)/5_route.def: $(TEST_RESULTS)/5_1_grt.def flow/test/spare_outputs.tcl
+$(TEST_RESULTS)/5_route.def: $(TEST_RESULTS)/5_1_grt.def flow/test/spare_release.tcl
 	rm -f $(TEST_RESULTS)/5_2_* $(TEST_RESULTS)/5_3_* $(TEST_RESULTS)/5_route.*
 	$(FLOW_MAKE) $(TEST_FLOW_VARS) $(TEST_KEEP) $(TEST_RESULTS)/5_route.odb $(TEST_RESULTS)/5_route.sdc
 	$(call TEST_DEFS,5_2_route)
