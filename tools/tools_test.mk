@@ -8,13 +8,13 @@
 # Synthesis (gatesyn)
 # -----------------------------------------------------------------------------
 
-TEST_SYNTH_FILES = tools/synth_test.tcl tools/tools_lp.mk tools/tools_test.mk
+TEST_SYNTH_FILES = tools/synth_lp.tcl tools/tools_lp.mk tools/tools_test.mk
 
-# synthesize TOP SDC OUT THREADS RTL, with the libraries and cells of
-# release 1.2 and the register policy of synth_test.tcl
-TEST_SYNTH_CMD   = SYNTH_TOP=$(1) SYNTH_SDC=$(2) SYNTH_OUT=$(3) SYNTH_THREADS=$(4) SYNTH_RTL="$(5)" \
-                   SYNTH_LIBS="$(KIT_SLOW_LIBS)" SYNTH_LEFS="$(KIT_LEFS)" SYNTH_DONT_USE="$(LP_SYNTH_DONT_USE)" \
-                   $(GATESYN) tools/synth_test.tcl
+# synthesize TOP SDC OUT THREADS RTL, with the settings of release 1.2. The
+# free register policy took 3,231 um2 off the floorplan figure of 1.4 but
+# drops registers that are constant from reset on, and sign-off's RTL check
+# then found 204 registers and 6 macro inputs that it could not pair.
+TEST_SYNTH_CMD   = $(call LP_SYNTH_CMD,$(1),$(2),$(3),$(4),$(5),)
 
 # The code of the log line that gives the netlist's cells, area and slack by
 # the layout estimate.
