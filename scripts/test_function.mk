@@ -49,7 +49,8 @@ TEST_NETLIST   := $(TEST_SYNTH_DIR)/$(TOP).synth.v
 
 synth-test: $(TEST_NETLIST)
 
-$(TEST_NETLIST): $(TEST_DESIGN) $(LP_FLOW_SDC) $(TEST_SYNTH_FILES)
+$(TEST_NETLIST): $(call PATCHED_RTL,$(ECO_PATCHES) $(LP_PATCHES) $(METAL_PATCHES) $(TEST_PATCHES)) $(LP_FLOW_SDC) \
+                 $(TEST_SYNTH_FILES) | $(TEST_DESIGN)
 	mkdir -p $(TEST_SYNTH_DIR)
 	$(call TEST_SYNTH_CMD,$(TOP),$(LP_FLOW_SDC),$(TEST_SYNTH_DIR),$(NUM_CORES),$(TEST_RTL_FILES)) \
 	    > $(TEST_SYNTH_DIR)/synth.log 2>&1 || { tail -n 20 $(TEST_SYNTH_DIR)/synth.log; exit 1; }
