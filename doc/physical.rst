@@ -1524,16 +1524,17 @@ trial rewire routes every group with no violation (run r43,
 ============================
 
 Release 1.4 (level ``badlands_test``) is the function of release 1.3 with a
-March C- test of the twelve SRAMs, which the host starts over the link. It is
-synthesized from the copies in ``build/test/src`` and laid out anew on the
-floorplan of 1.0 with ``make gds-test`` in ``build/test``, from the settings of
-``flow/test/config.mk``. These include the settings of the 1.3 base, so the
-die, pad ring, core, rows, macros, port budgets and spare plan are those of
-1.3. The test reaches each macro through the registers that already drive
-its pins and compares at the registers that already capture its read data,
-so the macro pins and their wires stay those of 1.3. The floorplan
-utilization of the synthesized cells must stay at most 52% of the core of
-1.0, as in every release.
+March C- test of the twelve SRAMs, which the host starts over the link
+(Badlands-CSP specification, section 12). It is synthesized from the copies
+in ``build/test/src`` (``make synth-test``) and laid out anew on the
+floorplan of 1.0 with ``make gds-test`` in ``build/test``, from the settings
+of ``flow/test/config.mk``. These include the settings of the 1.3 base and
+the 1.4 spare plan (``flow/test/spares.mk``), so the die, pad ring, core,
+rows, macros and port budgets are those of 1.3. The test reaches each macro
+through the registers that already drive its pins and compares at the
+registers that already capture its read data, so the macro pins and their
+wires stay those of 1.3. The floorplan utilization of the synthesized cells
+must stay at most 52% of the core of 1.0, as in every release.
 
 16.1 Area of the test logic
 ---------------------------
@@ -1575,83 +1576,183 @@ eight banks (fanout 8)
 total                                                  2,610    34,560
 ==============================================  =====  =======  ==========
 
-The test logic takes about 34,600 um2, 0.57% of the core of 1.0
-(6,055,881 um2). The function of release 1.3 alone already takes 985 um2
-more than the netlist of 1.2, which the 1.3 base lays out, because of the
-arm and ``ID`` change (652,819 um2 of synthesized cells and 52.007% on the
-floorplan of the 1.3 RTL with the settings of 1.2, run r43). Release 1.4 is
-therefore expected at about 52.58% before any recovery.
+The RTL needs far less. It enters the eight banks at the crossbar's plane
+port, where one set of 75 source multiplexers serves all of them, and the
+transform RAMs at the lane terms that the four RAMs of a port share, and it
+compares by AND and OR reductions of the even and odd bits of each read
+register. The specification's section 12.8 gives the synthesized test logic
+by unit. The table below gives the floorplan figures of the flat netlists
+(run r44), with the settings of release 1.2 in both.
 
-16.2 Cell budget of the bank channels
--------------------------------------
+======================================  ========  ==============  ===========
+Netlist                                 Cells     Cells (um2)     Floorplan
+======================================  ========  ==============  ===========
+1.2, laid out by the 1.3 base (r41)     39,258    651,836         51.99%
+1.3 RTL                                 39,290    652,819         52.007%
+1.4 RTL                                 40,397    666,456         52.232%
+======================================  ========  ==============  ===========
 
-The bank-side part of the test lies where the bank registers are. On the
-placement of run r41 the read registers of every bank and the input
-registers of the upper pairs sit in their channels, while 36 to 46% of the
-input registers of the lower pairs sit in the spine beside them. Each
-channel therefore takes the sources and compares of its two banks, their
-flags and gates, and a share of the broadcast buffers. The table gives each
-channel's standard cells on the globally routed database of run r41, its
-overflow there (tracks over the derated capacity, summed over the channel's
-gcells) and the budget of the test.
+The memory test takes 13,637 um2 and the change of 1.3 983 um2, against the
+586 um2 that the netlist of 1.2 left below 52% of the core
+(6,055,881 um2).
 
-==================  ===========  ==========  ============  ========  ==========  ===========
-Channel             Banks        Cells r41   Area r41      Overflow  Test cells  Test area
-                                             (share)       r41       (budget)    (budget)
-==================  ===========  ==========  ============  ========  ==========  ===========
-west upper          0 and 1      2,288       47,956 um2    26        340         3,900 um2
-                                             (43.7%)
-west lower          2 and 3      1,547       30,375 um2    5         340         3,900 um2
-                                             (27.7%)
-east upper          4 and 5      2,067       43,313 um2    36        340         3,900 um2
-                                             (39.5%)
-east lower          6 and 7      1,555       31,008 um2    18        340         3,900 um2
-                                             (28.3%)
-==================  ===========  ==========  ============  ========  ==========  ===========
+16.2 Bank channels
+------------------
 
-A channel is 784 by 140 um (109,760 um2). With its budget the fullest
-channel (west upper) rises to about 47% of its area. The test adds few
-wires at the channel mouths: the test word (two bits), the address, enable
-and write, the two expected bits and one mismatch flag for each bank, about
-20 nets against the 284 bank wires of a channel. In run r11 a trial that
-held every bank-side register inside its channel overflowed global routing
-by 26,311 tracks, worst at the mouth of the upper east channel, so no
-region or fence holds the test cells there: the placer puts them by their
-registers, and the budget is checked on the global routes of the 1.4
-layout. The transform RAM side of the test (about 8,400 um2) lies in the
-RAM channel and the north band, where run r41 has its worst overflow
-(1,076 tracks around the RAM pairs against 387 in the spine), so the
-congestion around the RAM pairs is judged at global routing as well.
+With the bank sources at the plane port in the spine, each bank channel
+takes only the compares and read register gates of its two banks. The
+crossbar's part of the synthesized test logic less its source multiplexers
+gives about 120 cells and 1,300 um2 for each channel. The table gives each
+channel on the globally routed databases of run r41 (the 1.3 base) and of
+run r44 (the 1.4 layout), as ``make channel-report-test`` reports them:
+standard cells, their area and share of the channel, and the overflow of
+global routing over the derated capacity, summed over the channel's gcells.
+
+==================  ============  =================  ========  ============  =================  ========
+Channel             Cells r41     Area r41           Overflow  Cells r44     Area r44           Overflow
+                                                     r41                                        r44
+==================  ============  =================  ========  ============  =================  ========
+banks 0 and 1       2,288         47,956 (43.7%)     26        3,247         59,080 (53.9%)     7
+banks 2 and 3       1,547         30,375 (27.7%)     5         1,690         34,882 (31.8%)     0
+banks 4 and 5       2,067         43,313 (39.5%)     36        2,080         45,186 (41.2%)     2
+banks 6 and 7       1,555         31,008 (28.3%)     18        1,764         34,450 (31.4%)     2
+==================  ============  =================  ========  ============  =================  ========
+
+A channel is 784 by 140 um (109,760 um2). The channels of banks 2 to 7
+stay near their budget and placement noise. The channel of banks 0 and 1
+gained 959 cells, far more than its budget: the placer drew part of the
+correction lane's adders and repair buffers into its east end beside the
+spine, where the test's controller and plane-port sources now also stand.
+Its overflow still fell from 26 to 7 tracks, and every channel's overflow
+is below that of run r41. In run r11 a region that held every bank-side
+register in its channel overflowed by 26,311 tracks, so no region or
+blockage holds cells out of the channels.
 
 16.3 Area recovery
 ------------------
 
-At 51.99% the netlist of 1.2 leaves 586 um2 below 52% of the core. The
-test logic and the change of 1.3 need about 35,500 um2, so the netlist must
-give up that much where timing allows. The settings below were tried on the
-1.3 RTL (run r43); areas are synthesis figures of the standard cells, and
-the slack is synthesis's estimate of the layout at 9.7 ns.
+The 1.4 netlist has to give up about 14,000 um2 to stay at 52%. Synthesis
+already spends every path's spare time on area, so three settings that could
+take more were tried on the 1.4 RTL (run r44). Each netlist was laid out to
+global routing with the 1.4 settings. The table gives the floorplan figure,
+the worst setup slack and the overflow at global routing, and the area of
+all core cells there (scan, trees, repair and spares included).
 
-=============================================  ==============  =========  ==========
-Synthesis setting                              Cells (um2)     Change     Slack (ns)
-=============================================  ==============  =========  ==========
-settings of 1.2 (medium effort, every          652,628         0          +0.26
-register kept)
-area as the goal                               651,640         -988       +0.20
-equal and constant registers joined            650,663         -1,964     +0.24
-high effort                                    648,961         -3,667     +0.01
-high effort, equal registers joined            648,755         -3,873     +0.00
-highest effort                                 646,243         -6,385     +0.02
-registers free to join or drop                 647,736         -4,892     +0.21
-four tries, the best kept                      652,205         -423       +0.24
-=============================================  ==============  =========  ==========
+===============================================  ==========  ===========  ========  ========  =============
+Synthesis setting                                Cells       Floorplan    Setup     Overflow  Cells at
+                                                 (um2)                    (ns)                global route
+===============================================  ==========  ===========  ========  ========  =============
+settings of 1.2                                  666,456     52.232%      +1.058    470       888,820 um2
+highest effort                                   664,553     52.200%      +0.802    525       893,022 um2
+fan-out trees built as inverter pairs            658,600     52.102%      +1.099    794       890,130 um2
+equal and constant registers joined              663,989     52.191%      +1.203    2,961     887,713 um2
+registers free to join or drop                   663,225     52.178%      +1.112    566       880,922 um2
+===============================================  ==========  ===========  ========  ========  =============
 
-Synthesis already spends every path's spare time on area, so a higher
-effort recovers area only where its longer search finds a smaller mapping,
-and the best setting gives about 6,400 um2, 0.11% of the core. Joining
-equal registers gives less and lets registers of the RTL disappear, which
-sign-off's RTL check pairs by name. The recovery that synthesis can give
-is therefore about a fifth of what the test needs, and 52% can be met only
-with a test logic of about 6,000 um2. The 1.4 netlist takes the settings
-that keep timing at the floorplan and placement, and the utilization that
-they leave is recorded with these figures.
+The highest effort found a smaller mapping but gave away 0.26 ns of setup,
+and repair made its layout 4,200 um2 larger. Fan-out trees built as
+inverter pairs lowered the floorplan figure only because synthesis
+otherwise builds its trees from buffers that placement removes and builds
+anew; the inverter trees stay, and the layout came out 1,310 um2 larger, so
+nothing was recovered. A register policy that drops or joins the registers
+that are constant or equal from reset on took 30 flip-flops off and kept
+timing, and its layout was taken to the GDS. Sign-off's RTL check then
+failed on it: 204 registers and 6 transform RAM inputs (the port B enable
+and write of the RAMs, whose registers are constant with one lane) could
+not be paired with the RTL. Joining registers under the names kept fails in
+the same way, since it drops the same constant registers. None of the three
+is in the 1.4 synthesis, which keeps the settings of 1.2.
+
+The floorplan figure of 1.4 is therefore 52.232%, 0.232 points or about
+14,000 um2 above 52%, and the project's utilization check fails on it
+(``make floorplan-utilization-test``). The miss stays listed with this
+figure. The best figure that any setting reached with timing kept, 52.178%,
+fails the RTL check.
+
+16.4 Layout
+-----------
+
+Every stage of ``scripts/test_layout.mk`` leaves a database and a DEF in
+``build/test/flow/results``, as for the 1.3 base. The spare groups are
+placed after global placement by the 1.4 plan, whose count follows the
+placement by the rules of the 1.3 plan: a group in every 250 um tile whose
+standard cells cover a tenth of it, and three by the registers of each
+control unit. A count other than ``SPARE_GROUPS`` is written to
+``reports/spare_count.txt`` with a warning instead of stopping the flow. The
+placement of the 1.4 netlist gives 42 groups (33 on the grid), as the 1.3
+base has. Placements of other netlists gave 43 (the 1.3 RTL, and the 1.4
+RTL under the free register policy).
+
+After the clock tree and its timing repair, hold is repaired in the shift
+mode's constraints (``flow/lp/shift_hold.tcl``) and then in the capture
+mode's (``flow/test/capture_hold.tcl``), each with the flow's 0.1 ns margin,
+the SRAM clock pins' further 0.2 ns, and the input ports repaired against a
+tester hold 0.20 ns earlier for metal fill.
+
+16.5 Capture mode
+-----------------
+
+In a capture cycle ``test_mode`` is high and ``scan_en`` low, so every
+domain runs on the ``core_clk`` pad through the clock multiplexers and each
+crossing of the function is a path on one clock. The capture constraints
+(``constraints/badlands_capture.sdc``) time ``core_clk`` at 40 ns with the
+tester's port timing of the shift mode, ``sweep_trig`` among the tester's
+inputs because the first stage of its synchronizer takes the pin in a
+capture cycle, and ``rst_n`` bounded as in shift. They copy none of the
+crossing exceptions of the functional mode. Setup is judged at the slow
+corner and hold at the fast corner.
+
+The capture step found nothing to repair. The crossing paths already had
+hold to spare after the tree stage, and the kit's scan flip-flop times hold
+at its functional input whatever its scan enable, so the shift step times
+and repairs the same paths. The table gives the census of each step under
+the capture constraints at the fast corner, on placement parasitics (``make
+capture-hold-report-test``, run r44), with the setup slack under the layout
+constraints.
+
+==========================  ================  ===========  ================  ============
+Stage                       Endpoints below   Crossings    Cells added       Setup, layout
+                            0.1 ns            below 0.1    by the step       constraints
+==========================  ================  ===========  ================  ============
+clock tree and repair       0                 0                              +0.855 ns
+shift-mode hold             0                 0            16 (183 um2)      +0.855 ns
+capture-mode hold           0                 0            0                 +0.855 ns
+==========================  ================  ===========  ================  ============
+
+The capture step therefore costs neither setup nor power in the functional
+mode. With sign-off's parasitics the worst crossing keeps +0.103 ns of hold
+at the fast corner (the host FIFO's write pointer into its synchronizer),
+and none of the 57 crossing endpoints within 5 ns of hold lies below 0.10 ns
+(``make capture-crossings-test``). No receiving flip-flop of a crossing
+needs a mask in the patterns.
+
+16.6 Timing and routing
+-----------------------
+
+Sign-off's slack, clocks, electrical and constraint checks passed on the
+final layout of run r44 in all three modes and at the three corners, and its
+equivalence and RTL checks passed on its final netlist. The table gives the
+worst setup slack (between registers, and at an output where that is lower)
+and the worst hold slack of each mode and corner.
+
+=======  ========  ===========  ===============  ===========
+Mode     Corner    Setup (ns)   Output (ns)      Hold (ns)
+=======  ========  ===========  ===============  ===========
+func     slow      +0.749       +0.975           +0.207
+func     typical   +3.982       +4.246           +0.156
+func     fast      +4.563       +5.931           +0.089
+shift    slow      +16.062      +10.366          +0.232
+shift    typical   +17.171      +13.637          +0.156
+shift    fast      +17.750      +15.290          +0.089
+capture  slow      +16.062      +10.366          +0.232
+capture  typical   +17.171      +13.637          +0.156
+capture  fast      +17.750      +15.290          +0.089
+=======  ========  ===========  ===============  ===========
+
+The worst func setup path runs inside the drift estimator. The worst hold
+paths end at the scan input of a flip-flop or at an ADC input register, and
+Liberty times the scan input in capture as well, so capture shows the
+figures of shift. Global routing ended with 479 tracks over the derated
+capacity and no edge short of tracks (1,569 in run r41), the spine with 195
+and the transform RAM area with 271. Detailed routing ended with no
+violation, and the router's own check found none on the final database.

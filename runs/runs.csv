@@ -42,3 +42,4 @@ r40_spare_trials,63ee2f8,1.3 base whole sign-off probe (29.415 mW) and ECO parti
 r41_spare_release,63ee2f8,sign-off of the 1.3 base and of 1.3 (29.418 mW) with the guard of 1.0 to 1.2,0.000,0.000,0.089,,0,876807,52011
 r42_bench_release,24e479d,late-trigger bench on both 1.3 layouts; 1.2 and 1.3 pass the release bars,0.000,0.000,0.089,,0,876807,52011
 r43_rebuild_spare_trial,0e878ec,rebuild after r41 traced to a bench file; spare trial rewire: 13 of 42 groups fail on the 1.3 base and none on trial layouts with the 1.4 plan,,,,,,,
+r44_test_layout,4151e4d,1.4 to GDS with partial sign-off (sdc slack electrical clocks equiv rtl); floorplan 52.232% misses 52%,0.000,0.000,0.089,479,0,898881,53953
