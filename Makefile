@@ -162,6 +162,7 @@ include scripts/test_layout.mk
 include scripts/test_bench.mk
 include scripts/test_spares.mk
 include scripts/test_signoff.mk
+include scripts/atpg.mk
 SIGNOFF_CHECKS := $(OWN_CHECKS)
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.

@@ -1,0 +1,428 @@
+# -----------------------------------------------------------------------------
+# atpg.py : stuck-at patterns of a full-scan netlist
+# -----------------------------------------------------------------------------
+
+# python3 scripts/atpg/atpg.py --netlist FINAL.v --def FINAL.def --liberty LIB ... --library LIBFAULTSIM.so
+#                              --out DIR [--chain-report TSV] [--mask PATTERN ...] [--seed N] [--threads N]
+
+import argparse
+import json
+import multiprocessing
+import os
+import sys
+import time
+
+import numpy
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import faults as faultlib
+import liberty
+import model as modellib
+import netlist
+import patterns as patternlib
+from engine import FREE_MODE, FREE_TIES, OPEN_MACROS, UNMASK, Engine
+
+CHECK = "atpg"
+
+
+def fail(message):
+    print(f"{CHECK}: FAIL, {message}")
+    sys.exit(1)
+
+
+class Clock:
+    def __init__(self):
+        self.start = time.time()
+        self.last = self.start
+        self.phases = []
+
+    def mark(self, name):
+        now = time.time()
+        self.phases.append((name, now - self.last))
+        print(f"{name}: {now - self.last:.1f} s", flush=True)
+        self.last = now
+
+    def total(self):
+        return time.time() - self.start
+
+
+# -----------------------------------------------------------------------------
+# Search of one fault
+# -----------------------------------------------------------------------------
+
+def solve(engine, fault, mode, conflicts, solver_name, assumptions=None):
+    """'sat' with the cube as {free net: bit}, 'unsat', 'abort' or 'none'
+    (no observed point in reach)."""
+    from pysat.solvers import Solver
+    built = engine.cnf(fault, mode)
+    if built is None:
+        return "none", None
+    clauses, sources, variables = built
+    ends = numpy.flatnonzero(clauses == 0)
+    flat = clauses.tolist()
+    with Solver(name=solver_name) as solver:
+        start = 0
+        for end in ends.tolist():
+            solver.add_clause(flat[start:end])
+            start = end + 1
+        solver.conf_budget(conflicts)
+        literals = []
+        if assumptions:
+            for net, variable in sources.tolist():
+                bit = assumptions.get(net)
+                if bit is not None:
+                    literals.append(variable if bit else -variable)
+        verdict = solver.solve_limited(assumptions=literals)
+        if verdict is None:
+            return "abort", None
+        if not verdict:
+            return "unsat", None
+        values = solver.get_model()
+        cube = {}
+        for net, variable in sources.tolist():
+            cube[net] = 1 if values[variable - 1] > 0 else 0
+        return "sat", cube
+
+
+def classify_untestable(engine, fault, masks, conflicts, solver_name):
+    """The class of a fault that no capture in the test mode can show."""
+    steps = [(OPEN_MACROS, faultlib.BLOCKED)]
+    if masks:
+        steps.append((OPEN_MACROS | UNMASK, faultlib.MASKED))
+    steps.append((OPEN_MACROS | UNMASK | FREE_MODE, faultlib.TIED_MODE))
+    steps.append((OPEN_MACROS | UNMASK | FREE_MODE | FREE_TIES, faultlib.TIED_CELL))
+    reachable = False
+    for mode, name in steps:
+        verdict, cube = solve(engine, fault, mode, conflicts, solver_name)
+        if verdict == "sat":
+            return name
+        if verdict == "abort":
+            return faultlib.ABORTED
+        if verdict == "unsat":
+            reachable = True
+    return faultlib.REDUNDANT if reachable else faultlib.UNUSED
+
+
+def prepare(netlist_path, def_path, liberty_paths, macros, masks, chain_report):
+    """The design, its chains from the DEF checked against the netlist (and
+    the stitching report, where one is given), and its capture model."""
+    cells = liberty.read_cells(liberty_paths, macros=[macros])
+    design = netlist.read_verilog(netlist_path, cells)
+    layout = netlist.read_def(def_path, cells)
+    mode = modellib.TestMode()
+    mode.masks = list(masks)
+    chains = modellib.trace_chains(layout, cells, mode)
+    netlist_chains = modellib.trace_chains(design, cells, mode)
+    modellib.compare_chains(chains, netlist_chains, "the DEF", "the netlist")
+    if chain_report:
+        report = modellib.read_chain_report(chain_report)
+        for chain in chains:
+            if report.get(chain.index) != chain.flops:
+                raise modellib.ModelError(f"chain {chain.index} of the DEF differs from {chain_report}")
+    model = modellib.build(design, cells, mode, chains)
+    return design, cells, chains, model, mode
+
+
+def fault_list(model):
+    """Every fault, the collapsed representatives and the faults that the
+    chain test is credited with."""
+    every = faultlib.enumerate_faults(model)
+    faultlib.place_faults(model, every)
+    representatives = faultlib.collapse(model, every)
+    faultlib.clock_rules(model, every)
+    credited = faultlib.scan_rules(model, every)
+    return every, representatives, credited
+
+
+_search = None
+
+
+def _search_fault(index):
+    """One fault in a worker: ('sat', cube) or (verdict, class)."""
+    engine, masks, conflicts, solver_name = _search
+    result, cube = solve(engine, index, 0, conflicts, solver_name)
+    if result == "sat":
+        return result, cube
+    if result == "abort":
+        return result, faultlib.ABORTED
+    return result, classify_untestable(engine, index, masks, conflicts, solver_name)
+
+
+# -----------------------------------------------------------------------------
+# Main
+# -----------------------------------------------------------------------------
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--liberty", nargs="+", required=True)
+    parser.add_argument("--macros", default="RM_.*")
+    parser.add_argument("--library", required=True)
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--chain-report")
+    parser.add_argument("--mask", nargs="*", default=[])
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--conflicts", type=int, default=20000)
+    parser.add_argument("--random-stop", type=float, default=0.0001)
+    parser.add_argument("--random-limit", type=int, default=128)
+    parser.add_argument("--solver", default="cd19")
+    parser.add_argument("--shift-ns", type=float, default=40.0)
+    parser.add_argument("--name", default=None)
+    arguments = parser.parse_args()
+    clock = Clock()
+    os.makedirs(arguments.out, exist_ok=True)
+    for path in [arguments.netlist, arguments.def_file, arguments.library] + arguments.liberty + \
+            ([arguments.chain_report] if arguments.chain_report else []):
+        if not os.path.exists(path):
+            fail(f"{path} does not exist, so the generator cannot run")
+
+    # -------------------------------------------------------------------------
+    # Netlist, chains and model
+    # -------------------------------------------------------------------------
+    try:
+        design, cells, chains, model, mode = prepare(arguments.netlist, arguments.def_file, arguments.liberty,
+                                                     arguments.macros, arguments.mask, arguments.chain_report)
+    except (ValueError, OSError, modellib.ModelError) as error:
+        fail(str(error))
+    clock.mark("model")
+    # -------------------------------------------------------------------------
+    # Faults
+    # -------------------------------------------------------------------------
+    every, representatives, credited = fault_list(model)
+    collapsed = [every[number] for number in representatives]
+    verdict = {}
+    # A fault that the chain test finds is credited there even where the
+    # capture cycle's constants hold its site, as for a scan enable pin at 0.
+    for number in representatives:
+        fault = every[number]
+        if fault.kind == "clock":
+            verdict[number] = fault.rule
+        elif fault.kind == "none":
+            verdict[number] = faultlib.UNUSED
+        elif number not in credited:
+            tied = faultlib.tied_by_constant(model, fault)
+            if tied:
+                verdict[number] = tied
+    data = [number for number in representatives if every[number].kind in ("stem", "pin")]
+    data_position = {number: index for index, number in enumerate(data)}
+    clock.mark("faults")
+    print(f"faults: {len(every)} on cell pins, {len(collapsed)} after collapsing, "
+          f"{len(data)} in the capture model", flush=True)
+
+    engine = Engine(model, [every[number] for number in data], arguments.library, arguments.threads)
+    inputs = len(engine.free_nets)
+    alive = numpy.array([0 if number in verdict else 1 for number in data], dtype=numpy.uint8)
+    rng = numpy.random.default_rng(arguments.seed)
+    kept = []
+
+    def run(bits, targeted=()):
+        detected, one, zero = engine.simulate(bits, alive, dropping=True)
+        useful = set()
+        for index in numpy.flatnonzero(detected).tolist():
+            word = int(detected[index])
+            pattern = (word & -word).bit_length() - 1
+            useful.add(pattern)
+            verdict[data[index]] = faultlib.DETECTED
+        for pattern in sorted(useful):
+            kept.append(bits[pattern].copy())
+        return len(numpy.flatnonzero(detected)), len(useful)
+
+    # -------------------------------------------------------------------------
+    # Random patterns
+    # -------------------------------------------------------------------------
+    random_batches = 0
+    total = len(collapsed)
+    while random_batches < arguments.random_limit:
+        bits = rng.integers(0, 2, size=(64, inputs), dtype=numpy.uint8)
+        found, useful = run(bits)
+        random_batches += 1
+        if found < max(1, arguments.random_stop * total):
+            break
+    random_kept = len(kept)
+    clock.mark("random")
+    print(f"random: {random_batches * 64} patterns, {random_kept} kept, "
+          f"{sum(1 for v in verdict.values() if v == faultlib.DETECTED)} faults detected", flush=True)
+
+    # -------------------------------------------------------------------------
+    # Chain test credit
+    # -------------------------------------------------------------------------
+    for number in data:
+        if alive[data_position[number]] and number in credited:
+            verdict[number] = faultlib.CHAIN
+            alive[data_position[number]] = 0
+    for number in representatives:
+        if every[number].kind == "clock":
+            continue
+        if number in credited and number not in verdict:
+            verdict[number] = faultlib.CHAIN
+
+    # -------------------------------------------------------------------------
+    # Deterministic search
+    # -------------------------------------------------------------------------
+    # Workers share the library's model through fork and search a round of
+    # faults each time. Tests are merged into patterns where their inputs
+    # agree, random-filled, and simulated against every fault still open.
+    global _search
+    _search = (engine, bool(mode.masks), arguments.conflicts, arguments.solver)
+    pool = multiprocessing.get_context("fork").Pool(arguments.threads)
+    searched = 0
+    partial = []
+    status = {"sat": 0, "unsat": 0, "abort": 0, "none": 0, "missed": 0}
+
+    def flush():
+        if not partial:
+            return
+        bits = rng.integers(0, 2, size=(len(partial), inputs), dtype=numpy.uint8)
+        for row, (assigned, faults_of_row) in enumerate(partial):
+            for position, bit in assigned.items():
+                bits[row, position] = bit
+            for number in faults_of_row:
+                alive[data_position[number]] = 1
+        run(bits)
+        for assigned, faults_of_row in partial:
+            for number in faults_of_row:
+                if verdict.get(number) != faultlib.DETECTED:
+                    status["missed"] += 1
+                    verdict[number] = faultlib.UNDETECTED
+                    alive[data_position[number]] = 0
+        partial.clear()
+
+    # A window of faults stays in flight, so that one slow search holds up
+    # nothing else. Faults that a flushed pattern finds are not sent.
+    queue = [number for number in data if alive[data_position[number]]]
+    cursor = 0
+    flight = {}
+    window = 8 * arguments.threads
+    while cursor < len(queue) or flight:
+        while cursor < len(queue) and len(flight) < window:
+            number = queue[cursor]
+            cursor += 1
+            if alive[data_position[number]]:
+                flight[number] = pool.apply_async(_search_fault, (data_position[number],))
+        done = [number for number, task in flight.items() if task.ready()]
+        if not done:
+            next(iter(flight.values())).wait(0.01)
+            continue
+        for number in done:
+            result, found = flight.pop(number).get()
+            index = data_position[number]
+            searched += 1
+            status[result] += 1
+            alive[index] = 0
+            if result != "sat":
+                verdict[number] = found
+                continue
+            assigned = {engine.free_position[net]: bit for net, bit in found.items()}
+            placed = False
+            for row in partial:
+                if all(row[0].get(position, bit) == bit for position, bit in assigned.items()):
+                    row[0].update(assigned)
+                    row[1].append(number)
+                    placed = True
+                    break
+            if not placed:
+                if len(partial) == 64:
+                    flush()
+                partial.append((dict(assigned), [number]))
+    flush()
+    pool.close()
+    pool.join()
+    clock.mark("search")
+    print(f"search: {searched} faults, {status['sat']} tests, {status['unsat']} untestable, "
+          f"{status['abort']} aborted, {status['none']} out of reach, {status['missed']} tests that missed",
+          flush=True)
+
+    # -------------------------------------------------------------------------
+    # Compaction
+    # -------------------------------------------------------------------------
+    detected_faults = [data_position[number] for number in data if verdict.get(number) == faultlib.DETECTED]
+    alive[:] = 0
+    alive[detected_faults] = 1
+    order = list(range(len(kept)))[::-1]
+    needed = set()
+    for start in range(0, len(order), 64):
+        chunk = order[start:start + 64]
+        bits = numpy.array([kept[index] for index in chunk], dtype=numpy.uint8)
+        detected, one, zero = engine.simulate(bits, alive, dropping=True)
+        for index in numpy.flatnonzero(detected).tolist():
+            word = int(detected[index])
+            needed.add(chunk[(word & -word).bit_length() - 1])
+    lost = int(alive.sum())
+    if lost:
+        fail(f"{lost} faults that the patterns detected were not found again in compaction")
+    final = [kept[index] for index in sorted(needed)]
+    clock.mark("compaction")
+
+    # -------------------------------------------------------------------------
+    # Expected responses and the pattern file
+    # -------------------------------------------------------------------------
+    name = arguments.name or design.name
+    responses = []
+    for start in range(0, len(final), 64):
+        bits = numpy.array(final[start:start + 64], dtype=numpy.uint8)
+        alive[:] = 0
+        detected, one, zero = engine.simulate(bits, alive, dropping=False)
+        for row in range(len(bits)):
+            responses.append(((one >> numpy.uint64(row)) & numpy.uint64(1), (zero >> numpy.uint64(row)) & numpy.uint64(1)))
+    with open(os.path.join(arguments.out, "chains.tsv"), "w") as handle:
+        handle.write("chain\tposition\tinstance\tload_inversion\tunload_inversion\tscan_pin\toutput_pin\n")
+        for chain in chains:
+            for position, flop in enumerate(chain.flops):
+                cell = cells[design.instances[flop][0]]
+                output = next(pin for pin in cell.outputs if cell.functions.get(pin) == cell.flop["state"])
+                handle.write(f"{chain.index}\t{position}\t{flop}\t{chain.parity[position]}\t"
+                             f"{patternlib.tail_parity(chain, position)}\t{cell.flop['scan_in']}\t{output}\n")
+    pattern_path = os.path.join(arguments.out, "patterns.txt")
+    patternlib.write(pattern_path, name, model, engine, final, responses, mode)
+    clock.mark("patterns")
+
+    # -------------------------------------------------------------------------
+    # Report
+    # -------------------------------------------------------------------------
+    for number in representatives:
+        verdict.setdefault(number, faultlib.UNDETECTED)
+    counts = {name: [0, 0] for name in faultlib.CLASSES}
+    for number in representatives:
+        counts[verdict[number]][0] += 1
+        counts[verdict[number]][1] += every[number].members
+    longest = max(len(chain.flops) for chain in chains)
+    seconds = (len(final) + 1) * (longest + 1) * arguments.shift_ns * 1e-9
+    summary = {"name": name, "netlist": os.path.abspath(arguments.netlist), "faults": len(every),
+               "collapsed": len(collapsed), "classes": counts, "patterns": len(final),
+               "random_patterns": random_batches * 64, "random_kept": random_kept,
+               "chains": [len(chain.flops) for chain in chains], "lockups": sum(len(c.lockups) for c in chains),
+               "tester_seconds": seconds, "masked_flops": model.masked, "search": status,
+               "run_seconds": clock.total(), "phases": clock.phases, "seed": arguments.seed,
+               "conflicts": arguments.conflicts}
+    for index, weight in ((0, "collapsed"), (1, "uncollapsed")):
+        everything = sum(value[index] for value in counts.values())
+        detected = counts[faultlib.DETECTED][index] + counts[faultlib.CHAIN][index]
+        untestable = sum(counts[name][index] for name in (faultlib.REDUNDANT, faultlib.UNUSED,
+                                                          faultlib.TIED_MODE, faultlib.TIED_CELL))
+        summary[f"test_coverage_{weight}"] = detected / max(1, everything - untestable)
+        summary[f"fault_coverage_{weight}"] = detected / max(1, everything)
+    with open(os.path.join(arguments.out, "summary.json"), "w") as handle:
+        json.dump(summary, handle, indent=1)
+    with open(os.path.join(arguments.out, "faults.txt"), "w") as handle:
+        handle.write("class\tfault\tmembers\n")
+        for number in representatives:
+            fault = every[number]
+            handle.write(f"{faultlib.SHORT[verdict[number]]}\t{fault.name()}\t{fault.members}\n")
+    with open(os.path.join(arguments.out, "members.txt"), "w") as handle:
+        handle.write("fault\trepresentative\n")
+        for fault in every:
+            handle.write(f"{fault.name()}\t{every[fault.representative].name()}\n")
+    patternlib.write_report(os.path.join(arguments.out, "report.txt"), summary)
+    print(open(os.path.join(arguments.out, "report.txt")).read(), end="")
+    if status["missed"]:
+        fail(f"{status['missed']} tests from the search did not detect their fault in simulation")
+    print(f"{CHECK}: PASS, {len(final)} patterns, test coverage {100 * summary['test_coverage_collapsed']:.2f}% "
+          f"and fault coverage {100 * summary['fault_coverage_collapsed']:.2f}% of {len(collapsed)} collapsed faults "
+          f"in {clock.total():.0f} s")
+
+
+if __name__ == "__main__":
+    main()
