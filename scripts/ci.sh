@@ -101,6 +101,10 @@ step masks-fail make test-check-masks
 step test-sources make test-sources
 step test-model-tests python3 -m pytest -q build/test/src/model
 
+# ---- release 1.4: the pattern generator and its checks on a small case ----
+step atpg-case make atpg-case
+step atpg-case-fails make test-atpg-case
+
 echo
 if [ "$failed" -gt 0 ]; then
     echo "failed: ${failures[*]}"
