@@ -26,8 +26,8 @@ ATPG_LIBRARY     := $(BUILD)/atpg/libfaultsim.so
 ATPG_TIMEOUT     := timeout 3600
 ATPG_PYTHON      := python3 scripts/atpg
 
-.PHONY: atpg atpg-library atpg-patterns atpg-forced atpg-verdicts atpg-checks atpg-chip \
-        test-atpg test-atpg-patterns test-atpg-forced test-atpg-verdicts test-atpg-checks \
+.PHONY: atpg atpg-library atpg-patterns atpg-forced atpg-verdicts atpg-chain atpg-checks atpg-chip \
+        test-atpg test-atpg-patterns test-atpg-forced test-atpg-verdicts test-atpg-chain test-atpg-checks \
         atpg-case atpg-case-checks test-atpg-case atpg-spare atpg-metal
 
 # -----------------------------------------------------------------------------
@@ -117,9 +117,27 @@ atpg-verdicts: $(ATPG_LIBRARY)
 	@$(call REQUIRE,atpg-verdicts,$(ATPG_OUT)/patterns.txt)
 	@$(call VERDICT,atpg-verdicts,$(call ATPG_VERDICTS,$(ATPG_OUT),$(ATPG_NETLIST),$(ATPG_OUT)/verdicts,atpg-verdicts),$(ATPG_OUT)/verdicts.log)
 
+# (d) Faults credited to the chain test, drawn with the seed, each placed
+# through a whole load, capture and unload of pattern 0, must make it fail:
+# RUN NETLIST DIR CHECK SAMPLE_COMMAND
+ATPG_FLUSH = mkdir -p $(3); rm -f $(3)/simulation.log; \
+             $(5) && \
+             $(ATPG_PYTHON)/bench.py flush $(1)/patterns.txt $(2) $(3)/sample.txt $(3) && \
+             ( cd $(3) && $(CHECK_TIMEOUT) $(call ATPG_SIM,atpg_bench,$(abspath $(3))/atpg_bench.sv $(abspath $(3))/netlist.v \
+                 $(ATPG_SIM_MODELS)) ) > $(3)/simulation.log 2>&1; \
+             $(ATPG_PYTHON)/bench.py judge-flush $(4) $(3)/sample.txt $(3)/simulation.log
+
+ATPG_CHAIN_FAULTS ?= 8
+ATPG_CHAIN_SAMPLE  = $(ATPG_PYTHON)/bench.py chain-sample atpg-chain $(ATPG_OUT) $(ATPG_OUT)/chain/sample.txt \
+                         --count $(ATPG_CHAIN_FAULTS) --seed $(ATPG_CHECK_SEED) $(ATPG_MODEL_ARGS)
+
+atpg-chain: $(ATPG_LIBRARY)
+	@$(call REQUIRE,atpg-chain,$(ATPG_OUT)/patterns.txt)
+	@$(call VERDICT,atpg-chain,$(call ATPG_FLUSH,$(ATPG_OUT),$(ATPG_NETLIST),$(ATPG_OUT)/chain,atpg-chain,$(ATPG_CHAIN_SAMPLE)),$(ATPG_OUT)/chain.log)
+
 atpg-checks:
 	@status=0; \
-	for check in atpg-patterns atpg-forced atpg-verdicts; do $(MAKE) --no-print-directory $$check || status=1; done; \
+	for check in atpg-patterns atpg-forced atpg-verdicts atpg-chain; do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
 
 # The whole chip: patterns, then the three checks. For release 1.4 the
@@ -178,9 +196,18 @@ test-atpg-verdicts:
 	@$(call MUST_FAIL,atpg-verdicts,$(ATPG_PYTHON)/bench.py judge-parallel atpg-verdicts $(ATPG_OUT)/patterns.txt \
 	    $(ATPG_TESTS)/predictions.txt $(ATPG_OUT)/verdicts/flops.txt $(ATPG_OUT)/verdicts/simulation.log,$(ATPG_TESTS)/verdicts.log,^atpg-verdicts: FAIL$(comma) 1 of [0-9]+ runs differ)
 
+# (d) must fail where the sample's first fault is a clear pin held at its
+# inactive value, which neither the shift nor the capture can see.
+test-atpg-chain:
+	@$(call REQUIRE,test-atpg-chain,$(ATPG_OUT)/chain/sample.txt)
+	@mkdir -p $(ATPG_TESTS)/chain
+	@$(ATPG_PYTHON)/plant.py harmless $(ATPG_OUT)/chain/sample.txt $(ATPG_OUT)/chains.tsv RESET_B 1 \
+	    $(ATPG_TESTS)/chain/sample.txt || { echo "test-atpg-chain: FAIL, the harmless fault was not planted"; exit 1; }
+	@$(call MUST_FAIL,atpg-chain,$(call ATPG_FLUSH,$(ATPG_OUT),$(ATPG_NETLIST),$(ATPG_TESTS)/chain,atpg-chain,true),$(ATPG_TESTS)/chain.log,^atpg-chain: FAIL$(comma) 1 of [0-9]+ faults credited to the chain test left it passing)
+
 test-atpg-checks:
 	@status=0; \
-	for check in test-atpg test-atpg-patterns test-atpg-forced test-atpg-verdicts; do \
+	for check in test-atpg test-atpg-patterns test-atpg-forced test-atpg-verdicts test-atpg-chain; do \
 	    $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
@@ -196,6 +223,7 @@ ATPG_CASE      := tests/cases/atpg
 ATPG_CASE_OUT  := $(BUILD)/atpg/case
 ATPG_CASE_VARS  = ATPG_NAME=atpg_case ATPG_OUT=$(ATPG_CASE_OUT) ATPG_NETLIST=$(ATPG_CASE)/atpg_case.v \
                   ATPG_DEF=$(ATPG_CASE_OUT)/atpg_case.def ATPG_CHAINS= ATPG_MACROS='box_.*' ATPG_FAULTS=60 \
+                  ATPG_CHAIN_FAULTS=20 \
                   ATPG_LIBS="$(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(CURDIR)/$(ATPG_CASE)/box_2x2.lib" \
                   ATPG_SIM_MODELS=$(CURDIR)/$(ATPG_CASE)/box_2x2.v
 

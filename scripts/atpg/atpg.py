@@ -389,7 +389,10 @@ def main():
         counts[verdict[number]][0] += 1
         counts[verdict[number]][1] += every[number].members
     longest = max(len(chain.flops) for chain in chains)
-    seconds = (len(final) + 1) * (longest + 1) * arguments.shift_ns * 1e-9
+    # Loads overlap unloads: each pattern takes a load and a capture cycle,
+    # the last unload one load more, and the chain test twice the longest
+    # chain.
+    seconds = ((len(final) + 1) * (longest + 1) + 2 * longest) * arguments.shift_ns * 1e-9
     summary = {"name": name, "netlist": os.path.abspath(arguments.netlist), "faults": len(every),
                "collapsed": len(collapsed), "classes": counts, "patterns": len(final),
                "random_patterns": random_batches * 64, "random_kept": random_kept,

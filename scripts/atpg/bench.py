@@ -524,6 +524,185 @@ def judge_forced(arguments):
           f"{count} of {compared} compared bits differ")
 
 
+def chain_sample(arguments):
+    """Faults that the chain test is credited with, drawn with the seed,
+    each as a net to force or a pin to tie."""
+    import atpg
+
+    check = arguments.check
+    design, cells, chains, model, mode = atpg.prepare(arguments.netlist, arguments.def_file, arguments.liberty,
+                                                      arguments.macros, arguments.mask, None)
+    every, representatives, credited = atpg.fault_list(model)
+    classes = {}
+    with open(os.path.join(arguments.run, "faults.txt")) as handle:
+        handle.readline()
+        for line in handle:
+            short, name, members = line.rstrip("\n").split("\t")
+            classes[name] = short
+    chosen = sorted(every[number].name() for number in representatives if classes.get(every[number].name()) == "DC")
+    if not chosen:
+        fail(check, "the run credits no fault to the chain test")
+    by_name = {every[number].name(): every[number] for number in representatives}
+    sample = random.Random(arguments.seed).sample(chosen, min(arguments.count, len(chosen)))
+    with open(arguments.out, "w") as handle:
+        handle.write(f"seed {arguments.seed}\n")
+        for index, name in enumerate(sample):
+            fault = by_name[name]
+            cell = cells[design.instances[fault.instance][0]]
+            net = design.instances[fault.instance][1].get(fault.pin)
+            if fault.pin in cell.outputs and net is not None:
+                kind = "stem"
+            else:
+                kind, net = "pin", None
+            handle.write(f"fault {index} DC {kind} {fault.instance} {fault.pin} {fault.value} {net or '-'} -1\n")
+    print(f"drew {len(sample)} of {len(chosen)} faults credited to the chain test (seed {arguments.seed})")
+
+
+FLUSH = r"""`timescale 1ns/1ps
+module atpg_bench;
+
+  localparam int CHAINS   = @CHAINS@;
+  localparam int SHIFTS   = @SHIFTS@;
+  localparam int INPUTS   = @INPUTS@;
+  localparam int FAULTS   = @FAULTS@;
+  localparam real PERIOD_NS = @PERIOD@;
+
+  logic clock = 1'b0;
+  logic scan_enable = 1'b1;
+  logic [CHAINS-1:0] scan_bits = '0;
+  logic [INPUTS-1:0] inputs_now = '0;
+  int fault = -1;
+
+@DECLARATIONS@
+
+  @TOP@ dut (
+@CONNECTIONS@
+  );
+
+  always #(PERIOD_NS / 2.0) clock = ~clock;
+
+  task automatic place_fault(input int number);
+    case (number)
+@FORCE_FAULT@
+      default: ;
+    endcase
+  endtask
+
+  task automatic lift_fault(input int number);
+    case (number)
+@RELEASE_FAULT@
+      default: ;
+    endcase
+  endtask
+
+  // The chain test with each fault placed: 0011 repeated goes into every
+  // chain for twice the longest chain, and from its own length on each
+  // chain must return the sequence. Only a known wrong bit counts, since an
+  // unknown one could read right on the tester.
+  function automatic logic flush_bit(input int shift);
+    return shift % 4 >= 2;
+  endfunction
+
+  initial begin
+    int wrong;
+    int compared;
+    for (int number = 0; number <= FAULTS; number++) begin
+      fault = number < FAULTS ? number : -1;
+      place_fault(fault);
+      wrong = 0;
+      compared = 0;
+      for (int shift = 0; shift < 2 * SHIFTS; shift++) begin
+        @(negedge clock);
+@FLUSH_BODY@
+      end
+      lift_fault(fault);
+      if (number < FAULTS)
+        $display("FAULT %0d compared %0d wrong %0d", number, compared, wrong);
+      else
+        $display("GOOD compared %0d wrong %0d", compared, wrong);
+    end
+    $display("SUMMARY faults %0d", FAULTS);
+    $finish;
+  end
+
+endmodule
+"""
+
+
+def flush(arguments):
+    header, patterns = patternlib.read(arguments.patterns)
+    design = read_design(arguments.netlist)
+    faults, runs = read_predictions(arguments.sample)
+    os.makedirs(arguments.dir, exist_ok=True)
+    edits = {}
+    for index, fault in faults.items():
+        if fault["kind"] == "pin":
+            edits.setdefault((fault["instance"], fault["pin"]), []).append(index)
+    write_faulty_netlist(arguments.netlist, os.path.join(arguments.dir, "netlist.v"), edits, faults)
+    declarations, connections = port_wiring(design, header)
+    shifts = max(chain["length"] for chain in header["chains"])
+    body = []
+    for chain in header["chains"]:
+        index, length, inversion = chain["index"], chain["length"], chain["inversion"]
+        scan_out = escaped(chain["scan_out"])
+        expected = f"flush_bit(shift - {length})" + (" ^ 1'b1" if inversion else "")
+        body.append(f"        if (shift >= {length}) begin")
+        body.append("          compared++;")
+        body.append(f"          if ({scan_out} !== 1'bx && {scan_out} !== ({expected}))")
+        body.append("            wrong++;")
+        body.append("        end")
+        body.append(f"        scan_bits[{index}] = flush_bit(shift);")
+    force_fault, release_fault = [], []
+    for index, fault in sorted(faults.items()):
+        if fault["kind"] == "stem":
+            target = f"dut.{hierarchical(fault['net'])}"
+            force_fault.append(f"      {index}: force {target}= 1'b{fault['value']};")
+            release_fault.append(f"      {index}: release {target};")
+    text = FLUSH
+    for key, value in {"CHAINS": str(len(header["chains"])), "SHIFTS": str(shifts),
+                       "INPUTS": str(max(1, len(header["inputs"]))), "FAULTS": str(len(faults)),
+                       "PERIOD": f"{PERIOD_NS:.1f}", "DECLARATIONS": "\n".join(declarations), "TOP": design.name,
+                       "CONNECTIONS": ",\n".join(connections), "FORCE_FAULT": "\n".join(force_fault),
+                       "RELEASE_FAULT": "\n".join(release_fault), "FLUSH_BODY": "\n".join(body)}.items():
+        text = text.replace(f"@{key}@", value)
+    with open(os.path.join(arguments.dir, "atpg_bench.sv"), "w") as handle:
+        handle.write(text)
+
+
+def judge_flush(arguments):
+    check = arguments.check
+    faults, runs = read_predictions(arguments.sample)
+    if not os.path.exists(arguments.log):
+        fail(check, f"{arguments.log} does not exist, so the check cannot run")
+    results = {}
+    summary = False
+    good = None
+    for line in open(arguments.log):
+        fields = line.split()
+        if fields and fields[0] == "FAULT":
+            results[int(fields[1])] = (int(fields[3]), int(fields[5]))
+        elif fields and fields[0] == "GOOD":
+            good = (int(fields[2]), int(fields[4]))
+        elif fields and fields[0] == "SUMMARY":
+            summary = True
+    if not summary or good is None:
+        fail(check, f"the simulation ended without its summary, see {arguments.log}")
+    if good[1] or not good[0]:
+        fail(check, f"the chain test fails without a fault ({good[1]} of {good[0]} bits wrong)")
+    missed = []
+    for index, fault in sorted(faults.items()):
+        if index not in results:
+            fail(check, f"fault {index} has no result, see {arguments.log}")
+        compared, mismatches = results[index]
+        if mismatches == 0:
+            missed.append(f"{fault['instance']}/{fault['pin']} sa{fault['value']}")
+    if missed:
+        fail(check, f"{len(missed)} of {len(faults)} faults credited to the chain test left it passing "
+                    f"(first: {missed[0]})")
+    print(f"{check}: PASS, each of {len(faults)} faults credited to the chain test made it return a wrong bit, "
+          f"and it passes without a fault ({good[0]} bits compared)")
+
+
 def read_predictions(path):
     faults = {}
     runs = []
@@ -864,6 +1043,27 @@ def main():
     command.add_argument("check")
     command.add_argument("dir")
     command.add_argument("log")
+    command = commands.add_parser("chain-sample")
+    command.add_argument("check")
+    command.add_argument("run")
+    command.add_argument("out")
+    command.add_argument("--count", type=int, default=8)
+    command.add_argument("--seed", type=int, default=1)
+    command.add_argument("--netlist", required=True)
+    command.add_argument("--def", dest="def_file", required=True)
+    command.add_argument("--liberty", nargs="+", required=True)
+    command.add_argument("--macros", default="RM_.*")
+    command.add_argument("--mask", nargs="*", default=[])
+    command.add_argument("--library", required=True)
+    command = commands.add_parser("flush")
+    command.add_argument("patterns")
+    command.add_argument("netlist")
+    command.add_argument("sample")
+    command.add_argument("dir")
+    command = commands.add_parser("judge-flush")
+    command.add_argument("check")
+    command.add_argument("sample")
+    command.add_argument("log")
     command = commands.add_parser("parallel")
     command.add_argument("patterns")
     command.add_argument("chains")
@@ -880,7 +1080,8 @@ def main():
     check = getattr(arguments, "check", "atpg")
     try:
         {"select": select, "serial": serial, "judge-serial": judge_serial, "predict": predict, "target": target,
-         "judge-forced": judge_forced, "parallel": parallel,
+         "judge-forced": judge_forced, "chain-sample": chain_sample, "flush": flush, "judge-flush": judge_flush,
+         "parallel": parallel,
          "judge-parallel": judge_parallel}[arguments.command](arguments)
     except (ValueError, OSError, KeyError) as error:
         fail(check, str(error))

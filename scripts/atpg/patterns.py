@@ -58,7 +58,9 @@ def write(path, name, model, engine, final, responses, mode):
         handle.write(f"SCAN_ENABLE {mode.scan_enable} shift=1 capture=0\n")
         handle.write("HOLD " + " ".join(f"{port}={value}" for port, value in held.items()) + "\n")
         for chain in model.chains:
-            handle.write(f"CHAIN {chain.index} {chain.scan_in} {chain.scan_out} {len(chain.flops)}\n")
+            handle.write(f"CHAIN {chain.index} {chain.scan_in} {chain.scan_out} {len(chain.flops)} "
+                         f"{tail_parity(chain, 0) ^ chain.parity[0]}\n")
+        handle.write("CHAIN_TEST 0011\n")
         handle.write(f"INPUTS {len(inputs)} " + " ".join(port for port, net in inputs) + "\n")
         handle.write(f"OUTPUTS {len(outputs)} " + " ".join(label for label, index in outputs) + "\n")
         handle.write(f"PATTERNS {len(final)}\n")
@@ -105,7 +107,11 @@ def read(path):
                 header["hold"] = {item.split("=")[0]: int(item.split("=")[1]) for item in fields[1:]}
             elif key == "CHAIN":
                 header["chains"].append({"index": int(fields[1]), "scan_in": fields[2], "scan_out": fields[3],
-                                         "length": int(fields[4])})
+                                         "length": int(fields[4]), "inversion": int(fields[5])})
+            elif key == "CHAIN_TEST":
+                if fields[1:] != ["0011"]:
+                    raise ValueError(f"{path}:{number}: chain test {' '.join(fields[1:])} is not 0011")
+                header["chain_test"] = fields[1]
             elif key == "INPUTS":
                 header["inputs"] = fields[2:]
                 if len(header["inputs"]) != int(fields[1]):
@@ -163,5 +169,6 @@ def write_report(path, summary):
                      f"{100 * summary['fault_coverage_uncollapsed']:.2f}% uncollapsed\n")
         handle.write(f"patterns               {summary['patterns']} (random {summary['random_patterns']} tried, "
                      f"{summary['random_kept']} kept before compaction)\n")
-        handle.write(f"tester time            {1000 * summary['tester_seconds']:.2f} ms at 25 MHz shift\n")
+        handle.write(f"tester time            {1000 * summary['tester_seconds']:.2f} ms at 25 MHz shift, "
+                     f"with the chain test\n")
         handle.write(f"run time               {summary['run_seconds']:.1f} s\n")

@@ -5,6 +5,7 @@
 # python3 scripts/atpg/plant.py swap-scan FINAL.def CHAINS.tsv OUT.def
 # python3 scripts/atpg/plant.py turn-unload PATTERNS OUT
 # python3 scripts/atpg/plant.py quiet-run PREDICTIONS OUT
+# python3 scripts/atpg/plant.py harmless SAMPLE CHAINS PIN VALUE OUT
 
 import re
 import sys
@@ -97,6 +98,24 @@ def quiet_run(path, out_path):
         handle.writelines(lines)
 
 
+def harmless(sample_path, chains_path, pin, value, out_path):
+    """The sample's first fault replaced by a pin of the first flip-flop of
+    chain 0 held at a value that it has in the test mode anyway."""
+    with open(chains_path) as handle:
+        handle.readline()
+        instance = handle.readline().split("\t")[2]
+    lines = open(sample_path).readlines()
+    for number, line in enumerate(lines):
+        if line.startswith("fault 0 "):
+            lines[number] = f"fault 0 DC pin {instance} {pin} {value} - -1\n"
+            break
+    else:
+        sys.exit("the sample has no fault 0")
+    with open(out_path, "w") as handle:
+        handle.writelines(lines)
+    print(f"fault 0 is now {instance}/{pin} sa{value}")
+
+
 if __name__ == "__main__":
     command = sys.argv[1] if len(sys.argv) > 1 else ""
     if command == "swap-scan" and len(sys.argv) == 5:
@@ -105,5 +124,8 @@ if __name__ == "__main__":
         turn_unload(*sys.argv[2:])
     elif command == "quiet-run" and len(sys.argv) == 4:
         quiet_run(*sys.argv[2:])
+    elif command == "harmless" and len(sys.argv) == 7:
+        harmless(*sys.argv[2:])
     else:
-        sys.exit("usage: plant.py swap-scan DEF CHAINS OUT | turn-unload PATTERNS OUT | quiet-run PREDICTIONS OUT")
+        sys.exit("usage: plant.py swap-scan DEF CHAINS OUT | turn-unload PATTERNS OUT | quiet-run PREDICTIONS OUT"
+                 " | harmless SAMPLE CHAINS PIN VALUE OUT")
