@@ -131,8 +131,8 @@ def fault_list(model):
     faultlib.place_faults(model, every)
     representatives = faultlib.collapse(model, every)
     faultlib.clock_rules(model, every)
-    credited = faultlib.scan_rules(model, every)
-    return every, representatives, credited
+    credited, enable_faults = faultlib.scan_rules(model, every)
+    return every, representatives, credited, enable_faults
 
 
 _search = None
@@ -191,7 +191,7 @@ def main():
     # -------------------------------------------------------------------------
     # Faults
     # -------------------------------------------------------------------------
-    every, representatives, credited = fault_list(model)
+    every, representatives, credited, enable_faults = fault_list(model)
     collapsed = [every[number] for number in representatives]
     verdict = {}
     # A fault that the chain test finds is credited there even where the
@@ -202,7 +202,7 @@ def main():
             verdict[number] = fault.rule
         elif fault.kind == "none":
             verdict[number] = faultlib.UNUSED
-        elif number not in credited:
+        elif number not in credited and number not in enable_faults:
             tied = faultlib.tied_by_constant(model, fault)
             if tied:
                 verdict[number] = tied
@@ -249,10 +249,31 @@ def main():
     # -------------------------------------------------------------------------
     # Chain test credit
     # -------------------------------------------------------------------------
+    # A fault that holds a scan enable at 0 in shift changes no capture, and
+    # is credited only where the chain test's simulation shows it.
+    enabled = {number: enable_faults[number] for number in representatives if number in enable_faults}
+
+    def same_inputs(affected):
+        """A flip-flop whose data and scan inputs share a net shifts alike
+        with its scan enable at 0 (a synchronizer's second stage)."""
+        if len(affected) != 1 or next(iter(affected.values())) != 0:
+            return False
+        flop = next(iter(affected))
+        cell = cells[design.instances[flop][0]]
+        pins = design.instances[flop][1]
+        return pins.get(modellib.data_pin(cell)) == pins.get(cell.flop["scan_in"])
+    shown, flush_cycles = faultlib.credit_enable_faults(model, engine, enabled, arguments.threads)
     for number in data:
-        if alive[data_position[number]] and number in credited:
+        if not alive[data_position[number]]:
+            continue
+        if number in credited or number in shown:
             verdict[number] = faultlib.CHAIN
             alive[data_position[number]] = 0
+        elif number in enabled:
+            verdict[number] = faultlib.REDUNDANT if same_inputs(enabled[number]) else faultlib.UNDETECTED
+            alive[data_position[number]] = 0
+    clock.mark("chain test")
+    print(f"chain test: {len(shown)} of {len(enabled)} scan enable faults shown in {flush_cycles} cycles", flush=True)
     for number in representatives:
         if every[number].kind == "clock":
             continue
@@ -398,6 +419,7 @@ def main():
                "random_patterns": random_batches * 64, "random_kept": random_kept,
                "chains": [len(chain.flops) for chain in chains], "lockups": sum(len(c.lockups) for c in chains),
                "tester_seconds": seconds, "masked_flops": model.masked, "search": status,
+               "enable_faults": len(enabled), "enable_faults_shown": len(shown),
                "run_seconds": clock.total(), "phases": clock.phases, "seed": arguments.seed,
                "conflicts": arguments.conflicts}
     for index, weight in ((0, "collapsed"), (1, "uncollapsed")):

@@ -110,8 +110,9 @@ def read_selection(path):
 # Ports of the bench
 # -----------------------------------------------------------------------------
 
-def port_wiring(design, header):
-    """Declarations and drivers of the top's ports."""
+def port_wiring(design, header, reset=False):
+    """Declarations and drivers of the top's ports. With reset, the chain
+    test's reset pin follows the bench's reset_now."""
     lines = []
     inputs = {name: index for index, name in enumerate(header["inputs"])}
     chains_in = {chain["scan_in"]: chain["index"] for chain in header["chains"]}
@@ -126,7 +127,9 @@ def port_wiring(design, header):
         bits = [f"{base}[{bit}]" for bit in range(lsb, msb + 1)] if msb is not None else [base]
         for bit in bits:
             target = bit if msb is not None else escaped(base)
-            if bit == header["clock"]:
+            if reset and bit == header["chain_reset"][0]:
+                source = "reset_now"
+            elif bit == header["clock"]:
                 source = "clock"
             elif bit == header["scan_enable"]:
                 source = "scan_enable"
@@ -355,7 +358,7 @@ def predict(arguments):
     check = arguments.check
     design, cells, chains, model, mode = atpg.prepare(arguments.netlist, arguments.def_file, arguments.liberty,
                                                       arguments.macros, arguments.mask, None)
-    every, representatives, credited = atpg.fault_list(model)
+    every, representatives, credited, enable_faults = atpg.fault_list(model)
     by_name = {every[number].name(): number for number in representatives}
     classes = {}
     with open(os.path.join(arguments.run, "faults.txt")) as handle:
@@ -372,7 +375,10 @@ def predict(arguments):
     rng = random.Random(arguments.seed)
     detected = sorted(name for name, short in classes.items() if short == "DT")
     others = sorted(name for name, short in classes.items() if short != "DT")
-    usable = lambda name: every[by_name[name]].kind in ("stem", "pin")
+    def usable(name):
+        # A stem must be a net of the netlist: an open output has none.
+        fault = every[by_name[name]]
+        return fault.kind == "pin" or (fault.kind == "stem" and model.net_names[fault.net] in model.loads)
     detected = [name for name in detected if usable(name)]
     others = [name for name in others if usable(name)]
     half = arguments.count // 2
@@ -437,7 +443,7 @@ def target(arguments):
     check = arguments.check
     design, cells, chains, model, mode = atpg.prepare(arguments.netlist, arguments.def_file, arguments.liberty,
                                                       arguments.macros, arguments.mask, None)
-    every, representatives, credited = atpg.fault_list(model)
+    every, representatives, credited, enable_faults = atpg.fault_list(model)
     classes = {}
     with open(os.path.join(arguments.run, "faults.txt")) as handle:
         handle.readline()
@@ -454,7 +460,7 @@ def target(arguments):
         cell = cells.get(cell_name)
         if cell is not None and cell.kind in ("flop", "latch", "clock_gate"):
             for pin, net in pins.items():
-                if cell.kind != "flop" or pin != atpg.faultlib._data_pin(cell):
+                if cell.kind != "flop" or pin != atpg.modellib.data_pin(cell):
                     avoided.add(net)
     candidates = []
     for number in representatives:
@@ -532,7 +538,7 @@ def chain_sample(arguments):
     check = arguments.check
     design, cells, chains, model, mode = atpg.prepare(arguments.netlist, arguments.def_file, arguments.liberty,
                                                       arguments.macros, arguments.mask, None)
-    every, representatives, credited = atpg.fault_list(model)
+    every, representatives, credited, enable_faults = atpg.fault_list(model)
     classes = {}
     with open(os.path.join(arguments.run, "faults.txt")) as handle:
         handle.readline()
@@ -543,6 +549,7 @@ def chain_sample(arguments):
     if not chosen:
         fail(check, "the run credits no fault to the chain test")
     by_name = {every[number].name(): every[number] for number in representatives}
+    by_number = {every[number].name(): number for number in representatives}
     sample = random.Random(arguments.seed).sample(chosen, min(arguments.count, len(chosen)))
     with open(arguments.out, "w") as handle:
         handle.write(f"seed {arguments.seed}\n")
@@ -550,11 +557,13 @@ def chain_sample(arguments):
             fault = by_name[name]
             cell = cells[design.instances[fault.instance][0]]
             net = design.instances[fault.instance][1].get(fault.pin)
-            if fault.pin in cell.outputs and net is not None:
+            if fault.pin in cell.outputs and net is not None and net in model.loads:
                 kind = "stem"
             else:
                 kind, net = "pin", None
-            handle.write(f"fault {index} DC {kind} {fault.instance} {fault.pin} {fault.value} {net or '-'} -1\n")
+            credit = "flush" if by_number[name] in enable_faults else "rule"
+            handle.write(f"fault {index} DC {kind} {fault.instance} {fault.pin} {fault.value} {net or '-'} -1 "
+                         f"{credit}\n")
     print(f"drew {len(sample)} of {len(chosen)} faults credited to the chain test (seed {arguments.seed})")
 
 
@@ -598,17 +607,35 @@ module atpg_bench;
   // The chain test with each fault placed: 0011 repeated goes into every
   // chain for twice the longest chain, and from its own length on each
   // chain must return the sequence. Only a known wrong bit counts, since an
-  // unknown one could read right on the tester.
+  // unknown one could read right on the tester. Ahead of each fault the
+  // chains are filled without it: with unknown bits, followed by the chain
+  // test's reset pulse, where the fault's credit comes from the generator's
+  // simulation of the chain test, which starts after that pulse, and with
+  // the sequence where it comes from the rule, whose stopped shift holds
+  // whatever the chain held.
   function automatic logic flush_bit(input int shift);
     return shift % 4 >= 2;
   endfunction
+
+  int known_fill [FAULTS + 1] = '{@KNOWN_FILL@};
+  logic reset_now = @RESET_HELD@;
 
   initial begin
     int wrong;
     int compared;
     for (int number = 0; number <= FAULTS; number++) begin
+      for (int shift = 0; shift < SHIFTS; shift++) begin
+        @(negedge clock);
+        scan_bits = known_fill[number] ? {CHAINS{flush_bit(shift)}} : {CHAINS{1'bx}};
+      end
       fault = number < FAULTS ? number : -1;
       place_fault(fault);
+      if (!known_fill[number]) begin
+        @(negedge clock);
+        reset_now = @RESET_ACTIVE@;
+        @(negedge clock);
+        reset_now = @RESET_HELD@;
+      end
       wrong = 0;
       compared = 0;
       for (int shift = 0; shift < 2 * SHIFTS; shift++) begin
@@ -639,7 +666,7 @@ def flush(arguments):
         if fault["kind"] == "pin":
             edits.setdefault((fault["instance"], fault["pin"]), []).append(index)
     write_faulty_netlist(arguments.netlist, os.path.join(arguments.dir, "netlist.v"), edits, faults)
-    declarations, connections = port_wiring(design, header)
+    declarations, connections = port_wiring(design, header, reset=True)
     shifts = max(chain["length"] for chain in header["chains"])
     body = []
     for chain in header["chains"]:
@@ -663,7 +690,11 @@ def flush(arguments):
                        "INPUTS": str(max(1, len(header["inputs"]))), "FAULTS": str(len(faults)),
                        "PERIOD": f"{PERIOD_NS:.1f}", "DECLARATIONS": "\n".join(declarations), "TOP": design.name,
                        "CONNECTIONS": ",\n".join(connections), "FORCE_FAULT": "\n".join(force_fault),
-                       "RELEASE_FAULT": "\n".join(release_fault), "FLUSH_BODY": "\n".join(body)}.items():
+                       "RELEASE_FAULT": "\n".join(release_fault), "FLUSH_BODY": "\n".join(body),
+                       "KNOWN_FILL": ", ".join("1" if faults[index]["credit"] == "rule" else "0"
+                                               for index in sorted(faults)) + ", 0",
+                       "RESET_ACTIVE": f"1'b{header['chain_reset'][1]}",
+                       "RESET_HELD": f"1'b{1 - header['chain_reset'][1]}"}.items():
         text = text.replace(f"@{key}@", value)
     with open(os.path.join(arguments.dir, "atpg_bench.sv"), "w") as handle:
         handle.write(text)
@@ -712,7 +743,8 @@ def read_predictions(path):
             if fields[0] == "fault":
                 faults[int(fields[1])] = {"class": fields[2], "kind": fields[3], "instance": fields[4],
                                           "pin": fields[5], "value": int(fields[6]),
-                                          "net": None if fields[7] == "-" else fields[7], "first": int(fields[8])}
+                                          "net": None if fields[7] == "-" else fields[7], "first": int(fields[8]),
+                                          "credit": fields[9] if len(fields) > 9 else None}
             elif fields[0] == "run":
                 runs.append((int(fields[1]), int(fields[2]), set(fields[4:4 + int(fields[3])])))
     return faults, runs
@@ -908,13 +940,13 @@ def write_faulty_netlist(source, target, edits, faults):
     with open(source) as handle:
         text = handle.read()
     added = []
+    declared = []
     for (instance, pin), indices in edits.items():
-        name = escaped(instance)
-        start = text.find(f" {name} (" if not name.startswith("\\") else f" {name}(")
-        if start < 0:
-            start = text.find(f" {name}(")
-        if start < 0:
+        name = escaped(instance).strip()
+        found = re.search(r"\s%s\s*\(" % re.escape(name), text)
+        if not found:
             raise ValueError(f"instance {instance} is not in {source}")
+        start = found.start()
         end = text.index(";", start)
         statement = text[start:end]
         match = re.search(r"\.%s\(\s*((?:\\\S+\s)|[^()\s]+)\s*\)" % re.escape(pin), statement)
@@ -927,9 +959,12 @@ def write_faulty_netlist(source, target, edits, faults):
         statement = statement[:match.start()] + f".{pin}({wire})" + statement[match.end():]
         text = text[:start] + statement + text[end:]
         choice = "".join(f"atpg_bench.fault == {index} ? 1'b{faults[index]['value']} : " for index in indices)
-        added.append(f" wire {wire};\n assign {wire} = {choice}{original};\n")
+        declared.append(f" wire {wire};\n")
+        added.append(f" assign {wire} = {choice}{original};\n")
     position = text.rfind("endmodule")
     text = text[:position] + "".join(added) + text[position:]
+    header = text.index(";", text.index("module")) + 1
+    text = text[:header] + "\n" + "".join(declared) + text[header:]
     with open(target, "w") as handle:
         handle.write(text)
 

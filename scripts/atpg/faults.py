@@ -6,7 +6,7 @@ import fnmatch
 import re
 
 import liberty
-from model import ASSIGN, _through, _tree
+from model import ASSIGN, _through, _tree, reset_state
 
 # Classes of a fault
 DETECTED = "detected by capture"
@@ -318,18 +318,21 @@ def clock_rules(model, faults):
 
 
 def scan_rules(model, faults):
-    """Faults on the shift path and on the scan enable network that the
-    chain test finds, and the reason for each. Returns the set of fault
-    numbers that the chain test may be credited with."""
+    """Faults on the shift path, which the chain test finds by rule, and
+    faults on the scan enable network that hold a scan enable at 0 in shift,
+    which only its simulation can credit. Returns the set of the first and,
+    for each of the second, the flip-flops that it turns back to their
+    function: 0 where the flip-flop's own scan enable falls, 1 where its
+    clock gate's test enable does, 2 where both do."""
     design = model.design
     cells = model.cells
     path = set()
     for chain in model.chains:
         path |= chain.path
     credited = set()
-    # scan enable network: from the port through buffers and inverters
-    enable_port = model.mode.scan_enable
-    start = design.port_nets.get(enable_port)
+
+    # Scan enable network: from the port through buffers and inverters
+    start = design.port_nets.get(model.mode.scan_enable)
     parity_of = {}
     stack = [(start, 0)] if start is not None else []
     while stack:
@@ -345,62 +348,76 @@ def scan_rules(model, faults):
                 output = design.instances[instance][1].get(through[1])
                 if output is not None:
                     stack.append((output, parity ^ through[2]))
-    enable_pins = {}
-    for net, parity in parity_of.items():
+    gated = {}
+    for flop, gates in model.flop_gates.items():
+        for gate in gates:
+            gated.setdefault(gate, []).append(flop)
+
+    def reached(instance, pin):
+        """Flip-flops that a scan enable pin turns back, with their kind."""
+        cell_name = design.instances[instance][0]
+        cell = ASSIGN if cell_name == "assign" else cells[cell_name]
+        if cell.kind == "flop" and pin == cell.flop["scan_enable"] and instance in model.flop_gates:
+            return {instance: 0}
+        if cell.kind == "clock_gate" and pin in cell.gate["test"]:
+            return {flop: 1 for flop in gated.get(instance, [])}
+        return {}
+
+    below = {}
+
+    def downstream(net):
+        if net in below:
+            return below[net]
+        result = {}
+        below[net] = result
         for instance, pin in model.loads.get(net, []):
+            for flop, kind in reached(instance, pin).items():
+                result[flop] = kind if flop not in result or result[flop] == kind else 2
             cell_name = design.instances[instance][0]
             cell = ASSIGN if cell_name == "assign" else cells[cell_name]
-            if cell.kind == "flop" and pin == cell.flop["scan_enable"]:
-                enable_pins[(instance, pin)] = parity
-            elif cell.kind == "clock_gate" and pin in cell.gate["test"]:
-                enable_pins[(instance, pin)] = parity
+            through = _through(cell)
+            if through and pin == through[0]:
+                output = design.instances[instance][1].get(through[1])
+                if output in parity_of:
+                    for flop, kind in downstream(output).items():
+                        result[flop] = kind if flop not in result or result[flop] == kind else 2
+        return result
+
+    enable_faults = {}
     for number, fault in enumerate(faults):
         key = (fault.instance, fault.pin)
-        cell = cells[design.instances[fault.instance][0]]
+        cell_name = design.instances[fault.instance][0]
+        cell = cells[cell_name]
         pins = design.instances[fault.instance][1]
         if key in path:
             credited.add(number)
             continue
-        if key in enable_pins:
-            # A scan enable pin held at 0 in shift
-            if fault.value ^ enable_pins[key] == 0:
-                if cell.kind == "flop":
-                    data = _data_pin(cell)
-                    if pins.get(data) != pins.get(cell.flop["scan_in"]):
-                        credited.add(number)
-                else:
-                    credited.add(number)
-            continue
         net = pins.get(fault.pin)
-        if fault.pin in cell.outputs and net in parity_of:
-            if fault.value ^ parity_of[net] == 0:
-                credited.add(number)
-        elif fault.pin not in cell.outputs and net in parity_of:
-            through = _through(cell)
-            if through and fault.pin == through[0] and fault.value ^ parity_of[net] == 0:
-                credited.add(number)
-    return credited
-
-
-def _data_pin(cell):
-    """The data input of a scan flip-flop: the input that the next state
-    takes when the scan enable is 0."""
-    tree = _tree(f"({cell.flop['next_state']})")
-    names = liberty.variables(tree)
-    enable = cell.flop["scan_enable"]
-    for name in names:
-        if name in (enable, cell.flop["scan_in"]):
+        if net not in parity_of or fault.value ^ parity_of[net]:
             continue
-        ok = True
-        for values in range(1 << len(names)):
-            assignment = {item: (values >> k) & 1 for k, item in enumerate(names)}
-            assignment[enable] = 0
-            if liberty.evaluate(tree, assignment) != assignment[name]:
-                ok = False
-                break
-        if ok:
-            return name
-    return None
+        if fault.pin in cell.outputs:
+            affected = downstream(net)
+        else:
+            affected = dict(reached(fault.instance, fault.pin))
+            through = _through(cell)
+            if through and fault.pin == through[0]:
+                affected = downstream(pins.get(through[1]))
+        if affected:
+            enable_faults[number] = affected
+    return credited, enable_faults
+
+
+def credit_enable_faults(model, engine, enable_faults, threads):
+    """The scan enable faults that the chain test shows: simulated from the
+    state that its reset pulse leaves, for twice the longest chain, each must
+    give a known wrong bit at the end of a chain."""
+    if not enable_faults:
+        return set(), 0
+    cycles = 2 * max(len(chain.flops) for chain in model.chains)
+    numbers = sorted(enable_faults)
+    start = reset_state(model)
+    found, first = engine.flush_faults(cycles, [enable_faults[number] for number in numbers], start, threads)
+    return {number for number, hit in zip(numbers, found.tolist()) if hit}, cycles
 
 
 def tied_by_constant(model, fault):

@@ -86,7 +86,8 @@ inline void evaluate(const Context& c, int node, const Word* in_one, const Word*
     out_zero = result[1];
 }
 
-void good_simulation(Context& c, const Word* free_values, Word valid, int mode) {
+void good_simulation(Context& c, const Word* free_values, Word valid, int mode,
+                     const std::vector<std::pair<int, int>>* held = nullptr) {
     for (int net = 0; net < c.nets; ++net) {
         switch (c.source_kind[net]) {
             case CONSTANT_0: c.one[net] = 0; c.zero[net] = ~Word(0); break;
@@ -104,6 +105,11 @@ void good_simulation(Context& c, const Word* free_values, Word valid, int mode) 
         c.one[net] = free_values[2 * k] & valid;
         c.zero[net] = free_values[2 * k + 1] & valid;
     }
+    if (held)
+        for (auto& item : *held) {
+            c.one[item.first] = item.second ? ~Word(0) : 0;
+            c.zero[item.first] = item.second ? 0 : ~Word(0);
+        }
     Word in_one[16], in_zero[16];
     for (int node = 0; node < c.nodes; ++node) {
         int count = c.input_start[node + 1] - c.input_start[node];
@@ -656,6 +662,191 @@ int atpg_cnf(void* handle, int fault, int mode, int* buffer, int capacity, int* 
     }
     std::memcpy(buffer, cnf.clauses.data(), sizeof(int) * cnf.clauses.size());
     return (int)cnf.clauses.size();
+}
+
+// The chain test with faults that hold scan enables at 0, 64 faults a word.
+// It starts from the state that the reset pulse leaves (start_one and
+// start_zero: 1 where a flip-flop is known 1 or 0) and shifts the sequence
+// 0011 in: every flip-flop takes its predecessor's state through the
+// chain's inversions, and a faulty one takes the next state that its fault
+// gives (variant 0: its own scan enable at 0, 1: its clock gate's test
+// enable at 0, 2: both), from the model's cones of the faulty flip-flops
+// alone. The other free inputs stay at 0. A fault is found where a chain's
+// last flip-flop shows a known bit other than the sequence, from the
+// chain's length on. found receives 1 for each fault found and first the
+// cycle (-1 for none).
+void atpg_flush_faults(void* handle, int cycles, int flops, const int* predecessor, const int* inversion,
+                       const int* input_of, const uint8_t* start_one, const uint8_t* start_zero, int chains,
+                       const int* last_flop, const int* chain_length, const int* out_inversion,
+                       const int* capture_node, const int* state_net, const int* scan_position,
+                       const int* enable_position, const int* clock_position, const int* gate_node,
+                       const int* gate_test_position, int faults, const int* fault_start, const int* fault_flop,
+                       const int* fault_variant, int threads, uint8_t* found, int* first) {
+    Context* c = static_cast<Context*>(handle);
+    int groups = (faults + 63) / 64;
+    auto flip = [](Word& one, Word& zero, int invert) {
+        if (invert) std::swap(one, zero);
+    };
+    auto work = [&](int thread) {
+        std::vector<Word> one(c->nets, 0), zero(c->nets, 0);
+        std::vector<Word> state_one(flops), state_zero(flops), next_one(flops), next_zero(flops);
+        Word in_one[16], in_zero[16];
+        for (int group = thread; group < groups; group += threads) {
+            int base = group * 64;
+            int count = std::min(64, faults - base);
+            Word lanes = count == 64 ? ~Word(0) : ((Word(1) << count) - 1);
+            std::vector<std::vector<std::pair<int, Word>>> faulty(flops);
+            std::vector<int> affected;
+            for (int lane = 0; lane < count; ++lane)
+                for (int k = fault_start[base + lane]; k < fault_start[base + lane + 1]; ++k) {
+                    auto& list = faulty[fault_flop[k]];
+                    if (list.empty()) affected.push_back(fault_flop[k]);
+                    bool merged = false;
+                    for (auto& item : list)
+                        if (item.first == fault_variant[k]) {
+                            item.second |= Word(1) << lane;
+                            merged = true;
+                        }
+                    if (!merged) list.push_back({fault_variant[k], Word(1) << lane});
+                }
+            // cones of the faulty flip-flops' next states
+            std::vector<uint8_t> net_needed(c->nets, 0);
+            for (int f : affected) {
+                int node = capture_node[f];
+                for (int k = c->input_start[node]; k < c->input_start[node + 1]; ++k) net_needed[c->input_net[k]] = 1;
+                if (gate_node[f] >= 0)
+                    for (int k = c->input_start[gate_node[f]]; k < c->input_start[gate_node[f] + 1]; ++k)
+                        net_needed[c->input_net[k]] = 1;
+            }
+            std::vector<int> order;
+            for (int node = c->nodes - 1; node >= 0; --node) {
+                if (!net_needed[c->output_net[node]]) continue;
+                order.push_back(node);
+                for (int k = c->input_start[node]; k < c->input_start[node + 1]; ++k) net_needed[c->input_net[k]] = 1;
+            }
+            std::reverse(order.begin(), order.end());
+            std::vector<int> sources;
+            std::vector<int> state_of(c->nets, -1);
+            for (int f = 0; f < flops; ++f) state_of[state_net[f]] = f;
+            for (int net = 0; net < c->nets; ++net)
+                if (net_needed[net] && c->driver[net] < 0) sources.push_back(net);
+            for (int f = 0; f < flops; ++f) {
+                state_one[f] = start_one[f] ? ~Word(0) : 0;
+                state_zero[f] = start_zero[f] ? ~Word(0) : 0;
+            }
+            Word hit = 0;
+            std::vector<int> cycle_of(64, -1);
+            for (int cycle = 0; cycle < cycles && hit != lanes; ++cycle) {
+                Word bit_one = ((cycle % 4) >= 2) ? ~Word(0) : 0;
+                Word bit_zero = ~bit_one;
+                // last flip-flops against the sequence
+                for (int k = 0; k < chains; ++k) {
+                    if (cycle < chain_length[k]) continue;
+                    Word out_one = state_one[last_flop[k]], out_zero = state_zero[last_flop[k]];
+                    flip(out_one, out_zero, out_inversion[k]);
+                    bool expected = ((cycle - chain_length[k]) % 4) >= 2;
+                    Word wrong = (expected ? out_zero : out_one) & lanes & ~hit;
+                    for (int lane = 0; lane < count; ++lane)
+                        if ((wrong >> lane) & 1) cycle_of[lane] = cycle;
+                    hit |= wrong;
+                }
+                // the shift
+                for (int f = 0; f < flops; ++f) {
+                    Word o, z;
+                    if (predecessor[f] >= 0) {
+                        o = state_one[predecessor[f]];
+                        z = state_zero[predecessor[f]];
+                    } else {
+                        o = bit_one;
+                        z = bit_zero;
+                    }
+                    flip(o, z, inversion[f]);
+                    next_one[f] = o;
+                    next_zero[f] = z;
+                }
+                // the faulty flip-flops
+                if (!affected.empty()) {
+                    for (int net : sources) {
+                        if (state_of[net] >= 0) {
+                            one[net] = state_one[state_of[net]];
+                            zero[net] = state_zero[state_of[net]];
+                            continue;
+                        }
+                        switch (c->source_kind[net]) {
+                            case CONSTANT_0: case MODE_0: case FREE: one[net] = 0; zero[net] = ~Word(0); break;
+                            case CONSTANT_1: case MODE_1: one[net] = ~Word(0); zero[net] = 0; break;
+                            default: one[net] = 0; zero[net] = 0; break;
+                        }
+                    }
+                    for (int net : c->scan_enable_nets)
+                        if (net_needed[net]) { one[net] = ~Word(0); zero[net] = 0; }
+                    for (int net : sources)
+                        if (input_of[net] >= 0) {
+                            one[net] = bit_one;
+                            zero[net] = bit_zero;
+                        }
+                    for (int node : order) {
+                        int first_input = c->input_start[node];
+                        int n = c->input_start[node + 1] - first_input;
+                        for (int k = 0; k < n; ++k) {
+                            in_one[k] = one[c->input_net[first_input + k]];
+                            in_zero[k] = zero[c->input_net[first_input + k]];
+                        }
+                        evaluate(*c, node, in_one, in_zero, one[c->output_net[node]], zero[c->output_net[node]]);
+                    }
+                    for (int f : affected) {
+                        int node = capture_node[f];
+                        int first_input = c->input_start[node];
+                        int n = c->input_start[node + 1] - first_input;
+                        Word good_one = next_one[f], good_zero = next_zero[f];
+                        for (auto& item : faulty[f]) {
+                            int variant = item.first;
+                            for (int k = 0; k < n; ++k) {
+                                in_one[k] = one[c->input_net[first_input + k]];
+                                in_zero[k] = zero[c->input_net[first_input + k]];
+                            }
+                            // the scan input as the shift gives it
+                            in_one[scan_position[f]] = good_one;
+                            in_zero[scan_position[f]] = good_zero;
+                            if (variant != 1) {
+                                in_one[enable_position[f]] = 0;
+                                in_zero[enable_position[f]] = ~Word(0);
+                            }
+                            if (variant != 0 && gate_node[f] >= 0) {
+                                Word gate_in_one[16], gate_in_zero[16];
+                                int gate = gate_node[f];
+                                int gate_first = c->input_start[gate];
+                                int gate_count = c->input_start[gate + 1] - gate_first;
+                                for (int k = 0; k < gate_count; ++k) {
+                                    gate_in_one[k] = one[c->input_net[gate_first + k]];
+                                    gate_in_zero[k] = zero[c->input_net[gate_first + k]];
+                                }
+                                gate_in_one[gate_test_position[f]] = 0;
+                                gate_in_zero[gate_test_position[f]] = ~Word(0);
+                                evaluate(*c, gate, gate_in_one, gate_in_zero, in_one[clock_position[f]],
+                                         in_zero[clock_position[f]]);
+                            }
+                            Word faulty_one, faulty_zero;
+                            evaluate(*c, node, in_one, in_zero, faulty_one, faulty_zero);
+                            Word mask = item.second;
+                            next_one[f] = (next_one[f] & ~mask) | (faulty_one & mask);
+                            next_zero[f] = (next_zero[f] & ~mask) | (faulty_zero & mask);
+                        }
+                    }
+                }
+                state_one.swap(next_one);
+                state_zero.swap(next_zero);
+            }
+            for (int lane = 0; lane < count; ++lane) {
+                found[base + lane] = (hit >> lane) & 1;
+                first[base + lane] = cycle_of[lane];
+            }
+        }
+    };
+    std::vector<std::thread> pool;
+    for (int t = 1; t < threads; ++t) pool.emplace_back(work, t);
+    work(0);
+    for (auto& t : pool) t.join();
 }
 
 // The whole good circuit of a mode, kept for atpg_increment.

@@ -21,6 +21,8 @@ class TestMode:
         self.test_clock = "core_clk"
         self.scan_enable = "scan_en"
         self.constants = {"test_mode": 1, "rst_n": 1}
+        # the chain test starts with this pin at the other value for a cycle
+        self.reset = "rst_n"
         self.held = {"adc_clk": 0, "host_clk": 0}
         self.scan_ins = ["scan_in[0]", "scan_in[1]"]
         self.scan_outs = ["scan_out[0]", "scan_out[1]"]
@@ -114,6 +116,27 @@ def _through(cell):
         return cell.inputs[0], cell.outputs[0], 0
     if table == 0b01:
         return cell.inputs[0], cell.outputs[0], 1
+    return None
+
+
+def data_pin(cell):
+    """The data input of a scan flip-flop: the input that the next state
+    takes when the scan enable is 0."""
+    tree = _tree(f"({cell.flop['next_state']})")
+    names = liberty.variables(tree)
+    enable = cell.flop["scan_enable"]
+    for name in names:
+        if name in (enable, cell.flop["scan_in"]):
+            continue
+        ok = True
+        for values in range(1 << len(names)):
+            assignment = {item: (values >> k) & 1 for k, item in enumerate(names)}
+            assignment[enable] = 0
+            if liberty.evaluate(tree, assignment) != assignment[name]:
+                ok = False
+                break
+        if ok:
+            return name
     return None
 
 
@@ -285,6 +308,7 @@ class Model:
         self.flops = []
         self.faults = []
         self.clock_nets = set()
+        self.flop_gates = {}
         self.notes = []
 
     def net(self, name):
@@ -664,6 +688,7 @@ def build(design, cells, mode, chains):
         gates, trail = clock_path(instance, clock)
         if gates is None:
             raise ModelError(f"flip-flop {instance} is not clocked from {mode.test_clock} in the test mode")
+        model.flop_gates[instance] = gates
         if not gates:
             enable = constant_1
         elif len(gates) == 1:
@@ -863,3 +888,27 @@ def propagate(model, mode_values):
         if output is not None:
             values[node["output"]] = output
     return values
+
+
+def reset_state(model):
+    """The state that the chain test's reset pulse leaves: for each chain
+    flip-flop 0 or 1 where its output is then known, else None."""
+    port_net = model.net_index.get(model.design.port_nets.get(model.mode.reset))
+    sources = dict(model.sources)
+    if port_net is not None:
+        sources[port_net] = CONSTANT_0 if model.mode.constants.get(model.mode.reset, 1) else CONSTANT_1
+    saved = model.sources
+    model.sources = sources
+    try:
+        values = propagate(model, {MODE_0: 0, MODE_1: 1})
+    finally:
+        model.sources = saved
+    start = {}
+    for chain in model.chains:
+        for flop in chain.flops:
+            cell = model.cells[model.design.instances[flop][0]]
+            pins = model.design.instances[flop][1]
+            output = next(pin for pin in cell.outputs if cell.functions.get(pin) == cell.flop["state"])
+            net = model.net_index.get(pins.get(output) or f"{flop}/{output}")
+            start[flop] = values.get(net)
+    return start

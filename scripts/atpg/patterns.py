@@ -60,7 +60,8 @@ def write(path, name, model, engine, final, responses, mode):
         for chain in model.chains:
             handle.write(f"CHAIN {chain.index} {chain.scan_in} {chain.scan_out} {len(chain.flops)} "
                          f"{tail_parity(chain, 0) ^ chain.parity[0]}\n")
-        handle.write("CHAIN_TEST 0011\n")
+        reset = mode.reset
+        handle.write(f"CHAIN_TEST 0011 {reset}={1 - held.get(reset, 1)}\n")
         handle.write(f"INPUTS {len(inputs)} " + " ".join(port for port, net in inputs) + "\n")
         handle.write(f"OUTPUTS {len(outputs)} " + " ".join(label for label, index in outputs) + "\n")
         handle.write(f"PATTERNS {len(final)}\n")
@@ -92,48 +93,12 @@ def read(path):
             fields = line.split()
             if not fields:
                 continue
-            key = fields[0]
-            if key == "FORMAT":
-                if " ".join(fields[1:]) != FORMAT:
-                    raise ValueError(f"{path}:{number}: format {' '.join(fields[1:])} is not {FORMAT}")
-                header["format"] = FORMAT
-            elif key == "DESIGN":
-                header["design"] = fields[1]
-            elif key == "CLOCK":
-                header["clock"] = fields[1]
-            elif key == "SCAN_ENABLE":
-                header["scan_enable"] = fields[1]
-            elif key == "HOLD":
-                header["hold"] = {item.split("=")[0]: int(item.split("=")[1]) for item in fields[1:]}
-            elif key == "CHAIN":
-                header["chains"].append({"index": int(fields[1]), "scan_in": fields[2], "scan_out": fields[3],
-                                         "length": int(fields[4]), "inversion": int(fields[5])})
-            elif key == "CHAIN_TEST":
-                if fields[1:] != ["0011"]:
-                    raise ValueError(f"{path}:{number}: chain test {' '.join(fields[1:])} is not 0011")
-                header["chain_test"] = fields[1]
-            elif key == "INPUTS":
-                header["inputs"] = fields[2:]
-                if len(header["inputs"]) != int(fields[1]):
-                    raise ValueError(f"{path}:{number}: INPUTS counts {fields[1]} but names {len(header['inputs'])}")
-            elif key == "OUTPUTS":
-                header["outputs"] = fields[2:]
-                if len(header["outputs"]) != int(fields[1]):
-                    raise ValueError(f"{path}:{number}: OUTPUTS counts {fields[1]} but names {len(header['outputs'])}")
-            elif key == "PATTERNS":
-                header["patterns"] = int(fields[1])
-            elif key == "PATTERN":
-                current = {"number": int(fields[1]), "load": {}, "unload": {}, "input": "", "output": ""}
-                patterns.append(current)
-            elif key in ("LOAD", "UNLOAD"):
-                text = fields[2] if len(fields) > 2 else ""
-                current[key.lower()][int(fields[1])] = text
-            elif key in ("INPUT", "OUTPUT"):
-                current[key.lower()] = fields[1] if len(fields) > 1 else ""
-            elif key == "END":
+            try:
+                current = _read_line(fields, header, patterns, current)
+            except (IndexError, ValueError) as error:
+                raise ValueError(f"{path}:{number}: unparsed line '{line.strip()[:80]}' ({error})")
+            if current == "END":
                 break
-            else:
-                raise ValueError(f"{path}:{number}: unparsed line '{line.strip()}'")
     if "patterns" not in header or len(patterns) != header["patterns"]:
         raise ValueError(f"{path}: the file holds {len(patterns)} patterns, its header {header.get('patterns')}")
     for pattern in patterns:
@@ -145,6 +110,46 @@ def read(path):
         if len(pattern["input"]) != len(header["inputs"]) or len(pattern["output"]) != len(header["outputs"]):
             raise ValueError(f"{path}: pattern {pattern['number']} has the wrong number of input or output bits")
     return header, patterns
+
+
+def _read_line(fields, header, patterns, current):
+    """One line into the header or the current pattern; the pattern that
+    follows it, or END."""
+    key = fields[0]
+    if key == "FORMAT":
+        if " ".join(fields[1:]) != FORMAT:
+            raise ValueError(f"format {' '.join(fields[1:])} is not {FORMAT}")
+        header["format"] = FORMAT
+    elif key in ("DESIGN", "CLOCK", "SCAN_ENABLE"):
+        header[key.lower()] = fields[1]
+    elif key == "HOLD":
+        header["hold"] = {item.split("=")[0]: int(item.split("=")[1]) for item in fields[1:]}
+    elif key == "CHAIN":
+        header["chains"].append({"index": int(fields[1]), "scan_in": fields[2], "scan_out": fields[3],
+                                 "length": int(fields[4]), "inversion": int(fields[5])})
+    elif key == "CHAIN_TEST":
+        if fields[1] != "0011" or len(fields) != 3:
+            raise ValueError(f"chain test {' '.join(fields[1:])} is not 0011 with a reset pin")
+        header["chain_test"] = fields[1]
+        header["chain_reset"] = (fields[2].split("=")[0], int(fields[2].split("=")[1]))
+    elif key in ("INPUTS", "OUTPUTS"):
+        header[key.lower()] = fields[2:]
+        if len(fields) - 2 != int(fields[1]):
+            raise ValueError(f"{key} counts {fields[1]} but names {len(fields) - 2}")
+    elif key == "PATTERNS":
+        header["patterns"] = int(fields[1])
+    elif key == "PATTERN":
+        current = {"number": int(fields[1]), "load": {}, "unload": {}, "input": "", "output": ""}
+        patterns.append(current)
+    elif key in ("LOAD", "UNLOAD"):
+        current[key.lower()][int(fields[1])] = fields[2] if len(fields) > 2 else ""
+    elif key in ("INPUT", "OUTPUT"):
+        current[key.lower()] = fields[1] if len(fields) > 1 else ""
+    elif key == "END":
+        return "END"
+    else:
+        raise ValueError(f"no such key {key}")
+    return current
 
 
 def write_report(path, summary):
