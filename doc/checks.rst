@@ -119,6 +119,11 @@ cells of a final DEF to the spare plan (section 2.16), in the base and in
 the ECO layout. The second compares the GDS of the base and of the
 metal-only ECO layer by layer (section 2.17).
 
+``make atpg-chip`` serves release 1.4 and is not among the seven checks
+either. It makes the stuck-at pattern set of a final netlist and its
+coverage, and runs the four checks that hold the pattern generator to the
+simulator (section 2.22).
+
 2. Definitions
 ==============
 
@@ -822,6 +827,199 @@ unless the power comes from the named run and both checks pass, which holds
 each rail's drop to the specification's 3%. The run must be one of the
 bench's runs.
 
+2.22 Stuck-at patterns of release 1.4
+-------------------------------------
+
+Release 1.4 hands over a stuck-at scan pattern set and its coverage, which
+the project's own generator makes from a final netlist (``scripts/atpg/``,
+``scripts/atpg.mk``). ``make atpg`` reads the netlist, the final DEF and the
+stitching report named by ``ATPG_NETLIST``, ``ATPG_DEF`` and ``ATPG_CHAINS``
+(by default those of ``build/flow/results``), and the cell functions from
+the kit's typical Liberty of the standard cells, pads and SRAMs. It writes
+into ``build/atpg/NAME`` (``ATPG_NAME``, by default ``badlands``) the pattern
+file (Badlands-CSP integration notes, section 14), ``report.txt`` with the figures
+below, ``summary.json``, the class of every collapsed fault
+(``faults.txt``), the representative of every fault (``members.txt``) and
+the chains by position (``chains.tsv``). ``make atpg-chip`` runs it and the
+four checks below, ``make atpg-spare`` and ``make atpg-metal`` do the same on
+the base of release 1.3 and on 1.3, and ``ATPG_MASKS`` takes instance
+patterns of flip-flops whose unload is masked (none by default). The
+generator's search and fault simulation use four threads (``NUM_CORES``).
+
+The chains are traced in the connections of the final DEF, from each
+``scan_in`` pin through buffers, inverters, pads and lockup latches to the
+scan input of a scan flip-flop, and on from its output to the next, until
+``scan_out``. Every step must reach exactly one scan input or the chain's
+``scan_out``. The same tracing on the netlist must give the same chains,
+flip-flop by flip-flop and with the same inversions, the stitching report
+must list the same order, and every scan flip-flop of the netlist must lie
+on exactly one chain, or the generator fails and names the first
+difference. It also fails on a cell without a Liberty view, a clock pin that
+does not lead back to a clock pin of the top through buffers, inverters,
+clock multiplexers and clock gates (an SRAM clock pin that a tie cell drives
+is a data pin of the black box), a flip-flop that the test mode does not
+clock from ``core_clk``, a combinational loop, a test from the search that
+does not find its fault in simulation, a fault that the compaction loses,
+and the time-out of 60 minutes.
+
+The patterns act in one capture cycle of the full-scan design, which the
+generator models as the table below gives.
+
+=======================================  ======================================================================
+Element                                  Model
+=======================================  ======================================================================
+``test_mode``, ``rst_n``                 held at 1
+``scan_en``                              0 in the capture cycle, 1 in the chain test
+``adc_clk``, ``host_clk``, ``scan_in``   held at 0
+other inputs                             free, part of each pattern
+``core_clk``                             one capture edge, reaching every flip-flop through the clock
+                                         multiplexers, which the test mode's constants select
+scan flip-flop                           loaded with the pattern's value, then captures its next state and
+                                         is unloaded
+clock gate                               a flip-flop behind it captures where the gate's enable or test
+                                         enable is 1 before the edge, and holds otherwise
+latch open while its clock is low        passes its input (the lockup latches)
+SRAM macro                               outputs unknown, inputs not observed
+asynchronous clear or preset             acts on the flip-flop's output at once, and a clear that the
+                                         captured values raise acts again before the unload
+input and output pads                    buffers between the pin and the core
+=======================================  ======================================================================
+
+Logic values are 0, 1 and unknown, and every cell takes the unknown exactly
+as its function allows: a cell's output is 1 or 0 where one of its prime
+implicants for that value holds. Unknown bits of the expected unload and
+outputs are written as ``X`` and not compared.
+
+Every pin of every standard cell carries a stuck-at-0 and a stuck-at-1
+fault: logic, flip-flops with their data, scan, clock and clear pins, tie
+cells, clock tree buffers, clock multiplexers and clock gates, lockup
+latches, and the core-side pins of the pads (``p2c``, ``c2p``). The pad-side
+pins face the package, where the tester reaches them directly, and the SRAM
+pins are the memory test's. Fill, tap, decap and antenna cells have no logic
+pin, and the final netlist does not hold them. Faults are collapsed by
+equivalence: an input held at a value that fixes its cell's output is the
+output held at the value that it gives (so either input of an AND at 0 is
+its output at 0, and either pin of a buffer or inverter its other pin), the
+driver and the single load of a net without fanout are one fault, and either
+enable of a clock gate held at 1 is one fault. Each class of equivalent
+faults counts once in the collapsed list, and every member counts in the
+uncollapsed one.
+
+Random patterns come first, 64 at a time, until a batch finds fewer than
+0.01% of the collapsed faults or 128 batches have run. A fault simulator in
+C++ takes 64 patterns in each machine word and propagates one fault at a
+time through its fan-out cone, and drops every fault that it finds. Each
+fault that is left goes to a search: the clauses of its cone, with the good
+and the faulty circuit in three values, go to the SAT solver CaDiCaL
+(through python-sat) with a limit of 20,000 conflicts, in four worker
+processes. A test is merged into one of 64 open patterns whose bits agree
+with it, and the patterns are filled at random and simulated against every
+fault still open. Reverse-order fault simulation then keeps the patterns
+that find some fault first. A fault that no capture can show is classed by
+further searches: with the SRAMs' outputs free and their inputs observed, it
+is blocked by a black box, with masked flip-flops observed it is masked,
+with ``test_mode``, ``rst_n`` and ``scan_en`` free as well it is tied by the
+test mode, with the tie cells free too it is tied by tie cells, and
+otherwise it is proven redundant. Faults are classed as the table below
+gives.
+
+================================  ==================================================================================
+Class                             Meaning
+================================  ==================================================================================
+detected by capture               a pattern's unload or outputs differ with the fault, in known bits
+detected by the chain test        credited to the chain test by the rule below or by its simulation
+tied by the test mode             its site is held at the stuck value, or its effect blocked, by the test mode's
+                                  constants, or a clock branch that the test mode does not select
+tied by tie cells                 the same by tie cells alone (spare cells, SRAM pin ties)
+blocked by a black box            found only with the SRAMs' outputs controlled and inputs observed
+masked                            found only where a masked flip-flop is observed
+proven redundant                  no pattern can find it in any of the searches above
+unobservable by structure         no observed point, SRAM input or masked flip-flop lies in its fan-out
+aborted                           a search reached its conflict limit
+undetected                        a scan enable fault that neither the capture nor the simulated chain test
+                                  shows
+================================  ==================================================================================
+
+Test coverage is the detected faults (both kinds) over all faults less
+those tied, proven redundant or unobservable, and fault coverage is the
+detected faults over all faults. Both are given for the collapsed and the
+uncollapsed list. The tester time is counted as the integration notes give
+it (section 14.1).
+
+The chain test is credited by rule with a fault that no capture finds
+where it lies on the shift path (a scan input pin, a flip-flop output that
+feeds the next scan input, the cells between them and the scan pads'
+core-side pins), on the clock network that reaches a scan flip-flop in the
+test mode (either value, since a stuck clock stops the shift), or on a
+lockup latch's enable held closed. Each of these holds a constant on part
+of a chain, which the sequence 0011 cannot pass. A stuck clock that
+reaches only SRAM clock pins is blocked, a clock branch that the test mode
+does not select, or a clock multiplexer's select held at its test-mode
+value, is tied, and a lockup latch's enable held open changes nothing at
+zero delay and is proven redundant.
+
+A fault on the scan enable network that holds a flip-flop's scan enable or a
+clock gate's test enable at 0 in shift changes no capture, since the capture
+holds them at 0 anyway. The generator simulates the chain test with all such
+faults, 64 at a time, in three values, from the state that its reset cycle
+leaves (every flip-flop that ``rst_n`` clears at 0, the rest unknown) and
+with the other inputs at 0. Every cycle each flip-flop takes its
+predecessor's state through the chain's inversions, and a faulty one takes
+its data input or, behind a gate whose test enable has fallen, holds unless
+the gate's enable is 1. A fault is credited to the chain test where the end
+of a chain shows a known bit other than the sequence. A flip-flop whose data
+and scan inputs share a net (the second stage of a synchronizer) shifts
+alike without its scan enable, and that fault is proven redundant. Every
+other scan enable fault that the simulation does not show is counted as
+undetected.
+
+Four checks run the patterns on the final netlist in the simulator, with
+the kit's cell and SRAM models without delays, as the scan shift check does.
+The table below lists them.
+
+===================  ========================================================================  ====================================
+Target               Judges                                                                    Limit
+===================  ========================================================================  ====================================
+``atpg-patterns``    the first eight patterns and eight drawn with ``ATPG_CHECK_SEED``,        no compared bit differs
+                     loaded through both chains, captured once and unloaded
+``atpg-forced``      a fault found by capture on a net off the shift, clock, reset and scan    the pattern fails
+                     enable nets, drawn with the seed and forced on its net through the whole
+                     run of the first pattern that finds it
+``atpg-verdicts``    ``ATPG_FAULTS`` faults (200) drawn with the seed, half found by capture    every point agrees
+                     and half of other classes, each placed in the capture cycle of the
+                     pattern that finds it first and of three of the patterns of
+                     ``atpg-patterns``, against the fault simulator's differences at every
+                     flip-flop and output
+``atpg-chain``       ``ATPG_CHAIN_FAULTS`` faults (8) credited to the chain test, drawn with     each makes it return a wrong bit
+                     the seed, each placed through a whole chain test
+===================  ========================================================================  ====================================
+
+``atpg-verdicts`` loads each flip-flop through its scan input in one shift
+clock, with every scan input net forced to its bit, places the fault, applies
+the inputs, compares the outputs, captures once, lifts the fault and reads
+every flip-flop's output in place. It therefore compares the capture alone,
+as the fault simulator models it, and the fault is lifted before the read
+because a fault on a flip-flop's output net would otherwise read in place of
+its state. A fault on a net is forced on the net. A fault on an input pin
+takes a net of its own in a copy of the netlist, which a multiplexer drives
+with the stuck value while the bench places that fault, since forcing the
+pin would force the whole net. ``atpg-chain`` counts only known wrong bits,
+and also requires the chain test to pass without a fault. Ahead of a fault
+that its simulation credited it fills the chains with unknown bits and
+pulses ``rst_n``, as the generator's simulation starts, and ahead of one
+credited by rule it fills them with the sequence, since a stopped shift
+holds whatever the chain held.
+
+The small case ``tests/cases/atpg/atpg_case.v`` holds 36 kit cells and one
+black box (``box_2x2``, with its Liberty and simulation model beside it) in
+two chains of six and four flip-flops, with a clock multiplexer, a clock
+gate, a lockup latch, an inverter on a chain, a reset synchronizer with its
+test-mode bypass, logic that the test mode holds and logic without effect.
+Its DEF is written from the netlist's connections
+(``scripts/atpg/connectivity_def.py``). ``make atpg-case`` runs the generator
+and the four checks on it, and ``make test-atpg-case`` their failing tests,
+both in CI.
+
 3. Failing tests
 ================
 
@@ -1121,6 +1319,26 @@ date. ``make test-guard-test`` moves one wire point of the final DEF of 1.3
 by one database unit, and the guard must fail on that copy alone. ``make
 test-x-reset-id-test`` runs the reset check on the 1.4 RTL expecting the ID
 of 1.3 (0xBADC5002), and it must fail on the ID read.
+The generator and its four checks of release 1.4 have failing tests of
+their own, which ``make test-atpg-checks`` runs on the results of a
+``make atpg-chip`` in the same ``build/atpg/NAME`` and ``make
+test-atpg-case`` on the small case. The table below lists their planted
+inputs.
+
+=======================  ============================================================  ======================================
+Target                   Planted input                                                 Required message
+=======================  ============================================================  ======================================
+``test-atpg``            a copy of the final DEF in which chain 0 runs through         chain 0 differs at position 1
+                         position 2 before position 1
+``test-atpg-patterns``   a copy of the pattern file with the first known unload bit    1 bit differs
+                         of pattern 0 in chain 0 turned
+``test-atpg-forced``     a fault tied by the test mode in place of one found by        the pattern passed
+                         capture
+``test-atpg-verdicts``   the fault simulator's differences of the first run that has   1 run differs
+                         any taken away
+``test-atpg-chain``      the sample's first fault replaced by the clear pin of chain   1 fault left the chain test passing
+                         0's first flip-flop held at 1
+=======================  ============================================================  ======================================
 
 4. Results
 ==========
@@ -1456,6 +1674,81 @@ Check                            Result
                                  elsewhere (``Activ.filler`` and ``GatPoly.filler`` equal)
 ===============================  ===================================================================
 
+4.11 Stuck-at patterns of the release 1.3 layouts
+-------------------------------------------------
+
+The generator ran on the final layouts of run r41, the base of 1.3 (final
+DEF ``6e1c8e9a…``, netlist ``988b9bb7…``) and 1.3 (final DEF ``a7575d2b…``,
+netlist ``45fd7105…``), read from a working build, with ``make atpg-chip``
+at commit 15ce625 on four threads and seed 1. The machine ran other jobs
+at the same time, so the run times are upper figures. The table below gives
+the classes and the figures of both.
+
+================================  ===================  ===================
+Figure                            Base                 1.3
+================================  ===================  ===================
+faults on cell pins               350,230              350,230
+collapsed faults                  257,627              257,605
+detected by capture               190,065 / 266,045    190,109 / 266,129
+detected by the chain test        43,467 / 45,815      43,467 / 45,815
+tied by the test mode             9,785 / 11,956       9,786 / 11,957
+tied by tie cells                 3,502 / 3,727        3,465 / 3,693
+blocked by a black box            6,524 / 17,792       6,524 / 17,792
+masked                            0                    0
+proven redundant                  2,522 / 2,621        2,523 / 2,617
+unobservable by structure         756 / 1,008          726 / 962
+aborted                           15 / 43              14 / 42
+undetected                        991 / 1,223          991 / 1,223
+test coverage                     96.88% / 94.24%      96.88% / 94.24%
+fault coverage                    90.65% / 89.04%      90.67% / 89.07%
+patterns                          1,014                1,038
+tester time at 25 MHz             144.37 ms            147.78 ms
+generator run time                253 s                250 s
+================================  ===================  ===================
+
+Each class gives collapsed and then uncollapsed faults. Both chains hold
+3,548 flip-flops with three lockup latches each. Random patterns found
+184,653 collapsed faults in 1,408 patterns of the base, the search settled
+12,187 faults (2,499 tests, 4,471 untestable, 13 aborted, 5,204 out of reach
+of a flip-flop or output) in 195 s, and the chain test's simulation showed
+6,521 of 8,627 scan enable faults in 40 s. The four checks passed on both
+layouts, as the table below gives for the base.
+
+==================  ===========================================================================
+Check               Result on the base
+==================  ===========================================================================
+``atpg-patterns``   pass: patterns 0 to 7, 72, 128, 145, 269, 590, 790, 829 and 875, 103,600
+                    bits compared, no mismatch
+``atpg-forced``     pass: ``_38980_/Y`` stuck at 1 on net ``_06851_`` failed pattern 11 in 2 of
+                    6,475 compared bits
+``atpg-verdicts``   pass: 200 faults (100 detected by capture, 46 by the chain test, 27 tied by
+                    the test mode, 9 by tie cells, 7 blocked, 6 redundant, 3 undetected, 2
+                    unobservable) in 683 runs, every point agreeing, 168 runs with differences
+                    and 515 without
+``atpg-chain``      pass: 8 faults (6 credited by rule, 2 scan enable pins by simulation), each
+                    gave a wrong bit, and the chain test without a fault passed in 7,096 bits
+==================  ===========================================================================
+
+The coverage is limited by the SRAMs. Of the 17,792 uncollapsed faults
+blocked by them, 13,463 lie on the buffers and logic that drive the macro
+inputs, 1,709 on the read data registers, whose data input takes an
+unknown macro output, 2,560 on the tie cells of the macros' BIST, delay and
+mask pins, and 60 on clock buffers that reach only macro clock pins. They
+are 5.1% of all faults, and with every one of them detected the
+uncollapsed test coverage of the base would be 99.6%. The 1,223 undetected
+faults are scan enable faults for which the chain test's simulation gave no
+known wrong bit. Why each one stays hidden has not been analysed. Clock
+gates, synchronizers, lockup latches and pads cost little, since their
+faults that are not detected are tied or redundant: at the clock gates 22
+collapsed faults tied by the test mode and 16 redundant, in the
+synchronizers 60 redundant scan enable faults of stages whose data and scan
+inputs share a net, at the lockup latches 6 redundant and 6 tied by their
+tie cells, and at the pads 5 tied by the test mode. The reset network is
+tied by the test mode: the 7,094 clear pins stuck at 1, and 3,445
+uncollapsed faults stuck at 1 on buffers of nets that the test mode holds
+at 1, most of them reset nets, are not tested and count against the fault
+coverage only.
+
 5. Limits of the checks
 =======================
 
@@ -1492,6 +1785,28 @@ The following are not covered:
 * The spare and mask checks of release 1.3 have run on the layout of 1.2,
   on their small cases and on the first layouts of 1.3 (section 4.10), not
   on a signed-off release of 1.3.
+* The pattern generator models one capture cycle without delays. It
+  targets stuck-at faults alone, not transition or path delay faults, and
+  the capture constraints of release 1.4, not the generator, must make the
+  capture cycle's timing hold (or ``ATPG_MASKS`` mask the receivers of the
+  crossings). An SRAM is a black box whose outputs are unknown in every
+  pattern, although it is clocked through every load.
+* The chain test's credit for the shift path and the clocks is a rule, and
+  ``atpg-chain`` simulates it in the simulator for a sample of eight faults
+  on the chip and twenty on the small case, not for every credited fault.
+  The generator's own simulation of the scan enable faults holds the other
+  inputs at 0 and uses only the chain test, not the shifts of the patterns,
+  which would show more of them.
+* ``atpg-verdicts`` compares the capture of a sample of faults in the
+  pattern that finds each first and in three others, not in every pattern,
+  so a fault that the generator leaves undetected is compared in four
+  patterns only. It loads the flip-flops through forced scan inputs, so the
+  shift itself is judged by ``atpg-patterns`` alone, in sixteen patterns.
+* Collapsing uses equivalence only, not dominance. A clear that captured
+  values raise is modelled once, not as a chain of clears.
+* A fault whose first search is unsatisfiable but whose classing search
+  reaches the conflict limit is counted as aborted, and so against the test
+  coverage.
 
 6. Start values in synthesis
 ============================

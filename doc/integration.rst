@@ -597,3 +597,86 @@ their 84 flip-flops. The static drop is 0.19% on VDD and 0.23% (base) or
 spares, so one load takes 141.92 us at 25 MHz. A board that runs 1.0 to 1.2
 software on 1.3 sees ``DONE`` cleared by the arm, which the earlier
 releases' write of 1 to ``DONE`` before the arm does as well.
+
+14. Stuck-at scan patterns
+==========================
+
+14.1 Test sequence
+------------------
+
+The stuck-at pattern set of a final netlist comes from ``make atpg``
+(``scripts/atpg.mk``) as ``patterns.txt`` in ``build/atpg/NAME``. It is a
+hand-off view of release 1.4, and the same generator gives the sets of the
+release 1.3 layouts (``make atpg-spare``, ``make atpg-metal``). The
+generator, its checks and the figures of the release 1.3 layouts are given
+in the Badlands-CSP project sign-off checks, sections 2.18 and 4.11.
+
+The tester holds ``test_mode`` and ``rst_n`` at 1 and ``adc_clk``,
+``host_clk`` and both ``scan_in`` pins at 0 outside the shift, and clocks
+``core_clk`` at 25 MHz (40 ns), which reaches every domain through the clock
+multiplexers. The inputs change and ``scan_out`` is strobed at the falling
+edge of ``core_clk``, half a period from the edge that shifts or captures.
+The other outputs are strobed a quarter period before the capture edge. The
+set runs in the order below.
+
+1. The chain test. With ``scan_en`` at 1, ``rst_n`` is held at 0 for one
+   cycle, which clears every flip-flop. Then the sequence 0011 repeated
+   enters each ``scan_in`` for twice the longest chain's length in shifts.
+   From the shift that equals its own length on, each ``scan_out`` must
+   return the sequence, inverted where the chain's ``CHAIN`` line gives an
+   inversion.
+2. For each pattern, the load. With ``scan_en`` at 1, the longest chain's
+   length in shifts puts every ``LOAD`` string into its chain, while the
+   previous pattern's ``UNLOAD`` strings leave.
+3. The capture. ``scan_en`` falls and the ``INPUT`` values are applied at one
+   falling edge. The outputs are strobed against ``OUTPUT`` before the next
+   rising edge, which is the single capture edge.
+4. After the last pattern, one more load's length in shifts unloads it.
+
+With ``P`` patterns and a longest chain of ``L`` flip-flops, the set takes
+``(P + 1) x (L + 1) + 2 x L`` cycles of 40 ns.
+
+14.2 Pattern file
+-----------------
+
+The file is plain text, one item a line, with a header ahead of the
+patterns. The table below lists its lines in the order in which they stand.
+
+==================================  ===========================================================================
+Line                                Content
+==================================  ===========================================================================
+``FORMAT scan-patterns 1``          the format and its version
+``DESIGN NAME``                     the top module of the netlist
+``CLOCK core_clk``                  the test clock pin
+``SCAN_ENABLE scan_en shift=1       the scan enable pin and its value in shift and in capture
+capture=0``
+``HOLD PIN=V ...``                  pins held at a constant through the whole set
+``CHAIN N SCAN_IN SCAN_OUT L I``    one line a chain: its number, pins, length in flip-flops, and ``I`` = 1
+                                    where its path from ``scan_in`` to ``scan_out`` inverts
+``CHAIN_TEST 0011 rst_n=0``         the sequence of the chain test, and the pin and value of its opening
+                                    reset cycle
+``INPUTS N PIN ...``                the free inputs, in the order of every ``INPUT`` string
+``OUTPUTS N PIN ...``               the strobed outputs, in the order of every ``OUTPUT`` string
+``PATTERNS P``                      the number of patterns
+``PATTERN K``                       the start of pattern ``K`` (0 upwards), followed by its five kinds of
+                                    line below
+``LOAD N BITS``                     the bits that chain ``N`` takes at ``scan_in``
+``INPUT BITS``                      the free inputs in the capture cycle
+``OUTPUT BITS``                     the expected outputs before the capture edge
+``UNLOAD N BITS``                   the bits that chain ``N`` must give at ``scan_out`` after the capture
+``END``                             the end of the file
+==================================  ===========================================================================
+
+Character ``k`` of a ``LOAD`` or ``UNLOAD`` string belongs to chain
+position ``k``, where position 0 is the flip-flop next to ``scan_in``. The
+load is shifted in from its last character to its first, so the bit for the
+last position enters first. The unload leaves in the same order: the last
+position is at ``scan_out`` right after the capture edge, before the first
+shift. Both strings hold the values at the pins, with every inversion along
+the chain already applied. ``X`` in ``UNLOAD`` or ``OUTPUT`` is not
+compared: it stands for a flip-flop masked by ``ATPG_MASKS`` or for a value
+that the SRAMs leave unknown, since the patterns treat every macro output as
+unknown. A chain shorter than the longest takes its load in the last of the
+load shifts, after 0 in the earlier ones, and gives its unload in the first.
+``build/atpg/NAME/chains.tsv`` names the flip-flop at each position, with
+the inversion from ``scan_in`` to it and from it to ``scan_out``.

@@ -1297,6 +1297,15 @@ and runs it.
        the spares' share of sign-off's power
    * - ``make power-compare-lp``, ``test-power-compare``
      - the table of 1.1 against 1.2 in ``runs/power_compare_12.rst``
+   * - ``make atpg``, ``atpg-patterns``, ``atpg-forced``,
+       ``atpg-verdicts``, ``atpg-chain``, ``atpg-checks``, ``atpg-chip``,
+       ``atpg-spare``, ``atpg-metal``
+     - the stuck-at pattern set and coverage of the final netlist that
+       ``ATPG_NETLIST``, ``ATPG_DEF`` and ``ATPG_CHAINS`` name, its four
+       checks in the simulator, and both on the 1.3 layouts
+   * - ``make test-atpg-checks``, ``atpg-case``, ``test-atpg-case``
+     - the failing tests of the generator and its checks, and both on their
+       small case (in CI)
    * - ``make survivor-compare``, ``test-survivor-compare``
      - each asked mutant of a sign-off mutants folder beside the RTL under
        the chip bench's runs, with every output compared

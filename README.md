@@ -151,12 +151,13 @@ Open:
 The project needs the installed tools of its machine: the sign-off command
 `signoff`, OpenROAD-flow-scripts, OpenROAD, Yosys, Verilator, KLayout and the
 team's synthesis, layout, simulation and equivalence tools, whose versions and
-roles are listed in [tools/README.rst](tools/README.rst). The PDK is IHP
-SG13G2 in `$PDK_ROOT`.
+roles are listed in [tools/README.rst](tools/README.rst). The pattern
+generator's search needs python-sat (`scripts/atpg/requirements.txt`). The
+PDK is IHP SG13G2 in `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command that CI runs (`bash .ci/run` installs what the checks need and runs it): model checks, sign-off's lock, design and bench on the configurations of 1.0, 1.1 and 2.0 with coverage and mutants on 1.0, the flow through placement with its gates, equivalence, early sign-off, the fill timing judge, the 2.1 selection judge and wiring splice, for 1.2 sign-off's lock, design and bench, the bench with its gate assertions, the reset starts and the small cases of its new checks, and for 1.3 the patched sources and model, sign-off's lock, design and bench on both levels, the 1.3 bench and its planted misses, the base through placement with early sign-off of both levels, and the small cases of the spare and mask checks |
+| `make ci` | the test command that CI runs (`bash .ci/run` installs what the checks need and runs it): model checks, sign-off's lock, design and bench on the configurations of 1.0, 1.1 and 2.0 with coverage and mutants on 1.0, the flow through placement with its gates, equivalence, early sign-off, the fill timing judge, the 2.1 selection judge and wiring splice, for 1.2 sign-off's lock, design and bench, the bench with its gate assertions, the reset starts and the small cases of its new checks, and for 1.3 the patched sources and model, sign-off's lock, design and bench on both levels, the 1.3 bench and its planted misses, the base through placement with early sign-off of both levels, and the small cases of the spare and mask checks, and for 1.4 the stuck-at pattern generator and its checks on their small case |
 | `make signoff` | release 1.0 from RTL to GDS, `signoff run`, then the own checks |
 | `make signoff-eco` | release 1.1: the ECO on the 1.0 layout, its sign-off and own checks |
 | `make signoff-110` | release 2.0: the grade's layout, its sign-off and own checks |
@@ -165,6 +166,7 @@ SG13G2 in `$PDK_ROOT`.
 | `make lp-guard` | the layouts of 1.0, 1.1, 2.0 and 2.1, held to the DEFs of their runs |
 | `make signoff-metal-eco` | release 1.3: the base and the ECO from RTL, each signed off in turn with every own check, the spare check, and for the ECO the clock wiring check and the mask comparison |
 | `make metal-guard` | the layouts of 1.0 to 1.2, held to the DEFs of their runs |
+| `make atpg-chip ATPG_NETLIST=... ATPG_DEF=... ATPG_CHAINS=...` | the stuck-at pattern set and coverage of a final netlist, and its four checks in the simulator; `make atpg-spare` and `make atpg-metal` for the 1.3 layouts |
 | `make power-breakdown`, `make power-compare-lp` | the power breakdown of 1.1 and the table of 1.1 against 1.2 |
 
 Every other target is listed in section 12 of the releases document.
@@ -176,12 +178,12 @@ Every other target is listed in section 12 of the releases document.
 | [doc/specification.rst](doc/specification.rst) | function, arithmetic, schedules, resets, units, limits |
 | [doc/interface.rst](doc/interface.rst) | ports, host link packets, registers, ordering |
 | [doc/physical.rst](doc/physical.rst) | floorplan, pads, clocks, power grid, scan, fill, the ECOs of 1.1 and 2.1, the grade, the layout of 1.2, the spare plan and metal-only ECO of 1.3 |
-| [doc/integration.rst](doc/integration.rst) | hand-off views, package, supplies, board timing, resets, modes |
+| [doc/integration.rst](doc/integration.rst) | hand-off views, package, supplies, board timing, resets, modes, the scan pattern file |
 | [doc/pads.rst](doc/pads.rst) | pad list and bonding map |
 | [doc/releases.rst](doc/releases.rst) | each release's runs, figures and open items, make targets |
 | [doc/design_review.rst](doc/design_review.rst) | review findings and their cover |
 | [doc/verification.rst](doc/verification.rst) | testbench, its runs, mutant survivors |
 | [doc/model.rst](doc/model.rst) | reference model and its cases |
-| [doc/checks.rst](doc/checks.rst) | the project's own sign-off checks |
+| [doc/checks.rst](doc/checks.rst) | the project's own sign-off checks, the stuck-at pattern generator |
 | [eco/](eco/), [eco_lp/](eco_lp/), [eco_metal/](eco_metal/) | patches of releases 1.1, 1.2 and 1.3 to the RTL, model and bench |
 | [runs/](runs/) | run table, run records, sign-off record |
