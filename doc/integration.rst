@@ -609,7 +609,7 @@ The stuck-at pattern set of a final netlist comes from ``make atpg``
 hand-off view of release 1.4, and the same generator gives the sets of the
 release 1.3 layouts (``make atpg-spare``, ``make atpg-metal``). The
 generator, its checks and the figures of the release 1.3 layouts are given
-in the Badlands-CSP project sign-off checks, sections 2.18 and 4.11.
+in the Badlands-CSP project sign-off checks, sections 2.22 and 4.11.
 
 The tester holds ``test_mode`` and ``rst_n`` at 1 and ``adc_clk``,
 ``host_clk`` and both ``scan_in`` pins at 0 outside the shift, and clocks
