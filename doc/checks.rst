@@ -1729,6 +1729,10 @@ Check               Result on the base
                     gave a wrong bit, and the chain test without a fault passed in 7,096 bits
 ==================  ===========================================================================
 
+``make test-atpg-checks`` on the base passed at the same commit: each of the
+five planted inputs of section 3 failed with its message, the planted
+unload bit as 1 of 103,600 compared bits and the quiet run as 1 of 683 runs.
+
 The coverage is limited by the SRAMs. Of the 17,792 uncollapsed faults
 blocked by them, 13,463 lie on the buffers and logic that drive the macro
 inputs, 1,709 on the read data registers, whose data input takes an
