@@ -642,30 +642,29 @@ With ``P`` patterns and a longest chain of ``L`` flip-flops, the set takes
 The file is plain text, one item a line, with a header ahead of the
 patterns. The table below lists its lines in the order in which they stand.
 
-==================================  ===========================================================================
-Line                                Content
-==================================  ===========================================================================
-``FORMAT scan-patterns 1``          the format and its version
-``DESIGN NAME``                     the top module of the netlist
-``CLOCK core_clk``                  the test clock pin
-``SCAN_ENABLE scan_en shift=1       the scan enable pin and its value in shift and in capture
-capture=0``
-``HOLD PIN=V ...``                  pins held at a constant through the whole set
-``CHAIN N SCAN_IN SCAN_OUT L I``    one line a chain: its number, pins, length in flip-flops, and ``I`` = 1
-                                    where its path from ``scan_in`` to ``scan_out`` inverts
-``CHAIN_TEST 0011 rst_n=0``         the sequence of the chain test, and the pin and value of its opening
-                                    reset cycle
-``INPUTS N PIN ...``                the free inputs, in the order of every ``INPUT`` string
-``OUTPUTS N PIN ...``               the strobed outputs, in the order of every ``OUTPUT`` string
-``PATTERNS P``                      the number of patterns
-``PATTERN K``                       the start of pattern ``K`` (0 upwards), followed by its five kinds of
-                                    line below
-``LOAD N BITS``                     the bits that chain ``N`` takes at ``scan_in``
-``INPUT BITS``                      the free inputs in the capture cycle
-``OUTPUT BITS``                     the expected outputs before the capture edge
-``UNLOAD N BITS``                   the bits that chain ``N`` must give at ``scan_out`` after the capture
-``END``                             the end of the file
-==================================  ===========================================================================
+============================================  ===========================================================================
+Line                                          Content
+============================================  ===========================================================================
+``FORMAT scan-patterns 1``                    the format and its version
+``DESIGN NAME``                               the top module of the netlist
+``CLOCK core_clk``                            the test clock pin
+``SCAN_ENABLE scan_en shift=1 capture=0``     the scan enable pin and its value in shift and in capture
+``HOLD PIN=V ...``                            pins held at a constant through the whole set
+``CHAIN N SCAN_IN SCAN_OUT L I``              one line a chain: its number, pins, length in flip-flops, and ``I`` = 1
+                                              where its path from ``scan_in`` to ``scan_out`` inverts
+``CHAIN_TEST 0011 rst_n=0``                   the sequence of the chain test, and the pin and value of its opening
+                                              reset cycle
+``INPUTS N PIN ...``                          the free inputs, in the order of every ``INPUT`` string
+``OUTPUTS N PIN ...``                         the strobed outputs, in the order of every ``OUTPUT`` string
+``PATTERNS P``                                the number of patterns
+``PATTERN K``                                 the start of pattern ``K`` (0 upwards), followed by its five kinds of
+                                              line below
+``LOAD N BITS``                               the bits that chain ``N`` takes at ``scan_in``
+``INPUT BITS``                                the free inputs in the capture cycle
+``OUTPUT BITS``                               the expected outputs before the capture edge
+``UNLOAD N BITS``                             the bits that chain ``N`` must give at ``scan_out`` after the capture
+``END``                                       the end of the file
+============================================  ===========================================================================
 
 Character ``k`` of a ``LOAD`` or ``UNLOAD`` string belongs to chain
 position ``k``, where position 0 is the flip-flop next to ``scan_in``. The

@@ -1568,9 +1568,9 @@ controller (address counters, element,          1      148      2,470
 direction, background, port, state)
 pipelines of address, expected bits and         1      72       3,530
 valid to the compare
-test registers (``TEST_STATUS``, ``TEST_PASS``,  1      226      3,960
-``TEST_FAIL``, ``TEST_FIRST``) and their
-reads on the link
+test registers (``TEST_STATUS``,                1      226      3,960
+``TEST_PASS``, ``TEST_FAIL``, ``TEST_FIRST``)
+and their reads on the link
 buffers of the test word and address to the     1      160      1,440
 eight banks (fanout 8)
 total                                                  2,610    34,560
