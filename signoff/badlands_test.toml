@@ -79,13 +79,15 @@ uncertainty_ns = [0.05, 1.2]
 # Macros
 # ----------------------------------------------------------------------------
 
-# The memory test's planted faults need the project's own SRAM model, which
-# is named here once it is in the repository.
+# The bench plants memory faults through the project's own SRAM models, which
+# behave as the kit's with no fault named.
 [[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+name  = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = "tb/sram_models.v"
 
 [[macro]]
-name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+name  = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+model = "tb/sram_models.v"
 
 # ----------------------------------------------------------------------------
 # Ports outside the specification's interface budgets
