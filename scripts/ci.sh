@@ -100,6 +100,12 @@ step masks-fail make test-check-masks
 # ---- release 1.4: the memory test's sources and model ----------------------
 step test-sources make test-sources
 step test-model-tests python3 -m pytest -q build/test/src/model
+step signoff-test-function signoff run signoff/badlands_test.toml --only lock,design,bench --out "$OUT/signoff-test"
+step bench-test make bench-test
+step bench-test-fails make test-bench-test
+step flow-test make place-test
+step early-test make early-test
+step check-floorplan-test make check-floorplan-test
 
 # ---- release 1.4: the pattern generator and its checks on a small case ----
 step atpg-case make atpg-case

@@ -208,3 +208,14 @@ power-sources-test: $(TEST_RESULTS)/6_final.def
 	mkdir -p $(TEST)/power-sources
 	ODB=$(TEST_RESULTS)/6_final.odb $(call LAYOUT_CMD,scripts/power_sources.tcl,$(TEST)/power-sources/final.log) \
 	    | grep '^sources\.'
+
+# -----------------------------------------------------------------------------
+# Early sign-off
+# -----------------------------------------------------------------------------
+
+# The constraints of the three modes against the placed DEF, with its chains
+# stitched and its spare groups in.
+.PHONY: early-test
+
+early-test: $(TEST_RESULTS)/3_place.def $(TEST_DESIGN)
+	signoff run signoff/$(TEST_NAME).toml --early $< --out $(BUILD)/signoff-early-test
