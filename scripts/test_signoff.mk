@@ -257,7 +257,6 @@ tests-test: $(TEST_GDS) $(TEST_DESIGN)
 	$(MAKE) --no-print-directory test-fill-timing-test || status=1; \
 	$(MAKE) --no-print-directory test-port-paths-test || status=1; \
 	$(MAKE) --no-print-directory test-gate-timing-test || status=1; \
-	$(MAKE) --no-print-directory test-guard-test || status=1; \
 	$(MAKE) --no-print-directory test-trial-spares || status=1; \
 	$(MAKE) --no-print-directory test-rebuild-question-test || status=1; \
 	$(TEST_MAKE) test-handoff-check || status=1; \
@@ -265,16 +264,16 @@ tests-test: $(TEST_GDS) $(TEST_DESIGN)
 
 # Release 1.4 from RTL: its layout and the patterns and coverage of its final
 # netlist, then the memory test's bench runs, sign-off with every own check,
-# the trial rewire of its spares, the memory test's power and drop, the
-# planted failures and the guard of the earlier releases, in turn, so that
-# one sign-off runs at a time. A second make of the same targets in the same
-# checkout must then build nothing (make rebuild-question-test).
-release-test: $(TEST_GDS) $(TEST_GUARD_FILES) patterns-test
+# the trial rewire of its spares, the memory test's power and drop and the
+# planted failures, in turn, so that one sign-off runs at a time. A second
+# make of the same targets in the same checkout must then build nothing
+# (make rebuild-question-test). The earlier releases' layouts are held to
+# their runs by make guard-test, which builds them all and so runs apart.
+release-test: $(TEST_GDS) patterns-test
 	status=0; \
 	$(MAKE) --no-print-directory bench-test || status=1; \
 	$(MAKE) --no-print-directory signoff-test || status=1; \
 	$(MAKE) --no-print-directory trial-spares-test || status=1; \
 	$(MAKE) --no-print-directory power-mbist-test || status=1; \
 	$(MAKE) --no-print-directory tests-test || status=1; \
-	$(MAKE) --no-print-directory guard-test || status=1; \
 	exit $$status
