@@ -805,3 +805,114 @@ fix and the check or run that covers it.
      - The drop-in checks of the base and of 1.3 read their final DEFs.
      - ``make drop-in-spare`` and ``drop-in-metal`` and their planted
        failures on a copy of each final DEF
+
+10. Review of the 1.3 hand-off and of the manufacturing test plan
+=================================================================
+
+The landed release 1.3 was read as a hand-off, which raised R9-1 and R9-2,
+and the plan for release 1.4 (a memory test of the twelve SRAMs, a stuck-at
+pattern set with its coverage, and timing of the capture cycle) was reviewed
+before its work, which raised T-1 to T-5. The table gives each fix and the
+check or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - T-1
+     - In a capture cycle every crossing of the function is a path on one
+       clock, with the ADC and host registers clocked through the
+       multiplexers later than the core's. The function's constraints
+       hold ``test_mode`` at 0 and the shift constraints hold ``scan_en``
+       at 1, so no repair sees these paths, and copying the function's
+       crossing exceptions into capture would pass sign-off and fail good
+       dies on the tester.
+     - high
+     - A third mode ``capture`` (``test_mode`` 1, ``scan_en`` 0, every
+       domain on ``core_clk`` at 40 ns) copies none of the crossing
+       exceptions. A layout step after the shift-mode hold step repairs
+       hold under the capture constraints. No receiving flip-flop is masked
+       in the patterns.
+     - sign-off's hold in mode ``capture`` at the fast corner,
+       ``make capture-crossings-test`` on sign-off's parasitics with its
+       planted failure, the pattern generator's masked count (0)
+   * - T-2
+     - Releases 1.2 and 1.3 fill 51.99% of the core of 1.0, so the test
+       logic fails the utilization check of every 1.4 landing, or 52% is
+       given away unstated, and many of its cells land in the bank channels
+       that overflowed in run r11.
+     - high
+     - The physical design document derives the test logic's area before
+       the RTL, with a cell budget for each bank channel. The RTL enters the
+       banks at the crossbar's plane port and compares by AND and OR
+       reductions, which brings the logic from the estimated 34,600 um2 to
+       13,637 um2. Three synthesis settings were tried for the rest.
+     - the own utilization check on the floorplan of 1.4 (open: 52.232%,
+       listed in the pending list), the bank channels' cells and overflow
+       at global route (``make channel-report-test``)
+   * - T-3
+     - A dump or load packet during the memory test goes through the
+       crossbar into the bank input registers that the test owns, so a
+       load writes between march elements and a good bank fails, or a dump
+       returns march words as plane cells.
+     - high
+     - ``ARM``, dump and load packets are refused while the test runs, and
+       a start is refused while an integration is armed or a dump runs,
+       each setting an error bit of ``TEST_STATUS``.
+     - the rows, host, resets and testmode runs of the 1.4 bench, on RTL
+       and on both netlists in sign-off's gate-level check
+   * - T-4
+     - The bench already has sign-off's twelve runs within 40 seconds and
+       may not reach inside the design, so the fault-free test, four kinds
+       of planted memory faults, the refusals and the reset would exceed
+       the runs or could not reach the memories.
+     - medium
+     - The project's own SRAM models plant the faults on plusargs, six
+       faults of the four kinds in six macros in one run, and the
+       fault-free test and the edge rules join existing runs. The runs stay
+       twelve.
+     - sign-off's design and bench checks on ``badlands_test``, and the
+       bench's planted misses (``make test-bench-test``)
+   * - T-5
+     - ``ID`` 0xBADC5101 fails the bring-up check of host software, which
+       compares bits [31:8] with 0xBADC50, and its low byte reads like
+       releases 1.0 to 1.2.
+     - medium
+     - ``ID`` reads 0xBADC5003. Bits [31:8] stay, the low byte counts the
+       revision of either kind, and ``TEST_STATUS.PRESENT`` shows the
+       memory test.
+     - the reset check's ID read of 1.4 and its planted failure against
+       0xBADC5002, the model tests and the host run of the 1.4 bench
+   * - R9-1
+     - After the release run r41, make rebuilt layouts in the same clone
+       with no change of content, so a release run could redo work that its
+       record does not name.
+     - medium
+     - The clone had moved to a commit that changed the bench, and every
+       patched copy's description depended on the bench files, so a bench
+       edit renewed the netlists of 1.2 and 1.3 and rebuilt 1.2, the base
+       and 1.3 (run r43). Netlists now depend on the RTL and the patches
+       that change it, with the copies order-only.
+     - make's question mode after the release run
+       (``make rebuild-question-test``, ``rebuild-question-metal``) with a
+       planted changed prerequisite
+   * - R9-2
+     - The first route of the 1.3 ECO left three violations at the tie
+       input of group 37's AND-OR spare, blocked by a held clock leaf, and
+       the stage passes over that spare by a fixed list.
+     - medium
+     - The group's single tie net let the router reach that input through
+       a neighbour's via and give its only Metal2 track to a leaf of the
+       command unit (not to the spare flip-flops' own leaf). A trial rewire
+       of one spare of every group fails in 13 of 42 groups of the 1.3 base
+       (run r43). The 1.4 spare plan gives every spare input its own tie,
+       keeps each group's logic spares and ties in one fixed block and
+       Metal2 over open outputs free while the base is routed.
+     - ``make trial-spares-test``: one logic spare of every group of the
+       1.4 base rewired and routed with all else held, with no violation,
+       and its planted failure
