@@ -90,9 +90,10 @@ bench-metal-models: $(METAL_DESIGN) $(SRAM_MODELS)
 # Each case runs the 1.4 bench on a planted design with the failure limit
 # raised, so that every check reports, and must fail with each of its
 # messages in a BENCH FAIL line. Without the 1.4 RTL patch ID reads the 1.3
-# value and the test registers read 0. The other cases take a copy of the
-# memory test controller in which exactly one line differs, a weaker or a
-# wrong march that the planted faults must expose.
+# value and the test registers read 0. The controller cases take a copy of
+# the memory test controller in which exactly one line differs, a weaker or
+# a wrong march that the planted faults must expose. The verdict case takes
+# a copy of the bench itself.
 TEST_MISS_DIR  := $(TEST)/misses
 TEST_MISS_ARGS := +max_errors=100
 TEST_MISS_HOST := ^test=host
@@ -123,6 +124,20 @@ TEST_MISS_RUNS_order := $(TEST_MISS_HOST)
 TEST_MISS_SEEN_order := memory test with planted faults: TEST_FIRST: register 16 reads 8000ec30, expected 8000e430
 
 TEST_CONTROLLER := rtl/memory_test.v
+
+# A failure count that starts at -2, one failure planted at the end of the
+# sequence and one raised by a monitor in the last time step of the cases.
+# The count is back at zero after both, so only the failure flag fails the
+# run, and the second failure shows only because the verdict waits out the
+# last time step.
+TEST_MISS_EDIT_verdict := -e 's/^(  int  errors     = )0;/\1-2;/' \
+                          -e 's/^    \/\/ The verdict waits out the last time step.*/    fail("planted failure of the sequence");\n    -> planted_end;\n&/' \
+                          -e 's/^  task automatic note\(/  event planted_end;\n  always @(planted_end) fail("planted failure in the last time step");\n\n&/'
+TEST_MISS_LINES_verdict := 6
+TEST_MISS_RUNS_verdict  := ^test=testmode
+TEST_MISS_SEEN_verdict  := planted failure of the sequence;planted failure in the last time step;\
+                           run ended after failures, 0 counted
+TEST_BENCH_COPIED        = $(patsubst $(TEST_SRC_PATH)/%,%,$(TEST_BENCH_FILES))
 
 # The runs of a case on SOURCES, each of which must fail, and its messages:
 # CASE SOURCES
@@ -174,8 +189,22 @@ TEST_MISS_CONTROLLER = rm -rf $(TEST_MISS_DIR)/$(1); \
                            $(call TEST_MISS_RUNS,$(1),$(call TEST_BENCH_SOURCES,$(TEST_MISS_DIR)/$(1)/src,$(TEST_CONTROLLER))); \
                        fi
 
+# The verdict case on a copy of the bench
+TEST_MISS_VERDICT = rm -rf $(TEST_MISS_DIR)/verdict; \
+                    mkdir -p $(TEST_MISS_DIR)/verdict/src/$(dir $(TEST_BENCH_COPIED)); \
+                    sed -E $(TEST_MISS_EDIT_verdict) $(TEST_SRC)/$(TEST_BENCH_COPIED) > $(TEST_MISS_DIR)/verdict/src/$(TEST_BENCH_COPIED); \
+                    changed=$$(diff $(TEST_SRC)/$(TEST_BENCH_COPIED) $(TEST_MISS_DIR)/verdict/src/$(TEST_BENCH_COPIED) | grep -c '^>' || true); \
+                    if [ "$$changed" -ne $(TEST_MISS_LINES_verdict) ]; then \
+                        echo "test-bench-test: FAIL, verdict: the edit gave $$changed new lines of the bench, not $(TEST_MISS_LINES_verdict)"; \
+                        status=1; \
+                    else \
+                        echo "test-bench-test: verdict, a failure count started at -2 and a failure in the last time step"; \
+                        $(call TEST_MISS_RUNS,verdict,$(call TEST_BENCH_SOURCES,$(TEST_MISS_DIR)/verdict/src,$(TEST_BENCH_COPIED))); \
+                    fi
+
 test-bench-test: $(TEST_DESIGN) $(METAL_DESIGN) $(SRAM_MODELS)
 	@status=0; \
 	$(TEST_MISS_RELEASE13); \
 	$(foreach case,element port background order,$(call TEST_MISS_CONTROLLER,$(case));) \
+	$(TEST_MISS_VERDICT); \
 	exit $$status
