@@ -1589,66 +1589,153 @@ testmode  A START in test mode sets ``START_REFUSED`` alone, which a write of 1 
 11.6 Planted misses
 -------------------
 
-``make test-bench-test`` runs the 1.4 bench on five planted designs with the
-failure limit raised. The first takes the RTL of release 1.3. The others
+``make test-bench-test`` runs six planted cases of the 1.4 bench with the
+failure limit raised. The first takes the RTL of release 1.3. The next four
 take a copy of the memory test controller in which exactly one line differs,
-a weaker or a wrong march that still runs to its end. Each case must fail in
-every run that it takes and show each of its messages in a ``BENCH FAIL``
-line. The table gives what each gave at commit da9e536.
+a weaker or a wrong march that still runs to its end. The last takes a copy
+of the bench with a wrong start of its failure count (section 11.7). Each
+case must fail in every run that it takes and show each of its messages in a
+``BENCH FAIL`` line, and each failed run ends with one more such line, its
+verdict. The table gives what each gave at commit 2d41579.
 
 =============  ==================================================  ==================================================
 Case           Design                                              Result
 =============  ==================================================  ==================================================
-release13      the RTL of 1.3, runs host, rows and testmode        61 failure lines, among them ``ID`` 0xBADC5002, the
+release13      the RTL of 1.3, runs host, rows and testmode        64 failure lines, among them ``ID`` 0xBADC5002, the
                                                                    reset value of ``TEST_STATUS``, no ``BUSY`` after
                                                                    the start, no ``START_REFUSED`` in test mode
-element        the banks' reads of element M2 not compared, host   3 failure lines: ``TEST_FAIL`` 0xA00 at cycles
+element        the banks' reads of element M2 not compared, host   4 failure lines: ``TEST_FAIL`` 0xA00 at cycles
                run                                                 3,955, 4,305 and 4,773. The faults are still found
                                                                    by M3 and M4, so the final results agree
-port           the port B segments written on port A, host run     12 failure lines: the transform RAMs' bits missing
+port           the port B segments written on port A, host run     13 failure lines: the transform RAMs' bits missing
                                                                    from ``TEST_FAIL`` and ``TEST_FIRST`` on
                                                                    ``u_bank6``
-background     the port B checkerboard segment compared against    16 failure lines, in both runs: every transform RAM
+background     the port B checkerboard segment compared against    18 failure lines, in both runs: every transform RAM
                the solid background, host and rows runs            fails, good memories too
-order          the highest macro kept of those mismatching in one  5 failure lines: ``TEST_FIRST`` 0x8000EC30
+order          the highest macro kept of those mismatching in one  6 failure lines: ``TEST_FIRST`` 0x8000EC30
                cycle, host run                                     (``u_fft_ram3``) at every read from cycle 3,598
+verdict        a bench whose failure count starts at -2, with one  3 failure lines: both planted failures, and the
+               failure planted at the end of the sequence and one  verdict with the count back at 0
+               raised by a monitor in the time step after the
+               last case, testmode run
 =============  ==================================================  ==================================================
 
 The element case is the weakened march that only the reads while the test
 runs expose, since March C- still finds every planted fault by its end.
 
-11.7 Results
+11.7 Verdict
 ------------
 
-The figures below come from ``make bench-test``, ``make bench-metal-models``
-and ``make test-bench-test`` at commit da9e536, and from sign-off's bench
-check (``--only design,bench``) on a local configuration that takes
-``build/test/design.json``, the locked limits, the pads' corners and the
-models as ``[[macro]]`` model, because the 1.4 sign-off configuration was not
-yet in the project. The machine carried other work throughout (load 7 to 10
-on 15 cores), which moves simulation times by up to a third between
-repeats.
+A run passes when its sequence ends with no failure. Each failure is
+counted and also sets a flag that nothing clears, so a count that starts
+away from zero cannot turn failures into a pass. The verdict is given 1 ns
+after the last case, because the four-state simulator ends the run at
+``$finish`` before a monitor that is due in the same time step. A passed run
+ends with ``BENCH PASS``, and a failed run with ``$fatal`` and the line
+``BENCH FAIL run ended after failures``, so that its exit status is an error
+in both simulators.
+
+Up to commit b9c59a0 the bench printed ``BENCH PASS`` where its count read
+zero and stopped at once, and a failed run below the failure limit exited
+with 0. Two copies of that bench were run once on the 1.4 netlist in the
+four-state simulator from random start 1 (testmode run, 4 s each). The copy
+whose count started at -1, with one failure planted at the end of the
+sequence, ended in ``BENCH PASS`` after its failure line. The copy with a
+failure raised by a monitor in the time step of the verdict ended in
+``BENCH PASS`` with no failure line at all. The same two changes to the bench
+of commit 2d41579 end in the verdict's failure line with an error exit, and
+the bench itself passes the testmode run from random start 1 and from all
+ones. Sign-off's bench check shows the planted case of section 11.6 failing
+in Verilator with the same three lines.
+
+Both simulators keep the declared zero of the two-state count from a random
+and from an all-ones start, tried on small benches, so a count away from
+zero was not seen outside the planted copies. The flag covers it all the
+same.
+
+11.8 Run time
+-------------
+
+The twelve runs simulate 31.3 ms of chip time, given below for each run.
+The limits run takes 21.2 ms, and within it the arm at the last retirement
+of release 1.3 takes 16.7 ms. That case runs eight integrations of 64 blocks
+of zeros at 2.07 ms each, because an integration ends by retirement only
+with block 63 of its last sweep (functional specification, section 4), and
+the arm near each end starts the integration whose end the next arm needs.
+No run ends on the watchdog, no wait outside the sample streams is longer
+than 5,000 core cycles (49 us), and the memory test cases take 0.55 ms in
+all, so neither sharing a window nor a shorter wait would gain much.
+
+The time went instead to Verilator's handling of the bench's waits. It
+evaluates every distinct wait expression in every time step, waited on or
+not, and keeps a queue for each. Up to commit da50376 the bench had 35 of
+them, most of them inlined copies of the waits on ``adc_index`` with the
+locals of their tasks. From commit b9c59a0 the sequence waits on the sample
+count through one event that the ADC driver raises at a set goal, and the
+other waits compare against module-level goals, which leaves ten queues. The
+late trigger drive wakes at a falling edge of ``adc_clk`` only while a late
+trigger is in play. At commit b9c59a0 every run's log was the same as before
+line for line, with each time stamp and figure, and sign-off's clock and
+reset probes gave the same counts. The verdict of commit 2d41579 ends each
+run 1 ns later. The instructions that callgrind counts, which the machine's
+load does not move, fell from 4.95 to 3.00 billion in the workload run and
+from 161.1 to 96.3 billion in the limits run (commits da50376 and 2d41579).
+
+The table gives the simulated time of each run and its time in sign-off's
+bench check on the bench of commit da50376 and on that of commit 2d41579,
+run alternately twice under a machine load of 7.5 to 9.8 on 15 cores, which
+moves single runs by up to a third.
+
+=======================  =========  ===============  ===============
+Run                      Simulated  da50376 (s)      2d41579 (s)
+=======================  =========  ===============  ===============
+limits                   21.23 ms   23.7, 28.1       15.5, 18.2
+errors                   1.73 ms    3.0, 2.9         1.2, 1.3
+host                     1.70 ms    3.0, 1.9         1.2, 1.5
+rows                     1.36 ms    2.8, 1.6         1.4, 0.9
+drift                    0.99 ms    1.4, 1.2         1.5, 0.9
+backpressure, seed 2     0.94 ms    1.0, 1.0         1.2, 0.8
+gating                   0.74 ms    0.7, 0.8         0.5, 0.7
+resets                   0.70 ms    1.1, 1.0         0.5, 0.8
+resets, seed 2           0.70 ms    1.0, 0.8         0.6, 0.5
+workload                 0.69 ms    0.7, 1.1         0.6, 0.5
+starts                   0.44 ms    1.0, 0.6         0.5, 0.4
+testmode                 0.11 ms    0.0, 0.0         0.0, 0.0
+twelve runs              31.34 ms   39.5, 40.9       24.7, 26.6
+=======================  =========  ===============  ===============
+
+11.9 Results
+------------
+
+The figures below come from ``make bench-test`` and ``make test-bench-test``
+at commit 2d41579, ``make bench-metal-models`` at commit da9e536, and
+sign-off's bench check (``--only design,bench``) on the sign-off
+configuration of release 1.4 before it entered the project, with
+``tb/sram_models.v`` named as the ``[[macro]]`` model of both SRAMs. The
+figures of the kit's models and of the 1.3 RTL in the same check are those
+of commit da9e536. The machine carried other work throughout (load 7 to 10
+on 15 cores).
 
 =======================================  ==================================================================
 Item                                     Result
 =======================================  ==================================================================
-1.4 bench, four-state simulator          12 of 12 runs pass, 63 s for the twelve (33 s in limits)
-1.4 bench, sign-off's bench check        12 of 12 runs pass (17 of 17 items), 38.2 and 40.6 s of RTL
-                                         simulation in two repeats
-1.3 bench on the kit's models, same      12 of 12 runs pass, 32.3 s of RTL simulation, run between the
-check                                    two repeats above
+1.4 bench, four-state simulator          12 of 12 runs pass, 50 s for the twelve (27 s in limits), against
+                                         63 s (33 s) at commit da9e536
+1.4 bench, sign-off's bench check        12 of 12 runs pass (17 of 17 items), 24.7 and 26.6 s of RTL
+                                         simulation, against 39.5 and 40.9 s at commit da50376
+1.3 bench on the kit's models, same      12 of 12 runs pass, 32.3 s of RTL simulation
+check
 1.3 bench on the project's models        12 of 12 runs pass in the four-state simulator and in sign-off's
                                          bench check
-limits run, alternated twice             21.2 and 21.4 s (1.3 RTL, kit's models), 20.3 and 19.7 s (1.3 RTL,
-                                         project's models), 23.1 and 24.4 s (1.4 RTL)
-planted misses                           5 of 5 fail as section 11.6 gives
+limits run at commit da9e536,            21.2 and 21.4 s (1.3 RTL, kit's models), 20.3 and 19.7 s (1.3 RTL,
+alternated twice                         project's models), 23.1 and 24.4 s (1.4 RTL)
+planted misses                           6 of 6 fail as section 11.6 gives
 =======================================  ==================================================================
 
-The limits run, which the memory test does not enter, takes most of the
-time. It is slower on the 1.4 RTL by about 12%, while the project's models
-cost nothing against the kit's, and the memory test cases add about 2 s
-over the host, rows and resets runs. On this loaded machine the twelve runs
-lie at the bar of 40 s of sign-off's bench rule.
+The limits run takes most of the time, on the 1.4 RTL about 12% more than
+on the 1.3 RTL, while the project's models cost nothing against the kit's.
+The twelve runs now lie about 14 s under the bar of 40 s of sign-off's bench
+rule on this loaded machine.
 
 The gate-level behaviour was tried once outside sign-off, on the netlist of
 the 1.4 copies from synthesis with the settings of release 1.2
@@ -1661,10 +1748,12 @@ run passed its memory test cases and then failed three checks of release
 1.3 ("host link handshake active while rst_n is low") from all ones and
 from random start 4. The 1.3 bench on the 1.3 netlist fails the same three
 checks in the same simulator from the same starts, so they come from the
-1.3 cases and that way of running, not from release 1.4. Sign-off's
-gate-level check of 1.4 has not been run.
+1.3 cases and that way of running, not from release 1.4. From commit
+2d41579 the resets run from random start 4 ends with the verdict's failure
+line after the same three and exits with an error, where it exited with 0
+before. Sign-off's gate-level check of 1.4 has not been run.
 
-11.8 Limits of the 1.4 bench
+11.10 Limits of the 1.4 bench
 ----------------------------
 
 The following are not checked by the bench of release 1.4:
