@@ -197,11 +197,13 @@ test-rebuild-question-test:
 # activity of the bench run that executes the memory test in place of the
 # functional workload. MEMORY_TEST_RUN gives that run (its plusargs), and
 # MEMORY_TEST_FROM and MEMORY_TEST_TO the window of the test in it (a time in
-# ns or a figure that the run prints). Each supply's drop must stay within the
-# specification's 3%, which sign-off's ir check holds.
-MEMORY_TEST_RUN    ?=
-MEMORY_TEST_FROM   ?= 0
-MEMORY_TEST_TO     ?=
+# ns or a figure that the run prints), by default the rows run's test of good
+# memories from its start to the cycle before DONE, whose times the bench
+# prints. Each supply's drop must stay within the specification's 3%, which
+# sign-off's ir check holds.
+MEMORY_TEST_RUN    ?= +test=rows
+MEMORY_TEST_FROM   ?= memory_test_from_ns
+MEMORY_TEST_TO     ?= memory_test_to_ns
 MEMORY_TEST_CONFIG := signoff/$(TEST_NAME)_memory.toml
 MEMORY_TEST_OUT    := $(BUILD)/signoff/$(TEST_NAME)_memory
 
