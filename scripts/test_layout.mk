@@ -219,3 +219,15 @@ power-sources-test: $(TEST_RESULTS)/6_final.def
 
 early-test: $(TEST_RESULTS)/3_place.def $(TEST_DESIGN)
 	signoff run signoff/$(TEST_NAME).toml --early $< --out $(BUILD)/signoff-early-test
+
+# -----------------------------------------------------------------------------
+# Picture for the documents
+# -----------------------------------------------------------------------------
+
+# The final layout with a cross on each spare group, drawn for the README and
+# the releases document.
+doc/layout_test.png: $(TEST_RESULTS)/6_final.def scripts/pictures.tcl
+	DEF=$< IMAGE=$(TEST)/pictures/layout.png PIXELS=600 LEFS="$(CHECK_LEFS)" SPARE_MARKS=1 \
+	    $(call PICTURE_CMD,scripts/pictures.tcl)
+	$(call SMALL_PICTURE,$(TEST)/pictures/layout.png)
+	cp $(TEST)/pictures/layout.png $@
