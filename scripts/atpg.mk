@@ -15,6 +15,9 @@ ATPG_OUT         ?= $(BUILD)/atpg/$(ATPG_NAME)
 # Instance patterns of flip-flops whose unload is masked, such as the first
 # receiving flip-flop of a crossing
 ATPG_MASKS       ?=
+# Load bits that every pattern takes unless its test needs the other value,
+# as PATTERN=VALUE over chain flip-flop names
+ATPG_PREFER      ?=
 ATPG_SEED        ?= 1
 # Seed of the drawn patterns and of the fault sample of the checks
 ATPG_CHECK_SEED  ?= 1
@@ -27,8 +30,9 @@ ATPG_TIMEOUT     := timeout 3600
 ATPG_PYTHON      := python3 scripts/atpg
 
 .PHONY: atpg atpg-library atpg-patterns atpg-forced atpg-verdicts atpg-chain atpg-checks atpg-chip \
-        test-atpg test-atpg-patterns test-atpg-forced test-atpg-verdicts test-atpg-chain test-atpg-checks \
-        atpg-case atpg-case-checks test-atpg-case atpg-spare atpg-metal
+        test-atpg test-atpg-patterns test-atpg-forced test-atpg-verdicts test-atpg-chain test-atpg-reset \
+        test-atpg-checks \
+        atpg-case atpg-case-checks test-atpg-case
 
 # -----------------------------------------------------------------------------
 # Fault simulator
@@ -47,14 +51,15 @@ atpg-library: $(ATPG_LIBRARY)
 # -----------------------------------------------------------------------------
 
 ATPG_MASK_ARGS = $(if $(strip $(ATPG_MASKS)),--mask $(ATPG_MASKS))
+ATPG_PREFER_ARGS = $(if $(strip $(ATPG_PREFER)),--prefer '$(ATPG_PREFER)')
 ATPG_MODEL_ARGS = --netlist $(ATPG_NETLIST) --def $(ATPG_DEF) --liberty $(ATPG_LIBS) --macros '$(ATPG_MACROS)' \
                   $(ATPG_MASK_ARGS) --library $(ATPG_LIBRARY)
 
 # the generator on a netlist and DEF: OUT NETLIST DEF CHAIN_REPORT
 ATPG_RUN = mkdir -p $(1); \
            $(ATPG_TIMEOUT) $(ATPG_PYTHON)/atpg.py --netlist $(2) --def $(3) $(if $(4),--chain-report $(4)) \
-               --liberty $(ATPG_LIBS) --macros '$(ATPG_MACROS)' $(ATPG_MASK_ARGS) --library $(ATPG_LIBRARY) \
-               --seed $(ATPG_SEED) --threads $(NUM_CORES) --name $(ATPG_NAME) --out $(1)
+               --liberty $(ATPG_LIBS) --macros '$(ATPG_MACROS)' $(ATPG_MASK_ARGS) $(ATPG_PREFER_ARGS) \
+               --library $(ATPG_LIBRARY) --seed $(ATPG_SEED) --threads $(NUM_CORES) --name $(ATPG_NAME) --out $(1)
 
 atpg: $(ATPG_LIBRARY)
 	@$(call REQUIRE,atpg,$(ATPG_NETLIST))
@@ -205,9 +210,18 @@ test-atpg-chain:
 	    $(ATPG_TESTS)/chain/sample.txt || { echo "test-atpg-chain: FAIL, the harmless fault was not planted"; exit 1; }
 	@$(call MUST_FAIL,atpg-chain,$(call ATPG_FLUSH,$(ATPG_OUT),$(ATPG_NETLIST),$(ATPG_TESTS)/chain,atpg-chain,true),$(ATPG_TESTS)/chain.log,^atpg-chain: FAIL$(comma) 1 of [0-9]+ faults credited to the chain test left it passing)
 
+# (d) must also fail where one known bit of the reset state that chain 0
+# returns after the chain test's reset pulse is turned.
+test-atpg-reset:
+	@$(call REQUIRE,test-atpg-reset,$(ATPG_OUT)/chain/sample.txt)
+	@mkdir -p $(ATPG_TESTS)/reset
+	@$(ATPG_PYTHON)/plant.py turn-reset $(ATPG_OUT)/patterns.txt $(ATPG_TESTS)/reset/patterns.txt \
+	    || { echo "test-atpg-reset: FAIL, the turned reset bit was not planted"; exit 1; }
+	@$(call MUST_FAIL,atpg-chain,$(call ATPG_FLUSH,$(ATPG_TESTS)/reset,$(ATPG_NETLIST),$(ATPG_TESTS)/reset,atpg-chain,cp $(ATPG_OUT)/chain/sample.txt $(ATPG_TESTS)/reset/sample.txt),$(ATPG_TESTS)/reset.log,^atpg-chain: FAIL$(comma) the chain test fails without a fault \(1 of [0-9]+ bits wrong\))
+
 test-atpg-checks:
 	@status=0; \
-	for check in test-atpg test-atpg-patterns test-atpg-forced test-atpg-verdicts test-atpg-chain; do \
+	for check in test-atpg test-atpg-patterns test-atpg-forced test-atpg-verdicts test-atpg-chain test-atpg-reset; do \
 	    $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status

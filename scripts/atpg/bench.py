@@ -358,7 +358,7 @@ def predict(arguments):
     check = arguments.check
     design, cells, chains, model, mode = atpg.prepare(arguments.netlist, arguments.def_file, arguments.liberty,
                                                       arguments.macros, arguments.mask, None)
-    every, representatives, credited, enable_faults = atpg.fault_list(model)
+    every, representatives, credited, enable_faults, opaque = atpg.fault_list(model)
     by_name = {every[number].name(): number for number in representatives}
     classes = {}
     with open(os.path.join(arguments.run, "faults.txt")) as handle:
@@ -443,7 +443,7 @@ def target(arguments):
     check = arguments.check
     design, cells, chains, model, mode = atpg.prepare(arguments.netlist, arguments.def_file, arguments.liberty,
                                                       arguments.macros, arguments.mask, None)
-    every, representatives, credited, enable_faults = atpg.fault_list(model)
+    every, representatives, credited, enable_faults, opaque = atpg.fault_list(model)
     classes = {}
     with open(os.path.join(arguments.run, "faults.txt")) as handle:
         handle.readline()
@@ -538,7 +538,7 @@ def chain_sample(arguments):
     check = arguments.check
     design, cells, chains, model, mode = atpg.prepare(arguments.netlist, arguments.def_file, arguments.liberty,
                                                       arguments.macros, arguments.mask, None)
-    every, representatives, credited, enable_faults = atpg.fault_list(model)
+    every, representatives, credited, enable_faults, opaque = atpg.fault_list(model)
     classes = {}
     with open(os.path.join(arguments.run, "faults.txt")) as handle:
         handle.readline()
@@ -606,7 +606,8 @@ module atpg_bench;
 
   // The chain test with each fault placed: 0011 repeated goes into every
   // chain for twice the longest chain, and from its own length on each
-  // chain must return the sequence. Only a known wrong bit counts, since an
+  // chain must return the sequence, after the known bits of its reset state
+  // where the reset pulse ran. Only a known wrong bit counts, since an
   // unknown one could read right on the tester. Ahead of each fault the
   // chains are filled without it: with unknown bits, followed by the chain
   // test's reset pulse, where the fault's credit comes from the generator's
@@ -638,8 +639,11 @@ module atpg_bench;
       end
       wrong = 0;
       compared = 0;
+      // The reset state is read at the falling edge that ends the pulse,
+      // before the first shift.
       for (int shift = 0; shift < 2 * SHIFTS; shift++) begin
-        @(negedge clock);
+        if (shift > 0 || known_fill[number])
+          @(negedge clock);
 @FLUSH_BODY@
       end
       lift_fault(fault);
@@ -673,6 +677,18 @@ def flush(arguments):
         index, length, inversion = chain["index"], chain["length"], chain["inversion"]
         scan_out = escaped(chain["scan_out"])
         expected = f"flush_bit(shift - {length})" + (" ^ 1'b1" if inversion else "")
+        # After the reset pulse the chain first returns its reset state, the
+        # last position first.
+        text = header["reset_unload"][index]
+        known = "".join("0" if bit == "X" else "1" for bit in text)
+        value = "".join("1" if bit == "1" else "0" for bit in text)
+        declarations.append(f"  localparam logic [{length - 1}:0] RESET_KNOWN_{index} = {length}'b{known};")
+        declarations.append(f"  localparam logic [{length - 1}:0] RESET_VALUE_{index} = {length}'b{value};")
+        body.append(f"        if (shift < {length} && !known_fill[number] && RESET_KNOWN_{index}[shift]) begin")
+        body.append("          compared++;")
+        body.append(f"          if ({scan_out} !== 1'bx && {scan_out} !== RESET_VALUE_{index}[shift])")
+        body.append("            wrong++;")
+        body.append("        end")
         body.append(f"        if (shift >= {length}) begin")
         body.append("          compared++;")
         body.append(f"          if ({scan_out} !== 1'bx && {scan_out} !== ({expected}))")

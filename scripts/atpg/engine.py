@@ -115,8 +115,8 @@ class Engine:
         library.atpg_cnf.argtypes = [ctypes.c_void_p, ctypes.c_int, ctypes.c_int, _INT, ctypes.c_int, _INT,
                                      ctypes.c_int, _INT]
         library.atpg_flush_faults.argtypes = [ctypes.c_void_p, ctypes.c_int, ctypes.c_int, _INT, _INT, _INT, _BYTE,
-                                              _BYTE, ctypes.c_int] + [_INT] * 10 + \
-            [ctypes.c_int, _INT, _INT, _INT, ctypes.c_int, _BYTE, _INT]
+                                              _BYTE, ctypes.c_int] + [_INT] * 4 + \
+            [ctypes.c_int, _INT, _INT, _INT, ctypes.c_int, ctypes.c_int, _BYTE, _INT]
         library.atpg_whole.argtypes = [ctypes.c_void_p, ctypes.c_int, _INT, ctypes.c_int, _INT]
         library.atpg_increment.argtypes = [ctypes.c_void_p, ctypes.c_int, ctypes.c_int, ctypes.c_int, _INT,
                                            ctypes.c_int, _INT, ctypes.c_int, _INT]
@@ -227,11 +227,13 @@ class Engine:
             sources = self.sources[:2 * counts[1]].reshape(-1, 2).copy()
             return self.buffer[:length].copy(), sources, int(counts[0])
 
-    def flush_faults(self, cycles, fault_sets, start, threads):
-        """The chain test run for each set of flip-flops that a scan enable
-        fault turns back to their function ({flip-flop: variant}), from the
-        start state given for each flip-flop (0, 1 or None): whether the end
-        of a chain shows a known wrong bit, and the cycle of the first."""
+    def flush_faults(self, cycles, faults, fault_sets, start, threads, macro_value=-1):
+        """The chain test run with each fault (an index of the engine's
+        faults) placed, from the start state given for each flip-flop (0, 1
+        or None), with the SRAM outputs unknown (macro_value -1) or held at 0
+        or 1. fault_sets gives the flip-flops that each fault reaches in
+        shift. Returns whether the end of a chain shows a known wrong bit,
+        and the cycle of the first."""
         model = self.model
         output_of = {node["output"]: index for index, node in enumerate(model.nodes)}
         flops = [flop for chain in model.chains for flop in chain.flops]
@@ -246,7 +248,7 @@ class Engine:
             net = model.net_index.get(model.design.port_nets[chain.scan_in])
             if net is not None:
                 input_of[net] = chain.index
-        capture, state, scan, enable, clock, gate, test = [], [], [], [], [], [], []
+        capture, state, scan = [], [], []
         for flop in flops:
             node_index = output_of[model.net_index[f"{flop}/captured"]]
             node = model.nodes[node_index]
@@ -254,36 +256,21 @@ class Engine:
             capture.append(node_index)
             state.append(model.net_index[f"{flop}/state"])
             scan.append(node["pins"].index(cell.flop["scan_in"]))
-            enable.append(node["pins"].index(cell.flop["scan_enable"]))
-            clock.append(len(node["inputs"]) - 2)
-            gates = model.flop_gates.get(flop, [])
-            if len(gates) == 1:
-                gate_node = output_of[model.net_index[f"{gates[0]}/enable"]]
-                gate_cell = model.cells[model.design.instances[gates[0]][0]]
-                gate.append(gate_node)
-                test.append(model.nodes[gate_node]["pins"].index(gate_cell.gate["test"][0]))
-            else:
-                gate.append(-1)
-                test.append(0)
         start_one = numpy.array([1 if start.get(flop) == 1 else 0 for flop in flops], dtype=numpy.uint8)
         start_zero = numpy.array([1 if start.get(flop) == 0 else 0 for flop in flops], dtype=numpy.uint8)
         last = [number[chain.flops[-1]] for chain in model.chains]
-        lengths = [len(chain.flops) for chain in model.chains]
-        out_inversion = [chain.out_parity for chain in model.chains]
-        members, variants, starts = [], [], [0]
+        members, starts = [], [0]
         for affected in fault_sets:
-            for flop, variant in affected.items():
-                members.append(number[flop])
-                variants.append(variant)
+            members.extend(number[flop] for flop in affected)
             starts.append(len(members))
-        keep = [_ints(predecessor), _ints(inversion), input_of, start_one, start_zero, _ints(last), _ints(lengths),
-                _ints(out_inversion), _ints(capture), _ints(state), _ints(scan), _ints(enable), _ints(clock),
-                _ints(gate), _ints(test), _ints(starts), _ints(members or [0]), _ints(variants or [0])]
-        found = numpy.zeros(len(fault_sets), dtype=numpy.uint8)
-        first = numpy.zeros(len(fault_sets), dtype=numpy.int32)
+        keep = [_ints(predecessor), _ints(inversion), input_of, start_one, start_zero, _ints(last), _ints(capture),
+                _ints(state), _ints(scan), _ints(faults or [0]), _ints(starts), _ints(members or [0])]
+        found = numpy.zeros(len(faults), dtype=numpy.uint8)
+        first = numpy.zeros(len(faults), dtype=numpy.int32)
         self.library.atpg_flush_faults(
             self.handle, cycles, len(flops), _pointer(keep[0], _INT), _pointer(keep[1], _INT), _pointer(keep[2], _INT),
             _pointer(keep[3], _BYTE), _pointer(keep[4], _BYTE), len(model.chains),
-            *[_pointer(item, _INT) for item in keep[5:15]], len(fault_sets),
-            *[_pointer(item, _INT) for item in keep[15:18]], threads, _pointer(found, _BYTE), _pointer(first, _INT))
+            *[_pointer(item, _INT) for item in keep[5:9]], len(faults),
+            *[_pointer(item, _INT) for item in keep[9:12]], macro_value, threads, _pointer(found, _BYTE),
+            _pointer(first, _INT))
         return found, first

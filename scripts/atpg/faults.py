@@ -3,10 +3,11 @@
 # -----------------------------------------------------------------------------
 
 import fnmatch
+import heapq
 import re
 
 import liberty
-from model import ASSIGN, _through, _tree, reset_state
+from model import _tree, held_values, reset_state
 
 # Classes of a fault
 DETECTED = "detected by capture"
@@ -15,14 +16,13 @@ TIED_MODE = "tied by the test mode"
 TIED_CELL = "tied by tie cells"
 BLOCKED = "blocked by a black box"
 REDUNDANT = "proven redundant"
-UNUSED = "unobservable by structure"
 ABORTED = "aborted"
 MASKED = "masked"
 UNDETECTED = "undetected"
 
-CLASSES = [DETECTED, CHAIN, TIED_MODE, TIED_CELL, BLOCKED, MASKED, REDUNDANT, UNUSED, ABORTED, UNDETECTED]
+CLASSES = [DETECTED, CHAIN, TIED_MODE, TIED_CELL, BLOCKED, MASKED, REDUNDANT, ABORTED, UNDETECTED]
 SHORT = {DETECTED: "DT", CHAIN: "DC", TIED_MODE: "TM", TIED_CELL: "TC", BLOCKED: "BB", MASKED: "MK",
-         REDUNDANT: "RE", UNUSED: "UU", ABORTED: "AB", UNDETECTED: "UD"}
+         REDUNDANT: "RE", ABORTED: "AB", UNDETECTED: "UD"}
 
 
 class Fault:
@@ -319,105 +319,152 @@ def clock_rules(model, faults):
 
 def scan_rules(model, faults):
     """Faults on the shift path, which the chain test finds by rule, and
-    faults on the scan enable network that hold a scan enable at 0 in shift,
-    which only its simulation can credit. Returns the set of the first and,
-    for each of the second, the flip-flops that it turns back to their
-    function: 0 where the flip-flop's own scan enable falls, 1 where its
-    clock gate's test enable does, 2 where both do."""
-    design = model.design
-    cells = model.cells
+    faults that hold a net of the scan enable network at its capture value
+    in shift, which only the chain test's simulation can credit. That
+    network is every net that the shift and the capture hold at different
+    constants, buffers, inverters and gates that merge scan_en with other
+    controls alike. Returns the set of the first, for each of the second
+    that the simulation can take, the flip-flops that it turns back to their
+    function (0 where the flip-flop's own scan enable falls, 1 where its
+    clock gate's test enable does, 2 where both do), and the set of the
+    second that it cannot take, whose effect in shift reaches other pins."""
     path = set()
     for chain in model.chains:
         path |= chain.path
     credited = set()
+    capture = model.constants
+    shift = held_values(model, {model.mode.scan_enable: 1})
 
-    # Scan enable network: from the port through buffers and inverters
-    start = design.port_nets.get(model.mode.scan_enable)
-    parity_of = {}
-    stack = [(start, 0)] if start is not None else []
-    while stack:
-        net, parity = stack.pop()
-        if net in parity_of:
-            continue
-        parity_of[net] = parity
-        for instance, pin in model.loads.get(net, []):
-            cell_name = design.instances[instance][0]
-            cell = ASSIGN if cell_name == "assign" else cells[cell_name]
-            through = _through(cell)
-            if through and pin == through[0]:
-                output = design.instances[instance][1].get(through[1])
-                if output is not None:
-                    stack.append((output, parity ^ through[2]))
+    readers = {}
+    producer = {}
+    for index, node in enumerate(model.nodes):
+        producer[node["output"]] = index
+        for position, net in enumerate(node["inputs"]):
+            readers.setdefault(net, []).append((index, position))
+
+    # Scan enable pins of the chain flip-flops and test enables of their
+    # clock gates, and the nodes that hold them
+    sinks = {}
+    owner = {}
     gated = {}
     for flop, gates in model.flop_gates.items():
         for gate in gates:
             gated.setdefault(gate, []).append(flop)
+    for flop in model.flop_gates:
+        index = producer[model.net_index[f"{flop}/captured"]]
+        cell = model.cells[model.design.instances[flop][0]]
+        sinks[(index, model.nodes[index]["pins"].index(cell.flop["scan_enable"]))] = {flop: 0}
+        owner[index] = [flop]
+    for gate, flops in gated.items():
+        index = producer[model.net_index[f"{gate}/enable"]]
+        cell = model.cells[model.design.instances[gate][0]]
+        for pin in cell.gate["test"]:
+            sinks[(index, model.nodes[index]["pins"].index(pin))] = {flop: 1 for flop in flops}
+        owner[index] = flops
 
-    def reached(instance, pin):
-        """Flip-flops that a scan enable pin turns back, with their kind."""
-        cell_name = design.instances[instance][0]
-        cell = ASSIGN if cell_name == "assign" else cells[cell_name]
-        if cell.kind == "flop" and pin == cell.flop["scan_enable"] and instance in model.flop_gates:
-            return {instance: 0}
-        if cell.kind == "clock_gate" and pin in cell.gate["test"]:
-            return {flop: 1 for flop in gated.get(instance, [])}
-        return {}
-
-    below = {}
-
-    def downstream(net):
-        if net in below:
-            return below[net]
-        result = {}
-        below[net] = result
-        for instance, pin in model.loads.get(net, []):
-            for flop, kind in reached(instance, pin).items():
-                result[flop] = kind if flop not in result or result[flop] == kind else 2
-            cell_name = design.instances[instance][0]
-            cell = ASSIGN if cell_name == "assign" else cells[cell_name]
-            through = _through(cell)
-            if through and pin == through[0]:
-                output = design.instances[instance][1].get(through[1])
-                if output in parity_of:
-                    for flop, kind in downstream(output).items():
-                        result[flop] = kind if flop not in result or result[flop] == kind else 2
-        return result
+    def effect(fault):
+        """The flip-flops that the fault turns back in shift, or None where
+        its effect reaches other pins than those above."""
+        changed = {}
+        forced = {}
+        pending = []
+        if fault.kind == "stem":
+            changed[fault.net] = fault.value
+            pending.extend(index for index, position in readers.get(fault.net, []))
+        else:
+            for index, position in fault.pins:
+                forced.setdefault(index, {})[position] = fault.value
+                pending.append(index)
+        heapq.heapify(pending)
+        turned = {}
+        touched = set()
+        done = set()
+        while pending:
+            index = heapq.heappop(pending)
+            if index in done:
+                continue
+            done.add(index)
+            node = model.nodes[index]
+            values = [changed.get(net, shift.get(net)) for net in node["inputs"]]
+            for position, value in forced.get(index, {}).items():
+                values[position] = value
+            differs = [position for position, net in enumerate(node["inputs"])
+                       if values[position] != shift.get(net)]
+            if index in owner:
+                for position in differs:
+                    flops = sinks.get((index, position))
+                    net = node["inputs"][position]
+                    if flops is None:
+                        touched.update(owner[index])
+                    elif values[position] == capture.get(net) and values[position] is not None:
+                        for flop, kind in flops.items():
+                            turned[flop] = kind if turned.get(flop, kind) == kind else 2
+                    else:
+                        return None
+                continue
+            output = model.types[node["type"]].value(values)
+            if output == shift.get(node["output"]):
+                continue
+            if node["instance"] in model.flop_gates or node["output"] not in capture:
+                # a flip-flop's output or a net that the capture does not
+                # hold, so the shift no longer runs as simulated
+                return None
+            changed[node["output"]] = output
+            for reader, position in readers.get(node["output"], []):
+                heapq.heappush(pending, reader)
+        if touched & set(turned):
+            return None
+        return turned
 
     enable_faults = {}
+    opaque = set()
     for number, fault in enumerate(faults):
-        key = (fault.instance, fault.pin)
-        cell_name = design.instances[fault.instance][0]
-        cell = cells[cell_name]
-        pins = design.instances[fault.instance][1]
-        if key in path:
+        if (fault.instance, fault.pin) in path:
             credited.add(number)
             continue
-        net = pins.get(fault.pin)
-        if net not in parity_of or fault.value ^ parity_of[net]:
-            continue
-        if fault.pin in cell.outputs:
-            affected = downstream(net)
+        if fault.kind == "stem":
+            nets = [fault.net]
+        elif fault.kind == "pin":
+            nets = [model.nodes[index]["inputs"][position] for index, position in fault.pins]
         else:
-            affected = dict(reached(fault.instance, fault.pin))
-            through = _through(cell)
-            if through and fault.pin == through[0]:
-                affected = downstream(pins.get(through[1]))
-        if affected:
+            continue
+        # Only a fault that holds a net at its capture value acts in shift
+        # alone. The other value acts in capture, as a scan enable at 1.
+        if not all(capture.get(net) == fault.value and shift.get(net) == 1 - fault.value for net in nets):
+            continue
+        affected = effect(fault)
+        if affected is None:
+            opaque.add(number)
+        elif affected:
             enable_faults[number] = affected
-    return credited, enable_faults
+    return credited, enable_faults, opaque
 
 
-def credit_enable_faults(model, engine, enable_faults, threads):
+def credit_enable_faults(model, engine, enable_faults, positions, threads):
     """The scan enable faults that the chain test shows: simulated from the
     state that its reset pulse leaves, for twice the longest chain, each must
-    give a known wrong bit at the end of a chain."""
+    give a known wrong bit at the end of a chain. positions gives each
+    fault's index among the engine's faults. Returns those, those that it
+    shows only with the SRAM outputs held at 0 or at 1, and the cycles."""
     if not enable_faults:
-        return set(), 0
+        return set(), set(), 0
     cycles = 2 * max(len(chain.flops) for chain in model.chains)
-    numbers = sorted(enable_faults)
     start = reset_state(model)
-    found, first = engine.flush_faults(cycles, [enable_faults[number] for number in numbers], start, threads)
-    return {number for number, hit in zip(numbers, found.tolist()) if hit}, cycles
+
+    def shown(numbers, macro_value):
+        found, first = engine.flush_faults(cycles, [positions[number] for number in numbers],
+                                           [enable_faults[number] for number in numbers], start, threads,
+                                           macro_value=macro_value)
+        return {number for number, hit in zip(numbers, found.tolist()) if hit}
+
+    numbers = sorted(enable_faults)
+    found = shown(numbers, -1)
+    blocked = set()
+    for value in (0, 1):
+        rest = [number for number in numbers if number not in found and number not in blocked]
+        if rest:
+            blocked |= shown(rest, value)
+    return found, blocked, cycles
 
 
 def tied_by_constant(model, fault):
@@ -434,3 +481,95 @@ def tied_by_constant(model, fault):
             return TIED_CELL
         return TIED_MODE
     return None
+
+
+# -----------------------------------------------------------------------------
+# Structural reach of a fault's effect
+# -----------------------------------------------------------------------------
+
+class Reach:
+    """Whether a fault's effect can reach an observed point when the given
+    constant nets hold their values: a cell passes it where its output, with
+    the constant inputs at their values and the other inputs free, depends
+    on the inputs that carry it. No reach is a proof that the fault is
+    untestable under those constants, so no search is needed."""
+
+    def __init__(self, model, observed_nets):
+        self.model = model
+        self.observed = set(observed_nets)
+        self.readers = {}
+        for index, node in enumerate(model.nodes):
+            for position, net in enumerate(node["inputs"]):
+                self.readers.setdefault(net, []).append((index, position))
+        self.memo = {}
+        # constants of the tie cells and constant nets alone, without the
+        # test mode's ports
+        values = {}
+        for net, name in enumerate(model.net_names):
+            if name in ("1'b0", "1'b1"):
+                values[net] = int(name[-1])
+        for node in model.nodes:
+            output = model.types[node["type"]].value([values.get(net) for net in node["inputs"]])
+            if output is not None:
+                values[node["output"]] = output
+        self.tie_constants = values
+
+    def _passes(self, index, carried, constants):
+        node = self.model.nodes[index]
+        fixed = tuple((position, constants[net]) for position, net in enumerate(node["inputs"])
+                      if position not in carried and net in constants)
+        key = (node["type"], frozenset(carried), fixed)
+        if key in self.memo:
+            return self.memo[key]
+        node_type = self.model.types[node["type"]]
+        table = node_type.table
+        count = len(node_type.inputs)
+        mask = sum(1 << position for position in carried)
+        passes = False
+        for minterm in range(1 << count):
+            if minterm & mask or any(((minterm >> position) & 1) != value for position, value in fixed):
+                continue
+            value = (table >> minterm) & 1
+            part = mask
+            while part:
+                if (table >> (minterm | part)) & 1 != value:
+                    passes = True
+                    break
+                part = (part - 1) & mask
+            if passes:
+                break
+        self.memo[key] = passes
+        return passes
+
+    def reaches(self, fault, constants, limit=200000):
+        """True, False, or None where the cone is too large to walk."""
+        carried = {}
+        pending = []
+        if fault.kind == "stem":
+            for net in [fault.net] + list(fault.aliases):
+                if net in self.observed:
+                    return True
+                for index, position in self.readers.get(net, []):
+                    carried.setdefault(index, set()).add(position)
+        else:
+            for index, position in fault.pins:
+                carried.setdefault(index, set()).add(position)
+        pending = list(carried)
+        heapq.heapify(pending)
+        done = set()
+        while pending:
+            index = heapq.heappop(pending)
+            if index in done:
+                continue
+            done.add(index)
+            if len(done) > limit:
+                return None
+            if not self._passes(index, carried[index], constants):
+                continue
+            output = self.model.nodes[index]["output"]
+            if output in self.observed:
+                return True
+            for reader, position in self.readers.get(output, []):
+                carried.setdefault(reader, set()).add(position)
+                heapq.heappush(pending, reader)
+        return False

@@ -664,24 +664,25 @@ int atpg_cnf(void* handle, int fault, int mode, int* buffer, int capacity, int* 
     return (int)cnf.clauses.size();
 }
 
-// The chain test with faults that hold scan enables at 0, 64 faults a word.
-// It starts from the state that the reset pulse leaves (start_one and
-// start_zero: 1 where a flip-flop is known 1 or 0) and shifts the sequence
-// 0011 in: every flip-flop takes its predecessor's state through the
-// chain's inversions, and a faulty one takes the next state that its fault
-// gives (variant 0: its own scan enable at 0, 1: its clock gate's test
-// enable at 0, 2: both), from the model's cones of the faulty flip-flops
-// alone. The other free inputs stay at 0. A fault is found where a chain's
-// last flip-flop shows a known bit other than the sequence, from the
-// chain's length on. found receives 1 for each fault found and first the
-// cycle (-1 for none).
+// The chain test with faults that hold scan enables at their capture value,
+// 64 faults a word. It starts from the state that the reset pulse leaves
+// (start_one and start_zero: 1 where a flip-flop is known 1 or 0) and shifts
+// the sequence 0011 in: every flip-flop takes its predecessor's state
+// through the chain's inversions. The flip-flops that a fault reaches
+// (fault_flop from fault_start) take the next state of their capture node
+// instead, with scan_en at 1, the fault placed on its net or pin in its own
+// word bit, and the scan input as the shift gives it, from the model's cones
+// of those flip-flops alone. The other free inputs stay at 0, and the SRAM
+// outputs are unknown, or 0 or 1 where macro_value says so. A fault is found
+// where a chain's last flip-flop shows a known bit other than the known bit
+// of the fault-free chain test, which first returns the reset state and then
+// the sequence. found receives 1 for each fault found and first the cycle
+// (-1 for none).
 void atpg_flush_faults(void* handle, int cycles, int flops, const int* predecessor, const int* inversion,
                        const int* input_of, const uint8_t* start_one, const uint8_t* start_zero, int chains,
-                       const int* last_flop, const int* chain_length, const int* out_inversion,
-                       const int* capture_node, const int* state_net, const int* scan_position,
-                       const int* enable_position, const int* clock_position, const int* gate_node,
-                       const int* gate_test_position, int faults, const int* fault_start, const int* fault_flop,
-                       const int* fault_variant, int threads, uint8_t* found, int* first) {
+                       const int* last_flop, const int* capture_node, const int* state_net, const int* scan_position,
+                       int faults, const int* fault_index, const int* fault_start, const int* fault_flop,
+                       int macro_value, int threads, uint8_t* found, int* first) {
     Context* c = static_cast<Context*>(handle);
     int groups = (faults + 63) / 64;
     auto flip = [](Word& one, Word& zero, int invert) {
@@ -689,34 +690,67 @@ void atpg_flush_faults(void* handle, int cycles, int flops, const int* predecess
     };
     auto work = [&](int thread) {
         std::vector<Word> one(c->nets, 0), zero(c->nets, 0);
+        std::vector<Word> force_one(c->nets, 0), force_zero(c->nets, 0);
         std::vector<Word> state_one(flops), state_zero(flops), next_one(flops), next_zero(flops);
+        std::vector<Word> good_one(flops), good_zero(flops), good_next_one(flops), good_next_zero(flops);
+        std::vector<int> state_of(c->nets, -1);
+        for (int f = 0; f < flops; ++f) state_of[state_net[f]] = f;
         Word in_one[16], in_zero[16];
         for (int group = thread; group < groups; group += threads) {
             int base = group * 64;
             int count = std::min(64, faults - base);
             Word lanes = count == 64 ? ~Word(0) : ((Word(1) << count) - 1);
-            std::vector<std::vector<std::pair<int, Word>>> faulty(flops);
+            // the lanes of each affected flip-flop, and the faults' sites
+            std::vector<Word> affected_lanes(flops, 0);
             std::vector<int> affected;
-            for (int lane = 0; lane < count; ++lane)
+            std::vector<int> forced_nets;
+            std::vector<std::vector<std::pair<int, std::pair<Word, Word>>>> pin_force(0);
+            std::vector<int> pin_slot(c->nodes, -1);
+            for (int lane = 0; lane < count; ++lane) {
+                Word bit = Word(1) << lane;
                 for (int k = fault_start[base + lane]; k < fault_start[base + lane + 1]; ++k) {
-                    auto& list = faulty[fault_flop[k]];
-                    if (list.empty()) affected.push_back(fault_flop[k]);
-                    bool merged = false;
-                    for (auto& item : list)
-                        if (item.first == fault_variant[k]) {
-                            item.second |= Word(1) << lane;
-                            merged = true;
-                        }
-                    if (!merged) list.push_back({fault_variant[k], Word(1) << lane});
+                    int f = fault_flop[k];
+                    if (!affected_lanes[f]) affected.push_back(f);
+                    affected_lanes[f] |= bit;
                 }
-            // cones of the faulty flip-flops' next states
+                int fault = fault_index[base + lane];
+                int value = c->fault_value[fault];
+                if (c->fault_kind[fault] == 0) {
+                    for (int net : site_nets(*c, fault)) {
+                        if (!force_one[net] && !force_zero[net]) forced_nets.push_back(net);
+                        (value ? force_one[net] : force_zero[net]) |= bit;
+                    }
+                } else {
+                    for (int k = c->fault_pin_start[fault]; k < c->fault_pin_start[fault + 1]; ++k) {
+                        int node = c->fault_pin_node[k];
+                        if (pin_slot[node] < 0) {
+                            pin_slot[node] = (int)pin_force.size();
+                            pin_force.emplace_back();
+                        }
+                        pin_force[pin_slot[node]].push_back(
+                            {c->fault_pin_position[k], {value ? bit : 0, value ? 0 : bit}});
+                    }
+                }
+            }
+            auto force_inputs = [&](int node, Word* node_one, Word* node_zero) {
+                if (pin_slot[node] < 0) return;
+                for (auto& item : pin_force[pin_slot[node]]) {
+                    Word set = item.second.first, clear = item.second.second;
+                    node_one[item.first] = (node_one[item.first] & ~clear) | set;
+                    node_zero[item.first] = (node_zero[item.first] & ~set) | clear;
+                }
+            };
+            auto force_net = [&](int net) {
+                Word set = force_one[net], clear = force_zero[net];
+                if (!set && !clear) return;
+                one[net] = (one[net] & ~clear) | set;
+                zero[net] = (zero[net] & ~set) | clear;
+            };
+            // cones of the affected flip-flops' capture nodes
             std::vector<uint8_t> net_needed(c->nets, 0);
             for (int f : affected) {
                 int node = capture_node[f];
                 for (int k = c->input_start[node]; k < c->input_start[node + 1]; ++k) net_needed[c->input_net[k]] = 1;
-                if (gate_node[f] >= 0)
-                    for (int k = c->input_start[gate_node[f]]; k < c->input_start[gate_node[f] + 1]; ++k)
-                        net_needed[c->input_net[k]] = 1;
             }
             std::vector<int> order;
             for (int node = c->nodes - 1; node >= 0; --node) {
@@ -726,117 +760,103 @@ void atpg_flush_faults(void* handle, int cycles, int flops, const int* predecess
             }
             std::reverse(order.begin(), order.end());
             std::vector<int> sources;
-            std::vector<int> state_of(c->nets, -1);
-            for (int f = 0; f < flops; ++f) state_of[state_net[f]] = f;
             for (int net = 0; net < c->nets; ++net)
                 if (net_needed[net] && c->driver[net] < 0) sources.push_back(net);
             for (int f = 0; f < flops; ++f) {
-                state_one[f] = start_one[f] ? ~Word(0) : 0;
-                state_zero[f] = start_zero[f] ? ~Word(0) : 0;
+                state_one[f] = good_one[f] = start_one[f] ? ~Word(0) : 0;
+                state_zero[f] = good_zero[f] = start_zero[f] ? ~Word(0) : 0;
             }
             Word hit = 0;
             std::vector<int> cycle_of(64, -1);
             for (int cycle = 0; cycle < cycles && hit != lanes; ++cycle) {
                 Word bit_one = ((cycle % 4) >= 2) ? ~Word(0) : 0;
                 Word bit_zero = ~bit_one;
-                // last flip-flops against the sequence
+                // last flip-flops against the fault-free chain test
                 for (int k = 0; k < chains; ++k) {
-                    if (cycle < chain_length[k]) continue;
-                    Word out_one = state_one[last_flop[k]], out_zero = state_zero[last_flop[k]];
-                    flip(out_one, out_zero, out_inversion[k]);
-                    bool expected = ((cycle - chain_length[k]) % 4) >= 2;
-                    Word wrong = (expected ? out_zero : out_one) & lanes & ~hit;
+                    Word wrong = ((state_one[last_flop[k]] & good_zero[last_flop[k]]) |
+                                  (state_zero[last_flop[k]] & good_one[last_flop[k]])) & lanes & ~hit;
                     for (int lane = 0; lane < count; ++lane)
                         if ((wrong >> lane) & 1) cycle_of[lane] = cycle;
                     hit |= wrong;
                 }
                 // the shift
                 for (int f = 0; f < flops; ++f) {
-                    Word o, z;
+                    Word o, z, go, gz;
                     if (predecessor[f] >= 0) {
                         o = state_one[predecessor[f]];
                         z = state_zero[predecessor[f]];
+                        go = good_one[predecessor[f]];
+                        gz = good_zero[predecessor[f]];
                     } else {
-                        o = bit_one;
-                        z = bit_zero;
+                        o = go = bit_one;
+                        z = gz = bit_zero;
                     }
                     flip(o, z, inversion[f]);
+                    flip(go, gz, inversion[f]);
                     next_one[f] = o;
                     next_zero[f] = z;
+                    good_next_one[f] = go;
+                    good_next_zero[f] = gz;
                 }
-                // the faulty flip-flops
-                if (!affected.empty()) {
-                    for (int net : sources) {
-                        if (state_of[net] >= 0) {
-                            one[net] = state_one[state_of[net]];
-                            zero[net] = state_zero[state_of[net]];
-                            continue;
-                        }
+                // the affected flip-flops
+                for (int net : sources) {
+                    if (state_of[net] >= 0) {
+                        one[net] = state_one[state_of[net]];
+                        zero[net] = state_zero[state_of[net]];
+                    } else if (input_of[net] >= 0) {
+                        one[net] = bit_one;
+                        zero[net] = bit_zero;
+                    } else {
                         switch (c->source_kind[net]) {
                             case CONSTANT_0: case MODE_0: case FREE: one[net] = 0; zero[net] = ~Word(0); break;
                             case CONSTANT_1: case MODE_1: one[net] = ~Word(0); zero[net] = 0; break;
+                            case MACRO_OUT:
+                                one[net] = macro_value == 1 ? ~Word(0) : 0;
+                                zero[net] = macro_value == 0 ? ~Word(0) : 0;
+                                break;
                             default: one[net] = 0; zero[net] = 0; break;
                         }
                     }
-                    for (int net : c->scan_enable_nets)
-                        if (net_needed[net]) { one[net] = ~Word(0); zero[net] = 0; }
-                    for (int net : sources)
-                        if (input_of[net] >= 0) {
-                            one[net] = bit_one;
-                            zero[net] = bit_zero;
-                        }
-                    for (int node : order) {
-                        int first_input = c->input_start[node];
-                        int n = c->input_start[node + 1] - first_input;
-                        for (int k = 0; k < n; ++k) {
-                            in_one[k] = one[c->input_net[first_input + k]];
-                            in_zero[k] = zero[c->input_net[first_input + k]];
-                        }
-                        evaluate(*c, node, in_one, in_zero, one[c->output_net[node]], zero[c->output_net[node]]);
+                    for (int enable : c->scan_enable_nets)
+                        if (enable == net) { one[net] = ~Word(0); zero[net] = 0; }
+                    force_net(net);
+                }
+                for (int node : order) {
+                    int first_input = c->input_start[node];
+                    int n = c->input_start[node + 1] - first_input;
+                    for (int k = 0; k < n; ++k) {
+                        in_one[k] = one[c->input_net[first_input + k]];
+                        in_zero[k] = zero[c->input_net[first_input + k]];
                     }
-                    for (int f : affected) {
-                        int node = capture_node[f];
-                        int first_input = c->input_start[node];
-                        int n = c->input_start[node + 1] - first_input;
-                        Word good_one = next_one[f], good_zero = next_zero[f];
-                        for (auto& item : faulty[f]) {
-                            int variant = item.first;
-                            for (int k = 0; k < n; ++k) {
-                                in_one[k] = one[c->input_net[first_input + k]];
-                                in_zero[k] = zero[c->input_net[first_input + k]];
-                            }
-                            // the scan input as the shift gives it
-                            in_one[scan_position[f]] = good_one;
-                            in_zero[scan_position[f]] = good_zero;
-                            if (variant != 1) {
-                                in_one[enable_position[f]] = 0;
-                                in_zero[enable_position[f]] = ~Word(0);
-                            }
-                            if (variant != 0 && gate_node[f] >= 0) {
-                                Word gate_in_one[16], gate_in_zero[16];
-                                int gate = gate_node[f];
-                                int gate_first = c->input_start[gate];
-                                int gate_count = c->input_start[gate + 1] - gate_first;
-                                for (int k = 0; k < gate_count; ++k) {
-                                    gate_in_one[k] = one[c->input_net[gate_first + k]];
-                                    gate_in_zero[k] = zero[c->input_net[gate_first + k]];
-                                }
-                                gate_in_one[gate_test_position[f]] = 0;
-                                gate_in_zero[gate_test_position[f]] = ~Word(0);
-                                evaluate(*c, gate, gate_in_one, gate_in_zero, in_one[clock_position[f]],
-                                         in_zero[clock_position[f]]);
-                            }
-                            Word faulty_one, faulty_zero;
-                            evaluate(*c, node, in_one, in_zero, faulty_one, faulty_zero);
-                            Word mask = item.second;
-                            next_one[f] = (next_one[f] & ~mask) | (faulty_one & mask);
-                            next_zero[f] = (next_zero[f] & ~mask) | (faulty_zero & mask);
-                        }
+                    force_inputs(node, in_one, in_zero);
+                    int out = c->output_net[node];
+                    evaluate(*c, node, in_one, in_zero, one[out], zero[out]);
+                    force_net(out);
+                }
+                for (int f : affected) {
+                    int node = capture_node[f];
+                    int first_input = c->input_start[node];
+                    int n = c->input_start[node + 1] - first_input;
+                    for (int k = 0; k < n; ++k) {
+                        in_one[k] = one[c->input_net[first_input + k]];
+                        in_zero[k] = zero[c->input_net[first_input + k]];
                     }
+                    // the scan input as the shift gives it
+                    in_one[scan_position[f]] = next_one[f];
+                    in_zero[scan_position[f]] = next_zero[f];
+                    force_inputs(node, in_one, in_zero);
+                    Word faulty_one, faulty_zero;
+                    evaluate(*c, node, in_one, in_zero, faulty_one, faulty_zero);
+                    Word mask = affected_lanes[f];
+                    next_one[f] = (next_one[f] & ~mask) | (faulty_one & mask);
+                    next_zero[f] = (next_zero[f] & ~mask) | (faulty_zero & mask);
                 }
                 state_one.swap(next_one);
                 state_zero.swap(next_zero);
+                good_one.swap(good_next_one);
+                good_zero.swap(good_next_zero);
             }
+            for (int net : forced_nets) force_one[net] = force_zero[net] = 0;
             for (int lane = 0; lane < count; ++lane) {
                 found[base + lane] = (hit >> lane) & 1;
                 first[base + lane] = cycle_of[lane];

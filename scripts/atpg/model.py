@@ -890,19 +890,26 @@ def propagate(model, mode_values):
     return values
 
 
-def reset_state(model):
-    """The state that the chain test's reset pulse leaves: for each chain
-    flip-flop 0 or 1 where its output is then known, else None."""
-    port_net = model.net_index.get(model.design.port_nets.get(model.mode.reset))
+def held_values(model, ports):
+    """Constant nets of the model with the given ports ({port: 0 or 1}) held
+    in place of their test-mode values."""
     sources = dict(model.sources)
-    if port_net is not None:
-        sources[port_net] = CONSTANT_0 if model.mode.constants.get(model.mode.reset, 1) else CONSTANT_1
+    for port, value in ports.items():
+        net = model.net_index.get(model.design.port_nets.get(port))
+        if net is not None:
+            sources[net] = CONSTANT_1 if value else CONSTANT_0
     saved = model.sources
     model.sources = sources
     try:
-        values = propagate(model, {MODE_0: 0, MODE_1: 1})
+        return propagate(model, {MODE_0: 0, MODE_1: 1})
     finally:
         model.sources = saved
+
+
+def reset_state(model):
+    """The state that the chain test's reset pulse leaves: for each chain
+    flip-flop 0 or 1 where its output is then known, else None."""
+    values = held_values(model, {model.mode.reset: 1 - model.mode.constants.get(model.mode.reset, 1)})
     start = {}
     for chain in model.chains:
         for flop in chain.flops:

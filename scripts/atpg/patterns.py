@@ -28,7 +28,7 @@ def tail_parity(chain, position):
     return chain.parity[-1] ^ chain.parity[position] ^ chain.out_parity
 
 
-def write(path, name, model, engine, final, responses, mode):
+def write(path, name, model, engine, final, responses, mode, reset):
     inputs = _inputs(model)
     outputs = _outputs(engine)
     observed_of = {label: index for index, (net, kind, label) in enumerate(engine.observed)
@@ -60,8 +60,13 @@ def write(path, name, model, engine, final, responses, mode):
         for chain in model.chains:
             handle.write(f"CHAIN {chain.index} {chain.scan_in} {chain.scan_out} {len(chain.flops)} "
                          f"{tail_parity(chain, 0) ^ chain.parity[0]}\n")
-        reset = mode.reset
-        handle.write(f"CHAIN_TEST 0011 {reset}={1 - held.get(reset, 1)}\n")
+        handle.write(f"CHAIN_TEST 0011 {mode.reset}={1 - held.get(mode.reset, 1)}\n")
+        for chain in model.chains:
+            characters = []
+            for k, flop in enumerate(chain.flops):
+                value = reset.get(flop)
+                characters.append("X" if value is None else str(value ^ tail_parity(chain, k)))
+            handle.write(f"RESET_UNLOAD {chain.index} {''.join(characters)}\n")
         handle.write(f"INPUTS {len(inputs)} " + " ".join(port for port, net in inputs) + "\n")
         handle.write(f"OUTPUTS {len(outputs)} " + " ".join(label for label, index in outputs) + "\n")
         handle.write(f"PATTERNS {len(final)}\n")
@@ -85,7 +90,7 @@ def write(path, name, model, engine, final, responses, mode):
 
 def read(path):
     """The header and patterns of a pattern file."""
-    header = {"chains": [], "hold": {}}
+    header = {"chains": [], "hold": {}, "reset_unload": {}}
     patterns = []
     current = None
     with open(path) as handle:
@@ -101,6 +106,9 @@ def read(path):
                 break
     if "patterns" not in header or len(patterns) != header["patterns"]:
         raise ValueError(f"{path}: the file holds {len(patterns)} patterns, its header {header.get('patterns')}")
+    for chain in header["chains"]:
+        if len(header["reset_unload"].get(chain["index"], "")) != chain["length"]:
+            raise ValueError(f"{path}: the reset unload of chain {chain['index']} is not {chain['length']} bits long")
     for pattern in patterns:
         for chain in header["chains"]:
             for key in ("load", "unload"):
@@ -132,6 +140,8 @@ def _read_line(fields, header, patterns, current):
             raise ValueError(f"chain test {' '.join(fields[1:])} is not 0011 with a reset pin")
         header["chain_test"] = fields[1]
         header["chain_reset"] = (fields[2].split("=")[0], int(fields[2].split("=")[1]))
+    elif key == "RESET_UNLOAD":
+        header["reset_unload"][int(fields[1])] = fields[2]
     elif key in ("INPUTS", "OUTPUTS"):
         header[key.lower()] = fields[2:]
         if len(fields) - 2 != int(fields[1]):
@@ -168,6 +178,21 @@ def write_report(path, summary):
         for name, collapsed, uncollapsed in rows:
             handle.write(f"{name:32s} {collapsed:10d} {uncollapsed:12d}\n")
         handle.write(f"{'all':32s} {summary['collapsed']:10d} {summary['faults']:12d}\n\n")
+        proofs = summary["redundant_proofs"]
+        handle.write("redundant by proof     " + ", ".join(f"{proofs[key][0]} by {key}" for key in sorted(proofs))
+                     + " (collapsed)\n")
+        enable = summary["enable_classes"]
+        handle.write(f"scan enable faults     {summary['enable_faults']} acting in shift alone: {enable['shown']} shown "
+                     f"by the chain test, {enable['blocked']} only with the SRAM outputs held, {enable['same inputs']} "
+                     f"with data and scan inputs on one net, {enable['hidden']} not shown; {enable['outside']} "
+                     f"acting on other pins in shift\n")
+        search = summary["search"]
+        handle.write(f"aborted searches       {search['abort']} at {summary['conflicts']} conflicts, "
+                     f"{search['retried']} retried at {summary['retry_conflicts']}: {search['retry_sat']} tests, "
+                     f"{search['retry_unsat']} untestable\n")
+        if summary["preferred_bits"]:
+            handle.write(f"preferred load bits    {summary['preferred_bits']}, held in "
+                         f"{summary['patterns_with_preferred_bits']} of {summary['patterns']} patterns\n")
         handle.write(f"test coverage          {100 * summary['test_coverage_collapsed']:.2f}% collapsed, "
                      f"{100 * summary['test_coverage_uncollapsed']:.2f}% uncollapsed\n")
         handle.write(f"fault coverage         {100 * summary['fault_coverage_collapsed']:.2f}% collapsed, "

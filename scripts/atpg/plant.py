@@ -80,6 +80,26 @@ def turn_unload(path, out_path):
         handle.writelines(lines)
 
 
+def turn_reset(path, out_path):
+    """The first known bit of chain 0's reset unload turned."""
+    lines = open(path).readlines()
+    for number, line in enumerate(lines):
+        if line.startswith("RESET_UNLOAD 0 "):
+            prefix, text = line[:15], line[15:]
+            match = re.search(r"[01]", text)
+            if not match:
+                sys.exit("the reset unload of chain 0 has no known bit")
+            position = match.start()
+            turned = "1" if text[position] == "0" else "0"
+            lines[number] = prefix + text[:position] + turned + text[position + 1:]
+            print(f"turned the reset unload of chain 0 at position {position} to {turned}")
+            break
+    else:
+        sys.exit("the pattern file has no reset unload of chain 0")
+    with open(out_path, "w") as handle:
+        handle.writelines(lines)
+
+
 def quiet_run(path, out_path):
     """The first run with differences left with none."""
     done = False
@@ -122,10 +142,12 @@ if __name__ == "__main__":
         swap_scan(*sys.argv[2:])
     elif command == "turn-unload" and len(sys.argv) == 4:
         turn_unload(*sys.argv[2:])
+    elif command == "turn-reset" and len(sys.argv) == 4:
+        turn_reset(*sys.argv[2:])
     elif command == "quiet-run" and len(sys.argv) == 4:
         quiet_run(*sys.argv[2:])
     elif command == "harmless" and len(sys.argv) == 7:
         harmless(*sys.argv[2:])
     else:
-        sys.exit("usage: plant.py swap-scan DEF CHAINS OUT | turn-unload PATTERNS OUT | quiet-run PREDICTIONS OUT"
-                 " | harmless SAMPLE CHAINS PIN VALUE OUT")
+        sys.exit("usage: plant.py swap-scan DEF CHAINS OUT | turn-unload PATTERNS OUT | turn-reset PATTERNS OUT"
+                 " | quiet-run PREDICTIONS OUT | harmless SAMPLE CHAINS PIN VALUE OUT")
