@@ -805,7 +805,20 @@ def build(design, cells, mode, chains):
                 model.observed.append((model.net_index[net], OBSERVE_PORT, port))
             else:
                 model.notes.append(f"output {port} is driven by nothing that the model holds")
+    # The kit's SRAM models take a port's BIST inputs in place of its own
+    # while that port's BIST_EN is 1, so each side is observed only under
+    # its value of BIST_EN. The delay select and BIST_EN itself always are.
+    enables = {(instance, pin): net for instance, pin, net in black_box_inputs if pin.endswith("BIST_EN")}
     for instance, pin, net in black_box_inputs:
+        name = re.sub(r"\[\d+\]$", "", pin)
+        port = name.split("BIST_")[0] if "BIST_" in name else name.split("_")[0] + "_"
+        enable = enables.get((instance, f"{port}BIST_EN"))
+        if enable is not None and not name.endswith("BIST_EN") and not name.endswith("DLY"):
+            tree = _tree("A*B" if "BIST_" in name else "A*!B")
+            key = "observe_bist" if "BIST_" in name else "observe_function"
+            observed = model.net(f"{instance}/{pin}/observed")
+            model.add_node(model.node_type(key, tree, ["A", "B"]), [net, enable], observed, instance, [None, None])
+            net = observed
         model.observed.append((net, OBSERVE_MACRO, f"{instance}/{pin}"))
 
     # Undriven nets read by nodes are unknown.

@@ -47,6 +47,8 @@ module atpg_case (core_clk, adc_clk, rst_n, test_mode, scan_en, scan_in, scan_ou
  wire same;
  wire never;
  wire out_0;
+ wire bist_off;
+ wire bist_data;
 
  // clocks and reset in the test mode
  sg13g2_mux2_2 u_adc_clock_mux (.A0(adc_clk), .A1(core_clk), .S(test_mode), .X(adc_domain_clk));
@@ -83,8 +85,10 @@ module atpg_case (core_clk, adc_clk, rst_n, test_mode, scan_en, scan_in, scan_ou
  sg13g2_sdfrbpq_1 u_a0 (.Q(a0_q), .CLK(adc_domain_clk), .RESET_B(reset_n), .SCD(lockup_q), .D(a0_d), .SCE(scan_enable));
  sg13g2_sdfrbpq_1 u_a1 (.Q(a1_q), .CLK(adc_domain_clk), .RESET_B(reset_n), .SCD(a0_q), .D(a1_d), .SCE(scan_enable));
 
- // black box between f1 and g0 and the core logic
- box_2x2 u_box (.CLK(core_clk), .A(f1_q), .D(g0_q), .T(low), .Q(box_q));
+ // black box between f1 and g0 and the core logic, its BIST inputs tied off
+ sg13g2_tielo u_bist_off (.L_LO(bist_off));
+ sg13g2_tielo u_bist_data (.L_LO(bist_data));
+ box_2x2 u_box (.CLK(core_clk), .A(f1_q), .D(g0_q), .T(low), .A_BIST_EN(bist_off), .A_BIST_D(bist_data), .Q(box_q));
 
  // logic the test mode holds, and logic without effect
  sg13g2_inv_1 u_test_n (.A(test_mode), .Y(test_n));

@@ -20,6 +20,12 @@ library (atpg_case_box) {
     pin (T) {
       direction : input;
     }
+    pin (A_BIST_EN) {
+      direction : input;
+    }
+    pin (A_BIST_D) {
+      direction : input;
+    }
     pin (Q) {
       direction : output;
     }
