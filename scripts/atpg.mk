@@ -64,6 +64,7 @@ ATPG_RUN = mkdir -p $(1); \
 atpg: $(ATPG_LIBRARY)
 	@$(call REQUIRE,atpg,$(ATPG_NETLIST))
 	@$(call REQUIRE,atpg,$(ATPG_DEF))
+	@mkdir -p $(ATPG_OUT)
 	@$(call VERDICT,atpg,$(call ATPG_RUN,$(ATPG_OUT),$(ATPG_NETLIST),$(ATPG_DEF),$(ATPG_CHAINS)),$(ATPG_OUT).log)
 	@cat $(ATPG_OUT)/report.txt
 
@@ -145,21 +146,45 @@ atpg-checks:
 	for check in atpg-patterns atpg-forced atpg-verdicts atpg-chain; do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
 
-# The whole chip: patterns, then the three checks. For release 1.4 the
-# layout's final files are given on the command line, for example
-# make atpg-chip ATPG_NAME=badlands_test ATPG_NETLIST=... ATPG_DEF=... ATPG_CHAINS=...
+# The whole chip: patterns, then the four checks, on the layout that the
+# ATPG variables name
 atpg-chip:
 	@$(MAKE) --no-print-directory atpg
 	@$(MAKE) --no-print-directory atpg-checks
 
-# Release 1.3's base and 1.3, for the figures beside 1.4
-atpg-spare:
-	@$(MAKE) --no-print-directory atpg-chip ATPG_NAME=$(SPARE_NAME) ATPG_NETLIST=$(SPARE_RESULTS)/6_final.v \
-	    ATPG_DEF=$(SPARE_RESULTS)/6_final.def ATPG_CHAINS=$(SPARE_RESULTS)/scan_chains.tsv
+# -----------------------------------------------------------------------------
+# Pattern sets of the releases
+# -----------------------------------------------------------------------------
 
-atpg-metal:
-	@$(MAKE) --no-print-directory atpg-chip ATPG_NAME=$(METAL_NAME) ATPG_NETLIST=$(METAL_RESULTS)/6_final.v \
-	    ATPG_DEF=$(METAL_RESULTS)/6_final.def ATPG_CHAINS=$(METAL_RESULTS)/scan_chains.tsv
+# Release 1.4 on its final layout into build/test/patterns, and the base of
+# 1.3 and 1.3 into the patterns folders of their builds, for the figures
+# beside it. The patterns of 1.4 load the memory test's capture hold with 1
+# wherever their tests allow, so that the SRAM read registers keep their
+# shifted values through the capture.
+TEST_PATTERNS     := $(TEST)/patterns
+TEST_PATTERN_VARS  = ATPG_NAME=$(TEST_NAME) ATPG_OUT=$(TEST_PATTERNS) ATPG_NETLIST=$(TEST_RESULTS)/6_final.v \
+                     ATPG_DEF=$(TEST_RESULTS)/6_final.def ATPG_CHAINS=$(TEST_RESULTS)/scan_chains.tsv \
+                     ATPG_PREFER='u_core.u_memory_test.capture_hold_q*=1'
+SPARE_PATTERN_VARS = ATPG_NAME=$(SPARE_NAME) ATPG_OUT=$(SPARE)/patterns ATPG_NETLIST=$(SPARE_RESULTS)/6_final.v \
+                     ATPG_DEF=$(SPARE_RESULTS)/6_final.def ATPG_CHAINS=$(SPARE_RESULTS)/scan_chains.tsv
+METAL_PATTERN_VARS = ATPG_NAME=$(METAL_NAME) ATPG_OUT=$(METAL)/patterns ATPG_NETLIST=$(METAL_RESULTS)/6_final.v \
+                     ATPG_DEF=$(METAL_RESULTS)/6_final.def ATPG_CHAINS=$(METAL_RESULTS)/scan_chains.tsv
+
+.PHONY: patterns-test patterns-spare patterns-metal test-patterns-test
+
+patterns-test:
+	@$(MAKE) --no-print-directory atpg-chip $(TEST_PATTERN_VARS)
+
+patterns-spare:
+	@$(MAKE) --no-print-directory atpg-chip $(SPARE_PATTERN_VARS)
+
+patterns-metal:
+	@$(MAKE) --no-print-directory atpg-chip $(METAL_PATTERN_VARS)
+
+# The failing tests of the generator and its checks on the results of
+# patterns-test
+test-patterns-test:
+	@$(MAKE) --no-print-directory test-atpg-checks $(TEST_PATTERN_VARS)
 
 # -----------------------------------------------------------------------------
 # Failing tests of the generator and its checks

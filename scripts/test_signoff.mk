@@ -261,6 +261,7 @@ tests-test: $(TEST_GDS) $(TEST_DESIGN)
 	$(MAKE) --no-print-directory test-gate-timing-test || status=1; \
 	$(MAKE) --no-print-directory test-trial-spares || status=1; \
 	$(MAKE) --no-print-directory test-rebuild-question-test || status=1; \
+	$(MAKE) --no-print-directory test-patterns-test || status=1; \
 	$(TEST_MAKE) test-handoff-check || status=1; \
 	exit $$status
 
