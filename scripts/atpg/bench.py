@@ -645,6 +645,9 @@ module atpg_bench;
         if (shift > 0 || known_fill[number])
           @(negedge clock);
 @FLUSH_BODY@
+        // a fault's run ends at its first wrong bit
+        if (number < FAULTS && wrong > 0)
+          break;
       end
       lift_fault(fault);
       if (number < FAULTS)

@@ -187,9 +187,9 @@ def write_report(path, summary):
                      f"with data and scan inputs on one net, {enable['hidden']} not shown; {enable['outside']} "
                      f"acting on other pins in shift\n")
         search = summary["search"]
-        handle.write(f"aborted searches       {search['abort']} at {summary['conflicts']} conflicts, "
-                     f"{search['retried']} retried at {summary['retry_conflicts']}: {search['retry_sat']} tests, "
-                     f"{search['retry_unsat']} untestable\n")
+        handle.write(f"aborted searches       {search['retried']} at {summary['conflicts']} conflicts, retried at "
+                     f"{summary['retry_conflicts']}: {search['retry_sat']} tests, {search['retry_unsat']} untestable, "
+                     f"{summary['classes'][faultlib.ABORTED][0]} aborted again\n")
         if summary["preferred_bits"]:
             handle.write(f"preferred load bits    {summary['preferred_bits']}, held in "
                          f"{summary['patterns_with_preferred_bits']} of {summary['patterns']} patterns\n")
