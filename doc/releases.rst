@@ -24,7 +24,10 @@ floorplan, and draws 13% less power on sign-off's workload. Release 1.3 has
 two layouts: a base, which is the 1.2 netlist laid out anew with 42 groups
 of spare cells, and the base with a change of function (the arm clears
 ``DONE``, and ``ID`` counts the metal revision) made in the metal and via
-layers alone.
+layers alone. Release 1.4 is the function of 1.3 with a memory test of the
+twelve SRAMs that the host starts, on a new layout of the 1.0 floorplan
+with spare cells, and comes with a stuck-at scan pattern set of its final
+netlist and the timing of the capture cycle.
 
 The table below gives the sign-off configuration, make target and runs of
 each release. A release's figures are those of its sign-off run unless a row
@@ -40,6 +43,7 @@ Release   ``core_clk``      Sign-off configuration               Make target    
 1.2       9.7 ns, 103 MHz   ``signoff/badlands_lp.toml``         ``make signoff-lp``       r37, 7a6c657  r42, b09ebeb
 1.3 base  9.7 ns, 103 MHz   ``signoff/badlands_spare.toml``      ``make signoff-spare``    r41, 63ee2f8  not run
 1.3       9.7 ns, 103 MHz   ``signoff/badlands_metal_eco.toml``  ``make signoff-metal``    r41, 63ee2f8  r42, 24e479d
+1.4       9.7 ns, 103 MHz   ``signoff/badlands_test.toml``       ``make release-test``     r46, e257a6c  not run
 ========  ================  ===================================  ========================  ============  ============
 
 Every release has the twelve SRAMs and 75 pads of the specification. LVS
@@ -49,12 +53,12 @@ layout (run r24).
 
 Every release is signed off (``SIGNOFF PASS``) in its run. At ``signoff run
 --release`` 1.0, 1.1 and 2.0 each fail on one item alone, the chip bench's
-mutant score (section 8), and 2.1 has the same score and was not run there.
+mutant score (section 9), and 2.1 has the same score and was not run there.
 With the late triggers of run r39 the chip bench catches 26 of 30 of the
 draws of 1.2 and 1.3, and releases 1.2 and 1.3 passed the release bars in
 run r42. The 1.3 base carries the draw of 1.2 and was not run there. Sign-off's
 extraction does not see the metal fill, and timed with its fill release 2.0
-misses the shift-mode input hold by 1 ps (section 9), which release 2.1
+misses the shift-mode input hold by 1 ps (section 10), which release 2.1
 closes.
 
 Run r29 rebuilt all three layouts from a clean clone of commit 807d5ad. The
@@ -884,7 +888,153 @@ corner with 5% OCV unless marked.
      - as the base
      - ``make metal-guard`` in run r41
 
-8. Release bars
+8. Release 1.4
+==============
+
+8.1 Change and sign-off
+-----------------------
+
+Release 1.4 (level ``badlands_test``, ``signoff/badlands_test.toml``) gives
+the 103 MHz part a production test of its memories and of its logic. Its
+function is that of 1.3 with the patch set ``eco_test/``: a March C- test
+of every word of the twelve SRAMs in a checkerboard and a solid background,
+started by a write of ``TEST_CONTROL`` and read from ``TEST_STATUS``,
+``TEST_PASS``, ``TEST_FAIL`` and ``TEST_FIRST``, with ``ID`` 0xBADC5003 (the
+specification, section 12, and the interface specification, sections 3.3
+and 4). The test enters each macro through the registers that already
+drive its pins and compares at the registers that already capture its
+read data, so the macro pins and their wires are those of 1.3. It takes
+20,485 core cycles (198.7 us). The layout is new, on the floorplan of 1.0,
+with the settings of 1.2, 42 spare groups by the 1.3 plan's rules and the
+spare plan of 1.4 (each spare input on its own tie, the physical design
+document, section 15.3), and a third sign-off mode ``capture``.
+
+Run r46 is a clean clone of commit e257a6c with an empty build. It built
+1.4 from RTL to GDS (``make gds-test``), and ran ``make signoff-test
+SIGNOFF_FLAGS="--record -j 10"``, which signs the level off and runs every
+own check of the 1.3 base on it, then ``make trial-spares-test`` and ``make
+tests-test``. Sign-off ended ``SIGNOFF PASS`` (29 checks) in all three
+modes. Two own checks failed: the floorplan utilization (52.232% against
+52%, section 12) and the clock slew of the host clock's pad net (0.348 ns
+against 0.25 ns at slow, section 12).
+
+The bench gained a faster form of its waits and a verdict that can no
+longer end a failed run in ``BENCH PASS`` after commit e257a6c, and the
+pattern generator its capture-mode scan enable faults and its proofs of
+unobservable faults. Run r47 ran those on the layout of r46 in the working
+build at the commits named below, on the same final DEF (sha256
+``60f30794…``) and the same synthesized netlist: sign-off's lock, design,
+bench, coverage, gate-level and mutant checks (``SIGNOFF PARTIAL``, all six
+passed), ``make patterns-test`` and ``make power-mbist-test``. The
+earlier releases' layouts were rebuilt where their inputs changed and held
+to their runs by ``make guard-test`` (run r48, commit 6c195fb).
+
+The picture shows the routed layout of release 1.4 (run r46, ``make
+doc/layout_test.png``), with a yellow cross on each spare group.
+
+.. image:: layout_test.png
+
+8.2 Figures
+-----------
+
+The table gives each target against its value in run r46, or in run r47
+where it says so. Power is at the typical corner, timing at the slow corner
+with 5% OCV unless marked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 28 36 14
+
+   * - Target
+     - Specification
+     - 1.4
+     - Source
+   * - Power
+     - at most 30.50 mW on the functional workload, the test idle
+     - 29.724 mW (1.3: 29.418 mW)
+     - sign-off ``power``
+   * - Setup
+     - no violation in func, shift and capture
+     - func +0.749 ns slow, +3.982 ns typical, +4.563 ns fast. Shift and
+       capture +10.366 ns slow
+     - sign-off ``slack``
+   * - Hold
+     - no violation in func, shift and capture
+     - func +0.207 ns slow, +0.089 ns fast. Shift and capture +0.232 ns
+       slow, +0.089 ns fast. Function crossings in capture at least
+       +0.103 ns (r44)
+     - sign-off ``slack``, ``make capture-crossings-test``
+   * - Memory test
+     - March C- on every word of the twelve SRAMs, both backgrounds
+     - 20,485 core cycles, 198.7 us. 151.9 mW over the test's window of
+       the rows run, drop 0.73% VDD and 0.91% VSS (r47)
+     - bench, ``make power-mbist-test``
+   * - Stuck-at patterns
+     - test coverage at least 97%
+     - 97.68% test coverage, 90.86% fault coverage (collapsed), 94.83%
+       and 89.00% uncollapsed, 2,266 patterns, 324.74 ms at 25 MHz shift
+       with the chain test, no flip-flop masked (r47)
+     - ``make patterns-test``, the sign-off checks document, section 2.22
+   * - Cells
+     - 
+     - 40,365 synthesized, 53,953 placed with 1,176 spare cells in 42
+       groups (14,403 um2), chains of 3,577 and 3,577
+     - sign-off ``size``, ``placement``, own checks ``check-spares``,
+       ``scan-shift``
+   * - Utilization
+     - at most 52% of the 1.0 core on the floorplan
+     - **missed**, 52.232% (666,456 um2 of synthesized cells), 56.07%
+       routed
+     - own check ``utilization``
+   * - Clock slew
+     - at most 0.25 ns at every tree pin and corner
+     - **missed**, 0.348 ns at the host clock's leaf buffer in func at
+       slow (2 pins), 0.205 ns typical, 0.120 ns fast
+     - own check ``clock-slew``
+   * - Host clock insertion
+     - at most 3.5 ns
+     - 2.163 ns
+     - own check ``host-insertion``
+   * - Floorplan, spares
+     - die, pads, core and macros of 1.0
+     - equal to 1.0 on the final DEF. 42 groups, 84 spare flip-flops on
+       the chains
+     - own checks ``drop-in``, ``check-spares``
+   * - Trial rewire
+     - one logic spare of every group rewired and routed with all else
+       held, no violation
+     - see section 12
+     - ``make trial-spares-test``
+   * - Bank distances
+     - latency at most 24 and equal for every bank
+     - 1,336 to 2,005 um, +0.983 ns setup, +0.099 ns hold, 20 cycles with
+       every bank at 4
+     - own check ``bank-distance``, sign-off ``goals``
+   * - DRC, LVS, IR drop
+     - clean, 3%
+     - 0 markers, 25 of 25, 0.19% VDD and 0.21% VSS
+     - sign-off ``drc``, ``lvs``, ``ir``
+   * - Mutants, coverage
+     - 26 of 30, 90%
+     - a new draw: 28 of 30 (26 of 30 by the chip bench alone), 17 of 20
+       in control. 99.18% of lines, 98.65% of branches (r46 and r47)
+     - sign-off ``mutants``, ``coverage``
+   * - Bench run time
+     - twelve runs within 40 s
+     - 34.4 s in sign-off's bench check under load (r47), 51.1 s with
+       the bench of commit e257a6c (r46)
+     - sign-off ``bench``
+   * - Release bars
+     - ``signoff run --release`` passes
+     - not run. The chip bench alone catches 26 of 30 of the new draw, so
+       the bars are due
+     - 
+   * - Released layouts
+     - the DEFs of 1.0 to 1.3 unchanged
+     - equal to runs r17, r19, r29, r34, r37 and r41 (r48)
+     - ``make guard-test``
+
+9. Release bars
 ===============
 
 ``signoff run --release`` was run once for each release: 1.0 in run r30,
@@ -938,8 +1088,8 @@ out as at every release of over 10,000 cells; it is the first release at
 the bars. Release 1.3 passed them next (``SIGNOFF PASS badlands_metal_eco:
 31 passed``, run r42, commit 24e479d).
 
-9. Timing with metal fill
-=========================
+10. Timing with metal fill
+==========================
 
 Sign-off's timing is judged without metal fill. Its extraction sees neither
 the router's fill in the final DEF nor the denser fill that the GDS step
@@ -975,7 +1125,7 @@ The shift-mode input hold is at ``host_rx_data[7]`` in 1.0 to 2.0 and at
 In 1.0 and 1.1 the worst setup path with fill is a bank read
 (``bank1_rdata_q[42]``). The check fails on its three planted faults.
 
-10. Closed items
+11. Closed items
 ================
 
 The items below are closed, each with the check or run that covers it:
@@ -1058,7 +1208,7 @@ The items below are closed, each with the check or run that covers it:
 - ``runs/signoff.csv`` recorded from run r17 (1.0), run r19 (1.1), run
   r24 (2.0), run r34 (2.1), run r37 (1.2) and run r41 (the base and 1.3).
 
-11. Open items and weaknesses
+12. Open items and weaknesses
 =============================
 
 The items below are open or are weaknesses found, with the run that gives
@@ -1165,7 +1315,7 @@ each figure:
 - Power and IR rest on a run without cell delays at the typical corner, and
   are estimates.
 
-12. Make targets
+13. Make targets
 ================
 
 The table lists the make targets of the releases. ``make ci`` is the test

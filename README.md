@@ -15,20 +15,23 @@ gates, laid out anew on the floorplan of 1.0 as a drop-in part, and draws
 13% less power. Release 1.3 gives that part a base with 42 groups of spare
 cells and makes one change of function on it in the metal and via layers
 alone: a write of `CONTROL` with `ARM` set clears `STATUS.DONE`, and `ID`
-reads 0xBADC5002.
+reads 0xBADC5002. Release 1.4 adds a March C- test of the twelve SRAMs that
+the host starts, on a new layout with spare cells, with a stuck-at scan
+pattern set of its final netlist and a timed capture mode, and `ID` reads
+0xBADC5003.
 
-![Routed layout](doc/layout_metal.png)
+![Routed layout](doc/layout_test.png)
 
-Routed layout of release 1.3 (run r41). The colours give the density of
+Routed layout of release 1.4 (run r46). The colours give the density of
 standard cells in squares of 25 um, from blue (low) to red (full), and the
 labelled dark red blocks are the twelve SRAMs. Wires and the supply grid are
-not drawn. Each cross marks a group of spare cells: yellow where all its
-spares are tied, magenta where the change of 1.3 uses one, all of these
-beside the command processor and sweep control in the spine. The eight
-banks stand in two columns in the south of the core, banks 0 to 3 west of
-its middle and banks 4 to 7 along its east edge, with the crossbar and
-lanes in the dense spine between them. The four transform RAMs lie in two
-pairs along the north edge, and the pad ring surrounds the core.
+not drawn. Each yellow cross marks a group of spare cells. The eight banks
+stand in two columns in the south of the core, banks 0 to 3 west of its
+middle and banks 4 to 7 along its east edge, with the crossbar, the lanes
+and the memory test's controller in the dense spine between them. The four
+transform RAMs lie in two pairs along the north edge, and the pad ring
+surrounds the core. The layout of release 1.3 is drawn in
+[doc/layout_metal.png](doc/layout_metal.png).
 
 ## Targets and results
 
@@ -37,28 +40,30 @@ it differs (records in `runs/`, table in `runs/runs.csv`). Timing is at the
 slow corner (1.08 V, 125 C) with 5% OCV unless marked. The
 [releases document](doc/releases.rst) gives the sources and all other figures.
 
-| Target | Specification | 1.0 (r17) | 1.1 (r19) | 2.0 (r24) | 2.1 (r34) | 1.2 (r37) | 1.3 base (r41) | 1.3 (r41) |
-|---|---|---|---|---|---|---|---|---|
-| Core clock | 9.7 ns (103 MHz), 9.09 ns (110 MHz) in 2.0 and 2.1 | 9.7 ns | 9.7 ns | 9.09 ns | 9.09 ns | 9.7 ns | 9.7 ns | 9.7 ns |
-| Setup, func | no violation, 3% uncertainty | +0.382 ns | +0.382 ns | +0.273 ns | +0.273 ns | +1.257 ns | +1.229 ns | +1.229 ns |
-| Hold, both modes | no violation at slow, typical, fast | +0.087 ns fast | +0.087 ns fast | +0.049 ns shift input | +0.103 ns shift fast | +0.088 ns fast | +0.089 ns fast | +0.089 ns fast |
-| Shift mode setup | 25 MHz | +10.44 ns | +10.44 ns | +9.832 ns | +9.832 ns | +10.73 ns | +10.30 ns | +10.30 ns |
-| Timing with metal fill | no violation in either mode, slow and fast; 2.1, 1.2 and 1.3: shift input hold at least +0.10 ns | met, +0.239 ns setup, +0.054 ns hold (r29) | met, +0.239 ns, +0.054 ns (r29) | **missed**, shift hold -0.001 ns (r29) | met, +0.168 ns setup, +0.176 ns shift input hold | met, +1.081 ns setup, +0.064 ns hold, +0.153 ns shift input hold | met, +1.026 ns setup, +0.081 ns hold, +0.236 ns shift input hold | met, +1.026 ns, +0.080 ns, +0.236 ns |
-| Host link | 26.0 ns in and out, 2 ns input hold, 10 pF | met | met | met | met, hold margin 1.86 ns | met, hold margin 1.35 ns | met, hold margin 1.28 ns | met, hold margin 1.28 ns |
-| ADC | 6.2 ns max, 1.0 ns min input delay | met | met | met | met, hold margin 0.71 ns | met, hold margin 0.39 ns | met, hold margin 0.39 ns | met, hold margin 0.39 ns |
-| Host clock insertion | at most 3.5 ns | 1.512 ns | 1.512 ns | 1.350 ns | 1.350 ns | 1.579 ns | 1.574 ns | 1.574 ns |
-| Block retirement | at most 3,000 core cycles | 2,516 | 2,516 | 2,516 | 2,516 | 2,516 | 2,516 | 2,516 |
-| Accumulation latency | at most 24 cycles, the same for every bank | 20, every bank at 4 | 20, every bank at 4 | 20, every bank at 4 | 20, every bank at 4 | 20, every bank at 4 | 20, every bank at 4 | 20, every bank at 4 |
-| Cells | about 31,000 | 39,169 synthesized, 50,854 routed | 39,224, 50,871 | 39,224, 50,668 | 39,224, 50,678 | 39,226, 51,464 | 39,226, 52,011 with 504 spares | 39,258, 52,011, 13 spares used, no cell changed |
-| SRAMs, pads | 12, 75 | 12, 75 | 12, 75 | 12, 75 | 12, 75 | 12, 75 | 12, 75 | 12, 75 |
-| Utilization | 52% on the floorplan | 51.99% | 52.00% | 51.93% | 51.93% | 51.99% | 51.99%, spares apart | 51.99% |
-| Static IR drop | at most 3% per rail | 0.198% VDD, 0.248% VSS | 0.198%, 0.248% | 0.207%, 0.248% | 0.207%, 0.248% | 0.168%, 0.210% | 0.19%, 0.23% | 0.19%, 0.25% |
-| Clock-path slew | 0.25 ns | 0.204 ns | 0.204 ns | 0.218 ns | 0.218 ns | 0.225 ns | 0.226 ns | 0.226 ns |
-| DRC, LVS | clean, no waiver | 0 markers, 25 of 25 | 0, 25 of 25 | 0, 25 of 25 | 0, 25 of 25 | 0, 25 of 25 | 0, 25 of 25 | 0, 25 of 25 |
-| Coverage | 90% of lines and branches | 99.26%, 98.69% | 99.26%, 98.69% | 99.26%, 98.69% | 99.26%, 98.69% | 99.30%, 98.80% | 99.3%, 98.8% | 99.3%, 98.8% |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 | 26 of 30, 18 of 20, new draw | draw of 1.2, chip bench 26 of 30 (r42) | new draw, chip bench 26 of 30 (r42) |
-| Release bars | `signoff run --release` passes | **missed**, chip bench 25 of 30 (r30) | **missed**, 25 of 30 (r21) | **missed**, 25 of 30 (r25) | not run, the draw and 25 of 30 of 2.0 | **passed** in run r42, with the late triggers, chip bench 26 of 30 | not run, the draw of 1.2 | **passed** in run r42, chip bench 26 of 30 |
-| Power | at typical on the workload, 1.2 and 1.3: at most 30.50 mW | 33.87 mW | 33.89 mW | 34.95 mW | 34.96 mW | 29.41 mW | 29.42 mW, spares 0.08 mW | 29.42 mW |
+| Target | Specification | 1.0 (r17) | 1.1 (r19) | 2.0 (r24) | 2.1 (r34) | 1.2 (r37) | 1.3 base (r41) | 1.3 (r41) | 1.4 (r46) |
+|---|---|---|---|---|---|---|---|---|---|
+| Core clock | 9.7 ns (103 MHz), 9.09 ns (110 MHz) in 2.0 and 2.1 | 9.7 ns | 9.7 ns | 9.09 ns | 9.09 ns | 9.7 ns | 9.7 ns | 9.7 ns | 9.7 ns |
+| Setup, func | no violation, 3% uncertainty | +0.382 ns | +0.382 ns | +0.273 ns | +0.273 ns | +1.257 ns | +1.229 ns | +1.229 ns | +0.749 ns |
+| Hold, both modes | no violation at slow, typical, fast | +0.087 ns fast | +0.087 ns fast | +0.049 ns shift input | +0.103 ns shift fast | +0.088 ns fast | +0.089 ns fast | +0.089 ns fast | +0.089 ns fast, capture as well |
+| Shift mode setup | 25 MHz | +10.44 ns | +10.44 ns | +9.832 ns | +9.832 ns | +10.73 ns | +10.30 ns | +10.30 ns | +10.37 ns, capture as well |
+| Timing with metal fill | no violation in either mode, slow and fast; 2.1, 1.2 and 1.3: shift input hold at least +0.10 ns | met, +0.239 ns setup, +0.054 ns hold (r29) | met, +0.239 ns, +0.054 ns (r29) | **missed**, shift hold -0.001 ns (r29) | met, +0.168 ns setup, +0.176 ns shift input hold | met, +1.081 ns setup, +0.064 ns hold, +0.153 ns shift input hold | met, +1.026 ns setup, +0.081 ns hold, +0.236 ns shift input hold | met, +1.026 ns, +0.080 ns, +0.236 ns | FILL |
+| Host link | 26.0 ns in and out, 2 ns input hold, 10 pF | met | met | met | met, hold margin 1.86 ns | met, hold margin 1.35 ns | met, hold margin 1.28 ns | met, hold margin 1.28 ns | PORTH |
+| ADC | 6.2 ns max, 1.0 ns min input delay | met | met | met | met, hold margin 0.71 ns | met, hold margin 0.39 ns | met, hold margin 0.39 ns | met, hold margin 0.39 ns | PORTA |
+| Host clock insertion | at most 3.5 ns | 1.512 ns | 1.512 ns | 1.350 ns | 1.350 ns | 1.579 ns | 1.574 ns | 1.574 ns | 2.163 ns |
+| Block retirement | at most 3,000 core cycles | 2,516 | 2,516 | 2,516 | 2,516 | 2,516 | 2,516 | 2,516 | 2,516 |
+| Accumulation latency | at most 24 cycles, the same for every bank | 20, every bank at 4 | 20, every bank at 4 | 20, every bank at 4 | 20, every bank at 4 | 20, every bank at 4 | 20, every bank at 4 | 20, every bank at 4 | 20, every bank at 4 |
+| Cells | about 31,000 | 39,169 synthesized, 50,854 routed | 39,224, 50,871 | 39,224, 50,668 | 39,224, 50,678 | 39,226, 51,464 | 39,226, 52,011 with 504 spares | 39,258, 52,011, 13 spares used, no cell changed | 40,365 synthesized, 53,953 routed with 1,176 spares |
+| SRAMs, pads | 12, 75 | 12, 75 | 12, 75 | 12, 75 | 12, 75 | 12, 75 | 12, 75 | 12, 75 | 12, 75 |
+| Utilization | 52% on the floorplan | 51.99% | 52.00% | 51.93% | 51.93% | 51.99% | 51.99%, spares apart | 51.99% | **missed**, 52.23% |
+| Static IR drop | at most 3% per rail | 0.198% VDD, 0.248% VSS | 0.198%, 0.248% | 0.207%, 0.248% | 0.207%, 0.248% | 0.168%, 0.210% | 0.19%, 0.23% | 0.19%, 0.25% | 0.19%, 0.21% |
+| Clock-path slew | 0.25 ns | 0.204 ns | 0.204 ns | 0.218 ns | 0.218 ns | 0.225 ns | 0.226 ns | 0.226 ns | **missed**, 0.348 ns on the host clock's pad net |
+| DRC, LVS | clean, no waiver | 0 markers, 25 of 25 | 0, 25 of 25 | 0, 25 of 25 | 0, 25 of 25 | 0, 25 of 25 | 0, 25 of 25 | 0, 25 of 25 | 0, 25 of 25 |
+| Coverage | 90% of lines and branches | 99.26%, 98.69% | 99.26%, 98.69% | 99.26%, 98.69% | 99.26%, 98.69% | 99.30%, 98.80% | 99.3%, 98.8% | 99.3%, 98.8% | 99.18%, 98.65% |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 | 26 of 30, 18 of 20, new draw | draw of 1.2, chip bench 26 of 30 (r42) | new draw, chip bench 26 of 30 (r42) | new draw, 28 of 30, 17 of 20, chip bench 26 of 30 |
+| Release bars | `signoff run --release` passes | **missed**, chip bench 25 of 30 (r30) | **missed**, 25 of 30 (r21) | **missed**, 25 of 30 (r25) | not run, the draw and 25 of 30 of 2.0 | **passed** in run r42, with the late triggers, chip bench 26 of 30 | not run, the draw of 1.2 | **passed** in run r42, chip bench 26 of 30 | not run, due (chip bench 26 of 30) |
+| Power | at typical on the workload, 1.2 and 1.3: at most 30.50 mW | 33.87 mW | 33.89 mW | 34.95 mW | 34.96 mW | 29.41 mW | 29.42 mW, spares 0.08 mW | 29.42 mW | 29.72 mW |
+| Memory test | 1.4: March C- on every word of the twelve SRAMs, drop at most 3% | none | none | none | none | none | none | none | 20,485 cycles (198.7 us), 151.9 mW, drop 0.73% VDD, 0.91% VSS (r47) |
+| Stuck-at test coverage | 1.4: at least 97% | none | none | none | none | none | ATPG13B | ATPG13 | 97.68%, 2,266 patterns, 324.7 ms at 25 MHz shift (r47) |
 
 Release 2.1 changes ten cells and twenty nets of the 2.0 layout and nothing
 else. Sign-off counts its redone fill as a 21st rerouted net. Release 1.2 has
@@ -70,6 +75,18 @@ makes a new draw. The mutant figures of both 1.3 layouts are those of run
 r42, with the bench's late triggers.
 
 ## Status
+
+Release 1.4 is built and signed off by sign-off in all three of its modes
+(`SIGNOFF PASS`, 29 checks) in the clean-clone run r46 at commit e257a6c,
+which built it from RTL and ran every own check of the 1.3 base on it. It
+is not signed off as a release: two own checks missed their targets, the
+floorplan utilization (52.232% against 52%) and the clock slew of the host
+clock's pad net (0.348 ns against 0.25 ns at slow), and both stand in the
+pending list. The bench's final form, the pattern set with its coverage
+(97.68%) and the memory test's power and drop were run on the same layout
+in the working build (run r47, commits named in the releases document,
+section 8), and the layouts of 1.0 to 1.3 still equal their runs (run r48
+at commit 6c195fb).
 
 Release 1.3 is signed off on both of its layouts (`SIGNOFF PASS`): the base
 with spare cells and the metal-only ECO on it, in the clean-clone run r41
@@ -101,6 +118,15 @@ and ceb3175.
 
 Closed:
 
+- Release 1.4: the memory test in the specifications before its RTL, its
+  patch set, model and bench with planted memory faults of four kinds in
+  six macros and the refusals and resets of the test (twelve runs, 34.4 s),
+  sign-off in the modes func, shift and capture with no crossing exception
+  in capture, the stuck-at pattern generator with its four simulator checks
+  and their planted failures (test coverage 97.68%), the memory test's power
+  and drop (0.91% at most), the spare plan of 1.4 that gives every spare
+  input its own tie (R9-2), the cause of the rebuild after run r41 (R9-1),
+  and the guard of the earlier layouts (runs r43 to r48).
 - Every sign-off check and the seven own checks of each release, with their
   planted failures, and the hand-off views of each release.
 - Timing with metal fill of releases 1.0 and 1.1 (run r29) and 2.1 (run
@@ -130,6 +156,12 @@ Closed:
 
 Open:
 
+- Release 1.4: the floorplan utilization of 52.232% against 52% (none of
+  three synthesis settings recovered the 13,637 um2 of the memory test with
+  sign-off's RTL check passing, run r44), the clock slew of 0.348 ns on the
+  host clock's pad net at slow (run r46), and `signoff run --release`, which
+  is due since the chip bench alone catches 26 of 30 of the new draw, were
+  not closed.
 - Release bars: the chip bench alone caught 25 of 30 mutants (83.3%, bar
   85%), so `signoff run --release` ended `SIGNOFF FAIL` on that item alone
   for 1.0, 1.1 and 2.0. The DRC of those runs left out the kit's extra rules.
@@ -143,7 +175,7 @@ Open:
   metal fill and takes no pending row for it, so the own check `fill-timing`
   stands in. The layout of 2.0 stays as it is, and release 2.1 closes the
   miss.
-- Weaknesses, with their figures and runs, are listed in section 11 of the
+- Weaknesses, with their figures and runs, are listed in section 12 of the
   releases document.
 
 ## Building and testing
@@ -157,7 +189,7 @@ PDK is IHP SG13G2 in `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command that CI runs (`bash .ci/run` installs what the checks need and runs it): model checks, sign-off's lock, design and bench on the configurations of 1.0, 1.1 and 2.0 with coverage and mutants on 1.0, the flow through placement with its gates, equivalence, early sign-off, the fill timing judge, the 2.1 selection judge and wiring splice, for 1.2 sign-off's lock, design and bench, the bench with its gate assertions, the reset starts and the small cases of its new checks, and for 1.3 the patched sources and model, sign-off's lock, design and bench on both levels, the 1.3 bench and its planted misses, the base through placement with early sign-off of both levels, and the small cases of the spare and mask checks, and for 1.4 the stuck-at pattern generator and its checks on their small case |
+| `make ci` | the test command that CI runs (`bash .ci/run` installs what the checks need and runs it): model checks, sign-off's lock, design and bench on the configurations of 1.0, 1.1 and 2.0 with coverage and mutants on 1.0, the flow through placement with its gates, equivalence, early sign-off, the fill timing judge, the 2.1 selection judge and wiring splice, for 1.2 sign-off's lock, design and bench, the bench with its gate assertions, the reset starts and the small cases of its new checks, and for 1.3 the patched sources and model, sign-off's lock, design and bench on both levels, the 1.3 bench and its planted misses, the base through placement with early sign-off of both levels, and the small cases of the spare and mask checks, and for 1.4 the patched sources and model, sign-off's lock, design and bench, the 1.4 bench and its planted misses, the layout through placement with early sign-off of its three modes and the floorplan check, and the stuck-at pattern generator and its checks on their small case |
 | `make signoff` | release 1.0 from RTL to GDS, `signoff run`, then the own checks |
 | `make signoff-eco` | release 1.1: the ECO on the 1.0 layout, its sign-off and own checks |
 | `make signoff-110` | release 2.0: the grade's layout, its sign-off and own checks |
@@ -166,10 +198,13 @@ PDK is IHP SG13G2 in `$PDK_ROOT`.
 | `make lp-guard` | the layouts of 1.0, 1.1, 2.0 and 2.1, held to the DEFs of their runs |
 | `make signoff-metal-eco` | release 1.3: the base and the ECO from RTL, each signed off in turn with every own check, the spare check, and for the ECO the clock wiring check and the mask comparison |
 | `make metal-guard` | the layouts of 1.0 to 1.2, held to the DEFs of their runs |
+| `make release-test` | release 1.4 from RTL: its layout, pattern set and coverage, the bench, sign-off with every own check of the 1.3 base, the trial rewire of its spares, the memory test's power and drop and the planted failures |
+| `make guard-test` | the layouts of 1.0 to 1.3, held to the DEFs of their runs |
+| `make patterns-test` | the stuck-at pattern set and coverage of the 1.4 layout, and the generator's four checks in the simulator |
 | `make atpg-chip ATPG_NETLIST=... ATPG_DEF=... ATPG_CHAINS=...` | the stuck-at pattern set and coverage of a final netlist, and its four checks in the simulator; `make atpg-spare` and `make atpg-metal` for the 1.3 layouts |
 | `make power-breakdown`, `make power-compare-lp` | the power breakdown of 1.1 and the table of 1.1 against 1.2 |
 
-Every other target is listed in section 12 of the releases document.
+Every other target is listed in section 13 of the releases document.
 
 ## Documents
 
@@ -185,5 +220,5 @@ Every other target is listed in section 12 of the releases document.
 | [doc/verification.rst](doc/verification.rst) | testbench, its runs, mutant survivors |
 | [doc/model.rst](doc/model.rst) | reference model and its cases |
 | [doc/checks.rst](doc/checks.rst) | the project's own sign-off checks, the stuck-at pattern generator |
-| [eco/](eco/), [eco_lp/](eco_lp/), [eco_metal/](eco_metal/) | patches of releases 1.1, 1.2 and 1.3 to the RTL, model and bench |
+| [eco/](eco/), [eco_lp/](eco_lp/), [eco_metal/](eco_metal/), [eco_test/](eco_test/) | patches of releases 1.1, 1.2, 1.3 and 1.4 to the RTL, model and bench |
 | [runs/](runs/) | run table, run records, sign-off record |
