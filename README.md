@@ -26,11 +26,10 @@ Routed layout of release 1.4 (run r46). The colours give the density of
 standard cells in squares of 25 um, from blue (low) to red (full), and the
 labelled dark red blocks are the twelve SRAMs. Wires and the supply grid are
 not drawn. Each yellow cross marks a group of spare cells. The eight banks
-stand in two columns in the south of the core, banks 0 to 3 west of its
-middle and banks 4 to 7 along its east edge, with the crossbar, the lanes
-and the memory test's controller in the dense spine between them. The four
-transform RAMs lie in two pairs along the north edge, and the pad ring
-surrounds the core. The layout of release 1.3 is drawn in
+stand in two columns, banks 0 to 3 in the west and banks 4 to 7 in the
+east, with the crossbar, the lanes and the memory test's controller in the
+dense spine between them. The four transform RAMs lie in two pairs along
+the north edge, and the pad ring surrounds the core. The layout of release 1.3 is drawn in
 [doc/layout_metal.png](doc/layout_metal.png).
 
 ## Targets and results
