@@ -1,0 +1,87 @@
+..
+   -----------------------------------------------------------------------------
+   r46_release_test.rst : clean-clone release run of release 1.4
+   -----------------------------------------------------------------------------
+
+=====================================================================
+r46: clean-clone release run of release 1.4
+=====================================================================
+
+Run r46 is a clean clone of commit e257a6c with an empty build folder. The
+target ``release-test`` needs the pattern set, whose target was not yet in
+that commit, so the run called the targets of its recipe in turn::
+
+    make -j2 gds-test build/flow/results/3_place.def
+    make signoff-test SIGNOFF_FLAGS="--record -j 10"
+    make trial-spares-test
+    make tests-test
+
+The first line stopped at both floorplans: with ``-j2`` the flow's own make
+shares the job slots and runs the floorplan's steps side by side. The
+second line then built the 1.4 layout alone from its synthesis to the GDS,
+and the 1.0 placement that the drop-in check reads when that check asked
+for it. Synthesis gave the netlist of the working build of run r44 byte for
+byte (sha256 ``5ea8f357…``), and the final DEF is that of r44
+(``60f30794…``).
+
+1. Sign-off
+===========
+
+Sign-off passed in the three modes ``func``, ``shift`` and ``capture``::
+
+    PASS  drc          3 of 3 items passed, 4447 s
+    figures: bench_block_cycles_max=2516 bench_accumulate_latency_max=20 bench_bank_latency_max=4 synth_cells=40365 ... power_mw=29.724 period_ns=9.7 setup_slack_ns=0.74905 hold_slack_ns=0.088634
+    SIGNOFF PASS badlands_test: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The worst paths of each mode at the slow corner (setup) and the fast corner
+(hold) are given below. Shift and capture share their worst paths, which
+end at scan inputs and are timed in both.
+
+=======  ======  ==========  ===============================================================================
+Mode     Check   Slack (ns)  Path
+=======  ======  ==========  ===============================================================================
+func     setup   +0.749      ``u_estimator.stage2_y[17]`` to ``u_estimator.stage3_y[17]``
+func     hold    +0.089      ``u_command.soft_count_q[3]`` to the scan input of ``u_xbar.bank4_rdata_q[9]``
+shift    setup   +16.062     ``u_scan_lockup_0_1`` to the scan input of ``u_host.tx_word_q[4]`` (+10.366
+                             to the scan outputs)
+shift    hold    +0.089      as func
+capture  setup   +16.062     as shift (+10.366 to the scan outputs)
+capture  hold    +0.089      as func
+=======  ======  ==========  ===============================================================================
+
+Power on the functional workload is 29.724 mW at typical, with the memory
+test idle, against the goal of 30.50 mW. The drop is 0.185% on VDD and
+0.212% on VSS. DRC found no marker and LVS matched 25 of 25. The mutant
+check drew anew for the patch set: 28 of 30 caught (26 by the chip bench
+alone) and 17 of 20 in control logic. The bench's twelve runs took 51.1 s
+of RTL simulation with the bench of commit e257a6c, under the load of the
+other checks (section 3).
+
+2. Own checks
+=============
+
+The own checks of the 1.3 base ran on the 1.4 layout after sign-off:
+
+OWN_CHECK_LINES
+
+Two failed. The floorplan utilization is the open item of run r44. The
+clock slew fails at one net, the host clock's from its pad to the clock
+multiplexer: the tree builder put a root buffer of the smallest size
+(``clkbuf_0__00838_``, ``sg13g2_buf_1``) before the leaf buffer that drives
+the multiplexer, and the edge at the leaf buffer's input is 0.348 ns at the
+slow corner against 0.25 ns. Sign-off's clock checks, which judge the
+register clock pins at typical (81 ps worst), pass. Both stand in the
+pending list.
+
+3. Not run or not final in this run
+===================================
+
+* ``release-test`` as one target, for the reason above.
+* The bench of this commit is not the final one. Its later form waits
+  through fewer expressions, ends a failed run with an error exit, and
+  prints the memory test's window. Run r47 ran sign-off's function checks
+  with it on the same netlists.
+* The pattern set and the memory test's power ran in run r47 on the same
+  layout, and the guard of the earlier layouts in run r48.
+* ``signoff run --release`` was not run, though the chip bench alone now
+  catches 26 of 30.

@@ -27,7 +27,7 @@ standard cells in squares of 25 um, from blue (low) to red (full), and the
 labelled dark red blocks are the twelve SRAMs. Wires and the supply grid are
 not drawn. Each yellow cross marks a group of spare cells. The eight banks
 stand in two columns, banks 0 to 3 in the west and banks 4 to 7 in the
-east, with the crossbar, the lanes and the memory test's controller in the
+east, with the crossbar and the lanes in the
 dense spine between them. The four transform RAMs lie in two pairs along
 the north edge, and the pad ring surrounds the core. The layout of release 1.3 is drawn in
 [doc/layout_metal.png](doc/layout_metal.png).
