@@ -679,3 +679,31 @@ unknown. A chain shorter than the longest takes its load in the last of the
 load shifts, after 0 in the earlier ones, and gives its unload in the first.
 ``build/atpg/NAME/chains.tsv`` names the flip-flop at each position, with
 the inversion from ``scan_in`` to it and from it to ``scan_out``.
+
+15. Release 1.4
+===============
+
+Release 1.4 is a drop-in part of 1.0 as 1.2 and 1.3 are: the die, pads, pad
+order, bonding map, package, supplies, modes, port budgets and the 9.7 ns
+period are those of 1.2, and the drop-in check holds its final DEF to the
+placed layout of 1.0. Its sign-off configuration is
+``signoff/badlands_test.toml`` and its views come from ``make handoff``
+with the 1.4 variables (``make signoff-test`` runs it) into
+``build/test/handoff``, thirteen views as in section 2.
+
+Software written for 1.0 to 1.3 runs unchanged: ``ID`` bits [31:8] still
+read 0xBADC50, and the low byte reads 0x03. A host finds the memory test by
+``TEST_STATUS.PRESENT``. The memory test's host sequence with the values of
+a good part is a hand-off view for the test program and stands in the
+functional and timing specification, section 12.7. The test takes 20,485
+core cycles (198.7 us at 103 MHz), during which the part draws about
+151.9 mW at typical against 29.7 mW on the functional workload (run r47),
+so a board supply must carry the test's current for that time. A dump,
+load or arm sent during the test is refused and sets its bit of
+``TEST_STATUS``, so a test program reads that register before the plane is
+used again.
+
+The stuck-at pattern set (section 14) is made for the final netlist of
+run r46 by ``make patterns-test`` into ``build/test/patterns/patterns.txt``.
+Its chains hold 3,577 flip-flops each, so one load takes 143.12 us at
+25 MHz, and the 2,266 patterns with the chain test take 324.74 ms.
