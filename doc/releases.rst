@@ -914,9 +914,10 @@ Run r46 is a clean clone of commit e257a6c with an empty build. It built
 SIGNOFF_FLAGS="--record -j 10"``, which signs the level off and runs every
 own check of the 1.3 base on it, then ``make trial-spares-test`` and ``make
 tests-test``. Sign-off ended ``SIGNOFF PASS`` (29 checks) in all three
-modes. Two own checks failed: the floorplan utilization (52.232% against
-52%, section 12) and the clock slew of the host clock's pad net (0.348 ns
-against 0.25 ns at slow, section 12).
+modes. Three own checks failed: the floorplan utilization (52.232% against
+52%), the clock slew of the host clock's pad net (0.348 ns against 0.25 ns
+at slow), and the clock gate check, whose rule the read-register gates of
+the memory test break by design (section 12).
 
 The bench gained a faster form of its waits and a verdict that can no
 longer end a failed run in ``BENCH PASS`` after commit e257a6c, and the
@@ -991,6 +992,23 @@ with 5% OCV unless marked.
      - **missed**, 0.348 ns at the host clock's leaf buffer in func at
        slow (2 pins), 0.205 ns typical, 0.120 ns fast
      - own check ``clock-slew``
+   * - Timing with metal fill
+     - no violation, shift-mode input hold at least +0.10 ns at slow and
+       fast
+     - met. Shift-mode input hold +0.109 ns, setup +0.611 ns, worst hold
+       +0.087 ns with fill
+     - own check ``fill-timing``
+   * - Host link, ADC
+     - as 1.2
+     - met. Setup margin 10.62 ns host and 8.13 ns ADC, hold margin 0.88 ns
+       host and 0.47 ns ADC
+     - own check ``port-paths``
+   * - Clock gates
+     - enable timed in both modes
+     - **check failed** on the twelve read-register gates of the memory
+       test, whose enable is held open in func by design (section 12). The
+       other 23 gates: at least +3.213 ns setup and +0.517 ns hold
+     - own check ``gate-timing``
    * - Host clock insertion
      - at most 3.5 ns
      - 2.163 ns

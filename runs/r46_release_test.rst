@@ -62,9 +62,29 @@ other checks (section 3).
 
 The own checks of the 1.3 base ran on the 1.4 layout after sign-off:
 
-OWN_CHECK_LINES
+::
 
-Two failed. The floorplan utilization is the open item of run r44. The
+    scan-shift: PASS, chains of 3577 and 3577 flip-flops each delay the pattern by exactly their length without cell delays and with the routed delays of slow_1p08V_125C and fast_1p32V_m40C, no timing che
+    x-reset: PASS, host_rx_ready, host_tx_valid, irq and scan_out[1:0] known for 4000 ns after a 200 ns reset from an all-X start, and the ID read answered
+    bank-distance: PASS, bank distances from 1336 um (u_bank5) to 2005 um (u_bank2), worst setup slack 0.983 ns, worst hold slack 0.099 ns (table in runs/bank_distance_test.rst)
+    host-insertion: PASS, 2.163 ns at slow_1p08V_125C against 3.5 ns, 1.337 ns to spare at every corner
+    utilization: FAIL, floorplan 52.23% (40310 synthesized cells 666456 um2, 12 macros 2496636 um2, core 6055881 um2) against the specification's 52.0%, 0.23 points over; routed 56.07% (53953 cells 898881
+    tm2-spacing: PASS, smallest gap 5.000 um against 5.0 um beside TopMetal2 lines wider than 5.0 um over runs of more than 50.0 um (336 pairs measured)
+    clock-slew: FAIL, 2 clock tree pins over their limit, worst 0.348 ns against 0.250 ns at clkbuf_leaf_0__00838_/A (func, slow_1p08V_125C)
+    check-floorplan: PASS
+    drop-in: PASS, 12 macros and 478 fixed pad ring cells, 59 pins, the die and 1579 rows against /work/rel14/build/flow/results/3_place.def equal, core rows from x 380.160 to 2841.120 um, the first at y 
+    spares: PASS, 1176 spare cells in 42 groups (14402.71 um2), 84 spare flip-flops on the chains, 0 used, in /work/rel14/build/test/flow/results/6_final.def
+    fill-timing: PASS, wire capacitance of 54459 signal nets 555.2 pF without fill, 608.8 pF with it (+9.65%), worst setup with fill +0.611 ns (func slow), worst hold of both +0.087 ns (shift fast), shift
+    port-paths: PASS, 25 ports, in func with sign-off's parasitics host link in setup +10.622 ns (host_tx_ready) and hold +0.882 ns (host_rx_data[6]), ADC setup +8.130 ns (adc_data[8]) and hold +0.470 ns 
+    gate-timing: FAIL, 35 clock gates in func and shift at slow and fast, worst GATE setup +3.213 ns (u_core.u_dump.u_cell_gate.u_cell, func slow), GATE hold +0.517 ns (u_core.u_host.u_tx_fifo.g_word[13].
+    test-x-reset: PASS, the planted input gave: x-reset: FAIL, the ID read after reset did not return 5200 5002 badc
+    handoff-check: PASS, 13 views read back, 55 signal ports in every view
+
+Three failed. The floorplan utilization is the open item of run r44. The
+clock gate check requires the enable of every gate to be timed in func and
+in shift, and the twelve read-register gates of the memory test are held
+open in func by design (they close only in a scan capture), so their
+enable is constant there; it is timed in shift. The
 clock slew fails at one net, the host clock's from its pad to the clock
 multiplexer: the tree builder put a root buffer of the smallest size
 (``clkbuf_0__00838_``, ``sg13g2_buf_1``) before the leaf buffer that drives

@@ -43,6 +43,6 @@ r41_spare_release,63ee2f8,sign-off of the 1.3 base and of 1.3 (29.418 mW) with t
 r42_bench_release,24e479d,late-trigger bench on both 1.3 layouts; 1.2 and 1.3 pass the release bars,0.000,0.000,0.089,,0,876807,52011
 r43_rebuild_spare_trial,0e878ec,rebuild after r41 traced to a bench file; spare trial rewire: 13 of 42 groups fail on the 1.3 base and none on trial layouts with the 1.4 plan,,,,,,,
 r44_test_layout,4151e4d,1.4 to GDS with partial sign-off (sdc slack electrical clocks equiv rtl); floorplan 52.232% misses 52%,0.000,0.000,0.089,479,0,898881,53953
-r46_release_test,e257a6c,clean-clone 1.4 from RTL: SIGNOFF PASS in func shift capture; own checks utilization and clock-slew fail,0.000,0.000,0.089,,0,898881,53953
+r46_release_test,e257a6c,clean-clone 1.4 from RTL: SIGNOFF PASS in func shift capture; own checks utilization clock-slew and gate-timing fail,0.000,0.000,0.089,,0,898881,53953
 r47_test_working,0e05bdb,1.4 final bench in sign-off function checks; memory test power 151.9 mW and drop 0.91%; patterns 97.68% test coverage,,,,,,,
 r48_guard_test,6c195fb,earlier layouts rebuilt where inputs changed: 11 DEFs of 1.0 to 1.3 equal to runs r17 r19 r29 r34 r37 r41,,,,,,,

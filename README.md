@@ -45,9 +45,9 @@ slow corner (1.08 V, 125 C) with 5% OCV unless marked. The
 | Setup, func | no violation, 3% uncertainty | +0.382 ns | +0.382 ns | +0.273 ns | +0.273 ns | +1.257 ns | +1.229 ns | +1.229 ns | +0.749 ns |
 | Hold, both modes | no violation at slow, typical, fast | +0.087 ns fast | +0.087 ns fast | +0.049 ns shift input | +0.103 ns shift fast | +0.088 ns fast | +0.089 ns fast | +0.089 ns fast | +0.089 ns fast, capture as well |
 | Shift mode setup | 25 MHz | +10.44 ns | +10.44 ns | +9.832 ns | +9.832 ns | +10.73 ns | +10.30 ns | +10.30 ns | +10.37 ns, capture as well |
-| Timing with metal fill | no violation in either mode, slow and fast; 2.1, 1.2 and 1.3: shift input hold at least +0.10 ns | met, +0.239 ns setup, +0.054 ns hold (r29) | met, +0.239 ns, +0.054 ns (r29) | **missed**, shift hold -0.001 ns (r29) | met, +0.168 ns setup, +0.176 ns shift input hold | met, +1.081 ns setup, +0.064 ns hold, +0.153 ns shift input hold | met, +1.026 ns setup, +0.081 ns hold, +0.236 ns shift input hold | met, +1.026 ns, +0.080 ns, +0.236 ns | FILL |
-| Host link | 26.0 ns in and out, 2 ns input hold, 10 pF | met | met | met | met, hold margin 1.86 ns | met, hold margin 1.35 ns | met, hold margin 1.28 ns | met, hold margin 1.28 ns | PORTH |
-| ADC | 6.2 ns max, 1.0 ns min input delay | met | met | met | met, hold margin 0.71 ns | met, hold margin 0.39 ns | met, hold margin 0.39 ns | met, hold margin 0.39 ns | PORTA |
+| Timing with metal fill | no violation in either mode, slow and fast; 2.1, 1.2 and 1.3: shift input hold at least +0.10 ns | met, +0.239 ns setup, +0.054 ns hold (r29) | met, +0.239 ns, +0.054 ns (r29) | **missed**, shift hold -0.001 ns (r29) | met, +0.168 ns setup, +0.176 ns shift input hold | met, +1.081 ns setup, +0.064 ns hold, +0.153 ns shift input hold | met, +1.026 ns setup, +0.081 ns hold, +0.236 ns shift input hold | met, +1.026 ns, +0.080 ns, +0.236 ns | met, +0.611 ns setup, +0.087 ns hold, +0.109 ns shift input hold |
+| Host link | 26.0 ns in and out, 2 ns input hold, 10 pF | met | met | met | met, hold margin 1.86 ns | met, hold margin 1.35 ns | met, hold margin 1.28 ns | met, hold margin 1.28 ns | met, hold margin 0.88 ns |
+| ADC | 6.2 ns max, 1.0 ns min input delay | met | met | met | met, hold margin 0.71 ns | met, hold margin 0.39 ns | met, hold margin 0.39 ns | met, hold margin 0.39 ns | met, hold margin 0.47 ns |
 | Host clock insertion | at most 3.5 ns | 1.512 ns | 1.512 ns | 1.350 ns | 1.350 ns | 1.579 ns | 1.574 ns | 1.574 ns | 2.163 ns |
 | Block retirement | at most 3,000 core cycles | 2,516 | 2,516 | 2,516 | 2,516 | 2,516 | 2,516 | 2,516 | 2,516 |
 | Accumulation latency | at most 24 cycles, the same for every bank | 20, every bank at 4 | 20, every bank at 4 | 20, every bank at 4 | 20, every bank at 4 | 20, every bank at 4 | 20, every bank at 4 | 20, every bank at 4 | 20, every bank at 4 |
@@ -62,7 +62,7 @@ slow corner (1.08 V, 125 C) with 5% OCV unless marked. The
 | Release bars | `signoff run --release` passes | **missed**, chip bench 25 of 30 (r30) | **missed**, 25 of 30 (r21) | **missed**, 25 of 30 (r25) | not run, the draw and 25 of 30 of 2.0 | **passed** in run r42, with the late triggers, chip bench 26 of 30 | not run, the draw of 1.2 | **passed** in run r42, chip bench 26 of 30 | not run, due (chip bench 26 of 30) |
 | Power | at typical on the workload, 1.2 and 1.3: at most 30.50 mW | 33.87 mW | 33.89 mW | 34.95 mW | 34.96 mW | 29.41 mW | 29.42 mW, spares 0.08 mW | 29.42 mW | 29.72 mW |
 | Memory test | 1.4: March C- on every word of the twelve SRAMs, drop at most 3% | none | none | none | none | none | none | none | 20,485 cycles (198.7 us), 151.9 mW, drop 0.73% VDD, 0.91% VSS (r47) |
-| Stuck-at test coverage | 1.4: at least 97% | none | none | none | none | none | ATPG13B | ATPG13 | 97.68%, 2,266 patterns, 324.7 ms at 25 MHz shift (r47) |
+| Stuck-at test coverage | 1.4: at least 97% | none | none | none | none | none | 96.88% with the generator of commit 15ce625 | 96.88%, as the base | 97.68%, 2,266 patterns, 324.7 ms at 25 MHz shift (r47) |
 
 Release 2.1 changes ten cells and twenty nets of the 2.0 layout and nothing
 else. Sign-off counts its redone fill as a 21st rerouted net. Release 1.2 has
@@ -80,8 +80,10 @@ Release 1.4 is built and signed off by sign-off in all three of its modes
 which built it from RTL and ran every own check of the 1.3 base on it. It
 is not signed off as a release: two own checks missed their targets, the
 floorplan utilization (52.232% against 52%) and the clock slew of the host
-clock's pad net (0.348 ns against 0.25 ns at slow), and both stand in the
-pending list. The bench's final form, the pattern set with its coverage
+clock's pad net (0.348 ns against 0.25 ns at slow), and the clock gate
+check failed on the memory test's twelve read-register gates, which are
+held open in the function by design and which its rule does not allow for.
+All three stand in the pending list. The bench's final form, the pattern set with its coverage
 (97.68%) and the memory test's power and drop were run on the same layout
 in the working build (run r47, commits named in the releases document,
 section 8), and the layouts of 1.0 to 1.3 still equal their runs (run r48
@@ -158,7 +160,9 @@ Open:
 - Release 1.4: the floorplan utilization of 52.232% against 52% (none of
   three synthesis settings recovered the 13,637 um2 of the memory test with
   sign-off's RTL check passing, run r44), the clock slew of 0.348 ns on the
-  host clock's pad net at slow (run r46), and `signoff run --release`, which
+  host clock's pad net at slow (run r46), the clock gate check's rule for
+  gates held open by design in the function (run r46), and `signoff run
+  --release`, which
   is due since the chip bench alone catches 26 of 30 of the new draw, were
   not closed.
 - Release bars: the chip bench alone caught 25 of 30 mutants (83.3%, bar
