@@ -1226,12 +1226,48 @@ The items below are closed, each with the check or run that covers it:
 - ``runs/signoff.csv`` recorded from run r17 (1.0), run r19 (1.1), run
   r24 (2.0), run r34 (2.1), run r37 (1.2) and run r41 (the base and 1.3).
 
+- Release 1.4: the memory test specified before its RTL (the
+  specification, section 12, and the interface specification, sections 3.3
+  and 4), its patch set, model and bench with six planted memory faults of
+  four kinds and the refusals and resets of the test, sign-off of the
+  level in the modes func, shift and capture (run r46, ``SIGNOFF PASS``),
+  the function checks with the final bench, the pattern set at 97.68% test
+  coverage with its four simulator checks, and the memory test's power and
+  drop (run r47), the spare plan of 1.4 with the trial rewire of every
+  group (R9-2), the cause of the rebuild after run r41 (R9-1, run r43), and
+  the guard of the layouts of 1.0 to 1.3 (run r48).
+
 12. Open items and weaknesses
 =============================
 
 The items below are open or are weaknesses found, with the run that gives
 each figure:
 
+- Release 1.4, open: the floorplan utilization of 52.232% against 52%,
+  since the memory test adds 13,637 um2 and no synthesis setting tried
+  recovered it with sign-off's RTL check passing (run r44, best 52.178%
+  under the free register policy, which failed that check); the clock slew
+  of the host clock's net from its pad to the multiplexer, 0.348 ns at slow
+  against 0.25 ns, through a root buffer of the smallest size (run r46);
+  the clock gate check, which requires every enable to be timed in func and
+  shift and so fails on the twelve read-register gates that are held open
+  in func by design, and does not time the capture mode (run r46); and
+  ``signoff run --release``, which is due, since the chip bench alone
+  catches 26 of 30 of the new draw, and was not run.
+- Release 1.4, weaknesses: ``release-test`` has not run as one target, and
+  run r46 used the bench of commit e257a6c, whose runs took 51.1 s under
+  load (34.4 s with the final bench, run r47). The bench finds no coupling
+  inside one word and never reads port B of the transform RAMs, whose reads
+  the function does not use; ``TEST_FIRST`` is checked with the
+  checkerboard background and port B only. The pattern set counts the
+  faults of tie cells at their own value as tied (95.65% test coverage if
+  they were counted as undetected), credits the chain test by a rule that
+  is simulated on a sample of eight faults, and compares fault verdicts
+  over four patterns a fault. The fill timing, clock slew and clock gate
+  checks time func and shift only. The rebuild question compares time
+  stamps, so an RTL file rewritten with the same content still rebuilds.
+  The 1.3 figures of the pattern set are those of the generator at commit
+  15ce625.
 - Release bars: the chip bench alone caught 25 of 30 mutants (83.3%, bar
   85%) in every release, so ``signoff run --release`` ended ``SIGNOFF FAIL``
   on this item alone for 1.0 (run r30), 1.1 (run r21) and 2.0 (run r25).
@@ -1474,6 +1510,30 @@ and runs it.
    * - ``make test-atpg-checks``, ``atpg-case``, ``test-atpg-case``
      - the failing tests of the generator and its checks, and both on their
        small case (in CI)
+   * - ``make release-test``
+     - release 1.4 from RTL: its layout, pattern set and coverage, the
+       bench, sign-off with every own check of the 1.3 base, the trial
+       rewire of its spares, the memory test's power and drop and the
+       planted failures
+   * - ``make test-sources``, ``synth-test``, ``gds-test``, ``signoff-test``,
+       ``tests-test``
+     - the 1.4 sources, netlist, layout, sign-off with own checks, and the
+       planted failures of the own checks
+   * - ``make bench-test``, ``test-bench-test``, ``early-test``
+     - the 1.4 bench on the project's SRAM models, its planted misses, and
+       the early sign-off of its three modes (in CI)
+   * - ``make patterns-test``, ``test-patterns-test``, ``patterns-spare``,
+       ``patterns-metal``
+     - the pattern set and coverage of the 1.4 and 1.3 layouts, and the
+       failing tests on 1.4's
+   * - ``make power-mbist-test``, ``capture-crossings-test``,
+       ``channel-report-test``
+     - the memory test's power and drop, the function's crossings in the
+       capture mode, the bank channels' cells and overflow
+   * - ``make trial-spares-test``, ``trial-spares-spare``, ``guard-test``,
+       ``rebuild-question-test``
+     - the trial rewire of every spare group, the layouts of 1.0 to 1.3
+       held to their runs, and make's question after a release run
    * - ``make survivor-compare``, ``test-survivor-compare``
      - each asked mutant of a sign-off mutants folder beside the RTL under
        the chip bench's runs, with every output compared
@@ -1481,6 +1541,7 @@ and runs it.
        ``make doc/layout_110.png``, ``make doc/layout_110_eco.png``,
        ``make eco-110-picture``, ``make pictures-lp``,
        ``make doc/layout_lp.png``, ``make pictures-spare``,
-       ``make doc/layout_metal.png``
+       ``make doc/layout_metal.png``, ``make pictures-test``,
+       ``make doc/layout_test.png``
      - placement pictures, congestion maps, the pictures of sections 2, 4,
        5 and 6 and those of the 2.1 delay cells
