@@ -186,7 +186,7 @@ sheet of run r17, which equals that of run r16.
      - sign-off ``mutants``
    * - Release bars
      - ``signoff run --release`` passes
-     - **missed** in run r30 on mutants alone (section 8). DRC there ran
+     - **missed** in run r30 on mutants alone (section 9). DRC there ran
        without the kit's extra rules.
      - sign-off ``--release``, the verification plan, section 4.3
    * - Coverage
@@ -306,7 +306,7 @@ the figure given there, except where this table says otherwise.
      - sign-off ``size``, ``placement``
    * - Release bars
      - ``signoff run --release`` passes
-     - **missed** in run r21 on mutants alone (section 8). DRC there ran
+     - **missed** in run r21 on mutants alone (section 9). DRC there ran
        without the kit's extra rules.
      - sign-off ``--release``, the verification plan, section 4.3
 
@@ -448,7 +448,7 @@ the grade's hand-off sheet of run r24 (the integration notes, section 10).
      - sign-off ``mutants``, ``coverage``
    * - Release bars
      - ``signoff run --release`` passes
-     - **missed** in run r25 on mutants alone (section 8). DRC there ran
+     - **missed** in run r25 on mutants alone (section 9). DRC there ran
        without the kit's extra rules.
      - sign-off ``--release``, the verification plan, section 4.3
 
@@ -460,7 +460,7 @@ the grade's hand-off sheet of run r24 (the integration notes, section 10).
 
 Release 2.1 is the layout of 2.0 with a delay cell on ten input data paths
 that are short of hold in the shift mode, to close the miss of 2.0 with
-metal fill (section 9). In the shift mode every domain runs from the
+metal fill (section 10). In the shift mode every domain runs from the
 ``core_clk`` pad, so the host and ADC input registers are clocked through
 the whole core tree and a clock multiplexer while their data runs a short
 wire from the pad. The fill delays that clock by 0.18 to 0.22 ns at the
@@ -1280,13 +1280,13 @@ each figure:
   still has its survivor 20 outside the reset rules (run r28).
   No port sequence that a release run may use exposes survivors 8, 19, 20,
   23, 24 or 30 (run r28, two to four attempts each). The DRC of those runs
-  left out the kit's extra rules (section 8).
+  left out the kit's extra rules (section 9).
 - Timing with metal fill in release 2.0: with fill the shift-mode hold from
   ``host_rx_data[7]`` at slow is -0.001 ns (``make fill-timing-110``, run
   r29). The grounded fill of the check overstates the added load, so the
   miss is likely smaller in silicon, by an unmeasured amount. Sign-off's own
   timing of every release is without fill, and it takes no pending row for
-  the gap (section 9). Release 2.1 closes the miss (section 5).
+  the gap (section 10). Release 2.1 closes the miss (section 5).
 - In release 2.0 the shift mode's input hold at ``host_rx_data[7]`` keeps
   +0.049 ns at the slow corner without fill (+0.126 ns in that mode and
   corner in 1.1), since the test-mode clock reaches the host input
