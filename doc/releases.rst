@@ -1021,7 +1021,8 @@ with 5% OCV unless marked.
    * - Trial rewire
      - one logic spare of every group rewired and routed with all else
        held, no violation
-     - see section 12
+     - met. 42 groups, each with one spare rewired, routed with no router
+       violation
      - ``make trial-spares-test``
    * - Bank distances
      - latency at most 24 and equal for every bank
