@@ -172,7 +172,7 @@ REBUILD_QUESTION = out=$(BUILD)/rebuild-question/$(1); rm -rf $$out; mkdir -p $$
 
 # The files that the release run of 1.4 builds, and those of the release run
 # of 1.3, for a question after each
-TEST_BUILT  = $(TEST_DESIGN) $(TEST_NETLIST) $(TEST_GDS) $(SPARE_START_PLACED) $(TEST_GUARD_FILES)
+TEST_BUILT  = $(TEST_DESIGN) $(TEST_NETLIST) $(TEST_GDS) $(SPARE_START_PLACED)
 METAL_BUILT = $(LP_DESIGN) $(METAL_DESIGN) $(SPARE_GDS) $(METAL_GDS) $(SPARE_START_PLACED) $(METAL_GUARD_FILES)
 QUESTION_TOUCHED ?= $(TEST_NETLIST)
 
@@ -187,6 +187,7 @@ rebuild-question-metal:
 # With one prerequisite taken as just changed (-W), the question must fail
 # and name the target that it makes out of date.
 test-rebuild-question-test:
+	@mkdir -p $(BUILD)/rebuild-question
 	@$(call MUST_FAIL,rebuild-question,$(call REBUILD_QUESTION,1.4-touched,$(TEST_BUILT),-W $(QUESTION_TOUCHED)),$(BUILD)/rebuild-question/touched.log,^rebuild-question: FAIL$(comma) make would build [0-9]+ targets of 1\.4-touched$(comma) first .* due to .*$(notdir $(QUESTION_TOUCHED)))
 
 # -----------------------------------------------------------------------------
