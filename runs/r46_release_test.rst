@@ -93,7 +93,34 @@ slow corner against 0.25 ns. Sign-off's clock checks, which judge the
 register clock pins at typical (81 ps worst), pass. Both stand in the
 pending list.
 
-3. Not run or not final in this run
+3. Trial rewire, planted failures and the rebuild question
+==========================================================
+
+``make trial-spares-test`` rewired one logic spare of every group of the
+final layout and routed the touched nets with every other net held::
+
+    trial-spares: PASS, 42 groups each with one spare rewired and routed with every other net held, no router violation
+
+``make tests-test`` ran the planted failure of every own check. All failed
+as they must except two. The clock gate check's late case found the
+planted gate and also the twelve read-register gates, which its rule fails
+in func (section 2). The rebuild question's planted case wrote its log
+into a folder that did not yet exist; with the folder made it failed as it
+must (the rule makes it from commit e86a0f8 on)::
+
+    test-rebuild-question: PASS, the planted input gave: rebuild-question: FAIL, make would build 49 targets of 1.4-touched, first build/test/flow/results/2_floorplan.def (scripts/test_layout.mk:46) due to build/test/synth/badlands.synth.v
+
+After the run, make's question on the files that the run built (the 1.4
+description, netlist and GDS, and the placed layout of 1.0 that the
+drop-in check reads) found nothing to build (R9-1)::
+
+    rebuild-question: PASS, make would build none of the 4 files of 1.4
+
+The question as committed at e257a6c also asked for the layouts of 1.0 to
+1.3, which this run does not build, and failed on their absence; the list
+now holds the four files alone.
+
+4. Not run or not final in this run
 ===================================
 
 * ``release-test`` as one target, for the reason above.
