@@ -1753,6 +1753,55 @@ uncollapsed faults stuck at 1 on buffers of nets that the test mode holds
 at 1, most of them reset nets, are not tested and count against the fault
 coverage only.
 
+4.12 Stuck-at patterns of release 1.4
+-------------------------------------
+
+From commit 43ada29 the generator models the scan enable pin of each
+flip-flop in the capture cycle: stuck at 1 it loads the scan input, which a
+pattern finds where the scan input and the data input differ, and stuck at
+0 it is left to the chain test, whose simulation credits it only where it
+shows a wrong bit. From commit e96bfae an SRAM port's BIST inputs are
+observed only while its ``BIST_EN`` is 1 and its other inputs only while it
+is 0, as the kit's models select them, and a fault whose effect no constant
+lets pass on any path is classed without a search: proven redundant where
+it reaches no observed point even without constants, tied by tie cells or
+by the test mode otherwise. ``make patterns-test`` (commit 9d12f49) loads
+the memory test's capture hold flip-flop with 1 wherever a test allows it,
+so that the read registers behind the SRAMs hold through the capture.
+
+The generator ran at commit 4f942ae on the final layout of release 1.4
+(run r47, the layout of the release run r46, final DEF ``60f30794…``) on
+four threads in 389 s. The table gives the classes.
+
+================================  ===========  =============
+Class                             Collapsed    Uncollapsed
+================================  ===========  =============
+detected by capture               194,905      275,419
+detected by the chain test        44,241       46,699
+tied by the test mode             9,846        11,799
+tied by tie cells                 5,205        6,142
+blocked by a black box            5,678        17,521
+masked                            0            0
+proven redundant                  3,314        4,329
+aborted                           1            25
+all                               263,190      361,934
+test coverage                     97.68%       94.83%
+fault coverage                    90.86%       89.00%
+================================  ===========  =============
+
+The set has 2,266 patterns and takes 324.74 ms at 25 MHz shift with the
+chain test. No flip-flop is masked. The four checks passed: 16 patterns
+(the first eight and eight drawn with seed 1) loaded, captured once and
+unloaded with 114,768 bits compared and no mismatch, the fault
+``_40049_/X`` stuck at 1 failing pattern 0, 200 faults agreeing with
+forced-fault simulation in 689 runs, and 8 faults credited to the chain
+test each giving a wrong bit. The planted failures of the checks on the
+whole chip (``make test-patterns-test``) were not run on 1.4. The 1.3
+figures of section 4.11 come from the generator of commit 15ce625 and were
+not run again with these changes. Tie cell faults at their own value are
+counted as tied, since no input can excite them; counted as undetected
+they would give 95.65%.
+
 5. Limits of the checks
 =======================
 
