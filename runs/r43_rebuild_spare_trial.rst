@@ -27,7 +27,7 @@ rewiring and 1.2 from its floorplan, not the base's final stage alone as the
 record of r41 says::
 
     rm -rf .../build/lp/src                       (lp-sources)
-    SYNTH_TOP=badlands ... SYNTH_OUT=.../build/lp/synth ... gatesyn tools/synth_lp.tcl
+    SYNTH_TOP=badlands ... SYNTH_OUT=.../build/lp/synth ...      (synthesis of 1.2)
     rm -rf .../build/spare/flow                   (floorplan of the base)
     rm -rf .../build/metal_eco/src                (metal-sources)
     rm -rf .../build/metal_eco/results .../build/metal_eco/flow
