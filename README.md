@@ -77,17 +77,17 @@ r42, with the bench's late triggers.
 
 Release 1.4 is built and signed off by sign-off in all three of its modes
 (`SIGNOFF PASS`, 29 checks) in the clean-clone run r46 at commit e257a6c,
-which built it from RTL and ran every own check of the 1.3 base on it. It
-is not signed off as a release: two own checks missed their targets, the
+which built it from RTL and ran every own check of the 1.3 base on it. It is
+not signed off as a release: two own checks missed their targets, the
 floorplan utilization (52.232% against 52%) and the clock slew of the host
-clock's pad net (0.348 ns against 0.25 ns at slow), and the clock gate
-check failed on the memory test's twelve read-register gates, which are
-held open in the function by design and which its rule does not allow for.
-All three stand in the pending list. The bench's final form, the pattern set with its coverage
-(97.68%) and the memory test's power and drop were run on the same layout
-in the working build (run r47, commits named in the releases document,
-section 8), and the layouts of 1.0 to 1.3 still equal their runs (run r48
-at commit 6c195fb).
+clock's pad net (0.348 ns against 0.25 ns at slow), and the clock gate check
+failed on the memory test's twelve read-register gates, which are held open
+in the function by design and which its rule does not allow for. All three
+stand in the pending list. The bench's final form, the pattern set with its
+coverage (97.68%) and the memory test's power and drop were run on the same
+layout in the working build (run r47, commits named in the releases
+document, section 8), and the layouts of 1.0 to 1.3 still equal their runs
+(run r48 at commit 6c195fb).
 
 Release 1.3 is signed off on both of its layouts (`SIGNOFF PASS`): the base
 with spare cells and the metal-only ECO on it, in the clean-clone run r41
