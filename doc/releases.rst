@@ -1268,7 +1268,12 @@ each figure:
   checks time func and shift only. The rebuild question compares time
   stamps, so an RTL file rewritten with the same content still rebuilds.
   The 1.3 figures of the pattern set are those of the generator at commit
-  15ce625.
+  15ce625. The 1.4 figure rests on the rule that an SRAM port's BIST inputs
+  are observed only while its ``BIST_EN`` is 1, taken from the kit's
+  behavioural SRAM models, not from the macros' netlists; without it the
+  faults of the ties of those inputs count as blocked by a black box and
+  the test coverage is 96.99%, under the 97% target. The 890 stuck-at-0
+  faults on the read registers' scan enables stay blocked.
 - Release bars: the chip bench alone caught 25 of 30 mutants (83.3%, bar
   85%) in every release, so ``signoff run --release`` ended ``SIGNOFF FAIL``
   on this item alone for 1.0 (run r30), 1.1 (run r21) and 2.0 (run r25).
