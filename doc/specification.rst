@@ -491,7 +491,8 @@ the same number of registers on its read, write and address paths, so every
 bank answers a read 4 cycles after the crossbar output register and takes a
 write 2 cycles after it. A plane read at edge 14 + c is the read of the
 target written at edge 20 + c, so no address is written between its read and
-its write.
+its write. A first-write block issues no plane read, and its writes keep the
+edges of the table.
 
 5.2 Freedom from collisions
 ---------------------------
@@ -628,7 +629,8 @@ the host link and are used by the testbench:
   maximum since arm), 20 by design.
 * ``BANK_LATENCY``: for each bank, the cycles from the crossbar output
   register of its most recent read request to the crossbar return register of
-  that read, 4 by design.
+  that read, 4 by design. A first-write block issues no plane read, so
+  ``BANK_LATENCY`` keeps its value through it.
 
 11. RTL freeze
 ==============
