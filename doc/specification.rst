@@ -419,9 +419,12 @@ complete block is transformed even when its last decimated sample reaches the
 fill after a marked sample. This holds for a marked sample that starts a sweep
 and for one that ends the integration. A partly filled block is discarded.
 
-No fill starts after the last accumulated block's swap. When the integration
-ends and its last block has retired, ``DONE`` is set, ``ARMED`` and ``RUNNING`` clear, and ``irq`` rises if
-``CONTROL.IRQ_ENABLE`` is set. Marked samples are ignored until the next arm.
+No fill starts after the last accumulated block's swap. ``ARMED`` and
+``RUNNING`` clear in the cycle after the integration ends, which is the cycle
+of the end mark or of the last retirement. ``DONE`` is set two cycles after
+the end settles, once every block owed or in transform has retired, and
+``irq`` rises if ``CONTROL.IRQ_ENABLE`` is set. Marked samples are ignored
+until the next arm.
 
 From release 1.3 the arm also clears ``DONE``, so that the host cannot take
 the end of the last integration for that of the new one. The arm wins over a
