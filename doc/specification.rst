@@ -306,7 +306,9 @@ its p'.
 The loop keeps the phase phi and the phase rate omega (16-bit angles), the
 start-time estimate tau (signed 16 bits, in bins with 8 fraction bits), and
 the reference index mref (7 bits). Arming an integration clears all four. kp,
-ki and kt are right shifts from ``LOOP_CONFIG``.
+ki and kt are right shifts from ``LOOP_CONFIG``. An estimate uses the working
+loop settings in force when it is made, which are the next sweep's once its
+marked sample has been taken.
 
 After the estimate of every block of a running integration (accumulated or
 not):
