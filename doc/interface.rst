@@ -102,7 +102,9 @@ Registers are 32 bits wide. Unlisted addresses read as 0 and ignore writes,
 as do read-only fields. The configuration registers are kept through the soft
 resets and cleared only by ``rst_n``. Writes that change the chirp, the loop,
 the kept start, the row shift or the ramp gain take effect at the next sweep
-start. The registers are listed below.
+start. Bits above a field are ignored. The field's value is then clamped as
+the table gives (for example, a write of 0x400 to ``KEPT_START`` stores 0 and
+one of 0x205 stores 5). The registers are listed below.
 
 =======  ==================  ======  ===========  ==============================================================
 Address  Name                Access  Reset        Fields
