@@ -291,8 +291,13 @@ is as given below.
 ==================================================  ================================================================
 Case                                                Outcome
 ==================================================  ================================================================
-error bit set in the cycle of its clear             the set wins. The bit stays set, and so does ``irq`` if the bit
-                                                    is enabled
+error bit set in the cycle of its clear             the set wins where the write of 1 executes in the cycle before
+                                                    the bit first reads 1. The bit stays set, and so does ``irq`` if
+                                                    the bit is enabled. A write of 1 in the first cycle in which the
+                                                    bit reads 1 clears it. The same holds for every bit that is
+                                                    cleared by writing 1, ``DONE`` and ``TEST_STATUS.DONE``
+                                                    included, and a set is named by the first cycle in which the
+                                                    bit reads 1
 enable written while its source is set              ``irq`` rises one core cycle after the write executes
 enable cleared while its source is set              ``irq`` falls one core cycle later, unless another enabled
                                                     source or ``DONE`` with ``IRQ_ENABLE`` holds it
@@ -339,10 +344,10 @@ ARM in the cycle in which the end settles or the    the end's ``DONE`` is droppe
 next (W = S or S + 1)
 ARM two or more cycles after the end settles        ``DONE`` is set in cycle S + 2 and clears in cycle W + 1, and an
 (W >= S + 2)                                        enabled ``irq`` is high from cycle S + 3 to W + 1
-write of 1 to ``DONE``, then ARM in the next        both clear. A ``DONE`` set in the cycle of the write of 1 wins
-packet                                              over it and is cleared by the ARM. ``DONE`` reads 0 after both
-                                                    writes, and an enabled ``irq`` falls one core cycle after the
-                                                    first write that clears ``DONE``
+write of 1 to ``DONE``, then ARM in the next        both clear. A ``DONE`` set in the cycle after the write of 1
+packet                                              wins over it and is cleared by the ARM. ``DONE`` reads 0 after
+                                                    both writes, and an enabled ``irq`` falls one core cycle after
+                                                    the first write that clears ``DONE``
 ARM, then a write of 1 to ``DONE`` in the next      both clear. ``DONE`` clears in cycle W + 1 and ``irq`` falls in
 packet                                              cycle W + 2, and the write of 1 finds ``DONE`` clear. ``DONE``
                                                     reads 0 after both writes
@@ -383,6 +388,7 @@ datapath reset with the test idle                   ``DONE``, ``TEST_PASS``, ``T
 ``rst_n``                                           every field of the test registers returns to its reset value
 link reset or ADC reset                             no effect on the test or its registers. A packet cut off by the
                                                     link reset is lost as in section 2.3
-write of 1 to ``DONE`` in the cycle that sets it    the set wins and ``DONE`` stays set
+write of 1 to ``DONE`` in the cycle before it is    the set wins and ``DONE`` stays set. A write of 1 in the cycle
+set                                                 in which ``DONE`` is set clears it
 write of 1 to ``DONE`` while ``BUSY`` is set        no effect, since ``DONE`` is clear
 ==================================================  ================================================================

@@ -440,9 +440,8 @@ each error bit of ``STATUS``, at the bit position of its source: [3]
 ``PACKET_ERROR``. ``irq`` then rises one core cycle after an error bit and
 its enable are both set, as it does for ``DONE`` with ``IRQ_ENABLE``. It falls
 one core cycle after the last source that holds it is cleared or loses its
-enable, and a set in the cycle of its clear wins. The interface specification
-gives the rule in section 3.1 and the outcome where it meets other requests in
-section 4.
+enable. The interface specification gives the rule in section 3.1 and the
+outcome where it meets other requests, a clear among them, in section 4.
 
 5. Block schedule
 =================
