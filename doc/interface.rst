@@ -363,7 +363,8 @@ START while ``BUSY`` is set                         refused: ``START_REFUSED`` i
                                                     unchanged
 START with ``ARMED`` or ``RUNNING`` set             refused: ``START_REFUSED`` is set and nothing else changes
 START after an integration's end while a block is   refused: ``START_REFUSED`` is set. A start is taken again once
-owed, in transform or being accumulated             the last block has retired
+owed, in transform or being accumulated             the last block has retired, from cycle R + 2 (R as for the arm
+                                                    above). A START that executes in cycle R or R + 1 is refused
 START in the packet after an ARM                    refused, because ``ARMED`` is set from the second cycle after
                                                     the arm
 START in the packet after a dump or load            executes after the dump or load has ended and is accepted
