@@ -28,7 +28,7 @@ to produce vectors for a single unit.
 Function                 Computes                                                        Section
 =======================  ==============================================================  ==============
 ``chirp_phase``          theta(k) of the ramped 32-bit phase accumulator                 3.2
-``dechirp``              rotation by -theta(k)[31:16], outputs x14 >>> 1 and y14 >>> 1   3.2
+``dechirp``              rotation by -(theta(k)[31:16]), outputs x14 >>> 1, y14 >>> 1    3.2
 ``cordic_rotate``        rotation CORDIC with quadrant fold, 18-bit x and y              3.3
 ``cordic_vector``        vectoring CORDIC, magnitude x14 and phase z14                   3.3
 ``cic``                  four-stage CIC, R = 4, 24-bit wrap, output >>> 8                3.4

@@ -192,8 +192,8 @@ holds theta(k) and the increment delta(k), both 32 bits modulo 2^32:
 * theta(k+1) = theta(k) + delta(k)
 * delta(k+1) = delta(k) + ``CHIRP_RATE``
 
-The sample is rotated by the angle -theta(k)[31:16] with the rotation CORDIC
-of section 3.3, starting from x0 = data << 2 and y0 = 0 in 18 bits. The
+The sample is rotated by the angle -(theta(k)[31:16]) with the rotation
+CORDIC of section 3.3, starting from x0 = data << 2 and y0 = 0 in 18 bits. The
 outputs are I = x14 >>> 1 and Q = y14 >>> 1, 16 bits each. With the CORDIC
 gain K = 1.64676 the largest output magnitude is 26,982.
 
