@@ -35,7 +35,7 @@ Function                 Computes                                               
 ``fill_order``           block samples at their bit-reversed addresses                   3.5
 ``fft512``               nine passes with 33-bit products, >>> 15, >>> 1 and sat16       3.5
 ``pass_addresses``       operand addresses and twiddle index of each butterfly           3.5
-``estimator``            kept-bin vectoring, ramp-corrected phase, first strict peak     3.6
+``estimator``            kept-bin vectoring, ramp-corrected phase, first largest peak    3.6
 ``TrackingLoop.step``    phi, omega, mref and tau after one block                        3.7
 ``shift_ramp``           s and rho from tau and the ramp gain                            3.7
 ``lane``                 source selection and rotation by -(phi + rho * t)               3.8

@@ -296,9 +296,8 @@ and phase p in the order of emission. Its ramp-corrected phase is
 
 where s and rho are the block's shift and ramp (section 3.7), so that p' is
 the phase that the lane leaves on that bin's target t = m + s after its ramp.
-The peak is the first kept bin in order of emission whose magnitude is
-strictly greater than every earlier one. The estimator reports its index m and
-its p'.
+The peak is the kept bin of largest magnitude, the first in order of emission
+among equals. The estimator reports its index m and its p'.
 
 3.7 Tracking loop
 -----------------
