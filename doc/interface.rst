@@ -320,7 +320,7 @@ write to ``SOFT_RESET`` in test mode                no domain is reset, so enabl
 Where the arm of release 1.3 meets the end of an integration or a write of 1
 to ``DONE``, the outcome is as given below. W is the cycle in which the ARM
 write executes, R the cycle in which the integration's last block retires,
-M the cycle in which an end mark is taken, and S the cycle in which an end
+M the cycle in which a marked sample is taken, and S the cycle in which an end
 mark settles (section 3.2).
 
 ==================================================  ================================================================
@@ -334,10 +334,11 @@ ARM in the cycle of the last retirement or the      the integration ends, but it
 next (W = R or R + 1)                               ``irq`` stay low
 ARM two or more cycles after the last retirement    ``DONE`` is set in cycle R + 2 and clears in cycle W + 1, and an
 (W >= R + 2)                                        enabled ``irq`` is high from cycle R + 3 to W + 1
-ARM two or more cycles before an end mark           the marked sample starts sweep 0 of the new integration
-(W <= M - 2)
-ARM in the cycle before an end mark (W = M - 1)     the marked sample meets the arm and is ignored, so the new
-                                                    integration waits for the next one
+ARM two or more cycles before a marked sample       the marked sample starts sweep 0 of the new integration. This
+(W <= M - 2)                                        row and the next hold for every marked sample, including the
+                                                    first after an arm and one that would start the next sweep
+ARM in the cycle before a marked sample             the marked sample meets the arm and is ignored, so the new
+(W = M - 1)                                         integration waits for the next one
 ARM from the end mark until the end settles         the integration ends without ``DONE``. The blocks owed or in
 (M <= W <= S - 1)                                   transform retire under their descriptors
 ARM in the cycle in which the end settles or the    the end's ``DONE`` is dropped. ``DONE`` and ``irq`` stay low
