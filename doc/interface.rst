@@ -252,7 +252,10 @@ Index       Macro
 mismatch, and the lowest macro index where several macros mismatch in that
 cycle. Its port bit is 0 for banks and, for a transform RAM, 0 in a port A
 segment and 1 in a port B segment. Its background bit is 1 for the
-checkerboard and 0 for the solid background. After a run every word of every
+checkerboard and 0 for the solid background. While ``BUSY`` is set,
+``BANK_LATENCY`` follows the march's reads and is not a latency. It reads 2
+for every bank through elements M1 to M4, whose reads come every two cycles,
+and 1 through M5, which reads in every cycle. After a run every word of every
 macro holds zero, and ``BANK_LATENCY`` reads 4 for every bank.
 
 4. Requests that meet
