@@ -55,11 +55,12 @@ set_output_delay -clock core_clk -max 20.0 [all_outputs]
 set_output_delay -clock core_clk -min 0.0  [all_outputs]
 
 # -----------------------------------------------------------------------------
-# Asynchronous inputs
+# Reset
 # -----------------------------------------------------------------------------
 
 # With the synchronizers bypassed, rst_n reaches the reset pin of every
-# flip-flop. The tester holds it inactive through shift and capture, so the
-# bound is one period and hold does not apply.
-set_max_delay 40.0 -ignore_clock_latency -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]
+# flip-flop, as in shift. The tester drives it on the edges of its other
+# inputs and holds it high through the capture cycle, so it takes their
+# input delays, and its recovery and removal are timed at each flip-flop.
+set_input_delay  -clock core_clk -max 20.0 [get_ports rst_n]
+set_input_delay  -clock core_clk -min 2.0  [get_ports rst_n]
