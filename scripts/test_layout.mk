@@ -15,6 +15,7 @@ TEST_SPARE_RECORD := $(TEST_FLOW)/reports/spare_groups.tsv
 TEST_SPARE_COUNT := $(TEST_FLOW)/reports/spare_count.txt
 TEST_FUNC_SDC    := constraints/badlands_func.sdc
 TEST_FLOW_SDC    := constraints/badlands_flow.sdc
+TEST_SHIFT_SDC   := constraints/badlands_test_shift.sdc
 TEST_CAPTURE_SDC := constraints/badlands_capture.sdc
 TEST_FLOW_VARS    = DESIGN_CONFIG=$(TEST_CONFIG) BUILD_DIR=$(TEST) NUM_CORES=$(NUM_CORES) \
                     WORK_HOME=$(TEST_FLOW) RESULTS_DIR=$(TEST_RESULTS) LOG_DIR=$(TEST_FLOW)/logs \
@@ -66,7 +67,7 @@ $(TEST_RESULTS)/3_place.def: $(TEST_RESULTS)/2_floorplan.def flow/scan_stitch.tc
 cts-test: $(TEST_RESULTS)/4_cts.def
 
 $(TEST_RESULTS)/4_cts.def: $(TEST_RESULTS)/3_place.def flow/clock_tree.mk flow/cts_repair.tcl flow/shift_hold.tcl \
-                           flow/sram_hold.tcl constraints/badlands_shift.sdc $(wildcard flow/lp/cts*.tcl) \
+                           flow/sram_hold.tcl $(TEST_SHIFT_SDC) $(wildcard flow/lp/cts*.tcl) \
                            flow/lp/shift_hold.tcl flow/test/spare_flops.tcl flow/test/capture_hold.tcl $(TEST_CAPTURE_SDC)
 	rm -f $(TEST_RESULTS)/4_*
 	$(FLOW_MAKE) $(TEST_FLOW_VARS) $(TEST_KEEP) $(TEST_RESULTS)/4_1_cts.odb

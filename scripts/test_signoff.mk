@@ -28,6 +28,7 @@ TEST_PATHS = FINAL_ODB=$(TEST_RESULTS)/6_final.odb \
              UTILIZATION_NETLIST=$(TEST_NETLIST) \
              FLOORPLAN_DEF=$(TEST_RESULTS)/2_floorplan.def \
              FUNC_SDC=$(LP_FUNC_SDC) \
+             SHIFT_SDC=$(TEST_SHIFT_SDC) \
              RTL_FILES="$(TEST_RTL_FILES)" \
              CHECKS_DIR=$(TEST_CHECKS) \
              X_RESET_ID=BADC5003 \

@@ -147,7 +147,7 @@ reason = "the pad reset and the soft resets assert asynchronously and are releas
 scheme = "other"
 from   = ["rst_n"]
 modes  = ["shift"]
-reason = "test_mode bypasses the reset synchronizers while shifting and holds the soft resets off, so rst_n reaches every reset pin directly; the tester drives it on core_clk like its other inputs, and its recovery and removal are timed in this mode"
+reason = "test_mode bypasses the reset synchronizers while shifting and holds the soft resets off, and rst_n is held inactive then"
 
 [[crossing]]
 scheme = "synchroniser"

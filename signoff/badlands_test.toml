@@ -61,7 +61,7 @@ sdc  = ["constraints/badlands_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/badlands_shift.sdc"]
+sdc  = ["constraints/badlands_test_shift.sdc"]
 
 [[mode]]
 name = "capture"

@@ -24,5 +24,6 @@ export SPARE_GROUPS = 42
 # -----------------------------------------------------------------------------
 
 # Hold repair in the capture mode's constraints follows that of the shift
-# mode, with the same margins.
+# mode, with the same margins. Both time rst_n as a tester input.
+export SHIFT_SDC   = $(PROJECT_DIR)/constraints/badlands_test_shift.sdc
 export CAPTURE_SDC = $(PROJECT_DIR)/constraints/badlands_capture.sdc
