@@ -150,8 +150,9 @@ Address  Name                Access  Reset        Fields
 
 ``STATUS`` bits [3], [4] and [6] and ``DONE`` are sticky and cleared by
 writing 1. From release 1.3 arming also clears ``DONE`` (section 3.2). The
-link reset keeps every ``STATUS`` bit. The measurement registers (0x0B to 0x11) are
-cleared by arming and by the datapath reset.
+link reset keeps every ``STATUS`` bit. The measurement registers (0x0B to 0x11)
+are cleared by the datapath reset and by arming, in the cycles that section 4
+gives.
 
 In releases 1.0 to 1.3 the addresses 0x12 to 0x16 are unlisted.
 
@@ -275,11 +276,24 @@ inbound FIFO full                                   ``host_rx_ready`` is low
 outbound FIFO empty                                 ``host_tx_valid`` is low
 outbound FIFO full                                  the response waits, and so does the parser
 register write during a sweep                       stored at once, used from the next sweep start
-``ARM`` during an integration                       a new integration is armed. Blocks already swapped retire under
-                                                    their descriptors
+``ARM``, during an integration or after it          a new integration is armed. W is the cycle in which the ARM write
+                                                    executes. A block swapped before W + 2, or complete by W + 1 (all
+                                                    2,048 of its samples read), swaps and retires under its own
+                                                    descriptor and does not count for the new integration's block
+                                                    numbers, end, ``POSITION`` or measurements. Such a block still
+                                                    updates the loop for its own lanes, and the loop clears in the
+                                                    cycle after the last such block retires (cycle R'), so the new
+                                                    integration starts from a clear loop. ``POSITION``,
+                                                    ``BLOCK_CYCLES`` and ``ACC_LATENCY`` read 0 from cycle W + 2.
+                                                    ``LOOP_PHASE``, ``LOOP_DELAY``, ``PEAK`` and ``BANK_LATENCY``
+                                                    read 0 from cycle R' + 2, or from W + 3 where no block is in
+                                                    transform or complete at the arm
 trigger in the middle of a block                    the partly filled block is discarded and block 0 starts. The block
                                                     in transform finishes under its descriptor
 trigger while not armed or after the end            ignored
+``sweep_trig`` high through the ADC reset or        no sweep starts. The next sweep starts at the first capture high
+``rst_n``                                           after the pin has been captured low (section 3.1 of the functional
+                                                    specification)
 dump or register read during an integration         served between blocks, values as in section 2.3
 plane add beyond the 32-bit range                   clamped, ``SATURATED`` set
 write to ``SOFT_RESET`` and a read in the same      the read executes after the write's reset has ended

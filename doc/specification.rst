@@ -173,7 +173,9 @@ captured low. The sample captured at E(j+1) is marked as the first sample of a
 sweep. Every captured sample is written with its mark into the 8-entry ADC
 FIFO as a 16-bit word {start, ovr, data[13:0]}. A word that meets a full FIFO
 is dropped and sets ``ADC_OVERFLOW``. ``sweep_trig`` must stay high and low for
-at least two ``adc_clk`` periods each.
+at least two ``adc_clk`` periods each. The value that the ADC reset or
+``rst_n`` forces into the synchronizer is no capture of the pin, so a trigger
+held high through either reset starts no sweep until it has been captured low.
 
 The core reads the FIFO whenever it is not empty, including while no sweep
 runs and during a datapath reset. A word with ``ovr`` set sets ``OVERRANGE``.
@@ -375,7 +377,9 @@ cleared by any reset. The first write of each row in an integration sets it
 
 Writing 1 to ``CONTROL.ARM`` clears the loop state, the sweep counter and the
 measurement registers, copies the configuration into working registers and
-arms an integration. The next marked sample starts sweep 0. Each later marked
+arms an integration. The loop and the registers that follow it clear once the
+earlier integration's last block has retired (the interface specification,
+section 4, gives the cycles). The next marked sample starts sweep 0. Each later marked
 sample starts the next sweep, restarts the chirp, the decimator and the fill,
 and resets the block number b to 0. The working configuration (chirp, kept
 start, row shift, loop settings, ramp gain) is copied again at every sweep
@@ -418,7 +422,11 @@ accumulated. The integration ends at the earlier of:
 A block is complete once all of its 2,048 ADC samples have been read, and a
 complete block is transformed even when its last decimated sample reaches the
 fill after a marked sample. This holds for a marked sample that starts a sweep
-and for one that ends the integration. A partly filled block is discarded.
+and for one that ends the integration. A partly filled block is discarded. A
+block complete when an arm takes effect belongs to the earlier integration. It
+swaps and retires under its own descriptor and counts neither for the new
+integration's blocks, end and measurements nor for its loop (the interface
+specification, section 4).
 
 No fill starts after the last accumulated block's swap. ``ARMED`` and
 ``RUNNING`` clear in the cycle after the integration ends, which is the cycle
