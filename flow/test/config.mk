@@ -17,7 +17,7 @@ include $(TEST_CONFIG_DIR)spares.mk
 # count is the one that the placement gave, and where a later placement
 # gives another, the flow writes that count to SPARE_COUNT_RECORD and goes
 # on instead of stopping.
-export SPARE_GROUPS = 42
+export SPARE_GROUPS = 44
 
 # -----------------------------------------------------------------------------
 # Clock tree and repair
