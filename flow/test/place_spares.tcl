@@ -279,7 +279,9 @@ if {[info exists ::env(SPARE_COUNT_RECORD)] && $::env(SPARE_COUNT_RECORD) ne ""}
 
 # A domain's leaf before the tree is built is the clock net that reaches the
 # most of its flip-flops. The reset is that of the nearest flip-flop on that
-# net whose reset comes from logic, not from a tie cell.
+# net whose reset comes from logic, not from a tie cell. The two stages of a
+# reset synchronizer take the reset before its release is synchronized, so
+# they are passed over, or the spare would become a synchronizer stage.
 set scan_en [[[$block findInst u_pad_scan_en] findITerm p2c] getNet]
 foreach {unit clock} [list grid core_clk {*}$::env(SPARE_CONTROL_UNITS)] {
     set domains($clock) 1
@@ -325,6 +327,9 @@ proc nearest_reset {clock x y} {
     set best "NULL"
     set best_distance ""
     foreach inst $::flops_on($::leaf($clock)) {
+        if {[string match {*.release_meta*} [$inst getName]] || [string match {*.release_sync*} [$inst getName]]} {
+            continue
+        }
         set net [[$inst findITerm RESET_B] getNet]
         if {![reset_from_logic $net]} {
             continue
