@@ -176,6 +176,43 @@ TEST_MISS_RELEASE13 = rm -rf $(TEST_MISS_DIR)/release13; \
                       $(call TEST_MISS_RUNS,release13,$(CURDIR)/$(SRAM_MODELS) \
                           $(addprefix $(CURDIR)/,$(METAL_RTL_FILES) $(TEST_BENCH_FILES)))
 
+# The 1.4 bench on the 1.4 sources without the RTL patch that mends blocks
+# owed at an arm, the trigger held through the ADC reset and the
+# measurements that an arm leaves. The sources are patched again below the
+# case's folder without it, and a file that only the mend changes is taken
+# as released.
+TEST_MEND_PATCH        := eco_test/04-arm-trigger-clear-rtl.patch
+TEST_MEND_FILES         = $(shell sed -nE 's/^\+\+\+ b\/(\S+).*/\1/p' $(TEST_MEND_PATCH) 2>/dev/null)
+TEST_MISS_RUNS_unmended := ^test=(drift|errors|resets)
+TEST_MISS_SEEN_unmended := measurements after an arm at DONE: register 0c;\
+                           measurements after an arm at DONE: register 0e;\
+                           measurements after an arm at DONE: register 11 reads 44444444;\
+                           arm with block 4 in transform, after block 4 retired: register 0e;\
+                           arm +0 cycles from an end mark with block 1 owed: row 1: 128 of 128 cells differ from the model;\
+                           arm +10 cycles from an end mark with block 1 owed: row 1: 128 of 128 cells differ from the model;\
+                           arm -5 cycles from a start mark with block 1 owed, before the new block 1: row 1: 128 of 128;\
+                           arm -2 cycles from a start mark with block 1 owed, end of the new integration: register 0d reads 00030000;\
+                           arm with block 63 owed: row 63: 128 of 128 cells differ from zero;\
+                           ADC reset with sweep_trig high in sweep 0: register 0d reads 00000001, expected 00000000;\
+                           ADC reset with sweep_trig high while armed: register 03 reads 00000003, expected 00000001
+
+TEST_MISS_UNMENDED = dir=$(TEST_MISS_DIR)/unmended; \
+                     rm -rf $$dir; \
+                     if [ ! -f $(TEST_MEND_PATCH) ]; then \
+                         echo "test-bench-test: FAIL, unmended: $(TEST_MEND_PATCH) is missing"; \
+                         status=1; \
+                     elif ! ( $(call TEST_PATCH_COPIES,test-bench-test,$$dir/src,$(filter-out $(TEST_MEND_PATCH), \
+                                  $(ECO_PATCHES) $(LP_PATCHES) $(METAL_PATCHES) $(TEST_PATCHES))) ); then \
+                         echo "test-bench-test: FAIL, unmended: the sources without $(TEST_MEND_PATCH) were not made"; \
+                         status=1; \
+                     else \
+                         for file in $(TEST_MEND_FILES); do \
+                             test -e $$dir/src/$$file || install -D -m 644 $$file $$dir/src/$$file; \
+                         done; \
+                         echo "test-bench-test: unmended, the 1.4 sources without $(TEST_MEND_PATCH)"; \
+                         $(call TEST_MISS_RUNS,unmended,$(call TEST_BENCH_SOURCES,$(TEST_MISS_DIR)/unmended/src,$(TEST_MEND_FILES))); \
+                     fi
+
 # One controller case: CASE
 TEST_MISS_CONTROLLER = rm -rf $(TEST_MISS_DIR)/$(1); \
                        mkdir -p $(TEST_MISS_DIR)/$(1)/src/$(dir $(TEST_CONTROLLER)); \
@@ -205,6 +242,7 @@ TEST_MISS_VERDICT = rm -rf $(TEST_MISS_DIR)/verdict; \
 test-bench-test: $(TEST_DESIGN) $(METAL_DESIGN) $(SRAM_MODELS)
 	@status=0; \
 	$(TEST_MISS_RELEASE13); \
+	$(TEST_MISS_UNMENDED); \
 	$(foreach case,element port background order,$(call TEST_MISS_CONTROLLER,$(case));) \
 	$(TEST_MISS_VERDICT); \
 	exit $$status

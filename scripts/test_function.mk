@@ -24,17 +24,22 @@ TEST_RTL_FILES  = $(shell python3 -c 'import json; print(" ".join(json.load(open
 
 test-sources: $(TEST_DESIGN)
 
+# Copies in DIR of the files that PATCHES change, with the patches applied
+# in their order. The shell ends with an error at a patch that does not
+# apply: TARGET DIR PATCHES
+TEST_PATCH_COPIES = rm -rf $(2); \
+                    mkdir -p $(2); \
+                    for patch in $(3); do \
+                        for file in $$(sed -nE 's/^\+\+\+ b\/(\S+).*/\1/p' $$patch); do \
+                            test -e $(2)/$$file || test ! -e $$file || install -D -m 644 $$file $(2)/$$file; \
+                        done; \
+                        patch --quiet --forward --no-backup-if-mismatch -p1 -d $(2) < $$patch \
+                            || { echo "$(1): $$patch does not apply"; exit 1; }; \
+                    done
+
 $(TEST_DESIGN): $(ECO_PATCHES) $(LP_PATCHES) $(METAL_PATCHES) $(TEST_PATCHES) $(PATCH_ORIGINALS) design.json \
                 scripts/eco_design.py
-	rm -rf $(TEST_SRC)
-	mkdir -p $(TEST_SRC)
-	for patch in $(ECO_PATCHES) $(LP_PATCHES) $(METAL_PATCHES) $(TEST_PATCHES); do \
-	    for file in $$(sed -nE 's/^\+\+\+ b\/(\S+).*/\1/p' $$patch); do \
-	        test -e $(TEST_SRC)/$$file || test ! -e $$file || install -D -m 644 $$file $(TEST_SRC)/$$file; \
-	    done; \
-	    patch --quiet --forward --no-backup-if-mismatch -p1 -d $(TEST_SRC) < $$patch \
-	        || { echo "test-sources: $$patch does not apply"; exit 1; }; \
-	done
+	$(call TEST_PATCH_COPIES,test-sources,$(TEST_SRC),$(ECO_PATCHES) $(LP_PATCHES) $(METAL_PATCHES) $(TEST_PATCHES))
 	python3 scripts/eco_design.py design.json $(TEST_SRC_PATH) > $@.tmp
 	mv $@.tmp $@
 
