@@ -1589,14 +1589,16 @@ testmode  A START in test mode sets ``START_REFUSED`` alone, which a write of 1 
 11.6 Planted misses
 -------------------
 
-``make test-bench-test`` runs six planted cases of the 1.4 bench with the
-failure limit raised. The first takes the RTL of release 1.3. The next four
+``make test-bench-test`` runs seven planted cases of the 1.4 bench with the
+failure limit raised. The first takes the RTL of release 1.3, and the second
+the 1.4 sources without the mend of section 11.10. The next four
 take a copy of the memory test controller in which exactly one line differs,
 a weaker or a wrong march that still runs to its end. The last takes a copy
 of the bench with a wrong start of its failure count (section 11.7). Each
 case must fail in every run that it takes and show each of its messages in a
 ``BENCH FAIL`` line, and each failed run ends with one more such line, its
-verdict. The table gives what each gave at commit 2d41579.
+verdict. The table gives what each gave at commit 2d41579, and the unmended
+case at commit e6ab324.
 
 =============  ==================================================  ==================================================
 Case           Design                                              Result
@@ -1604,6 +1606,9 @@ Case           Design                                              Result
 release13      the RTL of 1.3, runs host, rows and testmode        64 failure lines, among them ``ID`` 0xBADC5002, the
                                                                    reset value of ``TEST_STATUS``, no ``BUSY`` after
                                                                    the start, no ``START_REFUSED`` in test mode
+unmended       the 1.4 sources without the mend of section         36 failure lines, among them the eleven messages
+               11.10, runs drift, errors and resets at both        of section 11.10
+               seeds
 element        the banks' reads of element M2 not compared, host   4 failure lines: ``TEST_FAIL`` 0xA00 at cycles
                run                                                 3,955, 4,305 and 4,773. The faults are still found
                                                                    by M3 and M4, so the final results agree
@@ -1753,8 +1758,103 @@ checks in the same simulator from the same starts, so they come from the
 line after the same three and exits with an error, where it exited with 0
 before. Sign-off's gate-level check of 1.4 has not been run.
 
-11.10 Limits of the 1.4 bench
-----------------------------
+11.10 Arms, triggers and clears
+-------------------------------
+
+Three faults of the 1.4 RTL are mended by the fourth patch of ``eco_test/``,
+and the sixth patch adds cases for them to the drift, errors and resets
+runs. A new run is not added, because sign-off's design check accepts at
+most twelve. The faults are:
+
+* a block that is complete when an ARM write executes but has not yet
+  swapped is lost, or is written as the first row of the new integration and
+  moves the new blocks one row down, instead of retiring under its own
+  descriptor;
+* an ADC reset while ``sweep_trig`` is high marks a sample once the ADC
+  domain leaves reset, since the edge detector takes the synchronizer's
+  reset value as a low of the trigger;
+* an arm leaves ``PEAK``, ``BANK_LATENCY`` and the ramp half of
+  ``LOOP_DELAY`` as they were.
+
+The cases of owed blocks place the ARM write as section 10.1 does. ``adc_clk``
+is locked for the last 104 samples before the mark, or before the end of
+block 63, and held at a reference edge 64 samples before it. M is the cycle in which the marked sample is
+taken. The end mark of the 1.3 cases in the same run raises ``irq`` four
+cycles after M, which places every sample 8 core cycles after the locked
+edge that drives it. W is the cycle in which the write executes (interface
+specification, section 3.2). A stray command byte sets ``PACKET_ERROR``
+before each arm, and the arming write also sets its enable, so ``irq`` rises
+in the cycle in which a ``DONE`` clear by the same write would let it fall.
+A rise in any other cycle fails the case. Every row that a case judges is
+loaded with random values first, and is then dumped and compared with the
+model's cells of the workload case, with zero, or with the loaded values.
+
+The table below lists the cases and what the mend must give.
+
+=======  ==========================================  ==========================================================
+Run      Case                                        Expected
+=======  ==========================================  ==========================================================
+drift    ARM at the end of the second drift case,    0 in ``LOOP_PHASE`` to ``BANK_LATENCY``. Before the arm
+         with ``DONE`` set                           ``PEAK`` and the ramp must be nonzero and ``BANK_LATENCY``
+                                                     0x44444444
+drift    ARM 300 samples after the swap of block 4   ``POSITION``, ``BLOCK_CYCLES`` and ``ACC_LATENCY`` 0 at
+         of the workload, which is in transform      once, ``PEAK`` and ``LOOP_PHASE`` of the model's block 3,
+                                                     and all seven registers 0 after block 4 has retired
+errors   the workload's sweep ended by a mark at     rows 0 and 1 as the model's, ``STATUS`` 0x01 and
+         sample 4,096, so block 1 is owed. W = M,    ``POSITION``, ``BLOCK_CYCLES``, ``ACC_LATENCY`` 0 after
+         M + 5, M + 10 and M + 11                    block 1 has retired, and the other measurements 0
+errors   the workload's sweep, with a mark 6         row 1 as the model's after block 1 has retired, or with
+         samples after the last sample of block 1    its loaded values where block 1 was still filling. At the
+         that starts a new integration of three      end of the new integration rows 0 to 2 as the model's,
+         blocks of the same samples.                 row 3 loaded, ``POSITION`` 0x00020000, ``DONE``,
+         W = M - 40, M - 5 and M - 2                 ``ACC_LATENCY`` 0x1414
+errors   a sweep of zeros past block 63 with         rows 62 and 63 zero, ``STATUS`` 0x01, ``POSITION``,
+         ``SWEEP_COUNT`` 1. W 7 cycles after the     ``BLOCK_CYCLES`` and ``ACC_LATENCY`` 0
+         last sample of block 63 is taken
+resets   ``sweep_trig`` raised once and held high.   ``POSITION`` 0, then 0x00000001 after a low and a rise
+         ADC reset in sweep 0 of three
+resets   ``sweep_trig`` held high, datapath reset,   ``STATUS`` 0x01, then 0x03 and ``POSITION`` 0 after a low
+         ARM, then ADC reset                         and a rise
+=======  ==========================================  ==========================================================
+
+Without the mend the end mark case loses block 1 for W = M to M + 10 (W =
+M, M + 5, M + 9 and M + 10 were run and lost it, M + 11 and M + 12 kept it).
+With W = M + 11 the arm reaches the sweep control in the cycle of the swap,
+which already takes the block, so that offset passes with and without the
+mend.
+
+The planted case ``unmended`` of ``make test-bench-test`` applies every patch
+except the RTL mend to copies below its own folder, takes the RTL files that
+the mend changes from there and runs drift, errors and resets at both seeds.
+Each run must fail, with eleven messages among the failure lines: the three
+registers left by the arm at ``DONE``, ``PEAK`` after the block in transform,
+row 1 kept at W = M and W = M + 10, row 1 kept after the start mark at
+W = M - 5, ``POSITION`` 0x00030000 at W = M - 2, row 63 kept, ``POSITION``
+0x00000001 after the ADC reset in sweep 0, and ``STATUS`` 0x03 after the ADC
+reset while armed. A missing mend patch fails the case.
+
+The cases add 0.21 ms of simulated time to the drift run, 4.88 ms to the
+errors run and 0.02 ms to each resets run. Of the errors run's share,
+2.25 ms go to the sweep past block 63, which no shorter sweep can stand
+for, since block 63 must be the last block of the final sweep. The twelve
+runs then simulate 36.5 ms.
+
+The table below gives the results of ``make bench-test`` and ``make
+test-bench-test`` at commit e6ab324, with the RTL mend in place, on the
+four-state simulator with three threads. Sign-off's bench check has not been
+run on this bench.
+
+====================================  ================================================================
+Item                                  Result
+====================================  ================================================================
+1.4 bench with the mend               12 of 12 runs pass, 53 s for the twelve: drift 3 s (1.20 ms),
+                                      errors 9 s (6.61 ms), resets 1 s and 2 s (0.71 ms each)
+the three runs without the mend       every run fails, 36 failure lines with all eleven messages
+planted misses                        7 of 7 fail as they must
+====================================  ================================================================
+
+11.11 Limits of the 1.4 bench
+-----------------------------
 
 The following are not checked by the bench of release 1.4:
 
@@ -1780,5 +1880,16 @@ The following are not checked by the bench of release 1.4:
   start of the run, so the host run's loads avoid those words and its
   transform RAMs stay idle until the test;
 * the 1.4 netlists in sign-off's gate-level check, which had not been built
-  when this section was written.
+  when this section was written;
+* the cycle in which each measurement register reads 0 after an arm. The
+  bench reads them only later. A probe of the registers' sources outside
+  the bench, in the drift and errors runs with the mend, gave ``POSITION``,
+  ``BLOCK_CYCLES`` and ``ACC_LATENCY`` at 0 from W + 2, and ``LOOP_PHASE``,
+  ``LOOP_DELAY``, ``PEAK`` and ``BANK_LATENCY`` from W + 3, or from R + 2
+  where a block of the earlier integration was in transform or owed at the
+  arm and retired in cycle R;
+* an arm in the cycle before an end mark with a block owed (W = M - 1), and
+  the sweep past block 63 at other offsets than one;
+* the ADC reset with ``sweep_trig`` high at other clock phases than those of
+  the two resets runs.
 
