@@ -145,7 +145,7 @@ TEST_MISS_RUNS = dir=$(TEST_MISS_DIR)/$(1); \
                  failed=0; \
                  passed=""; \
                  while IFS= read -r plusargs; do \
-                     name=$$(echo "$$plusargs" | sed -E 's/^\+//; s/ +\+.*//'); \
+                     name=$$(echo "$$plusargs" | sed -E 's/^\+//; s/ +\+/,/g'); \
                      echo "$$name" | grep -Eq '$(TEST_MISS_RUNS_$(1))' || continue; \
                      run=0; \
                      $(call TEST_BENCH_RUN,$(2),$$dir/$$name,$$plusargs $(TEST_MISS_ARGS)) || run=$$?; \
