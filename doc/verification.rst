@@ -1598,7 +1598,7 @@ of the bench with a wrong start of its failure count (section 11.7). Each
 case must fail in every run that it takes and show each of its messages in a
 ``BENCH FAIL`` line, and each failed run ends with one more such line, its
 verdict. The table gives what each gave at commit 2d41579, and the unmended
-case at commit e6ab324.
+case at commit 3f2c4c4.
 
 =============  ==================================================  ==================================================
 Case           Design                                              Result
@@ -1606,7 +1606,7 @@ Case           Design                                              Result
 release13      the RTL of 1.3, runs host, rows and testmode        64 failure lines, among them ``ID`` 0xBADC5002, the
                                                                    reset value of ``TEST_STATUS``, no ``BUSY`` after
                                                                    the start, no ``START_REFUSED`` in test mode
-unmended       the 1.4 sources without the mend of section         36 failure lines, among them the eleven messages
+unmended       the 1.4 sources without the mend of section         41 failure lines, among them the eleven messages
                11.10, runs drift, errors and resets at both        of section 11.10
                seeds
 element        the banks' reads of element M2 not compared, host   4 failure lines: ``TEST_FAIL`` 0xA00 at cycles
@@ -1840,16 +1840,16 @@ for, since block 63 must be the last block of the final sweep. The twelve
 runs then simulate 36.5 ms.
 
 The table below gives the results of ``make bench-test`` and ``make
-test-bench-test`` at commit e6ab324, with the RTL mend in place, on the
+test-bench-test`` at commit 3f2c4c4, with the RTL mend in place, on the
 four-state simulator with three threads. Sign-off's bench check has not been
 run on this bench.
 
 ====================================  ================================================================
 Item                                  Result
 ====================================  ================================================================
-1.4 bench with the mend               12 of 12 runs pass, 53 s for the twelve: drift 3 s (1.20 ms),
-                                      errors 9 s (6.61 ms), resets 1 s and 2 s (0.71 ms each)
-the three runs without the mend       every run fails, 36 failure lines with all eleven messages
+1.4 bench with the mend               12 of 12 runs pass, 57 s for the twelve: drift 2 s (1.20 ms),
+                                      errors 10 s (6.61 ms), resets 1 s and 2 s (0.71 ms each)
+the four runs without the mend        every run fails, 41 failure lines with all eleven messages
 planted misses                        7 of 7 fail as they must
 ====================================  ================================================================
 
