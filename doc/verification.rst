@@ -1841,7 +1841,9 @@ runs then simulate 36.5 ms.
 
 The table below gives the results of ``make bench-test`` and ``make
 test-bench-test`` at commit 3f2c4c4, with the RTL mend in place, on the
-four-state simulator with three threads. Sign-off's bench check has not been
+four-state simulator with three threads, and of the same bench built by
+Verilator (``--binary --timing``) outside sign-off and run on one thread
+under a machine load of 14 on 15 cores. Sign-off's bench check has not been
 run on this bench.
 
 ====================================  ================================================================
@@ -1849,6 +1851,8 @@ Item                                  Result
 ====================================  ================================================================
 1.4 bench with the mend               12 of 12 runs pass, 57 s for the twelve: drift 2 s (1.20 ms),
                                       errors 10 s (6.61 ms), resets 1 s and 2 s (0.71 ms each)
+1.4 bench with the mend, Verilator    12 of 12 runs pass, 31.9 s for the twelve: drift 1.1 s, errors
+                                      5.1 s, resets 0.6 s and 0.7 s, limits 19.7 s
 the four runs without the mend        every run fails, 41 failure lines with all eleven messages
 planted misses                        7 of 7 fail as they must
 ====================================  ================================================================
