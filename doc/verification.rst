@@ -1598,7 +1598,7 @@ of the bench with a wrong start of its failure count (section 11.7). Each
 case must fail in every run that it takes and show each of its messages in a
 ``BENCH FAIL`` line, and each failed run ends with one more such line, its
 verdict. The table gives what each gave at commit 2d41579, and the unmended
-case at commit 3f2c4c4.
+case at commit cc94297.
 
 =============  ==================================================  ==================================================
 Case           Design                                              Result
@@ -1762,7 +1762,7 @@ before. Sign-off's gate-level check of 1.4 has not been run.
 -------------------------------
 
 Three faults of the 1.4 RTL are mended by the fourth patch of ``eco_test/``,
-and the sixth patch adds cases for them to the drift, errors and resets
+and the fifth patch adds cases for them to the drift, errors and resets
 runs. A new run is not added, because sign-off's design check accepts at
 most twelve. The faults are:
 
@@ -1840,7 +1840,7 @@ for, since block 63 must be the last block of the final sweep. The twelve
 runs then simulate 36.5 ms.
 
 The table below gives the results of ``make bench-test`` and ``make
-test-bench-test`` at commit 3f2c4c4, with the RTL mend in place, on the
+test-bench-test`` at commit cc94297, with the RTL mend in place, on the
 four-state simulator with three threads, and of the same bench built by
 Verilator (``--binary --timing``) outside sign-off and run on one thread
 under a machine load of 14 on 15 cores. Sign-off's bench check has not been
