@@ -59,8 +59,9 @@ set_output_delay -clock core_clk -min 0.0  [all_outputs]
 # -----------------------------------------------------------------------------
 
 # With the synchronizers bypassed, rst_n reaches the reset pin of every
-# flip-flop, as in shift. The tester drives it on the edges of its other
-# inputs and holds it high through the capture cycle, so it takes their
-# input delays, and its recovery and removal are timed at each flip-flop.
+# flip-flop, as in the shift mode of 1.4. The tester drives it on the edges
+# of its other inputs and holds it high through the capture cycle, so it
+# takes their input delays, and its recovery and removal are timed at each
+# flip-flop.
 set_input_delay  -clock core_clk -max 20.0 [get_ports rst_n]
 set_input_delay  -clock core_clk -min 2.0  [get_ports rst_n]

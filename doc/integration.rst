@@ -381,16 +381,19 @@ netlist without cell delays and with the routed delays of the slow and the
 fast corner, and no timing check was violated. The check still failed in
 r16, on its own count of the wire delays from the 21 output pads into their
 ports, which the simulator does not annotate. That count was corrected after
-the run. ``rst_n`` acts directly on every flip-flop in ``test_mode``. In
-releases 1.0 to 1.3 it is held high while shifting, and the shift
-constraints bound it at one shift period. The chain test of the 1.4 pattern
-set (section 14) holds it low for one cycle with ``scan_en`` at 1, and the
-tester releases it at a falling edge of ``core_clk``, so the release has half
-a period, less the flip-flops' recovery time, before the next shifting edge.
-The shift and capture constraints of 1.4 (``constraints/badlands_test_shift.sdc``
-and ``constraints/badlands_capture.sdc``) therefore give ``rst_n`` the input
-delays of every other tester pin, and sign-off times its recovery and removal
-at each flip-flop in both modes. One load of the chains takes 3,504 cycles, or
+the run. ``rst_n`` acts directly on every flip-flop in ``test_mode``. The
+chain test of the pattern set (section 14) holds it low for one cycle with
+``scan_en`` at 1, and the tester releases it at a falling edge of
+``core_clk``, so the release has half a period, less the flip-flops'
+recovery time, before the next shifting edge. The shift and capture
+constraints of release 1.4 therefore give ``rst_n`` the input delays of
+every other tester pin, and sign-off times its recovery and removal at each
+flip-flop in both modes. The shift constraints of 1.0 to 1.3, with which
+their layouts were built and signed off, bound ``rst_n`` at one period with
+hold not timed, as if it were held high while shifting. The pattern sets of
+the 1.3 layouts open with the same chain test, so that bound does not
+describe their test, and it is kept only so that those layouts rebuild as
+they were signed off. One load of the chains takes 3,504 cycles, or
 140.16 us at 25 MHz, and both chains shift together. The shift timing at the
 pins is given in section 6.2. ``adc_clk`` and ``host_clk`` are not used while
 ``test_mode`` is 1.

@@ -1698,8 +1698,9 @@ crossing of the function is a path on one clock. The capture constraints
 (``constraints/badlands_capture.sdc``) time ``core_clk`` at 40 ns with the
 tester's port timing of the shift mode, ``sweep_trig`` among the tester's
 inputs because the first stage of its synchronizer takes the pin in a
-capture cycle, and ``rst_n`` as a tester input as in shift, with its
-recovery and removal timed at every flip-flop. They copy none of the
+capture cycle, and ``rst_n`` as a tester input as in the shift constraints
+of 1.4 (``constraints/badlands_test_shift.sdc``), with its recovery and
+removal timed at every flip-flop. They copy none of the
 crossing exceptions of the functional mode. Setup is judged at the slow
 corner and hold at the fast corner.
 

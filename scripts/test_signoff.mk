@@ -92,7 +92,7 @@ spares-test:
 test-spares-test:
 	@$(MAKE) --no-print-directory test-check-spares
 
-TEST_FILL_VARS = FINAL_DEF=$(TEST_RESULTS)/6_final.def FINAL_GDS=$(TEST_GDS) FUNC_SDC=$(LP_FUNC_SDC) \
+TEST_FILL_VARS = FINAL_DEF=$(TEST_RESULTS)/6_final.def FINAL_GDS=$(TEST_GDS) FUNC_SDC=$(LP_FUNC_SDC) SHIFT_SDC=$(TEST_SHIFT_SDC) \
                  CHECKS_DIR=$(TEST_CHECKS) FILL_RELEASE=1.4 FILL_INPUT_HOLD_BAR_NS=0.10 \
                  FILL_SIGNOFF_REPORT=$(TEST_SIGNOFF_OUT)/report.json
 
@@ -105,6 +105,8 @@ test-fill-timing-test:
 	$(MAKE) --no-print-directory $(TEST_FILL_VARS) test-fill-input-hold || status=1; \
 	exit $$status
 
+port-paths-test test-port-paths-test: SHIFT_SDC = $(TEST_SHIFT_SDC)
+
 port-paths-test:
 	@$(call LEVEL_PORT_PATHS,$(TEST),$(TEST_RESULTS),$(TEST_SIGNOFF_OUT))
 
@@ -112,7 +114,7 @@ test-port-paths-test:
 	@$(call REQUIRE,test-port-paths,$(TEST)/checks/port-paths/port_paths.rst)
 	@$(call MUST_FAIL,port-paths,$(call LP_PORT_JUDGE,5.0,$(TEST)/checks/port-paths/hold.rst,$(TEST)/checks/port-paths),$(TEST)/checks/port-paths/hold.log,^port-paths: FAIL.*: .* shift hold \+[0-9.]+ ns with fill against \+5\.000 ns)
 
-TEST_GATE_PATHS = FINAL_DEF=$(TEST_RESULTS)/6_final.def HANDOFF=$(TEST)/handoff CHECKS_DIR=$(TEST_CHECKS) \
+TEST_GATE_PATHS = FINAL_DEF=$(TEST_RESULTS)/6_final.def HANDOFF=$(TEST)/handoff CHECKS_DIR=$(TEST_CHECKS) SHIFT_SDC=$(TEST_SHIFT_SDC) \
                   GATE_NETLIST=$(TEST_NETLIST) GATE_COUNT=$(TEST_GATE_COUNT) GATE_RELEASE=1.4
 
 gate-timing-test test-gate-timing-test: %-test:

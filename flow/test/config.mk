@@ -23,7 +23,8 @@ export SPARE_GROUPS = 44
 # Clock tree and repair
 # -----------------------------------------------------------------------------
 
-# Hold repair in the capture mode's constraints follows that of the shift
-# mode, with the same margins. Both time rst_n as a tester input.
+# The shift constraints of 1.4 time rst_n as a tester input. Hold repair in
+# the capture mode's constraints follows that of the shift mode, with the
+# same margins.
 export SHIFT_SDC   = $(PROJECT_DIR)/constraints/badlands_test_shift.sdc
 export CAPTURE_SDC = $(PROJECT_DIR)/constraints/badlands_capture.sdc
