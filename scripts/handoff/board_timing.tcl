@@ -4,7 +4,7 @@
 
 # In the layout tool, with MODE, CORNER and RESULT set, the script times one
 # mode and corner of the routed database and writes the figures of every
-# port and clock. In plain tclsh it reads the results of both modes at the
+# port and clock. In plain tclsh it reads the results of every mode at the
 # slow and fast corners and writes the board timing table.
 
 proc require {names} {
@@ -88,6 +88,9 @@ if {[info commands read_db] ne ""} {
 
     # Bounded asynchronous inputs
     foreach port [get_ports -quiet {rst_n sweep_trig}] {
+        if {[dict exists $delays [get_full_name $port]]} {
+            continue
+        }
         set paths [find_timing_paths -from $port -path_delay max]
         if {[llength $paths] == 0} {
             puts "FAIL: [get_full_name $port] has no bounded path"
@@ -176,18 +179,27 @@ foreach path $argv {
     close $handle
 }
 
+proc excluded {port patterns} {
+    foreach pattern $patterns {
+        if {[string match $pattern $port]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # figure of one corner: {value pin slack limit}, the worst over its pins
 proc port_figure {mode corner side pattern exclude figure} {
     set best ""
     foreach row $::rows {
         lassign $row kind row_mode row_corner port row_side clock period max setup min hold
         if {$kind ne "port" || $row_mode ne $mode || $row_corner ne $corner || $row_side ne $side
-            || ![string match $pattern $port] || ($exclude ne "" && [string match $exclude $port])} {
+            || ![string match $pattern $port] || [excluded $port $exclude]} {
             continue
         }
         switch $figure {
-            setup {set value [expr {$period - $max - $setup}]; set slack $setup; set limit [expr {$period - $max}]}
-            hold  {set value [expr {$min - $hold}];             set slack $hold;  set limit $min}
+            setup - recovery {set value [expr {$period - $max - $setup}]; set slack $setup; set limit [expr {$period - $max}]}
+            hold - removal   {set value [expr {$min - $hold}];             set slack $hold;  set limit $min}
             valid {set value [expr {$period - $max - $setup}]; set slack $setup; set limit [expr {$period - $max}]}
             held  {set value [expr {$hold - $min}];            set slack $hold;  set limit [expr {-$min}]}
         }
@@ -216,19 +228,45 @@ lappend lines $ruler
 line Interface Figure Slow Fast Limit Margin "Worst pin"
 lappend lines $ruler
 
+# The modes of the result files, named MODE_CORNER.tsv. The capture rows
+# stand only where the capture mode was handed off, and a mode's row that
+# its results lack counts as missing.
+set modes [lsort -unique [lmap path $argv {lindex [split [file tail $path] _] 0}]]
+
+# rst_n has recovery and removal rows where the shift constraints give it
+# the tester's input delays (release 1.4), and a bounded row where they
+# bound it from the pin.
+proc clocked {mode port} {
+    foreach row $::rows {
+        lassign $row kind row_mode - row_port
+        if {$kind eq "port" && $row_mode eq $mode && $row_port eq $port} {
+            return 1
+        }
+    }
+    return 0
+}
+set reset_clocked [clocked shift rst_n]
+
 # Clocked pins
 set missing 0
 set missed 0
 foreach {interface mode side pattern exclude figures} {
-    "ADC"                func  input  adc_*       ""          {setup hold}
-    "Host link in"       func  input  host_*      ""          {setup hold}
-    "Host link out"      func  output host_*      ""          {valid held}
-    "Interrupt"          func  output irq         ""          {valid held}
-    "Scan in (shift)"    shift input  scan_in*    ""          {setup hold}
-    "Scan out (shift)"   shift output scan_out*   ""          {valid held}
-    "Other in (shift)"   shift input  *           scan_in*    {setup hold}
-    "Other out (shift)"  shift output *           scan_out*   {valid held}
+    "ADC"                 func    input  adc_*       ""                 {setup hold}
+    "Host link in"        func    input  host_*      ""                 {setup hold}
+    "Host link out"       func    output host_*      ""                 {valid held}
+    "Interrupt"           func    output irq         ""                 {valid held}
+    "Scan in (shift)"     shift   input  scan_in*    ""                 {setup hold}
+    "Scan out (shift)"    shift   output scan_out*   ""                 {valid held}
+    "Other in (shift)"    shift   input  *           {scan_in* rst_n}   {setup hold}
+    "Other out (shift)"   shift   output *           scan_out*          {valid held}
+    "Reset (shift)"       shift   input  rst_n       ""                 {recovery removal}
+    "Inputs (capture)"    capture input  *           rst_n              {setup hold}
+    "Outputs (capture)"   capture output *           ""                 {valid held}
+    "Reset (capture)"     capture input  rst_n       ""                 {recovery removal}
 } {
+    if {$mode ni $modes || ($interface eq "Reset (shift)" && !$reset_clocked)} {
+        continue
+    }
     foreach figure $figures {
         set slow [port_figure $mode slow_1p08V_125C $side $pattern $exclude $figure]
         set fast [port_figure $mode fast_1p32V_m40C $side $pattern $exclude $figure]
@@ -239,10 +277,12 @@ foreach {interface mode side pattern exclude figures} {
         }
         set worst [expr {[lindex $slow 2] <= [lindex $fast 2] ? $slow : $fast}]
         set text [dict get {
-            setup "setup before the next edge"
-            hold  "hold after the edge"
-            valid "output valid after the edge"
-            held  "output held after the edge"
+            setup    "setup before the next edge"
+            hold     "hold after the edge"
+            recovery "recovery before the next edge"
+            removal  "removal after the edge"
+            valid    "output valid after the edge"
+            held     "output held after the edge"
         } $figure]
         set relation [expr {$figure eq "held" ? ">=" : "<="}]
         line $interface $text [ns [lindex $slow 0]] [ns [lindex $fast 0]] "$relation [ns [lindex $worst 3]]" \
@@ -259,6 +299,9 @@ foreach {interface mode port} {
     "Trigger"            func   sweep_trig
     "Reset (shift)"      shift  rst_n
 } {
+    if {$interface eq "Reset (shift)" && $reset_clocked} {
+        continue
+    }
     set figures {}
     foreach corner {slow_1p08V_125C fast_1p32V_m40C} {
         foreach row $rows {
@@ -285,7 +328,10 @@ foreach {interface mode port} {
 
 # Clock insertion
 set limits [expr {[info exists ::env(INSERTION_LIMITS)] ? $::env(INSERTION_LIMITS) : {}}]
-foreach {mode clock} {func core_clk func adc_clk func host_clk shift core_clk} {
+foreach {mode clock} {func core_clk func adc_clk func host_clk shift core_clk capture core_clk} {
+    if {$mode ni $modes} {
+        continue
+    }
     set figures {}
     foreach row $rows {
         lassign $row kind row_mode row_corner row_clock source pins earliest latest driver
@@ -309,7 +355,7 @@ foreach {mode clock} {func core_clk func adc_clk func host_clk shift core_clk} {
             incr missed
         }
     }
-    set label [expr {$mode eq "shift" ? "$clock (shift)" : $clock}]
+    set label [expr {$mode eq "func" ? $clock : "$clock ($mode)"}]
     line "Clock $label" "insertion from the pin" "[ns [lindex $slow 0]]-[ns [lindex $slow 1]]" \
         "[ns [lindex $fast 0]]-[ns [lindex $fast 1]]" $limit $margin \
         "[lindex $slow 2] clock pins, driver [ns [lindex $slow 3]] and [ns [lindex $fast 3]]"
