@@ -11,7 +11,8 @@ Badlands-CSP project sign-off checks
 =========
 
 The sign-off command judges the testbench, equivalence, crossings, timing in
-both modes, the electrical limits, the layout, DRC and LVS. Seven targets of
+every mode (``func`` and ``shift``, and ``capture`` in release 1.4), the
+electrical limits, the layout, DRC and LVS. Seven targets of
 the specification and the physical design description are outside what it
 measures, and the project checks them with its own scripts in
 ``scripts/checks/``. Each check is a make target of ``scripts/checks.mk``,

@@ -248,7 +248,10 @@ constraints carry. The figures are defined as follows:
 The table below gives the figures measured on the routed layout of run r16.
 All times are in ns. The interfaces of the functional mode come first, then
 those of the shift mode at 25 MHz, then the asynchronous inputs with their
-bound, and last the clock insertion.
+bound, and last the clock insertion. The shift constraints of release 1.4
+give ``rst_n`` the tester's input delays (section 8), so its sheet gives the
+recovery and removal of ``rst_n`` in two ``Reset (shift)`` rows instead of
+the bounded one, and counts ``sweep_trig`` among the other shift inputs.
 
 ======================== ============================== =========== =========== ========== ========  ==================
 Interface                Figure                                Slow        Fast      Limit   Margin  Worst pin
@@ -300,9 +303,11 @@ sign-off's parasitics, which leave that net unannotated, run r09 gives
 1.789 ns. The discrepancy noted for run r09 is therefore resolved.
 
 The capture cycle (``test_mode`` 1, ``scan_en`` 0) runs on ``core_clk`` like
-``shift``, and its timing is not checked, since sign-off and this sheet time
-only the ``func`` and ``shift`` modes. In the functional mode ``scan_in``
-carries no data and ``scan_out`` is held to one core cycle, like ``irq``.
+``shift``. Up to release 1.3 its timing is not checked, since sign-off and
+this sheet time only the ``func`` and ``shift`` modes. Release 1.4 signs off
+the capture mode and hands off its constraints, and its sheet has capture
+rows (section 15). In the functional mode ``scan_in`` carries no data and
+``scan_out`` is held to one core cycle, like ``irq``.
 
 7. Reset and start-up
 =====================
@@ -362,16 +367,19 @@ A board brings the chip up in the order below.
 =================
 
 The chip has two timed modes, set by two static pins, as listed below.
+Release 1.4 times the capture cycle as a third mode.
 
-=========  =============  ===========  =================================================================
-Mode       ``test_mode``  ``scan_en``  Clocking
-=========  =============  ===========  =================================================================
-``func``   0              0            three clocks as in section 5, resets released through their
-                                       synchronizers, clock gates under their enables
-``shift``  1              1            ``adc_clk`` and ``host_clk`` domains taken from the ``core_clk``
-                                       pad at 25 MHz, reset synchronizers bypassed, soft resets
-                                       blocked, clock gates held open
-=========  =============  ===========  =================================================================
+===========  =============  ===========  =================================================================
+Mode         ``test_mode``  ``scan_en``  Clocking
+===========  =============  ===========  =================================================================
+``func``     0              0            three clocks as in section 5, resets released through their
+                                         synchronizers, clock gates under their enables
+``shift``    1              1            ``adc_clk`` and ``host_clk`` domains taken from the ``core_clk``
+                                         pad at 25 MHz, reset synchronizers bypassed, soft resets
+                                         blocked, clock gates held open
+``capture``  1              0            as ``shift``, with the scan flip-flops on their functional inputs
+                                         and the clock gates under their enables (release 1.4)
+===========  =============  ===========  =================================================================
 
 In ``shift`` the two scan chains run from ``scan_in[0]`` to ``scan_out[0]``
 and from ``scan_in[1]`` to ``scan_out[1]``, with 3,504 flip-flops each in
@@ -699,8 +707,30 @@ order, bonding map, package, supplies, modes, port budgets and the 9.7 ns
 period are those of 1.2, and the drop-in check holds its final DEF to the
 placed layout of 1.0. Its sign-off configuration is
 ``signoff/badlands_test.toml`` and its views come from ``make handoff``
-with the 1.4 variables (``make signoff-test`` runs it) into
-``build/test/handoff``, thirteen views as in section 2.
+with the 1.4 variables (``make handoff-test``, which ``make signoff-test``
+runs) into ``build/test/handoff``. They are the thirteen views of section 2
+and the capture constraints ``sdc/badlands_capture.sdc``, fourteen in all,
+and every mode's constraints are read back on the netlist. The view
+``sdc/badlands_shift.sdc`` of 1.4 is a copy of its own shift constraints
+(``constraints/badlands_test_shift.sdc``, section 8).
+
+The board timing sheet of 1.4 times the ``func``, ``shift`` and ``capture``
+modes at the slow and fast corners, with the method of section 6.1. The
+table below lists the rows that the capture mode adds after those of shift.
+The capture constraints give every pin the tester's port timing of the
+shift mode, so the limits of these rows are those of the shift rows.
+
+=========================  ==============================  ===========================================
+Interface                  Figure                          Pins
+=========================  ==============================  ===========================================
+Inputs (capture)           setup before the next edge,     every input with an input delay but
+                           hold after the edge             ``rst_n``
+Outputs (capture)          output valid after the edge,    every output
+                           output held after the edge
+Reset (capture)            recovery before the next edge,  ``rst_n``
+                           removal after the edge
+Clock core_clk (capture)   insertion from the pin          every clock pin, through the multiplexers
+=========================  ==============================  ===========================================
 
 Software written for 1.0 to 1.3 runs unchanged: ``ID`` bits [31:8] still
 read 0xBADC50, and the low byte reads 0x03. A host finds the memory test by

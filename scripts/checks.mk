@@ -23,6 +23,7 @@ SCAN_REPORT   := $(RESULTS)/scan_chains.tsv
 
 FUNC_SDC      := constraints/badlands_func.sdc
 SHIFT_SDC     := constraints/badlands_shift.sdc
+CAPTURE_SDC   := constraints/badlands_capture.sdc
 
 CHECK_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 CORNER_LIBS_slow_1p08V_125C := $(KIT_SLOW_LIBS)

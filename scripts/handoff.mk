@@ -11,9 +11,11 @@
 HANDOFF          := $(BUILD)/handoff
 HANDOFF_WORK     := $(HANDOFF)/work
 HANDOFF_CORNERS  := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+# Release 1.4 hands off its capture mode as well, by its own HANDOFF_MODES.
 HANDOFF_MODES    := func shift
 MODE_SDC_func    = $(FUNC_SDC)
 MODE_SDC_shift   = $(SHIFT_SDC)
+MODE_SDC_capture = $(CAPTURE_SDC)
 HANDOFF_LEFS     := $(KIT_LEFS) $(PLATFORM_DIR)/lef/bondpad_70x70.lef
 BOARD_CORNERS    := slow_1p08V_125C fast_1p32V_m40C
 

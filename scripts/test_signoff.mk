@@ -33,6 +33,7 @@ TEST_PATHS = FINAL_ODB=$(TEST_RESULTS)/6_final.odb \
              CHECKS_DIR=$(TEST_CHECKS) \
              X_RESET_ID=BADC5003 \
              HANDOFF=$(TEST)/handoff \
+             HANDOFF_MODES="func shift capture" \
              BANK_TABLE=runs/bank_distance_test.rst
 
 TEST_MAKE = $(MAKE) --no-print-directory $(TEST_PATHS)
