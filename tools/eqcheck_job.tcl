@@ -2,8 +2,13 @@
 # eqcheck_job.tcl : equivalence job of the layout netlist against the RTL
 # -----------------------------------------------------------------------------
 
-# eqcheck refuses paths through links: the caller gives real paths.
-lassign $argv work stages libs
+# eqcheck refuses paths through links: the caller gives real paths. The
+# mode is replace, where every power-up of the layout must act as one of the
+# RTL, or reset, where both start from rst_n held low.
+lassign $argv work stages libs mode
+if {$mode eq ""} {
+    set mode replace
+}
 
 # -----------------------------------------------------------------------------
 # Pads as buffers
@@ -53,7 +58,11 @@ puts $job "  - \['in/layout_noscan.v', 'in/ref.v.boxes', 'in/pads.v'\]"
 puts $job "verilog_design1_top: 'badlands'"
 puts $job "verilog_design2_top: 'badlands'"
 puts $job "liberty_files: \[[join $quoted {, }]\]"
-puts $job "mode: replace"
+puts $job "mode: $mode"
+if {$mode eq "reset"} {
+    puts $job "reset: {rst_n: 0}"
+    puts $job "reset_cycles: 4"
+}
 puts $job "golden_x: free"
 puts $job "coarse_cells: true"
 puts $job "clock: \['core_clk', 'adc_clk', 'host_clk'\]"

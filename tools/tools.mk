@@ -91,11 +91,20 @@ TIMING_CMD     = $(OPENROAD) -no_init -no_splash -exit -threads 1 -log $(2) $(1)
 
 EQCHECK       ?= eqcheck
 
-# the job in a work folder, against the synthesis stages: WORK STAGES
-EQUIV_JOB      = tclsh tools/eqcheck_job.tcl $$(realpath $(1)) $$(realpath $(2)) "$(KIT_SLOW_LIBS)"
+# the job in a work folder, against the synthesis stages, in mode replace
+# unless another is named: WORK STAGES [MODE]
+EQUIV_JOB      = tclsh tools/eqcheck_job.tcl $$(realpath $(1)) $$(realpath $(2)) "$(KIT_SLOW_LIBS)" $(3)
 
 # the proof of that job: WORK
 EQUIV_CMD      = cd $$(realpath $(1)) && $(EQCHECK) --config job.yaml
+
+# the exit status of a proof that found a difference, where 2 is no answer
+EQUIV_DIFFERS := 1
+
+# Release 1.4 is proved from reset first, then from any power-up. On a
+# netlist with one gate swapped behind host_rx_ready, the first proved the
+# difference in 24 s, while the second found no answer in 6.6 minutes.
+EQUIV_MODES   := reset replace
 
 # -----------------------------------------------------------------------------
 # Simulation (poppy)
