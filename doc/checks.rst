@@ -1021,6 +1021,29 @@ Its DEF is written from the netlist's connections
 and the four checks on it, and ``make test-atpg-case`` their failing tests,
 both in CI.
 
+2.23 Equivalence of the placed layout of release 1.4
+----------------------------------------------------
+
+The layout hooks of release 1.4 rewrite the synthesized netlist before and
+during placement: the flip-flops become their scan twins, two chains with
+lockup latches are stitched by place, and the spare groups are placed
+beside the logic. ``make equivalence-test`` proves the placed netlist
+(``build/test/flow/results/3_place.odb``) equal to the patched RTL of
+``build/test/src``, with the synthesis stages of 1.4 as hints, as ``make
+equivalence`` does for the placement of 1.0. ``scan_en`` is held at 0 and
+the scan outputs are taken off both designs. ``test_mode`` is left free,
+since the proof passes without it held. The SRAMs are compared at their
+pins.
+
+Two proofs run in turn, each in a folder of its own under
+``build/test/equivalence``: one in which both designs start from
+``rst_n`` held low, and one in which every power-up state of the layout
+must act as one of the RTL. The check passes only where both end with a
+proof, and a difference, no answer or a proof that cannot run fails it. It
+runs in CI after ``make place-test``. Glitches on clocks and resets and the
+crossings between the three clocks are not judged, as in ``make
+equivalence``.
+
 3. Failing tests
 ================
 
@@ -1340,6 +1363,18 @@ Target                   Planted input                                          
 ``test-atpg-chain``      the sample's first fault replaced by the clear pin of chain   1 fault left the chain test passing
                          0's first flip-flop held at 1
 =======================  ============================================================  ======================================
+
+``make test-equivalence-test`` runs the proofs of section 2.23 on a copy of
+the placed 1.4 netlist in which one two-input gate is swapped for another
+with the same pins (AND and OR, NAND and NOR), with the same reference.
+The gate is the one nearest the ``host_rx_ready`` pad, back through the
+data input of its register, outside the spare groups
+(``scripts/plant_gate.py``). The proof from reset must end with a proved
+difference. It runs in CI after ``make equivalence-test``, whose netlist
+and reference it copies. The proof from any power-up was not made to fail
+on such a copy: it ended with no answer, which the check also counts as a
+failure, but only after several minutes, so the planted test stops at the
+proof from reset.
 
 4. Results
 ==========

@@ -1528,6 +1528,12 @@ and runs it.
    * - ``make bench-test``, ``test-bench-test``, ``early-test``
      - the 1.4 bench on the project's SRAM models, its planted misses, and
        the early sign-off of its three modes (in CI)
+   * - ``make equivalence-test``, ``test-equivalence-test``
+     - the placed 1.4 netlist proved equal to the patched RTL from reset and
+       from any power-up, and the proof's planted gate (in CI)
+   * - ``make handoff-test``, ``test-handoff-check-test``
+     - the hand-off views of 1.4 with the capture mode, fourteen in all, and
+       the read-back check's planted faults
    * - ``make patterns-test``, ``test-patterns-test``, ``patterns-spare``,
        ``patterns-metal``
      - the pattern set and coverage of the 1.4 and 1.3 layouts, and the

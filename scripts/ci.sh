@@ -104,6 +104,8 @@ step signoff-test-function signoff run signoff/badlands_test.toml --only lock,de
 step bench-test make bench-test
 step bench-test-fails make test-bench-test
 step flow-test make place-test
+step equivalence-test make equivalence-test
+step equivalence-test-fails make test-equivalence-test
 step early-test make early-test
 step check-floorplan-test make check-floorplan-test
 

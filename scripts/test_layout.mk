@@ -211,6 +211,57 @@ power-sources-test: $(TEST_RESULTS)/6_final.def
 	    | grep '^sources\.'
 
 # -----------------------------------------------------------------------------
+# Equivalence
+# -----------------------------------------------------------------------------
+
+# The placed netlist, with the spare groups and scan chains that the layout
+# hooks add after synthesis, against the patched RTL. Each proof of
+# EQUIV_MODES runs in a folder of its own below WORK on the netlist and
+# reference in WORK/in, and the first that does not pass ends the check
+# with its status: WORK
+TEST_EQUIV         := $(TEST)/equivalence
+TEST_EQUIV_PLANTED := $(TEST)/tests/equivalence
+TEST_EQUIV_PROOFS   = for mode in $(EQUIV_MODES); do \
+                          mkdir -p $(1)/$$mode && cp -r $(1)/in $(1)/$$mode/ && \
+                          $(call EQUIV_JOB,$(1)/$$mode,$(TEST_SYNTH_DIR)/stages,$$mode) && \
+                          start=$$SECONDS && status=0 && \
+                          ( $(call EQUIV_CMD,$(1)/$$mode) ) > $(1)/$$mode/equivalence.log 2>&1 || status=$$?; \
+                          echo "$$mode: status $$status in $$((SECONDS - start)) s"; \
+                          test $$status -eq 0 || exit $$status; \
+                      done
+
+.PHONY: equivalence-test test-equivalence-test
+
+equivalence-test: $(TEST_RESULTS)/3_place.def $(TEST_NETLIST) $(TEST_DESIGN)
+	rm -rf $(TEST_EQUIV)
+	mkdir -p $(TEST_EQUIV)/in
+	ODB=$(TEST_RESULTS)/3_place.odb NETLIST=$(TEST_EQUIV)/in/layout.v \
+	    $(call LAYOUT_CMD,scripts/write_netlist.tcl,$(TEST_EQUIV)/write_netlist.log) > /dev/null
+	$(call SYNTH_REF_CMD,$(TOP),$(TEST_EQUIV)/in/ref.v,$(TEST_RTL_FILES)) > $(TEST_EQUIV)/ref.log 2>&1 \
+	    || { tail -n 20 $(TEST_EQUIV)/ref.log; exit 1; }
+	@status=0; ( $(call TEST_EQUIV_PROOFS,$(TEST_EQUIV)) ) || status=$$?; \
+	if [ $$status -ne 0 ]; then echo "equivalence-test: FAIL, a proof ended with status $$status, see its equivalence.log in $(TEST_EQUIV)"; exit 1; fi; \
+	echo "equivalence-test: PASS, the placed netlist of 1.4 equals its RTL in every proof"
+
+# A copy of the placed netlist with one two-input gate swapped for another
+# behind host_rx_ready must be proved different, with the same reference and
+# proofs. The gate is the nearest one to the pad, back through the data
+# input of its register.
+test-equivalence-test:
+	@$(call REQUIRE,test-equivalence-test,$(TEST_EQUIV)/in/layout.v)
+	@$(call REQUIRE,test-equivalence-test,$(TEST_EQUIV)/in/ref.v)
+	@rm -rf $(TEST_EQUIV_PLANTED)
+	@mkdir -p $(TEST_EQUIV_PLANTED)/in
+	@cp $(TEST_EQUIV)/in/ref.v* $(TEST_EQUIV_PLANTED)/in/
+	@python3 scripts/plant_gate.py $(TEST_EQUIV)/in/layout.v host_rx_ready $(TEST_EQUIV_PLANTED)/in/layout.v \
+	    > $(TEST_EQUIV_PLANTED)/planted.txt || { echo "test-equivalence-test: FAIL, no gate was planted"; exit 1; }
+	@status=0; ( $(call TEST_EQUIV_PROOFS,$(TEST_EQUIV_PLANTED)) ) > $(TEST_EQUIV_PLANTED)/proofs.log 2>&1 || status=$$?; \
+	planted=$$(cat $(TEST_EQUIV_PLANTED)/planted.txt); \
+	if [ $$status -eq 0 ]; then echo "test-equivalence-test: FAIL, the proofs passed with $$planted"; exit 1; fi; \
+	if [ $$status -ne $(EQUIV_DIFFERS) ]; then echo "test-equivalence-test: FAIL, a proof ended with status $$status, not with a difference, see $(TEST_EQUIV_PLANTED)/proofs.log"; exit 1; fi; \
+	echo "test-equivalence-test: PASS, $$planted, proved different ($$(tail -n 1 $(TEST_EQUIV_PLANTED)/proofs.log))"
+
+# -----------------------------------------------------------------------------
 # Early sign-off
 # -----------------------------------------------------------------------------
 

@@ -192,7 +192,7 @@ PDK is IHP SG13G2 in `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command that CI runs (`bash .ci/run` installs what the checks need and runs it): model checks, sign-off's lock, design and bench on the configurations of 1.0, 1.1 and 2.0 with coverage and mutants on 1.0, the flow through placement with its gates, equivalence, early sign-off, the fill timing judge, the 2.1 selection judge and wiring splice, for 1.2 sign-off's lock, design and bench, the bench with its gate assertions, the reset starts and the small cases of its new checks, and for 1.3 the patched sources and model, sign-off's lock, design and bench on both levels, the 1.3 bench and its planted misses, the base through placement with early sign-off of both levels, and the small cases of the spare and mask checks, and for 1.4 the patched sources and model, sign-off's lock, design and bench, the 1.4 bench and its planted misses, the layout through placement with early sign-off of its three modes and the floorplan check, and the stuck-at pattern generator and its checks on their small case |
+| `make ci` | the test command that CI runs (`bash .ci/run` installs what the checks need and runs it): model checks, sign-off's lock, design and bench on the configurations of 1.0, 1.1 and 2.0 with coverage and mutants on 1.0, the flow through placement with its gates, equivalence, early sign-off, the fill timing judge, the 2.1 selection judge and wiring splice, for 1.2 sign-off's lock, design and bench, the bench with its gate assertions, the reset starts and the small cases of its new checks, and for 1.3 the patched sources and model, sign-off's lock, design and bench on both levels, the 1.3 bench and its planted misses, the base through placement with early sign-off of both levels, and the small cases of the spare and mask checks, and for 1.4 the patched sources and model, sign-off's lock, design and bench, the 1.4 bench and its planted misses, the layout through placement with the equivalence of its placed netlist and the RTL and its planted failure, early sign-off of its three modes and the floorplan check, and the stuck-at pattern generator and its checks on their small case |
 | `make signoff` | release 1.0 from RTL to GDS, `signoff run`, then the own checks |
 | `make signoff-eco` | release 1.1: the ECO on the 1.0 layout, its sign-off and own checks |
 | `make signoff-110` | release 2.0: the grade's layout, its sign-off and own checks |
