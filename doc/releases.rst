@@ -1274,6 +1274,14 @@ each figure:
   faults of the ties of those inputs count as blocked by a black box and
   the test coverage is 96.99%, under the 97% target. The 890 stuck-at-0
   faults on the read registers' scan enables stay blocked.
+- Releases 1.0 to 1.3, weakness: their shift constraints bound ``rst_n``
+  at 40 ns from the pin with hold not timed, as if it were held high while
+  shifting, so the recovery and removal of its release are not timed for
+  them. The chain test of the 1.3 pattern sets releases it half a period
+  before a shift edge, as in 1.4, whose own shift constraints time it. The
+  constraints of 1.0 to 1.3 stay as they are, because with the new bound
+  in them the 1.1 ECO routed differently and the 2.1 ECO stopped on a
+  changed input selection.
 - Release bars: the chip bench alone caught 25 of 30 mutants (83.3%, bar
   85%) in every release, so ``signoff run --release`` ended ``SIGNOFF FAIL``
   on this item alone for 1.0 (run r30), 1.1 (run r21) and 2.0 (run r25).
