@@ -114,16 +114,18 @@ badlands_spare,wire_length_um,3.51738e+06
 badlands_test,bench_accumulate_latency_max,20
 badlands_test,bench_bank_latency_max,4
 badlands_test,bench_block_cycles_max,2516
-badlands_test,cell_area_um2,898881
+badlands_test,bench_memory_test_from_ns,12398
+badlands_test,bench_memory_test_to_ns,211878
+badlands_test,cell_area_um2,900111
 badlands_test,core_area_um2,6.05588e+06
 badlands_test,die_area_um2,1.04006e+07
-badlands_test,excepted_endpoints,28928
-badlands_test,exceptions,24
-badlands_test,hold_slack_ns,0.088634
-badlands_test,max_delays_ns,65.325
+badlands_test,excepted_endpoints,232
+badlands_test,exceptions,18
+badlands_test,hold_slack_ns,0.07693
+badlands_test,max_delays_ns,25.325
 badlands_test,period_ns,9.7
-badlands_test,power_mw,29.7237
-badlands_test,setup_slack_ns,0.749052
-badlands_test,synth_cells,40365
-badlands_test,timed_endpoints,67189
-badlands_test,wire_length_um,3.63739e+06
+badlands_test,power_mw,29.724
+badlands_test,setup_slack_ns,0.702328
+badlands_test,synth_cells,40455
+badlands_test,timed_endpoints,67236
+badlands_test,wire_length_um,3.62327e+06
