@@ -1805,38 +1805,39 @@ by the test mode otherwise. ``make patterns-test`` (commit 9d12f49) loads
 the memory test's capture hold flip-flop with 1 wherever a test allows it,
 so that the read registers behind the SRAMs hold through the capture.
 
-The generator ran at commit 4f942ae on the final layout of release 1.4
-(run r47, the layout of the release run r46, final DEF ``60f30794…``) on
-four threads in 389 s. The table gives the classes.
+The generator ran at commit c6b68bb on the final layout of release 1.4
+(run r49, final DEF ``fdcabba9…``) on four threads in 323 s. The table
+gives the classes.
 
 ================================  ===========  =============
 Class                             Collapsed    Uncollapsed
 ================================  ===========  =============
-detected by capture               194,905      275,419
-detected by the chain test        44,241       46,699
-tied by the test mode             9,846        11,799
-tied by tie cells                 5,205        6,142
-blocked by a black box            5,678        17,521
+detected by capture               194,679      274,032
+detected by the chain test        43,820       46,169
+tied by the test mode             9,655        11,633
+tied by tie cells                 5,246        6,229
+blocked by a black box            5,566        19,179
 masked                            0            0
-proven redundant                  3,314        4,329
-aborted                           1            25
-all                               263,190      361,934
-test coverage                     97.68%       94.83%
-fault coverage                    90.86%       89.00%
+proven redundant                  3,336        4,364
+aborted                           1            27
+undetected                        1            1
+all                               262,304      361,634
+test coverage                     97.72%       94.34%
+fault coverage                    90.92%       88.54%
 ================================  ===========  =============
 
-The set has 2,266 patterns and takes 324.74 ms at 25 MHz shift with the
-chain test. No flip-flop is masked. The four checks passed: 16 patterns
-(the first eight and eight drawn with seed 1) loaded, captured once and
-unloaded with 114,768 bits compared and no mismatch, the fault
-``_40049_/X`` stuck at 1 failing pattern 0, 200 faults agreeing with
-forced-fault simulation in 689 runs, and 8 faults credited to the chain
+The set has 2,265 patterns and takes 324.96 ms at 25 MHz shift with the
+chain test. No flip-flop is masked. The one undetected fault is a scan
+enable fault that acts in shift alone and that the chain test does not
+show. The four checks passed: 16 patterns loaded, captured once and
+unloaded with 114,880 bits compared and no mismatch, the fault
+``_40067_/X`` stuck at 0 failing pattern 2, 200 faults agreeing with
+forced-fault simulation in 683 runs, and 8 faults credited to the chain
 test each giving a wrong bit. The planted failures of the checks on the
-whole chip (``make test-patterns-test``) were not run on 1.4. The 1.3
-figures of section 4.11 come from the generator of commit 15ce625 and were
-not run again with these changes. Tie cell faults at their own value are
-counted as tied, since no input can excite them; counted as undetected
-they would give 95.65%.
+whole chip (``make test-patterns-test``) each failed as they must on this
+layout. The 1.3 figures of section 4.11 come from the generator of commit
+15ce625 and were not run again with these changes. Tie cell faults at their
+own value are counted as tied, since no input can excite them.
 
 5. Limits of the checks
 =======================

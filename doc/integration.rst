@@ -745,6 +745,6 @@ load or arm sent during the test is refused and sets its bit of
 used again.
 
 The stuck-at pattern set (section 14) is made for the final netlist of
-run r46 by ``make patterns-test`` into ``build/test/patterns/patterns.txt``.
-Its chains hold 3,577 flip-flops each, so one load takes 143.12 us at
-25 MHz, and the 2,266 patterns with the chain test take 324.74 ms.
+run r49 by ``make patterns-test`` into ``build/test/patterns/patterns.txt``.
+Its chains hold 3,580 and 3,581 flip-flops, so one load takes 143.28 us at
+25 MHz, and the 2,265 patterns with the chain test take 324.96 ms.

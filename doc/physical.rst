@@ -1515,8 +1515,8 @@ those of the 1.3 base:
   are held after the tree is built (``flow/test/spare_flops.tcl``), since the
   repair after it resized one of them in a trial layout.
 
-The 42 groups then hold 1,176 cells and 14,403 um2, against 504 cells and
-9,526 um2 in the 1.3 plan. On trial layouts of the 1.2 and 1.4 netlists the
+The 44 groups of the final 1.4 layout hold 1,232 cells and 15,089 um2 (run
+r49), against 504 cells and 9,526 um2 in the 42 groups of the 1.3 plan. On trial layouts of the 1.2 and 1.4 netlists the
 trial rewire routes every group with no violation (run r43,
 ``make spare-plan-trial trial-spares-plan``).
 
@@ -1679,9 +1679,12 @@ placement by the rules of the 1.3 plan: a group in every 250 um tile whose
 standard cells cover a tenth of it, and three by the registers of each
 control unit. A count other than ``SPARE_GROUPS`` is written to
 ``reports/spare_count.txt`` with a warning instead of stopping the flow. The
-placement of the 1.4 netlist gives 42 groups (33 on the grid), as the 1.3
-base has. Placements of other netlists gave 43 (the 1.3 RTL, and the 1.4
-RTL under the free register policy).
+placement of the mended 1.4 netlist gives 44 groups (35 on the grid, run
+r49), and ``SPARE_GROUPS`` is set to that count. Placements of other
+netlists gave 42 (the 1.4 RTL before its mends) and 43 (the 1.3 RTL, and the
+1.4 RTL under the free register policy). A spare flip-flop takes the reset
+of the nearest register on its clock leaf, passing over the two stages of
+each reset synchronizer, whose reset is not yet synchronized.
 
 After the clock tree and its timing repair, hold is repaired in the shift
 mode's constraints (``flow/lp/shift_hold.tcl``) and then in the capture

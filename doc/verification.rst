@@ -1756,7 +1756,8 @@ checks in the same simulator from the same starts, so they come from the
 1.3 cases and that way of running, not from release 1.4. From commit
 2d41579 the resets run from random start 4 ends with the verdict's failure
 line after the same three and exits with an error, where it exited with 0
-before. Sign-off's gate-level check of 1.4 has not been run.
+before. Sign-off's gate-level check of 1.4 passed 24 of 24 items on the
+layout of run r49.
 
 11.10 Arms, triggers and clears
 -------------------------------
@@ -1843,8 +1844,9 @@ The table below gives the results of ``make bench-test`` and ``make
 test-bench-test`` at commit cc94297, with the RTL mend in place, on the
 four-state simulator with three threads, and of the same bench built by
 Verilator (``--binary --timing``) outside sign-off and run on one thread
-under a machine load of 14 on 15 cores. Sign-off's bench check has not been
-run on this bench.
+under a machine load of 14 on 15 cores. Sign-off's bench check passed on
+this bench in run r49 (17 of 17 items, twelve runs in 25.7 s of RTL
+simulation).
 
 ====================================  ================================================================
 Item                                  Result
@@ -1883,8 +1885,6 @@ The following are not checked by the bench of release 1.4:
 * functional cases on the words of a planted fault. The faults act from the
   start of the run, so the host run's loads avoid those words and its
   transform RAMs stay idle until the test;
-* the 1.4 netlists in sign-off's gate-level check, which had not been built
-  when this section was written;
 * the cycle in which each measurement register reads 0 after an arm. The
   bench reads them only later. A probe of the registers' sources outside
   the bench, in the drift and errors runs with the mend, gave ``POSITION``,

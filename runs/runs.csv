@@ -46,3 +46,5 @@ r44_test_layout,4151e4d,1.4 to GDS with partial sign-off (sdc slack electrical c
 r46_release_test,e257a6c,clean-clone 1.4 from RTL: SIGNOFF PASS in func shift capture; own checks utilization clock-slew and gate-timing fail,0.000,0.000,0.089,,0,898881,53953
 r47_test_working,0e05bdb,1.4 final bench in sign-off function checks; memory test power 151.9 mW and drop 0.91%; patterns 97.68% test coverage,,,,,,,
 r48_guard_test,6c195fb,earlier layouts rebuilt where inputs changed: 11 DEFs of 1.0 to 1.3 equal to runs r17 r19 r29 r34 r37 r41,,,,,,,
+r49_test_mended,ea99830,1.4 mended RTL to GDS in the working build: SIGNOFF PASS in func shift capture; own checks utilization and gate-timing fail,0.000,0.000,0.077,,0,900111,53791
+r50_shift_bound_guard,2ad9a33,rst_n bound in the shared shift constraints changed the 1.1 and 2.1 ECOs; with 1.4 constraints apart 11 DEFs of 1.0 to 1.3 equal their runs,,,,,,,
