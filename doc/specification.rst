@@ -404,7 +404,7 @@ retires whatever triggers follow:
 Field              Value at the swap
 =================  ======================================================================
 row                b >> n
-accumulate         row <= 63 and the integration has not ended
+accumulate         row <= 63 and the block was complete before its integration ended
 first write        sweep 0, b mod 2^n = 0, and ``CONTROL.CONTINUE`` is 0
 kept start, s,     the sweep's working values
 rho
