@@ -738,7 +738,7 @@ read 0xBADC50, and the low byte reads 0x03. A host finds the memory test by
 a good part is a hand-off view for the test program and stands in the
 functional and timing specification, section 12.7. The test takes 20,485
 core cycles (198.7 us at 103 MHz), during which the part draws about
-151.9 mW at typical against 29.7 mW on the functional workload (run r47),
+152.0 mW at typical against 29.7 mW on the functional workload (run r49),
 so a board supply must carry the test's current for that time. A dump,
 load or arm sent during the test is refused and sets its bit of
 ``TEST_STATUS``, so a test program reads that register before the plane is

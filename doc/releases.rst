@@ -43,7 +43,7 @@ Release   ``core_clk``      Sign-off configuration               Make target    
 1.2       9.7 ns, 103 MHz   ``signoff/badlands_lp.toml``         ``make signoff-lp``       r37, 7a6c657  r42, b09ebeb
 1.3 base  9.7 ns, 103 MHz   ``signoff/badlands_spare.toml``      ``make signoff-spare``    r41, 63ee2f8  not run
 1.3       9.7 ns, 103 MHz   ``signoff/badlands_metal_eco.toml``  ``make signoff-metal``    r41, 63ee2f8  r42, 24e479d
-1.4       9.7 ns, 103 MHz   ``signoff/badlands_test.toml``       ``make release-test``     r46, e257a6c  not run
+1.4       9.7 ns, 103 MHz   ``signoff/badlands_test.toml``       ``make release-test``     r49, ea99830  not run
 ========  ================  ===================================  ========================  ============  ============
 
 Every release has the twelve SRAMs and 75 pads of the specification. LVS
@@ -905,32 +905,29 @@ and 4). The test enters each macro through the registers that already
 drive its pins and compares at the registers that already capture its
 read data, so the macro pins and their wires are those of 1.3. It takes
 20,485 core cycles (198.7 us). The layout is new, on the floorplan of 1.0,
-with the settings of 1.2, 42 spare groups by the 1.3 plan's rules and the
+with the settings of 1.2, 44 spare groups by the 1.3 plan's rules and the
 spare plan of 1.4 (each spare input on its own tie, the physical design
-document, section 15.3), and a third sign-off mode ``capture``.
+document, section 15.3), and a third sign-off mode ``capture``. The patch
+set also mends three faults of function that 1.0 to 1.3 share (section
+8.3). Its pattern set opens with a chain test that pulses ``rst_n`` while
+shifting, so 1.4 has shift constraints of its own
+(``constraints/badlands_test_shift.sdc``) in which ``rst_n`` is a tester
+input with its recovery and removal timed, as in the capture constraints.
 
-Run r46 is a clean clone of commit e257a6c with an empty build. It built
-1.4 from RTL to GDS (``make gds-test``), and ran ``make signoff-test
-SIGNOFF_FLAGS="--record -j 10"``, which signs the level off and runs every
-own check of the 1.3 base on it, then ``make trial-spares-test`` and ``make
-tests-test``. Sign-off ended ``SIGNOFF PASS`` (29 checks) in all three
-modes. Three own checks failed: the floorplan utilization (52.232% against
-52%), the clock slew of the host clock's pad net (0.348 ns against 0.25 ns
-at slow), and the clock gate check, whose rule the read-register gates of
-the memory test break by design (section 12).
+Run r49 laid out the mended netlist in the working build at commit 40232ca
+(final DEF sha256 ``fdcabba9…``) and signed it off at commit ea99830 with
+``signoff run signoff/badlands_test.toml --record -j 10``: ``SIGNOFF PASS``
+(29 checks) in all three modes. It then ran every own check of the 1.3
+base, the hand-off with the capture mode, the equivalence of the placed
+netlist with its planted gate, the trial rewire, the pattern set with its
+simulator checks, the memory test's power and the planted failures, at the
+commits that the run record names. Two own checks failed: the floorplan
+utilization (52.25% against 52%) and the clock gate check, whose rule the
+read-register gates of the memory test break by design (section 12). The
+clock slew check, which missed on the layout of run r46, passes on this
+one (0.231 ns against 0.25 ns).
 
-The bench gained a faster form of its waits and a verdict that can no
-longer end a failed run in ``BENCH PASS`` after commit e257a6c, and the
-pattern generator its capture-mode scan enable faults and its proofs of
-unobservable faults. Run r47 ran those on the layout of r46 in the working
-build at the commits named below, on the same final DEF (sha256
-``60f30794…``) and the same synthesized netlist: sign-off's lock, design,
-bench, coverage, gate-level and mutant checks (``SIGNOFF PARTIAL``, all six
-passed), ``make patterns-test`` and ``make power-mbist-test``. The
-earlier releases' layouts were rebuilt where their inputs changed and held
-to their runs by ``make guard-test`` (run r48, commit 6c195fb).
-
-The picture shows the routed layout of release 1.4 (run r46, ``make
+The picture shows the routed layout of release 1.4 (run r49, ``make
 doc/layout_test.png``), with a yellow cross on each spare group.
 
 .. image:: layout_test.png
@@ -938,9 +935,8 @@ doc/layout_test.png``), with a yellow cross on each spare group.
 8.2 Figures
 -----------
 
-The table gives each target against its value in run r46, or in run r47
-where it says so. Power is at the typical corner, timing at the slow corner
-with 5% OCV unless marked.
+The table gives each target against its value in run r49. Power is at the
+typical corner, timing at the slow corner with 5% OCV unless marked.
 
 .. list-table::
    :header-rows: 1
@@ -956,102 +952,148 @@ with 5% OCV unless marked.
      - sign-off ``power``
    * - Setup
      - no violation in func, shift and capture
-     - func +0.749 ns slow, +3.982 ns typical, +4.563 ns fast. Shift and
-       capture +10.366 ns slow
+     - func +0.702 ns slow, +3.948 ns typical, +4.590 ns fast. Shift and
+       capture +10.358 ns slow, to the outputs
      - sign-off ``slack``
    * - Hold
      - no violation in func, shift and capture
-     - func +0.207 ns slow, +0.089 ns fast. Shift and capture +0.232 ns
-       slow, +0.089 ns fast. Function crossings in capture at least
-       +0.103 ns (r44)
+     - func +0.270 ns slow, +0.077 ns fast. Shift and capture +0.276 ns
+       slow, +0.077 ns fast. Function crossings in capture at least
+       +0.135 ns
      - sign-off ``slack``, ``make capture-crossings-test``
+   * - ``rst_n`` in shift and capture
+     - released half a shift period before the next edge, recovery and
+       removal met
+     - recovery +10.890 ns, removal +1.952 ns at slow, in both modes
+     - sign-off ``slack``
    * - Memory test
      - March C- on every word of the twelve SRAMs, both backgrounds
-     - 20,485 core cycles, 198.7 us. 151.9 mW over the test's window of
-       the rows run, drop 0.73% VDD and 0.91% VSS (r47)
+     - 20,485 core cycles, 198.7 us. 152.00 mW over the test's window of
+       the rows run, drop 0.75% VDD and 1.00% VSS
      - bench, ``make power-mbist-test``
    * - Stuck-at patterns
      - test coverage at least 97%
-     - 97.68% test coverage, 90.86% fault coverage (collapsed), 94.83%
-       and 89.00% uncollapsed, 2,266 patterns, 324.74 ms at 25 MHz shift
-       with the chain test, no flip-flop masked (r47)
+     - 97.72% test coverage, 90.92% fault coverage (collapsed), 94.34%
+       and 88.54% uncollapsed, 2,265 patterns, 324.96 ms at 25 MHz shift
+       with the chain test, no flip-flop masked
      - ``make patterns-test``, the sign-off checks document, section 2.22
    * - Cells
      - 
-     - 40,365 synthesized, 53,953 placed with 1,176 spare cells in 42
-       groups (14,403 um2), chains of 3,577 and 3,577
-     - sign-off ``size``, ``placement``, own checks ``check-spares``,
-       ``scan-shift``
+     - 40,455 synthesized, 53,791 routed with 1,232 spare cells in 44
+       groups (15,089 um2), chains of 3,580 and 3,581
+     - sign-off ``size``, own checks ``spares``, ``scan-shift``
    * - Utilization
      - at most 52% of the 1.0 core on the floorplan
-     - **missed**, 52.232% (666,456 um2 of synthesized cells), 56.07%
+     - **missed**, 52.25% (667,819 um2 of synthesized cells), 56.09%
        routed
      - own check ``utilization``
    * - Clock slew
      - at most 0.25 ns at every tree pin and corner
-     - **missed**, 0.348 ns at the host clock's leaf buffer in func at
-       slow (2 pins), 0.205 ns typical, 0.120 ns fast
+     - met, 0.231 ns at the ADC clock pad's output in func at slow
      - own check ``clock-slew``
    * - Timing with metal fill
      - no violation, shift-mode input hold at least +0.10 ns at slow and
        fast
-     - met. Shift-mode input hold +0.109 ns, setup +0.611 ns, worst hold
-       +0.087 ns with fill
+     - met. Shift-mode input hold +0.198 ns, setup +0.576 ns, worst hold
+       +0.077 ns with fill
      - own check ``fill-timing``
    * - Host link, ADC
      - as 1.2
-     - met. Setup margin 10.62 ns host and 8.13 ns ADC, hold margin 0.88 ns
-       host and 0.47 ns ADC
+     - met. Setup margin 10.45 ns host and 8.32 ns ADC, hold margin 1.39 ns
+       host and 0.41 ns ADC
      - own check ``port-paths``
    * - Clock gates
      - enable timed in both modes
      - **check failed** on the twelve read-register gates of the memory
        test, whose enable is held open in func by design (section 12). The
-       other 23 gates: at least +3.213 ns setup and +0.517 ns hold
+       other 23 gates: at least +2.893 ns setup and +0.506 ns hold
      - own check ``gate-timing``
    * - Host clock insertion
      - at most 3.5 ns
-     - 2.163 ns
+     - 1.547 ns
      - own check ``host-insertion``
    * - Floorplan, spares
      - die, pads, core and macros of 1.0
-     - equal to 1.0 on the final DEF. 42 groups, 84 spare flip-flops on
+     - equal to 1.0 on the final DEF. 44 groups, 88 spare flip-flops on
        the chains
-     - own checks ``drop-in``, ``check-spares``
+     - own checks ``drop-in``, ``spares``
    * - Trial rewire
      - one logic spare of every group rewired and routed with all else
        held, no violation
-     - met. 42 groups, each with one spare rewired, routed with no router
+     - met. 44 groups, each with one spare rewired, routed with no router
        violation
      - ``make trial-spares-test``
    * - Bank distances
      - latency at most 24 and equal for every bank
-     - 1,336 to 2,005 um, +0.983 ns setup, +0.099 ns hold, 20 cycles with
+     - 1,294 to 1,732 um, +0.767 ns setup, +0.107 ns hold, 20 cycles with
        every bank at 4
      - own check ``bank-distance``, sign-off ``goals``
+   * - Equivalence
+     - the placed netlist equal to the patched RTL
+     - proved from reset and from any power-up, and the planted gate found
+     - ``make equivalence-test``, sign-off ``equiv``, ``rtl``
+   * - Hand-off
+     - every view of the chip, each mode's constraints and board timing
+     - 14 views with the capture mode, read back
+     - ``make handoff-test``
    * - DRC, LVS, IR drop
      - clean, 3%
-     - 0 markers, 25 of 25, 0.19% VDD and 0.21% VSS
+     - 0 markers, 25 of 25, 0.194% VDD and 0.237% VSS
      - sign-off ``drc``, ``lvs``, ``ir``
    * - Mutants, coverage
      - 26 of 30, 90%
-     - a new draw: 28 of 30 (26 of 30 by the chip bench alone), 17 of 20
-       in control. 99.18% of lines, 98.65% of branches (r46 and r47)
+     - a new draw: 28 of 30 (26 of 30, 86.7%, by the chip bench alone),
+       18 of 20 in control. 99.19% of lines, 98.66% of branches
      - sign-off ``mutants``, ``coverage``
    * - Bench run time
      - twelve runs within 40 s
-     - 34.4 s in sign-off's bench check under load (r47), 51.1 s with
-       the bench of commit e257a6c (r46)
+     - 25.7 s in sign-off's bench check
      - sign-off ``bench``
    * - Release bars
      - ``signoff run --release`` passes
-     - not run. The chip bench alone catches 26 of 30 of the new draw, so
-       the bars are due
+     - not run, since nothing may be open at the bars and two own checks
+       are. The chip bench alone catches 26 of 30 (86.7%, bar 85%)
      - 
    * - Released layouts
      - the DEFs of 1.0 to 1.3 unchanged
-     - equal to runs r17, r19, r29, r34, r37 and r41 (r48)
+     - equal to runs r17, r19, r29, r34, r37 and r41 (r50)
      - ``make guard-test``
+
+8.3 Faults mended in 1.4
+------------------------
+
+The three faults below are in logic that releases 1.0 to 1.3 share. They
+are known in those releases, whose RTL and layouts stay as signed off, and
+are mended in 1.4 by the patch ``eco_test/04-arm-trigger-clear-rtl.patch``.
+W is the core cycle in which an ARM write executes and M the cycle in which
+a marked sample is taken.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 44 30
+
+   * - Fault in 1.0 to 1.3
+     - Effect
+     - Mend in 1.4
+   * - ARM between a block's last sample and its swap
+     - the arm closed the fill of a complete block. After an end mark with
+       a block owed (W from M to M + 10) or before the last block's swap at
+       a natural end, the block was never transformed and its row kept its
+       old cells. Where the mark after the arm started the new integration,
+       the old block swapped with the new sweep's block-0 descriptor and
+       every row of the new first sweep was off by one
+     - the complete block keeps its fill and frozen descriptor, swaps and
+       retires under it, and counts for nothing of the new integration
+   * - ADC reset or ``rst_n`` with ``sweep_trig`` high
+     - the edge detector took the synchronizer's reset value for a low
+       capture, so a trigger held high started a sweep at an arbitrary
+       sample once the ADC domain left its reset
+     - the detector fires only after a capture of the pin low
+   * - ARM and the measurement registers
+     - ``PEAK``, ``BANK_LATENCY`` and the rho half of ``LOOP_DELAY`` kept
+       the earlier integration's values, which only the datapath reset
+       cleared
+     - the loop clear clears them with the loop
 
 9. Release bars
 ===============
@@ -1230,13 +1272,17 @@ The items below are closed, each with the check or run that covers it:
 - Release 1.4: the memory test specified before its RTL (the
   specification, section 12, and the interface specification, sections 3.3
   and 4), its patch set, model and bench with six planted memory faults of
-  four kinds and the refusals and resets of the test, sign-off of the
-  level in the modes func, shift and capture (run r46, ``SIGNOFF PASS``),
-  the function checks with the final bench, the pattern set at 97.68% test
-  coverage with its four simulator checks, and the memory test's power and
-  drop (run r47), the spare plan of 1.4 with the trial rewire of every
-  group (R9-2), the cause of the rebuild after run r41 (R9-1, run r43), and
-  the guard of the layouts of 1.0 to 1.3 (run r48).
+  four kinds and the refusals and resets of the test, the three faults of
+  function mended in its RTL with a bench case for each that fails without
+  the mend (section 8.3), sign-off of the level in the modes func, shift and
+  capture with ``rst_n`` timed as a tester input in shift and capture (run
+  r49, ``SIGNOFF PASS``), the clock slew on its layout, the hand-off with
+  the capture mode, the equivalence of its placed netlist with the patched
+  RTL in CI, the pattern set at 97.72% test coverage with its four
+  simulator checks, the memory test's power and drop, the trial rewire of
+  all 44 spare groups (run r49), the spare plan of 1.4 (R9-2), the cause of
+  the rebuild after run r41 (R9-1, run r43), and the guard of the layouts
+  of 1.0 to 1.3 (runs r48 and r50).
 
 12. Open items and weaknesses
 =============================
@@ -1244,36 +1290,37 @@ The items below are closed, each with the check or run that covers it:
 The items below are open or are weaknesses found, with the run that gives
 each figure:
 
-- Release 1.4, open: the floorplan utilization of 52.232% against 52%,
-  since the memory test adds 13,637 um2 and no synthesis setting tried
-  recovered it with sign-off's RTL check passing (run r44, best 52.178%
-  under the free register policy, which failed that check); the clock slew
-  of the host clock's net from its pad to the multiplexer, 0.348 ns at slow
-  against 0.25 ns, through a root buffer of the smallest size (run r46);
-  the clock gate check, which requires every enable to be timed in func and
+- Release 1.4, open: the floorplan utilization of 52.25% against 52% (run
+  r49), since the memory test adds 13,637 um2 and no synthesis setting
+  tried recovered it with sign-off's RTL check passing (run r44, best
+  52.178% under the free register policy, which failed that check); the
+  clock gate check, which requires every enable to be timed in func and
   shift and so fails on the twelve read-register gates that are held open
-  in func by design, and does not time the capture mode (run r46); and
-  ``signoff run --release``, which is due, since the chip bench alone
-  catches 26 of 30 of the new draw, and was not run.
-- Release 1.4, weaknesses: ``release-test`` has not run as one target, and
-  run r46 used the bench of commit e257a6c, whose runs took 51.1 s under
-  load (34.4 s with the final bench, run r47). The bench finds no coupling
-  inside one word and never reads port B of the transform RAMs, whose reads
-  the function does not use; ``TEST_FIRST`` is checked with the
-  checkerboard background and port B only. The pattern set counts the
-  faults of tie cells at their own value as tied (95.65% test coverage if
-  they were counted as undetected), credits the chain test by a rule that
-  is simulated on a sample of eight faults, and compares fault verdicts
-  over four patterns a fault. The fill timing, clock slew and clock gate
-  checks time func and shift only. The rebuild question compares time
-  stamps, so an RTL file rewritten with the same content still rebuilds.
-  The 1.3 figures of the pattern set are those of the generator at commit
-  15ce625. The 1.4 figure rests on the rule that an SRAM port's BIST inputs
-  are observed only while its ``BIST_EN`` is 1, taken from the kit's
-  behavioural SRAM models, not from the macros' netlists; without it the
-  faults of the ties of those inputs count as blocked by a black box and
-  the test coverage is 96.99%, under the 97% target. The 890 stuck-at-0
-  faults on the read registers' scan enables stay blocked.
+  in func by design, and does not time the capture mode (run r49); and
+  ``signoff run --release``, which cannot pass while these are open and was
+  not run.
+- Release 1.4, weaknesses: the bench finds no coupling inside one word and
+  never reads port B of the transform RAMs, whose reads the function does
+  not use; ``TEST_FIRST`` is checked with the checkerboard background and
+  port B only. The bench cases of the mended faults try the arm at the
+  natural end at one cycle only, no owed block with the arm in the cycle
+  before the mark, and the ADC reset at the clock phases of two seeds, and
+  they read the measurement registers only after the cycles at which they
+  clear, not at those cycles (the verification plan, section 11.11). The
+  pattern set counts the faults of tie cells at their own value as tied,
+  credits the chain test by a rule that is simulated on a sample of eight
+  faults, and compares fault verdicts over four patterns a fault. Its
+  figure rests on the rule that an SRAM port's BIST inputs are observed
+  only while its ``BIST_EN`` is 1, taken from the kit's behavioural SRAM
+  models, not from the macros' netlists; on the layout of run r46, without
+  that rule, the test coverage was 96.99%, under the 97% target, and it was
+  not measured so on the layout of r49. The 1.3 figures of the pattern set
+  are those of the generator at commit 15ce625. The fill timing, clock slew
+  and clock gate checks time func and shift only. The proof of the placed
+  netlist from any power-up is not shown to fail on a bad input; its
+  planted gate is proved different from reset alone. The rebuild question
+  compares time stamps, so an RTL file rewritten with the same content
+  still rebuilds.
 - Releases 1.0 to 1.3, weakness: their shift constraints bound ``rst_n``
   at 40 ns from the pin with hold not timed, as if it were held high while
   shifting, so the recovery and removal of its release are not timed for

@@ -113,7 +113,20 @@ whose enable is held at 1 in func by design.
     atpg-verdicts: PASS, 200 faults in 683 runs agree point by point
     atpg-chain: PASS, each of 8 faults credited to the chain test made it return a wrong bit
 
-``make test-patterns-test`` failed each planted input as it must.
+``make test-patterns-test`` failed each planted input as it must, and so
+did ``make test-capture-crossings-test``. The memory test's power over its
+window of the rows run (``make power-mbist-test``)::
+
+    power-mbist: 152.00 mW on +test=rows (clock 7.79, sequential 30.17, combinational 10.88, macro 98.61, pad 4.53 mW), mode func, corner typ_1p20V_25C, over 199.5 us
+    power-mbist: PASS, 152.00 mW and at most 1.0037 % drop (VSS) on the memory test's run +test=rows
+
+``make tests-test`` ran the planted failure of every own check. All
+failed as they must except the clock gate check's late case, which found
+the planted gate and also the twelve read-register gates, whose enable its
+rule fails in func (as in run r46)::
+
+    test-gate-timing: FAIL, the late case failed at 'u_core.u_accum_gate.u_cell u_core.u_fft.read_gate[0].u_read_gate.u_cell ...
+    test-rebuild-question: PASS, the planted input gave: rebuild-question: FAIL, make would build 7 targets of 1.4-touched, ...
 
 4. Not run or not final in this run
 ===================================

@@ -18,11 +18,14 @@ alone: a write of `CONTROL` with `ARM` set clears `STATUS.DONE`, and `ID`
 reads 0xBADC5002. Release 1.4 adds a March C- test of the twelve SRAMs that
 the host starts, on a new layout with spare cells, with a stuck-at scan
 pattern set of its final netlist and a timed capture mode, and `ID` reads
-0xBADC5003.
+0xBADC5003. Its RTL also mends three faults of function that releases 1.0
+to 1.3 share: an arm that loses a block complete at it, a trigger held high
+through the ADC reset that starts a sweep, and measurement registers that
+an arm left set.
 
 ![Routed layout](doc/layout_test.png)
 
-Routed layout of release 1.4 (run r46). The colours give the density of
+Routed layout of release 1.4 (run r49). The colours give the density of
 standard cells in squares of 25 um, from blue (low) to red (full), and the
 labelled dark red blocks are the twelve SRAMs. Wires and the supply grid are
 not drawn. Each yellow cross marks a group of spare cells. The eight banks
@@ -39,30 +42,30 @@ it differs (records in `runs/`, table in `runs/runs.csv`). Timing is at the
 slow corner (1.08 V, 125 C) with 5% OCV unless marked. The
 [releases document](doc/releases.rst) gives the sources and all other figures.
 
-| Target | Specification | 1.0 (r17) | 1.1 (r19) | 2.0 (r24) | 2.1 (r34) | 1.2 (r37) | 1.3 base (r41) | 1.3 (r41) | 1.4 (r46) |
+| Target | Specification | 1.0 (r17) | 1.1 (r19) | 2.0 (r24) | 2.1 (r34) | 1.2 (r37) | 1.3 base (r41) | 1.3 (r41) | 1.4 (r49) |
 |---|---|---|---|---|---|---|---|---|---|
 | Core clock | 9.7 ns (103 MHz), 9.09 ns (110 MHz) in 2.0 and 2.1 | 9.7 ns | 9.7 ns | 9.09 ns | 9.09 ns | 9.7 ns | 9.7 ns | 9.7 ns | 9.7 ns |
-| Setup, func | no violation, 3% uncertainty | +0.382 ns | +0.382 ns | +0.273 ns | +0.273 ns | +1.257 ns | +1.229 ns | +1.229 ns | +0.749 ns |
-| Hold, both modes | no violation at slow, typical, fast | +0.087 ns fast | +0.087 ns fast | +0.049 ns shift input | +0.103 ns shift fast | +0.088 ns fast | +0.089 ns fast | +0.089 ns fast | +0.089 ns fast, capture as well |
-| Shift mode setup | 25 MHz | +10.44 ns | +10.44 ns | +9.832 ns | +9.832 ns | +10.73 ns | +10.30 ns | +10.30 ns | +10.37 ns, capture as well |
-| Timing with metal fill | no violation in either mode, slow and fast; 2.1, 1.2 and 1.3: shift input hold at least +0.10 ns | met, +0.239 ns setup, +0.054 ns hold (r29) | met, +0.239 ns, +0.054 ns (r29) | **missed**, shift hold -0.001 ns (r29) | met, +0.168 ns setup, +0.176 ns shift input hold | met, +1.081 ns setup, +0.064 ns hold, +0.153 ns shift input hold | met, +1.026 ns setup, +0.081 ns hold, +0.236 ns shift input hold | met, +1.026 ns, +0.080 ns, +0.236 ns | met, +0.611 ns setup, +0.087 ns hold, +0.109 ns shift input hold |
-| Host link | 26.0 ns in and out, 2 ns input hold, 10 pF | met | met | met | met, hold margin 1.86 ns | met, hold margin 1.35 ns | met, hold margin 1.28 ns | met, hold margin 1.28 ns | met, hold margin 0.88 ns |
-| ADC | 6.2 ns max, 1.0 ns min input delay | met | met | met | met, hold margin 0.71 ns | met, hold margin 0.39 ns | met, hold margin 0.39 ns | met, hold margin 0.39 ns | met, hold margin 0.47 ns |
-| Host clock insertion | at most 3.5 ns | 1.512 ns | 1.512 ns | 1.350 ns | 1.350 ns | 1.579 ns | 1.574 ns | 1.574 ns | 2.163 ns |
+| Setup, func | no violation, 3% uncertainty | +0.382 ns | +0.382 ns | +0.273 ns | +0.273 ns | +1.257 ns | +1.229 ns | +1.229 ns | +0.702 ns |
+| Hold, both modes | no violation at slow, typical, fast | +0.087 ns fast | +0.087 ns fast | +0.049 ns shift input | +0.103 ns shift fast | +0.088 ns fast | +0.089 ns fast | +0.089 ns fast | +0.077 ns fast, capture as well |
+| Shift mode setup | 25 MHz | +10.44 ns | +10.44 ns | +9.832 ns | +9.832 ns | +10.73 ns | +10.30 ns | +10.30 ns | +10.36 ns, capture as well |
+| Timing with metal fill | no violation in either mode, slow and fast; 2.1, 1.2 and 1.3: shift input hold at least +0.10 ns | met, +0.239 ns setup, +0.054 ns hold (r29) | met, +0.239 ns, +0.054 ns (r29) | **missed**, shift hold -0.001 ns (r29) | met, +0.168 ns setup, +0.176 ns shift input hold | met, +1.081 ns setup, +0.064 ns hold, +0.153 ns shift input hold | met, +1.026 ns setup, +0.081 ns hold, +0.236 ns shift input hold | met, +1.026 ns, +0.080 ns, +0.236 ns | met, +0.576 ns setup, +0.077 ns hold, +0.198 ns shift input hold |
+| Host link | 26.0 ns in and out, 2 ns input hold, 10 pF | met | met | met | met, hold margin 1.86 ns | met, hold margin 1.35 ns | met, hold margin 1.28 ns | met, hold margin 1.28 ns | met, hold margin 1.39 ns |
+| ADC | 6.2 ns max, 1.0 ns min input delay | met | met | met | met, hold margin 0.71 ns | met, hold margin 0.39 ns | met, hold margin 0.39 ns | met, hold margin 0.39 ns | met, hold margin 0.41 ns |
+| Host clock insertion | at most 3.5 ns | 1.512 ns | 1.512 ns | 1.350 ns | 1.350 ns | 1.579 ns | 1.574 ns | 1.574 ns | 1.547 ns |
 | Block retirement | at most 3,000 core cycles | 2,516 | 2,516 | 2,516 | 2,516 | 2,516 | 2,516 | 2,516 | 2,516 |
 | Accumulation latency | at most 24 cycles, the same for every bank | 20, every bank at 4 | 20, every bank at 4 | 20, every bank at 4 | 20, every bank at 4 | 20, every bank at 4 | 20, every bank at 4 | 20, every bank at 4 | 20, every bank at 4 |
-| Cells | about 31,000 | 39,169 synthesized, 50,854 routed | 39,224, 50,871 | 39,224, 50,668 | 39,224, 50,678 | 39,226, 51,464 | 39,226, 52,011 with 504 spares | 39,258, 52,011, 13 spares used, no cell changed | 40,365 synthesized, 53,953 routed with 1,176 spares |
+| Cells | about 31,000 | 39,169 synthesized, 50,854 routed | 39,224, 50,871 | 39,224, 50,668 | 39,224, 50,678 | 39,226, 51,464 | 39,226, 52,011 with 504 spares | 39,258, 52,011, 13 spares used, no cell changed | 40,455 synthesized, 53,791 routed with 1,232 spares |
 | SRAMs, pads | 12, 75 | 12, 75 | 12, 75 | 12, 75 | 12, 75 | 12, 75 | 12, 75 | 12, 75 | 12, 75 |
-| Utilization | 52% on the floorplan | 51.99% | 52.00% | 51.93% | 51.93% | 51.99% | 51.99%, spares apart | 51.99% | **missed**, 52.23% |
-| Static IR drop | at most 3% per rail | 0.198% VDD, 0.248% VSS | 0.198%, 0.248% | 0.207%, 0.248% | 0.207%, 0.248% | 0.168%, 0.210% | 0.19%, 0.23% | 0.19%, 0.25% | 0.19%, 0.21% |
-| Clock-path slew | 0.25 ns | 0.204 ns | 0.204 ns | 0.218 ns | 0.218 ns | 0.225 ns | 0.226 ns | 0.226 ns | **missed**, 0.348 ns on the host clock's pad net |
+| Utilization | 52% on the floorplan | 51.99% | 52.00% | 51.93% | 51.93% | 51.99% | 51.99%, spares apart | 51.99% | **missed**, 52.25% |
+| Static IR drop | at most 3% per rail | 0.198% VDD, 0.248% VSS | 0.198%, 0.248% | 0.207%, 0.248% | 0.207%, 0.248% | 0.168%, 0.210% | 0.19%, 0.23% | 0.19%, 0.25% | 0.19%, 0.24% |
+| Clock-path slew | 0.25 ns | 0.204 ns | 0.204 ns | 0.218 ns | 0.218 ns | 0.225 ns | 0.226 ns | 0.226 ns | 0.231 ns |
 | DRC, LVS | clean, no waiver | 0 markers, 25 of 25 | 0, 25 of 25 | 0, 25 of 25 | 0, 25 of 25 | 0, 25 of 25 | 0, 25 of 25 | 0, 25 of 25 | 0, 25 of 25 |
-| Coverage | 90% of lines and branches | 99.26%, 98.69% | 99.26%, 98.69% | 99.26%, 98.69% | 99.26%, 98.69% | 99.30%, 98.80% | 99.3%, 98.8% | 99.3%, 98.8% | 99.18%, 98.65% |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 | 26 of 30, 18 of 20, new draw | draw of 1.2, chip bench 26 of 30 (r42) | new draw, chip bench 26 of 30 (r42) | new draw, 28 of 30, 17 of 20, chip bench 26 of 30 |
-| Release bars | `signoff run --release` passes | **missed**, chip bench 25 of 30 (r30) | **missed**, 25 of 30 (r21) | **missed**, 25 of 30 (r25) | not run, the draw and 25 of 30 of 2.0 | **passed** in run r42, with the late triggers, chip bench 26 of 30 | not run, the draw of 1.2 | **passed** in run r42, chip bench 26 of 30 | not run, due (chip bench 26 of 30) |
+| Coverage | 90% of lines and branches | 99.26%, 98.69% | 99.26%, 98.69% | 99.26%, 98.69% | 99.26%, 98.69% | 99.30%, 98.80% | 99.3%, 98.8% | 99.3%, 98.8% | 99.19%, 98.66% |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 | 26 of 30, 18 of 20, new draw | draw of 1.2, chip bench 26 of 30 (r42) | new draw, chip bench 26 of 30 (r42) | new draw, 28 of 30, 18 of 20, chip bench 26 of 30 |
+| Release bars | `signoff run --release` passes | **missed**, chip bench 25 of 30 (r30) | **missed**, 25 of 30 (r21) | **missed**, 25 of 30 (r25) | not run, the draw and 25 of 30 of 2.0 | **passed** in run r42, with the late triggers, chip bench 26 of 30 | not run, the draw of 1.2 | **passed** in run r42, chip bench 26 of 30 | not run, two own checks open (chip bench 26 of 30) |
 | Power | at typical on the workload, 1.2 and 1.3: at most 30.50 mW | 33.87 mW | 33.89 mW | 34.95 mW | 34.96 mW | 29.41 mW | 29.42 mW, spares 0.08 mW | 29.42 mW | 29.72 mW |
-| Memory test | 1.4: March C- on every word of the twelve SRAMs, drop at most 3% | none | none | none | none | none | none | none | 20,485 cycles (198.7 us), 151.9 mW, drop 0.73% VDD, 0.91% VSS (r47) |
-| Stuck-at test coverage | 1.4: at least 97% | none | none | none | none | none | 96.88% with the generator of commit 15ce625 | 96.88%, as the base | 97.68%, 2,266 patterns, 324.7 ms at 25 MHz shift (r47) |
+| Memory test | 1.4: March C- on every word of the twelve SRAMs, drop at most 3% | none | none | none | none | none | none | none | 20,485 cycles (198.7 us), 152.0 mW, drop 0.75% VDD, 1.00% VSS |
+| Stuck-at test coverage | 1.4: at least 97% | none | none | none | none | none | 96.88% with the generator of commit 15ce625 | 96.88%, as the base | 97.72%, 2,265 patterns, 325.0 ms at 25 MHz shift |
 
 Release 2.1 changes ten cells and twenty nets of the 2.0 layout and nothing
 else. Sign-off counts its redone fill as a 21st rerouted net. Release 1.2 has
@@ -76,18 +79,20 @@ r42, with the bench's late triggers.
 ## Status
 
 Release 1.4 is built and signed off by sign-off in all three of its modes
-(`SIGNOFF PASS`, 29 checks) in the clean-clone run r46 at commit e257a6c,
-which built it from RTL and ran every own check of the 1.3 base on it. It is
-not signed off as a release: two own checks missed their targets, the
-floorplan utilization (52.232% against 52%) and the clock slew of the host
-clock's pad net (0.348 ns against 0.25 ns at slow), and the clock gate check
-failed on the memory test's twelve read-register gates, which are held open
-in the function by design and which its rule does not allow for. All three
-stand in the pending list. The bench's final form, the pattern set with its
-coverage (97.68%) and the memory test's power and drop were run on the same
-layout in the working build (run r47, commits named in the releases
-document, section 8), and the layouts of 1.0 to 1.3 still equal their runs
-(run r48 at commit 6c195fb).
+(`SIGNOFF PASS`, 29 checks) in run r49: the layout of its mended RTL in the
+working build at commit 40232ca, sign-off at commit ea99830, and every own
+check, the hand-off with the capture mode, the trial rewire, the pattern
+set, the memory test's power and the planted failures after it (the
+releases document, section 8, and `runs/r49_test_mended.rst`). It is not
+signed off as a release: the floorplan utilization missed its target
+(52.25% against 52%), and the clock gate check failed on the memory test's
+twelve read-register gates, which are held open in the function by design
+and which its rule does not allow for. Both stand in the pending list. The
+clock slew, which missed on the layout of run r46, passes on this one. The
+layouts of 1.0 to 1.3 still equal their runs with the 1.4 shift
+constraints apart (run r50). The mends went into a new layout of 1.4, not
+an ECO, so no ECO script or patch was made for them. The 1.4 figures of
+this README come from run r49 unless a cell names another run.
 
 Release 1.3 is signed off on both of its layouts (`SIGNOFF PASS`): the base
 with spare cells and the metal-only ECO on it, in the clean-clone run r41
@@ -121,13 +126,16 @@ Closed:
 
 - Release 1.4: the memory test in the specifications before its RTL, its
   patch set, model and bench with planted memory faults of four kinds in
-  six macros and the refusals and resets of the test (twelve runs, 34.4 s),
-  sign-off in the modes func, shift and capture with no crossing exception
-  in capture, the stuck-at pattern generator with its four simulator checks
-  and their planted failures (test coverage 97.68%), the memory test's power
-  and drop (0.91% at most), the spare plan of 1.4 that gives every spare
-  input its own tie (R9-2), the cause of the rebuild after run r41 (R9-1),
-  and the guard of the earlier layouts (runs r43 to r48).
+  six macros and the refusals and resets of the test, three faults of
+  function mended with a bench case each that fails without the mend,
+  sign-off in the modes func, shift and capture with `rst_n` timed as a
+  tester input in shift and capture, the hand-off with the capture mode
+  (14 views), the equivalence of the placed netlist with the patched RTL in
+  CI, the stuck-at pattern generator with its four simulator checks and
+  their planted failures (test coverage 97.72%), the clock slew, the
+  memory test's power and drop, the trial rewire of all 44 spare groups,
+  the spare plan of 1.4 (R9-2), the cause of the rebuild after run r41
+  (R9-1), and the guard of the earlier layouts (runs r43 to r50).
 - Every sign-off check and the seven own checks of each release, with their
   planted failures, and the hand-off views of each release.
 - Timing with metal fill of releases 1.0 and 1.1 (run r29) and 2.1 (run
@@ -157,14 +165,11 @@ Closed:
 
 Open:
 
-- Release 1.4: the floorplan utilization of 52.232% against 52% (none of
+- Release 1.4: the floorplan utilization of 52.25% against 52% (none of
   three synthesis settings recovered the 13,637 um2 of the memory test with
-  sign-off's RTL check passing, run r44), the clock slew of 0.348 ns on the
-  host clock's pad net at slow (run r46), the clock gate check's rule for
-  gates held open by design in the function (run r46), and `signoff run
-  --release`, which
-  is due since the chip bench alone catches 26 of 30 of the new draw, were
-  not closed.
+  sign-off's RTL check passing, run r44), the clock gate check's rule for
+  gates held open by design in the function (run r49), and `signoff run
+  --release`, which cannot pass while these are open, were not closed.
 - Release bars: the chip bench alone caught 25 of 30 mutants (83.3%, bar
   85%), so `signoff run --release` ended `SIGNOFF FAIL` on that item alone
   for 1.0, 1.1 and 2.0. The DRC of those runs left out the kit's extra rules.
