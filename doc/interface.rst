@@ -277,17 +277,17 @@ outbound FIFO empty                                 ``host_tx_valid`` is low
 outbound FIFO full                                  the response waits, and so does the parser
 register write during a sweep                       stored at once, used from the next sweep start
 ``ARM``, during an integration or after it          a new integration is armed. W is the cycle in which the ARM write
-                                                    executes. A block swapped before W + 2, or complete by W + 1 (all
-                                                    2,048 of its samples read), swaps and retires under its own
-                                                    descriptor and does not count for the new integration's block
-                                                    numbers, end, ``POSITION`` or measurements. Such a block still
-                                                    updates the loop for its own lanes, and the loop clears in the
-                                                    cycle after the last such block retires (cycle R'), so the new
-                                                    integration starts from a clear loop. ``POSITION``,
-                                                    ``BLOCK_CYCLES`` and ``ACC_LATENCY`` read 0 from cycle W + 2.
-                                                    ``LOOP_PHASE``, ``LOOP_DELAY``, ``PEAK`` and ``BANK_LATENCY``
-                                                    read 0 from cycle R' + 2, or from W + 3 where no block is in
-                                                    transform or complete at the arm
+                                                    executes. A block swapped before W + 2 retires under its own
+                                                    descriptor, and a block complete by W + 1 (all 2,048 of its
+                                                    samples read) swaps and retires under its own descriptor. Neither
+                                                    counts for the new integration's block numbers, end, ``POSITION``
+                                                    or measurements. Such a block still updates the loop for its own
+                                                    lanes. Where the last of them retires in cycle R', the loop clears
+                                                    in cycle R' + 1, so the new integration starts from a clear loop.
+                                                    ``POSITION``, ``BLOCK_CYCLES`` and ``ACC_LATENCY`` read 0 from
+                                                    cycle W + 2. ``LOOP_PHASE``, ``LOOP_DELAY``, ``PEAK`` and
+                                                    ``BANK_LATENCY`` read 0 from cycle R' + 2, or from W + 3 where no
+                                                    block is in transform or complete at the arm
 trigger in the middle of a block                    the partly filled block is discarded and block 0 starts. The block
                                                     in transform finishes under its descriptor
 trigger while not armed or after the end            ignored
