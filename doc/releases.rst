@@ -43,7 +43,7 @@ Release   ``core_clk``      Sign-off configuration               Make target    
 1.2       9.7 ns, 103 MHz   ``signoff/badlands_lp.toml``         ``make signoff-lp``       r37, 7a6c657  r42, b09ebeb
 1.3 base  9.7 ns, 103 MHz   ``signoff/badlands_spare.toml``      ``make signoff-spare``    r41, 63ee2f8  not run
 1.3       9.7 ns, 103 MHz   ``signoff/badlands_metal_eco.toml``  ``make signoff-metal``    r41, 63ee2f8  r42, 24e479d
-1.4       9.7 ns, 103 MHz   ``signoff/badlands_test.toml``       ``make release-test``     r49, ea99830  not run
+1.4       9.7 ns, 103 MHz   ``signoff/badlands_test.toml``       ``make release-test``     r51, 7c40078  not run
 ========  ================  ===================================  ========================  ============  ============
 
 Every release has the twelve SRAMs and 75 pads of the specification. LVS
@@ -926,6 +926,13 @@ utilization (52.25% against 52%) and the clock gate check, whose rule the
 read-register gates of the memory test break by design (section 12). The
 clock slew check, which missed on the layout of run r46, passes on this
 one (0.231 ns against 0.25 ns).
+
+Run r51, a clean clone of commit 7c40078 with an empty build, ran ``make
+release-test`` as one target. It built the same netlist and final DEF as
+r49, and sign-off passed with its record check against r49's figures
+(``SIGNOFF PASS``, 30 checks). Every own check and planted failure gave
+r49's result, so the target ended with exit status 2 on the two open
+checks alone.
 
 The picture shows the routed layout of release 1.4 (run r49, ``make
 doc/layout_test.png``), with a yellow cross on each spare group.

@@ -48,3 +48,4 @@ r47_test_working,0e05bdb,1.4 final bench in sign-off function checks; memory tes
 r48_guard_test,6c195fb,earlier layouts rebuilt where inputs changed: 11 DEFs of 1.0 to 1.3 equal to runs r17 r19 r29 r34 r37 r41,,,,,,,
 r49_test_mended,ea99830,1.4 mended RTL to GDS in the working build: SIGNOFF PASS in func shift capture; own checks utilization and gate-timing fail,0.000,0.000,0.077,,0,900111,53791
 r50_shift_bound_guard,2ad9a33,rst_n bound in the shared shift constraints changed the 1.1 and 2.1 ECOs; with 1.4 constraints apart 11 DEFs of 1.0 to 1.3 equal their runs,,,,,,,
+r51_release_test,7c40078,clean-clone make release-test as one target: same netlist and DEF as r49; SIGNOFF PASS with the record check; own checks utilization and gate-timing fail,0.000,0.000,0.077,,0,900111,53791

@@ -82,17 +82,20 @@ Release 1.4 is built and signed off by sign-off in all three of its modes
 (`SIGNOFF PASS`, 29 checks) in run r49: the layout of its mended RTL in the
 working build at commit 40232ca, sign-off at commit ea99830, and every own
 check, the hand-off with the capture mode, the trial rewire, the pattern
-set, the memory test's power and the planted failures after it (the
-releases document, section 8, and `runs/r49_test_mended.rst`). It is not
-signed off as a release: the floorplan utilization missed its target
-(52.25% against 52%), and the clock gate check failed on the memory test's
-twelve read-register gates, which are held open in the function by design
-and which its rule does not allow for. Both stand in the pending list. The
-clock slew, which missed on the layout of run r46, passes on this one. The
-layouts of 1.0 to 1.3 still equal their runs with the 1.4 shift
-constraints apart (run r50). The mends went into a new layout of 1.4, not
-an ECO, so no ECO script or patch was made for them. The 1.4 figures of
-this README come from run r49 unless a cell names another run.
+set, the memory test's power and the planted failures after it (the releases
+document, section 8, and `runs/r49_test_mended.rst`). It is not signed off
+as a release: the floorplan utilization missed its target (52.25% against
+52%), and the clock gate check failed on the memory test's twelve
+read-register gates, which are held open in the function by design and which
+its rule does not allow for. Both stand in the pending list. The clock slew,
+which missed on the layout of run r46, passes on this one. The layouts of
+1.0 to 1.3 still equal their runs with the 1.4 shift constraints apart (run
+r50). Run r51, a clean clone of commit 7c40078, ran `make release-test` as
+one target and rebuilt the same netlist and final DEF: sign-off passed again
+with its record check against r49's figures, and every own check gave r49's
+result. The mends went into a new layout of 1.4, not an ECO, so no ECO
+script or patch was made for them. The 1.4 figures of this README come from
+run r49 unless a cell names another run.
 
 Release 1.3 is signed off on both of its layouts (`SIGNOFF PASS`): the base
 with spare cells and the metal-only ECO on it, in the clean-clone run r41
@@ -135,7 +138,7 @@ Closed:
   their planted failures (test coverage 97.72%), the clock slew, the
   memory test's power and drop, the trial rewire of all 44 spare groups,
   the spare plan of 1.4 (R9-2), the cause of the rebuild after run r41
-  (R9-1), and the guard of the earlier layouts (runs r43 to r50).
+  (R9-1), and the guard of the earlier layouts (runs r43 to r51).
 - Every sign-off check and the seven own checks of each release, with their
   planted failures, and the hand-off views of each release.
 - Timing with metal fill of releases 1.0 and 1.1 (run r29) and 2.1 (run
