@@ -852,8 +852,9 @@ check or run that covers it.
        banks at the crossbar's plane port and compares by AND and OR
        reductions, which brings the logic from the estimated 34,600 um2 to
        13,637 um2. Three synthesis settings were tried for the rest.
-     - the own utilization check on the floorplan of 1.4 (open: 52.232%,
-       listed in the pending list), the bank channels' cells and overflow
+     - the own utilization check on the floorplan of 1.4 (open: 52.25% in
+       run r49, listed in the pending list), the bank channels' cells and
+       overflow
        at global route (``make channel-report-test``)
    * - T-3
      - A dump or load packet during the memory test goes through the
