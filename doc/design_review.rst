@@ -854,8 +854,7 @@ check or run that covers it.
        13,637 um2. Three synthesis settings were tried for the rest.
      - the own utilization check on the floorplan of 1.4 (open: 52.25% in
        run r49, listed in the pending list), the bank channels' cells and
-       overflow
-       at global route (``make channel-report-test``)
+       overflow at global route (``make channel-report-test``)
    * - T-3
      - A dump or load packet during the memory test goes through the
        crossbar into the bank input registers that the test owns, so a
